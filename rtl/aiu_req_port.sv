@@ -1,0 +1,422 @@
+// One crossbar request port from the ingress register to the arbiter.
+// We take a request into R0 (a head register and one skid entry, so req_ready can come from a
+// flop), hash and classify it in R1, and turn it into one command per channel in R2, where a
+// joined read also gets its slot. R2 is a two-entry queue read by a registered pointer, so the
+// late grants never reach R1 or R0. Write data waits in a five-entry store from acceptance
+// until its grant and is copied with the R2 head into the per-port R3 copy.
+module aiu_req_port
+  import aiu_pkg::*;
+#(
+  parameter logic [1:0] PORT = 2'd0
+) (
+  input  logic clk,
+  input  logic rst,
+
+  input  logic req_valid,
+  output logic req_ready,
+  input  logic req_write,
+  input  logic [39:0] req_addr,
+  input  logic [3:0] req_mask,
+  input  logic [9:0] req_tag,
+  input  logic [255:0] req_wdata,
+  input  logic [31:0] req_wstrb,
+  output logic accepted,
+
+  input  cfg_t cfg,
+
+  output logic [3:0] request,
+  output logic [3:0] request_pc,
+  output logic request_write,
+  input  logic [3:0] grant,
+
+  output logic copy_write,
+  output logic [34:0] copy_address,
+  output logic [12:0] copy_ctx,
+  output logic [3:0] copy_pc,
+  output logic [3:0][1:0] copy_low,
+  output logic [3:0][3:0] copy_sectors,
+  output logic [255:0] copy_wdata,
+  output logic [31:0] copy_wstrb,
+
+  output logic alloc_valid,
+  output logic [5:0] alloc_slot,
+  output logic [9:0] alloc_tag,
+  output logic [3:0] alloc_mask,
+  input  logic free_valid,
+  input  logic [5:0] free_slot,
+
+  output logic lerr_valid,
+  output logic [9:0] lerr_tag,
+  output logic lerr_write,
+  output logic [1:0] lerr_sector,
+  input  logic lerr_ready,
+
+  output logic idle
+);
+
+  localparam int STORE_ENTRIES = 5;
+
+  typedef struct packed {
+    logic write;
+    logic [39:2] address;
+    logic [3:0] mask;
+    logic [9:0] tag;
+    logic [2:0] index;
+  } ingress_t;
+
+  typedef struct packed {
+    logic error;
+    logic write;
+    logic [12:0] ctx;
+    logic [1:0] error_sector;
+    logic [34:0] address;
+    logic [2:0] index;
+    logic [3:0] want;
+    logic [3:0] pc;
+    logic [3:0][1:0] low;
+    logic [3:0][3:0] sectors;
+  } entry_t;
+
+  function automatic logic [1:0] lowest_sector(input logic [3:0] mask);
+    if (mask[0])
+      return 2'd0;
+    else if (mask[1])
+      return 2'd1;
+    else if (mask[2])
+      return 2'd2;
+    else if (mask[3])
+      return 2'd3;
+    else
+      return 2'd0;
+  endfunction
+
+  // Written bit by bit on purpose, apart from the reduction used in the datapath.
+  function automatic logic [2:0] reference_route(input cfg_t config_value, input logic [39:2] address,
+                                                 input logic [1:0] sector);
+    logic [39:0] sector_address;
+    logic line_region;
+    logic [2:0] result;
+    sector_address = {address, sector};
+    line_region = address[39:5] < config_value.boundary;
+    result = 3'b000;
+    for (int k = 0; k < 3; k++) begin
+      for (int i = 0; i < 40; i++) begin
+        if (line_region)
+          result[k] = result[k] ^ (config_value.line_hash[k][i] & sector_address[i] & (i > 1));
+        else
+          result[k] = result[k] ^ (config_value.sector_hash[k][i] & sector_address[i]);
+      end
+    end
+    return result;
+  endfunction
+
+  logic r1_leave;
+  logic r1_ready;
+
+  // R0 ingress register and skid entry
+  ingress_t incoming;
+  ingress_t r0;
+  ingress_t skid;
+  logic r0_valid;
+  logic skid_valid;
+  logic r0_leave;
+  logic r0_free;
+  logic r0_valid_next;
+  logic skid_valid_next;
+  logic [2:0] store_pointer;
+
+  assign accepted = req_valid & req_ready;
+
+  assign incoming.write = req_write;
+  assign incoming.address = req_addr[39:2];
+  assign incoming.mask = req_mask;
+  assign incoming.tag = req_tag;
+  assign incoming.index = store_pointer;
+
+  assign r0_leave = r0_valid & r1_ready;
+  assign r0_free = ~r0_valid | r0_leave;
+
+  always_comb begin
+    r0_valid_next = r0_valid;
+    skid_valid_next = skid_valid;
+    if (r0_free) begin
+      r0_valid_next = skid_valid | accepted;
+      skid_valid_next = skid_valid & accepted;
+    end else if (accepted) begin
+      skid_valid_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r0_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      req_ready <= 1'b0;
+    end else begin
+      r0_valid <= r0_valid_next;
+      skid_valid <= skid_valid_next;
+      req_ready <= ~(r0_valid_next & skid_valid_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r0_free) begin
+      if (skid_valid)
+        r0 <= skid;
+      else
+        r0 <= incoming;
+    end
+    if (~skid_valid | r0_free)
+      skid <= incoming;
+  end
+
+  // Write data store
+  logic [STORE_ENTRIES-1:0][255:0] store_wdata;
+  logic [STORE_ENTRIES-1:0][31:0] store_wstrb;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      store_pointer <= 3'd0;
+    else if (accepted)
+      store_pointer <= (store_pointer == 3'(STORE_ENTRIES - 1)) ? 3'd0 : store_pointer + 3'd1;
+  end
+
+  // An entry is free whenever req_ready is high, so it is written without waiting for req_valid.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < STORE_ENTRIES; e++) begin
+      if (req_ready & (store_pointer == 3'(e))) begin
+        store_wdata[e] <= req_wdata;
+        store_wstrb[e] <= req_wstrb;
+      end
+    end
+  end
+
+  // R1 hashes and region
+  logic [39:0] hash_address;
+  logic [2:0] line_route;
+  logic [2:0] sector_base;
+  logic [3:0][2:0] route;
+  logic outside;
+  logic line_region;
+  logic mask_zero;
+  logic mask_multiple;
+  logic classify_error;
+
+  assign hash_address = {r0.address, 2'b00};
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      line_route[k] = ^(cfg.line_hash[k] & hash_address);
+      sector_base[k] = ^(cfg.sector_hash[k] & hash_address);
+    end
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 3; k++) begin
+        if (line_region)
+          route[s][k] = line_route[k];
+        else
+          route[s][k] = sector_base[k] ^ (s[0] & cfg.sector_hash[k][0]) ^ (s[1] & cfg.sector_hash[k][1]);
+      end
+    end
+  end
+
+  assign outside = r0.address[39:5] > cfg.limit;
+  assign line_region = r0.address[39:5] < cfg.boundary;
+  assign mask_zero = r0.mask == 4'b0000;
+  assign mask_multiple = |(r0.mask & (r0.mask - 4'd1));
+  assign classify_error = mask_zero | outside | (r0.write & mask_multiple);
+
+  logic r1_valid;
+  logic r1_write;
+  logic r1_error;
+  logic r1_joined;
+  logic r1_line;
+  logic [9:0] r1_tag;
+  logic [3:0] r1_mask;
+  logic [34:0] r1_address;
+  logic [2:0] r1_index;
+  logic [3:0][2:0] r1_route;
+
+  assign r1_ready = ~r1_valid | r1_leave;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      r1_valid <= 1'b0;
+    else if (r1_ready)
+      r1_valid <= r0_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (r1_ready) begin
+      r1_write <= r0.write;
+      r1_error <= classify_error;
+      r1_joined <= ~classify_error & ~r0.write & mask_multiple;
+      r1_line <= line_region;
+      r1_tag <= r0.tag;
+      r1_mask <= r0.mask;
+      r1_address <= r0.address[39:5];
+      r1_index <= r0.index;
+      r1_route <= route;
+    end
+  end
+
+  // Slot allocation
+  logic [63:0] slot_free;
+  logic slot_any;
+  logic [5:0] slot_pick;
+  logic slot_take;
+
+  assign slot_any = |slot_free;
+
+  always_comb begin
+    slot_pick = 6'd0;
+    for (int i = 63; i >= 0; i--) begin
+      if (slot_free[i])
+        slot_pick = 6'(i);
+    end
+  end
+
+  assign slot_take = r1_leave & r1_joined;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_free <= '1;
+    end else begin
+      for (int i = 0; i < 64; i++) begin
+        if (slot_take & (slot_pick == 6'(i)))
+          slot_free[i] <= 1'b0;
+        else if (free_valid & (free_slot == 6'(i)))
+          slot_free[i] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      alloc_valid <= 1'b0;
+    else
+      alloc_valid <= slot_take;
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_take) begin
+      alloc_slot <= slot_pick;
+      alloc_tag <= r1_tag;
+      alloc_mask <= r1_mask;
+    end
+  end
+
+  // R2 split into per-channel commands
+  entry_t fresh;
+
+  always_comb begin
+    fresh.error = r1_error;
+    fresh.write = r1_write;
+    if (r1_joined)
+      fresh.ctx = {1'b1, PORT, 4'b0000, slot_pick};
+    else
+      fresh.ctx = {1'b0, PORT, r1_tag};
+    fresh.error_sector = lowest_sector(r1_mask);
+    fresh.address = r1_address;
+    fresh.index = r1_index;
+    for (int c = 0; c < 4; c++) begin
+      for (int s = 0; s < 4; s++) begin
+        fresh.sectors[c][s] = r1_mask[s] & (r1_route[s][1:0] == 2'(c));
+      end
+      fresh.want[c] = ~r1_error & (|fresh.sectors[c]);
+      fresh.pc[c] = r1_route[lowest_sector(fresh.sectors[c])][2];
+      if (r1_line & ~r1_write)
+        fresh.low[c] = 2'd0;
+      else
+        fresh.low[c] = lowest_sector(fresh.sectors[c]);
+    end
+  end
+
+  // R2 queue of two
+  entry_t [1:0] r2;
+  logic [1:0] r2_valid;
+  logic r2_head;
+  logic r2_tail;
+  entry_t head;
+  logic head_valid;
+  logic head_done;
+
+  assign head = r2[r2_head];
+  assign head_valid = r2_valid[r2_head];
+  assign r1_leave = r1_valid & ~(&r2_valid) & (~r1_joined | slot_any);
+
+  always_comb begin
+    if (head.error)
+      head_done = head_valid & lerr_ready;
+    else
+      head_done = head_valid & ~(|(head.want & ~grant));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r2_valid <= 2'b00;
+      r2_head <= 1'b0;
+      r2_tail <= 1'b0;
+    end else begin
+      if (head_done) begin
+        r2_valid[r2_head] <= 1'b0;
+        r2_head <= ~r2_head;
+      end
+      if (r1_leave) begin
+        r2_valid[r2_tail] <= 1'b1;
+        r2_tail <= ~r2_tail;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r2[r2_head].want <= head.want & ~grant;
+    if (r1_leave)
+      r2[r2_tail] <= fresh;
+  end
+
+  // Arbiter requests
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      request[c] = head_valid & ~head.error & head.want[c];
+      request_pc[c] = head.pc[c];
+    end
+  end
+
+  assign request_write = head.write;
+
+  // Local error beats
+  assign lerr_valid = head_valid & head.error;
+  assign lerr_tag = head.ctx[9:0];
+  assign lerr_write = head.write;
+  assign lerr_sector = head.error_sector;
+
+  // R3 copy of the head
+  always_ff @(posedge clk) begin
+    copy_write <= head.write;
+    copy_address <= head.address;
+    copy_ctx <= head.ctx;
+    copy_pc <= head.pc;
+    copy_low <= head.low;
+    copy_sectors <= head.sectors;
+    copy_wdata <= store_wdata[head.index];
+    copy_wstrb <= store_wstrb[head.index];
+  end
+
+  assign idle = ~r0_valid & ~skid_valid & ~r1_valid & ~(|r2_valid) & (&slot_free);
+
+  // Checks
+  for (genvar s = 0; s < 4; s++) begin : g_route_check
+    route_matches_hash: assert property (@(posedge clk) disable iff (rst)
+      (r0_valid & r1_ready) |=> r1_route[s] == $past(reference_route(cfg, r0.address, 2'(s))));
+  end
+
+  address_matches_r0: assert property (@(posedge clk) disable iff (rst)
+    (r0_valid & r1_ready) |=> r1_address == $past(r0.address[39:5]));
+
+  slot_freed_once: assert property (@(posedge clk) disable iff (rst)
+    free_valid |-> ~slot_free[free_slot]);
+
+  skid_not_overrun: assert property (@(posedge clk) disable iff (rst)
+    accepted |-> ~(r0_valid & skid_valid));
+
+endmodule

@@ -1,0 +1,23 @@
+// Behavioural model of the kit's 256x64 single-port macro (the kit's model ORs writes).
+// Read data appears after the clock edge and holds until the next read.
+module fakeram_256x64 (
+  input  logic clk,
+  input  logic ce_in,
+  input  logic we_in,
+  input  logic [7:0] addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] mem [256];
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
