@@ -1,0 +1,159 @@
+=========================
+Loupe-AIU design review
+=========================
+
+The plan was reviewed from the requirements and the plan alone, by working
+concrete cases through it and recomputing its budgets. DR-1 to DR-10 are the
+first review's findings and SR-1 to SR-6 the cases of a second reading. Each
+was settled in the plan, and the Loupe-AIU block specification and the
+Loupe-AIU interface describe the design as fixed. Testbench runs are
+``aiu_tb`` with the ``+test`` named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 30 22
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - A sector write went by the sector hash and a later full-line read of
+       the same line by the line hash, so three sectors of every line were
+       read from the wrong channel and came back stale with no error.
+     - A ring-programmed boundary picks the hash by address region, never by
+       request kind. Every request in a region uses that region's hash.
+     - ``+test=regions``
+   * - DR-2
+     - serious
+     - The request header had 29 address bits where 37 are needed, so 256
+       sector addresses aliased to each location.
+     - The header carries the 37-bit channel-local address. A full write takes
+       one flit, a partial write two (header with strobes, then data).
+     - ``+test=regions`` (addresses that differ only in high bits),
+       ``+test=mixed`` (partial and full writes)
+   * - DR-3
+     - serious
+     - With one grant per channel and in-order ports, uniformly hashed
+       single-sector traffic saturated at 0.655 of full rate. The return
+       buffers drained in order and had the same fault.
+     - Two grants per channel per cycle from different ports, a one-entry
+       hold buffer before staging, and return buffers read out of order by
+       port.
+     - ``+test=uniform`` (its own throughput figure), ``+test=workload``
+       (192 GB/s)
+   * - DR-4
+     - serious
+     - The single-port metadata macro needed two accesses per joined line, so
+       full-line reads reached 96 GB/s and two-sector splits 48 GB/s.
+     - Slot state lives in flip-flops beside the tracker. The macro holds only
+       error records, written when a line ends in error and read over the
+       ring.
+     - ``+test=workload``, ``+test=link_errors`` (records read back)
+   * - DR-5
+     - serious
+     - Bank writes beat drain reads, and banks were assigned by port, so drains
+       stalled mid-line (154 GB/s) and two-sector lines loaded only two banks.
+     - Drain reads win, a losing return waits in a per-bank write buffer that
+       can also serve a drain, and sector s of slot i is in bank (s + i) mod 4.
+     - ``+test=workload``, with the assertion that a line's beats leave on
+       consecutive cycles while ``rsp_ready`` is high
+   * - DR-6
+     - serious
+     - The request-lane window leaves 63 ps a side, and after uncertainty and
+       OCV a lane at the 60 ps launch-skew target failed setup by 28 ps. The
+       planned cells alone made data about 45 ps late.
+     - The lane budget is derived from the window, the clock branch is padded
+       to the flops' clock-to-output delay, and data and clock use identical
+       output cells and equal wires.
+     - partition sign-off, port budgets on ``tx_data*``, and the lane skew and margin
+       report at both corners
+   * - DR-7
+     - serious
+     - An rx lane with about 350 sinks behind a scan mux came to 131 to 141 ps
+       with RVT buffers, against 100 ps.
+     - SLVT cells in the rx trees (about 90 ps), data captured straight into
+       the FIFO entries, and the FIFO depth derived from the lane-to-lane
+       spread.
+     - rx insertion and skew script on the routed partition at every corner
+   * - DR-8
+     - serious
+     - One code over the whole return flit let a double error in the link tag
+       answer the wrong request or leak a slot and credit, and a slipped lane
+       was miscorrected about 30 % of the time with no error.
+     - Separate codes for header and data, and the alignment field checked
+       before decoding. An untrusted header or a misaligned lane takes the
+       channel down, which answers every outstanding sector once with error
+       and retrains.
+     - ``+test=link_errors``
+   * - DR-9
+     - serious
+     - ``fab_rst_n`` alone cleared the link tags while the controller kept old
+       answers, and a lane with a stopped clock never saw its reset.
+     - Link training after every reset, in which the controller drops its
+       queue and credits stay zero until all lanes align. A lane's FIFO read
+       side stays in reset until its rx domain acknowledges.
+     - ``+test=fab_reset`` (mid-traffic, one rx clock stopped, an access in
+       the first cycle after the reset)
+   * - DR-10
+     - serious
+     - Loading a 120-bit matrix over the ring took about 112 cycles, during
+       which siblings could land on one location and overwrite each other.
+     - Shadow registers and a commit that takes effect in one fclk cycle, only
+       when the block is idle and the dropped-bit and sibling submatrices are
+       invertible. A hash change is stated to remap memory.
+     - ``+test=commit`` (refused busy, refused singular, accepted idle),
+       and the four-state simulation of the commit crossing
+   * - SR-1
+     - serious
+     - An rx clock 100 ppm fast gains one FIFO word every 10,000 cycles, so
+       the FIFO overflows after about 40,000 cycles and the channel goes down
+       again and again.
+     - Skip flits at least every 8192 flits (122 ppm), recognised by their
+       alignment code and removed by a double pop on the read side. The rx
+       clock limit of 100 ppm is stated.
+     - ``+test=ppm`` (rx clocks at +100 and -100 ppm over several skip
+       intervals)
+   * - SR-2
+     - serious
+     - A boundary at sector 4 let a sector-region address and a line-region
+       address reach the same channel, pseudo-channel and local address.
+     - None needed. The boundary and limit registers count 32-sector blocks,
+       so no boundary can fall inside the span of the dropped bits a[4:2].
+     - ``+test=regions`` (traffic on both sides of a boundary, checked for
+       aliasing)
+   * - SR-3
+     - serious
+     - A port's write waiting in the hold buffer could be passed by the same
+       port's read of that sector, which then returned old data.
+     - One port's requests to one sector take effect in order. A command
+       enters its queue on arrival, even when its data waits in the hold
+       buffer, so a later read queues behind it.
+     - ``+test=mixed`` (a held write followed by a read of the same sector)
+   * - SR-4
+     - serious
+     - An rx clock that starts after ``fab_rst_n`` ends never sees a reset, so
+       its lane, and the channel, never come up.
+     - A sticky reset request per lane in an fclk flip-flop, cleared only by
+       that lane's acknowledgement.
+     - ``+test=fab_reset`` and ``+test=both_resets`` (an rx clock that starts
+       after the reset ends)
+   * - SR-5
+     - serious
+     - One flipped alignment bit on one lane took the whole channel down,
+       although every coded bit was correct.
+     - Two-bit alignment fields alternating 00 and 11, with a majority vote
+       over the eight lanes. One wrong bit is a corrected error and two are
+       lost alignment.
+     - ``+test=link_errors`` (single errors in every alignment bit position)
+   * - SR-6
+     - serious
+     - The lane window ignored fclk's duty cycle and the rise-to-fall
+       variation of the shared tree, and a 45 % duty cycle alone moved the
+       forwarded edge 33 ps.
+     - The fclk duty cycle is limited to 50 +- 1 % at the pin, and the window
+       check includes it and the shared tree's rise-to-fall variation. The
+       shared path uses balanced inverter pairs and is kept short.
+     - lane skew and margin report at both corners

@@ -1,0 +1,652 @@
+=============================
+Loupe-AIU block specification
+=============================
+
+Loupe-AIU is one slice of a GPU memory fabric. It takes sector requests from
+four crossbar ports, sends each sector to one of four HBM3 channels chosen by a
+programmable XOR hash, carries it over a forwarded-clock link to that channel's
+controller, and gathers the returning sectors back into responses on the same
+four ports. The GPU carries 32 slices. We build it in ASAP7 at 1.5 GHz (fclk
+period 666.67 ps) as a top level (``aiu``) with four copies of one hardened
+channel partition (``aiu_chan``, instances ``u_chan0`` to ``u_chan3``) and 57
+SRAM macros.
+
+Every port, register, format and rule that can be seen from outside is given
+in the Loupe-AIU interface document. This document gives the structure and
+derives the sizes, latencies and margins.
+
+Data flow
+=========
+
+A request is one beat with a 40-bit sector address, a 4-bit sector mask, a
+10-bit tag and, for a write, one sector of data with byte strobes. A ring
+register splits the address space into a line region and a sector region. In
+the line region a request goes by its line address through the line hash to one
+channel and pseudo-channel, so a read of any mask is one command. In the sector
+region each sector goes by its own address through the sector hash, so the
+siblings of a line land on different channels. A write always carries one
+sector. Reads of one sector, and writes, take the bypass back to the port.
+Reads of two or more sectors are joined in a slot of the port's join buffer
+and leave as consecutive beats.
+
+Request pipeline
+----------------
+
+Each port has its own pipeline down to per-channel arbitration. The stages are
+registers at 1.5 GHz, and the hash is evaluated in one cycle from the R0
+register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Work
+   * - R0
+     - Ingress register with a two-entry skid buffer. ``req<p>_ready`` is a
+       register output.
+   * - R1
+     - Region select (the address against the boundary and limit registers),
+       both hashes for all four sector addresses, and the request class.
+   * - R2
+     - Split into per-channel commands, join slot allocation, and error beats
+       for malformed requests.
+   * - R3
+     - Per-channel arbitration. Each channel grants up to two commands a cycle
+       from different ports, round-robin, under queue credits and the staging
+       rule below. A split request leaves only when every sibling is granted.
+   * - R4, R5
+     - Transport across the die to the partition's north edge.
+   * - Partition input
+     - Command input registers ``cq0`` and ``cq1``.
+
+Commands granted to one channel in one cycle leave on ``cq0`` (lower port
+index) and ``cq1``. The partition's write staging takes one write a cycle and
+holds a second one in a one-entry buffer. The arbiter therefore tracks the
+occupancy H of that buffer (H' = max(0, H + W - 1), with W the writes granted
+to the channel this cycle) and grants W <= 2 - H. A port presents one request
+at a time to R3, so its commands reach a channel in request order, and the
+partition enters them into their queues in arrival order even when a write's
+data waits in the hold buffer. That keeps one port's requests to one sector in
+order.
+
+Two grants per channel are needed because with one grant a port stalled on a
+busy channel blocks its next request for an idle one. Uniformly hashed
+single-sector traffic then saturates at 0.66 of full rate, and a cycle model
+with two grants reached 0.94.
+
+Partition
+---------
+
+Each partition holds two pseudo-channel command queues, write staging in five
+64x64 register files, the link trainer, the flit builder with its SEC-DED
+encoders, eight request lanes with forwarded clocks, eight return lanes with
+their elastic FIFOs, the realigner and decoders, the outstanding table, and the
+return buffer in another five 64x64 register files. Issue takes one command
+per flit cycle, alternating between the two queues when both can go. A command
+issues when a link tag is free and the credit count covers its sectors
+(popcount of the mask for a read, one for a write). A partial write takes two
+consecutive flits.
+
+Return path and join
+--------------------
+
+Every command carries a 13-bit context through the outstanding table and back
+with each sector: port and tag for a bypassed request, port and slot for a
+joined one. The return buffer keeps one queue of entry indices per response
+port and is read out of order, round-robin among ports that hold a return
+credit, so a busy port never blocks the others. At the top each port has a
+return buffer, from which bypass beats go to the response merge and joined
+sectors go to the join banks.
+
+The join has 256 slots of a 128-byte line, 64 per port. The sibling tracker
+keeps each slot's tag, masks and error state in flip-flops because up to four
+siblings of one slot can arrive in one cycle, and it merges all of a cycle's
+arrivals before it tests for completion. A complete slot goes onto its port's
+drain queue, and the drain emits one beat per requested sector in increasing
+sector order on consecutive cycles. The slot is freed after its last beat is
+accepted. The metadata macro holds only error records, written when a line
+completes with an error, because a single-port macro touched on every line
+would cap joined traffic at half rate.
+
+Sizing parameter and depths
+===========================
+
+``OUTSTANDING`` is the number of sectors a channel may have at its controller.
+It is a package constant, planned at 32 and allowed from 16 to 40. The other
+depths follow from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Quantity
+     - Value
+     - Reason
+   * - Return credits per channel
+     - 32
+     - One per return buffer entry. Issue takes as many as the command has
+       sectors, so every returned sector has an entry waiting.
+   * - Return buffer entries in use
+     - 32 of 64
+     - Equal to the credits. The macro word is 320 bits, enough for 256 data
+       bits, context, sector, status and link tag.
+   * - Pseudo-channel queue depth
+     - 16
+     - OUTSTANDING/2 per queue, 32 per channel. The queue credit loop (grant at
+       R3, R4, R5, input register, queue write, issue, ``cq_credit`` register,
+       back at R3) is about eight cycles, so one busy queue covers it twice and
+       two cover it four times.
+   * - Write staging entries in use
+     - 32 of 64
+     - A staged write also holds a queue entry until its data has left, so
+       staging never holds more writes than the queues hold commands.
+   * - Link tags
+     - 64
+     - Six bits. Every outstanding command holds at least one credit, so tags
+       cannot run out before credits while OUTSTANDING is at most 64.
+
+Credit loop
+-----------
+
+The credit loop runs from a command flit leaving the partition to the return
+buffer entry of its last sector being read out to the top. With the controller
+at its nominal latency of 12 cycles it is 24 fclk cycles. The partition's own
+share is the other 12 (launch, the rx FIFO crossing, realignment, decoding, the
+outstanding table, the return buffer write and its read). A channel therefore
+runs at min(1, OUTSTANDING/24) sectors a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - OUTSTANDING
+     - Rate (sectors per cycle)
+     - Controller latency that still gives full rate
+   * - 16
+     - 0.67
+     - none
+   * - 24
+     - 1.0
+     - 12 cycles
+   * - 32 (planned)
+     - 1.0
+     - up to 20 cycles
+
+At 32 we keep eight sectors of margin, enough for a controller that answers
+eight cycles late. At 16 the block runs at two thirds of full rate and loses
+about a tenth of its cells. Full rate is one sector per channel per cycle,
+which is 32 bytes x 1.5 GHz x 4 channels = 192 GB/s. The sustained workload
+run (``+test=workload``) measures it.
+
+Return credits and the port return buffer
+-----------------------------------------
+
+A partition sends a return for port p only while it holds one of that port's
+``RET_CREDITS`` = 3 credits, and the top hands a credit back on ``cr_credit``
+when the entry is freed. Each port's return buffer at the top therefore has
+``PORT_RET_DEPTH`` = 4 x 3 = 12 entries, enough for all four partitions to send
+to one port at once with no overflow.
+
+The return credit loop is planned at about six cycles (partition output
+register, top input register, buffer write, earliest read, ``cr_credit``
+register, partition input register). A port takes at most one beat a cycle in
+all, so with uniform hashing each (partition, port) pair carries a quarter of
+a beat per cycle, which needs 1.5 credits over the loop. Three credits cover
+that twice over and absorb short bursts from one channel.
+
+Link
+====
+
+Flit formats and check bits
+---------------------------
+
+A request flit is eight lanes of 42 bits (336 bits) per fclk cycle and a
+return flit eight lanes of 38 bits (304 bits). Each lane carries a two-bit
+alignment field, which leaves 320 payload bits going out and 288 coming back.
+Header and data have separate extended Hamming (SEC-DED) codes, so a double
+error in a header cannot misdirect a return whose data is fine. For k
+information bits the code needs r check bits with 2^r >= k + r + 1, plus the
+overall parity bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - k
+     - r
+     - Coded bits (k + r + 1)
+   * - Request header (command, pseudo-channel, link tag, 37-bit address)
+     - 47
+     - 6
+     - 54
+   * - Return header (kind, link tag, sector, status)
+     - 12
+     - 5
+     - 18
+   * - Data (either direction)
+     - 256
+     - 9
+     - 266
+
+Going out, 54 + 266 = 320 bits, which fills the eight 40-bit lane payloads
+exactly. Coming back, 18 + 266 = 284 bits fit eight 36-bit payloads (288
+bits), and the four spare bits are zero. A partial write cannot fit one flit
+because its 256 data bits and 32 strobes would need a 298-bit data code and
+then 352 bits with the header. It takes a header flit carrying the strobes and
+then a data flit. Reads and full writes take one flit.
+
+Alignment field and skips
+-------------------------
+
+Normal flits alternate A = 00 and A = 11 on every lane, training flits use 01
+(marker) and 10 (training idle), and the receiver classifies each flit by a
+majority of five lanes or more. One flipped alignment bit on a lane gives an
+odd code, which is counted as a corrected error. Two flipped bits give the
+opposite normal code, which is taken as a lane out of alignment and takes the
+channel down.
+
+The rx clocks are asynchronous to fclk and may run up to 100 ppm fast. A lane
+writes one word per rx cycle whatever it carries, so a fast clock gains one
+word every 10,000 cycles. Each transmitter therefore sends a skip flit once at
+least 4096 flits have passed since its last one, in the first slot with
+nothing else to send, and forces one at 8192. A skip repeats the previous
+normal flit's alignment code, so the realigner recognises it on all lanes
+together. When the eight lane heads hold a skip, the read side pops the skip
+and, in the same fclk cycle, the following word too (a double pop). The skip
+costs no fclk cycle and the FIFO gives back one word. One skip per 8192 flits
+removes 1/8192 = 122 ppm, more than the 100 ppm the rx clock may be fast. A
+slow rx clock needs no help, because the read side simply waits a cycle when a
+lane has no word.
+
+Elastic FIFO depth
+------------------
+
+Each return lane writes its words straight into an eight-word FIFO on its own
+clock, with Gray-coded pointers. A word becomes visible to the fclk read side
+three cycles after it is written (the Gray pointer register on rx_clk, then
+two fclk synchronizer stages), plus up to one cycle of phase. The read side
+pops all eight lanes together, so an early lane holds words while the latest
+lane's word crosses. The depth is set by the most an early lane can hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Contribution (planned)
+     - Words
+   * - Word at the head, being read
+     - 1
+   * - Written but not yet visible (Gray register and two synchronizer stages)
+     - 3
+   * - Phase between rx_clk and fclk
+     - 1
+   * - Lane-to-lane spread, up to one flit
+     - 1
+   * - Drift between skips (100 ppm x 8192 flits = 0.82 words)
+     - 1
+   * - Synchronizer that resolves a cycle late
+     - 1
+   * - Total (``RX_FIFO_DEPTH``)
+     - 8
+
+Join banks
+==========
+
+Join data sits in sixteen single-port 64x256 macros, four per port. Sector s
+of slot index i of port p is in bank (s + i) mod 4 of port p's group, at word
+i. The four sectors of a line are then in four different banks, and two-sector
+lines in consecutive slots use all four banks between them.
+
+.. list-table:: Example for slot index 5 of port 2
+   :header-rows: 1
+
+   * - Sector
+     - Bank of group 2
+     - Word
+   * - 0
+     - 1
+     - 5
+   * - 1
+     - 2
+     - 5
+   * - 2
+     - 3
+     - 5
+   * - 3
+     - 0
+     - 5
+
+A two-sector line with sectors 0 and 1 uses banks 0 and 1 in slot 4, 1 and 2
+in slot 5, 2 and 3 in slot 6, and 3 and 0 in slot 7. Each bank takes one access
+a cycle. A drain read wins over a return, and the losing return waits in a
+one-entry write buffer per bank, from which a drain read can also be served.
+The drain therefore reads one bank per cycle without a gap, and a line's beats
+leave on consecutive cycles.
+
+Bypass latency
+==============
+
+The bound is 9 fclk cycles from the cycle a returned word is at the head of
+its return queue to ``rsp<p>_valid``, with ``rsp<p>_ready`` high and no other
+beat contending. The planned stages are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Level
+     - Cycles (planned)
+   * - Head of the return queue, port choice and read address
+     - partition
+     - 1
+   * - Return buffer read
+     - partition
+     - 1
+   * - Partition output register (``cr_*``)
+     - partition
+     - 1
+   * - Top input register
+     - top
+     - 1
+   * - Transport register
+     - top
+     - 1
+   * - Port return buffer (write, then read)
+     - top
+     - 2
+   * - Response merge
+     - top
+     - 1
+   * - Response output register
+     - top
+     - 1
+   * - Total
+     -
+     - 9
+
+The bypass count is to be checked in ``+test=uniform``. The runs table will
+record the count that the RTL gives.
+
+Clocks, modes and resets
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (SDC name)
+     - Source
+     - Period
+     - Relation
+   * - ``fclk``
+     - pin ``fclk``
+     - 666.67 ps
+     - main
+   * - ``tx_fwd<l>`` (partition), ``ch<c>_tx_fwd<l>`` (top)
+     - generated on ``tx_clk<l>``
+     - 666.67 ps
+     - fclk inverted, rising edge in the middle of the data eye
+   * - ``rx_lane<l>``, ``ch<c>_rx_lane<l>``
+     - pin ``rx_clk<l>``
+     - 666.67 ps
+     - asynchronous to fclk, mesochronous with one another
+   * - ``ring_clk``
+     - pin ``ring_clk``
+     - 5.0 ns
+     - asynchronous
+   * - ``scan_clk``
+     - pin ``scan_clk``
+     - 10.0 ns
+     - shift mode only
+
+There are two modes, ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and
+``shift`` (``test_mode`` = 1, ``scan_en`` = 1). In ``shift`` a clock mux at the
+root of every domain selects ``scan_clk``. These muxes are the top's fclk and
+ring_clk, the same pair in each partition, and one per rx lane.
+
+The crossings are the rx lane FIFOs (Gray pointers), each lane's reset
+handshake, and the ring-to-fclk commit and snapshot handshakes (four-phase
+request and acknowledge). ``fab_rst_n`` resets the fclk domain of both levels
+and, through a handshake per lane, every rx lane domain. ``ring_rst_n`` resets
+the ring domain. Both are asynchronous at the pin and are synchronized into
+each domain and applied synchronously, because ASAP7's scan flip-flops have no
+asynchronous reset. Their minimum lengths and effects are in the Loupe-AIU
+interface document, Resets.
+
+Clock trees
+===========
+
+fclk insertion and skew
+-----------------------
+
+fclk enters at the north centre. The top tree delivers matched edges to the
+four partition fclk pins and to the top's own registers, which are balanced to
+the partitions' mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Value
+   * - Block pin to a partition fclk pin
+     - at most 200 ps
+   * - Partition fclk pin to any flop or macro
+     - at most 400 ps
+   * - Margin to the 640 ps insertion limit
+     - 40 ps
+   * - Skew within a partition
+     - 60 ps
+   * - Spread of the four partition pin arrivals
+     - 20 ps
+   * - Top registers against the partitions' range
+     - 40 ps
+   * - Block-wide skew (60 + 20 + 40)
+     - 120 ps
+
+Request-lane window
+-------------------
+
+Data is launched on fclk's rising edge, and the forwarded clock is the gated
+fclk inverted, so its rising edge comes from fclk's falling edge half a period
+later. The controller needs each bit valid 270 ps before and after that edge.
+Each side of the edge therefore has 333.3 - 270 = 63.3 ps for everything that
+can move data against clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 21 21
+
+   * - Item
+     - Data late (setup), ps
+     - Data early (hold), ps
+   * - Half period less 270 ps
+     - 63.3
+     - 63.3
+   * - fclk uncertainty
+     - 20.0
+     - 8.0
+   * - fclk duty cycle at the pin, 50 +- 1 % (1 % of 666.7 ps)
+     - 6.7
+     - 6.7
+   * - 5 % OCV on the unshared branches (about 110 ps each, one late and one
+       early)
+     - 11.0
+     - 11.0
+   * - Left for the shared tree's rise-to-fall variation and launch skew
+     - 25.6
+     - 37.6
+   * - Rise-to-fall variation, 2 % of a 600 ps shared path (planned
+       allowance for balanced inverter pairs)
+     - 12.0
+     - 12.0
+   * - Left for launch skew (data against clock at the pins)
+     - 13.6
+     - 25.6
+
+The unshared branches start at the leaf buffer from which a lane's launch flops
+and its forwarded-clock gate both hang. The data side is the flop's
+clock-to-output delay and the output cell, and the clock side is the gate, the
+inverter and padding that matches them. Data and clock use identical output
+cells and equal wire lengths.
+
+The shared path runs from the fclk pin to that leaf, up to 600 ps, and carries
+the rising edge that launches data and the falling edge that becomes the
+forwarded clock. If the opposite edges varied independently by 5 % on that path,
+that alone would take 30 ps, more than the 25.6 ps on the setup side. The
+shared path is therefore built from balanced inverter pairs, in which each edge
+passes one pull-down and one pull-up per pair, so a shift between NMOS and PMOS
+strength cancels within the pair and only local mismatch remains. It is also
+kept short, with the fewest stages the insertion and skew budgets allow,
+because that mismatch grows with the number of stages. The lane report applies
+the table above at both corners. It takes the rising and falling arrivals at
+each leaf from the extracted timing, adds the 2 % allowance and the OCV, and
+checks the launch skew against what is left (13.6 ps late, 25.6 ps early).
+That is tighter than the specification's plus or minus 60 ps launch skew,
+which the report also checks together with the 150 ps spread of the eight
+forwarded edges.
+
+Return lane trees
+-----------------
+
+Each rx lane has its own small tree in a cluster at its pins. It is the clock
+mux followed by two levels of SLVT buffers driving the FIFO write side, about
+300 sinks (8 x 38 data flops, the write pointer and the reset handshake). Data
+is captured straight into the FIFO entries, with no separate capture rank. At
+the slow corner the mux is about 46 ps and the two SLVT levels about 44 ps, so
+about 90 ps against the 100 ps insertion limit and 20 ps skew within a lane.
+The insertion limit also protects hold. Data stays valid 180 ps after the
+clock edge at the pins, and the clock reaches the FIFO at most 100 ps later,
+which leaves 80 ps plus the data wire for hold time and uncertainty. The rx
+insertion and skew script checks every lane on the routed partition at every
+corner.
+
+Floorplan
+=========
+
+The die is a rectangle of about 380 x 320 um. Utilization is 64 % at both
+levels, and it fixes the outline at RTL freeze. Partition utilization is cells
+and macros over its core. Top utilization is the top's own cells and macros
+over the core less the partition footprints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Arithmetic
+   * - Partition footprint
+     - 84 x 210 um = 17,640 um²
+   * - Partition macros
+     - 10 x 8.36 x 28.0 um = 2,341 um²
+   * - Partition cells at 64 %
+     - 0.64 x 17,640 - 2,341 = 8,950 um², about 0.15 um² per cell for 60,000
+       cells
+   * - Partition row
+     - 4 x 84 + 3 x 10 = 366 um of the 380 um width
+   * - Top area less partitions
+     - 380 x 320 - 4 x 17,640 = 51,040 um²
+   * - Top macros
+     - 16 x 33.25 x 46.8 + 16.72 x 42.0 = 25,600 um²
+   * - Top cells at 64 %
+     - 0.64 x 51,040 - 25,600 = 7,070 um²
+
+The four partitions sit in a row on the south edge, 10 um apart (the limit is
+12 um), each below its controller's pins, all in the same orientation so that
+they share one abstract. Above them is a band of 110 um for the top.
+
+Inside a partition the request lanes take the west half of the south edge and
+the return lanes the east half, lane 0 furthest west in each half. Each lane's
+pins are together, with its clock pin in the middle of its data pins. The five
+write staging macros form a column on the west side, mirrored (MY) so that
+their pins, on the macro's west edge as drawn, face the logic. The five return
+buffer macros form a column on the east side in R0, pins facing west. The
+command queues and the top interface lie along the north edge. Its roughly
+1,000 pins (two command inputs of 345 signals, returns of 282, credits and
+``chan_idle``) alternate between M3 and M5. ``ring_in`` and ``scan_in`` are on
+the west edge, ``ring_out`` and ``scan_out`` on the east edge.
+
+At the top the crossbar pins (618 per port) are on the north edge, port 0 to
+port 3 from west to east, request pins then response pins within each port,
+with ``fclk`` and ``fab_rst_n`` at the centre. The ring and test pins are on
+the west edge. The lane pins are on the south edge in front of their
+partition, in the partition's own order. The sixteen join data macros form
+four groups, one under each port's pins. Each group is a 2 x 2 block of two
+mirrored pairs (west macro MY, east macro R0) facing a shared pin channel,
+about 75 x 94 um. The metadata macro and the tracker sit in the middle, the
+ingress, hash and response merge in a band under the north pins, and the
+return arbitration in a band above the partitions. The top routes M1 to M7 and
+the partitions M1 to M6.
+
+Power
+=====
+
+Static IR drop is at most 2.5 % per rail across both levels, shared as 1.0 %
+inside a partition and 1.5 % at the top, because the two drops add. Each SRAM
+draws 4 mW at full rate for the analysis (40 mW per partition and 68 mW for
+the top's 17 macros).
+
+Each partition has M1 and M2 rails under its rows, straps on M5 and M6, and its
+supply pins on M6. Nothing of its grid goes above M6. The top has the same
+rails and straps in its own area, M7 straps that land on the partitions' M6
+pins, and a main grid on M8 and M9 fed at modelled bump sites rather than along
+whole straps. The macros connect at their M4 supply pins. The power-grid check
+of each level's sign-off will give the drops.
+
+Scan and clock gating
+=====================
+
+Every flip-flop is scanned. Each partition has eight chains. Each of the top's
+eight chains (``scan_in[i]`` to ``scan_out[i]``) passes through the top's own
+registers and then chain i of partitions 0 to 3 in order. A lockup latch sits
+wherever a chain changes clock tree and at each partition's scan outputs. No
+chain ends on a synchronizer's first stage. The scan shift simulation runs
+every chain.
+
+Clock gates are ``ICGx2`` cells behind the ``clock_gate`` wrapper, with the
+test enable on ``scan_en``. Each forwarded clock is a gate on fclk followed by
+the ``clock_inv`` inverter. Wide data registers that load under an enable (the
+skid buffers, pipeline data, return buffer entries and bank write buffers) are
+gated too.
+
+Size
+====
+
+The estimates are about 60,000 cells per partition and 35,000 of the top's
+own, 275,000 in all, with 57 macros (16 join data, 1 join metadata, and 10 per
+partition). The counts at first synthesis will be recorded in the runs table.
+The main storage in flip-flops, from the widths above, is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 25 20
+
+   * - Storage
+     - Arithmetic
+     - Flip-flops
+   * - Top: port return buffers
+     - 4 x 12 x 281
+     - 13,488
+   * - Top: R0 to R3 per port, with skid buffer
+     - 4 x 6 x about 330
+     - about 7,900
+   * - Top: R4 and R5 per channel, two commands
+     - 4 x 2 x 2 x 344
+     - 5,504
+   * - Top: join bank write buffers
+     - 16 x about 262
+     - about 4,200
+   * - Partition: return lane FIFOs
+     - 8 x 8 x 38
+     - 2,432
+   * - Partition: command queues
+     - 32 x 62
+     - 1,984
+   * - Partition: command inputs and hold buffer
+     - 3 x about 345
+     - about 1,000
+
+The top's storage alone comes to more than 30,000 flip-flops before the tracker
+and control logic, so its 35,000-cell estimate is likely low. At 0.36 um² per
+scan flip-flop (``SDFHx1``) those registers take about 11,300 um², more than the
+7,070 um² that the first outline leaves for the top's cells, so we expect the
+die to grow when utilization fixes it at RTL freeze. First synthesis will
+settle the count against the 110,000 cells per level that sign-off fits.
