@@ -18,6 +18,7 @@ module aiu_chan_cmd_queue
   input  logic [1:0][12:0] push_ctx,
   input  logic [1:0][INDEX_BITS-1:0] push_index,
   output logic [SLOT_BITS-1:0] tail,
+  output logic [SLOT_BITS-1:0] tail_after,
 
   // late staging of a held write
   input  logic mark_staged,
@@ -38,100 +39,166 @@ module aiu_chan_cmd_queue
   output logic empty
 );
 
-  logic [QUEUE_DEPTH-1:0] write;
-  logic [QUEUE_DEPTH-1:0] partial;
+  typedef struct packed {
+    logic write;
+    logic partial;
+    logic [36:0] addr;
+    logic [3:0] mask;
+    logic [12:0] ctx;
+    logic [INDEX_BITS-1:0] index;
+    logic [2:0] sectors;
+  } entry_t;
+
+  entry_t [QUEUE_DEPTH-1:0] entries;
   logic [QUEUE_DEPTH-1:0] staged;
-  logic [QUEUE_DEPTH-1:0][36:0] addr;
-  logic [QUEUE_DEPTH-1:0][3:0] mask;
-  logic [QUEUE_DEPTH-1:0][12:0] ctx;
-  logic [QUEUE_DEPTH-1:0][INDEX_BITS-1:0] index;
-  logic [QUEUE_DEPTH-1:0][2:0] sectors;
 
   logic [SLOT_BITS-1:0] head;
+  logic [SLOT_BITS-1:0] head_after;
   logic [SLOT_BITS:0] count;
+  logic [SLOT_BITS:0] count_stay;
+  logic [SLOT_BITS:0] count_pop;
   logic [1:0][SLOT_BITS-1:0] slot;
   logic [1:0] enter;
-  logic [1:0][2:0] push_sectors;
+  logic [1:0] source;
+  entry_t [1:0] incoming;
+
+  entry_t out;
+  logic out_staged;
+  entry_t out_stay;
+  entry_t out_advance;
+  logic staged_stay;
+  logic staged_advance;
 
   // a lone push[1] takes the first free slot
   assign enter[0] = push[0] | push[1];
   assign enter[1] = push[0] & push[1];
+  assign source[0] = !push[0];
+  assign source[1] = 1'b1;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      push_sectors[k] = push_write[k] ? 3'd1 : 3'(push_mask[k][0]) + 3'(push_mask[k][1]) + 3'(push_mask[k][2]) + 3'(push_mask[k][3]);
+      incoming[k].write = push_write[source[k]];
+      incoming[k].partial = push_partial[source[k]];
+      incoming[k].addr = push_addr[source[k]];
+      incoming[k].mask = push_mask[source[k]];
+      incoming[k].ctx = push_ctx[source[k]];
+      incoming[k].index = push_index[source[k]];
+      if (push_write[source[k]]) begin
+        incoming[k].sectors = 3'd1;
+      end else begin
+        incoming[k].sectors = 3'(push_mask[source[k]][0]) + 3'(push_mask[source[k]][1])
+            + 3'(push_mask[source[k]][2]) + 3'(push_mask[source[k]][3]);
+      end
     end
   end
 
   assign slot[0] = tail;
-  assign slot[1] = tail + SLOT_BITS'(1);
+  assign slot[1] = tail_after;
 
   // entry storage
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
       if (enter[k]) begin
-        if (k == 0 && !push[0]) begin
-          write[slot[k]] <= push_write[1];
-          partial[slot[k]] <= push_partial[1];
-          addr[slot[k]] <= push_addr[1];
-          mask[slot[k]] <= push_mask[1];
-          ctx[slot[k]] <= push_ctx[1];
-          index[slot[k]] <= push_index[1];
-          sectors[slot[k]] <= push_sectors[1];
-        end else begin
-          write[slot[k]] <= push_write[k];
-          partial[slot[k]] <= push_partial[k];
-          addr[slot[k]] <= push_addr[k];
-          mask[slot[k]] <= push_mask[k];
-          ctx[slot[k]] <= push_ctx[k];
-          index[slot[k]] <= push_index[k];
-          sectors[slot[k]] <= push_sectors[k];
-        end
+        entries[slot[k]] <= incoming[k];
+        staged[slot[k]] <= push_staged[source[k]];
       end
     end
-  end
-
-  // staged flags
-  always_ff @(posedge clk) begin
     if (mark_staged) begin
       staged[mark_slot] <= 1'b1;
-    end
-    if (enter[0]) begin
-      staged[slot[0]] <= push[0] ? push_staged[0] : push_staged[1];
-    end
-    if (enter[1]) begin
-      staged[slot[1]] <= push_staged[1];
     end
   end
 
   // pointers
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      head <= '0;
-      tail <= '0;
-      count <= '0;
+  always_comb begin
+    if (enter[1]) begin
+      count_stay = count + (SLOT_BITS + 1)'(2);
+      count_pop = count + (SLOT_BITS + 1)'(1);
+    end else if (enter[0]) begin
+      count_stay = count + (SLOT_BITS + 1)'(1);
+      count_pop = count;
     end else begin
-      head <= head + SLOT_BITS'(pop);
-      tail <= tail + SLOT_BITS'(enter[0]) + SLOT_BITS'(enter[1]);
-      count <= count + (SLOT_BITS + 1)'(enter[0]) + (SLOT_BITS + 1)'(enter[1]) - (SLOT_BITS + 1)'(pop);
+      count_stay = count;
+      count_pop = count - (SLOT_BITS + 1)'(1);
     end
   end
 
-  // head entry
-  assign head_valid = count != '0;
-  assign head_write = write[head];
-  assign head_partial = partial[head];
-  assign head_staged = staged[head];
-  assign head_addr = addr[head];
-  assign head_mask = mask[head];
-  assign head_ctx = ctx[head];
-  assign head_index = index[head];
-  assign head_sectors = sectors[head];
-  assign empty = count == '0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head <= '0;
+      head_after <= SLOT_BITS'(1);
+      tail <= '0;
+      tail_after <= SLOT_BITS'(1);
+      count <= '0;
+      head_valid <= 1'b0;
+    end else begin
+      if (pop) begin
+        head <= head_after;
+        head_after <= head_after + SLOT_BITS'(1);
+        count <= count_pop;
+        head_valid <= count_pop != '0;
+      end else begin
+        count <= count_stay;
+        head_valid <= count_stay != '0;
+      end
+      if (enter[1]) begin
+        tail <= tail_after + SLOT_BITS'(1);
+        tail_after <= tail_after + SLOT_BITS'(2);
+      end else if (enter[0]) begin
+        tail <= tail_after;
+        tail_after <= tail_after + SLOT_BITS'(1);
+      end
+    end
+  end
+
+  // The head entry is kept in its own register so that issue starts from flops.
+  // Both candidates for the next head are formed ahead of pop, including an
+  // entry being written this cycle.
+  always_comb begin
+    out_stay = out;
+    out_advance = entries[head_after];
+    staged_stay = out_staged;
+    staged_advance = staged[head_after];
+    for (int k = 0; k < 2; k++) begin
+      if (enter[k] && slot[k] == head) begin
+        out_stay = incoming[k];
+        staged_stay = push_staged[source[k]];
+      end
+      if (enter[k] && slot[k] == head_after) begin
+        out_advance = incoming[k];
+        staged_advance = push_staged[source[k]];
+      end
+    end
+    if (mark_staged && mark_slot == head) begin
+      staged_stay = 1'b1;
+    end
+    if (mark_staged && mark_slot == head_after) begin
+      staged_advance = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      out <= out_advance;
+      out_staged <= staged_advance;
+    end else begin
+      out <= out_stay;
+      out_staged <= staged_stay;
+    end
+  end
+
+  assign head_write = out.write;
+  assign head_partial = out.partial;
+  assign head_staged = out_staged;
+  assign head_addr = out.addr;
+  assign head_mask = out.mask;
+  assign head_ctx = out.ctx;
+  assign head_index = out.index;
+  assign head_sectors = out.sectors;
+  assign empty = !head_valid;
 
   // the top holds a credit for every entry
   assert property (@(posedge clk) disable iff (rst)
-      count + (SLOT_BITS + 1)'(enter[0]) + (SLOT_BITS + 1)'(enter[1]) - (SLOT_BITS + 1)'(pop) <= (SLOT_BITS + 1)'(QUEUE_DEPTH))
+      count_stay - (SLOT_BITS + 1)'(pop) <= (SLOT_BITS + 1)'(QUEUE_DEPTH))
     else $error("command queue overflow");
   assert property (@(posedge clk) disable iff (rst) pop |-> head_valid)
     else $error("command queue popped while empty");
