@@ -1,0 +1,197 @@
+// Outstanding table by link tag, with the free-tag choice, the return credit count and the channel-down flush.
+// Each entry holds the context, the write flag and the sectors still pending. A return from the link
+// clears its sector and frees the tag once nothing is pending, and a return that matches no pending
+// sector is a protocol error. After a channel down the table is walked once, one tag and sector a cycle
+// (128 cycles), and every pending sector is answered from the table's own context.
+module aiu_chan_ot
+  import aiu_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+
+  // issue side
+  output logic tag_free,
+  output logic [5:0] tag_id,
+  output logic [6:0] credits,
+  input  logic issue_valid,
+  input  logic [5:0] issue_tag,
+  input  logic [12:0] issue_ctx,
+  input  logic issue_write,
+  input  logic [3:0] issue_mask,
+  input  logic [2:0] issue_sectors,
+
+  // returns from the link
+  input  logic return_valid,
+  input  logic [1:0] return_kind,
+  input  logic [5:0] return_tag,
+  input  logic [1:0] return_sector,
+  output logic protocol_error,
+
+  // channel down
+  input  logic chan_down,
+  output logic flush_busy,
+
+  // answers for the return buffer
+  output logic answer_valid,
+  output logic answer_flush,
+  output logic [12:0] answer_ctx,
+  output logic [1:0] answer_sector,
+  output logic answer_write,
+  output logic [5:0] answer_tag,
+
+  input  logic entry_read,
+  output logic [5:0] tags_in_use
+);
+
+  localparam int TAGS = OUTSTANDING;
+  localparam int TW = $clog2(TAGS);
+
+  logic [TAGS-1:0] busy;
+  logic [TAGS-1:0][12:0] ctx_table;
+  logic [TAGS-1:0] write_table;
+  logic [TAGS-1:0][3:0] pending_table;
+
+  // lowest clear bit
+  function automatic logic [TW:0] first_free(logic [TAGS-1:0] used);
+    logic [TW:0] result;
+    result = '0;
+    for (int t = TAGS - 1; t >= 0; t--) begin
+      if (!used[t]) begin
+        result = {1'b1, TW'(t)};
+      end
+    end
+    return result;
+  endfunction
+
+  // lookup, shared by returns and the flush walk
+  logic flushing;
+  logic [TW-1:0] flush_tag;
+  logic [1:0] flush_sector;
+  logic [TW-1:0] lookup_tag;
+  logic in_range;
+  logic entry_busy;
+  logic [3:0] entry_pending;
+  logic [1:0] sector;
+  logic hit;
+  logic answer;
+  logic [3:0] remaining;
+  logic release_tag;
+
+  assign lookup_tag = flushing ? flush_tag : return_tag[TW-1:0];
+  assign in_range = flushing || return_tag < 6'(TAGS);
+  assign entry_busy = busy[lookup_tag];
+  assign entry_pending = pending_table[lookup_tag];
+
+  assign sector = flushing ? flush_sector : return_sector;
+  assign hit = in_range && entry_busy && entry_pending[sector];
+  assign protocol_error = return_valid && !flushing && (return_kind == 2'd3 || !hit);
+  assign answer = hit && (flushing || (return_valid && return_kind != 2'd3));
+  assign remaining = entry_pending & ~(4'b0001 << sector);
+  assign release_tag = answer && remaining == 4'b0000;
+
+  // table
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= '0;
+    end else begin
+      if (release_tag) begin
+        busy[lookup_tag] <= 1'b0;
+      end
+      if (issue_valid) begin
+        busy[issue_tag[TW-1:0]] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (answer) begin
+      pending_table[lookup_tag] <= remaining;
+    end
+    if (issue_valid) begin
+      ctx_table[issue_tag[TW-1:0]] <= issue_ctx;
+      write_table[issue_tag[TW-1:0]] <= issue_write;
+      pending_table[issue_tag[TW-1:0]] <= issue_mask;
+    end
+  end
+
+  // flush walk
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flushing <= 1'b0;
+      flush_tag <= '0;
+      flush_sector <= '0;
+    end else if (!flushing) begin
+      flushing <= chan_down;
+      flush_tag <= '0;
+      flush_sector <= '0;
+    end else begin
+      flushing <= !(flush_tag == TW'(TAGS - 1) && flush_sector == 2'd3);
+      {flush_tag, flush_sector} <= {flush_tag, flush_sector} + 1'b1;
+    end
+  end
+
+  assign flush_busy = flushing || chan_down;
+
+  // answer register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      answer_valid <= 1'b0;
+    end else begin
+      answer_valid <= answer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    answer_flush <= flushing;
+    answer_ctx <= ctx_table[lookup_tag];
+    answer_write <= write_table[lookup_tag];
+    answer_sector <= sector;
+    answer_tag <= 6'(lookup_tag);
+  end
+
+  // free tag for the next issue
+  // The choice is made a cycle ahead from the registered busy bits. When the
+  // offered tag is taken this cycle, the next one is chosen with it marked busy.
+  logic [TW:0] choice_idle;
+  logic [TW:0] choice_taken;
+  logic [TAGS-1:0] offered;
+
+  assign offered = TAGS'(1) << tag_id[TW-1:0];
+  assign choice_idle = first_free(busy);
+  assign choice_taken = first_free(busy | offered);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_free <= 1'b0;
+      tag_id <= '0;
+    end else if (issue_valid) begin
+      tag_free <= choice_taken[TW];
+      tag_id <= 6'(choice_taken[TW-1:0]);
+    end else begin
+      tag_free <= choice_idle[TW];
+      tag_id <= 6'(choice_idle[TW-1:0]);
+    end
+  end
+
+  // credits and tags in use
+  // A freed tag is counted a cycle late to keep the count off the lookup path.
+  logic released;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credits <= 7'(OUTSTANDING);
+      released <= 1'b0;
+      tags_in_use <= '0;
+    end else begin
+      credits <= credits - (issue_valid ? {4'b0000, issue_sectors} : 7'd0) + {6'd0, entry_read};
+      released <= release_tag;
+      tags_in_use <= tags_in_use + {5'd0, issue_valid} - {5'd0, released};
+    end
+  end
+
+  // issue rules
+  assert property (@(posedge clk) disable iff (rst) issue_valid |-> tag_free && issue_tag == tag_id);
+  assert property (@(posedge clk) disable iff (rst) issue_valid |-> 7'(issue_sectors) <= credits);
+  assert property (@(posedge clk) disable iff (rst) issue_valid |-> !flushing);
+
+endmodule
