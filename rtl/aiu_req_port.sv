@@ -3,7 +3,7 @@
 // flop), hash and classify it in R1, and turn it into one command per channel in R2, where a
 // joined read also gets its slot. R2 is a two-entry queue read by a registered pointer, so the
 // late grants never reach R1 or R0. Write data waits in a five-entry store from acceptance
-// until its grant and is copied with the R2 head into the per-port R3 copy.
+// until R4 reads it, a cycle after the grant.
 module aiu_req_port
   import aiu_pkg::*;
 #(
@@ -90,7 +90,7 @@ module aiu_req_port
       return 2'd0;
   endfunction
 
-  // Written bit by bit on purpose, apart from the reduction used in the datapath.
+  // Reference for the route check, written bit by bit rather than as a reduction
   function automatic logic [2:0] reference_route(input cfg_t config_value, input logic [39:2] address,
                                                  input logic [1:0] sector);
     logic [39:0] sector_address;
@@ -265,8 +265,6 @@ module aiu_req_port
   logic [5:0] slot_pick;
   logic slot_take;
 
-  assign slot_any = |slot_free;
-
   always_comb begin
     slot_pick = 6'd0;
     for (int i = 63; i >= 0; i--) begin
@@ -276,6 +274,34 @@ module aiu_req_port
   end
 
   assign slot_take = r1_leave & r1_joined;
+
+  // slot_any is kept in a flop, because it gates the whole R1 to R0 stall path.
+  logic [63:0] free_one;
+  logic [63:0] free_two;
+  logic slot_any_after_take;
+
+  // Two or more free slots
+  always_comb begin
+    free_one = slot_free;
+    free_two = 64'd0;
+    for (int width = 32; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        free_two[i] = free_two[2 * i] | free_two[2 * i + 1] | (free_one[2 * i] & free_one[2 * i + 1]);
+        free_one[i] = free_one[2 * i] | free_one[2 * i + 1];
+      end
+    end
+  end
+
+  assign slot_any_after_take = free_two[0];
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      slot_any <= 1'b1;
+    else if (slot_take)
+      slot_any <= slot_any_after_take | free_valid;
+    else
+      slot_any <= slot_any | free_valid;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -344,13 +370,6 @@ module aiu_req_port
   assign head_valid = r2_valid[r2_head];
   assign r1_leave = r1_valid & ~(&r2_valid) & (~r1_joined | slot_any);
 
-  always_comb begin
-    if (head.error)
-      head_done = head_valid & lerr_ready;
-    else
-      head_done = head_valid & ~(|(head.want & ~grant));
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       r2_valid <= 2'b00;
@@ -369,20 +388,54 @@ module aiu_req_port
   end
 
   always_ff @(posedge clk) begin
-    r2[r2_head].want <= head.want & ~grant;
     if (r1_leave)
       r2[r2_tail] <= fresh;
   end
 
-  // Arbiter requests
+  // Arbiter requests of the head
+  // These copy the head's channels, pc and write into their own flops, so that the arbiters start
+  // from registers rather than from the head multiplexer. request drops each channel as it is granted.
+  entry_t following;
+  logic following_valid;
+
   always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      request[c] = head_valid & ~head.error & head.want[c];
-      request_pc[c] = head.pc[c];
+    following = r2[~r2_head];
+    following_valid = r2_valid[~r2_head];
+    if (head_done & ~following_valid) begin
+      following = fresh;
+      following_valid = r1_leave;
+    end else if (~head_valid) begin
+      following = fresh;
+      following_valid = r1_leave;
     end
   end
 
-  assign request_write = head.write;
+  always_comb begin
+    if (head.error)
+      head_done = head_valid & lerr_ready;
+    else
+      head_done = head_valid & ~(|(request & ~grant));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request <= 4'b0000;
+    end else if (head_done | ~head_valid) begin
+      if (following_valid & ~following.error)
+        request <= following.want;
+      else
+        request <= 4'b0000;
+    end else begin
+      request <= request & ~grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_done | ~head_valid) begin
+      request_pc <= following.pc;
+      request_write <= following.write;
+    end
+  end
 
   // Local error beats
   assign lerr_valid = head_valid & head.error;
@@ -391,6 +444,8 @@ module aiu_req_port
   assign lerr_sector = head.error_sector;
 
   // R3 copy of the head
+  logic [2:0] copy_index;
+
   always_ff @(posedge clk) begin
     copy_write <= head.write;
     copy_address <= head.address;
@@ -398,9 +453,13 @@ module aiu_req_port
     copy_pc <= head.pc;
     copy_low <= head.low;
     copy_sectors <= head.sectors;
-    copy_wdata <= store_wdata[head.index];
-    copy_wstrb <= store_wstrb[head.index];
+    copy_index <= head.index;
   end
+
+  // R4 reads the store entry a cycle after the grant, from R3's index. The entry can be written
+  // again at the end of that cycle at the earliest, which the R4 flops sample before the write.
+  assign copy_wdata = store_wdata[copy_index];
+  assign copy_wstrb = store_wstrb[copy_index];
 
   assign idle = ~r0_valid & ~skid_valid & ~r1_valid & ~(|r2_valid) & (&slot_free);
 
@@ -413,8 +472,14 @@ module aiu_req_port
   address_matches_r0: assert property (@(posedge clk) disable iff (rst)
     (r0_valid & r1_ready) |=> r1_address == $past(r0.address[39:5]));
 
+  request_matches_head: assert property (@(posedge clk) disable iff (rst)
+    head_valid & ~head.error |-> (request & ~head.want) == 4'b0000 & request_pc == head.pc & request_write == head.write);
+
   slot_freed_once: assert property (@(posedge clk) disable iff (rst)
     free_valid |-> ~slot_free[free_slot]);
+
+  slot_any_matches: assert property (@(posedge clk) disable iff (rst)
+    slot_any == (|slot_free));
 
   skid_not_overrun: assert property (@(posedge clk) disable iff (rst)
     accepted |-> ~(r0_valid & skid_valid));
