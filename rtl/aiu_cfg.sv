@@ -23,6 +23,16 @@ module aiu_cfg
   input  logic [63:0] stat_data
 );
 
+  // Assertions wait for the first reset, because registers start at random.
+  // Nothing reads this flag outside the checks, so synthesis drops it.
+  logic checks_on_ring_rst = 1'b0;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      checks_on_ring_rst <= 1'b1;
+    end
+  end
+
   localparam logic [1:0] STATUS_NONE = 2'd0;
   localparam logic [1:0] STATUS_ACCEPTED = 2'd1;
   localparam logic [1:0] STATUS_BUSY = 2'd2;
@@ -312,7 +322,7 @@ module aiu_cfg
   assign snap_data = own_ack ? own_data : stat_data;
 
   // Checks
-  shadows_held_while_pending: assert property (@(posedge ring_clk) disable iff (ring_rst)
+  shadows_held_while_pending: assert property (@(posedge ring_clk) disable iff (ring_rst || !checks_on_ring_rst)
     (reg_write & (reg_addr <= COMMIT)) |-> ~commit_request);
 
 endmodule

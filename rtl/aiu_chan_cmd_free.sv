@@ -15,6 +15,16 @@ module aiu_chan_cmd_free
   output logic all_free
 );
 
+  // Assertions wait for the first reset, because registers start at random.
+  // Nothing reads this flag outside the checks, so synthesis drops it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   logic [STAGE_ENTRIES-1:0] free;
   logic [STAGE_ENTRIES-1:0] taken;
   logic [STAGE_ENTRIES-1:0] released;
@@ -64,11 +74,11 @@ module aiu_chan_cmd_free
   assign all_free = &free;
 
   // the top's queue credits bound the writes in flight
-  assert property (@(posedge clk) disable iff (rst) take_low |-> free[low_index])
+  assert property (@(posedge clk) disable iff (rst || !checks_on) take_low |-> free[low_index])
     else $error("staging free list empty");
-  assert property (@(posedge clk) disable iff (rst) take_high |-> free[high_index] && high_index != low_index)
+  assert property (@(posedge clk) disable iff (rst || !checks_on) take_high |-> free[high_index] && high_index != low_index)
     else $error("staging free list has no second entry");
-  assert property (@(posedge clk) disable iff (rst) release_valid |-> !free[release_index])
+  assert property (@(posedge clk) disable iff (rst || !checks_on) release_valid |-> !free[release_index])
     else $error("staging entry released twice");
 
 endmodule

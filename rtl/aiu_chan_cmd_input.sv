@@ -50,6 +50,16 @@ module aiu_chan_cmd_input
   output logic empty
 );
 
+  // Assertions wait for the first reset, because registers start at random.
+  // Nothing reads this flag outside the checks, so synthesis drops it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   logic [1:0] in_valid;
   cmd_t [1:0] in_cmd;
   logic [1:0][255:0] in_wdata;
@@ -164,7 +174,7 @@ module aiu_chan_cmd_input
   assign empty = !in_valid[0] & !in_valid[1] & !hold_valid;
 
   // the top grants no more writes than staging and the hold buffer can take
-  assert property (@(posedge clk) disable iff (rst) !(hold_valid && is_write[0] && is_write[1]))
+  assert property (@(posedge clk) disable iff (rst || !checks_on) !(hold_valid && is_write[0] && is_write[1]))
     else $error("hold buffer overflow");
 
 endmodule

@@ -39,6 +39,16 @@ module aiu_chan_cmd_queue
   output logic empty
 );
 
+  // Assertions wait for the first reset, because registers start at random.
+  // Nothing reads this flag outside the checks, so synthesis drops it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   typedef struct packed {
     logic write;
     logic partial;
@@ -197,12 +207,12 @@ module aiu_chan_cmd_queue
   assign empty = !head_valid;
 
   // the top holds a credit for every entry
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
       count_stay - (SLOT_BITS + 1)'(pop) <= (SLOT_BITS + 1)'(QUEUE_DEPTH))
     else $error("command queue overflow");
-  assert property (@(posedge clk) disable iff (rst) pop |-> head_valid)
+  assert property (@(posedge clk) disable iff (rst || !checks_on) pop |-> head_valid)
     else $error("command queue popped while empty");
-  assert property (@(posedge clk) disable iff (rst) mark_staged |-> !(enter[0] && slot[0] == mark_slot) && !(enter[1] && slot[1] == mark_slot))
+  assert property (@(posedge clk) disable iff (rst || !checks_on) mark_staged |-> !(enter[0] && slot[0] == mark_slot) && !(enter[1] && slot[1] == mark_slot))
     else $error("staged mark on an entering slot");
 
 endmodule

@@ -61,6 +61,16 @@ module aiu_chan_flit_issue
   output logic slot_is_locked
 );
 
+  // Assertions wait for the first reset, because registers start at random.
+  // Nothing reads this flag outside the checks, so synthesis drops it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   logic second_half;
   logic [INDEX_BITS-1:0] second_index;
   logic last_pc;
@@ -197,9 +207,9 @@ module aiu_chan_flit_issue
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) !(skip_force && second_half))
+  assert property (@(posedge clk) disable iff (rst || !checks_on) !(skip_force && second_half))
     else $error("forced skip collides with a partial write");
-  assert property (@(posedge clk) disable iff (rst) skip_count <= COUNT_BITS'(SKIP_FORCE))
+  assert property (@(posedge clk) disable iff (rst || !checks_on) skip_count <= COUNT_BITS'(SKIP_FORCE))
     else $error("skip overdue");
 
 endmodule

@@ -43,6 +43,16 @@ module aiu_chan_ot
   output logic [5:0] tags_in_use
 );
 
+  // Assertions wait for the first reset, because registers start at random.
+  // Nothing reads this flag outside the checks, so synthesis drops it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   localparam int TAGS = OUTSTANDING;
   localparam int TW = $clog2(TAGS);
 
@@ -190,8 +200,8 @@ module aiu_chan_ot
   end
 
   // issue rules
-  assert property (@(posedge clk) disable iff (rst) issue_valid |-> tag_free && issue_tag == tag_id);
-  assert property (@(posedge clk) disable iff (rst) issue_valid |-> 7'(issue_sectors) <= credits);
-  assert property (@(posedge clk) disable iff (rst) issue_valid |-> !flushing);
+  assert property (@(posedge clk) disable iff (rst || !checks_on) issue_valid |-> tag_free && issue_tag == tag_id);
+  assert property (@(posedge clk) disable iff (rst || !checks_on) issue_valid |-> 7'(issue_sectors) <= credits);
+  assert property (@(posedge clk) disable iff (rst || !checks_on) issue_valid |-> !flushing);
 
 endmodule

@@ -17,6 +17,16 @@ module aiu_chan_rbuf
   output logic empty
 );
 
+  // Assertions wait for the first reset, because registers start at random.
+  // Nothing reads this flag outside the checks, so synthesis drops it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   localparam int ENTRIES = OUTSTANDING;
   localparam int EW = $clog2(ENTRIES);
   localparam int CW = $clog2(RET_CREDITS + 1);
@@ -56,7 +66,7 @@ module aiu_chan_rbuf
 
   // The credit count keeps a free entry for every sector in flight, so an
   // arriving return always finds the offered entry free.
-  assert property (@(posedge clk) disable iff (rst) write_valid |-> !used[allocate]);
+  assert property (@(posedge clk) disable iff (rst || !checks_on) write_valid |-> !used[allocate]);
 
   // storage
   logic [SLICES*64-1:0] write_word;
@@ -117,7 +127,7 @@ module aiu_chan_rbuf
       end
     end
 
-    assert property (@(posedge clk) disable iff (rst) cr_credit[p] |-> port_credit[p] != CW'(RET_CREDITS) || grant[p]);
+    assert property (@(posedge clk) disable iff (rst || !checks_on) cr_credit[p] |-> port_credit[p] != CW'(RET_CREDITS) || grant[p]);
   end
 
   // A push links the new entry behind the tail. An empty queue's tail is stale

@@ -19,6 +19,16 @@ module aiu_chan_rx_lane
   output logic [RX_LANE_BITS-1:0] next
 );
 
+  // Assertions wait for the first reset, because registers start at random.
+  // Nothing reads this flag outside the checks, so synthesis drops it.
+  logic checks_on_read_rst = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on_read_rst <= 1'b1;
+    end
+  end
+
   localparam int DEPTH = RX_FIFO_DEPTH;
   localparam int AW = $clog2(DEPTH);
 
@@ -204,6 +214,6 @@ module aiu_chan_rx_lane
   end
 
   // The aligner never takes more words than the window shows.
-  assert property (@(posedge clk) disable iff (read_rst) pop <= held);
+  assert property (@(posedge clk) disable iff (read_rst || !checks_on_read_rst) pop <= held);
 
 endmodule

@@ -44,6 +44,16 @@ module aiu_join_port
   output logic idle
 );
 
+  // Assertions wait for the first reset, because registers start at random.
+  // Nothing reads this flag outside the checks, so synthesis drops it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   localparam int SLOTS = SLOTS_PER_PORT;
   localparam int BANKS = 4;
 
@@ -491,24 +501,24 @@ module aiu_join_port
 
   // checks
   for (genvar b = 0; b < BANKS; b++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst) to_buffer[b] |-> !buffer_valid[b])
+    assert property (@(posedge clk) disable iff (rst || !checks_on) to_buffer[b] |-> !buffer_valid[b])
       else $error("write buffer %0d overwritten", b);
   end
 
-  assert property (@(posedge clk) disable iff (rst) free_valid |-> busy[free_slot])
+  assert property (@(posedge clk) disable iff (rst || !checks_on) free_valid |-> busy[free_slot])
     else $error("slot %0d freed while not busy", free_slot);
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     consume |-> busy[head.slot] && slot_requested[head.slot][head.sector] && !slot_arrived[head.slot][head.sector])
     else $error("sector %0d of slot %0d not expected", head.sector, head.slot);
 
-  assert property (@(posedge clk) disable iff (rst) arrival_valid |-> arrival_ok)
+  assert property (@(posedge clk) disable iff (rst || !checks_on) arrival_valid |-> arrival_ok)
     else $error("arrival queue overflow");
 
-  assert property (@(posedge clk) disable iff (rst) alloc_valid |-> !busy[alloc_slot])
+  assert property (@(posedge clk) disable iff (rst || !checks_on) alloc_valid |-> !busy[alloc_slot])
     else $error("slot %0d allocated while busy", alloc_slot);
 
-  assert property (@(posedge clk) disable iff (rst) record_push |-> records != 2'd2)
+  assert property (@(posedge clk) disable iff (rst || !checks_on) record_push |-> records != 2'd2)
     else $error("error record lost");
 
 endmodule

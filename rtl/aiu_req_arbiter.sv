@@ -22,6 +22,16 @@ module aiu_req_arbiter
   output logic [1:0] select1
 );
 
+  // Assertions wait for the first reset, because registers start at random.
+  // Nothing reads this flag outside the checks, so synthesis drops it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   localparam int CREDIT_BITS = $clog2(QUEUE_DEPTH + 1);
 
   function automatic logic at_least_two(input logic [3:0] bits);
@@ -194,19 +204,19 @@ module aiu_req_arbiter
   end
 
   // Checks
-  credit_in_range: assert property (@(posedge clk) disable iff (rst)
+  credit_in_range: assert property (@(posedge clk) disable iff (rst || !checks_on)
     (credit[0] <= CREDIT_BITS'(QUEUE_DEPTH)) & (credit[1] <= CREDIT_BITS'(QUEUE_DEPTH)));
 
-  write_hold_rule: assert property (@(posedge clk) disable iff (rst)
+  write_hold_rule: assert property (@(posedge clk) disable iff (rst || !checks_on)
     ~(hold & at_least_two(granted_write)));
 
-  two_grants_at_most: assert property (@(posedge clk) disable iff (rst)
+  two_grants_at_most: assert property (@(posedge clk) disable iff (rst || !checks_on)
     $countones(grant) <= 2);
 
-  credit_flags_match: assert property (@(posedge clk) disable iff (rst)
+  credit_flags_match: assert property (@(posedge clk) disable iff (rst || !checks_on)
     (credit_one[0] == (credit[0] != '0)) & (credit_two[1] == (credit[1] > CREDIT_BITS'(1))));
 
-  pointer_one_hot: assert property (@(posedge clk) disable iff (rst)
+  pointer_one_hot: assert property (@(posedge clk) disable iff (rst || !checks_on)
     $onehot(pointer));
 
 endmodule

@@ -54,6 +54,16 @@ module aiu_req_port
   output logic idle
 );
 
+  // Assertions wait for the first reset, because registers start at random.
+  // Nothing reads this flag outside the checks, so synthesis drops it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   localparam int STORE_ENTRIES = 5;
 
   typedef struct packed {
@@ -465,23 +475,23 @@ module aiu_req_port
 
   // Checks
   for (genvar s = 0; s < 4; s++) begin : g_route_check
-    route_matches_hash: assert property (@(posedge clk) disable iff (rst)
+    route_matches_hash: assert property (@(posedge clk) disable iff (rst || !checks_on)
       (r0_valid & r1_ready) |=> r1_route[s] == $past(reference_route(cfg, r0.address, 2'(s))));
   end
 
-  address_matches_r0: assert property (@(posedge clk) disable iff (rst)
+  address_matches_r0: assert property (@(posedge clk) disable iff (rst || !checks_on)
     (r0_valid & r1_ready) |=> r1_address == $past(r0.address[39:5]));
 
-  request_matches_head: assert property (@(posedge clk) disable iff (rst)
+  request_matches_head: assert property (@(posedge clk) disable iff (rst || !checks_on)
     head_valid & ~head.error |-> (request & ~head.want) == 4'b0000 & request_pc == head.pc & request_write == head.write);
 
-  slot_freed_once: assert property (@(posedge clk) disable iff (rst)
+  slot_freed_once: assert property (@(posedge clk) disable iff (rst || !checks_on)
     free_valid |-> ~slot_free[free_slot]);
 
-  slot_any_matches: assert property (@(posedge clk) disable iff (rst)
+  slot_any_matches: assert property (@(posedge clk) disable iff (rst || !checks_on)
     slot_any == (|slot_free));
 
-  skid_not_overrun: assert property (@(posedge clk) disable iff (rst)
+  skid_not_overrun: assert property (@(posedge clk) disable iff (rst || !checks_on)
     accepted |-> ~(r0_valid & skid_valid));
 
 endmodule

@@ -45,6 +45,16 @@ module aiu_req_side
   output logic [3:0] accepted
 );
 
+  // Assertions wait for the first reset, because registers start at random.
+  // Nothing reads this flag outside the checks, so synthesis drops it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Ports
   logic [3:0][3:0] port_request;
   logic [3:0][3:0] port_request_pc;
@@ -213,7 +223,7 @@ module aiu_req_side
 
   // Checks
   for (genvar c = 0; c < 4; c++) begin : g_order_check
-    cq1_above_cq0: assert property (@(posedge clk) disable iff (rst)
+    cq1_above_cq0: assert property (@(posedge clk) disable iff (rst || !checks_on)
       select1_valid[c] |-> select0_valid[c] & (select1[c] > select0[c]));
   end
 

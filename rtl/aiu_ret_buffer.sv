@@ -26,6 +26,16 @@ module aiu_ret_buffer
   output logic empty
 );
 
+  // Assertions wait for the first reset, because registers start at random.
+  // Nothing reads this flag outside the checks, so synthesis drops it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   localparam int DEPTH = RET_CREDITS;
 
   ret_t entry [CHANNELS][DEPTH];
@@ -174,7 +184,7 @@ module aiu_ret_buffer
 
   // The partition sends only against a credit, so a full channel is never written.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst) write_valid[c] |-> count[c] != 2'(DEPTH))
+    assert property (@(posedge clk) disable iff (rst || !checks_on) write_valid[c] |-> count[c] != 2'(DEPTH))
       else $error("return buffer overflow on channel %0d", c);
   end
 

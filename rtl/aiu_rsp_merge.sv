@@ -53,6 +53,16 @@ module aiu_rsp_merge
   output logic empty
 );
 
+  // Assertions wait for the first reset, because registers start at random.
+  // Nothing reads this flag outside the checks, so synthesis drops it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   typedef struct packed {
     logic [9:0] tag;
     logic [1:0] sector;
@@ -238,14 +248,14 @@ module aiu_rsp_merge
   assign empty = !d_valid && !o_valid && (in_flight == 3'd0) && !counted;
 
   // checks
-  assert property (@(posedge clk) disable iff (rst) in_flight <= CAPACITY)
+  assert property (@(posedge clk) disable iff (rst || !checks_on) in_flight <= CAPACITY)
     else $error("response merge over capacity");
 
-  assert property (@(posedge clk) disable iff (rst) !(drain_beat && fill))
+  assert property (@(posedge clk) disable iff (rst || !checks_on) !(drain_beat && fill))
     else $error("drain beat and fill in one cycle");
 
   // a line's next beat is waiting as soon as the previous one has left
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     (leave && o_beat.joined && !o_beat.last) |=> (rsp_valid && o_beat.joined && o_beat.index == $past(o_beat.index)))
     else $error("joined line broken at the response port");
 
