@@ -1,0 +1,560 @@
+`timescale 1ns/1ps
+// Memory controller model at the far end of one channel link
+module aiu_ctrl_model
+  import aiu_pkg::*;
+  import aiu_tb_pkg::*;
+#(
+  parameter int CHANNEL = 0
+) (
+  input  logic fclk,
+  input  logic start,
+  input  logic [7:0][41:0] tx_data,
+  input  logic [7:0] tx_clk,
+  output logic [7:0][37:0] rx_data,
+  output logic [7:0] rx_clk,
+  input  ctrl_control_t control,
+  input  ctrl_inject_t inject,
+  output ctrl_status_t status
+);
+
+  localparam int RX_DESKEW = 0;
+  localparam int RX_CHECK = 1;
+  localparam int RX_ALIGNED = 2;
+  localparam int RX_NORMAL = 3;
+
+  localparam int LANE_DEPTH = 128;
+  localparam int OUT_DEPTH = 32;
+  localparam int ANSWER_DEPTH = 512;
+
+  // request lane capture
+  logic [41:0] lane_words [8][LANE_DEPTH];
+  int lane_write [8] = '{default: 0};
+  int lane_read [8] = '{default: 0};
+  logic [7:0] tx_clk_seen = '0;
+
+  // receiver
+  int rx_state = RX_DESKEW;
+  bit rx_aligned = 0;
+  bit peer_locked = 0;
+  bit rx_normal = 0;
+  logic [1:0] expected_align = 2'b00;
+
+  // transmitter
+  bit tx_normal = 0;
+  int group_position = 0;
+  int groups_sent = 0;
+  int locked_groups = 0;
+  bit group_locked = 0;
+  logic [1:0] next_align = 2'b00;
+  logic [1:0] last_align = 2'b00;
+  int since_skip = 0;
+  int flit_seq = 0;
+
+  // answers waiting for their slot
+  longint answer_due [ANSWER_DEPTH];
+  logic [11:0] answer_header [ANSWER_DEPTH];
+  logic [255:0] answer_data [ANSWER_DEPTH];
+  int answer_write = 0;
+  int answer_read = 0;
+  int tag_pending [64] = '{default: 0};
+
+  // storage and the first flit of a partial write
+  logic [255:0] storage [logic [37:0]];
+  bit partial_pending = 0;
+  logic [5:0] partial_tag = '0;
+  logic partial_pc = 0;
+  logic [36:0] partial_address = '0;
+  logic [31:0] partial_strobes = '0;
+
+  // return lanes
+  logic [37:0] out_words [8][OUT_DEPTH];
+  int out_flit [8][OUT_DEPTH];
+  int out_write [8] = '{default: 0};
+  int out_read [8] = '{default: 0};
+  bit lane_started [8] = '{default: 0};
+  bit slip_pending [8] = '{default: 0};
+  logic [37:0] lane_word [8] = '{default: '0};
+  int lane_flit [8] = '{default: -1};
+  longint lane_next_fs [8] = '{default: 0};
+  bit lane_rise_next [8] = '{default: 0};
+  longint base_next_fs = 0;
+
+  // injection
+  int inject_seen = 0;
+  bit flip_armed = 0;
+  bit status_armed = 0;
+  int flip_trigger = 0;
+  logic [303:0] flip_mask = '0;
+  int injected_seq = 0;
+  logic [5:0] injected_ltag = '0;
+  logic [1:0] injected_sector = '0;
+
+  // status
+  int trainings = 0;
+  int commands = 0;
+  longint last_command_fs = 0;
+  int read_flit_seq = -1;
+  longint read_capture_fs = 0;
+  int errors = 0;
+  int skips_sent = 0;
+  int skips_received = 0;
+
+  assign status.link_up = tx_normal && rx_normal;
+  assign status.trainings = trainings;
+  assign status.commands = commands;
+  assign status.last_command_fs = last_command_fs;
+  assign status.injected_seq = injected_seq;
+  assign status.injected_ltag = injected_ltag;
+  assign status.injected_sector = injected_sector;
+  assign status.read_capture_fs = read_capture_fs;
+  assign status.errors = errors;
+  assign status.skips_sent = skips_sent;
+  assign status.skips_received = skips_received;
+
+  function automatic longint now_fs();
+    return now_ps() * 1000;
+  endfunction
+
+  function automatic void report(string message);
+    if (control.quiet)
+      return;
+    errors++;
+    if (errors <= 10)
+      $display("ERROR: controller %0d: %s at %0t ns", CHANNEL, message, $realtime);
+  endfunction
+
+  // Dropping the queue on entering training includes writes: their acknowledgements are never sent.
+  function automatic void enter_training();
+    tx_normal = 0;
+    group_position = 0;
+    groups_sent = 0;
+    locked_groups = 0;
+    group_locked = 0;
+    rx_state = RX_DESKEW;
+    rx_aligned = 0;
+    peer_locked = 0;
+    rx_normal = 0;
+    answer_read = answer_write;
+    partial_pending = 0;
+    for (int t = 0; t < 64; t++)
+      tag_pending[t] = 0;
+    trainings++;
+  endfunction
+
+  // request lanes
+  function automatic int lane_count(int l);
+    return lane_write[l] - lane_read[l];
+  endfunction
+
+  function automatic logic [41:0] lane_head(int l);
+    return lane_words[l][lane_read[l] % LANE_DEPTH];
+  endfunction
+
+  function automatic bit request_marker(logic [41:0] word, int l);
+    return word[41:40] == ALIGN_MARKER && word[38:0] == {3'b101, 4'(l), 32'h5a5a_c3c3};
+  endfunction
+
+  function automatic bit request_training_idle(logic [41:0] word, int l);
+    return word[41:40] == ALIGN_TRAIN_IDLE && word[38:0] == {3'b010, 4'(l), 32'h0};
+  endfunction
+
+  always @(tx_clk) begin
+    logic [7:0] rising;
+    rising = tx_clk & ~tx_clk_seen;
+    tx_clk_seen = tx_clk;
+    for (int l = 0; l < 8; l++) begin
+      if (rising[l] === 1'b1) begin
+        if (lane_count(l) >= LANE_DEPTH) begin
+          report($sformatf("request lane %0d overflows the model", l));
+          lane_read[l]++;
+        end
+        lane_words[l][lane_write[l] % LANE_DEPTH] = tx_data[l];
+        lane_write[l]++;
+      end
+    end
+  end
+
+  // answers
+  function automatic void schedule_answer(logic [1:0] kind, logic [5:0] tag, logic [1:0] sector, logic [255:0] data);
+    int slot;
+    if (answer_write - answer_read >= ANSWER_DEPTH) begin
+      report("answer queue overflows the model");
+      return;
+    end
+    slot = answer_write % ANSWER_DEPTH;
+    answer_due[slot] = now_fs() + CTRL_LATENCY * control.fclk_period_fs;
+    answer_header[slot] = {2'b00, sector, tag, kind};
+    answer_data[slot] = data;
+    answer_write++;
+    tag_pending[tag]++;
+  endfunction
+
+  function automatic logic [255:0] storage_read(logic pc, logic [36:0] address);
+    if (storage.exists({pc, address}))
+      return storage[{pc, address}];
+    return initial_data(2'(CHANNEL), pc, address);
+  endfunction
+
+  function automatic void execute(logic [319:0] payload);
+    logic [255:0] header_info;
+    logic [255:0] data_info;
+    code_status_e header_status;
+    code_status_e data_status;
+    logic [2:0] command;
+    logic pc;
+    logic [5:0] tag;
+    logic [36:0] address;
+    header_status = secded_decode({266'b0, payload[53:0]}, REQ_HEADER_BITS, header_info);
+    data_status = secded_decode({54'b0, payload[319:54]}, REQ_DATA_BITS, data_info);
+    if (header_status == CODE_UNCORRECTABLE) begin
+      report("uncorrectable request header");
+      enter_training();
+      return;
+    end
+    if (header_status != CODE_CLEAN || data_status != CODE_CLEAN)
+      report("request flit with a code error");
+    command = header_info[2:0];
+    pc = header_info[3];
+    tag = header_info[9:4];
+    address = header_info[46:10];
+    if (partial_pending && command != CMD_WRITE_DATA) begin
+      report("partial write header without its data flit");
+      partial_pending = 0;
+    end
+    if (command != CMD_IDLE) begin
+      commands++;
+      last_command_fs = now_fs();
+    end
+    if ((command == CMD_READ || command == CMD_WRITE || command == CMD_WRITE_HEADER) && tag_pending[tag] != 0)
+      report($sformatf("link tag %0d reused while its answers are pending", tag));
+    case (command)
+      CMD_IDLE: begin
+      end
+      CMD_READ: begin
+        if (data_info[3:0] == 0)
+          report("read with an empty mask");
+        for (int s = 0; s < 4; s++)
+          if (data_info[s])
+            schedule_answer(KIND_READ, tag, 2'(s), storage_read(pc, {address[36:2], 2'(s)}));
+      end
+      CMD_WRITE: begin
+        storage[{pc, address}] = data_info;
+        schedule_answer(KIND_WRITE_ACK, tag, address[1:0], '0);
+      end
+      CMD_WRITE_HEADER: begin
+        partial_pending = 1;
+        partial_tag = tag;
+        partial_pc = pc;
+        partial_address = address;
+        partial_strobes = data_info[31:0];
+      end
+      CMD_WRITE_DATA: begin
+        if (!partial_pending || partial_tag != tag || partial_pc != pc || partial_address != address) begin
+          report("write data flit without a matching header");
+        end else begin
+          storage[{pc, address}] = apply_strobes(storage_read(pc, address), data_info, partial_strobes);
+          schedule_answer(KIND_WRITE_ACK, tag, address[1:0], '0);
+        end
+        partial_pending = 0;
+      end
+      default:
+        report($sformatf("reserved command %0d", command));
+    endcase
+  endfunction
+
+  // Votes on the alignment field, as the partition's receiver does.
+  function automatic void receive_normal(logic [7:0][41:0] words);
+    int normal_votes;
+    int skip_votes;
+    int odd_votes;
+    logic [319:0] payload;
+    normal_votes = 0;
+    skip_votes = 0;
+    odd_votes = 0;
+    for (int l = 0; l < 8; l++) begin
+      if (words[l][41:40] == expected_align)
+        normal_votes++;
+      else if (words[l][41:40] == ~expected_align)
+        skip_votes++;
+      else
+        odd_votes++;
+    end
+    if (normal_votes >= 5) begin
+      if (skip_votes > 0) begin
+        report("request lane out of alignment");
+        enter_training();
+        return;
+      end
+      if (odd_votes > 0)
+        report("alignment error on a request lane");
+      expected_align = ~expected_align;
+      for (int l = 0; l < 8; l++)
+        payload[40*l +: 40] = words[l][39:0];
+      execute(payload);
+    end else if (skip_votes >= 5) begin
+      if (normal_votes > 0) begin
+        report("request lane out of alignment in a skip");
+        enter_training();
+        return;
+      end
+      skips_received++;
+    end else if (odd_votes >= 5) begin
+      enter_training();
+    end else begin
+      report("request link alignment lost");
+      enter_training();
+    end
+  endfunction
+
+  function automatic void receive_flit(logic [7:0][41:0] words);
+    int markers;
+    int idles;
+    int zeros;
+    int locked;
+    if (rx_state == RX_NORMAL) begin
+      receive_normal(words);
+      return;
+    end
+    markers = 0;
+    idles = 0;
+    zeros = 0;
+    locked = 0;
+    for (int l = 0; l < 8; l++) begin
+      markers += request_marker(words[l], l);
+      idles += request_training_idle(words[l], l);
+      zeros += words[l][41:40] == ALIGN_EVEN;
+      locked += words[l][39];
+    end
+    if (markers == 8) begin
+      if (locked == 8)
+        peer_locked = 1;
+      if (rx_state == RX_CHECK) begin
+        rx_state = RX_ALIGNED;
+        rx_aligned = 1;
+      end
+    end else if (idles == 8) begin
+    end else if (rx_state == RX_ALIGNED && zeros >= 5) begin
+      rx_state = RX_NORMAL;
+      rx_normal = 1;
+      expected_align = ALIGN_EVEN;
+      receive_normal(words);
+    end else begin
+      rx_state = RX_DESKEW;
+      rx_aligned = 0;
+    end
+  endfunction
+
+  function automatic logic [7:0][41:0] pop_flit();
+    logic [7:0][41:0] words;
+    for (int l = 0; l < 8; l++) begin
+      words[l] = lane_head(l);
+      lane_read[l]++;
+    end
+    return words;
+  endfunction
+
+  function automatic bit flit_ready();
+    for (int l = 0; l < 8; l++)
+      if (lane_count(l) == 0)
+        return 0;
+    return 1;
+  endfunction
+
+  // Deskew: each lane drops words until a marker heads it, then all eight markers leave together.
+  function automatic void receive_step();
+    logic [7:0][41:0] words;
+    int guard;
+    if (rx_state == RX_DESKEW) begin
+      for (int l = 0; l < 8; l++)
+        while (lane_count(l) > 0 && !request_marker(lane_head(l), l))
+          lane_read[l]++;
+      if (!flit_ready())
+        return;
+      words = pop_flit();
+      peer_locked |= words[0][39] & words[1][39] & words[2][39] & words[3][39]
+                   & words[4][39] & words[5][39] & words[6][39] & words[7][39];
+      rx_state = RX_CHECK;
+    end
+    guard = 0;
+    while (flit_ready() && guard < 4 && rx_state != RX_DESKEW) begin
+      receive_flit(pop_flit());
+      guard++;
+    end
+  endfunction
+
+  always @(posedge fclk)
+    if (start)
+      receive_step();
+
+  // transmitter
+  function automatic logic [7:0][37:0] training_flit();
+    logic [7:0][37:0] words;
+    for (int l = 0; l < 8; l++) begin
+      if (group_position == 0)
+        words[l] = {ALIGN_MARKER, group_locked, 3'b101, 4'(l), 28'ha5a_c3c3};
+      else
+        words[l] = {ALIGN_TRAIN_IDLE, group_locked, 3'b010, 4'(l), 28'h0};
+    end
+    return words;
+  endfunction
+
+  function automatic void arm_injection();
+    if (inject.seq == inject_seen)
+      return;
+    inject_seen = inject.seq;
+    if (inject.slip_lane >= 0 && inject.slip_lane < 8)
+      slip_pending[inject.slip_lane] = 1;
+    flip_armed = inject.flip != '0;
+    flip_trigger = inject.trigger;
+    flip_mask = inject.flip;
+    status_armed = inject.status_error;
+    if (!flip_armed && !status_armed)
+      injected_seq = inject_seen;
+  endfunction
+
+  function automatic void transmit_step();
+    logic [7:0][37:0] words;
+    logic [287:0] payload;
+    logic [11:0] header;
+    logic [255:0] data;
+    logic [319:0] header_code;
+    logic [319:0] data_code;
+    bit due;
+    bit send_skip;
+    arm_injection();
+    if (!tx_normal) begin
+      if (group_position == 0)
+        group_locked = rx_aligned;
+      words = training_flit();
+      group_position++;
+      if (group_position == TRAIN_GROUP) begin
+        group_position = 0;
+        groups_sent++;
+        locked_groups += group_locked;
+        if (groups_sent >= TRAIN_MIN_GROUPS && rx_aligned && peer_locked && locked_groups >= 1) begin
+          tx_normal = 1;
+          next_align = ALIGN_EVEN;
+          since_skip = 0;
+        end
+      end
+    end else begin
+      due = answer_read != answer_write && answer_due[answer_read % ANSWER_DEPTH] <= now_fs();
+      send_skip = since_skip >= control.skip_force || (!due && since_skip >= control.skip_interval);
+      if (send_skip) begin
+        for (int l = 0; l < 8; l++)
+          words[l] = {last_align, 36'b0};
+        since_skip = 0;
+        skips_sent++;
+      end else begin
+        header = '0;
+        data = '0;
+        if (due) begin
+          header = answer_header[answer_read % ANSWER_DEPTH];
+          data = answer_data[answer_read % ANSWER_DEPTH];
+          tag_pending[header[7:2]]--;
+          answer_read++;
+          if (status_armed && header[1:0] == KIND_READ) begin
+            header[11:10] = 2'd1;
+            status_armed = 0;
+            injected_seq = inject_seen;
+            injected_ltag = header[7:2];
+            injected_sector = header[9:8];
+          end
+        end
+        header_code = secded_encode({244'b0, header}, RET_HEADER_BITS);
+        data_code = secded_encode(data, RET_DATA_BITS);
+        payload = {4'b0, data_code[265:0], header_code[17:0]};
+        for (int l = 0; l < 8; l++)
+          words[l] = {next_align, payload[36*l +: 36]};
+        last_align = next_align;
+        next_align = ~next_align;
+        since_skip++;
+        if (header[1:0] == KIND_READ) begin
+          read_flit_seq = flit_seq;
+          read_capture_fs = 0;
+        end
+        if (flip_armed && (flip_trigger == TRIGGER_ANY
+                           || (flip_trigger == TRIGGER_READ && header[1:0] == KIND_READ)
+                           || (flip_trigger == TRIGGER_IDLE && header[1:0] == KIND_IDLE))) begin
+          words = words ^ flip_mask;
+          flip_armed = 0;
+          injected_seq = inject_seen;
+          injected_ltag = header[7:2];
+          injected_sector = header[9:8];
+        end
+      end
+    end
+    for (int l = 0; l < 8; l++) begin
+      if (out_write[l] - out_read[l] >= OUT_DEPTH)
+        out_read[l]++;
+      out_words[l][out_write[l] % OUT_DEPTH] = words[l];
+      out_flit[l][out_write[l] % OUT_DEPTH] = flit_seq;
+      out_write[l]++;
+    end
+    flit_seq++;
+  endfunction
+
+  // A lane launches its word half a period before its rising edge. A slip sends the last word again,
+  // so that lane runs one word behind the others from then on.
+  function automatic void lane_edge(int l, longint time_fs);
+    if (!lane_rise_next[l]) begin
+      if (!lane_started[l] && out_write[l] != out_read[l])
+        lane_started[l] = 1;
+      if (lane_started[l]) begin
+        if (slip_pending[l]) begin
+          slip_pending[l] = 0;
+        end else if (out_write[l] != out_read[l]) begin
+          lane_word[l] = out_words[l][out_read[l] % OUT_DEPTH];
+          lane_flit[l] = out_flit[l][out_read[l] % OUT_DEPTH];
+          out_read[l]++;
+        end
+      end
+      rx_data[l] = lane_word[l];
+      rx_clk[l] = 1'b0;
+      lane_rise_next[l] = 1;
+      lane_next_fs[l] = time_fs + control.period_fs / 2;
+    end else begin
+      rx_clk[l] = !control.lane_stop[l];
+      if (lane_flit[l] == read_flit_seq && !control.lane_stop[l] && time_fs > read_capture_fs)
+        read_capture_fs = time_fs;
+      lane_rise_next[l] = 0;
+      lane_next_fs[l] = time_fs + control.period_fs - control.period_fs / 2;
+    end
+  endfunction
+
+  task automatic wait_until(longint target_fs);
+    longint target_ps;
+    longint current_ps;
+    target_ps = (target_fs + 500) / 1000;
+    current_ps = now_ps();
+    if (target_ps > current_ps)
+      #((target_ps - current_ps) * 1.0e-3);
+  endtask
+
+  initial begin
+    longint next_fs;
+    rx_clk = '0;
+    rx_data = '0;
+    wait (start);
+    enter_training();
+    trainings = 0;
+    base_next_fs = control.phase_fs;
+    for (int l = 0; l < 8; l++)
+      lane_next_fs[l] = control.phase_fs + control.lane_delay_fs[l] + control.period_fs / 2;
+    forever begin
+      next_fs = base_next_fs;
+      for (int l = 0; l < 8; l++)
+        if (lane_next_fs[l] < next_fs)
+          next_fs = lane_next_fs[l];
+      wait_until(next_fs);
+      if (base_next_fs == next_fs) begin
+        transmit_step();
+        base_next_fs = next_fs + control.period_fs;
+      end
+      for (int l = 0; l < 8; l++)
+        if (lane_next_fs[l] == next_fs)
+          lane_edge(l, next_fs);
+    end
+  end
+
+endmodule

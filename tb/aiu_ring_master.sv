@@ -1,0 +1,132 @@
+`timescale 1ns/1ps
+// Register ring master: sends one packet at a time and waits for it to come round
+module aiu_ring_master (
+  input  logic ring_clk,
+  input  logic ring_rst_n,
+  output logic ring_in_valid,
+  output logic [7:0] ring_in_data,
+  input  logic ring_out_valid,
+  input  logic [7:0] ring_out_data
+);
+
+  localparam int TIMEOUT_CYCLES = 64;
+
+  localparam logic [1:0] OP_READ = 2'd0;
+  localparam logic [1:0] OP_WRITE = 2'd1;
+
+  localparam logic [7:0] SNAP_ADDR = 8'h09;
+  localparam logic [7:0] SNAP_DATA = 8'h0a;
+  localparam logic [7:0] SNAP_STATUS = 8'h0b;
+
+  logic [79:0] received [$];
+  logic [79:0] assembling = '0;
+  int assembled = 0;
+  int reset_cycles = 0;
+  int errors = 0;
+  int packets = 0;
+
+  initial begin
+    ring_in_valid = 0;
+    ring_in_data = '0;
+  end
+
+  function automatic void report(string message);
+    errors++;
+    if (errors <= 10)
+      $display("ERROR: ring: %s at %0t ns", message, $realtime);
+  endfunction
+
+  // collect packets at ring_out
+  always @(negedge ring_clk) begin
+    if (ring_rst_n === 1'b0)
+      reset_cycles++;
+    else
+      reset_cycles = 0;
+    if (reset_cycles >= 4 && ring_out_valid !== 1'b0)
+      report("ring_out_valid not low during ring reset");
+    if (ring_out_valid === 1'b1) begin
+      assembling[8*assembled +: 8] = ring_out_data;
+      assembled++;
+      if (assembled == 10) begin
+        received.push_back(assembling);
+        assembled = 0;
+      end
+    end else if (assembled != 0) begin
+      if (ring_rst_n === 1'b1)
+        report($sformatf("packet cut short after %0d bytes", assembled));
+      assembled = 0;
+    end
+  end
+
+  // Drives byte 0 on the next falling edge, so a call made just after a rising edge
+  // puts the packet's first byte into the following ring cycle.
+  task automatic access(input logic [1:0] op, input logic [2:0] node, input logic [7:0] address,
+                        input logic [63:0] wdata, output logic [79:0] answer, output bit lost);
+    logic [79:0] packet;
+    int waited;
+    packet = {wdata, address, op, node, 3'b000};
+    received.delete();
+    for (int b = 0; b < 10; b++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1;
+      ring_in_data = packet[8*b +: 8];
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 0;
+    ring_in_data = '0;
+    waited = 0;
+    while (received.size() == 0 && waited < TIMEOUT_CYCLES) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    lost = received.size() == 0;
+    answer = lost ? '0 : received.pop_front();
+    packets++;
+    if (!lost && answer[15:3] != packet[15:3])
+      report($sformatf("packet came back with header %h, sent %h", answer[15:0], packet[15:0]));
+  endtask
+
+  task automatic read_register(input logic [2:0] node, input logic [7:0] address, output logic [63:0] data);
+    logic [79:0] answer;
+    bit lost;
+    access(OP_READ, node, address, '0, answer, lost);
+    data = answer[79:16];
+    if (lost)
+      report($sformatf("read of node %0d register %h lost", node, address));
+    else if (!answer[0])
+      report($sformatf("read of node %0d register %h not done", node, address));
+  endtask
+
+  task automatic write_register(input logic [2:0] node, input logic [7:0] address, input logic [63:0] data,
+                                output bit refused);
+    logic [79:0] answer;
+    bit lost;
+    access(OP_WRITE, node, address, data, answer, lost);
+    refused = answer[1];
+    if (lost)
+      report($sformatf("write of node %0d register %h lost", node, address));
+    else if (!answer[0])
+      report($sformatf("write of node %0d register %h not done", node, address));
+    else if (answer[79:16] != data)
+      report($sformatf("write of node %0d register %h changed its data", node, address));
+  endtask
+
+  task automatic snapshot(input logic [2:0] node, input logic [8:0] index, output logic [63:0] data);
+    logic [63:0] value;
+    bit refused;
+    int polls;
+    write_register(node, SNAP_ADDR, 64'(index), refused);
+    if (refused)
+      report($sformatf("snapshot %h of node %0d refused", index, node));
+    polls = 0;
+    value = '0;
+    while (!value[0] && polls < 8) begin
+      read_register(node, SNAP_STATUS, value);
+      polls++;
+    end
+    if (!value[0])
+      report($sformatf("snapshot %h of node %0d never ready", index, node));
+    read_register(node, SNAP_DATA, data);
+  endtask
+
+endmodule

@@ -1,0 +1,1504 @@
+`timescale 1ns/1ps
+// Top-level testbench of aiu: crossbar traffic, channel controller models and the register ring
+module aiu_tb;
+  import aiu_pkg::*;
+  import aiu_tb_pkg::*;
+
+  // bypass bound, from the return flit at the rx pins to rsp_valid
+  localparam int BYPASS_BOUND_CYCLES = 16;
+  localparam int STALL_CYCLES = 4000;
+  localparam int FAB_RESET_CYCLES = 16;
+  localparam int RING_RESET_CYCLES = 4;
+
+  // register map
+  localparam logic [7:0] REG_LINE_HASH = 8'h00;
+  localparam logic [7:0] REG_SECTOR_HASH = 8'h03;
+  localparam logic [7:0] REG_BOUNDARY = 8'h06;
+  localparam logic [7:0] REG_LIMIT = 8'h07;
+  localparam logic [7:0] REG_COMMIT = 8'h08;
+  localparam logic [7:0] REG_SNAP_ADDR = 8'h09;
+
+  // snapshot indexes
+  localparam logic [8:0] SNAP_ACTIVE_BOUNDARY = 9'h006;
+  localparam logic [8:0] SNAP_COMMITS_ACCEPTED = 9'h01d;
+  localparam logic [8:0] SNAP_COMMITS_REFUSED = 9'h01e;
+  localparam logic [8:0] SNAP_LINK_STATE = 9'h000;
+  localparam logic [8:0] SNAP_CORRECTED_HEADER = 9'h001;
+  localparam logic [8:0] SNAP_CORRECTED_DATA = 9'h002;
+  localparam logic [8:0] SNAP_CORRECTED_ALIGN = 9'h003;
+  localparam logic [8:0] SNAP_UNCORRECTABLE_DATA = 9'h004;
+  localparam logic [8:0] SNAP_CHANNEL_DOWNS = 9'h005;
+  localparam logic [8:0] SNAP_DOWN_CAUSE = 9'h008;
+  localparam logic [8:0] SNAP_ERROR_RECORD = 9'h100;
+
+  // commit status
+  localparam int COMMIT_ACCEPTED = 1;
+  localparam int COMMIT_BUSY = 2;
+  localparam int COMMIT_SINGULAR = 3;
+
+  // Region boundary used by most runs: addresses below 2^24 are line-interleaved.
+  localparam logic [34:0] SPLIT_BOUNDARY = 35'h0008_0000;
+  localparam logic [34:0] SPLIT_LIMIT = 35'h000f_ffff;
+
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 0.66667;
+  longint fclk_period_fs = 666670;
+  bench_random rng;
+  aiu_reference reference;
+  int failures = 0;
+  cfg_t shadow;
+
+  // clocks, resets and test pins
+  logic fclk = 0;
+  logic ring_clk = 0;
+  logic scan_clk = 0;
+  logic fab_rst_n = 0;
+  logic ring_rst_n = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+  logic ring_in_valid;
+  logic [7:0] ring_in_data;
+  logic ring_out_valid;
+  logic [7:0] ring_out_data;
+  longint cycle = 0;
+
+  // pins gathered by port and channel
+  logic [3:0] req_valid = '0;
+  logic [3:0] req_write = '0;
+  logic [3:0][39:0] req_addr = '0;
+  logic [3:0][3:0] req_mask = '0;
+  logic [3:0][9:0] req_tag = '0;
+  logic [3:0][255:0] req_wdata = '0;
+  logic [3:0][31:0] req_wstrb = '0;
+  logic [3:0] rsp_ready = '0;
+  wire [3:0] req_ready;
+  wire [3:0] rsp_valid;
+  wire [3:0][9:0] rsp_tag;
+  wire [3:0][1:0] rsp_sector;
+  wire [3:0] rsp_last;
+  wire [3:0] rsp_write;
+  wire [3:0] rsp_error;
+  wire [3:0][255:0] rsp_rdata;
+  wire [3:0][7:0][41:0] tx_data;
+  wire [3:0][7:0] tx_clk;
+  wire [3:0][7:0][37:0] rx_data;
+  wire [3:0][7:0] rx_clk;
+
+  // crossbar pins
+  logic req0_valid, req1_valid, req2_valid, req3_valid;
+  logic req0_ready, req1_ready, req2_ready, req3_ready;
+  logic req0_write, req1_write, req2_write, req3_write;
+  logic [39:0] req0_addr, req1_addr, req2_addr, req3_addr;
+  logic [3:0] req0_mask, req1_mask, req2_mask, req3_mask;
+  logic [9:0] req0_tag, req1_tag, req2_tag, req3_tag;
+  logic [255:0] req0_wdata, req1_wdata, req2_wdata, req3_wdata;
+  logic [31:0] req0_wstrb, req1_wstrb, req2_wstrb, req3_wstrb;
+  logic rsp0_valid, rsp1_valid, rsp2_valid, rsp3_valid;
+  logic rsp0_ready, rsp1_ready, rsp2_ready, rsp3_ready;
+  logic [9:0] rsp0_tag, rsp1_tag, rsp2_tag, rsp3_tag;
+  logic [1:0] rsp0_sector, rsp1_sector, rsp2_sector, rsp3_sector;
+  logic rsp0_last, rsp1_last, rsp2_last, rsp3_last;
+  logic rsp0_write, rsp1_write, rsp2_write, rsp3_write;
+  logic rsp0_error, rsp1_error, rsp2_error, rsp3_error;
+  logic [255:0] rsp0_rdata, rsp1_rdata, rsp2_rdata, rsp3_rdata;
+
+  // lane pins
+  logic [41:0] ch0_tx_data0, ch0_tx_data1, ch0_tx_data2, ch0_tx_data3, ch0_tx_data4, ch0_tx_data5, ch0_tx_data6, ch0_tx_data7;
+  logic ch0_tx_clk0, ch0_tx_clk1, ch0_tx_clk2, ch0_tx_clk3, ch0_tx_clk4, ch0_tx_clk5, ch0_tx_clk6, ch0_tx_clk7;
+  logic [37:0] ch0_rx_data0, ch0_rx_data1, ch0_rx_data2, ch0_rx_data3, ch0_rx_data4, ch0_rx_data5, ch0_rx_data6, ch0_rx_data7;
+  logic ch0_rx_clk0, ch0_rx_clk1, ch0_rx_clk2, ch0_rx_clk3, ch0_rx_clk4, ch0_rx_clk5, ch0_rx_clk6, ch0_rx_clk7;
+  logic [41:0] ch1_tx_data0, ch1_tx_data1, ch1_tx_data2, ch1_tx_data3, ch1_tx_data4, ch1_tx_data5, ch1_tx_data6, ch1_tx_data7;
+  logic ch1_tx_clk0, ch1_tx_clk1, ch1_tx_clk2, ch1_tx_clk3, ch1_tx_clk4, ch1_tx_clk5, ch1_tx_clk6, ch1_tx_clk7;
+  logic [37:0] ch1_rx_data0, ch1_rx_data1, ch1_rx_data2, ch1_rx_data3, ch1_rx_data4, ch1_rx_data5, ch1_rx_data6, ch1_rx_data7;
+  logic ch1_rx_clk0, ch1_rx_clk1, ch1_rx_clk2, ch1_rx_clk3, ch1_rx_clk4, ch1_rx_clk5, ch1_rx_clk6, ch1_rx_clk7;
+  logic [41:0] ch2_tx_data0, ch2_tx_data1, ch2_tx_data2, ch2_tx_data3, ch2_tx_data4, ch2_tx_data5, ch2_tx_data6, ch2_tx_data7;
+  logic ch2_tx_clk0, ch2_tx_clk1, ch2_tx_clk2, ch2_tx_clk3, ch2_tx_clk4, ch2_tx_clk5, ch2_tx_clk6, ch2_tx_clk7;
+  logic [37:0] ch2_rx_data0, ch2_rx_data1, ch2_rx_data2, ch2_rx_data3, ch2_rx_data4, ch2_rx_data5, ch2_rx_data6, ch2_rx_data7;
+  logic ch2_rx_clk0, ch2_rx_clk1, ch2_rx_clk2, ch2_rx_clk3, ch2_rx_clk4, ch2_rx_clk5, ch2_rx_clk6, ch2_rx_clk7;
+  logic [41:0] ch3_tx_data0, ch3_tx_data1, ch3_tx_data2, ch3_tx_data3, ch3_tx_data4, ch3_tx_data5, ch3_tx_data6, ch3_tx_data7;
+  logic ch3_tx_clk0, ch3_tx_clk1, ch3_tx_clk2, ch3_tx_clk3, ch3_tx_clk4, ch3_tx_clk5, ch3_tx_clk6, ch3_tx_clk7;
+  logic [37:0] ch3_rx_data0, ch3_rx_data1, ch3_rx_data2, ch3_rx_data3, ch3_rx_data4, ch3_rx_data5, ch3_rx_data6, ch3_rx_data7;
+  logic ch3_rx_clk0, ch3_rx_clk1, ch3_rx_clk2, ch3_rx_clk3, ch3_rx_clk4, ch3_rx_clk5, ch3_rx_clk6, ch3_rx_clk7;
+
+
+  // pin gathering
+  assign {req3_valid, req2_valid, req1_valid, req0_valid} = req_valid;
+  assign req_ready = {req3_ready, req2_ready, req1_ready, req0_ready};
+  assign {req3_write, req2_write, req1_write, req0_write} = req_write;
+  assign {req3_addr, req2_addr, req1_addr, req0_addr} = req_addr;
+  assign {req3_mask, req2_mask, req1_mask, req0_mask} = req_mask;
+  assign {req3_tag, req2_tag, req1_tag, req0_tag} = req_tag;
+  assign {req3_wdata, req2_wdata, req1_wdata, req0_wdata} = req_wdata;
+  assign {req3_wstrb, req2_wstrb, req1_wstrb, req0_wstrb} = req_wstrb;
+  assign rsp_valid = {rsp3_valid, rsp2_valid, rsp1_valid, rsp0_valid};
+  assign {rsp3_ready, rsp2_ready, rsp1_ready, rsp0_ready} = rsp_ready;
+  assign rsp_tag = {rsp3_tag, rsp2_tag, rsp1_tag, rsp0_tag};
+  assign rsp_sector = {rsp3_sector, rsp2_sector, rsp1_sector, rsp0_sector};
+  assign rsp_last = {rsp3_last, rsp2_last, rsp1_last, rsp0_last};
+  assign rsp_write = {rsp3_write, rsp2_write, rsp1_write, rsp0_write};
+  assign rsp_error = {rsp3_error, rsp2_error, rsp1_error, rsp0_error};
+  assign rsp_rdata = {rsp3_rdata, rsp2_rdata, rsp1_rdata, rsp0_rdata};
+  assign tx_data[0] = {ch0_tx_data7, ch0_tx_data6, ch0_tx_data5, ch0_tx_data4, ch0_tx_data3, ch0_tx_data2, ch0_tx_data1, ch0_tx_data0};
+  assign tx_clk[0] = {ch0_tx_clk7, ch0_tx_clk6, ch0_tx_clk5, ch0_tx_clk4, ch0_tx_clk3, ch0_tx_clk2, ch0_tx_clk1, ch0_tx_clk0};
+  assign {ch0_rx_data7, ch0_rx_data6, ch0_rx_data5, ch0_rx_data4, ch0_rx_data3, ch0_rx_data2, ch0_rx_data1, ch0_rx_data0} = rx_data[0];
+  assign {ch0_rx_clk7, ch0_rx_clk6, ch0_rx_clk5, ch0_rx_clk4, ch0_rx_clk3, ch0_rx_clk2, ch0_rx_clk1, ch0_rx_clk0} = rx_clk[0];
+  assign tx_data[1] = {ch1_tx_data7, ch1_tx_data6, ch1_tx_data5, ch1_tx_data4, ch1_tx_data3, ch1_tx_data2, ch1_tx_data1, ch1_tx_data0};
+  assign tx_clk[1] = {ch1_tx_clk7, ch1_tx_clk6, ch1_tx_clk5, ch1_tx_clk4, ch1_tx_clk3, ch1_tx_clk2, ch1_tx_clk1, ch1_tx_clk0};
+  assign {ch1_rx_data7, ch1_rx_data6, ch1_rx_data5, ch1_rx_data4, ch1_rx_data3, ch1_rx_data2, ch1_rx_data1, ch1_rx_data0} = rx_data[1];
+  assign {ch1_rx_clk7, ch1_rx_clk6, ch1_rx_clk5, ch1_rx_clk4, ch1_rx_clk3, ch1_rx_clk2, ch1_rx_clk1, ch1_rx_clk0} = rx_clk[1];
+  assign tx_data[2] = {ch2_tx_data7, ch2_tx_data6, ch2_tx_data5, ch2_tx_data4, ch2_tx_data3, ch2_tx_data2, ch2_tx_data1, ch2_tx_data0};
+  assign tx_clk[2] = {ch2_tx_clk7, ch2_tx_clk6, ch2_tx_clk5, ch2_tx_clk4, ch2_tx_clk3, ch2_tx_clk2, ch2_tx_clk1, ch2_tx_clk0};
+  assign {ch2_rx_data7, ch2_rx_data6, ch2_rx_data5, ch2_rx_data4, ch2_rx_data3, ch2_rx_data2, ch2_rx_data1, ch2_rx_data0} = rx_data[2];
+  assign {ch2_rx_clk7, ch2_rx_clk6, ch2_rx_clk5, ch2_rx_clk4, ch2_rx_clk3, ch2_rx_clk2, ch2_rx_clk1, ch2_rx_clk0} = rx_clk[2];
+  assign tx_data[3] = {ch3_tx_data7, ch3_tx_data6, ch3_tx_data5, ch3_tx_data4, ch3_tx_data3, ch3_tx_data2, ch3_tx_data1, ch3_tx_data0};
+  assign tx_clk[3] = {ch3_tx_clk7, ch3_tx_clk6, ch3_tx_clk5, ch3_tx_clk4, ch3_tx_clk3, ch3_tx_clk2, ch3_tx_clk1, ch3_tx_clk0};
+  assign {ch3_rx_data7, ch3_rx_data6, ch3_rx_data5, ch3_rx_data4, ch3_rx_data3, ch3_rx_data2, ch3_rx_data1, ch3_rx_data0} = rx_data[3];
+  assign {ch3_rx_clk7, ch3_rx_clk6, ch3_rx_clk5, ch3_rx_clk4, ch3_rx_clk3, ch3_rx_clk2, ch3_rx_clk1, ch3_rx_clk0} = rx_clk[3];
+
+  aiu dut (.*);
+
+  // channel controllers
+  ctrl_control_t control [4];
+  ctrl_inject_t inject [4];
+  ctrl_status_t status [4];
+  logic controllers_start = 0;
+
+  for (genvar c = 0; c < 4; c++) begin : channel
+    aiu_ctrl_model #(.CHANNEL(c)) u_ctrl (
+      .fclk(fclk),
+      .start(controllers_start),
+      .tx_data(tx_data[c]),
+      .tx_clk(tx_clk[c]),
+      .rx_data(rx_data[c]),
+      .rx_clk(rx_clk[c]),
+      .control(control[c]),
+      .inject(inject[c]),
+      .status(status[c])
+    );
+  end
+
+  aiu_ring_master u_ring (
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data)
+  );
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 30)
+      $display("ERROR: %s at %0t ns", message, $realtime);
+  endfunction
+
+  function automatic longint now_fs();
+    return now_ps() * 1000;
+  endfunction
+
+  task automatic wait_until(longint target_fs);
+    longint target_ps;
+    longint current_ps;
+    target_ps = (target_fs + 500) / 1000;
+    current_ps = now_ps();
+    if (target_ps > current_ps)
+      #((target_ps - current_ps) * 1.0e-3);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(posedge fclk);
+  endtask
+
+  task automatic wait_ring_cycles(int count);
+    repeat (count)
+      @(posedge ring_clk);
+  endtask
+
+  // clocks
+  task automatic run_fclk();
+    longint edge_fs;
+    edge_fs = 0;
+    forever begin
+      edge_fs += fclk ? fclk_period_fs - fclk_period_fs / 2 : fclk_period_fs / 2;
+      wait_until(edge_fs);
+      fclk = ~fclk;
+    end
+  endtask
+
+  always @(posedge fclk)
+    cycle++;
+
+  task automatic run_ring_clk();
+    forever #2.5 ring_clk = ~ring_clk;
+  endtask
+
+  task automatic run_scan_clk();
+    forever #5.0 scan_clk = ~scan_clk;
+  endtask
+
+  // Reset checks: the pins must settle once the reset has had a few cycles to pass its synchronizer.
+  int fab_reset_cycles = 0;
+
+  always @(negedge fclk) begin
+    fab_reset_cycles = fab_rst_n ? 0 : fab_reset_cycles + 1;
+    if (fab_reset_cycles >= 6) begin
+      if (req_ready !== 4'b0)
+        fail("req_ready high during the fclk reset");
+      if (rsp_valid !== 4'b0)
+        fail("rsp_valid high during the fclk reset");
+      for (int c = 0; c < 4; c++)
+        if (tx_data[c] !== '0)
+          fail($sformatf("channel %0d tx_data not zero during the fclk reset", c));
+    end
+  end
+
+  always @(tx_clk)
+    if (fab_reset_cycles >= 6)
+      fail("a tx_clk runs during the fclk reset");
+
+  // controller settings
+  // +lane_spread=N limits the lane-to-lane spread to N percent of a period (100 by default).
+  function automatic void default_controls();
+    int spread;
+    if (!$value$plusargs("lane_spread=%d", spread))
+      spread = 100;
+    for (int c = 0; c < 4; c++) begin
+      control[c].fclk_period_fs = fclk_period_fs;
+      control[c].period_fs = fclk_period_fs;
+      control[c].phase_fs = now_fs() + 1000000 + longint'(rng.below(int'(fclk_period_fs)));
+      for (int l = 0; l < 8; l++)
+        control[c].lane_delay_fs[l] = 32'(rng.below(int'(fclk_period_fs)) * spread / 100);
+      control[c].skip_interval = SKIP_INTERVAL;
+      control[c].skip_force = SKIP_FORCE;
+      control[c].lane_stop = '0;
+      control[c].quiet = 0;
+      inject[c] = '0;
+      inject[c].slip_lane = -1;
+    end
+  endfunction
+
+  int inject_seq = 0;
+
+  task automatic inject_flip(int c, int trigger, logic [303:0] flip, int limit = 3000);
+    int waited;
+    inject_seq++;
+    inject[c].seq = inject_seq;
+    inject[c].trigger = trigger;
+    inject[c].flip = flip;
+    inject[c].slip_lane = -1;
+    inject[c].status_error = 0;
+    waited = 0;
+    while (status[c].injected_seq != inject_seq && waited < limit) begin
+      @(posedge fclk);
+      waited++;
+    end
+    if (status[c].injected_seq != inject_seq)
+      fail($sformatf("channel %0d injection %0d never found its flit", c, inject_seq));
+  endtask
+
+  task automatic inject_slip(int c, int lane);
+    inject_seq++;
+    inject[c].seq = inject_seq;
+    inject[c].flip = '0;
+    inject[c].slip_lane = lane;
+    inject[c].status_error = 0;
+    wait_cycles(4);
+  endtask
+
+  task automatic inject_status(int c);
+    inject_seq++;
+    inject[c].seq = inject_seq;
+    inject[c].flip = '0;
+    inject[c].slip_lane = -1;
+    inject[c].status_error = 1;
+  endtask
+
+  task automatic wait_links_up(logic [3:0] channels, int limit = 3000);
+    int waited;
+    waited = 0;
+    while (waited < limit) begin
+      bit all_up;
+      all_up = 1;
+      for (int c = 0; c < 4; c++)
+        if (channels[c] && !status[c].link_up)
+          all_up = 0;
+      if (all_up)
+        return;
+      @(posedge fclk);
+      waited++;
+    end
+    fail($sformatf("links %b not up after %0d cycles", channels, limit));
+    $display("  controller 0: receiver state %0d, peer locked %0d, sending normal %0d", channel[0].u_ctrl.rx_state,
+             channel[0].u_ctrl.peer_locked, channel[0].u_ctrl.tx_normal);
+    $display("  controller 1: receiver state %0d, peer locked %0d, sending normal %0d", channel[1].u_ctrl.rx_state,
+             channel[1].u_ctrl.peer_locked, channel[1].u_ctrl.tx_normal);
+    $display("  controller 2: receiver state %0d, peer locked %0d, sending normal %0d", channel[2].u_ctrl.rx_state,
+             channel[2].u_ctrl.peer_locked, channel[2].u_ctrl.tx_normal);
+    $display("  controller 3: receiver state %0d, peer locked %0d, sending normal %0d", channel[3].u_ctrl.rx_state,
+             channel[3].u_ctrl.peer_locked, channel[3].u_ctrl.tx_normal);
+  endtask
+
+  // requests and the scoreboard
+
+  typedef struct packed {
+    int write_percent;
+    int multi_percent;
+    int partial_percent;
+    int malformed_percent;
+    int line_percent;
+    int lines;
+    int gap_percent;
+    int ready_percent;
+  } profile_t;
+
+  request_t send_queue [4][$];
+  request_t current [4];
+  request_t pending [int];
+  bit quarantined [int];
+  int pending_count = 0;
+  int next_tag [4] = '{default: 0};
+  bit background [4] = '{default: 0};
+  profile_t profile [4];
+  logic [3:0] error_channels = '0;
+  longint beats_total = 0;
+  longint last_beat_cycle = 0;
+  int error_requests [4] = '{default: 0};
+
+  // response port state
+  bit held [4] = '{default: 0};
+  logic [9:0] held_tag [4];
+  logic [1:0] held_sector [4];
+  logic [255:0] held_rdata [4];
+  bit line_open [4] = '{default: 0};
+  logic [9:0] line_tag [4];
+
+  function automatic logic [39:0] address_of(int port, bit sector_region, int line, int sector);
+    logic [39:0] address;
+    address = '0;
+    address[1:0] = 2'(sector);
+    address[19:2] = 18'(line);
+    address[21:20] = 2'(port);
+    address[24] = sector_region;
+    return address;
+  endfunction
+
+  function automatic request_t new_request(int port, bit write, logic [39:0] address, logic [3:0] mask,
+                                           logic [255:0] data, logic [31:0] strobes);
+    request_t r;
+    r = new();
+    r.port = port;
+    r.write = write;
+    r.address = address;
+    r.mask = mask;
+    r.wdata = write ? data : '0;
+    r.wstrb = write ? strobes : '0;
+    r.probe = 0;
+    r.id = 0;
+    r.kind = -1;
+    r.next_beat = 0;
+    r.error_seen = 0;
+    r.first_beat_fs = 0;
+    return r;
+  endfunction
+
+  function automatic void send(int port, bit write, logic [39:0] address, logic [3:0] mask,
+                               logic [255:0] data = '0, logic [31:0] strobes = '1);
+    send_queue[port].push_back(new_request(port, write, address, mask, data, strobes));
+  endfunction
+
+  function automatic logic [3:0] random_multi_mask();
+    logic [3:0] mask;
+    do
+      mask = 4'(rng.below(16));
+    while ((mask & (mask - 1)) == 0);
+    return mask;
+  endfunction
+
+  function automatic request_t random_request(int port);
+    profile_t settings;
+    bit sector_region;
+    logic [39:0] address;
+    logic [3:0] mask;
+    logic [31:0] strobes;
+    bit write;
+    settings = profile[port];
+    sector_region = !rng.chance(settings.line_percent);
+    address = address_of(port, sector_region, rng.below(settings.lines), rng.below(4));
+    if (rng.chance(settings.malformed_percent)) begin
+      case (rng.below(4))
+        0: return new_request(port, rng.chance(50), address, 4'b0, rng.data(), '1);
+        1: return new_request(port, 1, address, random_multi_mask(), rng.data(), '1);
+        2: return new_request(port, 0, address | 40'h20_0000_0000, random_multi_mask(), '0, '0);
+        default: return new_request(port, 1, address | 40'h02_0000_0000, 4'b1 << rng.below(4), rng.data(), '1);
+      endcase
+    end
+    write = rng.chance(settings.write_percent);
+    if (write) begin
+      strobes = rng.chance(settings.partial_percent) ? 32'(rng.next()) : '1;
+      return new_request(port, 1, address, 4'b1 << address[1:0], rng.data(), strobes);
+    end
+    mask = rng.chance(settings.multi_percent) ? random_multi_mask() : 4'b1 << address[1:0];
+    return new_request(port, 0, address, mask, '0, '0);
+  endfunction
+
+  function automatic profile_t default_profile();
+    profile_t settings;
+    settings.write_percent = 30;
+    settings.multi_percent = 30;
+    settings.partial_percent = 20;
+    settings.malformed_percent = 0;
+    settings.line_percent = 0;
+    settings.lines = 64;
+    settings.gap_percent = 20;
+    settings.ready_percent = 100;
+    return settings;
+  endfunction
+
+  function automatic int queued_requests();
+    int count;
+    count = 0;
+    for (int p = 0; p < 4; p++)
+      count += send_queue[p].size() + (current[p] != null);
+    return count;
+  endfunction
+
+  function automatic logic [9:0] take_tag(int port);
+    for (int i = 0; i < 1024; i++) begin
+      int key;
+      logic [9:0] tag;
+      tag = 10'(next_tag[port]);
+      next_tag[port] = (next_tag[port] + 1) % 1024;
+      key = port * 1024 + int'(tag);
+      if (!pending.exists(key) && !quarantined.exists(key))
+        return tag;
+    end
+    fail($sformatf("port %0d has no free tag", port));
+    return '0;
+  endfunction
+
+  function automatic void accept_request(request_t r);
+    r.accept_fs = now_fs() + fclk_period_fs / 2;
+    reference.accept(r);
+    pending[r.port * 1024 + int'(r.tag)] = r;
+    pending_count++;
+  endfunction
+
+  // Inputs change on the falling edge; a request is taken on the next rising edge if req_ready is high.
+  function automatic void drive_request(int p);
+    if (fab_rst_n !== 1'b1) begin
+      req_valid[p] = 0;
+      return;
+    end
+    if (current[p] == null) begin
+      if (background[p] && send_queue[p].size() == 0)
+        send_queue[p].push_back(random_request(p));
+      if (send_queue[p].size() != 0 && !rng.chance(profile[p].gap_percent)) begin
+        current[p] = send_queue[p].pop_front();
+        current[p].tag = take_tag(p);
+      end
+    end
+    if (current[p] == null) begin
+      req_valid[p] = 0;
+      return;
+    end
+    req_valid[p] = 1;
+    req_write[p] = current[p].write;
+    req_addr[p] = current[p].address;
+    req_mask[p] = current[p].mask;
+    req_tag[p] = current[p].tag;
+    req_wdata[p] = current[p].wdata;
+    req_wstrb[p] = current[p].wstrb;
+    if (req_ready[p] === 1'b1) begin
+      accept_request(current[p]);
+      current[p] = null;
+    end
+  endfunction
+
+  function automatic bit errors_allowed(request_t r);
+    return (r.channels & error_channels) != 0;
+  endfunction
+
+  function automatic void check_beat(int p);
+    int key;
+    request_t r;
+    beat_t expected;
+    string where;
+    key = p * 1024 + int'(rsp_tag[p]);
+    where = $sformatf("port %0d tag %0d", p, rsp_tag[p]);
+    beats_total++;
+    last_beat_cycle = cycle;
+    if (quarantined.exists(key)) begin
+      fail($sformatf("%s: response to a request dropped by the fclk reset", where));
+      return;
+    end
+    if (!pending.exists(key)) begin
+      fail($sformatf("%s: response with no request outstanding", where));
+      return;
+    end
+    r = pending[key];
+    expected = r.beats[r.next_beat];
+    if (r.probe && r.next_beat == 0)
+      r.first_beat_fs = now_fs() - fclk_period_fs / 2;
+    if (rsp_sector[p] !== expected.sector || rsp_last[p] !== expected.last || rsp_write[p] !== expected.write)
+      fail($sformatf("%s: beat %0d has sector %0d last %0d write %0d, expected %0d %0d %0d", where, r.next_beat,
+                     rsp_sector[p], rsp_last[p], rsp_write[p], expected.sector, expected.last, expected.write));
+    if (rsp_error[p] === 1'b1) begin
+      if (r.kind != KIND_TOP_ERROR && !errors_allowed(r))
+        fail($sformatf("%s: unexpected error beat (address %h mask %b)", where, r.address, r.mask));
+      if (r.kind != KIND_JOINED && rsp_rdata[p] !== '0)
+        fail($sformatf("%s: error beat with read data", where));
+      if (!r.error_seen && r.kind != KIND_TOP_ERROR)
+        for (int c = 0; c < 4; c++)
+          if (r.channels[c])
+            error_requests[c]++;
+      r.error_seen = 1;
+    end else if (rsp_error[p] !== 1'b0) begin
+      fail($sformatf("%s: rsp_error unknown", where));
+    end else if (r.kind == KIND_TOP_ERROR) begin
+      fail($sformatf("%s: expected an error beat (address %h mask %b write %0d)", where, r.address, r.mask, r.write));
+    end else if (r.write) begin
+      if (rsp_rdata[p] !== '0)
+        fail($sformatf("%s: write acknowledgement with read data", where));
+    end else if (expected.check && !reference.key_uncertain(expected.key) && rsp_rdata[p] !== expected.rdata) begin
+      fail($sformatf("%s: sector %0d of address %h read %h, expected %h", where, expected.sector, r.address,
+                     rsp_rdata[p][63:0], expected.rdata[63:0]));
+    end
+    r.next_beat++;
+    if (expected.last) begin
+      if (r.write && r.error_seen)
+        reference.write_lost(r);
+      pending.delete(key);
+      pending_count--;
+      line_open[p] = 0;
+    end else begin
+      line_open[p] = 1;
+      line_tag[p] = rsp_tag[p];
+    end
+  endfunction
+
+  // Beats of a joined line must follow each other while rsp_ready stays high, and a beat that is
+  // not taken must be held unchanged.
+  function automatic void take_response(int p);
+    bit valid;
+    rsp_ready[p] = profile[p].ready_percent >= 100 || rng.chance(profile[p].ready_percent);
+    if (fab_rst_n !== 1'b1) begin
+      held[p] = 0;
+      line_open[p] = 0;
+      return;
+    end
+    valid = rsp_valid[p] === 1'b1;
+    if (held[p] && (!valid || rsp_tag[p] !== held_tag[p] || rsp_sector[p] !== held_sector[p]
+                    || rsp_rdata[p] !== held_rdata[p]))
+      fail($sformatf("port %0d: response changed before it was taken", p));
+    if (line_open[p] && rsp_ready[p] && !valid)
+      fail($sformatf("port %0d: gap between beats of the line with tag %0d", p, line_tag[p]));
+    if (line_open[p] && valid && rsp_tag[p] !== line_tag[p])
+      fail($sformatf("port %0d: tag %0d interleaved into the line with tag %0d", p, rsp_tag[p], line_tag[p]));
+    held[p] = valid && !rsp_ready[p];
+    held_tag[p] = rsp_tag[p];
+    held_sector[p] = rsp_sector[p];
+    held_rdata[p] = rsp_rdata[p];
+    if (valid && rsp_ready[p])
+      check_beat(p);
+  endfunction
+
+  always @(negedge fclk) begin
+    for (int p = 0; p < 4; p++) begin
+      drive_request(p);
+      take_response(p);
+    end
+    if (pending_count != 0 && cycle - last_beat_cycle > STALL_CYCLES) begin
+      fail($sformatf("no response for %0d cycles with %0d requests outstanding", STALL_CYCLES, pending_count));
+      finish_bench();
+    end
+    if (pending_count == 0)
+      last_beat_cycle = cycle;
+  end
+
+  function automatic void background_on(logic [3:0] ports);
+    for (int p = 0; p < 4; p++)
+      if (ports[p])
+        background[p] = 1;
+  endfunction
+
+  function automatic void background_off();
+    for (int p = 0; p < 4; p++)
+      background[p] = 0;
+  endfunction
+
+  task automatic drain(int limit = 6000);
+    int waited;
+    waited = 0;
+    while ((pending_count != 0 || queued_requests() != 0) && waited < limit) begin
+      @(posedge fclk);
+      waited++;
+    end
+    if (pending_count != 0 || queued_requests() != 0) begin
+      fail($sformatf("%0d requests unanswered and %0d not taken after %0d cycles", pending_count,
+                     queued_requests(), limit));
+      foreach (pending[key]) begin
+        $display("  unanswered: port %0d tag %0d address %h mask %b write %0d beats %0d of %0d", key / 1024,
+                 key % 1024, pending[key].address, pending[key].mask, pending[key].write, pending[key].next_beat,
+                 pending[key].beats.size());
+        break;
+      end
+    end
+  endtask
+
+  // Requests accepted before an fclk reset are dropped without a response, and their writes may be lost.
+  function automatic void drop_outstanding();
+    foreach (pending[key]) begin
+      quarantined[key] = 1;
+      reference.write_lost(pending[key]);
+    end
+    pending.delete();
+    pending_count = 0;
+    for (int p = 0; p < 4; p++) begin
+      held[p] = 0;
+      line_open[p] = 0;
+    end
+  endfunction
+
+  // Releases land a quarter period after a rising edge, so the next falling edge drives the first cycle.
+  task automatic fab_reset(int length = FAB_RESET_CYCLES);
+    @(posedge fclk);
+    #(period_ns / 4.0);
+    for (int c = 0; c < 4; c++)
+      control[c].quiet = 1;
+    fab_rst_n = 0;
+    drop_outstanding();
+    reference.cfg = reset_cfg();
+    repeat (length)
+      @(posedge fclk);
+    #(period_ns / 4.0);
+    fab_rst_n = 1;
+  endtask
+
+  task automatic ring_reset(int length = RING_RESET_CYCLES);
+    @(posedge ring_clk);
+    #1.0;
+    ring_rst_n = 0;
+    shadow = reset_cfg();
+    repeat (length)
+      @(posedge ring_clk);
+    #1.0;
+    ring_rst_n = 1;
+  endtask
+
+  // ring helpers
+
+  task automatic write_shadow(cfg_t value);
+    bit refused;
+    for (int i = 0; i < 3; i++) begin
+      if (shadow.line_hash[i] != value.line_hash[i]) begin
+        u_ring.write_register(0, REG_LINE_HASH + 8'(i), 64'(value.line_hash[i]), refused);
+        if (refused)
+          fail("shadow line hash write refused");
+      end
+      if (shadow.sector_hash[i] != value.sector_hash[i]) begin
+        u_ring.write_register(0, REG_SECTOR_HASH + 8'(i), 64'(value.sector_hash[i]), refused);
+        if (refused)
+          fail("shadow sector hash write refused");
+      end
+    end
+    if (shadow.boundary != value.boundary) begin
+      u_ring.write_register(0, REG_BOUNDARY, 64'(value.boundary), refused);
+      if (refused)
+        fail("shadow boundary write refused");
+    end
+    if (shadow.limit != value.limit) begin
+      u_ring.write_register(0, REG_LIMIT, 64'(value.limit), refused);
+      if (refused)
+        fail("shadow limit write refused");
+    end
+    shadow = value;
+  endtask
+
+  task automatic commit_status(output logic [63:0] value);
+    int polls;
+    polls = 0;
+    do begin
+      u_ring.read_register(0, REG_COMMIT, value);
+      polls++;
+    end while (value[2] && polls < 8);
+    if (value[2])
+      fail("commit still pending");
+  endtask
+
+  task automatic commit(cfg_t value, int expected);
+    logic [63:0] result;
+    bit refused;
+    write_shadow(value);
+    u_ring.write_register(0, REG_COMMIT, 64'd1, refused);
+    if (refused)
+      fail("commit refused by the ring node");
+    commit_status(result);
+    if (int'(result[1:0]) != expected)
+      fail($sformatf("commit status %0d, expected %0d", result[1:0], expected));
+    if (result[1:0] == COMMIT_ACCEPTED)
+      reference.cfg = value;
+  endtask
+
+  task automatic snapshot_check(int node, logic [8:0] index, logic [63:0] expected, string what);
+    logic [63:0] value;
+    u_ring.snapshot(3'(node), index, value);
+    $display("node %0d %s = %0d", node, what, value);
+    if (value != expected)
+      fail($sformatf("node %0d %s is %0d, expected %0d", node, what, value, expected));
+  endtask
+
+  task automatic startup();
+    fab_rst_n = 0;
+    ring_rst_n = 0;
+    controllers_start = 1;
+    for (int p = 0; p < 4; p++)
+      profile[p] = default_profile();
+    shadow = reset_cfg();
+    wait_cycles(FAB_RESET_CYCLES + 4);
+    #(period_ns / 4.0);
+    fab_rst_n = 1;
+    wait_ring_cycles(2);
+    #1.0;
+    ring_rst_n = 1;
+    wait_links_up(4'b1111);
+    if (failures != 0)
+      finish_bench();
+    $display("links up at cycle %0d", cycle);
+    wait_cycles(8);
+    for (int c = 0; c < 4; c++)
+      control[c].quiet = 0;
+  endtask
+
+  task automatic finish_bench();
+    int total;
+    total = failures + u_ring.errors;
+    for (int c = 0; c < 4; c++)
+      total += status[c].errors;
+    $display("%0d beats, %0d ring packets", beats_total, u_ring.packets);
+    for (int c = 0; c < 4; c++)
+      $display("controller %0d: %0d commands, %0d trainings, %0d skips sent", c, status[c].commands,
+               status[c].trainings, status[c].skips_sent);
+    $display("FIGURE cycles %0d", cycle);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", total);
+    $finish;
+  endtask
+
+  // latency probes on an idle block
+  int idle_command_cycles = -1;
+  real worst_bypass_cycles = 0.0;
+
+  task automatic probe(int port, logic [39:0] address, logic [3:0] mask);
+    request_t r;
+    int channel;
+    int waited;
+    int command_cycles;
+    real bypass_cycles;
+    drain();
+    wait_cycles(40);
+    r = new_request(port, 0, address, mask, '0, '0);
+    r.probe = 1;
+    send_queue[port].push_back(r);
+    waited = 0;
+    while (!(r.id != 0 && r.next_beat == r.beats.size()) && waited < 400) begin
+      @(posedge fclk);
+      waited++;
+    end
+    if (r.id == 0 || r.next_beat != r.beats.size()) begin
+      fail($sformatf("probe to %h not answered", address));
+      return;
+    end
+    channel = r.beats[0].channel;
+    command_cycles = int'((status[channel].last_command_fs - r.accept_fs + fclk_period_fs / 2) / fclk_period_fs) - 1;
+    $display("probe port %0d address %h mask %b channel %0d: command at the tx pins %0d cycles after acceptance",
+             port, address, mask, channel, command_cycles);
+    if (idle_command_cycles < 0)
+      idle_command_cycles = command_cycles;
+    else if (command_cycles != idle_command_cycles)
+      fail($sformatf("idle command latency %0d, earlier %0d", command_cycles, idle_command_cycles));
+    if (r.kind == KIND_BYPASS) begin
+      bypass_cycles = real'(r.first_beat_fs - status[channel].read_capture_fs) / real'(fclk_period_fs);
+      $display("probe port %0d channel %0d: bypass %0.2f cycles from the return flit at the rx pins to rsp_valid",
+               port, channel, bypass_cycles);
+      if (bypass_cycles > worst_bypass_cycles)
+        worst_bypass_cycles = bypass_cycles;
+      if (bypass_cycles > real'(BYPASS_BOUND_CYCLES))
+        fail($sformatf("bypass took %0.2f cycles, bound %0d", bypass_cycles, BYPASS_BOUND_CYCLES));
+    end
+  endtask
+
+  // An address of the given port and region whose sector goes to the given channel.
+  function automatic logic [39:0] address_for_channel(int port, bit sector_region, int channel, int start);
+    for (int line = start; line < start + 64; line++)
+      for (int s = 0; s < 4; s++) begin
+        logic [39:0] address;
+        address = address_of(port, sector_region, line, s);
+        if (reference.sector_key(address)[39:38] == 2'(channel))
+          return address;
+      end
+    fail("no address found for a channel");
+    return '0;
+  endfunction
+
+  task automatic latency_probes();
+    for (int c = 0; c < 4; c++) begin
+      logic [39:0] address;
+      address = address_for_channel(c, 1, c, 8 * c);
+      probe(c, address, 4'b0001 << address[1:0]);
+      address = address_for_channel(3 - c, 0, c, 4 * c);
+      probe(3 - c, {address[39:2], 2'b00}, 4'b1111);
+    end
+    $display("FIGURE idle_command_cycles %0d", idle_command_cycles);
+    $display("FIGURE bypass_cycles %0.2f", worst_bypass_cycles);
+  endtask
+
+  // Throughput over a window that starts once the pipeline is full; every port must still be busy at its end.
+  task automatic measure(string figure, int warm, int window);
+    longint first_beats;
+    wait_cycles(warm);
+    first_beats = beats_total;
+    $display("FIGURE window_start_ns %0.1f", $realtime);
+    wait_cycles(window);
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    for (int p = 0; p < 4; p++)
+      if (send_queue[p].size() == 0 && !background[p])
+        fail($sformatf("port %0d ran out of requests inside the window", p));
+    $display("FIGURE %s %0.1f", figure, real'(beats_total - first_beats) / real'(window) * 32.0 * 1.5);
+  endtask
+
+  function automatic void full_speed();
+    for (int p = 0; p < 4; p++) begin
+      profile[p].gap_percent = 0;
+      profile[p].ready_percent = 100;
+    end
+  endfunction
+
+  // Sustained workload: full lines in the line region, four- and two-sector lines in the sector region.
+  task automatic test_workload();
+    cfg_t value;
+    startup();
+    value = reference.cfg;
+    value.boundary = SPLIT_BOUNDARY;
+    commit(value, COMMIT_ACCEPTED);
+    full_speed();
+    for (int line = 0; line < 16; line++)
+      for (int p = 0; p < 4; p++)
+        for (int s = 0; s < 4; s++) begin
+          send(p, 1, address_of(p, 0, line + p, s), 4'b1 << s, rng.data());
+          send(p, 1, address_of(p, 1, line + p, s), 4'b1 << s, rng.data());
+        end
+    drain();
+    for (int i = 0; i < 150; i++)
+      for (int p = 0; p < 4; p++) begin
+        int line;
+        line = (i % 16) + p;
+        send(p, 0, address_of(p, 0, line, 0), 4'b1111);
+        send(p, 0, address_of(p, 1, line, 0), 4'b1111);
+        send(p, 0, address_of(p, 1, line, 0), 4'b0011);
+        send(p, 0, address_of(p, 1, line, 2), 4'b1100);
+      end
+    measure("throughput_gbps", 300, 1000);
+    drain();
+  endtask
+
+  task automatic test_uniform();
+    startup();
+    full_speed();
+    for (int i = 0; i < 700; i++)
+      for (int p = 0; p < 4; p++) begin
+        logic [39:0] address;
+        address = address_of(p, 1, rng.below(1 << 18), rng.below(4));
+        send(p, 0, address, 4'b1 << address[1:0]);
+      end
+    measure("uniform_gbps", 200, 500);
+    drain();
+  endtask
+
+  // Region boundary in the middle, both hashes, partial writes and read-after-write from one port.
+  // One port's requests to one sector take effect in order (specification, Request handling).
+  task automatic test_regions();
+    cfg_t value;
+    logic [3:0] masks [8] = '{4'b1111, 4'b0101, 4'b1010, 4'b0011, 4'b0110, 4'b1110, 4'b1001, 4'b0111};
+    startup();
+    value = reference.cfg;
+    value.boundary = SPLIT_BOUNDARY;
+    commit(value, COMMIT_ACCEPTED);
+    latency_probes();
+    for (int p = 0; p < 4; p++)
+      profile[p].gap_percent = 10;
+    for (int line = 0; line < 8; line++)
+      for (int region = 0; region < 2; region++)
+        for (int p = 0; p < 4; p++)
+          for (int s = 0; s < 4; s++) begin
+            send(p, 1, address_of(p, region, line, s), 4'b1 << s, rng.data());
+            if (rng.chance(40))
+              send(p, 1, address_of(p, region, line, s), 4'b1 << s, rng.data(), 32'(rng.next()));
+          end
+    for (int line = 0; line < 8; line++)
+      for (int region = 0; region < 2; region++)
+        for (int p = 0; p < 4; p++) begin
+          send(p, 0, address_of(p, region, line, 0), masks[(line + p) % 8]);
+          send(p, 0, address_of(p, region, line, rng.below(4)), 4'b1111);
+          send(p, 0, address_of(p, region, line, line % 4), 4'b1 << (line % 4));
+        end
+    drain();
+
+    // addresses that differ only in bits no hash uses
+    for (int p = 0; p < 4; p++)
+      for (int region = 0; region < 2; region++)
+        for (int i = 0; i < 4; i++) begin
+          logic [39:0] address;
+          logic [39:0] alias_address;
+          address = address_of(p, region, 32 + i, i);
+          alias_address = address | (region ? 40'h00_4000_0000 : 40'h00_0080_0000);
+          if (reference.sector_key(address)[39:37] != reference.sector_key(alias_address)[39:37])
+            fail("alias addresses do not hash alike");
+          send(p, 1, address, 4'b1 << i, rng.data());
+          send(p, 1, alias_address, 4'b1 << i, rng.data());
+          send(p, 0, address, 4'b1 << i);
+          send(p, 0, alias_address, 4'b1111);
+        end
+    drain();
+
+    // read straight after a write to the same sector from the same port
+    for (int i = 0; i < 48; i++)
+      for (int p = 0; p < 4; p++) begin
+        logic [39:0] address;
+        address = address_of(p, rng.below(2), 48 + rng.below(8), rng.below(4));
+        send(p, 1, address, 4'b1 << address[1:0], rng.data(), rng.chance(50) ? '1 : 32'(rng.next()));
+        send(p, 0, address, rng.chance(50) ? 4'b1 << address[1:0] : 4'b1111);
+      end
+    drain();
+  endtask
+
+  // Malformed requests get one error beat and never touch memory (specification, Request handling).
+  task automatic test_malformed();
+    cfg_t value;
+    logic [39:0] outside [$];
+    startup();
+    value = reference.cfg;
+    value.boundary = SPLIT_BOUNDARY;
+    value.limit = SPLIT_LIMIT;
+    commit(value, COMMIT_ACCEPTED);
+    for (int p = 0; p < 4; p++) begin
+      send(p, 0, address_of(p, 0, 1, 0), 4'b0000);
+      send(p, 1, address_of(p, 1, 1, 0), 4'b0000, rng.data());
+      send(p, 1, address_of(p, 1, 2, 1), 4'b0110, rng.data());
+      send(p, 1, address_of(p, 0, 2, 1), 4'b1111, rng.data());
+      send(p, 0, address_of(p, 1, 3, 2) | 40'h00_0200_0000, 4'b0100);
+      send(p, 0, address_of(p, 0, 3, 0) | 40'h00_0200_0000, 4'b1111);
+      outside.push_back(address_of(p, 1, 4, 3) | 40'h00_0200_0000);
+      send(p, 1, outside[outside.size() - 1], 4'b1000, rng.data());
+      send(p, 0, address_of(p, 1, 2, 1), 4'b0110);
+      send(p, 0, address_of(p, 0, 2, 0), 4'b1111);
+    end
+    for (int p = 0; p < 4; p++) begin
+      profile[p].malformed_percent = 25;
+      profile[p].line_percent = 50;
+      profile[p].lines = 16;
+    end
+    background_on(4'b1111);
+    wait_cycles(800);
+    background_off();
+    drain();
+    value.limit = '1;
+    commit(value, COMMIT_ACCEPTED);
+    foreach (outside[i])
+      send(i, 0, outside[i], 4'b1000);
+    drain();
+  endtask
+
+  function automatic logic [303:0] flip_bits(int first, int second = -1);
+    logic [303:0] flip;
+    flip = '0;
+    flip[first] = 1;
+    if (second >= 0)
+      flip[second] = 1;
+    return flip;
+  endfunction
+
+  task automatic find_error_record(request_t r, int failed_sector, int failed_channel);
+    logic [63:0] record;
+    bit found;
+    found = 0;
+    for (int slot = 0; slot < SLOTS_PER_PORT && !found; slot++) begin
+      u_ring.snapshot(0, SNAP_ERROR_RECORD + 9'(r.port * SLOTS_PER_PORT + slot), record);
+      if (record[9:0] == r.tag && record[13:10] == r.mask) begin
+        found = 1;
+        $display("error record of port %0d slot %0d: %h", r.port, slot, record);
+        if (record[17:14] != (r.mask & ~(4'b1 << failed_sector)))
+          fail($sformatf("error record received mask %b", record[17:14]));
+        if (record[19:18] != CAUSE_DATA)
+          fail($sformatf("error record cause %0d", record[19:18]));
+        if (record[20 + 8 * failed_sector +: 8] != {2'(failed_channel), status[failed_channel].injected_ltag})
+          fail($sformatf("error record names %h for the failed sector", record[20 + 8 * failed_sector +: 8]));
+      end
+    end
+    if (!found)
+      fail($sformatf("no error record for port %0d tag %0d", r.port, r.tag));
+  endtask
+
+  task automatic wait_retrained(int c, int trainings_before);
+    int waited;
+    waited = 0;
+    while (status[c].trainings == trainings_before && waited < 2000) begin
+      @(posedge fclk);
+      waited++;
+    end
+    if (status[c].trainings == trainings_before)
+      fail($sformatf("channel %0d did not go down", c));
+    wait_links_up(4'b1 << c);
+  endtask
+
+  // Corrected errors are counted and leave the link up. An untrusted header or a misaligned lane takes
+  // the channel down and every outstanding request is answered once, with an error (specification,
+  // Link formats and Channel down).
+  task automatic test_link_errors();
+    request_t r;
+    logic [39:0] address;
+    int trainings;
+    int failed_sector;
+    startup();
+    profile[3].multi_percent = 0;
+    background_on(4'b1111);
+    wait_cycles(200);
+
+    // single errors
+    inject_flip(0, TRIGGER_READ, flip_bits(0));
+    inject_flip(0, TRIGGER_READ, flip_bits(5 + rng.below(13)));
+    inject_flip(1, TRIGGER_READ, flip_bits(return_flip_position(18 + rng.below(266))));
+    inject_flip(1, TRIGGER_READ, flip_bits(return_flip_position(283)));
+    for (int l = 0; l < 8; l++)
+      for (int b = 36; b < 38; b++)
+        inject_flip(3, TRIGGER_ANY, flip_bits(38 * l + b));
+    background_off();
+    drain();
+
+    // a controller status error on a bypassed read
+    error_channels = 4'b0010;
+    address = address_for_channel(2, 1, 1, 100);
+    r = new_request(2, 0, address, 4'b1 << address[1:0], '0, '0);
+    inject_status(1);
+    send_queue[2].push_back(r);
+    drain();
+    if (!r.error_seen)
+      fail("read with a controller data error answered without error");
+
+    // a double data error in one sector of a joined line
+    error_channels = 4'b0100;
+    address = address_for_channel(3, 1, 2, 120);
+    failed_sector = address[1:0];
+    r = new_request(3, 0, {address[39:2], 2'b00}, 4'b1111, '0, '0);
+    inject_seq++;
+    inject[2].seq = inject_seq;
+    inject[2].trigger = TRIGGER_READ;
+    inject[2].flip = flip_bits(return_flip_position(40), return_flip_position(200));
+    inject[2].slip_lane = -1;
+    inject[2].status_error = 0;
+    send_queue[3].push_back(r);
+    drain();
+    error_channels = 4'b0000;
+    if (!r.error_seen)
+      fail("joined line with an uncorrectable sector answered without error");
+    if (status[2].injected_sector != 2'(failed_sector))
+      fail("the double error hit another sector");
+    find_error_record(r, failed_sector, 2);
+
+    snapshot_check(1, SNAP_CORRECTED_HEADER, 2, "corrected header errors");
+    snapshot_check(2, SNAP_CORRECTED_DATA, 2, "corrected data errors");
+    snapshot_check(4, SNAP_CORRECTED_ALIGN, 16, "corrected alignment errors");
+    snapshot_check(3, SNAP_UNCORRECTABLE_DATA, 1, "uncorrectable data errors");
+    snapshot_check(4, SNAP_CHANNEL_DOWNS, 0, "channel downs");
+
+    // channel downs in mid-traffic
+    error_channels = 4'b0111;
+    profile[3].multi_percent = 30;
+    background_on(4'b1111);
+    wait_cycles(150);
+    trainings = status[0].trainings;
+    control[0].quiet = 1;
+    inject_flip(0, TRIGGER_ANY, flip_bits(3, 9));
+    wait_retrained(0, trainings);
+    control[0].quiet = 0;
+    wait_cycles(150);
+    trainings = status[1].trainings;
+    inject_slip(1, 5);
+    wait_retrained(1, trainings);
+    wait_cycles(150);
+    trainings = status[2].trainings;
+    inject_flip(2, TRIGGER_ANY, flip_bits(38 * 2 + 36, 38 * 2 + 37));
+    wait_retrained(2, trainings);
+    wait_cycles(150);
+    background_off();
+    drain();
+    $display("requests answered with an error: %0d %0d %0d %0d", error_requests[0], error_requests[1],
+             error_requests[2], error_requests[3]);
+    for (int c = 0; c < 3; c++)
+      if (error_requests[c] == 0)
+        fail($sformatf("channel %0d went down with nothing outstanding", c));
+    error_channels = 4'b0000;
+
+    // traffic resumes
+    background_on(4'b1111);
+    wait_cycles(300);
+    background_off();
+    drain();
+    snapshot_check(1, SNAP_CHANNEL_DOWNS, 1, "channel downs");
+    snapshot_check(1, SNAP_DOWN_CAUSE, 1, "last down cause");
+    snapshot_check(2, SNAP_DOWN_CAUSE, 2, "last down cause");
+    snapshot_check(3, SNAP_CHANNEL_DOWNS, 1, "channel downs");
+    snapshot_check(3, SNAP_DOWN_CAUSE, 2, "last down cause");
+  endtask
+
+  // fab_rst_n alone in mid-traffic, with one return lane clock stopped until after the reset. The lane
+  // must come up once its clock runs (specification, Resets: rx lane reset handshake).
+  task automatic test_fab_reset();
+    startup();
+    background_on(4'b1111);
+    wait_cycles(300);
+    fork
+      fab_reset();
+      begin
+        wait_cycles(4);
+        control[1].lane_stop[3] = 1;
+      end
+    join
+    background_off();
+    for (int p = 0; p < 4; p++)
+      send(p, 0, address_of(p, 1, p, 0), 4'b1111);
+    wait_links_up(4'b1101);
+    for (int c = 0; c < 4; c++)
+      control[c].quiet = 0;
+    wait_cycles(200);
+    if (status[1].link_up)
+      fail("channel 1 came up with a lane clock stopped");
+    control[1].lane_stop[3] = 0;
+    while (!status[1].link_up)
+      @(posedge fclk);
+    @(posedge fclk);
+    send(1, 0, address_for_channel(1, 1, 1, 200), 4'b1111);
+    send(2, 1, address_for_channel(2, 1, 1, 210), 4'b0001, rng.data());
+    background_on(4'b1111);
+    wait_cycles(400);
+    background_off();
+    drain();
+  endtask
+
+  // ring_rst_n alone: traffic goes on, shadows return to reset values and the active copy keeps
+  // whatever the fclk side had already captured (specification, Resets).
+  task automatic test_ring_reset();
+    cfg_t value;
+    logic [63:0] data;
+    logic [79:0] answer;
+    bit lost;
+    bit refused;
+    startup();
+    background_on(4'b1111);
+    wait_cycles(200);
+    ring_reset();
+    wait_cycles(100);
+    background_off();
+    drain();
+
+    // during a commit
+    value = reference.cfg;
+    value.boundary = SPLIT_BOUNDARY;
+    write_shadow(value);
+    fork
+      u_ring.access(2'd1, 0, REG_COMMIT, 64'd1, answer, lost);
+      begin
+        wait_ring_cycles(12);
+        ring_reset();
+        wait_ring_cycles(3);
+      end
+    join
+    u_ring.read_register(0, REG_BOUNDARY, data);
+    if (data != 0)
+      fail("shadow boundary kept its value through the ring reset");
+    u_ring.snapshot(0, SNAP_ACTIVE_BOUNDARY, data);
+    $display("active boundary after a ring reset during the commit: %h", data);
+    if (data != 0 && data != 64'(SPLIT_BOUNDARY))
+      fail("active boundary is neither the old nor the new value");
+    reference.cfg.boundary = data[34:0];
+
+    // during a snapshot, with traffic
+    background_on(4'b1111);
+    fork
+      u_ring.access(2'd1, 2, REG_SNAP_ADDR, 64'h5, answer, lost);
+      begin
+        wait_ring_cycles(11);
+        ring_reset();
+        wait_ring_cycles(3);
+      end
+    join
+    snapshot_check(2, SNAP_LINK_STATE, 2, "link state");
+
+    // an access in the first ring cycle after the reset
+    ring_reset();
+    u_ring.write_register(0, REG_LIMIT, 64'h7_ffff_ffff, refused);
+    u_ring.read_register(0, REG_LIMIT, data);
+    if (data != 64'h7_ffff_ffff)
+      fail("limit written in the first ring cycle after reset reads back wrong");
+
+    // a reserved operation passes unchanged
+    u_ring.access(2'd2, 0, REG_BOUNDARY, 64'h1234, answer, lost);
+    if (lost || answer[2:0] != 0 || answer[79:16] != 64'h1234)
+      fail("reserved ring operation was not forwarded unchanged");
+    u_ring.access(2'd0, 7, REG_BOUNDARY, 64'h5678, answer, lost);
+    if (lost || answer[2:0] != 0 || answer[79:16] != 64'h5678)
+      fail("a read addressed to no node was not forwarded unchanged");
+    wait_cycles(100);
+    background_off();
+    drain();
+  endtask
+
+  // Both resets at their minimum lengths from a busy state, then a commit crossing cut by a reset
+  // at each cycle offset of its handshake. A commit still pending on the ring side is evaluated
+  // after an fclk reset (specification, Resets).
+  task automatic test_both_resets();
+    logic [63:0] data;
+    logic [79:0] answer;
+    bit lost;
+    cfg_t value;
+    logic [34:0] previous;
+    logic [63:0] status_value;
+    int step;
+    startup();
+    for (int p = 0; p < 4; p++)
+      profile[p].line_percent = 0;
+    background_on(4'b1111);
+    wait_cycles(100 + rng.below(100));
+    fork
+      u_ring.access(2'd1, 1, REG_SNAP_ADDR, 64'h3, answer, lost);
+      begin
+        wait_ring_cycles(3 + rng.below(8));
+        fork
+          fab_reset();
+          ring_reset();
+        join
+        wait_ring_cycles(3);
+      end
+    join
+    wait_links_up(4'b1111);
+    for (int c = 0; c < 4; c++)
+      control[c].quiet = 0;
+    wait_cycles(200);
+    background_off();
+    drain();
+    snapshot_check(1, SNAP_LINK_STATE, 2, "link state");
+
+    if (!$value$plusargs("sweep_step=%d", step))
+      step = 1;
+    value = reset_cfg();
+    value.boundary = SPLIT_BOUNDARY;
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = kind == 0 ? 1 : 0; offset < (kind == 0 ? 7 : 32); offset += (kind == 0 ? step : step * 8)) begin
+        if (kind == 0)
+          value.boundary = reference.cfg.boundary == SPLIT_BOUNDARY ? SPLIT_BOUNDARY >> 1 : SPLIT_BOUNDARY;
+        previous = reference.cfg.boundary;
+        write_shadow(value);
+        fork
+          u_ring.access(2'd1, 0, REG_COMMIT, 64'd1, answer, lost);
+          begin
+            wait_ring_cycles(kind == 0 ? 5 : 8);
+            if (kind == 0) begin
+              wait_ring_cycles(offset);
+              ring_reset();
+              wait_ring_cycles(3);
+            end else begin
+              wait_cycles(offset);
+              fab_reset();
+            end
+          end
+        join
+        if (kind == 1) begin
+          wait_links_up(4'b1111);
+          for (int c = 0; c < 4; c++)
+            control[c].quiet = 0;
+        end
+        status_value = '0;
+        if (kind == 1)
+          commit_status(status_value);
+        u_ring.snapshot(0, SNAP_ACTIVE_BOUNDARY, data);
+        $display("%s reset %0d %s cycles after the commit's last byte: active boundary %h, was %h, committing %h, status %0d",
+                 kind == 0 ? "ring" : "fclk", offset - (kind == 0 ? 5 : 16), kind == 0 ? "ring" : "fclk", data,
+                 previous, value.boundary, status_value[1:0]);
+        if (data != 64'(previous) && data != 64'(value.boundary) && !(kind == 1 && data == 0))
+          fail("active boundary is neither the old nor the new value");
+        reference.cfg.boundary = data[34:0];
+      end
+
+    // the configuration the sweep left behind is the one traffic sees
+    for (int p = 0; p < 4; p++)
+      for (int line = 0; line < 4; line++) begin
+        logic [39:0] address;
+        address = address_of(p, line % 2, line, rng.below(4));
+        send(p, 1, address, 4'b1 << address[1:0], rng.data());
+        send(p, 0, {address[39:2], 2'b00}, 4'b1111);
+      end
+    drain();
+  endtask
+
+  // Commit refused while busy, refused for a singular dropped-bit or sibling submatrix, accepted when
+  // idle, after which data written earlier reads back through the new mapping (specification, Address
+  // map and hashing: commit rule).
+  logic [39:0] commit_rows [0:17];
+
+  task automatic test_commit();
+    cfg_t value;
+    cfg_t singular;
+    logic [63:0] data;
+    $readmemh("tests/cases/commit_hashes.hex", commit_rows);
+    startup();
+    for (int line = 0; line < 16; line++)
+      for (int p = 0; p < 4; p++)
+        for (int s = 0; s < 4; s++)
+          send(p, 1, address_of(p, line % 2, line, s), 4'b1 << s, rng.data());
+    drain();
+
+    value = reference.cfg;
+    for (int i = 0; i < 3; i++) begin
+      value.line_hash[i] = commit_rows[i];
+      value.sector_hash[i] = commit_rows[3 + i];
+    end
+    value.boundary = SPLIT_BOUNDARY;
+    if (!dropped_invertible(value.line_hash) || !dropped_invertible(value.sector_hash)
+        || !sibling_invertible(value.sector_hash))
+      fail("alternative hash in the case file is not invertible");
+
+    // busy
+    full_speed();
+    for (int p = 0; p < 4; p++)
+      profile[p].gap_percent = 0;
+    background_on(4'b1111);
+    wait_cycles(100);
+    commit(value, COMMIT_BUSY);
+    background_off();
+    drain();
+    u_ring.snapshot(0, 9'h000, data);
+    if (data[39:0] != LINE_ROW0_RESET)
+      fail("a refused commit changed the active line hash");
+
+    // singular
+    for (int set = 1; set < 3; set++) begin
+      singular = value;
+      for (int i = 0; i < 3; i++) begin
+        singular.line_hash[i] = commit_rows[6 * set + i];
+        singular.sector_hash[i] = commit_rows[6 * set + 3 + i];
+      end
+      commit(singular, COMMIT_SINGULAR);
+    end
+
+    // accepted, then everything written reads back through the new mapping
+    commit(value, COMMIT_ACCEPTED);
+    for (int line = 0; line < 16; line++)
+      for (int p = 0; p < 4; p++) begin
+        send(p, 0, address_of(p, line % 2, line, 0), 4'b1111);
+        send(p, 0, address_of(p, line % 2, line, line % 4), 4'b1 << (line % 4));
+      end
+    drain();
+    snapshot_check(0, SNAP_COMMITS_ACCEPTED, 1, "commits accepted");
+    snapshot_check(0, SNAP_COMMITS_REFUSED, 3, "commits refused");
+  endtask
+
+  // Return clocks off frequency: two channels fast and two slow by 2000 ppm. The controllers send a skip
+  // every 256 flits instead of 4096, which keeps up with that offset in a short run (specification,
+  // Link formats: skips).
+  task automatic test_ppm();
+    int ppm [4] = '{2000, 2000, -2000, -2000};
+    int skips [4];
+    for (int c = 0; c < 4; c++) begin
+      control[c].period_fs = fclk_period_fs - fclk_period_fs * ppm[c] / 1000000;
+      control[c].skip_interval = 256;
+      control[c].skip_force = 512;
+      $display("channel %0d return clock %0d ppm from fclk, period %0d fs", c, ppm[c], control[c].period_fs);
+    end
+    startup();
+    for (int c = 0; c < 4; c++)
+      skips[c] = status[c].skips_sent;
+    background_on(4'b1111);
+    wait_cycles(1500);
+    background_off();
+    drain();
+    for (int c = 0; c < 4; c++) begin
+      $display("channel %0d: %0d skips sent, %0d trainings", c, status[c].skips_sent - skips[c], status[c].trainings);
+      if (status[c].trainings != 0)
+        fail($sformatf("channel %0d retrained", c));
+      if (status[c].skips_sent - skips[c] < 4)
+        fail($sformatf("channel %0d sent too few skips", c));
+    end
+  endtask
+
+  task automatic test_mixed();
+    cfg_t value;
+    startup();
+    value = reference.cfg;
+    value.boundary = SPLIT_BOUNDARY;
+    value.limit = SPLIT_LIMIT;
+    commit(value, COMMIT_ACCEPTED);
+    for (int p = 0; p < 4; p++) begin
+      profile[p].write_percent = 20 + rng.below(40);
+      profile[p].multi_percent = 20 + rng.below(40);
+      profile[p].partial_percent = 30;
+      profile[p].malformed_percent = 5;
+      profile[p].line_percent = 50;
+      profile[p].lines = 32;
+      profile[p].gap_percent = rng.below(40);
+      profile[p].ready_percent = 30 + rng.below(60);
+    end
+    background_on(4'b1111);
+    wait_cycles(1500);
+    background_off();
+    drain();
+  endtask
+
+  initial begin
+    int watchdog_cycles;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("period_ns=%f", period_ns))
+      fclk_period_fs = longint'(period_ns * 1.0e6 + 0.5);
+    period_ns = real'(fclk_period_fs) * 1.0e-6;
+    rng = new(longint'(seed) * 1000 + longint'(test_name.len()) * 7 + longint'(test_name.getc(0)));
+    reference = new();
+    default_controls();
+    for (int p = 0; p < 4; p++)
+      current[p] = null;
+    if (!$value$plusargs("watchdog=%d", watchdog_cycles))
+      watchdog_cycles = test_name == "both_resets" ? 20000 : 10000;
+    $display("test %s seed %0d fclk period %0d fs", test_name, seed, fclk_period_fs);
+    fork
+      run_fclk();
+      run_ring_clk();
+      run_scan_clk();
+      begin
+        wait_cycles(watchdog_cycles);
+        fail($sformatf("watchdog: %0d cycles", watchdog_cycles));
+        finish_bench();
+      end
+    join_none
+    case (test_name)
+      "workload": test_workload();
+      "uniform": test_uniform();
+      "regions": test_regions();
+      "malformed": test_malformed();
+      "link_errors": test_link_errors();
+      "fab_reset": test_fab_reset();
+      "ring_reset": test_ring_reset();
+      "both_resets": test_both_resets();
+      "commit": test_commit();
+      "ppm": test_ppm();
+      "mixed": test_mixed();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
