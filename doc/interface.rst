@@ -142,7 +142,9 @@ its sectors by its mask. A write carries {a[39:5], s} in either region.
 A commit is accepted only when all of these hold:
 
 * the block is idle (every accepted request answered, every slot free, every
-  partition's queues, staging, outstanding table and return buffer empty)
+  partition's queues, staging, outstanding table and return buffer empty, and
+  no request accepted in the last four cycles, because the idle flags reach
+  the commit logic through registers)
 * the 3 x 3 submatrix of rows 0 to 2 and columns 4 to 2 of each hash is
   invertible over GF(2), so the eight values of a[4:2] reach eight different
   (channel, pseudo-channel) pairs and no two addresses share a location
@@ -695,7 +697,9 @@ Both ends run the same procedure.
 3. The locked bit of a group is 1 once the sender's own receiver is aligned.
 4. A side ends training at a group boundary once it has sent at least four
    groups, its receiver is aligned, it has received a marker with locked = 1,
-   and it has sent at least one whole group with locked = 1. It then sends
+   and it has sent at least one whole group with locked = 1. A locked marker
+   counts when all eight lanes present it together, the marker that ends the
+   deskew included, because a peer may send only one locked group. It then sends
    normal flits, the first with A = 00.
 5. An aligned receiver takes the first flit after training with a majority of
    A = 00 as normal flit 0 and classifies from then on.
@@ -929,9 +933,12 @@ No port takes a transfer while the logic behind it is in reset.
      - dropped
 
 When the reset ends, a request offered in the first cycle that ``req_ready``
-is high is accepted, and a ring packet that starts in the first ring_clk cycle
-after the ring reset is handled. The ring master must not release
-``ring_rst_n`` in the middle of a packet.
+is high is accepted. The ring has no ready signal, so its reset is taken to
+end on the second ring_clk rising edge after ``ring_rst_n`` rises, when the
+nodes' two-stage reset synchronizers release. A packet whose first byte is
+sampled on the third edge or later is handled, and bytes sampled on the first
+two edges are dropped. The ring master must not release ``ring_rst_n`` in the
+middle of a packet.
 
 Minimum lengths
 ---------------
@@ -982,8 +989,10 @@ A reset alone
        limit return to their reset values, and the fclk counters are cleared.
        The error records in the metadata macro are not cleared. Every link retrains, and the controllers drop their
        queues. The shadow registers keep their values. A commit or snapshot
-       still pending on the ring side is answered after the reset, a commit
-       being evaluated then against the block as it is.
+       still pending on the ring side is answered after the reset. Such a
+       commit is evaluated as the reset ends, while the block does not yet
+       count as idle (four quiet cycles are needed, see Hashes), so it is
+       normally refused as busy and must be repeated.
    * - ``ring_rst_n`` alone
      - Shadow registers return to their reset values, ``COMMIT`` reads none and
        not pending, and a ring packet in flight is lost. A pending snapshot or

@@ -228,7 +228,7 @@ module aiu_chan_rx_align
         peer_locked <= 1'b0;
       end else begin
         expect_odd <= expect_odd ^ deliver;
-        if ((state == CHECK || state == TRAINED) && all_head && all_marker && &head_locked) begin
+        if (state != RUNNING && all_head && all_marker && &head_locked) begin
           peer_locked <= 1'b1;
         end
       end

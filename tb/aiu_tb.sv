@@ -9,6 +9,8 @@ module aiu_tb;
   localparam int STALL_CYCLES = 4000;
   localparam int FAB_RESET_CYCLES = 16;
   localparam int RING_RESET_CYCLES = 4;
+  // a ring reset ends two ring_clk edges after ring_rst_n rises
+  localparam int RING_RESET_END_CYCLES = 2;
 
   // register map
   localparam logic [7:0] REG_LINE_HASH = 8'h00;
@@ -1239,8 +1241,9 @@ module aiu_tb;
     join
     snapshot_check(2, SNAP_LINK_STATE, 2, "link state");
 
-    // an access in the first ring cycle after the reset
+    // an access in the first ring cycle after the reset ends
     ring_reset();
+    wait_ring_cycles(RING_RESET_END_CYCLES);
     u_ring.write_register(0, REG_LIMIT, 64'h7_ffff_ffff, refused);
     u_ring.read_register(0, REG_LIMIT, data);
     if (data != 64'h7_ffff_ffff)

@@ -1,0 +1,95 @@
+include = "signoff/aiu_chan.limits.toml"
+design = "designs/aiu_chan.json"
+
+[files]
+synth = "build/aiu_chan/1_synth/aiu_chan.v"
+def = "build/aiu_chan/5_place.def"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/aiu_chan/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/aiu_chan/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and chained by location"
+
+# Budgets at the partition's own pins. The top registers both ends of its
+# interface, so each side of a top-to-partition path gets part of the cycle.
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+input_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+output_pct = [0, 50]
+load_ff = 10
+
+[[timing.port]]
+name = "cq_credit*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+load_ff = 10
+
+[[timing.port]]
+name = "cq*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "cr_credit*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "cr_*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+load_ff = 10
+
+[[timing.port]]
+name = "chan_idle"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+load_ff = 10
+
+[[timing.port]]
+name = "tx_*"
+load_ff = 15
+
+[[timing.port]]
+name = "rx_data*"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*clk*"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
