@@ -263,6 +263,7 @@
   "macros": [
     "fakeram7_64x256",
     "fakeram_256x64",
+    "fakeregfile_64x64",
     "aiu_chan"
   ],
   "platform": "asap7",

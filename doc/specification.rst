@@ -123,13 +123,17 @@ depths follow from it.
    * - Quantity
      - Value
      - Reason
-   * - Return credits per channel
+   * - Link credits per channel
      - 32
-     - One per return buffer entry. Issue takes as many as the command has
-       sectors, so every returned sector has an entry waiting.
-   * - Return buffer entries in use
-     - 32 of 64
-     - Equal to the credits. The macro word is 320 bits, enough for 256 data
+     - Sectors at the controller. Issue takes as many as the command has
+       sectors, and each comes back when its answer reaches the outstanding
+       table.
+   * - Return buffer entries
+     - 64 of 64
+     - A second count, of free entries, also gates issue. An entry is freed
+       when it is read out to the top, which can wait for a port's return
+       credit, so the buffer is twice the link credits to keep that wait out
+       of the credit loop. The macro word is 320 bits, enough for 256 data
        bits, context, sector, status and link tag.
    * - Pseudo-channel queue depth
      - 16
@@ -142,19 +146,21 @@ depths follow from it.
      - A staged write also holds a queue entry until its data has left, so
        staging never holds more writes than the queues hold commands.
    * - Link tags
-     - 64
-     - Six bits. Every outstanding command holds at least one credit, so tags
-       cannot run out before credits while OUTSTANDING is at most 64.
+     - 32
+     - Six-bit field, OUTSTANDING tags in use. Every outstanding command holds
+       at least one link credit, so tags cannot run out before credits.
 
 Credit loop
 -----------
 
-The credit loop runs from a command flit leaving the partition to the return
-buffer entry of its last sector being read out to the top. With the controller
-at its nominal latency of 12 cycles it is 24 fclk cycles. The partition's own
-share is the other 12 (launch, the rx FIFO crossing, realignment, decoding, the
-outstanding table, the return buffer write and its read). A channel therefore
-runs at min(1, OUTSTANDING/24) sectors a cycle.
+The credit loop runs from a command's issue to the answer of its last sector
+reaching the outstanding table. With the controller at its nominal latency of
+12 cycles it is 25 fclk cycles as built: 4 from issue to the controller's
+pins, 12 in the controller and 9 back through the rx FIFO crossing,
+realignment, decoding and the table lookup (the plan had 24). The return
+buffer's own wait for a port credit is outside the loop, because that buffer
+has its own count of free entries. A channel therefore runs at
+min(1, OUTSTANDING/25) sectors a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -165,15 +171,15 @@ runs at min(1, OUTSTANDING/24) sectors a cycle.
    * - 16
      - 0.67
      - none
-   * - 24
+   * - 25
      - 1.0
      - 12 cycles
    * - 32 (planned)
      - 1.0
-     - up to 20 cycles
+     - up to 19 cycles
 
-At 32 we keep eight sectors of margin, enough for a controller that answers
-eight cycles late. At 16 the block runs at two thirds of full rate and loses
+At 32 we keep seven sectors of margin, enough for a controller that answers
+seven cycles late. At 16 the block runs at two thirds of full rate and loses
 about a tenth of its cells. Full rate is one sector per channel per cycle,
 which is 32 bytes x 1.5 GHz x 4 channels = 192 GB/s. The sustained workload
 run (``+test=workload``) measures it.

@@ -184,16 +184,33 @@ module aiu_chan_ot
   end
 
   // credits and tags in use
+  // A sector gives its link credit back at its answer and its return buffer entry when the top
+  // takes it, so a wait for a port's return credit does not hold up issue. Issue sees the smaller count.
   // A freed tag is counted a cycle late to keep the count off the lookup path.
+  localparam int COUNT_BITS = $clog2(RET_ENTRIES + 1);
+
+  logic [COUNT_BITS-1:0] link_credits;
+  logic [COUNT_BITS-1:0] buffer_space;
+  logic [COUNT_BITS-1:0] space_after;
+  logic [COUNT_BITS-1:0] taken;
+  logic link_smaller;
   logic released;
+
+  assign space_after = buffer_space + COUNT_BITS'(entry_read);
+  assign taken = issue_valid ? COUNT_BITS'(issue_sectors) : '0;
+  assign link_smaller = link_credits < space_after;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      link_credits <= COUNT_BITS'(OUTSTANDING);
+      buffer_space <= COUNT_BITS'(RET_ENTRIES);
       credits <= 7'(OUTSTANDING);
       released <= 1'b0;
       tags_in_use <= '0;
     end else begin
-      credits <= credits - (issue_valid ? {4'b0000, issue_sectors} : 7'd0) + {6'd0, entry_read};
+      link_credits <= link_credits + COUNT_BITS'(answer) - taken;
+      buffer_space <= space_after - taken;
+      credits <= 7'((link_smaller ? link_credits + COUNT_BITS'(answer) : space_after) - taken);
       released <= release_tag;
       tags_in_use <= tags_in_use + {5'd0, issue_valid} - {5'd0, released};
     end
@@ -202,6 +219,8 @@ module aiu_chan_ot
   // issue rules
   assert property (@(posedge clk) disable iff (rst || !checks_on) issue_valid |-> tag_free && issue_tag == tag_id);
   assert property (@(posedge clk) disable iff (rst || !checks_on) issue_valid |-> 7'(issue_sectors) <= credits);
+  assert property (@(posedge clk) disable iff (rst || !checks_on) link_credits <= COUNT_BITS'(OUTSTANDING));
+  assert property (@(posedge clk) disable iff (rst || !checks_on) buffer_space <= COUNT_BITS'(RET_ENTRIES));
   assert property (@(posedge clk) disable iff (rst || !checks_on) issue_valid |-> !flushing);
 
 endmodule

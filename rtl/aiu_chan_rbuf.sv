@@ -27,7 +27,7 @@ module aiu_chan_rbuf
     end
   end
 
-  localparam int ENTRIES = OUTSTANDING;
+  localparam int ENTRIES = RET_ENTRIES;
   localparam int EW = $clog2(ENTRIES);
   localparam int CW = $clog2(RET_CREDITS + 1);
   localparam int SLICES = 5;
@@ -78,10 +78,10 @@ module aiu_chan_rbuf
     sram_1r1w_64x64 u_sram (
       .clk(clk),
       .write(write_valid),
-      .waddr({1'b0, allocate}),
+      .waddr(6'(allocate)),
       .wdata(write_word[64*m +: 64]),
       .read(entry_read),
-      .raddr({1'b0, read_index}),
+      .raddr(6'(read_index)),
       .rdata(read_word[64*m +: 64])
     );
   end

@@ -9,6 +9,7 @@ package aiu_pkg;
   localparam int QUEUE_DEPTH = OUTSTANDING / 2;
   localparam int STAGE_ENTRIES = OUTSTANDING;
   localparam int RET_CREDITS = 3;
+  localparam int RET_ENTRIES = 64;
   localparam int PORT_RET_DEPTH = CHANNELS * RET_CREDITS;
 
   // link

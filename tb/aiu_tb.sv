@@ -892,14 +892,16 @@ module aiu_tb;
     for (int line = 0; line < 16; line++)
       for (int p = 0; p < 4; p++)
         for (int s = 0; s < 4; s++) begin
-          send(p, 1, address_of(p, 0, line + p, s), 4'b1 << s, rng.data());
-          send(p, 1, address_of(p, 1, line + p, s), 4'b1 << s, rng.data());
+          send(p, 1, address_of(p, 0, line, s), 4'b1 << s, rng.data());
+          send(p, 1, address_of(p, 1, line, s), 4'b1 << s, rng.data());
         end
     drain();
+    // Lines 0 to 15 cover a whole period of the reset line hash, so every channel
+    // gets the same share; each port starts at its own quarter to stagger them.
     for (int i = 0; i < 150; i++)
       for (int p = 0; p < 4; p++) begin
         int line;
-        line = (i % 16) + p;
+        line = (i + 4 * p) % 16;
         send(p, 0, address_of(p, 0, line, 0), 4'b1111);
         send(p, 0, address_of(p, 1, line, 0), 4'b1111);
         send(p, 0, address_of(p, 1, line, 0), 4'b0011);
