@@ -104,8 +104,9 @@ Loupe-AIU interface describe the design as fixed. Testbench runs are
      - Shadow registers and a commit that takes effect in one fclk cycle, only
        when the block is idle and the dropped-bit and sibling submatrices are
        invertible. A hash change is stated to remap memory.
-     - ``+test=commit`` (refused busy, refused singular, accepted idle),
-       and the four-state simulation of the commit crossing
+     - ``+test=commit`` (refused busy, refused singular, accepted idle) and
+       ``+test=both_resets`` (the crossing cut by a reset at each offset). The
+       four-state simulation of the crossing has not been run yet.
    * - SR-1
      - serious
      - An rx clock 100 ppm fast gains one FIFO word every 10,000 cycles, so
@@ -114,8 +115,10 @@ Loupe-AIU interface describe the design as fixed. Testbench runs are
      - Skip flits at least every 8192 flits (122 ppm), recognised by their
        alignment code and removed by a double pop on the read side. The rx
        clock limit of 100 ppm is stated.
-     - ``+test=ppm`` (rx clocks at +100 and -100 ppm over several skip
-       intervals)
+     - ``+test=ppm``, scaled: rx clocks 2000 ppm fast on two channels and
+       slow on two, with skips every 256 flits, over seven or eight skips per
+       channel. The 100 ppm case at the real skip interval needs about 80,000
+       cycles and is not run.
    * - SR-2
      - serious
      - A boundary at sector 4 let a sector-region address and a line-region
@@ -131,15 +134,16 @@ Loupe-AIU interface describe the design as fixed. Testbench runs are
      - One port's requests to one sector take effect in order. A command
        enters its queue on arrival, even when its data waits in the hold
        buffer, so a later read queues behind it.
-     - ``+test=mixed`` (a held write followed by a read of the same sector)
+     - ``+test=regions`` (a read right after a write of the same sector from
+       the same port); whether the write sat in the hold buffer at that moment
+       is not checked
    * - SR-4
      - serious
      - An rx clock that starts after ``fab_rst_n`` ends never sees a reset, so
        its lane, and the channel, never come up.
      - A sticky reset request per lane in an fclk flip-flop, cleared only by
        that lane's acknowledgement.
-     - ``+test=fab_reset`` and ``+test=both_resets`` (an rx clock that starts
-       after the reset ends)
+     - ``+test=fab_reset`` (an rx clock that starts after the reset ends)
    * - SR-5
      - serious
      - One flipped alignment bit on one lane took the whole channel down,
@@ -156,4 +160,32 @@ Loupe-AIU interface describe the design as fixed. Testbench runs are
      - The fclk duty cycle is limited to 50 +- 1 % at the pin, and the window
        check includes it and the shared tree's rise-to-fall variation. The
        shared path uses balanced inverter pairs and is kept short.
-     - lane skew and margin report at both corners
+     - lane skew and margin report at both corners, which needs the clock
+       tree and has not been run yet
+   * - IM-1
+     - serious
+     - Found by ``+test=workload``. A link credit came back only when its
+       return buffer entry was read out to the top, and that read waits for a
+       per-port return credit, so the loop was about 36 cycles for 32 credits
+       and the workload reached 151.3 GB/s.
+     - Link credits come back when the answer reaches the outstanding table.
+       The return buffer uses all 64 words and keeps its own count of free
+       entries, and issue needs both counts.
+     - ``+test=workload`` (188.0 GB/s after the fix, runs table 04)
+   * - IM-2
+     - minor
+     - Found by ``+test=ring_reset``. The ring has no ready signal, and bytes
+       sent in the first two ring cycles after ``ring_rst_n`` rose were
+       dropped while the nodes' reset synchronizers still held them.
+     - The interface states that a ring reset ends on the second ring_clk
+       edge after the pin rises.
+     - ``+test=ring_reset`` (an access in the first cycle after that edge)
+   * - IM-3
+     - serious
+     - Found by reading the commit logic. The idle flags reach the commit
+       check through registers, so a request accepted a cycle or two before a
+       commit could still be hashed with the old matrices after it.
+     - The block counts as idle only after four quiet cycles with nothing
+       accepted.
+     - ``+test=commit`` (commits refused while traffic is outstanding); the
+       exact race is not hit on purpose by any run

@@ -92,6 +92,7 @@ module aiu_ctrl_model
   // status
   int trainings = 0;
   int commands = 0;
+  logic [31:0] pc_trace = '0;
   longint last_command_fs = 0;
   int read_flit_seq = -1;
   longint read_capture_fs = 0;
@@ -102,6 +103,7 @@ module aiu_ctrl_model
   assign status.link_up = tx_normal && rx_normal;
   assign status.trainings = trainings;
   assign status.commands = commands;
+  assign status.pc_trace = pc_trace;
   assign status.last_command_fs = last_command_fs;
   assign status.injected_seq = injected_seq;
   assign status.injected_ltag = injected_ltag;
@@ -225,6 +227,8 @@ module aiu_ctrl_model
       commands++;
       last_command_fs = now_fs();
     end
+    if (command == CMD_READ || command == CMD_WRITE || command == CMD_WRITE_HEADER)
+      pc_trace = {pc_trace[30:0], pc};
     if ((command == CMD_READ || command == CMD_WRITE || command == CMD_WRITE_HEADER) && tag_pending[tag] != 0)
       report($sformatf("link tag %0d reused while its answers are pending", tag));
     case (command)
@@ -233,6 +237,8 @@ module aiu_ctrl_model
       CMD_READ: begin
         if (data_info[3:0] == 0)
           report("read with an empty mask");
+        if (data_info[255:4] != '0)
+          report("read with data bits set above its mask");
         for (int s = 0; s < 4; s++)
           if (data_info[s])
             schedule_answer(KIND_READ, tag, 2'(s), storage_read(pc, {address[36:2], 2'(s)}));
@@ -424,7 +430,7 @@ module aiu_ctrl_model
     arm_injection();
     if (!tx_normal) begin
       if (group_position == 0)
-        group_locked = rx_aligned;
+        group_locked = rx_aligned && !control.hold_unlocked;
       words = training_flit();
       group_position++;
       if (group_position == TRAIN_GROUP) begin

@@ -32,6 +32,8 @@ module aiu_tb;
   localparam logic [8:0] SNAP_CHANNEL_DOWNS = 9'h005;
   localparam logic [8:0] SNAP_DOWN_CAUSE = 9'h008;
   localparam logic [8:0] SNAP_ERROR_RECORD = 9'h100;
+  localparam logic [8:0] SNAP_ACCEPTED = 9'h010;
+  localparam logic [8:0] SNAP_BEATS = 9'h014;
 
   // commit status
   localparam int COMMIT_ACCEPTED = 1;
@@ -278,6 +280,7 @@ module aiu_tb;
       control[c].skip_force = SKIP_FORCE;
       control[c].lane_stop = '0;
       control[c].quiet = 0;
+      control[c].hold_unlocked = 0;
       inject[c] = '0;
       inject[c].slip_lane = -1;
     end
@@ -369,6 +372,8 @@ module aiu_tb;
   longint beats_total = 0;
   longint last_beat_cycle = 0;
   int error_requests [4] = '{default: 0};
+  int accepted_count [4] = '{default: 0};
+  int beat_count [4] = '{default: 0};
 
   // response port state
   bit held [4] = '{default: 0};
@@ -487,6 +492,7 @@ module aiu_tb;
     reference.accept(r);
     pending[r.port * 1024 + int'(r.tag)] = r;
     pending_count++;
+    accepted_count[r.port]++;
   endfunction
 
   // Inputs change on the falling edge; a request is taken on the next rising edge if req_ready is high.
@@ -532,6 +538,7 @@ module aiu_tb;
     key = p * 1024 + int'(rsp_tag[p]);
     where = $sformatf("port %0d tag %0d", p, rsp_tag[p]);
     beats_total++;
+    beat_count[p]++;
     last_beat_cycle = cycle;
     if (quarantined.exists(key)) begin
       fail($sformatf("%s: response to a request dropped by the fclk reset", where));
@@ -673,6 +680,8 @@ module aiu_tb;
       control[c].quiet = 1;
     fab_rst_n = 0;
     drop_outstanding();
+    accepted_count = '{default: 0};
+    beat_count = '{default: 0};
     reference.cfg = reset_cfg();
     repeat (length)
       @(posedge fclk);
@@ -751,6 +760,18 @@ module aiu_tb;
     $display("node %0d %s = %0d", node, what, value);
     if (value != expected)
       fail($sformatf("node %0d %s is %0d, expected %0d", node, what, value, expected));
+  endtask
+
+  // The fclk counters of one port against the scoreboard, read on an idle block.
+  task automatic check_port_counters(int port);
+    snapshot_check(0, SNAP_ACCEPTED + 9'(port), 64'(accepted_count[port]), $sformatf("port %0d requests accepted", port));
+    snapshot_check(0, SNAP_BEATS + 9'(port), 64'(beat_count[port]), $sformatf("port %0d response beats", port));
+  endtask
+
+  // A run with no injected errors must leave every partition's corrected data count at zero.
+  task automatic check_clean_links();
+    for (int c = 0; c < 4; c++)
+      snapshot_check(1 + c, SNAP_CORRECTED_DATA, 0, "corrected data errors");
   endtask
 
   task automatic startup();
@@ -848,6 +869,18 @@ module aiu_tb;
     return '0;
   endfunction
 
+  function automatic logic [39:0] address_for_queue(int port, int channel, int pc, int start);
+    for (int line = start; line < start + 256; line++)
+      for (int s = 0; s < 4; s++) begin
+        logic [39:0] address;
+        address = address_of(port, 1, line, s);
+        if (reference.sector_key(address)[39:37] == {2'(channel), 1'(pc)})
+          return address;
+      end
+    fail("no address found for a pseudo-channel");
+    return '0;
+  endfunction
+
   task automatic latency_probes();
     for (int c = 0; c < 4; c++) begin
       logic [39:0] address;
@@ -922,6 +955,7 @@ module aiu_tb;
       end
     measure("uniform_gbps", 200, 500);
     drain();
+    check_clean_links();
   endtask
 
   // Region boundary in the middle, both hashes, partial writes and read-after-write from one port.
@@ -968,6 +1002,37 @@ module aiu_tb;
           send(p, 0, address, 4'b1 << i);
           send(p, 0, alias_address, 4'b1111);
         end
+    drain();
+
+    // Two writes reach one pseudo-channel queue in the same cycle while it is empty, so the
+    // second one's data waits in the hold buffer.
+    for (int i = 0; i < 4; i++)
+      for (int pc = 0; pc < 2; pc++) begin
+        logic [39:0] first;
+        logic [39:0] second;
+        first = address_for_queue(0, 0, pc, 64 + 16 * i);
+        second = address_for_queue(1, 0, pc, 64 + 16 * i);
+        for (int p = 0; p < 2; p++)
+          profile[p].gap_percent = 0;
+        send(0, 1, first, 4'b1 << first[1:0], rng.data(), i[0] ? 32'(rng.next()) : '1);
+        send(1, 1, second, 4'b1 << second[1:0], rng.data(), i[1] ? 32'(rng.next()) : '1);
+        drain();
+        send(0, 0, first, 4'b1 << first[1:0]);
+        send(1, 0, second, 4'b1 << second[1:0]);
+        drain();
+      end
+    for (int p = 0; p < 4; p++)
+      profile[p].gap_percent = 10;
+
+    // every join slot of port 0 in use, then freed and used again
+    profile[0].ready_percent = 0;
+    for (int line = 0; line < 70; line++)
+      send(0, 0, address_of(0, 1, 128 + line, 0), 4'b1111);
+    wait_cycles(300);
+    profile[0].ready_percent = 100;
+    drain();
+    for (int line = 0; line < 70; line++)
+      send(0, 0, address_of(0, 1, 128 + line, 0), line % 2 ? 4'b1011 : 4'b0110);
     drain();
 
     // read straight after a write to the same sector from the same port
@@ -1027,7 +1092,9 @@ module aiu_tb;
     return flip;
   endfunction
 
-  task automatic find_error_record(request_t r, int failed_sector, int failed_channel);
+  // The failed sector's link tag is known only for an injected data error, so a flushed one checks the channel alone.
+  task automatic find_error_record(request_t r, int failed_sector, int failed_channel, logic [1:0] cause = CAUSE_DATA,
+                                   bit check_link_tag = 1);
     logic [63:0] record;
     bit found;
     found = 0;
@@ -1038,14 +1105,42 @@ module aiu_tb;
         $display("error record of port %0d slot %0d: %h", r.port, slot, record);
         if (record[17:14] != (r.mask & ~(4'b1 << failed_sector)))
           fail($sformatf("error record received mask %b", record[17:14]));
-        if (record[19:18] != CAUSE_DATA)
-          fail($sformatf("error record cause %0d", record[19:18]));
-        if (record[20 + 8 * failed_sector +: 8] != {2'(failed_channel), status[failed_channel].injected_ltag})
+        if (record[19:18] != cause)
+          fail($sformatf("error record cause %0d, expected %0d", record[19:18], cause));
+        if (record[20 + 8 * failed_sector + 6 +: 2] != 2'(failed_channel)
+            || (check_link_tag && record[20 + 8 * failed_sector +: 6] != status[failed_channel].injected_ltag))
           fail($sformatf("error record names %h for the failed sector", record[20 + 8 * failed_sector +: 8]));
+        if (record[63:52] != 0)
+          fail("error record has bits set above bit 51");
       end
     end
     if (!found)
       fail($sformatf("no error record for port %0d tag %0d", r.port, r.tag));
+  endtask
+
+  // A double data error in one sector of a joined line leaves a record with cause 2.
+  task automatic joined_data_error(int port, int channel, int start);
+    request_t r;
+    logic [39:0] address;
+    int failed_sector;
+    error_channels = 4'b1 << channel;
+    address = address_for_channel(port, 1, channel, start);
+    failed_sector = address[1:0];
+    r = new_request(port, 0, {address[39:2], 2'b00}, 4'b1111, '0, '0);
+    inject_seq++;
+    inject[channel].seq = inject_seq;
+    inject[channel].trigger = TRIGGER_READ;
+    inject[channel].flip = flip_bits(return_flip_position(40), return_flip_position(200));
+    inject[channel].slip_lane = -1;
+    inject[channel].status_error = 0;
+    send_queue[port].push_back(r);
+    drain();
+    error_channels = 4'b0000;
+    if (!r.error_seen)
+      fail($sformatf("joined line on port %0d with an uncorrectable sector answered without error", port));
+    if (status[channel].injected_sector != 2'(failed_sector))
+      fail("the double error hit another sector");
+    find_error_record(r, failed_sector, channel);
   endtask
 
   task automatic wait_retrained(int c, int trainings_before);
@@ -1067,7 +1162,8 @@ module aiu_tb;
     request_t r;
     logic [39:0] address;
     int trainings;
-    int failed_sector;
+    request_t flushed [3];
+    int flushed_sector [3];
     startup();
     profile[3].multi_percent = 0;
     background_on(4'b1111);
@@ -1078,6 +1174,7 @@ module aiu_tb;
     inject_flip(0, TRIGGER_READ, flip_bits(5 + rng.below(13)));
     inject_flip(1, TRIGGER_READ, flip_bits(return_flip_position(18 + rng.below(266))));
     inject_flip(1, TRIGGER_READ, flip_bits(return_flip_position(283)));
+    inject_flip(2, TRIGGER_READ, flip_bits(return_flip_position(18 + rng.below(266))));
     for (int l = 0; l < 8; l++)
       for (int b = 36; b < 38; b++)
         inject_flip(3, TRIGGER_ANY, flip_bits(38 * l + b));
@@ -1094,31 +1191,48 @@ module aiu_tb;
     if (!r.error_seen)
       fail("read with a controller data error answered without error");
 
-    // a double data error in one sector of a joined line
-    error_channels = 4'b0100;
-    address = address_for_channel(3, 1, 2, 120);
-    failed_sector = address[1:0];
-    r = new_request(3, 0, {address[39:2], 2'b00}, 4'b1111, '0, '0);
-    inject_seq++;
-    inject[2].seq = inject_seq;
-    inject[2].trigger = TRIGGER_READ;
-    inject[2].flip = flip_bits(return_flip_position(40), return_flip_position(200));
-    inject[2].slip_lane = -1;
-    inject[2].status_error = 0;
-    send_queue[3].push_back(r);
-    drain();
-    error_channels = 4'b0000;
-    if (!r.error_seen)
-      fail("joined line with an uncorrectable sector answered without error");
-    if (status[2].injected_sector != 2'(failed_sector))
-      fail("the double error hit another sector");
-    find_error_record(r, failed_sector, 2);
+    // a double data error in one sector of a joined line, on three ports
+    joined_data_error(3, 2, 120);
+    joined_data_error(1, 0, 140);
+    joined_data_error(2, 3, 160);
 
     snapshot_check(1, SNAP_CORRECTED_HEADER, 2, "corrected header errors");
     snapshot_check(2, SNAP_CORRECTED_DATA, 2, "corrected data errors");
+    snapshot_check(3, SNAP_CORRECTED_DATA, 1, "corrected data errors");
     snapshot_check(4, SNAP_CORRECTED_ALIGN, 16, "corrected alignment errors");
     snapshot_check(3, SNAP_UNCORRECTABLE_DATA, 1, "uncorrectable data errors");
     snapshot_check(4, SNAP_CHANNEL_DOWNS, 0, "channel downs");
+
+    // A header error takes channel 2 down with three joined lines waiting on it. Every flushed
+    // sector fails with cause 3, and returns that arrive during the flush are dropped.
+    error_channels = 4'b0100;
+    for (int i = 0; i < 3; i++) begin
+      address = address_for_channel(3, 1, 2, 180 + 64 * i);
+      flushed_sector[i] = address[1:0];
+      flushed[i] = new_request(3, 0, {address[39:2], 2'b00}, 4'b1111, '0, '0);
+    end
+    trainings = status[2].trainings;
+    control[2].quiet = 1;
+    inject_seq++;
+    inject[2].seq = inject_seq;
+    inject[2].trigger = TRIGGER_READ;
+    inject[2].flip = flip_bits(3, 9);
+    inject[2].slip_lane = -1;
+    inject[2].status_error = 0;
+    for (int i = 0; i < 3; i++)
+      send_queue[3].push_back(flushed[i]);
+    wait_retrained(2, trainings);
+    control[2].quiet = 0;
+    drain();
+    error_channels = 4'b0000;
+    for (int i = 0; i < 3; i++) begin
+      if (!flushed[i].error_seen)
+        fail($sformatf("joined line %0d answered without error after the channel went down", i));
+      else
+        find_error_record(flushed[i], flushed_sector[i], 2, CAUSE_DOWN, 0);
+    end
+    snapshot_check(3, SNAP_CHANNEL_DOWNS, 1, "channel downs");
+    snapshot_check(3, SNAP_DOWN_CAUSE, 1, "last down cause");
 
     // channel downs in mid-traffic
     error_channels = 4'b0111;
@@ -1156,13 +1270,16 @@ module aiu_tb;
     snapshot_check(1, SNAP_CHANNEL_DOWNS, 1, "channel downs");
     snapshot_check(1, SNAP_DOWN_CAUSE, 1, "last down cause");
     snapshot_check(2, SNAP_DOWN_CAUSE, 2, "last down cause");
-    snapshot_check(3, SNAP_CHANNEL_DOWNS, 1, "channel downs");
+    snapshot_check(3, SNAP_CHANNEL_DOWNS, 2, "channel downs");
     snapshot_check(3, SNAP_DOWN_CAUSE, 2, "last down cause");
   endtask
 
   // fab_rst_n alone in mid-traffic, with one return lane clock stopped until after the reset. The lane
   // must come up once its clock runs (specification, Resets: rx lane reset handshake).
   task automatic test_fab_reset();
+    int commands;
+    int count [2];
+    logic [31:0] trace;
     startup();
     background_on(4'b1111);
     wait_cycles(300);
@@ -1171,17 +1288,47 @@ module aiu_tb;
       begin
         wait_cycles(4);
         control[1].lane_stop[3] = 1;
+        control[3].lane_stop[6] = 1;
+        control[2].hold_unlocked = 1;
       end
     join
     background_off();
     for (int p = 0; p < 4; p++)
       send(p, 0, address_of(p, 1, p, 0), 4'b1111);
-    wait_links_up(4'b1101);
+
+    // both queues of channel 3 filled while its link is down
+    for (int i = 0; i < 5; i++)
+      for (int pc = 0; pc < 2; pc++) begin
+        logic [39:0] address;
+        address = address_for_queue(pc, 3, pc, 300 + 32 * i);
+        send(pc, 0, address, 4'b1 << address[1:0]);
+      end
+    wait_links_up(4'b0001);
     for (int c = 0; c < 4; c++)
       control[c].quiet = 0;
+
+    // A controller that sends only unlocked markers must keep channel 2 in training.
     wait_cycles(200);
-    if (status[1].link_up)
-      fail("channel 1 came up with a lane clock stopped");
+    if (channel[2].u_ctrl.rx_normal)
+      fail("channel 2 ended training before its peer sent a locked marker");
+    if (status[1].link_up || status[3].link_up)
+      fail("a channel came up with a lane clock stopped");
+    control[2].hold_unlocked = 0;
+
+    // Issue alternates between the two queues while both hold commands.
+    commands = status[3].commands;
+    control[3].lane_stop[6] = 0;
+    wait_links_up(4'b1100);
+    wait_cycles(60);
+    commands = status[3].commands - commands;
+    trace = status[3].pc_trace;
+    count = '{default: 0};
+    for (int i = 0; i < commands && i < 32; i++)
+      count[trace[i]]++;
+    for (int i = 1; i < 2 * (count[0] < count[1] ? count[0] : count[1]); i++)
+      if (trace[commands - 1 - i] == trace[commands - i])
+        fail($sformatf("channel 3 issued %0d commands with pseudo-channels %b, not alternating", commands,
+                       trace & ((32'd1 << commands) - 1)));
     control[1].lane_stop[3] = 0;
     while (!status[1].link_up)
       @(posedge fclk);
@@ -1461,6 +1608,7 @@ module aiu_tb;
     wait_cycles(1500);
     background_off();
     drain();
+    check_port_counters(1);
   endtask
 
   initial begin
@@ -1477,7 +1625,7 @@ module aiu_tb;
     for (int p = 0; p < 4; p++)
       current[p] = null;
     if (!$value$plusargs("watchdog=%d", watchdog_cycles))
-      watchdog_cycles = test_name == "both_resets" ? 20000 : 10000;
+      watchdog_cycles = test_name == "both_resets" || test_name == "link_errors" ? 20000 : 10000;
     $display("test %s seed %0d fclk period %0d fs", test_name, seed, fclk_period_fs);
     fork
       run_fclk();

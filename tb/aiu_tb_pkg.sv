@@ -30,6 +30,7 @@ package aiu_tb_pkg;
     int skip_force;
     logic [7:0] lane_stop;
     logic quiet;
+    logic hold_unlocked;
   } ctrl_control_t;
 
   // error injection, acted on when seq changes
@@ -45,6 +46,7 @@ package aiu_tb_pkg;
     logic link_up;
     int trainings;
     int commands;
+    logic [31:0] pc_trace;
     longint last_command_fs;
     int injected_seq;
     logic [5:0] injected_ltag;
