@@ -189,3 +189,12 @@ Loupe-AIU interface describe the design as fixed. Testbench runs are
        accepted.
      - ``+test=commit`` (commits refused while traffic is outstanding); the
        exact race is not hit on purpose by any run
+   * - PM-1
+     - serious
+     - Found by the link messages model in nine steps. Reloading the credits
+       to OUTSTANDING at link-up overflows the return buffer while the answers
+       of the channel down are still in it.
+     - Credits are never reloaded. They count free entries exactly, down at
+       issue and up when an answer arrives or an entry is read out.
+     - the link messages model (``make model``); ``+test=link_errors``
+       (traffic right after a retraining)

@@ -159,7 +159,10 @@ reaching the outstanding table. With the controller at its nominal latency of
 pins, 12 in the controller and 9 back through the rx FIFO crossing,
 realignment, decoding and the table lookup (the plan had 24). The return
 buffer's own wait for a port credit is outside the loop, because that buffer
-has its own count of free entries. A channel therefore runs at
+has its own count of free entries. Neither count is reloaded at link-up. Both
+count exactly, because the answers of a channel down may still sit in the
+return buffer when the link comes back, and a reload would let it overflow
+(the link messages model found this, see Loupe-AIU protocol models). A channel therefore runs at
 min(1, OUTSTANDING/25) sectors a cycle.
 
 .. list-table::
