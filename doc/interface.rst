@@ -705,7 +705,9 @@ Both ends run the same procedure.
    A = 00 as normal flit 0 and classifies from then on.
 
 The partition's link is up when its transmitter has ended training and its
-receiver has seen normal flit 0. Credits are then set to 32 and issue starts.
+receiver has seen normal flit 0, and issue starts then. The credits are not
+reloaded at link-up: they count exactly, because answers of the last channel
+down may still wait in the return buffer.
 Until then the partition issues nothing, and commands wait in its queues.
 
 Channel down

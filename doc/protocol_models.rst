@@ -111,7 +111,7 @@ Decisions the specification must state
 Findings
 --------
 
-The message model, with credits reloaded at link-up as the design contract first had them, failed the credit
+The message model, with credits reloaded at link-up as the first plan had them, failed the credit
 invariant in nine steps. A port writes sector 1, the write is issued, the channel goes down and answers it with an
 error, and the link comes back before the top has taken that answer. Credits are then 2 while one of the two return
 buffer entries is still in use. The reload was removed.

@@ -1,0 +1,15 @@
+# aiu_chan views for the top: LEF abstract and one timing model for the corner of this session
+
+source flow/common.tcl
+set build $::env(BUILD_DIR)
+
+read_db $build/5_place.odb
+read_sdc $::env(SDC)
+set_wire_values
+estimate_parasitics -placement
+
+set corner [lindex $corners 0]
+write_timing_model -corner $corner -library_name aiu_chan_$corner $build/aiu_chan_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/aiu_chan.lef
+}

@@ -1,0 +1,67 @@
+# aiu_chan placement
+
+source flow/common.tcl
+set build $::env(BUILD_DIR)
+
+read_db $build/4_scan.odb
+read_sdc $::env(SDC)
+set_wire_values
+set_routing_layers -signal M2-M6 -clock M2-M6
+
+# forwarded clock cells
+# Left to the placer, all eight clock gates gather near scan_en's pin on the west edge, and the far
+# lanes' clocks then run 35 um further than their data. Each lane's gate and inverter are fixed in
+# the first rows right above its tx_clk pin, in the middle of its launch flops.
+set block [ord::get_db_block]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+proc fix_in_row {inst x row} {
+  lassign [$row getOrigin] row_x row_y
+  set width [[$inst getMaster] getWidth]
+  set x [expr {$row_x + (($x - $width / 2 - $row_x) / $::site_width) * $::site_width}]
+  set taken {}
+  foreach other [[ord::get_db_block] getInsts] {
+    if {[$other getPlacementStatus] eq "NONE" || [$other getPlacementStatus] eq "UNPLACED"} continue
+    set box [$other getBBox]
+    if {[$box yMin] <= $row_y && [$box yMax] > $row_y} {
+      lappend taken [list [$box xMin] [$box xMax]]
+    }
+  }
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach span $taken {
+      if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+        set x [expr {$x + $::site_width}]
+        set moved 1
+      }
+    }
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus FIRM
+}
+set rows [lsort -integer -index 1 [lmap row [$block getRows] {list $row [lindex [$row getOrigin] 1]}]]
+for {set lane 0} {$lane < 8} {incr lane} {
+  set box [[$block findBTerm tx_clk$lane] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  fix_in_row [$block findInst u_tx.u_lane$lane.u_inv.u_inv] $x [lindex $rows 0 0]
+  fix_in_row [$block findInst u_tx.u_lane$lane.u_gate.u_icg] $x [lindex $rows 1 0]
+}
+
+# port buffers
+buffer_ports
+
+# global placement
+global_placement -timing_driven -routability_driven -density 0.68
+
+# legal placement and electrical repair
+# scan_en reaches every scan flop, and its case analysis would leave it unbuffered, so ports under
+# case analysis are repaired too.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+improve_placement
+check_placement
+
+save_stage $build 5_place
+source flow/place_reports.tcl
