@@ -147,6 +147,13 @@ floorplan-reports: $(BUILD)/aiu_chan/5_place.odb $(BUILD)/aiu/5_place.odb
 	QT_QPA_PLATFORM=offscreen LEVEL=aiu DEF=$(BUILD)/aiu/5_place.def BLOCK_LEF=$(BUILD)/aiu_chan/aiu_chan.lef \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/aiu/reports/floorplan_check.txt 2>&1; true
 
+# Every level through the flow as far as it goes, then the whole sign-off run of
+# each. It stops after placement today, so its sign-off runs fail on the layout
+# checks that need routing and GDS.
+signoff: aiu_chan-place aiu-place
+	signoff run signoff/aiu_chan.toml --out $(BUILD)/signoff/aiu_chan -j $(SIGNOFF_THREADS)
+	signoff run signoff/aiu.toml --out $(BUILD)/signoff/aiu -j $(SIGNOFF_THREADS)
+
 # protocol models, outside CI
 model:
 	sh model/run_models.sh

@@ -9,6 +9,15 @@ def = "build/aiu_chan/5_place.def"
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
+# the top's memories, for the bench, which runs the whole top around the partition
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/aiu_chan/func.sdc"]
