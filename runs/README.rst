@@ -13,4 +13,5 @@ Run    Commit      Level     Stage        WNS        TNS (ns)    Hold      Overf
 03     d125b86     aiu       placement    -683       -2,055      n/a       n/a         n/a    132,625     03_top_placement.rst
 04     c0a6b53     aiu       bench        n/a        n/a         n/a       n/a         n/a    n/a         04_credit_loop.rst
 05     53d40ca     both      placement    -613       -506        n/a       11% > 100%  n/a    123,103     05_top_clock_gating.rst
+06     99af62f     aiu       mutants      n/a        n/a         n/a       n/a         n/a    n/a         06_mutants.rst
 =====  ==========  ========  ===========  =========  ==========  ========  ==========  =====  ==========  ===========================
