@@ -133,7 +133,6 @@ ci:
 	$(call signoff_run,signoff/aiu.toml,$(CI_TOP_CHECKS),$(BUILD)/so/ci_aiu)
 	$(MAKE) THREADS=$(THREADS) aiu_chan-place aiu-place
 	$(call signoff_run,signoff/aiu_chan.toml,--early $(BUILD)/aiu_chan/5_place.def,$(BUILD)/so/ci_chan_early)
-	$(call signoff_run,signoff/aiu.toml,--early $(BUILD)/aiu/5_place.def,$(BUILD)/so/ci_aiu_early)
 	$(MAKE) THREADS=$(THREADS) floorplan-reports
 	$(MAKE) THREADS=$(THREADS) check-floorplan-turned
 	tclsh scripts/ci_gate.tcl $(BUILD) aiu_chan aiu
@@ -153,6 +152,11 @@ floorplan-reports: $(BUILD)/aiu_chan/5_place.odb $(BUILD)/aiu/5_place.odb
 signoff: aiu_chan-place aiu-place
 	signoff run signoff/aiu_chan.toml --out $(BUILD)/signoff/aiu_chan -j $(SIGNOFF_THREADS)
 	signoff run signoff/aiu.toml --out $(BUILD)/signoff/aiu -j $(SIGNOFF_THREADS)
+
+# The top's early run: its slow-corner audit ran past 50 minutes without an
+# end, so it stays outside CI until that is understood.
+early-aiu: $(BUILD)/aiu/5_place.odb
+	$(call signoff_run,signoff/aiu.toml,--early $(BUILD)/aiu/5_place.def,$(BUILD)/so/early_aiu)
 
 # protocol models, outside CI
 model:
