@@ -55,10 +55,16 @@ register.
      - Per-channel arbitration. Each channel grants up to two commands a cycle
        from different ports, round-robin, under queue credits and the staging
        rule below. A split request leaves only when every sibling is granted.
+       The port's copy of its R2 head, with the write data and strobes read
+       out of the port's five-entry store, is registered beside the port.
    * - R4, R5
      - Transport across the die to the partition's north edge.
    * - Partition input
      - Command input registers ``cq0`` and ``cq1``.
+
+Each port hashes against its own copy of the active configuration, which
+follows a commit one cycle later. A request accepted in the commit cycle is
+therefore hashed whole with the old configuration.
 
 Commands granted to one channel in one cycle leave on ``cq0`` (lower port
 index) and ``cq1``. The partition's write staging takes one write a cycle and
@@ -102,12 +108,19 @@ sectors go to the join banks.
 The join has 256 slots of a 128-byte line, 64 per port. The sibling tracker
 keeps each slot's tag, masks and error state in flip-flops because up to four
 siblings of one slot can arrive in one cycle, and it merges all of a cycle's
-arrivals before it tests for completion. A complete slot goes onto its port's
-drain queue, and the drain emits one beat per requested sector in increasing
-sector order on consecutive cycles. The slot is freed after its last beat is
-accepted. The metadata macro holds only error records, written when a line
-completes with an error, because a single-port macro touched on every line
-would cap joined traffic at half rate.
+arrivals before it tests for completion. A joined sector enters the join
+through an arrival register and a three-entry queue, is written to its bank or
+to the bank's write buffer, and updates the tracker one cycle later. The slot
+is tested for completion in that same cycle, against its state merged with the
+sector, so a line completes only once all its data is held. A complete slot
+goes onto its port's drain queue, and the drain emits one beat per requested
+sector in increasing sector order on consecutive cycles. The slot is freed
+after its last beat is accepted. The metadata macro holds only error records,
+written when a line completes with an error, because a single-port macro
+touched on every line would cap joined traffic at half rate. The record of a
+failed line is read out of the tracker in two registered steps (eight groups of
+eight slots, then the groups), and arrivals at that port wait until it has been
+handed on.
 
 Sizing parameter and depths
 ===========================
@@ -643,6 +656,12 @@ The main storage in flip-flops, from the widths above, is as follows.
    * - Top: join bank write buffers
      - 16 x about 262
      - about 4,200
+   * - Top: join arrival registers and queues
+     - 4 x 4 x 277
+     - 4,432
+   * - Top: configuration copies in the ports
+     - 4 x 310
+     - 1,240
    * - Partition: return lane FIFOs
      - 8 x 8 x 38
      - 2,432

@@ -436,7 +436,9 @@ module aiu
   // idle for the commit check
   // The idle flags arrive through registers, so a request accepted in the
   // last few cycles may not show in them yet. The block counts as idle only
-  // after four quiet cycles with nothing accepted.
+  // after four quiet cycles with nothing accepted. The acceptances come
+  // registered from the ports, so the last of them is tested here directly
+  // rather than through another register.
   logic [3:0] chan_idle;
   logic block_idle;
   logic [2:0] quiet_cycles;
@@ -451,13 +453,7 @@ module aiu
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      block_idle <= 1'b0;
-    end else begin
-      block_idle <= (quiet_cycles == 3'd4) && !(|accepted);
-    end
-  end
+  assign block_idle = (quiet_cycles == 3'd4) && !(|accepted);
 
   // configuration ring, top node first
   logic [4:0] ring_valid;

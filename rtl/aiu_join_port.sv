@@ -1,10 +1,10 @@
 // Join of one response port: 64 slots, their tracker, four data banks and the drain.
-// A joined sector waits in a two-entry arrival queue, then goes to its bank, or to that
-// bank's write buffer when the drain is reading it, and only then updates the tracker, so a
-// line is complete only once all its data sits in a bank or a buffer. Complete slots queue
-// for the drain, which reads one sector a cycle in increasing order and serves a sector
-// still held in a write buffer from there. Sector s of slot i lives at word i of bank
-// (s + i) mod 4, so the sectors of one line never share a bank.
+// A joined sector is registered on arrival and waits in a three-entry queue, then goes to its
+// bank, or to that bank's write buffer when the drain is reading it. The tracker takes the
+// sector a cycle later from registers, so a line is complete only once all its data sits in a
+// bank or a buffer. Complete slots queue for the drain, which reads one sector a cycle in
+// increasing order and serves a sector still held in a write buffer from there. Sector s of
+// slot i lives at word i of bank (s + i) mod 4, so the sectors of one line never share a bank.
 module aiu_join_port
   import aiu_pkg::*;
 (
@@ -56,6 +56,8 @@ module aiu_join_port
 
   localparam int SLOTS = SLOTS_PER_PORT;
   localparam int BANKS = 4;
+  localparam int GROUPS = 8;
+  localparam int GROUP_SLOTS = SLOTS / GROUPS;
 
   typedef struct packed {
     logic [5:0] slot;
@@ -78,8 +80,11 @@ module aiu_join_port
 
   // arrival queue
   arrival_t arrival_in;
+  logic arrival_held_valid;
+  arrival_t arrival_held;
   arrival_t head;
   arrival_t second;
+  arrival_t third;
   logic [1:0] queued;
   logic head_valid;
   logic consume;
@@ -130,8 +135,29 @@ module aiu_join_port
   logic complete;
   logic check_failed;
   logic [5:0] done_slot;
+  logic [SLOTS-1:0] done_select;
   logic [51:0] done_record;
   logic [51:0] record_held;
+  logic record_read;
+  logic [5:0] read_slot;
+
+  // tracker update and check
+  logic update_valid;
+  logic [SLOTS-1:0] update_select;
+  logic [5:0] update_slot;
+  logic [1:0] update_sector;
+  logic [3:0] update_bit;
+  logic update_error;
+  logic [1:0] update_cause;
+  logic [7:0] update_route;
+  logic [SLOTS-1:0] slot_complete;
+  logic [SLOTS-1:0] slot_failed;
+  logic [51:0] record_next;
+  logic [1:0] records;
+  logic [5:0] record_slot_second;
+  logic [51:0] record_data_second;
+  logic record_push;
+  logic [5:0] failed_slot;
 
   // arrival in
   always_comb begin
@@ -144,8 +170,10 @@ module aiu_join_port
     arrival_in.rdata = arrival_ret.rdata;
   end
 
+  // The arrival register counts against the queue, so that an arrival let in now always finds
+  // a place a cycle later.
   assign head_valid = queued != 2'd0;
-  assign arrival_ok = queued != 2'd2;
+  assign arrival_ok = queued == 2'd0 || (queued != 2'd3 && !(queued == 2'd2 && arrival_held_valid));
 
   // bank use this cycle; drain reads win
   assign forward_hit = buffer_valid[current_bank] && buffer_slot[current_bank] == current_slot
@@ -164,7 +192,8 @@ module aiu_join_port
   // to keep the buffer compare off the tracker's enable path. While an error record waits,
   // arrivals hold as well.
   assign stall_bank = line_issue && current_bank == head.bank && buffer_valid[head.bank];
-  assign consume = head_valid && !stall_bank && !record_valid && !check_failed;
+  assign consume = head_valid && !stall_bank && !record_valid && !check_failed && !record_read
+                   && !record_push;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -189,23 +218,34 @@ module aiu_join_port
     );
   end
 
-  // arrival queue
+  // arrival register and queue
   always_ff @(posedge clk) begin
     if (rst) begin
+      arrival_held_valid <= 1'b0;
       queued <= 2'd0;
     end else begin
-      queued <= queued + 2'(arrival_valid) - 2'(consume);
+      arrival_held_valid <= arrival_valid;
+      queued <= queued + 2'(arrival_held_valid) - 2'(consume);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queued == 2'd0 || (queued == 2'd1 && consume)) begin
-      head <= arrival_in;
+    arrival_held <= arrival_in;
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrival_held_valid && (queued == 2'd0 || (queued == 2'd1 && consume))) begin
+      head <= arrival_held;
     end else if (consume) begin
       head <= second;
     end
-    if (queued == 2'd1 && !consume) begin
-      second <= arrival_in;
+    if (arrival_held_valid && ((queued == 2'd1 && !consume) || (queued == 2'd2 && consume))) begin
+      second <= arrival_held;
+    end else if (consume) begin
+      second <= third;
+    end
+    if (arrival_held_valid && ((queued == 2'd2 && !consume) || (queued == 2'd3 && consume))) begin
+      third <= arrival_held;
     end
   end
 
@@ -234,23 +274,6 @@ module aiu_join_port
     end
   end
 
-  // Tracker update in place, one slot decoded. Completion is tested a cycle later on the
-  // registered slot, after the update has landed, so every check sees all earlier arrivals
-  // and exactly the last arrival of a line finds it complete.
-  logic [3:0] head_bit;
-  logic check_valid;
-  logic [5:0] check_slot;
-  logic [3:0] check_requested;
-  logic [3:0] check_arrived;
-  logic [3:0] check_good;
-  logic [51:0] record_next;
-  logic [1:0] records;
-  logic [5:0] record_slot_second;
-  logic [51:0] record_data_second;
-  logic record_push;
-
-  assign head_bit = 4'b0001 << head.sector;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= '0;
@@ -264,17 +287,39 @@ module aiu_join_port
     end
   end
 
-  // an allocation and an arrival never meet on one slot
+  // The tracker is written a cycle after the arrival leaves the queue, from registers and a
+  // one-hot slot select, which keeps the late consume off the 64 slots' enables. Completion is
+  // tested in that same cycle on each slot's state merged with the arrival, so every check sees
+  // all earlier arrivals and exactly the last arrival of a line finds it complete.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= consume;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_select <= SLOTS'(1) << head.slot;
+    update_slot <= head.slot;
+    update_sector <= head.sector;
+    update_bit <= 4'b0001 << head.sector;
+    update_error <= head.error;
+    update_cause <= head.cause;
+    update_route <= head.route;
+  end
+
+  // an allocation and an update never meet on one slot
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
-      if (consume && head.slot == 6'(i)) begin
-        slot_arrived[i] <= slot_arrived[i] | head_bit;
-        if (!head.error) begin
-          slot_good[i] <= slot_good[i] | head_bit;
+      if (update_valid && update_select[i]) begin
+        slot_arrived[i] <= slot_arrived[i] | update_bit;
+        if (!update_error) begin
+          slot_good[i] <= slot_good[i] | update_bit;
         end
-        slot_route[i][head.sector] <= head.route;
-        if (head.error && (slot_arrived[i] & ~slot_good[i]) == 4'd0) begin
-          slot_cause[i] <= head.cause;
+        slot_route[i][update_sector] <= update_route;
+        if (update_error && (slot_arrived[i] & ~slot_good[i]) == 4'd0) begin
+          slot_cause[i] <= update_cause;
         end
       end
       if (alloc_valid && alloc_slot == 6'(i)) begin
@@ -286,56 +331,91 @@ module aiu_join_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      check_valid <= 1'b0;
-    end else begin
-      check_valid <= consume;
+  // completion check per slot
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      logic [3:0] arrived_next;
+      logic [3:0] good_next;
+      arrived_next = slot_arrived[i] | update_bit;
+      good_next = update_error ? slot_good[i] : slot_good[i] | update_bit;
+      slot_complete[i] = update_select[i] && arrived_next == slot_requested[i];
+      slot_failed[i] = slot_complete[i] && (arrived_next & ~good_next) != 4'd0;
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (consume) begin
-      check_slot <= head.slot;
-    end
-  end
-
-  assign check_requested = slot_requested[check_slot];
-  assign check_arrived = slot_arrived[check_slot];
-  assign check_good = slot_good[check_slot];
 
   // the outcome is registered before it reaches the drain queue and the records
   always_ff @(posedge clk) begin
     if (rst) begin
       complete <= 1'b0;
       check_failed <= 1'b0;
+      record_read <= 1'b0;
+      record_push <= 1'b0;
     end else begin
-      complete <= check_valid && check_arrived == check_requested;
-      check_failed <= check_valid && check_arrived == check_requested && (check_arrived & ~check_good) != 4'd0;
+      complete <= update_valid && (|slot_complete);
+      check_failed <= update_valid && (|slot_failed);
+      record_read <= check_failed;
+      record_push <= record_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    done_slot <= check_slot;
+    done_slot <= update_slot;
+    done_select <= update_select;
+    read_slot <= done_slot;
+    failed_slot <= read_slot;
     done_record <= record_next;
   end
 
+  // Record read
+  // The record is read once the last update has landed, in two registered steps of eight slots
+  // and then eight groups, because the tracker spreads wide. Only a failed line pushes it.
+  typedef struct packed {
+    logic [9:0] tag;
+    logic [3:0] requested;
+    logic [3:0] good;
+    logic [1:0] cause;
+    logic [3:0][7:0] route;
+  } fields_t;
+
+  fields_t group_fields [GROUPS];
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      fields_t fields;
+      fields = '0;
+      for (int k = 0; k < GROUP_SLOTS; k++) begin
+        if (done_select[g * GROUP_SLOTS + k]) begin
+          fields.tag = fields.tag | slot_tag[g * GROUP_SLOTS + k];
+          fields.requested = fields.requested | slot_requested[g * GROUP_SLOTS + k];
+          fields.good = fields.good | slot_good[g * GROUP_SLOTS + k];
+          fields.cause = fields.cause | slot_cause[g * GROUP_SLOTS + k];
+          fields.route = fields.route | slot_route[g * GROUP_SLOTS + k];
+        end
+      end
+      group_fields[g] <= fields;
+    end
+  end
+
   always_comb begin
+    fields_t fields;
+    fields = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      fields = fields | group_fields[g];
+    end
     record_next = '0;
-    record_next[9:0] = slot_tag[check_slot];
-    record_next[13:10] = check_requested;
-    record_next[17:14] = check_good;
-    record_next[19:18] = slot_cause[check_slot];
+    record_next[9:0] = fields.tag;
+    record_next[13:10] = fields.requested;
+    record_next[17:14] = fields.good;
+    record_next[19:18] = fields.cause;
     for (int s = 0; s < 4; s++) begin
-      if (check_requested[s]) begin
-        record_next[20 + 8 * s +: 8] = slot_route[check_slot][s];
+      if (fields.requested[s]) begin
+        record_next[20 + 8 * s +: 8] = fields.route[s];
       end
     end
   end
 
-  // Error records of lines that end badly. Arrivals hold while a record waits or is about to,
+  // Error records of lines that end badly. Arrivals hold while a record waits or is on its way,
   // but the one arrival already in the check can add a second record, hence two places.
-  assign record_push = check_failed;
   assign record_data = {12'd0, record_held};
   assign record_valid = records != 2'd0;
 
@@ -349,14 +429,14 @@ module aiu_join_port
 
   always_ff @(posedge clk) begin
     if (record_push && (records == 2'd0 || (records == 2'd1 && record_ready))) begin
-      record_slot <= done_slot;
+      record_slot <= failed_slot;
       record_held <= done_record;
     end else if (record_ready && records == 2'd2) begin
       record_slot <= record_slot_second;
       record_held <= record_data_second;
     end
     if (record_push && ((records == 2'd1 && !record_ready) || (records == 2'd2 && record_ready))) begin
-      record_slot_second <= done_slot;
+      record_slot_second <= failed_slot;
       record_data_second <= done_record;
     end
   end
@@ -497,7 +577,8 @@ module aiu_join_port
   assign line_mid = current_started;
 
   assign idle = !(|busy) && !head_valid && !(|buffer_valid) && queue_count == 7'd0 && !next_valid
-                && !current_valid && !drain_beat && !record_valid && !check_valid && !complete;
+                && !current_valid && !drain_beat && !record_valid && !update_valid && !complete
+                && !check_failed && !record_read && !record_push && !arrival_held_valid;
 
   // checks
   for (genvar b = 0; b < BANKS; b++) begin : g_check

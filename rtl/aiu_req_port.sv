@@ -3,7 +3,7 @@
 // flop), hash and classify it in R1, and turn it into one command per channel in R2, where a
 // joined read also gets its slot. R2 is a two-entry queue read by a registered pointer, so the
 // late grants never reach R1 or R0. Write data waits in a five-entry store from acceptance
-// until R4 reads it, a cycle after the grant.
+// until R3 copies the head's entry into a register beside the port, from which R4 takes it.
 module aiu_req_port
   import aiu_pkg::*;
 #(
@@ -98,6 +98,18 @@ module aiu_req_port
       return 2'd3;
     else
       return 2'd0;
+  endfunction
+
+  // Magnitude compare of two block numbers in seven-bit chunks, so that the chunks resolve side
+  // by side and only their results ripple.
+  function automatic logic above(input logic [34:0] left, input logic [34:0] right);
+    logic result;
+    result = 1'b0;
+    for (int k = 0; k < 5; k++) begin
+      if (left[7 * k +: 7] != right[7 * k +: 7])
+        result = left[7 * k +: 7] > right[7 * k +: 7];
+    end
+    return result;
   endfunction
 
   // Reference for the route check, written bit by bit rather than as a reduction
@@ -201,6 +213,16 @@ module aiu_req_port
     end
   end
 
+  // Local copy of the active configuration
+  // The hashes and region compares read a copy held beside the port rather than the shared active
+  // registers across the die. The copy follows a commit one cycle late, so a request taken in the
+  // commit cycle is hashed whole with the old configuration, which the commit rule allows.
+  cfg_t port_cfg;
+
+  always_ff @(posedge clk) begin
+    port_cfg <= cfg;
+  end
+
   // R1 hashes and region
   logic [39:0] hash_address;
   logic [2:0] line_route;
@@ -216,21 +238,22 @@ module aiu_req_port
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      line_route[k] = ^(cfg.line_hash[k] & hash_address);
-      sector_base[k] = ^(cfg.sector_hash[k] & hash_address);
+      line_route[k] = ^(port_cfg.line_hash[k] & hash_address);
+      sector_base[k] = ^(port_cfg.sector_hash[k] & hash_address);
     end
     for (int s = 0; s < 4; s++) begin
       for (int k = 0; k < 3; k++) begin
         if (line_region)
           route[s][k] = line_route[k];
         else
-          route[s][k] = sector_base[k] ^ (s[0] & cfg.sector_hash[k][0]) ^ (s[1] & cfg.sector_hash[k][1]);
+          route[s][k] = sector_base[k] ^ (s[0] & port_cfg.sector_hash[k][0])
+                        ^ (s[1] & port_cfg.sector_hash[k][1]);
       end
     end
   end
 
-  assign outside = r0.address[39:5] > cfg.limit;
-  assign line_region = r0.address[39:5] < cfg.boundary;
+  assign outside = above(r0.address[39:5], port_cfg.limit);
+  assign line_region = above(port_cfg.boundary, r0.address[39:5]);
   assign mask_zero = r0.mask == 4'b0000;
   assign mask_multiple = |(r0.mask & (r0.mask - 4'd1));
   assign classify_error = mask_zero | outside | (r0.write & mask_multiple);
@@ -454,7 +477,22 @@ module aiu_req_port
   assign lerr_sector = head.error_sector;
 
   // R3 copy of the head
-  logic [2:0] copy_index;
+  // The store is read with the head's own index, so the copy holds the entry in the cycle after
+  // the grant, when R4 takes it, and the entry is not written again before the end of that cycle.
+  // An index past the last entry reads zero rather than an unknown word.
+  logic [255:0] store_read_wdata;
+  logic [31:0] store_read_wstrb;
+
+  always_comb begin
+    store_read_wdata = '0;
+    store_read_wstrb = '0;
+    for (int e = 0; e < STORE_ENTRIES; e++) begin
+      if (head.index == 3'(e)) begin
+        store_read_wdata = store_wdata[e];
+        store_read_wstrb = store_wstrb[e];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     copy_write <= head.write;
@@ -463,20 +501,22 @@ module aiu_req_port
     copy_pc <= head.pc;
     copy_low <= head.low;
     copy_sectors <= head.sectors;
-    copy_index <= head.index;
+    copy_wdata <= store_read_wdata;
+    copy_wstrb <= store_read_wstrb;
   end
 
-  // R4 reads the store entry a cycle after the grant, from R3's index. The entry can be written
-  // again at the end of that cycle at the earliest, which the R4 flops sample before the write.
-  assign copy_wdata = store_wdata[copy_index];
-  assign copy_wstrb = store_wstrb[copy_index];
-
-  assign idle = ~r0_valid & ~skid_valid & ~r1_valid & ~(|r2_valid) & (&slot_free);
+  // idle, registered beside the port
+  always_ff @(posedge clk) begin
+    if (rst)
+      idle <= 1'b0;
+    else
+      idle <= ~r0_valid & ~skid_valid & ~r1_valid & ~(|r2_valid) & (&slot_free);
+  end
 
   // Checks
   for (genvar s = 0; s < 4; s++) begin : g_route_check
     route_matches_hash: assert property (@(posedge clk) disable iff (rst || !checks_on)
-      (r0_valid & r1_ready) |=> r1_route[s] == $past(reference_route(cfg, r0.address, 2'(s))));
+      (r0_valid & r1_ready) |=> r1_route[s] == $past(reference_route(port_cfg, r0.address, 2'(s))));
   end
 
   address_matches_r0: assert property (@(posedge clk) disable iff (rst || !checks_on)
@@ -484,6 +524,12 @@ module aiu_req_port
 
   request_matches_head: assert property (@(posedge clk) disable iff (rst || !checks_on)
     head_valid & ~head.error |-> (request & ~head.want) == 4'b0000 & request_pc == head.pc & request_write == head.write);
+
+  copy_follows_active: assert property (@(posedge clk) disable iff (rst || !checks_on)
+    port_cfg == $past(cfg));
+
+  store_index_in_range: assert property (@(posedge clk) disable iff (rst || !checks_on)
+    head_valid |-> head.index < 3'(STORE_ENTRIES));
 
   slot_freed_once: assert property (@(posedge clk) disable iff (rst || !checks_on)
     free_valid |-> ~slot_free[free_slot]);

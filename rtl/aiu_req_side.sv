@@ -1,7 +1,8 @@
 // Request side of the top: four ports feed four channel arbiters through R0 to R3, and R4 and R5
-// carry the granted commands south to the partitions. R3 keeps a copy of each port's R2 head and
-// the arbiters' registered port selects, so the wide command and write data are multiplexed from
-// flops in R4 rather than behind the grant logic.
+// carry the granted commands south to the partitions. R3 keeps a copy of each port's R2 head,
+// with its write data read out of the port's store, and the arbiters' registered port selects,
+// so the wide command and write data are multiplexed from flops in R4 rather than behind the
+// grant logic.
 module aiu_req_side
   import aiu_pkg::*;
 (
@@ -69,6 +70,7 @@ module aiu_req_side
   logic [3:0][255:0] copy_wdata;
   logic [3:0][31:0] copy_wstrb;
   logic [3:0] port_idle;
+  logic [3:0] port_accepted;
 
   for (genvar p = 0; p < 4; p++) begin : g_port
     aiu_req_port #(
@@ -84,7 +86,7 @@ module aiu_req_side
       .req_tag(req_tag[p]),
       .req_wdata(req_wdata[p]),
       .req_wstrb(req_wstrb[p]),
-      .accepted(accepted[p]),
+      .accepted(port_accepted[p]),
       .cfg(cfg),
       .request(port_request[p]),
       .request_pc(port_request_pc[p]),
@@ -214,11 +216,26 @@ module aiu_req_side
   end
 
   // Idle
+  // The ports and the transport stages lie far apart, so each side is registered on its own
+  // before the two are combined.
+  logic transport_idle;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      transport_idle <= 1'b0;
+      idle <= 1'b0;
+    end else begin
+      transport_idle <= ~(|select0_valid) & ~(|r4_valid0) & ~(|cq0_valid);
+      idle <= (&port_idle) & transport_idle;
+    end
+  end
+
+  // Acceptances, registered beside the ports for the commit's quiet count and the counters
   always_ff @(posedge clk) begin
     if (rst)
-      idle <= 1'b0;
+      accepted <= 4'b0000;
     else
-      idle <= (&port_idle) & ~(|select0_valid) & ~(|r4_valid0) & ~(|cq0_valid);
+      accepted <= port_accepted;
   end
 
   // Checks

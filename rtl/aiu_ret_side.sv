@@ -67,6 +67,7 @@ module aiu_ret_side
   logic [PORTS-1:0] port_buffer_empty;
   logic [PORTS-1:0] port_merge_empty;
   logic [PORTS-1:0] port_join_idle;
+  logic [PORTS-1:0] port_idle;
   logic [PORTS-1:0] record_valid;
   logic [PORTS-1:0][5:0] record_slot;
   logic [PORTS-1:0][63:0] record_data;
@@ -97,6 +98,19 @@ module aiu_ret_side
     logic start_ok;
     logic beat_ok;
     logic others_pending;
+
+    // idle of this port, registered beside it
+    logic idle_here;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        idle_here <= 1'b0;
+      end else begin
+        idle_here <= port_buffer_empty[p] && port_merge_empty[p] && port_join_idle[p] && !record_valid[p];
+      end
+    end
+
+    assign port_idle[p] = idle_here;
 
     for (genvar c = 0; c < CHANNELS; c++) begin : g_route
       assign write_valid[c] = move_valid[c] && (move_ret[c].ctx[11:10] == 2'(p));
@@ -220,8 +234,7 @@ module aiu_ret_side
     if (rst) begin
       idle <= 1'b0;
     end else begin
-      idle <= !(|in_valid) && !(|move_valid) && (&port_buffer_empty) && (&port_merge_empty)
-              && (&port_join_idle) && !(|record_valid);
+      idle <= !(|in_valid) && !(|move_valid) && (&port_idle);
     end
   end
 

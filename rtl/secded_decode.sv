@@ -51,16 +51,24 @@ module secded_decode #(
   assign parity = ^code;
 
   // optional stage
+  // The overall parity is the widest tree, one level deeper than any syndrome bit, so the stage
+  // holds it as two halves and joins them after the register.
   logic [N:0] held_code;
   logic [R-1:0] held_syndrome;
   logic held_parity;
 
   if (STAGED) begin : g_staged
+    localparam int HALF = (N + 1) / 2;
+
+    logic [1:0] held_halves;
+
     always_ff @(posedge clk) begin
       held_code <= code;
       held_syndrome <= syndrome;
-      held_parity <= parity;
+      held_halves <= {^code[N:HALF], ^code[HALF-1:0]};
     end
+
+    assign held_parity = ^held_halves;
   end else begin : g_direct
     assign held_code = code;
     assign held_syndrome = syndrome;
