@@ -255,7 +255,8 @@
       "+test=both_resets",
       "+test=commit",
       "+test=ppm",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=protocol"
     ]
   },
   "spec": "doc/specification.rst",

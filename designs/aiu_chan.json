@@ -126,7 +126,18 @@
     "seconds": 40,
     "instance": "dut.u_chan0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=uniform",
+      "+test=regions",
+      "+test=malformed",
+      "+test=link_errors",
+      "+test=fab_reset",
+      "+test=ring_reset",
+      "+test=both_resets",
+      "+test=commit",
+      "+test=ppm",
+      "+test=mixed",
+      "+test=protocol"
     ]
   },
   "spec": "doc/specification.rst",

@@ -196,5 +196,6 @@ Loupe-AIU interface describe the design as fixed. Testbench runs are
        of the channel down are still in it.
      - Credits are never reloaded. They count free entries exactly, down at
        issue and up when an answer arrives or an entry is read out.
-     - the link messages model (``make model``); ``+test=link_errors``
-       (traffic right after a retraining)
+     - the link messages model (``make model``); ``+test=protocol``
+       (credits after a channel down) and ``+test=link_errors`` (traffic
+       right after a retraining)

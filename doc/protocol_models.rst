@@ -165,9 +165,10 @@ Times are for four threads. ``model/run_models.sh`` took 230 s in all, including
 Cases for the testbench
 -----------------------
 
-These cases are not yet directed runs of the bench. ``+test=link_errors`` covers parts of the first, second and
-fifth (traffic after a retraining, answers of cause 3, a joined line with a failed sector) but not their exact
-sequences, and the join bank stall is not forced by any run.
+Each case is a step of the bench's ``+test=protocol`` run, which counts the sequences it completed and fails if
+any count is zero. The join bank stall is driven by a sweep of 18 return latencies. Whether a return really lost
+its bank in a step cannot be seen at the ports, so the run shows only that every swept sequence completed with
+the right data.
 
 Credits after a channel down
    Hold ``rsp_ready`` low on port 0 and send a write from port 0 to one channel. Inject an uncorrectable return header

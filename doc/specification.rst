@@ -678,3 +678,63 @@ scan flip-flop (``SDFHx1``) those registers take about 11,300 um², more than th
 7,070 um² that the first outline leaves for the top's cells, so we expect the
 die to grow when utilization fixes it at RTL freeze. First synthesis will
 settle the count against the 110,000 cells per level that sign-off fits.
+
+Testbench
+=========
+
+The top-level testbench drives the four crossbar ports, models the four
+controllers at the far end of their links, and reaches the registers over the
+ring. Every beat is checked against a reference model of the Loupe-AIU
+interface document, and counters and error records are read back over the
+ring where a run knows what they must hold. Each run is selected with
+``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - Sustained joined reads in both regions, and the throughput figure
+   * - ``uniform``
+     - Single-sector reads hashed uniformly, and the round-robin shares of
+       ports that contend for one pseudo-channel queue
+   * - ``regions``
+     - Both regions and hashes, partial writes, read after write, the hold
+       buffer, a port with every slot in use, and the latency probes
+   * - ``malformed``
+     - Error beats for malformed requests and addresses outside the map
+   * - ``link_errors``
+     - Corrected and uncorrectable link errors, controller status errors,
+       error records and channel downs in mid-traffic
+   * - ``fab_reset``
+     - The fclk reset in mid-traffic, stopped return lane clocks, a peer that
+       never locks, queue alternation, and the forwarded clocks in shift mode
+   * - ``ring_reset``
+     - The ring reset during traffic, a commit and a snapshot
+   * - ``both_resets``
+     - Both resets at their minimum lengths, and the commit handshake cut by a
+       reset at each offset
+   * - ``commit``
+     - Commits refused as busy and as singular, then accepted
+   * - ``ppm``
+     - Return clocks 2000 ppm off fclk with frequent skips
+   * - ``mixed``
+     - A random mix of every request class with random ``rsp_ready``
+   * - ``protocol``
+     - The six cases that the protocol models give for the testbench
+
+Throughput window
+-----------------
+
+The workload streams full lines in the line region and full, lower-half and
+upper-half lines in the sector region from every port, with no gaps between
+requests and ``rsp_ready`` held high. Its figure is taken in steady state. The
+window opens once every port has taken 256 beats of the stream. That is more
+lines than a port has join slots, so by then the slots, the port return
+buffers and the credit loops hold their running occupancy. The window lasts
+1,000 fclk cycles, and every port must still have requests waiting when it
+closes, so neither the start nor the tail of the stream is counted. The figure
+is the number of beats in the window times 32 bytes over the window's length,
+so four beats a cycle give the full rate of 192 GB/s.

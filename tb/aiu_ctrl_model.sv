@@ -86,6 +86,7 @@ module aiu_ctrl_model
   int flip_trigger = 0;
   logic [303:0] flip_mask = '0;
   int injected_seq = 0;
+  int restart_seen = 0;
   logic [5:0] injected_ltag = '0;
   logic [1:0] injected_sector = '0;
 
@@ -184,7 +185,7 @@ module aiu_ctrl_model
       return;
     end
     slot = answer_write % ANSWER_DEPTH;
-    answer_due[slot] = now_fs() + CTRL_LATENCY * control.fclk_period_fs;
+    answer_due[slot] = now_fs() + (CTRL_LATENCY + control.extra_latency) * control.fclk_period_fs;
     answer_header[slot] = {2'b00, sector, tag, kind};
     answer_data[slot] = data;
     answer_write++;
@@ -233,6 +234,8 @@ module aiu_ctrl_model
       report($sformatf("link tag %0d reused while its answers are pending", tag));
     case (command)
       CMD_IDLE: begin
+        if (header_info[46:0] != '0 || data_info != '0)
+          report("idle request flit with a payload");
       end
       CMD_READ: begin
         if (data_info[3:0] == 0)
@@ -248,6 +251,8 @@ module aiu_ctrl_model
         schedule_answer(KIND_WRITE_ACK, tag, address[1:0], '0);
       end
       CMD_WRITE_HEADER: begin
+        if (data_info[255:32] != '0)
+          report("write header with data bits set above its strobes");
         partial_pending = 1;
         partial_tag = tag;
         partial_pc = pc;
@@ -428,6 +433,12 @@ module aiu_ctrl_model
     bit due;
     bit send_skip;
     arm_injection();
+
+    // A restart drops everything, as the controller's own reset does.
+    if (control.restart != restart_seen) begin
+      restart_seen = control.restart;
+      enter_training();
+    end
     if (!tx_normal) begin
       if (group_position == 0)
         group_locked = rx_aligned && !control.hold_unlocked;
@@ -481,6 +492,7 @@ module aiu_ctrl_model
         end
         if (flip_armed && (flip_trigger == TRIGGER_ANY
                            || (flip_trigger == TRIGGER_READ && header[1:0] == KIND_READ)
+                           || (flip_trigger == TRIGGER_WRITE && header[1:0] == KIND_WRITE_ACK)
                            || (flip_trigger == TRIGGER_IDLE && header[1:0] == KIND_IDLE))) begin
           words = words ^ flip_mask;
           flip_armed = 0;

@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 // Register ring master: sends one packet at a time and waits for it to come round
 module aiu_ring_master (
+  input  logic test_mode,
   input  logic ring_clk,
   input  logic ring_rst_n,
   output logic ring_in_valid,
@@ -37,24 +38,30 @@ module aiu_ring_master (
   endfunction
 
   // collect packets at ring_out
+  // Shift mode clocks the ring from scan_clk, so ring_out carries chain data and is not read.
   always @(negedge ring_clk) begin
-    if (ring_rst_n === 1'b0)
-      reset_cycles++;
-    else
+    if (test_mode) begin
       reset_cycles = 0;
-    if (reset_cycles >= 4 && ring_out_valid !== 1'b0)
-      report("ring_out_valid not low during ring reset");
-    if (ring_out_valid === 1'b1) begin
-      assembling[8*assembled +: 8] = ring_out_data;
-      assembled++;
-      if (assembled == 10) begin
-        received.push_back(assembling);
+      assembled = 0;
+    end else begin
+      if (ring_rst_n === 1'b0)
+        reset_cycles++;
+      else
+        reset_cycles = 0;
+      if (reset_cycles >= 4 && ring_out_valid !== 1'b0)
+        report("ring_out_valid not low during ring reset");
+      if (ring_out_valid === 1'b1) begin
+        assembling[8*assembled +: 8] = ring_out_data;
+        assembled++;
+        if (assembled == 10) begin
+          received.push_back(assembling);
+          assembled = 0;
+        end
+      end else if (assembled != 0) begin
+        if (ring_rst_n === 1'b1)
+          report($sformatf("packet cut short after %0d bytes", assembled));
         assembled = 0;
       end
-    end else if (assembled != 0) begin
-      if (ring_rst_n === 1'b1)
-        report($sformatf("packet cut short after %0d bytes", assembled));
-      assembled = 0;
     end
   end
 

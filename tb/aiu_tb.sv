@@ -7,6 +7,7 @@ module aiu_tb;
   // bypass bound, from the return flit at the rx pins to rsp_valid
   localparam int BYPASS_BOUND_CYCLES = 16;
   localparam int STALL_CYCLES = 4000;
+  localparam int BANK_STEPS = 18;
   localparam int FAB_RESET_CYCLES = 16;
   localparam int RING_RESET_CYCLES = 4;
   // a ring reset ends two ring_clk edges after ring_rst_n rises
@@ -31,6 +32,7 @@ module aiu_tb;
   localparam logic [8:0] SNAP_UNCORRECTABLE_DATA = 9'h004;
   localparam logic [8:0] SNAP_CHANNEL_DOWNS = 9'h005;
   localparam logic [8:0] SNAP_DOWN_CAUSE = 9'h008;
+  localparam logic [8:0] SNAP_CREDITS = 9'h006;
   localparam logic [8:0] SNAP_ERROR_RECORD = 9'h100;
   localparam logic [8:0] SNAP_ACCEPTED = 9'h010;
   localparam logic [8:0] SNAP_BEATS = 9'h014;
@@ -185,6 +187,7 @@ module aiu_tb;
   end
 
   aiu_ring_master u_ring (
+    .test_mode(test_mode),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
     .ring_in_valid(ring_in_valid),
@@ -248,7 +251,7 @@ module aiu_tb;
   int fab_reset_cycles = 0;
 
   always @(negedge fclk) begin
-    fab_reset_cycles = fab_rst_n ? 0 : fab_reset_cycles + 1;
+    fab_reset_cycles = fab_rst_n || test_mode ? 0 : fab_reset_cycles + 1;
     if (fab_reset_cycles >= 6) begin
       if (req_ready !== 4'b0)
         fail("req_ready high during the fclk reset");
@@ -263,6 +266,17 @@ module aiu_tb;
   always @(tx_clk)
     if (fab_reset_cycles >= 6)
       fail("a tx_clk runs during the fclk reset");
+
+  logic [3:0][7:0] tx_clk_seen = '0;
+  int tx_clk_rises [4][8];
+
+  always @(tx_clk) begin
+    for (int c = 0; c < 4; c++)
+      for (int l = 0; l < 8; l++)
+        if (tx_clk[c][l] === 1'b1 && tx_clk_seen[c][l] !== 1'b1)
+          tx_clk_rises[c][l]++;
+    tx_clk_seen = tx_clk;
+  end
 
   // controller settings
   // +lane_spread=N limits the lane-to-lane spread to N percent of a period (100 by default).
@@ -281,6 +295,8 @@ module aiu_tb;
       control[c].lane_stop = '0;
       control[c].quiet = 0;
       control[c].hold_unlocked = 0;
+      control[c].restart = 0;
+      control[c].extra_latency = 0;
       inject[c] = '0;
       inject[c].slip_lane = -1;
     end
@@ -304,6 +320,15 @@ module aiu_tb;
     if (status[c].injected_seq != inject_seq)
       fail($sformatf("channel %0d injection %0d never found its flit", c, inject_seq));
   endtask
+
+  function automatic void arm_flip(int c, int trigger, logic [303:0] flip);
+    inject_seq++;
+    inject[c].seq = inject_seq;
+    inject[c].trigger = trigger;
+    inject[c].flip = flip;
+    inject[c].slip_lane = -1;
+    inject[c].status_error = 0;
+  endfunction
 
   task automatic inject_slip(int c, int lane);
     inject_seq++;
@@ -372,6 +397,7 @@ module aiu_tb;
   longint beats_total = 0;
   longint last_beat_cycle = 0;
   int error_requests [4] = '{default: 0};
+  int either_reads = 0;
   int accepted_count [4] = '{default: 0};
   int beat_count [4] = '{default: 0};
 
@@ -497,7 +523,7 @@ module aiu_tb;
 
   // Inputs change on the falling edge; a request is taken on the next rising edge if req_ready is high.
   function automatic void drive_request(int p);
-    if (fab_rst_n !== 1'b1) begin
+    if (fab_rst_n !== 1'b1 || test_mode) begin
       req_valid[p] = 0;
       return;
     end
@@ -560,6 +586,11 @@ module aiu_tb;
         fail($sformatf("%s: unexpected error beat (address %h mask %b)", where, r.address, r.mask));
       if (r.kind != KIND_JOINED && rsp_rdata[p] !== '0)
         fail($sformatf("%s: error beat with read data", where));
+      if (r.kind == KIND_JOINED && r.next_beat != 0 && !r.error_seen)
+        fail($sformatf("%s: error set on a later beat of a joined line only", where));
+      if (r.kind == KIND_JOINED && rsp_rdata[p] !== '0 && expected.check && !expected.either
+          && !reference.key_uncertain(expected.key) && rsp_rdata[p] !== expected.rdata)
+        fail($sformatf("%s: sector %0d of a failed line arrived with wrong data", where, expected.sector));
       if (!r.error_seen && r.kind != KIND_TOP_ERROR)
         for (int c = 0; c < 4; c++)
           if (r.channels[c])
@@ -569,9 +600,19 @@ module aiu_tb;
       fail($sformatf("%s: rsp_error unknown", where));
     end else if (r.kind == KIND_TOP_ERROR) begin
       fail($sformatf("%s: expected an error beat (address %h mask %b write %0d)", where, r.address, r.mask, r.write));
+    end else if (r.kind == KIND_JOINED && r.error_seen) begin
+      fail($sformatf("%s: beat %0d of a failed joined line without error", where, r.next_beat));
     end else if (r.write) begin
       if (rsp_rdata[p] !== '0)
         fail($sformatf("%s: write acknowledgement with read data", where));
+    end else if (expected.either) begin
+      if (expected.check && !reference.key_ambiguous(expected.key)) begin
+        if (rsp_rdata[p] !== expected.rdata && rsp_rdata[p] !== expected.other)
+          fail($sformatf("%s: sector %0d of address %h read %h, neither value of a write that ended in error", where,
+                         expected.sector, r.address, rsp_rdata[p][63:0]));
+        else
+          either_reads++;
+      end
     end else if (expected.check && !reference.key_uncertain(expected.key) && rsp_rdata[p] !== expected.rdata) begin
       fail($sformatf("%s: sector %0d of address %h read %h, expected %h", where, expected.sector, r.address,
                      rsp_rdata[p][63:0], expected.rdata[63:0]));
@@ -580,6 +621,7 @@ module aiu_tb;
     if (expected.last) begin
       if (r.write && r.error_seen)
         reference.write_lost(r);
+      reference.write_done(r);
       pending.delete(key);
       pending_count--;
       line_open[p] = 0;
@@ -594,7 +636,7 @@ module aiu_tb;
   function automatic void take_response(int p);
     bit valid;
     rsp_ready[p] = profile[p].ready_percent >= 100 || rng.chance(profile[p].ready_percent);
-    if (fab_rst_n !== 1'b1) begin
+    if (fab_rst_n !== 1'b1 || test_mode) begin
       held[p] = 0;
       line_open[p] = 0;
       return;
@@ -664,6 +706,7 @@ module aiu_tb;
       quarantined[key] = 1;
       reference.write_lost(pending[key]);
     end
+    reference.writes_dropped();
     pending.delete();
     pending_count = 0;
     for (int p = 0; p < 4; p++) begin
@@ -893,10 +936,30 @@ module aiu_tb;
     $display("FIGURE bypass_cycles %0.2f", worst_bypass_cycles);
   endtask
 
-  // Throughput over a window that starts once the pipeline is full; every port must still be busy at its end.
-  task automatic measure(string figure, int warm, int window);
+  // Throughput in steady state. The window opens once every port has taken the given number of
+  // beats of the stream (256 in the workload, more lines than a port has join slots, so the slots,
+  // the return buffers and the credit loops have reached their running occupancy) and closes
+  // after the given window (1,000 cycles in the workload). Every port must still have requests
+  // waiting at its end, so the tail of the stream stays out too.
+  task automatic measure(string figure, int warm_beats, int window);
+    int start_beats [4];
+    int waited;
+    bit warm;
     longint first_beats;
-    wait_cycles(warm);
+    for (int p = 0; p < 4; p++)
+      start_beats[p] = beat_count[p];
+    waited = 0;
+    do begin
+      @(posedge fclk);
+      waited++;
+      warm = 1;
+      for (int p = 0; p < 4; p++)
+        if (beat_count[p] - start_beats[p] < warm_beats)
+          warm = 0;
+    end while (!warm && waited < 4000);
+    if (!warm)
+      fail($sformatf("a port took fewer than %0d beats of the stream", warm_beats));
+    $display("window opens %0d cycles into the stream", waited);
     first_beats = beats_total;
     $display("FIGURE window_start_ns %0.1f", $realtime);
     wait_cycles(window);
@@ -940,7 +1003,7 @@ module aiu_tb;
         send(p, 0, address_of(p, 1, line, 0), 4'b0011);
         send(p, 0, address_of(p, 1, line, 2), 4'b1100);
       end
-    measure("throughput_gbps", 300, 1000);
+    measure("throughput_gbps", 256, 1000);
     drain();
   endtask
 
@@ -953,9 +1016,74 @@ module aiu_tb;
         address = address_of(p, 1, rng.below(1 << 18), rng.below(4));
         send(p, 0, address, 4'b1 << address[1:0]);
       end
-    measure("uniform_gbps", 200, 500);
+    measure("uniform_gbps", 128, 500);
     drain();
+    arbitration_shares();
     check_clean_links();
+  endtask
+
+  // Ports that contend for one pseudo-channel queue share it evenly, because every channel grants
+  // round-robin. The queue takes about one command a cycle and each contender keeps a request
+  // waiting through the window, so the taken counts may differ only by the pipeline's slack. Each
+  // channel sees all four ports, both pairs of opposite ports and all four pairs of neighbours,
+  // which puts its pointer in front of every port with the ports before it idle. Two channels
+  // with disjoint pairs run together.
+  task automatic arbitration_shares();
+    logic [3:0][3:0] phases [16];
+    logic [3:0] pairs [6] = '{4'b0101, 4'b1010, 4'b0011, 4'b1100, 4'b0110, 4'b1001};
+    for (int c = 0; c < 4; c++) begin
+      phases[c] = '0;
+      phases[c][c] = 4'b1111;
+    end
+    for (int half = 0; half < 2; half++)
+      for (int k = 0; k < 6; k++) begin
+        phases[4 + 6 * half + k] = '0;
+        phases[4 + 6 * half + k][2 * half] = pairs[k];
+        phases[4 + 6 * half + k][2 * half + 1] = pairs[k ^ 1];
+      end
+    for (int i = 0; i < 16; i++) begin
+      int pc;
+      int start [4];
+      int taken [4];
+      pc = i % 2;
+      drain();
+      for (int c = 0; c < 4; c++)
+        for (int p = 0; p < 4; p++) begin
+          int line;
+          line = 1000;
+          if (phases[i][c][p])
+            for (int n = 0; n < 120 / $countones(phases[i][c]) + 16; n++) begin
+              logic [39:0] address;
+              address = address_for_queue(p, c, pc, line);
+              line = int'(address[19:2]) + 1;
+              send(p, 0, address, 4'b1 << address[1:0]);
+            end
+        end
+      wait_cycles(20);
+      for (int p = 0; p < 4; p++)
+        start[p] = accepted_count[p];
+      wait_cycles(100);
+      for (int p = 0; p < 4; p++)
+        taken[p] = accepted_count[p] - start[p];
+      for (int c = 0; c < 4; c++) begin
+        int mean;
+        mean = 0;
+        if (phases[i][c] != 0) begin
+          for (int p = 0; p < 4; p++)
+            if (phases[i][c][p])
+              mean += taken[p];
+          mean /= $countones(phases[i][c]);
+          $display("channel %0d queue %0d, ports %b: requests taken %0d %0d %0d %0d", c, pc, phases[i][c],
+                   phases[i][c][0] ? taken[0] : 0, phases[i][c][1] ? taken[1] : 0, phases[i][c][2] ? taken[2] : 0,
+                   phases[i][c][3] ? taken[3] : 0);
+          for (int p = 0; p < 4; p++)
+            if (phases[i][c][p] && (taken[p] > mean + 4 + mean / 8 || taken[p] + 4 + mean / 8 < mean))
+              fail($sformatf("port %0d took %0d of channel %0d queue %0d, the contenders' mean is %0d", p, taken[p],
+                             c, pc, mean));
+        end
+      end
+    end
+    drain();
   endtask
 
   // Region boundary in the middle, both hashes, partial writes and read-after-write from one port.
@@ -1339,6 +1467,48 @@ module aiu_tb;
     wait_cycles(400);
     background_off();
     drain();
+
+    shift_clocks();
+    background_on(4'b1111);
+    wait_cycles(200);
+    background_off();
+    drain();
+  endtask
+
+  // In shift mode the root muxes take scan_clk and every clock gate is open, so each forwarded
+  // clock is scan_clk inverted. Shifting leaves any state behind, so both resets follow.
+  task automatic shift_clocks();
+    int scan_cycles;
+    drain();
+    for (int c = 0; c < 4; c++)
+      control[c].quiet = 1;
+    @(negedge scan_clk);
+    test_mode = 1;
+    scan_en = 1;
+    repeat (4)
+      @(posedge scan_clk);
+    for (int c = 0; c < 4; c++)
+      for (int l = 0; l < 8; l++)
+        tx_clk_rises[c][l] = 0;
+    scan_cycles = 20;
+    repeat (scan_cycles)
+      @(posedge scan_clk);
+    for (int c = 0; c < 4; c++)
+      for (int l = 0; l < 8; l++)
+        if (tx_clk_rises[c][l] < scan_cycles - 1 || tx_clk_rises[c][l] > scan_cycles + 1)
+          fail($sformatf("ch%0d_tx_clk%0d rose %0d times in %0d scan_clk cycles of shift mode", c, l,
+                         tx_clk_rises[c][l], scan_cycles));
+    $display("shift mode: ch0_tx_clk0 rose %0d times in %0d scan_clk cycles", tx_clk_rises[0][0], scan_cycles);
+    @(negedge scan_clk);
+    test_mode = 0;
+    scan_en = 0;
+    fork
+      fab_reset();
+      ring_reset();
+    join
+    wait_links_up(4'b1111);
+    for (int c = 0; c < 4; c++)
+      control[c].quiet = 0;
   endtask
 
   // ring_rst_n alone: traffic goes on, shadows return to reset values and the active copy keeps
@@ -1611,6 +1781,321 @@ module aiu_tb;
     check_port_counters(1);
   endtask
 
+  // Cases from the protocol models. Each one uses its own channel, so that the channel-down
+  // counts stay apart, and the run prints how often each happened. A case that never happened
+  // fails the run.
+  int case_credits = 0;
+  int case_stale = 0;
+  int case_write_error = 0;
+  int case_hold = 0;
+  int case_failed_line = 0;
+  int case_bank = 0;
+
+  // Port 0 is held not ready while its write's acknowledgement is lost and channel 1 retrains, and
+  // port 0's reads then pile up behind it. The credits must never exceed OUTSTANDING, and an idle
+  // channel must have all of them back, which a reload at link-up would break.
+  task automatic credits_after_down();
+    request_t write;
+    logic [39:0] address;
+    logic [63:0] credits;
+    int trainings;
+    profile[0].ready_percent = 0;
+    error_channels = 4'b0010;
+    address = address_for_channel(0, 1, 1, 400);
+    write = new_request(0, 1, address, 4'b1 << address[1:0], rng.data(), '1);
+    trainings = status[1].trainings;
+    control[1].quiet = 1;
+    arm_flip(1, TRIGGER_WRITE, flip_bits(3, 9));
+    send_queue[0].push_back(write);
+    wait_retrained(1, trainings);
+    control[1].quiet = 0;
+    for (int i = 0; i < 48; i++) begin
+      address = address_for_channel(i % 4, 1, 1, 420 + 4 * i);
+      send(i % 4, 0, address, 4'b1 << address[1:0]);
+    end
+    wait_cycles(200);
+    u_ring.snapshot(2, SNAP_CREDITS, credits);
+    $display("channel 1 credits with port 0 held: %0d", credits);
+    if (credits > OUTSTANDING)
+      fail($sformatf("channel 1 holds %0d credits", credits));
+    if (write.next_beat != 0)
+      fail("port 0 took a beat with rsp_ready low");
+    profile[0].ready_percent = 100;
+    drain();
+    error_channels = 4'b0000;
+    if (!write.error_seen)
+      fail("write acknowledged without error after its channel went down");
+    else
+      case_credits++;
+    snapshot_check(2, SNAP_CREDITS, OUTSTANDING, "credits");
+  endtask
+
+  // The controller restarts with reads and writes outstanding on channel 2. The partition sees it
+  // training, answers every pending sector once with an error, and the link tags are used again.
+  // A stale answer on a reused tag would take the channel down once more, with cause 4.
+  task automatic stale_answers();
+    request_t sent [$];
+    logic [39:0] address;
+    int trainings;
+    int commands;
+    int waited;
+    error_channels = 4'b0100;
+    commands = status[2].commands;
+    for (int i = 0; i < 8; i++) begin
+      request_t r;
+      address = address_for_channel(i % 4, 1, 2, 600 + 8 * i);
+      r = new_request(i % 4, i % 2, address, 4'b1 << address[1:0], rng.data(), '1);
+      sent.push_back(r);
+      send_queue[i % 4].push_back(r);
+    end
+    waited = 0;
+    while (status[2].commands < commands + 6 && waited < 300) begin
+      @(posedge fclk);
+      waited++;
+    end
+    trainings = status[2].trainings;
+    control[2].quiet = 1;
+    control[2].restart++;
+    wait_retrained(2, trainings);
+    control[2].quiet = 0;
+    drain();
+    error_channels = 4'b0000;
+    foreach (sent[i])
+      if (sent[i].error_seen)
+        case_stale++;
+
+    // link tags of the flushed commands in use again
+    for (int i = 0; i < 32; i++) begin
+      address = address_for_channel(i % 4, 1, 2, 680 + 4 * i);
+      send(i % 4, i % 3 == 0, address, 4'b1 << address[1:0], rng.data());
+    end
+    drain();
+    snapshot_check(3, SNAP_DOWN_CAUSE, 3, "last down cause");
+  endtask
+
+  // A write whose acknowledgement is lost has taken effect, and one that the controller dropped
+  // at its restart has not. Either way the beat has error set, and a later read may return
+  // either value.
+  task automatic write_ends_in_error();
+    for (int variant = 0; variant < 2; variant++) begin
+      request_t write;
+      request_t read;
+      logic [39:0] address;
+      int trainings;
+      int either;
+      address = address_for_channel(1, 1, 3, 700 + 16 * variant);
+      send(1, 1, address, 4'b1 << address[1:0], rng.data());
+      drain();
+      error_channels = 4'b1000;
+      write = new_request(1, 1, address, 4'b1 << address[1:0], rng.data(), variant ? 32'(rng.next()) : '1);
+      trainings = status[3].trainings;
+      control[3].quiet = 1;
+      if (variant == 0)
+        arm_flip(3, TRIGGER_WRITE, flip_bits(3, 9));
+      send_queue[1].push_back(write);
+      if (variant == 1) begin
+        while (write.id == 0)
+          @(posedge fclk);
+        wait_cycles(2);
+        control[3].restart++;
+      end
+      wait_retrained(3, trainings);
+      control[3].quiet = 0;
+      drain();
+      error_channels = 4'b0000;
+      either = either_reads;
+      read = new_request(1, 0, address, 4'b1 << address[1:0], '0, '0);
+      send_queue[1].push_back(read);
+      drain();
+      if (!write.error_seen)
+        fail("write acknowledged without error after its channel went down");
+      else if (either_reads != either + 1)
+        fail("read after a write that ended in error was not checked against both values");
+      else
+        case_write_error++;
+    end
+  endtask
+
+  // Writes from ports 0 and 1 reach one channel in the same cycle, so port 1's data waits in the
+  // hold buffer, and port 1 reads its sector in the next cycle. The writes go to one pseudo-channel
+  // queue, and then to both, where port 1's write may reach the head of an empty queue before its
+  // data is staged.
+  task automatic read_after_write_hold();
+    for (int i = 0; i < 16; i++) begin
+      request_t first;
+      request_t second;
+      request_t read;
+      logic [39:0] address [2];
+      for (int p = 0; p < 2; p++)
+        address[p] = address_for_queue(p, i % 4, i < 8 ? i / 4 : p ^ (i / 12), 800 + 16 * i);
+      drain();
+      wait_cycles(4);
+      first = new_request(0, 1, address[0], 4'b1 << address[0][1:0], rng.data(), i[0] ? 32'(rng.next()) : '1);
+      second = new_request(1, 1, address[1], 4'b1 << address[1][1:0], rng.data(), i[1] ? 32'(rng.next()) : '1);
+      read = new_request(1, 0, address[1], 4'b1 << address[1][1:0], '0, '0);
+      send_queue[0].push_back(first);
+      send_queue[1].push_back(second);
+      send_queue[1].push_back(read);
+      send(0, 0, address[0], 4'b1 << address[0][1:0]);
+      drain();
+      if (first.accept_fs == second.accept_fs
+          && (read.accept_fs - second.accept_fs + fclk_period_fs / 2) / fclk_period_fs == 1)
+        case_hold++;
+    end
+  endtask
+
+  // Channel 0 goes down under four full lines of port 3, one sector of each on that channel. Every
+  // beat of a failed line has error set.
+  task automatic failed_lines_flush();
+    request_t lines [$];
+    logic [39:0] address;
+    int trainings;
+    error_channels = 4'b0001;
+    for (int i = 0; i < 4; i++) begin
+      address = address_for_channel(3, 1, 0, 900 + 8 * i);
+      lines.push_back(new_request(3, 0, {address[39:2], 2'b00}, 4'b1111, '0, '0));
+    end
+    trainings = status[0].trainings;
+    control[0].quiet = 1;
+    arm_flip(0, TRIGGER_READ, flip_bits(3, 9));
+    foreach (lines[i])
+      send_queue[3].push_back(lines[i]);
+    wait_retrained(0, trainings);
+    control[0].quiet = 0;
+    drain();
+    error_channels = 4'b0000;
+    foreach (lines[i])
+      if (lines[i].error_seen)
+        case_failed_line++;
+  endtask
+
+  // All four channels go down together under two-sector lines of port 3. The flushed sectors then
+  // reach the join close together, and some wait in its arrival queue behind the error records of
+  // the lines before them. Each record must still name cause 3.
+  task automatic all_channels_flush();
+    request_t lines [$];
+    int trainings [4];
+    int commands [4];
+    int waited;
+    error_channels = 4'b1111;
+    for (int c = 0; c < 4; c++)
+      commands[c] = status[c].commands;
+    for (int i = 0; i < 8; i++) begin
+      lines.push_back(new_request(3, 0, address_of(3, 1, 1100 + i, 0), 4'b0011, '0, '0));
+      send_queue[3].push_back(lines[i]);
+    end
+    waited = 0;
+    while (waited < 300 && status[0].commands + status[1].commands + status[2].commands + status[3].commands
+                           < commands[0] + commands[1] + commands[2] + commands[3] + 12) begin
+      @(posedge fclk);
+      waited++;
+    end
+    for (int c = 0; c < 4; c++) begin
+      trainings[c] = status[c].trainings;
+      control[c].quiet = 1;
+      arm_flip(c, TRIGGER_ANY, flip_bits(3, 9));
+    end
+    for (int c = 0; c < 4; c++)
+      wait_retrained(c, trainings[c]);
+    for (int c = 0; c < 4; c++)
+      control[c].quiet = 0;
+    drain();
+    error_channels = 4'b0000;
+    check_flush_records(lines);
+  endtask
+
+  // One pass over port 3's records finds every failed line.
+  task automatic check_flush_records(request_t lines [$]);
+    logic [63:0] record;
+    bit found [$];
+    int remaining;
+    remaining = 0;
+    foreach (lines[i]) begin
+      found.push_back(0);
+      remaining += lines[i].error_seen;
+    end
+    for (int slot = 0; slot < SLOTS_PER_PORT && remaining > 0; slot++) begin
+      u_ring.snapshot(0, SNAP_ERROR_RECORD + 9'(3 * SLOTS_PER_PORT + slot), record);
+      foreach (lines[i])
+        if (lines[i].error_seen && !found[i] && record[9:0] == lines[i].tag && record[13:10] == lines[i].mask) begin
+          found[i] = 1;
+          remaining--;
+          if (record[19:18] != CAUSE_DOWN)
+            fail($sformatf("error record of port 3 slot %0d is %h, expected cause 3", slot, record));
+        end
+    end
+    if (remaining != 0)
+      fail($sformatf("%0d failed lines of port 3 left no error record", remaining));
+  endtask
+
+  // The join's bank case from the model, on port 2 with four line-region reads, each answered by
+  // its own channel: A (sectors 0 and 2), B (1 and 3), C (0 and 1) and D (2 and 3). In consecutive
+  // slots the drain reads one bank for A's sector 2 and then B's sector 1, and D's sector 3 and C's
+  // sector 0 live in that bank too. Channels 2 and 3 answer late, so that D and then C come back
+  // while A and B drain, and a sweep of their latencies moves D's sector 3 onto the cycle of A's
+  // sector 2 and C's sector 0 onto the next, when the bank's write buffer is still full. The
+  // ports show only the outcome: every line's beats leave back to back with the right data.
+  task automatic bank_stall();
+    logic [3:0] masks [4] = '{4'b0101, 4'b1010, 4'b0011, 4'b1100};
+    for (int step = 0; step < BANK_STEPS; step++) begin
+      request_t lines [4];
+      int beats;
+      drain();
+      wait_cycles(8);
+      for (int i = 0; i < 4; i++)
+        lines[i] = new_request(2, 0, address_for_line_channel(2, i, 1000 + 32 * step + 8 * i), masks[i], '0, '0);
+      control[3].extra_latency = 2 + step / 3;
+      control[2].extra_latency = control[3].extra_latency + 1 + step % 3;
+      for (int i = 0; i < 4; i++)
+        send_queue[2].push_back(lines[i]);
+      drain();
+      beats = 0;
+      for (int i = 0; i < 4; i++)
+        beats += lines[i].next_beat;
+      if (beats == 8)
+        case_bank++;
+    end
+    for (int c = 0; c < 4; c++)
+      control[c].extra_latency = 0;
+  endtask
+
+  // A line-region address of the given port whose line goes to the given channel.
+  function automatic logic [39:0] address_for_line_channel(int port, int channel, int start);
+    for (int line = start; line < start + 64; line++) begin
+      logic [39:0] address;
+      address = address_of(port, 0, line, 0);
+      if (reference.sector_key(address)[39:38] == 2'(channel))
+        return address;
+    end
+    fail("no line-region address found for a channel");
+    return '0;
+  endfunction
+
+  task automatic test_protocol();
+    cfg_t value;
+    startup();
+    value = reference.cfg;
+    value.boundary = SPLIT_BOUNDARY;
+    commit(value, COMMIT_ACCEPTED);
+    full_speed();
+    credits_after_down();
+    stale_answers();
+    write_ends_in_error();
+    read_after_write_hold();
+    failed_lines_flush();
+    all_channels_flush();
+    bank_stall();
+    $display("protocol case credits after a channel down: %0d", case_credits);
+    $display("protocol case stale answers after retraining: %0d", case_stale);
+    $display("protocol case write ends in error: %0d", case_write_error);
+    $display("protocol case read after own write under a hold: %0d", case_hold);
+    $display("protocol case failed sector in a joined line: %0d", case_failed_line);
+    $display("protocol case join bank sequences: %0d", case_bank);
+    if (case_credits == 0 || case_stale == 0 || case_write_error == 0 || case_hold == 0 || case_failed_line == 0
+        || case_bank == 0)
+      fail("a protocol model case did not happen");
+  endtask
+
   initial begin
     int watchdog_cycles;
     if (!$value$plusargs("test=%s", test_name))
@@ -1625,7 +2110,7 @@ module aiu_tb;
     for (int p = 0; p < 4; p++)
       current[p] = null;
     if (!$value$plusargs("watchdog=%d", watchdog_cycles))
-      watchdog_cycles = test_name == "both_resets" || test_name == "link_errors" ? 20000 : 10000;
+      watchdog_cycles = test_name == "both_resets" || test_name == "link_errors" || test_name == "protocol" ? 20000 : 10000;
     $display("test %s seed %0d fclk period %0d fs", test_name, seed, fclk_period_fs);
     fork
       run_fclk();
@@ -1649,6 +2134,7 @@ module aiu_tb;
       "commit": test_commit();
       "ppm": test_ppm();
       "mixed": test_mixed();
+      "protocol": test_protocol();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -19,6 +19,7 @@ package aiu_tb_pkg;
   localparam int TRIGGER_ANY = 0;
   localparam int TRIGGER_READ = 1;
   localparam int TRIGGER_IDLE = 2;
+  localparam int TRIGGER_WRITE = 3;
 
   // controller model settings, changed by the running test
   typedef struct packed {
@@ -31,6 +32,8 @@ package aiu_tb_pkg;
     logic [7:0] lane_stop;
     logic quiet;
     logic hold_unlocked;
+    int restart;
+    int extra_latency;
   } ctrl_control_t;
 
   // error injection, acted on when seq changes
@@ -247,7 +250,9 @@ package aiu_tb_pkg;
     logic write;
     logic error;
     logic check;
+    logic either;
     logic [255:0] rdata;
+    logic [255:0] other;
     logic [39:0] key;
     logic [1:0] channel;
   } beat_t;
@@ -272,12 +277,17 @@ package aiu_tb_pkg;
   endclass
 
   // Reference model of the port behaviour. Storage is kept per (channel, pc, local address), as in the
-  // controllers, so a read after a commit returns whatever the new mapping points at.
+  // controllers, so a read after a commit returns whatever the new mapping points at. A sector whose
+  // last write may or may not have taken effect keeps both values, and one with two such writes is
+  // no longer checked.
   class aiu_reference;
     cfg_t cfg;
     logic [255:0] memory[logic [39:0]];
     int last_writer[logic [39:0]];
     bit uncertain[logic [39:0]];
+    logic [255:0] alternate[logic [39:0]];
+    bit ambiguous[logic [39:0]];
+    int open_writes[logic [39:0]];
     int next_id;
 
     function new();
@@ -311,6 +321,10 @@ package aiu_tb_pkg;
 
     function bit key_uncertain(logic [39:0] key);
       return uncertain.exists(key) && uncertain[key];
+    endfunction
+
+    function bit key_ambiguous(logic [39:0] key);
+      return ambiguous.exists(key) && ambiguous[key];
     endfunction
 
     // Decides the beats of an accepted request and applies its write.
@@ -352,13 +366,22 @@ package aiu_tb_pkg;
           beat.channel = key[39:38];
           r.channels[key[39:38]] = 1;
           if (r.write) begin
-            memory[key] = apply_strobes(read_key(key), r.wdata, r.wstrb);
+            beat.rdata = read_key(key);
+            memory[key] = apply_strobes(beat.rdata, r.wdata, r.wstrb);
             last_writer[key] = r.id;
-            if (r.wstrb == '1)
+            open_writes[key] = open_writes.exists(key) ? open_writes[key] + 1 : 1;
+            if (r.wstrb == '1) begin
               uncertain[key] = 0;
+              ambiguous[key] = 0;
+            end else if (key_uncertain(key)) begin
+              alternate[key] = apply_strobes(alternate[key], r.wdata, r.wstrb);
+            end
           end else begin
             beat.rdata = read_key(key);
-            beat.check = !key_uncertain(key);
+            beat.check = !key_ambiguous(key);
+            beat.either = key_uncertain(key);
+            if (beat.either)
+              beat.other = alternate[key];
           end
           r.beats.push_back(beat);
         end
@@ -367,16 +390,31 @@ package aiu_tb_pkg;
       r.kind = r.write ? KIND_WRITE : (count == 1 ? KIND_BYPASS : KIND_JOINED);
     endfunction
 
-    // A write answered with an error, or dropped by a reset, may or may not have taken effect.
+    // A write answered with an error, or dropped by a reset, may or may not have taken effect. Only
+    // the last write to a sector, with no other write to it still open, leaves two known values.
     function void write_lost(request_t r);
       if (r.kind != KIND_WRITE)
         return;
       for (int i = 0; i < r.beats.size(); i++) begin
         logic [39:0] key;
         key = r.beats[i].key;
-        if (last_writer.exists(key) && last_writer[key] == r.id)
-          uncertain[key] = 1;
+        if (key_uncertain(key) || open_writes[key] > 1 || last_writer[key] != r.id)
+          ambiguous[key] = 1;
+        else
+          alternate[key] = r.beats[i].rdata;
+        uncertain[key] = 1;
       end
+    endfunction
+
+    function void write_done(request_t r);
+      if (r.kind != KIND_WRITE)
+        return;
+      for (int i = 0; i < r.beats.size(); i++)
+        open_writes[r.beats[i].key]--;
+    endfunction
+
+    function void writes_dropped();
+      open_writes.delete();
     endfunction
   endclass
 
