@@ -50,7 +50,8 @@ register.
        both hashes for all four sector addresses, and the request class.
    * - R2
      - Split into per-channel commands, join slot allocation, and error beats
-       for malformed requests.
+       for malformed requests. An error beat leaves R2 into a two-entry queue
+       of its own, from which the response merge takes it a cycle later.
    * - R3
      - Per-channel arbitration. Each channel grants up to two commands a cycle
        from different ports, round-robin, under queue credits and the staging

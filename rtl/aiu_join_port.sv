@@ -86,6 +86,8 @@ module aiu_join_port
   arrival_t second;
   arrival_t third;
   logic [1:0] queued;
+  logic [1:0] queued_next;
+  logic [1:0] head_bank_next;
   logic head_valid;
   logic consume;
 
@@ -126,6 +128,7 @@ module aiu_join_port
   logic [BANKS-1:0] drain_read;
   logic [BANKS-1:0] forward;
   logic [BANKS-1:0] head_hit;
+  logic [BANKS-1:0] wdata_from_head;
   logic [BANKS-1:0] to_bank;
   logic [BANKS-1:0] to_buffer;
   logic [BANKS-1:0] retire;
@@ -203,7 +206,7 @@ module aiu_join_port
       bank_enable[b] = drain_read[b] || to_bank[b] || retire[b];
       bank_write[b] = !drain_read[b];
       bank_addr[b] = drain_read[b] ? current_slot : (head_hit[b] ? head.slot : buffer_slot[b]);
-      bank_wdata[b] = head_hit[b] ? head.rdata : buffer_data[b];
+      bank_wdata[b] = wdata_from_head[b] ? head.rdata : buffer_data[b];
     end
   end
 
@@ -225,7 +228,31 @@ module aiu_join_port
       queued <= 2'd0;
     end else begin
       arrival_held_valid <= arrival_valid;
-      queued <= queued + 2'(arrival_held_valid) - 2'(consume);
+      queued <= queued_next;
+    end
+  end
+
+  assign queued_next = queued + 2'(arrival_held_valid) - 2'(consume);
+
+  // Each bank's write data takes its select from a flop that holds the next cycle's head_hit,
+  // because the select fans out to 256 bits around the bank and came too late from the count.
+  always_comb begin
+    if (arrival_held_valid && (queued == 2'd0 || (queued == 2'd1 && consume))) begin
+      head_bank_next = arrival_held.bank;
+    end else if (consume) begin
+      head_bank_next = second.bank;
+    end else begin
+      head_bank_next = head.bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wdata_from_head <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        wdata_from_head[b] <= queued_next != 2'd0 && head_bank_next == 2'(b);
+      end
     end
   end
 
@@ -592,6 +619,9 @@ module aiu_join_port
   assert property (@(posedge clk) disable iff (rst || !checks_on)
     consume |-> busy[head.slot] && slot_requested[head.slot][head.sector] && !slot_arrived[head.slot][head.sector])
     else $error("sector %0d of slot %0d not expected", head.sector, head.slot);
+
+  assert property (@(posedge clk) disable iff (rst || !checks_on) wdata_from_head == head_hit)
+    else $error("bank write data select differs from head_hit");
 
   assert property (@(posedge clk) disable iff (rst || !checks_on) arrival_valid |-> arrival_ok)
     else $error("arrival queue overflow");

@@ -426,55 +426,107 @@ module aiu_req_port
   end
 
   // Arbiter requests of the head
-  // These copy the head's channels, pc and write into their own flops, so that the arbiters start
-  // from registers rather than from the head multiplexer. request drops each channel as it is granted.
-  entry_t following;
-  logic following_valid;
+  // Each R2 entry keeps the channels it still waits for, and the arbiters read the head's entry
+  // through a copy of the head pointer. A grant then only clears bits and moves the pointers, so
+  // the arbitration loop ends in a few gates rather than in the refill of a request register.
+  logic [1:0][3:0] r2_pending;
+  logic request_head;
 
-  always_comb begin
-    following = r2[~r2_head];
-    following_valid = r2_valid[~r2_head];
-    if (head_done & ~following_valid) begin
-      following = fresh;
-      following_valid = r1_leave;
-    end else if (~head_valid) begin
-      following = fresh;
-      following_valid = r1_leave;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r2_pending <= '0;
+      request_head <= 1'b0;
+    end else begin
+      if (head_done) begin
+        request_head <= ~request_head;
+      end
+      for (int k = 0; k < 2; k++) begin
+        if (r1_leave & (r2_tail == 1'(k))) begin
+          r2_pending[k] <= fresh.want;
+        end else if (r2_head == 1'(k)) begin
+          r2_pending[k] <= r2_pending[k] & ~grant;
+        end
+      end
+    end
+  end
+
+  assign request = r2_pending[request_head];
+  assign request_pc = r2[request_head].pc;
+  assign request_write = r2[request_head].write;
+
+  // The head's valid and error bits for the pointer update are read through request_head as well,
+  // which keeps the loop off r2_head and its wide fanout.
+  logic control_valid;
+  logic control_error;
+
+  assign control_valid = r2_valid[request_head];
+  assign control_error = r2[request_head].error;
+
+  // Local error beats
+  // An error head moves into a two-entry queue and leaves R2 at once. The queue's ready comes from
+  // the merge across the die, so the port counts the free entries itself and learns of each beat
+  // taken a cycle late, through error_taken. That keeps the ready and the queue's flops off the R2
+  // pointers, and two entries still pass one error beat a cycle.
+  typedef struct packed {
+    logic [9:0] tag;
+    logic write;
+    logic [1:0] sector;
+  } error_beat_t;
+
+  error_beat_t [1:0] error_queue;
+  logic [1:0] error_valid;
+  logic error_write_ptr;
+  logic error_read_ptr;
+  logic error_push;
+  logic error_taken;
+  logic [1:0] error_space;
+
+  assign error_push = control_valid & control_error & ((error_space != 2'd0) | error_taken);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      error_taken <= 1'b0;
+      error_space <= 2'd2;
+    end else begin
+      error_taken <= lerr_valid & lerr_ready;
+      error_space <= error_push ? error_space + 2'(error_taken) - 2'd1 : error_space + 2'(error_taken);
     end
   end
 
   always_comb begin
-    if (head.error)
-      head_done = head_valid & lerr_ready;
+    if (control_error)
+      head_done = error_push;
     else
-      head_done = head_valid & ~(|(request & ~grant));
+      head_done = control_valid & ~(|(request & ~grant));
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      request <= 4'b0000;
-    end else if (head_done | ~head_valid) begin
-      if (following_valid & ~following.error)
-        request <= following.want;
-      else
-        request <= 4'b0000;
+      error_valid <= 2'b00;
+      error_write_ptr <= 1'b0;
+      error_read_ptr <= 1'b0;
     end else begin
-      request <= request & ~grant;
+      if (lerr_valid & lerr_ready) begin
+        error_valid[error_read_ptr] <= 1'b0;
+        error_read_ptr <= ~error_read_ptr;
+      end
+      if (error_push) begin
+        error_valid[error_write_ptr] <= 1'b1;
+        error_write_ptr <= ~error_write_ptr;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_done | ~head_valid) begin
-      request_pc <= following.pc;
-      request_write <= following.write;
+    if (error_push) begin
+      error_queue[error_write_ptr] <= {head.ctx[9:0], head.write, head.error_sector};
     end
   end
 
-  // Local error beats
-  assign lerr_valid = head_valid & head.error;
-  assign lerr_tag = head.ctx[9:0];
-  assign lerr_write = head.write;
-  assign lerr_sector = head.error_sector;
+  assign lerr_valid = error_valid[error_read_ptr];
+  assign lerr_tag = error_queue[error_read_ptr].tag;
+  assign lerr_write = error_queue[error_read_ptr].write;
+  assign lerr_sector = error_queue[error_read_ptr].sector;
 
   // R3 copy of the head
   // The store is read with the head's own index, so the copy holds the entry in the cycle after
@@ -510,7 +562,7 @@ module aiu_req_port
     if (rst)
       idle <= 1'b0;
     else
-      idle <= ~r0_valid & ~skid_valid & ~r1_valid & ~(|r2_valid) & (&slot_free);
+      idle <= ~r0_valid & ~skid_valid & ~r1_valid & ~(|r2_valid) & ~(|error_valid) & (&slot_free);
   end
 
   // Checks
@@ -525,11 +577,23 @@ module aiu_req_port
   request_matches_head: assert property (@(posedge clk) disable iff (rst || !checks_on)
     head_valid & ~head.error |-> (request & ~head.want) == 4'b0000 & request_pc == head.pc & request_write == head.write);
 
+  request_pointer_follows: assert property (@(posedge clk) disable iff (rst || !checks_on)
+    request_head == r2_head);
+
+  request_clear_unless_head: assert property (@(posedge clk) disable iff (rst || !checks_on)
+    ~head_valid | head.error |-> request == 4'b0000);
+
   copy_follows_active: assert property (@(posedge clk) disable iff (rst || !checks_on)
     port_cfg == $past(cfg));
 
   store_index_in_range: assert property (@(posedge clk) disable iff (rst || !checks_on)
     head_valid |-> head.index < 3'(STORE_ENTRIES));
+
+  error_space_matches: assert property (@(posedge clk) disable iff (rst || !checks_on)
+    error_space == 2'd2 - 2'(error_valid[0]) - 2'(error_valid[1]) - 2'(error_taken));
+
+  error_queue_not_overrun: assert property (@(posedge clk) disable iff (rst || !checks_on)
+    error_push |-> ~error_valid[error_write_ptr]);
 
   slot_freed_once: assert property (@(posedge clk) disable iff (rst || !checks_on)
     free_valid |-> ~slot_free[free_slot]);

@@ -78,6 +78,7 @@ module aiu_rsp_merge
   localparam logic [2:0] CAPACITY = 3'(SKID + 1);
 
   logic [2:0] in_flight;
+  logic [2:0] in_flight_added;
   logic slot_free;
   logic lerr_first;
   logic fill;
@@ -94,7 +95,12 @@ module aiu_rsp_merge
   logic [SKID-1:0] skid_read;
   logic [1:0] skid_count;
   beat_t skid_head;
-  logic d_to_out;
+  beat_t o_next;
+  logic skid_in_hold;
+  logic skid_in_leave;
+  logic skid_in;
+  logic [1:0] skid_count_hold;
+  logic [1:0] skid_count_leave;
 
   // admission
   assign slot_free = !drain_beat && !line_mid && (in_flight < CAPACITY);
@@ -110,12 +116,16 @@ module aiu_rsp_merge
 
   assign leave = o_valid && rsp_ready;
 
+  // rsp_ready comes late from its pin, so the counts are formed ahead for both of its values and
+  // leave only selects one.
+  assign in_flight_added = in_flight + 3'(line_issue) + 3'(fill);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       in_flight <= 3'd0;
       lerr_first <= 1'b0;
     end else begin
-      in_flight <= in_flight + 3'(line_issue) + 3'(fill) - 3'(leave);
+      in_flight <= leave ? in_flight_added - 3'd1 : in_flight_added;
       if (lerr_ready) begin
         lerr_first <= 1'b0;
       end else if (bypass_take) begin
@@ -165,7 +175,11 @@ module aiu_rsp_merge
   end
 
   // response register and skid
-  assign d_to_out = d_valid && (skid_count == 2'd0) && (!o_valid || leave);
+  assign skid_in_hold = d_valid && (skid_count != 2'd0 || o_valid);
+  assign skid_in_leave = d_valid && skid_count != 2'd0;
+  assign skid_count_hold = skid_count + 2'(skid_in_hold);
+  assign skid_count_leave = skid_count + 2'(skid_in_leave) - 2'(skid_count != 2'd0);
+  assign skid_in = leave ? skid_in_leave : skid_in_hold;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -177,13 +191,13 @@ module aiu_rsp_merge
       if (!o_valid || leave) begin
         o_valid <= d_valid || (skid_count != 2'd0);
       end
-      if (d_valid && !d_to_out) begin
+      if (skid_in) begin
         skid_write <= {skid_write[SKID-2:0], skid_write[SKID-1]};
       end
       if (leave && skid_count != 2'd0) begin
         skid_read <= {skid_read[SKID-2:0], skid_read[SKID-1]};
       end
-      skid_count <= skid_count + 2'(d_valid && !d_to_out) - 2'(leave && skid_count != 2'd0);
+      skid_count <= leave ? skid_count_leave : skid_count_hold;
     end
   end
 
@@ -196,18 +210,19 @@ module aiu_rsp_merge
     end
   end
 
+  // Every beat of D is written to the skid entry under the write pointer, which is free because
+  // the in-flight count leaves no beat in D while the skid is full. Only the pointer waits for
+  // rsp_ready, so the pin reaches the response register's enable and a few counters, not the skid.
+  assign o_next = (skid_count != 2'd0) ? skid_head : d_beat;
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < SKID; k++) begin
-      if (d_valid && !d_to_out && skid_write[k]) begin
+      if (d_valid && skid_write[k]) begin
         skid[k] <= d_beat;
       end
     end
     if (!o_valid || leave) begin
-      if (skid_count != 2'd0) begin
-        o_beat <= skid_head;
-      end else begin
-        o_beat <= d_beat;
-      end
+      o_beat <= o_next;
     end
   end
 
@@ -250,6 +265,9 @@ module aiu_rsp_merge
   // checks
   assert property (@(posedge clk) disable iff (rst || !checks_on) in_flight <= CAPACITY)
     else $error("response merge over capacity");
+
+  assert property (@(posedge clk) disable iff (rst || !checks_on) d_valid |-> skid_count != 2'(SKID))
+    else $error("beat in D with the skid full");
 
   assert property (@(posedge clk) disable iff (rst || !checks_on) !(drain_beat && fill))
     else $error("drain beat and fill in one cycle");
