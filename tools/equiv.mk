@@ -1,4 +1,4 @@
-# Equivalence of each level's placed netlist with the RTL, included by the Makefile
+# Equivalence of each level's final netlist with the RTL, included by the Makefile
 
 .PHONY: equiv equiv-aiu_chan equiv-aiu equiv-aiu_chan-broken
 
@@ -22,11 +22,8 @@ equiv_lanes := 0 1 2 3 4 5 6 7
 equiv_clocks_aiu_chan := fclk ring_clk scan_clk $(addprefix rx_clk,$(equiv_lanes))
 equiv_clocks_aiu := fclk ring_clk scan_clk $(foreach chan,0 1 2 3,$(addprefix ch$(chan)_rx_clk,$(equiv_lanes)))
 
-# The top's reference holds x where a request port reads past the five entries of its write store
-# (copy_wdata, copy_wstrb), and the netlist gives those reads some value. Such an x may stand for any
-# value there. The partition passes without that allowance.
 equiv_golden_x_aiu_chan := free
-equiv_golden_x_aiu := dont_care
+equiv_golden_x_aiu := free
 
 # $(call equiv_job,LEVEL,NETLIST,OUT_DIR), with paths from the level's build folder
 # The check runs in the level's build folder with its inputs in the folders below. With several
@@ -63,9 +60,9 @@ $(BUILD)/$(1)/equiv/ref.v: $(RTL) tools/equiv.mk
 	  --remove-port scan_out --threads $$(THREADS) --findings $$(@D)/ref.findings -o $$@ \
 	  $$(RTL) > $$(@D)/ref.log 2>&1
 
-$(BUILD)/$(1)/equiv/place.v $(BUILD)/$(1)/equiv/net.v &: $(BUILD)/$(1)/5_place.odb flow/netlist.tcl
+$(BUILD)/$(1)/equiv/final.v $(BUILD)/$(1)/equiv/net.v &: $(BUILD)/$(1)/8_final.odb flow/netlist.tcl
 	@mkdir -p $$(@D)
-	BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/equiv/place.v FUNCTIONAL_NETLIST=$(BUILD)/$(1)/equiv/net.v \
+	BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/equiv/final.v FUNCTIONAL_NETLIST=$(BUILD)/$(1)/equiv/net.v \
 	  $$(call layout,flow/netlist.tcl,$(BUILD)/$(1)/equiv/netlist.log)
 
 equiv-$(1): $(BUILD)/$(1)/equiv/ref.v $(BUILD)/$(1)/equiv/net.v $(BUILD)/$(1)/1_synth/$(1).v

@@ -18,3 +18,19 @@ lint_rtl = gatesyn lint --rules chip --top $(1) --ours $(2)/cells.sv --ours $(2)
 	$(RTL) rtl/models/*.sv
 
 tool_versions = gatesyn --version; laypnr -version
+
+# Layout tool options that the flow scripts read from the environment
+# The tree builder spends skew on data paths unless it is bounded, and copies gates in the clock
+# network unless told not to.
+export CTS_ARGS := -max_skew 40 -no_gate_clones
+
+# Simulation
+# $(call simulate_netlist,FILES,TOP,LOG): a netlist with the kit's cell models and no timing
+simulate_netlist = poppy sim -nospecify --threads $(THREADS) -f $(1) --top $(2) > $(3) 2>&1
+
+# $(call simulate_rtl,FILES,TOP,LOG,PLUSARGS): four states, every variable starting at x
+simulate_rtl = poppy sim --threads $(THREADS) --seed 1 -f $(1) --top $(2) $(4) > $(3) 2>&1
+
+# Own checks
+# $(call layout_check,SCRIPT,LOG): one session of the layout tool, whose exit status is the script's
+layout_check = laypnr -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
