@@ -7,8 +7,8 @@ include tools/tools.mk
 include tools/equiv.mk
 
 .PHONY: all ci lint tool-versions check-floorplan check-floorplan-turned FORCE \
-	aiu_chan-synth aiu_chan-floorplan aiu_chan-place aiu_chan-abstract aiu_chan-picture aiu_chan-check \
-	aiu-synth aiu-floorplan aiu-place aiu-picture aiu-check
+	aiu_chan-synth aiu_chan-floorplan aiu_chan-place aiu_chan-cts aiu_chan-route aiu_chan-final aiu_chan-abstract aiu_chan-picture aiu_chan-check \
+	aiu-synth aiu-floorplan aiu-place aiu-cts aiu-route aiu-final aiu-gds aiu-picture aiu-check
 
 all: aiu_chan-place aiu-place
 
@@ -43,22 +43,77 @@ $(BUILD)/aiu_chan/1_synth/aiu_chan.v: $(BUILD)/aiu_chan/1_synth.hash
 $(eval $(call stage,aiu_chan,2_floorplan,flow/aiu_chan/floorplan.tcl,$(BUILD)/aiu_chan/1_synth/aiu_chan.v constraints/aiu_chan/func.sdc))
 $(eval $(call stage,aiu_chan,3_pdn,flow/aiu_chan/pdn.tcl,$(BUILD)/aiu_chan/2_floorplan.odb))
 $(eval $(call stage,aiu_chan,4_scan,flow/aiu_chan/scan.tcl,$(BUILD)/aiu_chan/3_pdn.odb flow/scan_swap.tcl))
-$(eval $(call stage,aiu_chan,5_place,flow/aiu_chan/place.tcl,$(BUILD)/aiu_chan/4_scan.odb flow/place_reports.tcl))
+$(eval $(call stage,aiu_chan,5_place,flow/aiu_chan/place.tcl,$(BUILD)/aiu_chan/4_scan.odb flow/place_reports.tcl \
+  flow/aiu_chan/chains.tcl flow/scan_stitch.tcl))
 
-# The block's views are written in one session for each corner.
-$(BUILD)/aiu_chan/abstract.hash: flow/aiu_chan/abstract.tcl $(BUILD)/aiu_chan/5_place.odb $(COMMON_FLOW) \
-  constraints/aiu_chan/func.sdc FORCE
+# From the clock trees on, the layout reads the constraints with scan_en free, so that the shift paths
+# between scan flops get hold repair too.
+$(BUILD)/aiu_chan/flow.sdc: constraints/aiu_chan/func.sdc flow/sdc_filter.tcl
+	tclsh flow/sdc_filter.tcl $< $@ '^set_case_analysis 0 \[get_ports scan_en\]'
+
+# stage_late NAME, SCRIPT, INPUTS
+define stage_late
+$(BUILD)/aiu_chan/$(1).hash: $(2) $(3) $(COMMON_FLOW) $(BUILD)/aiu_chan/flow.sdc FORCE
+	$$(content_hash)
+
+$(BUILD)/aiu_chan/$(1).odb: $(BUILD)/aiu_chan/$(1).hash
+	BUILD_DIR=$(BUILD)/aiu_chan SDC=$(BUILD)/aiu_chan/flow.sdc SHIFT_SDC=constraints/aiu_chan/shift.sdc \
+	  $$(call layout,$(2),$(BUILD)/aiu_chan/$(1).log)
+endef
+
+$(eval $(call stage_late,6_cts,flow/aiu_chan/cts.tcl,$(BUILD)/aiu_chan/5_place.odb flow/aiu_chan/stage_reports.tcl \
+  flow/scan_stitch.tcl tools/tools.mk))
+$(eval $(call stage_late,6_1_shift,flow/aiu_chan/shift.tcl,$(BUILD)/aiu_chan/6_cts.odb constraints/aiu_chan/shift.sdc \
+  flow/scan_stitch.tcl))
+$(eval $(call stage_late,7_route,flow/aiu_chan/route.tcl,$(BUILD)/aiu_chan/6_1_shift.odb flow/aiu_chan/stage_reports.tcl))
+$(eval $(call stage_late,8_final,flow/aiu_chan/final.tcl,$(BUILD)/aiu_chan/7_route.odb flow/route_reports.tcl))
+
+# GDS
+# KLayout merges the cells' layouts into the routed DEF. Its technology file names the LEFs relative to
+# the DEF's folder. The register files have no layout, so their cells stay empty.
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7)/lef/fakeregfile_64x64.lef
+CELL_GDS := $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/aiu_chan/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(CELL_LEFS) \
+	  --reference-dir $(BUILD)/aiu_chan
+
+$(BUILD)/aiu_chan/8_final.gds: $(BUILD)/aiu_chan/8_final.odb $(BUILD)/aiu_chan/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeregfile_64x64' klayout -zz -rd design_name=aiu_chan -rd in_def=$(BUILD)/aiu_chan/8_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/aiu_chan/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/aiu_chan/8_final_gds.log 2>&1
+
+# Clock trees and the request lane window at each corner, each in a session of its own, because a
+# forwarded clock's latency mixes corners when several are loaded.
+$(BUILD)/aiu_chan/reports/clocks_slow.txt: $(BUILD)/aiu_chan/8_final.odb flow/aiu_chan/clock_report.tcl
+	for corner in slow fast; do \
+	  BUILD_DIR=$(BUILD)/aiu_chan STAGE=8_final SPEF=$(BUILD)/aiu_chan/final.spef SDC=$(BUILD)/aiu_chan/flow.sdc \
+	    CORNERS=$$corner $(call layout,flow/aiu_chan/clock_report.tcl,$(BUILD)/aiu_chan/clocks_$$corner.log) || exit 1; \
+	done
+
+# The block's views are written from the routed block, in one session for each corner, from
+# constraints without the driving cells, which would otherwise count in every arc.
+$(BUILD)/aiu_chan/abstract.sdc: constraints/aiu_chan/func.sdc flow/sdc_filter.tcl
+	tclsh flow/sdc_filter.tcl $< $@ '^set_driving_cell'
+
+$(BUILD)/aiu_chan/abstract.hash: flow/aiu_chan/abstract.tcl $(BUILD)/aiu_chan/8_final.odb $(COMMON_FLOW) \
+  $(BUILD)/aiu_chan/abstract.sdc FORCE
 	$(content_hash)
 
 $(BUILD)/aiu_chan/aiu_chan.lef: $(BUILD)/aiu_chan/abstract.hash
 	for corner in slow typical fast; do \
-	  BUILD_DIR=$(BUILD)/aiu_chan SDC=constraints/aiu_chan/func.sdc CORNERS=$$corner \
+	  BUILD_DIR=$(BUILD)/aiu_chan SDC=$(BUILD)/aiu_chan/abstract.sdc CORNERS=$$corner \
 	    $(call layout,flow/aiu_chan/abstract.tcl,$(BUILD)/aiu_chan/abstract_$$corner.log) || exit 1; \
 	done
 
 aiu_chan-synth: $(BUILD)/aiu_chan/1_synth/aiu_chan.v
 aiu_chan-floorplan: $(BUILD)/aiu_chan/4_scan.odb
 aiu_chan-place: $(BUILD)/aiu_chan/5_place.odb
+aiu_chan-cts: $(BUILD)/aiu_chan/6_cts.odb
+aiu_chan-route: $(BUILD)/aiu_chan/7_route.odb
+aiu_chan-final: $(BUILD)/aiu_chan/8_final.gds $(BUILD)/aiu_chan/reports/clocks_slow.txt $(BUILD)/aiu_chan/8_final.png
 aiu_chan-abstract: $(BUILD)/aiu_chan/aiu_chan.lef
 
 # top
@@ -72,11 +127,62 @@ $(BUILD)/aiu/1_synth/aiu.v: $(BUILD)/aiu/1_synth.hash
 $(eval $(call stage,aiu,2_floorplan,flow/aiu/floorplan.tcl,$(BUILD)/aiu/1_synth/aiu.v constraints/aiu/func.sdc $(BUILD)/aiu_chan/aiu_chan.lef))
 $(eval $(call stage,aiu,3_pdn,flow/aiu/pdn.tcl,$(BUILD)/aiu/2_floorplan.odb))
 $(eval $(call stage,aiu,4_scan,flow/aiu/scan.tcl,$(BUILD)/aiu/3_pdn.odb flow/scan_swap.tcl))
-$(eval $(call stage,aiu,5_place,flow/aiu/place.tcl,$(BUILD)/aiu/4_scan.odb flow/place_reports.tcl))
+
+# The partition's timing views are written together with its LEF.
+AIU_CHAN_VIEWS := $(foreach corner,slow typical fast,$(BUILD)/aiu_chan/aiu_chan_$(corner).lib)
+$(AIU_CHAN_VIEWS): $(BUILD)/aiu_chan/aiu_chan.lef ;
+
+$(eval $(call stage,aiu,5_place,flow/aiu/place.tcl,$(BUILD)/aiu/4_scan.odb flow/place_reports.tcl \
+  flow/aiu/scan_stitch.tcl flow/scan_stitch.tcl $(AIU_CHAN_VIEWS)))
+
+# From the clock trees on, the top reads its constraints with scan_en free, so that the shift paths
+# between scan flops get hold repair too.
+$(BUILD)/aiu/flow.sdc: constraints/aiu/func.sdc flow/sdc_filter.tcl
+	tclsh flow/sdc_filter.tcl $< $@ '^set_case_analysis 0 \[get_ports scan_en\]'
+
+# top_stage NAME, SCRIPT, INPUTS
+define top_stage
+$(BUILD)/aiu/$(1).hash: $(2) $(3) $(COMMON_FLOW) $(BUILD)/aiu/flow.sdc $(AIU_CHAN_VIEWS) FORCE
+	$$(content_hash)
+
+$(BUILD)/aiu/$(1).odb: $(BUILD)/aiu/$(1).hash
+	BUILD_DIR=$(BUILD)/aiu SDC=$(BUILD)/aiu/flow.sdc BLOCK_DIR=$(BUILD)/aiu_chan \
+	  $$(call layout,$(2),$(BUILD)/aiu/$(1).log)
+endef
+
+$(eval $(call top_stage,6_cts,flow/aiu/cts.tcl,$(BUILD)/aiu/5_place.odb flow/aiu/cts_reports.tcl tools/tools.mk))
+$(eval $(call top_stage,7_route,flow/aiu/route.tcl,$(BUILD)/aiu/6_cts.odb))
+$(eval $(call top_stage,8_final,flow/aiu/final.tcl,$(BUILD)/aiu/7_route.odb flow/route_reports.tcl))
+
+# GDS: the final DEF with the kit's cells and the partition's own GDS. The kit has no drawn view of
+# the join memories or of the partition's register files, which stay empty cells.
+AIU_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_64x256 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
+  $(BUILD)/aiu_chan/aiu_chan.lef
+AIU_GDS_IN := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  $(BUILD)/aiu_chan/8_final.gds
+
+$(BUILD)/aiu/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(BUILD)/aiu_chan/aiu_chan.lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(AIU_LEFS) \
+	  --reference-dir $(BUILD)/aiu
+
+$(BUILD)/aiu/8_final.gds: $(BUILD)/aiu/8_final.odb $(BUILD)/aiu/klayout.lyt $(BUILD)/aiu_chan/8_final.gds
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=aiu -rd in_def=$(BUILD)/aiu/8_final.def \
+	  -rd in_files="$(AIU_GDS_IN)" -rd seal_file="" -rd layer_map="" -rd tech_file=$(BUILD)/aiu/klayout.lyt \
+	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/aiu/8_final_gds.log 2>&1
+
+$(BUILD)/aiu/8_final.png: $(BUILD)/aiu/8_final.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/aiu/8_final.def IMAGE=$@ BLOCK_LEFS=$(BUILD)/aiu_chan/aiu_chan.lef \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/aiu/final_picture.log 2>&1
 
 aiu-synth: $(BUILD)/aiu/1_synth/aiu.v
 aiu-floorplan: $(BUILD)/aiu/4_scan.odb
 aiu-place: $(BUILD)/aiu/5_place.odb
+aiu-cts: $(BUILD)/aiu/6_cts.odb
+aiu-route: $(BUILD)/aiu/7_route.odb
+aiu-final: $(BUILD)/aiu/8_final.odb $(BUILD)/aiu/8_final.png
+aiu-gds: $(BUILD)/aiu/8_final.gds
 
 # pictures
 $(BUILD)/aiu_chan/5_place.png: $(BUILD)/aiu_chan/5_place.odb
@@ -87,7 +193,11 @@ $(BUILD)/aiu/5_place.png: $(BUILD)/aiu/5_place.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/aiu/5_place.def IMAGE=$@ BLOCK_LEFS=$(BUILD)/aiu_chan/aiu_chan.lef \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/aiu/picture.log 2>&1
 
-aiu_chan-picture: $(BUILD)/aiu_chan/5_place.png
+$(BUILD)/aiu_chan/8_final.png: $(BUILD)/aiu_chan/8_final.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/aiu_chan/8_final.def IMAGE=$@ \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/aiu_chan/picture_final.log 2>&1
+
+aiu_chan-picture: $(BUILD)/aiu_chan/5_place.png $(BUILD)/aiu_chan/8_final.png
 aiu-picture: $(BUILD)/aiu/5_place.png
 
 # floorplan and scan targets on the placed designs
@@ -135,7 +245,7 @@ ci:
 	$(call signoff_run,signoff/aiu_chan.toml,--early $(BUILD)/aiu_chan/5_place.def,$(BUILD)/so/ci_chan_early)
 	$(MAKE) THREADS=$(THREADS) floorplan-reports
 	$(MAKE) THREADS=$(THREADS) check-floorplan-turned
-	tclsh scripts/ci_gate.tcl $(BUILD) aiu_chan aiu
+	tclsh scripts/ci_gate.tcl $(BUILD) place aiu_chan aiu
 	$(if $(CI_EQUIV),$(MAKE) THREADS=$(THREADS) $(CI_EQUIV))
 
 # The same check, with its findings kept as reports for the CI gate, which
@@ -147,9 +257,9 @@ floorplan-reports: $(BUILD)/aiu_chan/5_place.odb $(BUILD)/aiu/5_place.odb
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/aiu/reports/floorplan_check.txt 2>&1; true
 
 # Every level through the flow as far as it goes, then the whole sign-off run of
-# each. It stops after placement today, so its sign-off runs fail on the layout
+# each. The top stops after placement today, so its run fails on the layout
 # checks that need routing and GDS.
-signoff: aiu_chan-place aiu-place
+signoff: aiu_chan-final aiu-place
 	signoff run signoff/aiu_chan.toml --out $(BUILD)/signoff/aiu_chan -j $(SIGNOFF_THREADS)
 	signoff run signoff/aiu.toml --out $(BUILD)/signoff/aiu -j $(SIGNOFF_THREADS)
 
@@ -171,5 +281,221 @@ lint:
 	$(call lint_cells,$(BUILD)/lint)
 	$(call lint_rtl,aiu_chan,$(BUILD)/lint)
 	$(call lint_rtl,aiu,$(BUILD)/lint)
+
+# scan shift on the netlists and the four-state run after reset
+.PHONY: scan-shift-aiu_chan scan-shift-aiu scan-shift-broken xcheck xcheck-bad
+
+SCAN_NETLIST_aiu_chan ?= $(BUILD)/aiu_chan/8_final.v
+SCAN_NETLIST_aiu ?= $(BUILD)/aiu/8_final.v
+SIM_CELLS := $(BUILD)/sim/cells.v
+MACRO_MODELS := $(wildcard rtl/models/*.sv)
+SIM_TIMEOUT_S := 3600
+
+# The partition leaves the first stage of every synchronizer off its chains, since in a chain that
+# stage would get a second load. Any other flop that no chain reaches fails.
+SCAN_UNCHAINED := (sync|_reset)\.stage1\$$
+
+# The final stage writes each level's netlist beside its layout.
+$(BUILD)/aiu_chan/8_final.v: $(BUILD)/aiu_chan/8_final.odb ;
+$(BUILD)/aiu/8_final.v: $(BUILD)/aiu/8_final.odb ;
+
+$(SIM_CELLS): scripts/sim_cells.py
+	python3 scripts/sim_cells.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@
+
+# $(call scan_shift,OUT_DIR,NETLIST,PARTITION_NETLIST)
+define scan_shift
+	python3 scripts/scan_shift.py prepare --netlist $(2) $(if $(3),--partition $(3)) --cells $(SIM_CELLS) \
+	  --macro-models $(MACRO_MODELS) --unchained '$(SCAN_UNCHAINED)' --out $(1)
+	timeout $(SIM_TIMEOUT_S) $(call simulate_netlist,$(1)/files.f,scan_shift_tb,$(1)/sim.log); \
+	  python3 scripts/scan_shift.py check --out $(1) --log $(1)/sim.log --status $$?
+endef
+
+scan-shift-aiu_chan: $(SIM_CELLS) $(SCAN_NETLIST_aiu_chan)
+	$(call scan_shift,$(BUILD)/scan_shift/aiu_chan,$(SCAN_NETLIST_aiu_chan),)
+
+scan-shift-aiu: $(SIM_CELLS) $(SCAN_NETLIST_aiu) $(SCAN_NETLIST_aiu_chan)
+	$(call scan_shift,$(BUILD)/scan_shift/aiu,$(SCAN_NETLIST_aiu),$(SCAN_NETLIST_aiu_chan))
+
+# Two copies of the partition must fail on chain 3 alone. In the first, one flop takes its own QN
+# on SI, which the trace must report. In the second, that flop's SE is tied low, which only the
+# simulation can see.
+BROKEN_SI := $(BUILD)/scan_shift/broken_si
+BROKEN_SE := $(BUILD)/scan_shift/broken_se
+
+scan-shift-broken: $(SIM_CELLS) $(SCAN_NETLIST_aiu_chan)
+	python3 scripts/scan_shift.py break --mode si --chain 3 --netlist $(SCAN_NETLIST_aiu_chan) --cells $(SIM_CELLS) \
+	  --macro-models $(MACRO_MODELS) --output $(BROKEN_SI)/netlist.v
+	! python3 scripts/scan_shift.py prepare --netlist $(BROKEN_SI)/netlist.v --cells $(SIM_CELLS) \
+	  --macro-models $(MACRO_MODELS) --unchained '$(SCAN_UNCHAINED)' --out $(BROKEN_SI) > $(BROKEN_SI)/trace.log
+	grep '^FAIL' $(BROKEN_SI)/trace.log
+	grep -q '^FAIL  aiu_chan chain 3: broken' $(BROKEN_SI)/trace.log
+	test $$(grep -c '^FAIL  aiu_chan chain [0-9]' $(BROKEN_SI)/trace.log) -eq 1
+	python3 scripts/scan_shift.py break --mode se --chain 3 --netlist $(SCAN_NETLIST_aiu_chan) --cells $(SIM_CELLS) \
+	  --macro-models $(MACRO_MODELS) --output $(BROKEN_SE)/netlist.v
+	python3 scripts/scan_shift.py prepare --netlist $(BROKEN_SE)/netlist.v --cells $(SIM_CELLS) \
+	  --macro-models $(MACRO_MODELS) --unchained '$(SCAN_UNCHAINED)' --out $(BROKEN_SE) > $(BROKEN_SE)/trace.log
+	timeout $(SIM_TIMEOUT_S) $(call simulate_netlist,$(BROKEN_SE)/files.f,scan_shift_tb,$(BROKEN_SE)/sim.log); \
+	  python3 scripts/scan_shift.py check --out $(BROKEN_SE) --log $(BROKEN_SE)/sim.log --status $$? \
+	  > $(BROKEN_SE)/check.log; test $$? -eq 1
+	grep '^FAIL' $(BROKEN_SE)/check.log
+	grep -q '^FAIL  chain 3: [0-9]* mismatches$$' $(BROKEN_SE)/check.log
+	test $$(grep -c '^FAIL  chain .* mismatches$$' $(BROKEN_SE)/check.log) -eq 1
+
+# The four-state run passes only with its own PASS line. The bad run leaves fab_rst_n high from the
+# start and must end with unknown outputs.
+XCHECK_FILES := $(BUILD)/xcheck/files.f
+
+$(XCHECK_FILES): $(RTL) $(MACRO_MODELS) tb/aiu_tb_pkg.sv tb/aiu_ctrl_model.sv tests/xcheck/aiu_xcheck_tb.sv \
+  $(SIM_CELLS)
+	@mkdir -p $(@D)
+	printf '%s\n' $^ > $@
+
+xcheck: $(XCHECK_FILES)
+	timeout 600 $(call simulate_rtl,$(XCHECK_FILES),aiu_xcheck_tb,$(BUILD)/xcheck/run.log,); status=$$?; \
+	  grep -E '^(resets|first unknown|channel|response|[0-9]+ outputs)|XCHECK' $(BUILD)/xcheck/run.log; \
+	  test $$status -eq 0 && grep -q '^XCHECK PASS' $(BUILD)/xcheck/run.log
+
+xcheck-bad: $(XCHECK_FILES)
+	timeout 600 $(call simulate_rtl,$(XCHECK_FILES),aiu_xcheck_tb,$(BUILD)/xcheck/bad.log,+skip_reset=fab); \
+	  status=$$?; grep -E '^(reset|first unknown|[0-9]+ outputs)|XCHECK' $(BUILD)/xcheck/bad.log; \
+	  test $$status -ne 0 && grep -q '^first unknown output' $(BUILD)/xcheck/bad.log && \
+	  grep -q 'XCHECK FAIL' $(BUILD)/xcheck/bad.log
+
+# own checks on the final layouts
+# Clock trees, request lanes, SLVT share, flat timing, utilization and channels, which the sign-off
+# command doesn't judge. Each level's inputs are its final layout and its sign-off output folder.
+# own-checks-LEVEL runs every check of the level and fails if one misses or can't run.
+.PHONY: own-checks-aiu_chan own-checks-aiu own-checks-aiu_chan-bad own-checks-aiu-bad
+
+CHAN_FINAL_DEF ?= $(BUILD)/aiu_chan/8_final.def
+AIU_FINAL_DEF ?= $(BUILD)/aiu/8_final.def
+CHAN_LEF ?= $(BUILD)/aiu_chan/aiu_chan.lef
+CHAN_SIGNOFF ?= $(BUILD)/so/chan_full
+AIU_SIGNOFF ?= $(BUILD)/so/aiu_full
+
+OWN_INPUTS_aiu_chan = LEVEL=aiu_chan NETLIST=$(CHAN_SIGNOFF)/layout/final.v PARASITICS=$(CHAN_SIGNOFF)/parasitics
+OWN_INPUTS_aiu = LEVEL=aiu NETLIST=$(AIU_SIGNOFF)/layout/final.v PARASITICS=$(AIU_SIGNOFF)/parasitics \
+  BLOCK_NETLIST=$(CHAN_SIGNOFF)/layout/final.v BLOCK_PARASITICS=$(CHAN_SIGNOFF)/parasitics
+FINAL_DEF_aiu_chan = $(CHAN_FINAL_DEF)
+FINAL_DEF_aiu = $(AIU_FINAL_DEF)
+
+# $(call own_verdicts,LOGS): each log's misses and verdict; fails where a log has no pass
+define own_verdicts
+	@failed=0; for log in $(1); do \
+	  grep -h '^FAIL' $$log 2>/dev/null | head -n 4; \
+	  verdict=$$(grep -E '^(all targets met|[0-9]+ targets missed)$$' $$log 2>/dev/null | tail -n 1); \
+	  printf '%-56s %s\n' $$log "$${verdict:-did not finish}"; \
+	  test "$$verdict" = "all targets met" || failed=1; \
+	done; exit $$failed
+endef
+
+own-checks-aiu_chan:
+	$(MAKE) -k clock-targets-aiu_chan lane-report-aiu_chan slvt-share-aiu_chan utilization-aiu_chan
+
+own-checks-aiu:
+	$(MAKE) -k clock-targets-aiu lane-report-aiu slvt-share-aiu utilization-aiu flat-timing-aiu
+
+# The tree targets are read at the slow corner in functional mode, clock-path slew at every corner
+# and mode.
+clock-targets-%:
+	@mkdir -p $(BUILD)/$*/reports
+	for corner in slow fast; do for mode in func shift; do \
+	  $(OWN_INPUTS_$*) CORNER=$$corner MODE=$$mode \
+	    $(call layout_check,scripts/clock_targets.tcl,$(BUILD)/$*/reports/clock_targets_$${corner}_$$mode.log); \
+	done; done; true
+	$(call own_verdicts,$(foreach corner,slow fast,$(foreach mode,func shift,\
+	  $(BUILD)/$*/reports/clock_targets_$(corner)_$(mode).log)))
+
+lane-report-%:
+	@mkdir -p $(BUILD)/$*/reports
+	rm -f $(BUILD)/$*/reports/lane_report_slow.txt $(BUILD)/$*/reports/lane_report_fast.txt
+	for corner in slow fast; do \
+	  $(OWN_INPUTS_$*) CORNER=$$corner REPORT_DIR=$(BUILD)/$*/reports \
+	    $(call layout_check,scripts/lane_report.tcl,$(BUILD)/$*/reports/lane_report_$$corner.log); \
+	done; true
+	$(call own_verdicts,$(BUILD)/$*/reports/lane_report_slow.log $(BUILD)/$*/reports/lane_report_fast.log)
+
+slvt-share-%:
+	@mkdir -p $(BUILD)/$*/reports
+	python3 scripts/slvt_share.py --partition $(CHAN_SIGNOFF)/layout/final.v \
+	  $(if $(filter aiu,$*),--top $(AIU_SIGNOFF)/layout/final.v) > $(BUILD)/$*/reports/slvt_share.txt 2>&1; true
+	$(call own_verdicts,$(BUILD)/$*/reports/slvt_share.txt)
+
+utilization-%:
+	@mkdir -p $(BUILD)/$*/reports
+	LEVEL=$* DEF=$(FINAL_DEF_$*) BLOCK_LEF=$(CHAN_LEF) \
+	  $(call layout_check,scripts/utilization.tcl,$(BUILD)/$*/reports/utilization.txt); true
+	$(call own_verdicts,$(BUILD)/$*/reports/utilization.txt)
+
+# Flat timing is a report: the target records it, with each miss, and fails only where a run did
+# not finish.
+flat-timing-%:
+	@mkdir -p $(BUILD)/$*/reports
+	for corner in slow fast; do for mode in func shift; do \
+	  $(OWN_INPUTS_$*) CORNER=$$corner MODE=$$mode REPORT_DIR=$(BUILD)/$*/reports \
+	    $(call layout_check,scripts/flat_timing.tcl,$(BUILD)/$*/reports/flat_timing_$${mode}_$$corner.log); \
+	done; done; true
+	-$(call own_verdicts,$(foreach corner,slow fast,$(foreach mode,func shift,\
+	  $(BUILD)/$*/reports/flat_timing_$(mode)_$(corner).log)))
+	@! grep -L -E '^(all targets met|[0-9]+ targets missed)$$' $(foreach corner,slow fast,$(foreach mode,func shift,\
+	  $(BUILD)/$*/reports/flat_timing_$(mode)_$(corner).log)) | grep .
+
+# bad inputs
+# Each check must fail on a copy of the final data with one fault, with the line that names it.
+OWN_BAD := $(BUILD)/check/own
+# lane 3's return clock mux in RVT
+BAD_MUX := sed '/u_rx.g_lane\[3\].u_lane.u_clock_mux.u_mux /s/_ASAP7_75t_SL /_ASAP7_75t_R /'
+# tx_clk5's wire at three hundred times its resistance. The SPEF may name its nets by index.
+BAD_WIRE := awk '/^\*[0-9]+ / && NF == 2 {name[$$1] = $$2} /^\*D_NET /{net = ($$2 in name) ? name[$$2] : $$2} \
+  /^\*(CONN|CAP|RES)/{section = $$1} net == "tx_clk5" && section == "*RES" && NF == 4 {$$4 = $$4 * 300} {print}'
+# every RVT cell in SLVT
+BAD_SLVT := sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /'
+# the partition's rows a third longer
+BAD_ROWS := awk '/^ROW /{$$8 = int($$8 * 4 / 3)} {print}'
+# u_chan3 moved 5 um east
+BAD_MOVE := awk '$$2 == "u_chan3" && $$3 == "aiu_chan" {$$7 = $$7 + 5000} {print}'
+# the partition's parasitics without its unnamed inner nets
+BAD_BARE := awk '/^\*[0-9]+ / && NF == 2 {name[$$1] = $$2} \
+  /^\*D_NET /{skip = (($$2 in name) ? name[$$2] : $$2) ~ /^_/} !skip {print} /^\*END/{skip = 0}'
+
+own-checks-aiu_chan-bad:
+	@mkdir -p $(OWN_BAD)/aiu_chan/wire
+	$(BAD_MUX) $(CHAN_SIGNOFF)/layout/final.v > $(OWN_BAD)/aiu_chan/mux.v
+	$(OWN_INPUTS_aiu_chan) NETLIST=$(OWN_BAD)/aiu_chan/mux.v CORNER=slow MODE=func \
+	  $(call layout_check,scripts/clock_targets.tcl,$(OWN_BAD)/aiu_chan/clock_targets.log); \
+	  test $$? -eq 1 && grep '^FAIL  rx_lane3: .*u_clock_mux' $(OWN_BAD)/aiu_chan/clock_targets.log
+	$(BAD_WIRE) $(CHAN_SIGNOFF)/parasitics/SS.spef > $(OWN_BAD)/aiu_chan/wire/SS.spef
+	$(OWN_INPUTS_aiu_chan) PARASITICS=$(OWN_BAD)/aiu_chan/wire CORNER=slow REPORT_DIR=$(OWN_BAD)/aiu_chan \
+	  $(call layout_check,scripts/lane_report.tcl,$(OWN_BAD)/aiu_chan/lane_report.log); \
+	  test $$? -eq 1 && grep '^FAIL  aiu_chan forwarded clock edges' $(OWN_BAD)/aiu_chan/lane_report.log
+	$(BAD_SLVT) $(CHAN_SIGNOFF)/layout/final.v > $(OWN_BAD)/aiu_chan/slvt.v
+	python3 scripts/slvt_share.py --partition $(OWN_BAD)/aiu_chan/slvt.v > $(OWN_BAD)/aiu_chan/slvt_share.log; \
+	  test $$? -eq 1 && grep '^FAIL  aiu_chan: ' $(OWN_BAD)/aiu_chan/slvt_share.log
+	$(BAD_ROWS) $(CHAN_FINAL_DEF) > $(OWN_BAD)/aiu_chan/rows.def
+	LEVEL=aiu_chan DEF=$(OWN_BAD)/aiu_chan/rows.def \
+	  $(call layout_check,scripts/utilization.tcl,$(OWN_BAD)/aiu_chan/utilization.log); \
+	  test $$? -eq 1 && grep '^FAIL  utilization' $(OWN_BAD)/aiu_chan/utilization.log
+
+own-checks-aiu-bad:
+	@mkdir -p $(OWN_BAD)/aiu/wire $(OWN_BAD)/aiu/bare
+	$(BAD_MUX) $(CHAN_SIGNOFF)/layout/final.v > $(OWN_BAD)/aiu/mux.v
+	$(OWN_INPUTS_aiu) BLOCK_NETLIST=$(OWN_BAD)/aiu/mux.v CORNER=slow MODE=func \
+	  $(call layout_check,scripts/clock_targets.tcl,$(OWN_BAD)/aiu/clock_targets.log); \
+	  test $$? -eq 1 && grep '^FAIL  ch0_rx_lane3: .*u_clock_mux' $(OWN_BAD)/aiu/clock_targets.log
+	$(BAD_WIRE) $(CHAN_SIGNOFF)/parasitics/SS.spef > $(OWN_BAD)/aiu/wire/SS.spef
+	$(OWN_INPUTS_aiu) BLOCK_PARASITICS=$(OWN_BAD)/aiu/wire CORNER=slow REPORT_DIR=$(OWN_BAD)/aiu \
+	  $(call layout_check,scripts/lane_report.tcl,$(OWN_BAD)/aiu/lane_report.log); \
+	  test $$? -eq 1 && grep '^FAIL  u_chan0 forwarded clock edges' $(OWN_BAD)/aiu/lane_report.log
+	$(BAD_SLVT) $(AIU_SIGNOFF)/layout/final.v > $(OWN_BAD)/aiu/slvt.v
+	python3 scripts/slvt_share.py --partition $(CHAN_SIGNOFF)/layout/final.v --top $(OWN_BAD)/aiu/slvt.v \
+	  > $(OWN_BAD)/aiu/slvt_share.log; test $$? -eq 1 && grep '^FAIL  the block' $(OWN_BAD)/aiu/slvt_share.log
+	$(BAD_MOVE) $(AIU_FINAL_DEF) > $(OWN_BAD)/aiu/moved.def
+	LEVEL=aiu DEF=$(OWN_BAD)/aiu/moved.def BLOCK_LEF=$(CHAN_LEF) \
+	  $(call layout_check,scripts/utilization.tcl,$(OWN_BAD)/aiu/utilization.log); \
+	  test $$? -eq 1 && grep '^FAIL  channel .* u_chan2 and u_chan3' $(OWN_BAD)/aiu/utilization.log
+	$(BAD_BARE) $(CHAN_SIGNOFF)/parasitics/SS.spef > $(OWN_BAD)/aiu/bare/SS.spef
+	$(OWN_INPUTS_aiu) BLOCK_PARASITICS=$(OWN_BAD)/aiu/bare CORNER=slow MODE=func REPORT_DIR=$(OWN_BAD)/aiu \
+	  $(call layout_check,scripts/flat_timing.tcl,$(OWN_BAD)/aiu/flat_timing.log); \
+	  test $$? -eq 1 && grep '^FAIL  .* loaded nets without parasitics' $(OWN_BAD)/aiu/flat_timing.log
 
 FORCE:

@@ -1,11 +1,11 @@
-# Placed netlist and its functional copy
+# Final netlist and its functional copy
 
 set build $::env(BUILD_DIR)
-read_db $build/5_place.odb
+read_db $build/8_final.odb
 write_verilog $::env(NETLIST)
 
 # functional copy
-# The scan outputs leave the copy because the stitched chains will drive them, and the RTL has no
+# The scan outputs leave the copy because the stitched chains drive them, and the RTL has no
 # chains. Cells without signal pins (taps, fill) hold no logic and are left out too.
 set block [ord::get_db_block]
 foreach term [$block getBTerms] {

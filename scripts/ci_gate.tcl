@@ -1,8 +1,13 @@
-# Judges each level's placement reports and exits 1 on a miss that signoff/pending does not list.
-# tclsh scripts/ci_gate.tcl BUILD_DIR LEVEL..
+# Judges each level's placement and routing reports and exits 1 on a miss that signoff/pending does
+# not list.
+# tclsh scripts/ci_gate.tcl BUILD_DIR place|final LEVEL..
 
-lassign $argv build
-set levels [lrange $argv 1 end]
+lassign $argv build depth
+set levels [lrange $argv 2 end]
+if {$depth ni {place final}} {
+  puts "FAIL  usage: ci_gate.tcl BUILD_DIR place|final LEVEL.."
+  exit 1
+}
 set failures 0
 
 proc read_file {path} {
@@ -42,40 +47,10 @@ proc judge {key missed text} {
   }
 }
 
-foreach level $levels {
-  set reports $build/$level/reports
-  foreach name {place_summary.txt place_check.txt place_macros.txt} {
-    if {![file exists $reports/$name]} {
-      puts "FAIL  ${level}_place  $reports/$name is missing"
-      incr failures
-    }
-  }
-  if {![file exists $reports/place_summary.txt] || ![file exists $reports/place_check.txt] ||
-      ![file exists $reports/place_macros.txt]} continue
-
-  # setup slack
-  set summary [read_file $reports/place_summary.txt]
-  if {![regexp -line {^worst slack max (\S+)} $summary -> wns] || ![string is double -strict $wns]} {
-    puts "FAIL  ${level}_place_wns  no worst slack in place_summary.txt"
-    incr failures
-  } else {
-    regexp -line {^tns max (\S+)} $summary -> tns
-    judge ${level}_place_wns [expr {$wns < 0}] "worst setup slack $wns ps, total $tns ps"
-  }
-
-  # unconstrained endpoints
-  set check [read_file $reports/place_check.txt]
-  set unconstrained 0
-  set examples {}
-  if {[regexp {There (?:are|is) (\d+) unconstrained endpoints?\.\n((?:  \S+\n)*)} $check -> unconstrained list]} {
-    set examples [lrange [string trim $list] 0 3]
-  }
-  judge ${level}_place_unconstrained [expr {$unconstrained > 0}] \
-    "$unconstrained unconstrained endpoints[expr {$unconstrained ? " (such as [join $examples {, }])" : ""}]"
-
-  # macros placed and apart
+# macros placed, legal and apart
+proc judge_macros {key path} {
   set macros {}
-  foreach line [split [string trim [read_file $reports/place_macros.txt]] \n] {
+  foreach line [split [string trim [read_file $path]] \n] {
     lappend macros $line
   }
   set unplaced {}
@@ -100,7 +75,106 @@ foreach level $levels {
   if {[llength $examples]} {
     append text " (such as [join $examples {, }])"
   }
-  judge ${level}_place_macros [expr {[llength $unplaced] + [llength $overlaps] > 0 || [llength $macros] == 0}] $text
+  judge $key [expr {[llength $unplaced] + [llength $overlaps] > 0 || [llength $macros] == 0}] $text
+}
+
+# unconstrained endpoints in a check_setup report
+proc judge_unconstrained {key path} {
+  set check [read_file $path]
+  set unconstrained 0
+  set examples {}
+  if {[regexp {There (?:are|is) (\d+) unconstrained endpoints?\.\n((?:  \S+\n)*)} $check -> unconstrained list]} {
+    set examples [lrange [string trim $list] 0 3]
+  }
+  judge $key [expr {$unconstrained > 0}] \
+    "$unconstrained unconstrained endpoints[expr {$unconstrained ? " (such as [join $examples {, }])" : ""}]"
+}
+
+# placement: setup slack with ideal clocks, constraint coverage, macros
+proc judge_place {level reports} {
+  foreach name {place_summary.txt place_check.txt place_macros.txt} {
+    if {![file exists $reports/$name]} {
+      puts "FAIL  ${level}_place  $reports/$name is missing"
+      incr ::failures
+    }
+  }
+  if {![file exists $reports/place_summary.txt] || ![file exists $reports/place_check.txt] ||
+      ![file exists $reports/place_macros.txt]} return
+
+  # setup slack
+  set summary [read_file $reports/place_summary.txt]
+  if {![regexp -line {^worst slack max (\S+)} $summary -> wns] || ![string is double -strict $wns]} {
+    puts "FAIL  ${level}_place_wns  no worst slack in place_summary.txt"
+    incr ::failures
+  } else {
+    regexp -line {^tns max (\S+)} $summary -> tns
+    judge ${level}_place_wns [expr {$wns < 0}] "worst setup slack $wns ps, total $tns ps"
+  }
+
+  # unconstrained endpoints
+  judge_unconstrained ${level}_place_unconstrained $reports/place_check.txt
+
+  judge_macros ${level}_place_macros $reports/place_macros.txt
+}
+
+# routed layout: slack at each corner on extracted parasitics, constraints that match nothing,
+# coverage, macros, wiring, supplies and the router's DRC count
+proc judge_final {level reports} {
+  foreach name {final_summary.txt final_check.txt final_macros.txt route_drc.rpt} {
+    if {![file exists $reports/$name]} {
+      puts "FAIL  ${level}_final  $reports/$name is missing"
+      incr ::failures
+      return
+    }
+  }
+  set summary [read_file $reports/final_summary.txt]
+  foreach corner {slow fast} {
+    foreach {kind delay} {setup max hold min} {
+      if {![regexp -line "^worst slack $delay $corner (\\S+)\$" $summary -> slack] ||
+          ![string is double -strict $slack]} {
+        puts "FAIL  ${level}_final_${kind}_$corner  no worst $kind slack at the $corner corner"
+        incr ::failures
+        continue
+      }
+      judge ${level}_final_${kind}_$corner [expr {$slack < 0}] "worst $kind slack $slack ps at the $corner corner"
+    }
+  }
+  foreach {key pattern} {unrouted {unrouted nets} supply {unconnected supply pins}} {
+    if {![regexp -line "^$pattern (\\d+)(.*)\$" $summary -> count examples]} {
+      puts "FAIL  ${level}_$key  no count of $pattern"
+      incr ::failures
+      continue
+    }
+    judge ${level}_$key [expr {$count > 0}] "$count $pattern[expr {$count ? " ([string trim $examples])" : ""}]"
+  }
+
+  # The SDC is read again in the final stage, whose log shows each object that a constraint names and
+  # the design lacks.
+  set log [file dirname $reports]/8_final.log
+  if {![file exists $log]} {
+    puts "FAIL  ${level}_sdc_unmatched  $log is missing"
+    incr ::failures
+  } else {
+    set unmatched [regexp -all -inline -line {^\[WARNING STA-036\d\] .* not found\.$} [read_file $log]]
+    judge ${level}_sdc_unmatched [expr {[llength $unmatched] > 0}] \
+      "[llength $unmatched] constraint objects not found[expr {[llength $unmatched] ? " ([lindex $unmatched 0])" : ""}]"
+  }
+
+  judge_unconstrained ${level}_final_unconstrained $reports/final_check.txt
+  judge_macros ${level}_final_macros $reports/final_macros.txt
+
+  # Each violation in the router's report starts with its type.
+  set violations [regexp -all -line {^\s*violation type:} [read_file $reports/route_drc.rpt]]
+  judge ${level}_route_drc [expr {$violations > 0}] "$violations router DRC violations"
+}
+
+foreach level $levels {
+  set reports $build/$level/reports
+  if {$depth eq "place"} {
+    judge_place $level $reports
+  } else {
+    judge_final $level $reports
+  }
 
   # floorplan and scan targets
   set check $reports/floorplan_check.txt

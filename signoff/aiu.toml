@@ -3,7 +3,8 @@ design = "designs/aiu.json"
 
 [files]
 synth = "build/aiu/1_synth/aiu.v"
-def = "build/aiu/5_place.def"
+def = "build/aiu/8_final.def"
+gds = "build/aiu/8_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -20,6 +21,7 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "aiu_chan"
 lef = "build/aiu_chan/aiu_chan.lef"
+gds = "build/aiu_chan/8_final.gds"
 lib = { slow = "build/aiu_chan/aiu_chan_slow.lib", typical = "build/aiu_chan/aiu_chan_typical.lib", fast = "build/aiu_chan/aiu_chan_fast.lib" }
 
 [[mode]]
@@ -29,6 +31,13 @@ sdc = ["constraints/aiu/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/aiu/shift.sdc"]
+
+# Scan adds a negative-level lockup latch wherever a chain passes from one clock
+# tree to another, and before each chain enters partition 0.
+[[allow]]
+what = "latch"
+names = ["scan*_lockup*"]
+reason = "scan lockup latches, transparent only while the clock of the flop before them is low"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -80,3 +89,50 @@ load_ff = 15
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# The supply enters at bumps on M9, modelled on a 40 um grid for each rail, the
+# VSS grid offset from the VDD grid by about half a pitch. Each bump feeds the
+# strap of its rail under its centre.
+[power]
+sources.VDD = [
+  ["M9", 8.76, 20.0], ["M9", 48.76, 20.0], ["M9", 88.76, 20.0], ["M9", 128.76, 20.0], ["M9", 168.76, 20.0],
+  ["M9", 208.76, 20.0], ["M9", 248.76, 20.0], ["M9", 288.76, 20.0], ["M9", 328.76, 20.0], ["M9", 8.76, 60.0],
+  ["M9", 48.76, 60.0], ["M9", 88.76, 60.0], ["M9", 128.76, 60.0], ["M9", 168.76, 60.0], ["M9", 208.76, 60.0],
+  ["M9", 248.76, 60.0], ["M9", 288.76, 60.0], ["M9", 328.76, 60.0], ["M9", 8.76, 100.0], ["M9", 48.76, 100.0],
+  ["M9", 88.76, 100.0], ["M9", 128.76, 100.0], ["M9", 168.76, 100.0], ["M9", 208.76, 100.0], ["M9", 248.76, 100.0],
+  ["M9", 288.76, 100.0], ["M9", 328.76, 100.0], ["M9", 8.76, 140.0], ["M9", 48.76, 140.0], ["M9", 88.76, 140.0],
+  ["M9", 128.76, 140.0], ["M9", 168.76, 140.0], ["M9", 208.76, 140.0], ["M9", 248.76, 140.0], ["M9", 288.76, 140.0],
+  ["M9", 328.76, 140.0], ["M9", 8.76, 180.0], ["M9", 48.76, 180.0], ["M9", 88.76, 180.0], ["M9", 128.76, 180.0],
+  ["M9", 168.76, 180.0], ["M9", 208.76, 180.0], ["M9", 248.76, 180.0], ["M9", 288.76, 180.0], ["M9", 328.76, 180.0],
+  ["M9", 8.76, 220.0], ["M9", 48.76, 220.0], ["M9", 88.76, 220.0], ["M9", 128.76, 220.0], ["M9", 168.76, 220.0],
+  ["M9", 208.76, 220.0], ["M9", 248.76, 220.0], ["M9", 288.76, 220.0], ["M9", 328.76, 220.0], ["M9", 8.76, 260.0],
+  ["M9", 48.76, 260.0], ["M9", 88.76, 260.0], ["M9", 128.76, 260.0], ["M9", 168.76, 260.0], ["M9", 208.76, 260.0],
+  ["M9", 248.76, 260.0], ["M9", 288.76, 260.0], ["M9", 328.76, 260.0], ["M9", 8.76, 300.0], ["M9", 48.76, 300.0],
+  ["M9", 88.76, 300.0], ["M9", 128.76, 300.0], ["M9", 168.76, 300.0], ["M9", 208.76, 300.0], ["M9", 248.76, 300.0],
+  ["M9", 288.76, 300.0], ["M9", 328.76, 300.0], ["M9", 8.76, 340.0], ["M9", 48.76, 340.0], ["M9", 88.76, 340.0],
+  ["M9", 128.76, 340.0], ["M9", 168.76, 340.0], ["M9", 208.76, 340.0], ["M9", 248.76, 340.0], ["M9", 288.76, 340.0],
+  ["M9", 328.76, 340.0], ["M9", 8.76, 380.0], ["M9", 48.76, 380.0], ["M9", 88.76, 380.0], ["M9", 128.76, 380.0],
+  ["M9", 168.76, 380.0], ["M9", 208.76, 380.0], ["M9", 248.76, 380.0], ["M9", 288.76, 380.0], ["M9", 328.76, 380.0],
+  ["M9", 8.76, 420.0], ["M9", 48.76, 420.0], ["M9", 88.76, 420.0], ["M9", 128.76, 420.0], ["M9", 168.76, 420.0],
+  ["M9", 208.76, 420.0], ["M9", 248.76, 420.0], ["M9", 288.76, 420.0], ["M9", 328.76, 420.0],
+]
+sources.VSS = [
+  ["M9", 26.16, 40.0], ["M9", 66.16, 40.0], ["M9", 106.16, 40.0], ["M9", 146.16, 40.0], ["M9", 186.16, 40.0],
+  ["M9", 226.16, 40.0], ["M9", 266.16, 40.0], ["M9", 306.16, 40.0], ["M9", 346.16, 40.0], ["M9", 26.16, 80.0],
+  ["M9", 66.16, 80.0], ["M9", 106.16, 80.0], ["M9", 146.16, 80.0], ["M9", 186.16, 80.0], ["M9", 226.16, 80.0],
+  ["M9", 266.16, 80.0], ["M9", 306.16, 80.0], ["M9", 346.16, 80.0], ["M9", 26.16, 120.0], ["M9", 66.16, 120.0],
+  ["M9", 106.16, 120.0], ["M9", 146.16, 120.0], ["M9", 186.16, 120.0], ["M9", 226.16, 120.0], ["M9", 266.16, 120.0],
+  ["M9", 306.16, 120.0], ["M9", 346.16, 120.0], ["M9", 26.16, 160.0], ["M9", 66.16, 160.0], ["M9", 106.16, 160.0],
+  ["M9", 146.16, 160.0], ["M9", 186.16, 160.0], ["M9", 226.16, 160.0], ["M9", 266.16, 160.0], ["M9", 306.16, 160.0],
+  ["M9", 346.16, 160.0], ["M9", 26.16, 200.0], ["M9", 66.16, 200.0], ["M9", 106.16, 200.0], ["M9", 146.16, 200.0],
+  ["M9", 186.16, 200.0], ["M9", 226.16, 200.0], ["M9", 266.16, 200.0], ["M9", 306.16, 200.0], ["M9", 346.16, 200.0],
+  ["M9", 26.16, 240.0], ["M9", 66.16, 240.0], ["M9", 106.16, 240.0], ["M9", 146.16, 240.0], ["M9", 186.16, 240.0],
+  ["M9", 226.16, 240.0], ["M9", 266.16, 240.0], ["M9", 306.16, 240.0], ["M9", 346.16, 240.0], ["M9", 26.16, 280.0],
+  ["M9", 66.16, 280.0], ["M9", 106.16, 280.0], ["M9", 146.16, 280.0], ["M9", 186.16, 280.0], ["M9", 226.16, 280.0],
+  ["M9", 266.16, 280.0], ["M9", 306.16, 280.0], ["M9", 346.16, 280.0], ["M9", 26.16, 320.0], ["M9", 66.16, 320.0],
+  ["M9", 106.16, 320.0], ["M9", 146.16, 320.0], ["M9", 186.16, 320.0], ["M9", 226.16, 320.0], ["M9", 266.16, 320.0],
+  ["M9", 306.16, 320.0], ["M9", 346.16, 320.0], ["M9", 26.16, 360.0], ["M9", 66.16, 360.0], ["M9", 106.16, 360.0],
+  ["M9", 146.16, 360.0], ["M9", 186.16, 360.0], ["M9", 226.16, 360.0], ["M9", 266.16, 360.0], ["M9", 306.16, 360.0],
+  ["M9", 346.16, 360.0], ["M9", 26.16, 400.0], ["M9", 66.16, 400.0], ["M9", 106.16, 400.0], ["M9", 146.16, 400.0],
+  ["M9", 186.16, 400.0], ["M9", 226.16, 400.0], ["M9", 266.16, 400.0], ["M9", 306.16, 400.0], ["M9", 346.16, 400.0],
+]

@@ -3,7 +3,8 @@ design = "designs/aiu_chan.json"
 
 [files]
 synth = "build/aiu_chan/1_synth/aiu_chan.v"
-def = "build/aiu_chan/5_place.def"
+def = "build/aiu_chan/8_final.def"
+gds = "build/aiu_chan/8_final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -31,6 +32,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and chained by location"
+
+[[allow]]
+what = "latch"
+names = ["scan*_lockup*"]
+reason = "lockup latches where a scan chain changes clock tree and ahead of each scan output"
+
+[[allow]]
+what = "unread_input"
+names = ["rx_data7[32]", "rx_data7[33]", "rx_data7[34]"]
+reason = "return lane 7 carries flit bits 287 to 284, which the link format leaves at zero; only bit 287 is read, as the locked bit of training flits"
 
 # Budgets at the partition's own pins. The top registers both ends of its
 # interface, so each side of a top-to-partition path gets part of the cycle.
@@ -76,6 +87,19 @@ load_ff = 10
 
 [[timing.port]]
 name = "chan_idle"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+load_ff = 10
+
+# The scan chains pass through in functional mode too, with the top interface's budget.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.4]
 load_ff = 10

@@ -100,10 +100,12 @@ set_output_delay {*}$at_ring -min 0 [get_ports ring_out_*]
 
 # scan ports
 # The chains pass through in functional mode too, so their ports get the top interface's budget.
+# Each chain ends in a lockup latch that is open while its clock is low, so scan_out changes after
+# the falling edge and its budget counts from that edge.
 set_input_delay {*}$at_fclk -max $top_share [get_ports scan_in*]
 set_input_delay {*}$at_fclk -min 0 [get_ports scan_in*]
-set_output_delay {*}$at_fclk -max $top_share [get_ports scan_out*]
-set_output_delay {*}$at_fclk -min 0 [get_ports scan_out*]
+set_output_delay {*}$at_fclk -clock_fall -max $top_share [get_ports scan_out*]
+set_output_delay {*}$at_fclk -clock_fall -min 0 [get_ports scan_out*]
 
 # asynchronous and static inputs
 # The resets are asynchronous at the pins and enter through reset synchronizers, and chan_id is tied at

@@ -57,12 +57,17 @@ set at_scan [at_mean_arrival scan_clk]
 # is timed to scan_clk, with half of its period on each side.
 set share [expr {$period / 2}]
 set inputs [get_ports {scan_in* cq0_* cq1_* cr_credit* ring_in_* rx_data*}]
-set outputs [get_ports {scan_out* cq_credit* cr_valid cr_ctx* cr_sector* cr_write cr_error cr_cause* cr_ltag*
-  cr_rdata* chan_idle ring_out_* tx_data*}]
+set outputs [get_ports {cq_credit* cr_valid cr_ctx* cr_sector* cr_write cr_error cr_cause* cr_ltag* cr_rdata* chan_idle
+  ring_out_* tx_data*}]
 set_input_delay {*}$at_scan -max $share $inputs
 set_input_delay {*}$at_scan -min 0 $inputs
 set_output_delay {*}$at_scan -max $share $outputs
 set_output_delay {*}$at_scan -min 0 $outputs
+
+# Each chain ends in a lockup latch that is open while scan_clk is low, so scan_out changes after the
+# falling edge and its half of the period counts from that edge.
+set_output_delay {*}$at_scan -clock_fall -max $share [get_ports scan_out*]
+set_output_delay {*}$at_scan -clock_fall -min 0 [get_ports scan_out*]
 
 # asynchronous and static inputs
 # The resets are asynchronous at the pins and enter through reset synchronizers, and chan_id is tied at

@@ -38,10 +38,13 @@ set partition_height [microns [$partition_master getHeight]]
 
 # outline
 # The four partitions stand in a row along the south edge, 10 um apart, which sets the width. The
-# height gives the top's own cells, each flop at its scan size, and its macros 64% of the core less
-# the partitions, but no less than the partitions and the bank groups need with a 12 um band of
-# logic above the partitions and another under the north pins.
+# height gives the top's own cells and macros 64% of the core less the partitions, counting each flop
+# at its scan size and the cells at the area that placement leaves them: port buffers and electrical
+# repair added 21% to the scan netlist's cells (32,777 to 39,642 um2). The height is never less than
+# the partitions and the bank groups, whose rows stand 16 um apart, need with a 12 um band of logic
+# above the partitions and another under the north pins.
 set utilization 0.64
+set repair_allowance 0.21
 set channel 10.0
 set core_space 2.16
 set row_height 0.27
@@ -49,16 +52,27 @@ set site_width 0.054
 set core_width [expr {4 * $partition_width + 3 * $channel}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set core_width [expr {$sites * $site_width}]
-set own_area [scan_area [concat $banks $others]]
+set macro_list {}
+set cell_list {}
+foreach inst [concat $banks $others] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_list $inst
+  } else {
+    lappend cell_list $inst
+  }
+}
+set macro_area [scan_area $macro_list]
+set cell_area [expr {[scan_area $cell_list] * (1.0 + $repair_allowance)}]
+set own_area [expr {$macro_area + $cell_area}]
 set needed [expr {$own_area / $utilization + 4 * $partition_width * $partition_height}]
 set bank_height 46.8
 set band 12.0
-set least_height [expr {$partition_height + 2 * ($bank_height + 1.0) + 2 * $band}]
+set least_height [expr {$partition_height + 2 * $bank_height + 16.0 + 2 * $band}]
 set core_height [expr {max($needed / $core_width, $least_height)}]
 set rows [expr {int(ceil($core_height / $row_height))}]
 initialize_floorplan -rows $rows -sites $sites -core_space $core_space -site $site
 source $platform/openRoad/make_tracks.tcl
-puts "outline: $sites sites x $rows rows for [format %.1f $own_area] um2 of the top's own cells and macros"
+puts "outline: $sites sites x $rows rows for [format %.1f $cell_area] um2 of cells after repair and [format %.1f $macro_area] um2 of macros"
 
 set core [$block getCoreArea]
 set core_left [microns [$core xMin]]
@@ -80,45 +94,64 @@ foreach inst $partitions {
 }
 set partition_top [expr {$core_bottom + $partition_height}]
 
+# channels between partitions
+# The placer filled the 10 um channels with return registers and hold buffers, and their routes
+# overflowed, since the partitions on both sides leave no track below M7. Cells stay out of the
+# channels but for their top 14 um, where the partitions' ring and scan pins are. The blockages are
+# soft, because the taps of the channel rows stand under them.
+set channel_top [expr {int(round(($partition_top - 14.0) * $dbu))}]
+for {set index 1} {$index < [llength $partitions]} {incr index} {
+  set right [expr {$core_left + $index * ($partition_width + $channel)}]
+  set blockage [odb::dbBlockage_create $block [expr {int(round(($right - $channel) * $dbu))}] [$core yMin] \
+    [expr {int(round($right * $dbu))}] $channel_top]
+  $blockage setSoft
+}
+
 # join memories
-# Port p's four banks form a 2 x 2 group under that port's north pins. In each row the left bank is
-# mirrored, so that both banks face a 6 um channel between them that carries their pins. The groups of
-# ports 1 and 2 move 9 um apart to make room for the metadata macro between them.
+# Port p's four banks form a 2 x 2 group under that port's north pins, the outer groups flush with the
+# core edges. In each row the left bank is mirrored, so that both banks face a channel between them
+# that carries their pins, 1,042 of them in a row. Those nets leave along the channel on M3, M5 and M7
+# and over the banks on M6. With the rows stacked and a 16 um channel, the lower channel also carried
+# the upper row's nets, and global routing found 3,176 nets for 2,170 tracks across its edge. The rows
+# now stand 16 um apart, so that each row's nets also leave sideways and the join logic can sit
+# between them, and the channel is 24 um wide (a 20 um one still had 2,895 nets for 2,511 tracks).
+# That leaves about 1.3 um between the groups, which rows and halos keep free of cells anyway.
 set bank_width 33.25
-set pin_channel 6.0
+set pin_channel 24.0
+set row_gap 16.0
 set group_width [expr {2 * $bank_width + $pin_channel}]
+set group_gap [expr {($core_right - $core_left - 4 * $group_width) / 3}]
 set group_top [expr {$core_top - $band}]
-set port_width [expr {($core_right - $core_left) / 4}]
 foreach inst $banks {
   if {![regexp {g_port\\?\[(\d+)} [$inst getName] -> port]} {
     error "join bank [$inst getName] names no port"
   }
   lappend bank_groups($port) $inst
 }
-set group_shift {0 -9.0 9.0 0}
 foreach port [lsort [array names bank_groups]] {
-  set left [expr {$core_left + ($port + 0.5) * $port_width - $group_width / 2 + [lindex $group_shift $port]}]
+  set left [expr {$core_left + $port * ($group_width + $group_gap)}]
   set index 0
   foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $bank_groups($port)] {
     set column [expr {$index % 2}]
     set row [expr {$index / 2}]
     set x [expr {$left + $column * ($bank_width + $pin_channel)}]
-    set y [expr {$group_top - (2 - $row) * ($bank_height + 1.0)}]
+    set y [expr {$group_top - (2 - $row) * $bank_height - (1 - $row) * $row_gap}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$column ? "R0" : "MY"}]
     $inst setPlacementStatus FIRM
     incr index
   }
 }
-set group_bottom [expr {$group_top - 2 * ($bank_height + 1.0)}]
+set group_bottom [expr {$group_top - 2 * $bank_height - $row_gap}]
 
 # join metadata
-# It sits in the middle of the die, between the groups of ports 1 and 2, with its pins facing west.
+# It sits in the middle of the die right under the groups, which leave no room between them, with its
+# pins facing west.
 foreach inst $others {
   if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
   set width [microns [[$inst getMaster] getWidth]]
   set height [microns [[$inst getMaster] getHeight]]
   set x [expr {($core_left + $core_right - $width) / 2}]
-  set y [expr {($group_top + $group_bottom - $height) / 2}]
+  set y [expr {$group_bottom - 4.0 - $height}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
   $inst setPlacementStatus FIRM
 }

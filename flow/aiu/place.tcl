@@ -94,6 +94,9 @@ buffer_ports
 set_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
 global_placement -timing_driven -routability_driven -density 0.68
 
+# scan chains
+source flow/aiu/scan_stitch.tcl
+
 # legal placement and electrical repair
 # scan_en reaches every scan flop, and its case analysis would leave it unbuffered, so ports under
 # case analysis are repaired too.

@@ -3,10 +3,11 @@
 source flow/common.tcl
 set build $::env(BUILD_DIR)
 
-read_db $build/5_place.odb
+read_db $build/8_final.odb
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
-set_wire_values
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build/final.spef
 
 set corner [lindex $corners 0]
 write_timing_model -corner $corner -library_name aiu_chan_$corner $build/aiu_chan_$corner.lib

@@ -54,6 +54,9 @@ buffer_ports
 # global placement
 global_placement -timing_driven -routability_driven -density 0.68
 
+# scan chains
+source flow/aiu_chan/chains.tcl
+
 # legal placement and electrical repair
 # scan_en reaches every scan flop, and its case analysis would leave it unbuffered, so ports under
 # case analysis are repaired too.

@@ -1,0 +1,84 @@
+# aiu scan chains, stitched by location after global placement
+
+source flow/scan_stitch.tcl
+
+set block [ord::get_db_block]
+set chain_count 8
+set latch_master DLLx1_ASAP7_75t_R
+set partitions {u_chan0 u_chan1 u_chan2 u_chan3}
+
+# clock trees
+# Every scan flop hangs below the fclk or the ring_clk root mux, gates included. A flop found under
+# neither would shift on a clock that the chain does not know, so the stage stops.
+set domains [scan_clock_roots {u_fclk_mux.u_mux u_ring_clk_mux.u_mux}]
+set ring_flops {}
+set fabric_flops {}
+set stray 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set name [$inst getName]
+  if {![dict exists $domains $name]} {
+    incr stray
+    continue
+  }
+  if {[dict get $domains $name] eq "u_ring_clk_mux.u_mux"} {
+    lappend ring_flops $inst
+  } else {
+    lappend fabric_flops $inst
+  }
+}
+if {$stray} {
+  error "scan: $stray scan flops below neither clock root"
+}
+
+# order
+# The few ring_clk flops lead chain 0, next to the ring pins on the west edge. The fclk flops follow
+# in 10 um strips, so each chain covers one band of the die.
+set order [lmap inst [concat [scan_serpentine $ring_flops 10.0] [scan_serpentine $fabric_flops 10.0]] {
+  $inst getName
+}]
+set length [expr {int(ceil(double([llength $order]) / $chain_count))}]
+
+# chains
+# Each chain runs from scan_in[k] through its share of the top's flops into scan_in[k] of partition 0,
+# which the RTL already chains through partitions 1 to 3 to scan_out[k]. The partition's tree is not
+# the top's, so a lockup latch always stands before its scan input. A chain may not end on the first
+# stage of a synchronizer, so such a flop moves one place forward.
+file mkdir $build/reports
+set report [open $build/reports/scan_chains.txt w]
+puts $report "# Scan chains of aiu from scan_in to scan_out, written by flow/aiu/scan_stitch.tcl"
+set first_partition [$block findInst [lindex $partitions 0]]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set flops [lrange $order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  if {[llength $flops] > 1 && [regexp {\.stage1\$} [lindex $flops end]]} {
+    set flops [linsert [lrange $flops 0 end-2] end [lindex $flops end] [lindex $flops end-1]]
+  }
+
+  set target [$first_partition findITerm scan_in\[$chain\]]
+  set data [$target getNet]
+  $target disconnect
+  set record {}
+  set previous ""
+  set latches 0
+  foreach flop $flops {
+    set inst [$block findInst $flop]
+    if {$previous ne "" && [dict get $domains $previous] ne [dict get $domains $flop]} {
+      set data [scan_lockup scan$chain [incr latches] $previous $data $latch_master]
+      lappend record scan${chain}_lockup$latches
+    }
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $data
+    set data [[$inst findITerm QN] getNet]
+    lappend record $flop
+    set previous $flop
+  }
+  if {$previous ne ""} {
+    set data [scan_lockup scan$chain [incr latches] $previous $data $latch_master]
+    lappend record scan${chain}_lockup$latches
+  }
+  $target connect $data
+  puts $report [join [concat $chain $record $partitions] " "]
+  puts "scan: chain $chain with [llength $flops] top flops and $latches lockup latches"
+}
+close $report
