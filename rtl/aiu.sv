@@ -434,19 +434,34 @@ module aiu
   );
 
   // idle for the commit check
-  // The idle flags arrive through registers, so a request accepted in the
-  // last few cycles may not show in them yet. The block counts as idle only
-  // after four quiet cycles with nothing accepted. The acceptances come
-  // registered from the ports, so the last of them is tested here directly
-  // rather than through another register.
+  // The partitions sit on the south edge, so their idle flags cross the die through two stages,
+  // a copy per partition and then their AND. The block counts as idle only after four quiet
+  // cycles with nothing accepted, because the flags lag the commands they cover. A command
+  // accepted in cycle t shows in accepted at t + 1 and in req_idle from t + 3, so reading t + 2
+  // misses it. The request side covers R0 to R5 with a lag of two, and the partition covers its
+  // input registers onwards with a lag of three (its own chan_idle and the two stages), so a
+  // command that leaves R5 in cycle h is missed at reading h + 3 alone. No other handover leaves
+  // a gap, and a gap of one cycle can never fill the four-cycle window.
   logic [3:0] chan_idle;
+  logic [3:0] chan_idle_copy;
+  logic chans_idle;
   logic block_idle;
   logic [2:0] quiet_cycles;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      chan_idle_copy <= 4'b0000;
+      chans_idle <= 1'b0;
+    end else begin
+      chan_idle_copy <= chan_idle;
+      chans_idle <= &chan_idle_copy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       quiet_cycles <= 3'd0;
-    end else if (!(req_idle && ret_idle && (&chan_idle)) || (|accepted)) begin
+    end else if (!(req_idle && ret_idle && chans_idle) || (|accepted)) begin
       quiet_cycles <= 3'd0;
     end else if (quiet_cycles != 3'd4) begin
       quiet_cycles <= quiet_cycles + 3'd1;
@@ -454,6 +469,23 @@ module aiu
   end
 
   assign block_idle = (quiet_cycles == 3'd4) && !(|accepted);
+
+  // nothing in flight at a commit
+  // The state of the commit cycle shows in the partitions' chan_idle a cycle later and in
+  // req_idle two cycles later. A request taken in the commit cycle itself is allowed.
+  logic commit_accept;
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  commit_clear_of_partitions: assert property (@(posedge clk) disable iff (rst || !checks_on)
+    commit_accept |=> &chan_idle);
+  commit_clear_of_request_side: assert property (@(posedge clk) disable iff (rst || !checks_on)
+    $past(commit_accept) |=> req_idle);
 
   // configuration ring, top node first
   logic [4:0] ring_valid;
@@ -471,6 +503,7 @@ module aiu
     .cfg(cfg),
     .block_idle(block_idle),
     .accepted(accepted),
+    .commit_accept(commit_accept),
     .stat_req(stat_req),
     .stat_idx(stat_idx),
     .stat_ack(stat_ack),

@@ -17,6 +17,7 @@ module aiu_cfg
   output cfg_t cfg,
   input  logic block_idle,
   input  logic [3:0] accepted,
+  output logic commit_accept,
   output logic stat_req,
   output logic [8:0] stat_idx,
   input  logic stat_ack,
@@ -232,8 +233,6 @@ module aiu_cfg
   end
 
   // Active configuration
-  logic commit_accept;
-
   assign commit_accept = (commit_state == COMMIT_CHECK) & ~commit_busy & ~commit_singular;
 
   always_ff @(posedge fclk) begin
