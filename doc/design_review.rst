@@ -187,8 +187,11 @@ Loupe-AIU interface describe the design as fixed. Testbench runs are
        commit could still be hashed with the old matrices after it.
      - The block counts as idle only after four quiet cycles with nothing
        accepted.
-     - ``+test=commit`` (commits refused while traffic is outstanding); the
-       exact race is not hit on purpose by any run
+     - ``+test=commit`` (commits refused while traffic is outstanding) and
+       two RTL assertions in ``aiu`` that fire if a commit is accepted with a
+       command in flight (run record 11). The exact race is not hit on
+       purpose by any run; the assertion was seen to fire only on a copy with
+       the quiet count removed and the test's traffic thinned.
    * - PM-1
      - serious
      - Found by the link messages model in nine steps. Reloading the credits

@@ -126,3 +126,39 @@ output_ns = [0.0, 5.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n", "ring_rst_n"]
+reason = "asynchronous reset pins, each into its own reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx.g_lane[*].u_lane.write_gray"]
+reason = "each return lane's FIFO write pointer in Gray code, one bit changing a write, into two-stage synchronizers in fclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx.g_lane[*].u_lane.entries"]
+reason = "elastic FIFO words, read in fclk only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx.g_lane[*].u_lane.reset_request", "u_rx.g_lane[*].u_lane.u_request_sync.stage2"]
+reason = "a lane's reset request into its rx domain and the acknowledgement back into fclk, each a level held until answered"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.snap_request", "u_ring.snap_acknowledge"]
+reason = "the ring node's snapshot request into fclk and its acknowledgement back into ring_clk, four-phase levels"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.fclk_value", "u_ring.snap_address"]
+reason = "snapshot data and address, held stable from request to acknowledgement and taken only after the synchronized handshake"
+
+[[crossing]]
+scheme = "static"
+from = ["chan_id"]
+reason = "tied at the top to the partition's channel number"
