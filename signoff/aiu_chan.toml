@@ -136,7 +136,8 @@ reason = "asynchronous reset pins, each into its own reset synchronizer"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_rx.g_lane[*].u_lane.write_gray"]
-reason = "each return lane's FIFO write pointer in Gray code, one bit changing a write, into two-stage synchronizers in fclk"
+gated_by = ["u_rx.g_lane[*].u_lane.read_rst"]
+reason = "each return lane's FIFO write pointer in Gray code, one bit changing a write, into two-stage synchronizers in fclk, which the read side's reset clears"
 
 [[crossing]]
 scheme = "qualified"
