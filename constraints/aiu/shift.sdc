@@ -70,6 +70,18 @@ set_input_delay {*}$at_scan -min 0 $inputs
 set_output_delay {*}$at_scan -max $share $outputs
 set_output_delay {*}$at_scan -min 0 $outputs
 
+# functional inputs and outputs
+# With scan_en at 1 every scan flop takes SI, so data that enters on a functional input reaches no
+# register that captures it. The register files may write it, but scan observes nothing in them, and
+# the clock gates are held open by their test enable. Of the outputs only scan_out is compared by the
+# tester, and the others toggle with the chains. The hold checks on these ports are false in this
+# mode, and repairing them would cost functional setup on the same paths (the request lanes lost
+# 68 ps to such buffers). Setup keeps its bound.
+set_false_path -hold -from [get_ports {req*_valid req*_write req*_addr* req*_mask* req*_tag* req*_wdata* req*_wstrb*
+  rsp*_ready ring_in_* ch*_rx_data*}]
+set_false_path -hold -to [get_ports {req*_ready rsp*_valid rsp*_tag* rsp*_sector* rsp*_last rsp*_write rsp*_error rsp*_rdata*
+  ring_out_* ch*_tx_data*}]
+
 # asynchronous inputs
 # The resets are asynchronous at the pins and enter through reset synchronizers. Each is bounded to
 # one fclk period of wire and has no hold check.

@@ -69,6 +69,17 @@ set_output_delay {*}$at_scan -min 0 $outputs
 set_output_delay {*}$at_scan -clock_fall -max $share [get_ports scan_out*]
 set_output_delay {*}$at_scan -clock_fall -min 0 [get_ports scan_out*]
 
+# functional inputs and outputs
+# With scan_en at 1 every scan flop takes SI, so data that enters on a functional input reaches no
+# register that captures it. The register files may write it, but scan observes nothing in them, and
+# the clock gates are held open by their test enable. Of the outputs only scan_out is compared by the
+# tester, and the others toggle with the chains. The hold checks on these ports are false in this
+# mode, and repairing them would cost functional setup on the same paths (the request lanes lost
+# 68 ps to such buffers). Setup keeps its bound.
+set_false_path -hold -from [get_ports {cq0_* cq1_* cr_credit* ring_in_* rx_data*}]
+set_false_path -hold -to [get_ports {cq_credit* cr_valid cr_ctx* cr_sector* cr_write cr_error cr_cause* cr_ltag* cr_rdata* chan_idle
+  ring_out_* tx_data*}]
+
 # asynchronous and static inputs
 # The resets are asynchronous at the pins and enter through reset synchronizers, and chan_id is tied at
 # the top. Each is bounded to one fclk period of wire and has no hold check.

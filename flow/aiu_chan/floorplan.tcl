@@ -10,20 +10,16 @@ set_wire_values
 set block [ord::get_db_block]
 
 # outline
-# The width is set by the top's row of four partitions. The height gives the cells, each flop at
-# its scan size, and the ten register files 64% of the core.
-set utilization 0.64
+# The width is set by the top's row of four partitions. The height is frozen with the RTL: the routed
+# partition held 9,841 um2 of cells and macros (taps and fill aside), which is 64% of a core of 1,515
+# sites by 697 rows. The scan netlist alone, before the tree and repair, is about 10% smaller.
 set die_width 84.0
 set core_space 1.08
-set row_height 0.27
-set site_width 0.054
-set sites [expr {int(($die_width - 2 * $core_space) / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set area [scan_area [$block getInsts]]
-set rows [expr {int(ceil($area / $utilization / $core_width / $row_height))}]
+set sites [expr {int(($die_width - 2 * $core_space) / 0.054)}]
+set rows 697
 initialize_floorplan -rows $rows -sites $sites -core_space $core_space -site $site
 source $platform/openRoad/make_tracks.tcl
-puts "outline: $sites sites x $rows rows for [format %.1f $area] um2 of cells and macros"
+puts "outline: $sites sites x $rows rows for [format %.1f [scan_area [$block getInsts]]] um2 of the scan netlist's cells and macros"
 
 set core [$block getCoreArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
