@@ -222,12 +222,14 @@ check-floorplan-turned: $(BUILD)/aiu_chan/5_place.odb
 	  test $$(grep -c '^FAIL' $(BUILD)/check/turned.log) -eq 1
 
 # continuous integration
-# Each step stops the target on its first error. A sign-off run passes with PASS, OPEN or PARTIAL,
-# and fails on FAIL or ERROR whatever its exit status.
+# Each step stops its branch on the first error. A sign-off run passes with PASS, OPEN or PARTIAL,
+# and fails on FAIL or ERROR whatever its exit status. The function checks need only the sources and
+# run beside the layout.
 SIGNOFF_THREADS := 4
-CI_CHECKS := --only lock,design,bench
-CI_TOP_CHECKS := --only lock,design,bench,goals,mutants
-CI_EQUIV := equiv-aiu_chan equiv-aiu
+CI_LAYOUT_THREADS := 8
+CI_CHECKS := --only lock,design,bench,coverage,mutants
+CI_TOP_CHECKS := --only lock,design,bench,coverage,goals,mutants
+CI_EQUIV := equiv-aiu_chan equiv-aiu equiv-aiu_chan-broken
 
 # $(call signoff_run,CONFIG,OPTIONS,OUT_DIR)
 define signoff_run
@@ -236,17 +238,31 @@ define signoff_run
 	  test $${PIPESTATUS[0]} -eq 0 && ! grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(3).log
 endef
 
+.PHONY: ci-function ci-layout
+
 ci: SHELL := /bin/bash
 ci:
 	signoff lock
+	$(MAKE) $(SIM_CELLS)
+	$(MAKE) -j2 ci-function ci-layout
+
+ci-function: SHELL := /bin/bash
+ci-function:
 	$(call signoff_run,signoff/aiu_chan.toml,$(CI_CHECKS),$(BUILD)/so/ci_chan)
 	$(call signoff_run,signoff/aiu.toml,$(CI_TOP_CHECKS),$(BUILD)/so/ci_aiu)
-	$(MAKE) THREADS=$(THREADS) aiu_chan-place aiu-place
+	$(MAKE) THREADS=$(THREADS) xcheck xcheck-bad
+
+# Both levels through detailed routing, then the early checks on the placed layouts, the floorplan
+# targets, the gate on the routed reports, equivalence of the final netlists and the scan shift.
+ci-layout: SHELL := /bin/bash
+ci-layout:
+	$(MAKE) THREADS=$(CI_LAYOUT_THREADS) aiu_chan-final aiu_chan-abstract aiu-final
 	$(call signoff_run,signoff/aiu_chan.toml,--early $(BUILD)/aiu_chan/5_place.def,$(BUILD)/so/ci_chan_early)
-	$(MAKE) THREADS=$(THREADS) floorplan-reports
-	$(MAKE) THREADS=$(THREADS) check-floorplan-turned
-	tclsh scripts/ci_gate.tcl $(BUILD) place aiu_chan aiu
-	$(if $(CI_EQUIV),$(MAKE) THREADS=$(THREADS) $(CI_EQUIV))
+	$(call signoff_run,signoff/aiu.toml,--early $(BUILD)/aiu/5_place.def,$(BUILD)/so/ci_aiu_early)
+	$(MAKE) THREADS=$(THREADS) floorplan-reports check-floorplan-turned
+	tclsh scripts/ci_gate.tcl $(BUILD) final aiu_chan aiu
+	$(MAKE) THREADS=$(THREADS) $(CI_EQUIV)
+	$(MAKE) THREADS=$(THREADS) scan-shift-aiu_chan scan-shift-aiu scan-shift-broken
 
 # The same check, with its findings kept as reports for the CI gate, which
 # holds each miss to signoff/pending.
@@ -256,15 +272,17 @@ floorplan-reports: $(BUILD)/aiu_chan/5_place.odb $(BUILD)/aiu/5_place.odb
 	QT_QPA_PLATFORM=offscreen LEVEL=aiu DEF=$(BUILD)/aiu/5_place.def BLOCK_LEF=$(BUILD)/aiu_chan/aiu_chan.lef \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/aiu/reports/floorplan_check.txt 2>&1; true
 
-# Every level through the flow as far as it goes, then the whole sign-off run of
-# each. The top stops after placement today, so its run fails on the layout
-# checks that need routing and GDS.
-signoff: aiu_chan-final aiu-place
-	signoff run signoff/aiu_chan.toml --out $(BUILD)/signoff/aiu_chan -j $(SIGNOFF_THREADS)
-	signoff run signoff/aiu.toml --out $(BUILD)/signoff/aiu -j $(SIGNOFF_THREADS)
+# Every level from a clean checkout to GDS, the whole sign-off run of each, recorded, and the
+# project's own checks on what the sign-off runs wrote. Outside CI.
+signoff: SHELL := /bin/bash
+signoff: aiu_chan-final aiu_chan-abstract aiu_chan-picture aiu-final aiu-gds
+	signoff run signoff/aiu_chan.toml --record --out $(BUILD)/so/chan_full -j $(SIGNOFF_THREADS) | \
+	  tee $(BUILD)/so/chan_full.log
+	signoff run signoff/aiu.toml --record --out $(BUILD)/so/aiu_full -j $(SIGNOFF_THREADS) | \
+	  tee $(BUILD)/so/aiu_full.log
+	$(MAKE) -k own-checks-aiu_chan own-checks-aiu scan-shift-aiu_chan scan-shift-aiu xcheck
 
-# The top's early run: its slow-corner audit ran past 50 minutes without an
-# end, so it stays outside CI until that is understood.
+# The top's early run on its placed layout
 early-aiu: $(BUILD)/aiu/5_place.odb
 	$(call signoff_run,signoff/aiu.toml,--early $(BUILD)/aiu/5_place.def,$(BUILD)/so/early_aiu)
 

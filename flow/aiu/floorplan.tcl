@@ -38,22 +38,16 @@ set partition_height [microns [$partition_master getHeight]]
 
 # outline
 # The four partitions stand in a row along the south edge, 10 um apart, which sets the width. The
-# height gives the top's own cells and macros 64% of the core less the partitions, counting each flop
-# at its scan size and the cells at the area that placement leaves them: port buffers and electrical
-# repair added 21% to the scan netlist's cells (32,777 to 39,642 um2). The height is never less than
-# the partitions and the bank groups, whose rows stand 16 um apart, need with a 12 um band of logic
-# above the partitions and another under the north pins.
-set utilization 0.64
-set repair_allowance 0.21
+# height is frozen with the RTL: the routed top held 72,460 um2 of its own cells and macros (taps and
+# fill aside), which is 64% of a core of 1,794 rows less the partitions. The scan netlist alone is
+# about a fifth smaller, since port buffers, the trees and repair add to it.
 set channel 10.0
 set core_space 2.16
-set row_height 0.27
-set site_width 0.054
 set core_width [expr {4 * $partition_width + 3 * $channel}]
-set sites [expr {int(ceil($core_width / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set macro_list {}
+set sites [expr {int(ceil($core_width / 0.054))}]
+set rows 1794
 set cell_list {}
+set macro_list {}
 foreach inst [concat $banks $others] {
   if {[[$inst getMaster] isBlock]} {
     lappend macro_list $inst
@@ -61,18 +55,9 @@ foreach inst [concat $banks $others] {
     lappend cell_list $inst
   }
 }
-set macro_area [scan_area $macro_list]
-set cell_area [expr {[scan_area $cell_list] * (1.0 + $repair_allowance)}]
-set own_area [expr {$macro_area + $cell_area}]
-set needed [expr {$own_area / $utilization + 4 * $partition_width * $partition_height}]
-set bank_height 46.8
-set band 12.0
-set least_height [expr {$partition_height + 2 * $bank_height + 16.0 + 2 * $band}]
-set core_height [expr {max($needed / $core_width, $least_height)}]
-set rows [expr {int(ceil($core_height / $row_height))}]
 initialize_floorplan -rows $rows -sites $sites -core_space $core_space -site $site
 source $platform/openRoad/make_tracks.tcl
-puts "outline: $sites sites x $rows rows for [format %.1f $cell_area] um2 of cells after repair and [format %.1f $macro_area] um2 of macros"
+puts "outline: $sites sites x $rows rows for [format %.1f [scan_area $cell_list]] um2 of the scan netlist's cells and [format %.1f [scan_area $macro_list]] um2 of macros"
 
 set core [$block getCoreArea]
 set core_left [microns [$core xMin]]
@@ -117,6 +102,9 @@ for {set index 1} {$index < [llength $partitions]} {incr index} {
 # between them, and the channel is 24 um wide (a 20 um one still had 2,895 nets for 2,511 tracks).
 # That leaves about 1.3 um between the groups, which rows and halos keep free of cells anyway.
 set bank_width 33.25
+set bank_height 46.8
+# logic band between the groups and the north pins
+set band 12.0
 set pin_channel 24.0
 set row_gap 16.0
 set group_width [expr {2 * $bank_width + $pin_channel}]
