@@ -687,8 +687,9 @@ The top-level testbench drives the four crossbar ports, models the four
 controllers at the far end of their links, and reaches the registers over the
 ring. Every beat is checked against a reference model of the Loupe-AIU
 interface document, and counters and error records are read back over the
-ring where a run knows what they must hold. Each run is selected with
-``+test=NAME``.
+ring where a run knows what they must hold. In every run the data of each
+request lane must also hold for 270 ps on both sides of the rising edge of its
+forwarded clock. Each run is selected with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -707,8 +708,11 @@ ring where a run knows what they must hold. Each run is selected with
    * - ``malformed``
      - Error beats for malformed requests and addresses outside the map
    * - ``link_errors``
-     - Corrected and uncorrectable link errors, controller status errors,
-       error records and channel downs in mid-traffic
+     - Corrected and uncorrectable link errors, a single error in every bit of
+       the data code on every channel, controller status errors, channel downs
+       in mid-traffic, and the error records of failed lines in slots drawn
+       over each port's join buffer, including lines that fail with cause 2
+       and then with cause 3
    * - ``fab_reset``
      - The fclk reset in mid-traffic, stopped return lane clocks, a peer that
        never locks, queue alternation, and the forwarded clocks in shift mode
@@ -720,11 +724,17 @@ ring where a run knows what they must hold. Each run is selected with
    * - ``commit``
      - Commits refused as busy and as singular, then accepted
    * - ``ppm``
-     - Return clocks 2000 ppm off fclk with frequent skips
+     - Return clocks 2000 ppm off fclk with frequent skips, one lane of each
+       channel nearly a flit late, and all return clocks of a channel stopped
+       for a few flits in mid-traffic
    * - ``mixed``
-     - A random mix of every request class with random ``rsp_ready``
+     - A random mix of every request class with random ``rsp_ready``, after
+       which every credit must be back
    * - ``protocol``
-     - The six cases that the protocol models give for the testbench
+     - The six cases that the protocol models give for the testbench, answers
+       with a tag not in use or for a sector not pending, a read and a write
+       that reach one channel in the same cycle, and a channel with every link
+       tag in use
 
 Throughput window
 -----------------

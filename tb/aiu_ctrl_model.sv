@@ -83,6 +83,9 @@ module aiu_ctrl_model
   int inject_seen = 0;
   bit flip_armed = 0;
   bit status_armed = 0;
+  logic [11:0] header_change = '0;
+  int sweep_left = 0;
+  int sweep_step = 0;
   int flip_trigger = 0;
   logic [303:0] flip_mask = '0;
   int injected_seq = 0;
@@ -419,7 +422,10 @@ module aiu_ctrl_model
     flip_trigger = inject.trigger;
     flip_mask = inject.flip;
     status_armed = inject.status_error;
-    if (!flip_armed && !status_armed)
+    header_change = inject.header_change;
+    sweep_left = inject.sweep;
+    sweep_step = 0;
+    if (!flip_armed && !status_armed && header_change == '0 && sweep_left == 0)
       injected_seq = inject_seen;
   endfunction
 
@@ -477,6 +483,14 @@ module aiu_ctrl_model
             injected_ltag = header[7:2];
             injected_sector = header[9:8];
           end
+          // The header is changed before it is encoded, so the partition receives a clean code.
+          if (header_change != '0 && header[1:0] == KIND_READ) begin
+            injected_seq = inject_seen;
+            injected_ltag = header[7:2];
+            injected_sector = header[9:8];
+            header = header ^ header_change;
+            header_change = '0;
+          end
         end
         header_code = secded_encode({244'b0, header}, RET_HEADER_BITS);
         data_code = secded_encode(data, RET_DATA_BITS);
@@ -489,6 +503,15 @@ module aiu_ctrl_model
         if (header[1:0] == KIND_READ) begin
           read_flit_seq = flit_seq;
           read_capture_fs = 0;
+        end
+        // A sweep flips one bit of the data code in each of the next read flits, stepping by 97,
+        // which is prime to the code's 266 bits, so the first 266 flits visit every bit once.
+        if (sweep_left > 0 && header[1:0] == KIND_READ) begin
+          words = words ^ (304'(1) << return_flip_position(RET_HEADER_CODE_BITS + (sweep_step * 97) % RET_DATA_CODE_BITS));
+          sweep_step++;
+          sweep_left--;
+          if (sweep_left == 0)
+            injected_seq = inject_seen;
         end
         if (flip_armed && (flip_trigger == TRIGGER_ANY
                            || (flip_trigger == TRIGGER_READ && header[1:0] == KIND_READ)
@@ -565,6 +588,13 @@ module aiu_ctrl_model
         if (lane_next_fs[l] < next_fs)
           next_fs = lane_next_fs[l];
       wait_until(next_fs);
+      // A paused controller holds every clock where it is, and no word is lost.
+      if (control.pause) begin
+        base_next_fs += control.period_fs;
+        for (int l = 0; l < 8; l++)
+          lane_next_fs[l] += control.period_fs;
+        continue;
+      end
       if (base_next_fs == next_fs) begin
         transmit_step();
         base_next_fs = next_fs + control.period_fs;

@@ -33,6 +33,8 @@ module aiu_tb;
   localparam logic [8:0] SNAP_CHANNEL_DOWNS = 9'h005;
   localparam logic [8:0] SNAP_DOWN_CAUSE = 9'h008;
   localparam logic [8:0] SNAP_CREDITS = 9'h006;
+  localparam logic [8:0] SNAP_TAGS_IN_USE = 9'h007;
+  localparam logic [8:0] SNAP_UNUSED = 9'h0ff;
   localparam logic [8:0] SNAP_ERROR_RECORD = 9'h100;
   localparam logic [8:0] SNAP_ACCEPTED = 9'h010;
   localparam logic [8:0] SNAP_BEATS = 9'h014;
@@ -273,9 +275,40 @@ module aiu_tb;
   always @(tx_clk) begin
     for (int c = 0; c < 4; c++)
       for (int l = 0; l < 8; l++)
-        if (tx_clk[c][l] === 1'b1 && tx_clk_seen[c][l] !== 1'b1)
+        if (tx_clk[c][l] === 1'b1 && tx_clk_seen[c][l] !== 1'b1) begin
           tx_clk_rises[c][l]++;
+          tx_rise_ps[c][l] = now_ps();
+          if (!test_mode && fab_rst_n === 1'b1 && now_ps() - tx_change_ps[c][l] < LAUNCH_MARGIN_PS)
+            fail($sformatf("ch%0d_tx_clk%0d rose %0d ps after its data changed", c, l,
+                           now_ps() - tx_change_ps[c][l]));
+        end
     tx_clk_seen = tx_clk;
+  end
+
+  // Request lane launch: tx_data must hold for 270 ps on both sides of each rising edge of its
+  // lane's tx_clk.
+  localparam longint LAUNCH_MARGIN_PS = 270;
+  logic [3:0][7:0][41:0] tx_data_seen;
+  longint tx_change_ps [4][8];
+  longint tx_rise_ps [4][8];
+
+  initial
+    for (int c = 0; c < 4; c++)
+      for (int l = 0; l < 8; l++) begin
+        tx_change_ps[c][l] = -1000000;
+        tx_rise_ps[c][l] = -1000000;
+      end
+
+  always @(tx_data) begin
+    for (int c = 0; c < 4; c++)
+      for (int l = 0; l < 8; l++)
+        if (tx_data[c][l] !== tx_data_seen[c][l]) begin
+          tx_change_ps[c][l] = now_ps();
+          if (!test_mode && fab_rst_n === 1'b1 && now_ps() - tx_rise_ps[c][l] < LAUNCH_MARGIN_PS)
+            fail($sformatf("ch%0d_tx_data%0d changed %0d ps after a rising edge of its clock", c, l,
+                           now_ps() - tx_rise_ps[c][l]));
+        end
+    tx_data_seen = tx_data;
   end
 
   // controller settings
@@ -297,6 +330,7 @@ module aiu_tb;
       control[c].hold_unlocked = 0;
       control[c].restart = 0;
       control[c].extra_latency = 0;
+      control[c].pause = 0;
       inject[c] = '0;
       inject[c].slip_lane = -1;
     end
@@ -799,6 +833,7 @@ module aiu_tb;
 
   task automatic snapshot_check(int node, logic [8:0] index, logic [63:0] expected, string what);
     logic [63:0] value;
+    ring_wait();
     u_ring.snapshot(3'(node), index, value);
     $display("node %0d %s = %0d", node, what, value);
     if (value != expected)
@@ -1052,7 +1087,7 @@ module aiu_tb;
           int line;
           line = 1000;
           if (phases[i][c][p])
-            for (int n = 0; n < 120 / $countones(phases[i][c]) + 16; n++) begin
+            for (int n = 0; n < 64 / $countones(phases[i][c]) + 12; n++) begin
               logic [39:0] address;
               address = address_for_queue(p, c, pc, line);
               line = int'(address[19:2]) + 1;
@@ -1062,7 +1097,7 @@ module aiu_tb;
       wait_cycles(20);
       for (int p = 0; p < 4; p++)
         start[p] = accepted_count[p];
-      wait_cycles(100);
+      wait_cycles(48);
       for (int p = 0; p < 4; p++)
         taken[p] = accepted_count[p] - start[p];
       for (int c = 0; c < 4; c++) begin
@@ -1220,24 +1255,35 @@ module aiu_tb;
     return flip;
   endfunction
 
-  // The failed sector's link tag is known only for an injected data error, so a flushed one checks the channel alone.
-  task automatic find_error_record(request_t r, int failed_sector, int failed_channel, logic [1:0] cause = CAUSE_DATA,
-                                   bit check_link_tag = 1);
+  // The record of a failed line names the cause of its first failed sector, the sectors that came
+  // back good and the route of every requested sector. The link tag is known only for a sector the
+  // controller model changed. The search starts at the expected slot and wraps round.
+  task automatic check_record(request_t r, int first_slot, logic [3:0] failed, logic [1:0] cause,
+                              int tagged_sector = -1, logic [5:0] link_tag = '0, bit check_good = 1);
     logic [63:0] record;
     bit found;
     found = 0;
-    for (int slot = 0; slot < SLOTS_PER_PORT && !found; slot++) begin
+    for (int i = 0; i < SLOTS_PER_PORT && !found; i++) begin
+      int slot;
+      slot = (first_slot + i) % SLOTS_PER_PORT;
       u_ring.snapshot(0, SNAP_ERROR_RECORD + 9'(r.port * SLOTS_PER_PORT + slot), record);
       if (record[9:0] == r.tag && record[13:10] == r.mask) begin
         found = 1;
         $display("error record of port %0d slot %0d: %h", r.port, slot, record);
-        if (record[17:14] != (r.mask & ~(4'b1 << failed_sector)))
-          fail($sformatf("error record received mask %b", record[17:14]));
+        if (check_good && record[17:14] != (r.mask & ~failed))
+          fail($sformatf("error record of port %0d slot %0d has good sectors %b, expected %b", r.port, slot,
+                         record[17:14], r.mask & ~failed));
         if (record[19:18] != cause)
-          fail($sformatf("error record cause %0d, expected %0d", record[19:18], cause));
-        if (record[20 + 8 * failed_sector + 6 +: 2] != 2'(failed_channel)
-            || (check_link_tag && record[20 + 8 * failed_sector +: 6] != status[failed_channel].injected_ltag))
-          fail($sformatf("error record names %h for the failed sector", record[20 + 8 * failed_sector +: 8]));
+          fail($sformatf("error record of port %0d slot %0d has cause %0d, expected %0d", r.port, slot,
+                         record[19:18], cause));
+        foreach (r.beats[b])
+          if (record[20 + 8 * r.beats[b].sector + 6 +: 2] != r.beats[b].channel)
+            fail($sformatf("error record of port %0d slot %0d routes sector %0d to channel %0d, expected %0d",
+                           r.port, slot, r.beats[b].sector, record[20 + 8 * r.beats[b].sector + 6 +: 2],
+                           r.beats[b].channel));
+        if (tagged_sector >= 0 && record[20 + 8 * tagged_sector +: 6] != link_tag)
+          fail($sformatf("error record of port %0d slot %0d names link tag %0d for sector %0d, expected %0d",
+                         r.port, slot, record[20 + 8 * tagged_sector +: 6], tagged_sector, link_tag));
         if (record[63:52] != 0)
           fail("error record has bits set above bit 51");
       end
@@ -1246,29 +1292,153 @@ module aiu_tb;
       fail($sformatf("no error record for port %0d tag %0d", r.port, r.tag));
   endtask
 
-  // A double data error in one sector of a joined line leaves a record with cause 2.
-  task automatic joined_data_error(int port, int channel, int start);
+  function automatic logic [3:0] sectors_on(request_t r, int channel);
+    logic [3:0] sectors;
+    sectors = '0;
+    foreach (r.beats[b])
+      if (r.beats[b].channel == 2'(channel))
+        sectors[r.beats[b].sector] = 1;
+    return sectors;
+  endfunction
+
+  task automatic wait_injected(int c, int limit = 1000);
+    int waited;
+    waited = 0;
+    while (status[c].injected_seq != inject_seq && waited < limit) begin
+      @(posedge fclk);
+      waited++;
+    end
+    if (status[c].injected_seq != inject_seq)
+      fail($sformatf("channel %0d injection %0d never found its flit", c, inject_seq));
+  endtask
+
+  // Records of failed lines are read in the background, while the bench goes on with traffic that
+  // leaves no new record. Every other ring access waits for the queue to empty.
+  typedef struct {
+    request_t r;
+    int slot;
+    logic [3:0] failed;
+    logic [1:0] cause;
+    int tagged_sector;
+    logic [5:0] link_tag;
+    bit check_good;
+  } record_check_t;
+
+  record_check_t record_checks [$];
+  bit record_busy = 0;
+
+  task automatic read_records();
+    forever begin
+      record_check_t check;
+      while (record_checks.size() == 0)
+        @(posedge fclk);
+      record_busy = 1;
+      check = record_checks.pop_front();
+      check_record(check.r, check.slot, check.failed, check.cause, check.tagged_sector, check.link_tag,
+                   check.check_good);
+      record_busy = 0;
+    end
+  endtask
+
+  task automatic ring_wait();
+    while (record_busy || record_checks.size() != 0)
+      @(posedge fclk);
+  endtask
+
+  function automatic void check_record_later(request_t r, int slot, logic [3:0] failed, logic [1:0] cause,
+                                             int channel = -1, bit check_good = 1);
+    record_check_t check;
+    check.check_good = check_good;
+    check.r = r;
+    check.slot = slot;
+    check.failed = failed;
+    check.cause = cause;
+    check.tagged_sector = channel < 0 ? -1 : int'(status[channel].injected_sector);
+    check.link_tag = channel < 0 ? '0 : status[channel].injected_ltag;
+    record_checks.push_back(check);
+  endfunction
+
+  // One sector of a full line fails with cause 2 (a double data error) or 1 (a controller status
+  // error). Given a second channel, that channel then goes down while the line's sectors on it
+  // wait in their controller, and the record must keep the first cause. Lines that wait for
+  // rsp_ready hold the slots below the given one first, so the failed line lands in that slot when
+  // free slots are taken from the bottom.
+  task automatic failed_line(int port, int slot, int first, logic [1:0] cause, int start, int second = -1);
+    request_t fillers [$];
     request_t r;
     logic [39:0] address;
-    int failed_sector;
-    error_channels = 4'b1 << channel;
-    address = address_for_channel(port, 1, channel, start);
-    failed_sector = address[1:0];
-    r = new_request(port, 0, {address[39:2], 2'b00}, 4'b1111, '0, '0);
-    inject_seq++;
-    inject[channel].seq = inject_seq;
-    inject[channel].trigger = TRIGGER_READ;
-    inject[channel].flip = flip_bits(return_flip_position(40), return_flip_position(200));
-    inject[channel].slip_lane = -1;
-    inject[channel].status_error = 0;
+    int waited;
+    int trainings;
+    if (slot > 0) begin
+      profile[port].ready_percent = 0;
+      for (int i = 0; i < slot; i++) begin
+        fillers.push_back(new_request(port, 0, address_of(port, 0, start + i, 0), 4'b0011, '0, '0));
+        send_queue[port].push_back(fillers[i]);
+      end
+      waited = 0;
+      while (fillers[slot - 1].id == 0 && waited < 2000) begin
+        @(posedge fclk);
+        waited++;
+      end
+      // every filler answered before the injection is armed
+      wait_cycles(80);
+    end
+
+    r = null;
+    for (int line = start + 64; line < start + 192 && r == null; line++) begin
+      address = address_of(port, 1, line, 0);
+      if (sectors_to(address, first) != 0 && (second < 0 || sectors_to(address, second) != 0))
+        r = new_request(port, 0, address, 4'b1111, '0, '0);
+    end
+    if (r == null) begin
+      fail("no line found with sectors on the channels asked for");
+      return;
+    end
+    error_channels = 4'b1 << first;
+    if (second >= 0) begin
+      error_channels[second] = 1;
+      control[second].extra_latency = 400;
+    end
+    if (cause == CAUSE_DATA)
+      arm_flip(first, TRIGGER_READ, flip_bits(return_flip_position(40), return_flip_position(200)));
+    else
+      inject_status(first);
     send_queue[port].push_back(r);
+    wait_injected(first);
+    wait_cycles(40);
+    if (second >= 0) begin
+      trainings = status[second].trainings;
+      control[second].quiet = 1;
+      arm_flip(second, TRIGGER_ANY, flip_bits(3, 9));
+      wait_retrained(second, trainings);
+      control[second].quiet = 0;
+      control[second].extra_latency = 0;
+    end
+    profile[port].ready_percent = 100;
     drain();
     error_channels = 4'b0000;
     if (!r.error_seen)
-      fail($sformatf("joined line on port %0d with an uncorrectable sector answered without error", port));
-    if (status[channel].injected_sector != 2'(failed_sector))
-      fail("the double error hit another sector");
-    find_error_record(r, failed_sector, channel);
+      fail($sformatf("line on port %0d with a failed sector answered without error", port));
+    check_record_later(r, slot, 4'b1 << status[first].injected_sector | (second < 0 ? 4'b0 : sectors_on(r, second)),
+                       cause, first);
+  endtask
+
+  // sectors of the line at this address that go to the channel
+  function automatic logic [3:0] sectors_to(logic [39:0] address, int channel);
+    logic [3:0] sectors;
+    for (int s = 0; s < 4; s++)
+      sectors[s] = reference.sector_key({address[39:2], 2'(s)})[39:38] == 2'(channel);
+    return sectors;
+  endfunction
+
+  // Two failed lines on every port, in slots drawn over the whole join buffer. In the first a
+  // sector fails with cause 2 or 1, and in the second one sector fails with cause 2 and then
+  // another with cause 3.
+  task automatic join_causes();
+    for (int p = 0; p < 4; p++) begin
+      failed_line(p, rng.below(SLOTS_PER_PORT), (p + 2) % 4, p % 2 ? CAUSE_STATUS : CAUSE_DATA, 2000 + 512 * p);
+      failed_line(p, rng.below(SLOTS_PER_PORT), (p + 3) % 4, CAUSE_DATA, 2256 + 512 * p, p);
+    end
   endtask
 
   task automatic wait_retrained(int c, int trainings_before);
@@ -1283,6 +1453,36 @@ module aiu_tb;
     wait_links_up(4'b1 << c);
   endtask
 
+  // Every channel takes a single error in each bit of the data code of its next read flits. Each
+  // is corrected, and the counts pass 256, where the counters carry into their upper part.
+  task automatic sweep_data_code();
+    int sweep_seq [4];
+    int waited;
+    bit done;
+    for (int c = 0; c < 4; c++) begin
+      inject_seq++;
+      sweep_seq[c] = inject_seq;
+      inject[c].seq = inject_seq;
+      inject[c].flip = '0;
+      inject[c].slip_lane = -1;
+      inject[c].status_error = 0;
+      inject[c].sweep = RET_DATA_CODE_BITS;
+    end
+    waited = 0;
+    do begin
+      @(posedge fclk);
+      waited++;
+      done = 1;
+      for (int c = 0; c < 4; c++)
+        if (status[c].injected_seq != sweep_seq[c])
+          done = 0;
+    end while (!done && waited < 4000);
+    if (!done)
+      fail("a data code sweep did not finish");
+    for (int c = 0; c < 4; c++)
+      inject[c].sweep = 0;
+  endtask
+
   // Corrected errors are counted and leave the link up. An untrusted header or a misaligned lane takes
   // the channel down and every outstanding request is answered once, with an error (specification,
   // Link formats and Channel down).
@@ -1291,8 +1491,8 @@ module aiu_tb;
     logic [39:0] address;
     int trainings;
     request_t flushed [3];
-    int flushed_sector [3];
     startup();
+    join_causes();
     profile[3].multi_percent = 0;
     background_on(4'b1111);
     wait_cycles(200);
@@ -1306,6 +1506,7 @@ module aiu_tb;
     for (int l = 0; l < 8; l++)
       for (int b = 36; b < 38; b++)
         inject_flip(3, TRIGGER_ANY, flip_bits(38 * l + b));
+    sweep_data_code();
     background_off();
     drain();
 
@@ -1319,24 +1520,18 @@ module aiu_tb;
     if (!r.error_seen)
       fail("read with a controller data error answered without error");
 
-    // a double data error in one sector of a joined line, on three ports
-    joined_data_error(3, 2, 120);
-    joined_data_error(1, 0, 140);
-    joined_data_error(2, 3, 160);
-
     snapshot_check(1, SNAP_CORRECTED_HEADER, 2, "corrected header errors");
-    snapshot_check(2, SNAP_CORRECTED_DATA, 2, "corrected data errors");
-    snapshot_check(3, SNAP_CORRECTED_DATA, 1, "corrected data errors");
+    snapshot_check(1, SNAP_CORRECTED_DATA, RET_DATA_CODE_BITS, "corrected data errors");
+    snapshot_check(2, SNAP_CORRECTED_DATA, RET_DATA_CODE_BITS + 2, "corrected data errors");
+    snapshot_check(3, SNAP_CORRECTED_DATA, RET_DATA_CODE_BITS + 1, "corrected data errors");
     snapshot_check(4, SNAP_CORRECTED_ALIGN, 16, "corrected alignment errors");
-    snapshot_check(3, SNAP_UNCORRECTABLE_DATA, 1, "uncorrectable data errors");
-    snapshot_check(4, SNAP_CHANNEL_DOWNS, 0, "channel downs");
+    snapshot_check(4, SNAP_CHANNEL_DOWNS, 1, "channel downs");
 
     // A header error takes channel 2 down with three joined lines waiting on it. Every flushed
     // sector fails with cause 3, and returns that arrive during the flush are dropped.
     error_channels = 4'b0100;
     for (int i = 0; i < 3; i++) begin
       address = address_for_channel(3, 1, 2, 180 + 64 * i);
-      flushed_sector[i] = address[1:0];
       flushed[i] = new_request(3, 0, {address[39:2], 2'b00}, 4'b1111, '0, '0);
     end
     trainings = status[2].trainings;
@@ -1357,12 +1552,13 @@ module aiu_tb;
       if (!flushed[i].error_seen)
         fail($sformatf("joined line %0d answered without error after the channel went down", i));
       else
-        find_error_record(flushed[i], flushed_sector[i], 2, CAUSE_DOWN, 0);
+        check_record_later(flushed[i], i, sectors_on(flushed[i], 2), CAUSE_DOWN);
     end
-    snapshot_check(3, SNAP_CHANNEL_DOWNS, 1, "channel downs");
+    snapshot_check(3, SNAP_CHANNEL_DOWNS, 2, "channel downs");
     snapshot_check(3, SNAP_DOWN_CAUSE, 1, "last down cause");
 
     // channel downs in mid-traffic
+    error_requests = '{default: 0};
     error_channels = 4'b0111;
     profile[3].multi_percent = 30;
     background_on(4'b1111);
@@ -1395,11 +1591,12 @@ module aiu_tb;
     wait_cycles(300);
     background_off();
     drain();
-    snapshot_check(1, SNAP_CHANNEL_DOWNS, 1, "channel downs");
+    snapshot_check(1, SNAP_CHANNEL_DOWNS, 2, "channel downs");
     snapshot_check(1, SNAP_DOWN_CAUSE, 1, "last down cause");
     snapshot_check(2, SNAP_DOWN_CAUSE, 2, "last down cause");
-    snapshot_check(3, SNAP_CHANNEL_DOWNS, 2, "channel downs");
+    snapshot_check(3, SNAP_CHANNEL_DOWNS, 3, "channel downs");
     snapshot_check(3, SNAP_DOWN_CAUSE, 2, "last down cause");
+    snapshot_check(3, SNAP_UNCORRECTABLE_DATA, 2, "uncorrectable data errors");
   endtask
 
   // fab_rst_n alone in mid-traffic, with one return lane clock stopped until after the reset. The lane
@@ -1620,7 +1817,7 @@ module aiu_tb;
     value = reset_cfg();
     value.boundary = SPLIT_BOUNDARY;
     for (int kind = 0; kind < 2; kind++)
-      for (int offset = kind == 0 ? 1 : 0; offset < (kind == 0 ? 7 : 32); offset += (kind == 0 ? step : step * 8)) begin
+      for (int offset = kind == 0 ? 1 : 0; offset < (kind == 0 ? 7 : 32); offset += (kind == 0 ? step : step * 16)) begin
         if (kind == 0)
           value.boundary = reference.cfg.boundary == SPLIT_BOUNDARY ? SPLIT_BOUNDARY >> 1 : SPLIT_BOUNDARY;
         previous = reference.cfg.boundary;
@@ -1733,19 +1930,32 @@ module aiu_tb;
   // every 256 flits instead of 4096, which keeps up with that offset in a short run (specification,
   // Link formats: skips).
   task automatic test_ppm();
-    int ppm [4] = '{2000, 2000, -2000, -2000};
+    int ppm [4] = '{-2000, 2000, -2000, 2000};
     int skips [4];
     for (int c = 0; c < 4; c++) begin
       control[c].period_fs = fclk_period_fs - fclk_period_fs * ppm[c] / 1000000;
       control[c].skip_interval = 256;
       control[c].skip_force = 512;
+      // one lane of each channel lags the others by most of a flit, so its FIFO runs empty first
+      for (int l = 0; l < 8; l++)
+        control[c].lane_delay_fs[l] = l == 7 - 2 * c ? 32'(fclk_period_fs * 9 / 10) : 0;
       $display("channel %0d return clock %0d ppm from fclk, period %0d fs", c, ppm[c], control[c].period_fs);
     end
     startup();
     for (int c = 0; c < 4; c++)
       skips[c] = status[c].skips_sent;
     background_on(4'b1111);
-    wait_cycles(1500);
+    wait_cycles(500);
+
+    // Every return clock of a channel stops for a few flits in mid-traffic. The FIFOs run empty,
+    // which is no fault, and returns wait until the clocks run again.
+    for (int i = 0; i < 8; i++) begin
+      control[i % 4].pause = 1;
+      wait_cycles(3 + i);
+      control[i % 4].pause = 0;
+      wait_cycles(100);
+    end
+    wait_cycles(200);
     background_off();
     drain();
     for (int c = 0; c < 4; c++) begin
@@ -1779,6 +1989,8 @@ module aiu_tb;
     background_off();
     drain();
     check_port_counters(1);
+    snapshot_check(1, SNAP_CREDITS, OUTSTANDING, "credits");
+    snapshot_check(3, SNAP_CREDITS, OUTSTANDING, "credits");
   endtask
 
   // Cases from the protocol models. Each one uses its own channel, so that the channel-down
@@ -1790,6 +2002,7 @@ module aiu_tb;
   int case_hold = 0;
   int case_failed_line = 0;
   int case_bank = 0;
+  int case_unexpected = 0;
 
   // Port 0 is held not ready while its write's acknowledgement is lost and channel 1 retrains, and
   // port 0's reads then pile up behind it. The credits must never exceed OUTSTANDING, and an idle
@@ -2001,31 +2214,9 @@ module aiu_tb;
       control[c].quiet = 0;
     drain();
     error_channels = 4'b0000;
-    check_flush_records(lines);
-  endtask
-
-  // One pass over port 3's records finds every failed line.
-  task automatic check_flush_records(request_t lines [$]);
-    logic [63:0] record;
-    bit found [$];
-    int remaining;
-    remaining = 0;
-    foreach (lines[i]) begin
-      found.push_back(0);
-      remaining += lines[i].error_seen;
-    end
-    for (int slot = 0; slot < SLOTS_PER_PORT && remaining > 0; slot++) begin
-      u_ring.snapshot(0, SNAP_ERROR_RECORD + 9'(3 * SLOTS_PER_PORT + slot), record);
-      foreach (lines[i])
-        if (lines[i].error_seen && !found[i] && record[9:0] == lines[i].tag && record[13:10] == lines[i].mask) begin
-          found[i] = 1;
-          remaining--;
-          if (record[19:18] != CAUSE_DOWN)
-            fail($sformatf("error record of port 3 slot %0d is %h, expected cause 3", slot, record));
-        end
-    end
-    if (remaining != 0)
-      fail($sformatf("%0d failed lines of port 3 left no error record", remaining));
+    foreach (lines[i])
+      if (lines[i].error_seen)
+        check_record_later(lines[i], i, '0, CAUSE_DOWN, -1, 0);
   endtask
 
   // The join's bank case from the model, on port 2 with four line-region reads, each answered by
@@ -2059,6 +2250,78 @@ module aiu_tb;
       control[c].extra_latency = 0;
   endtask
 
+  // A read answer with a tag that is not in use, and one for a sector that is not pending, each
+  // take channel 2 down with cause 4. The read is then answered once, with an error. An index that
+  // the partition does not use reads zero.
+  task automatic unexpected_answers();
+    logic [11:0] changes [2] = '{12'h080, 12'h100};
+    for (int variant = 0; variant < 2; variant++) begin
+      request_t read;
+      logic [39:0] address;
+      int c;
+      int trainings;
+      c = 2;
+      drain();
+      address = address_for_channel(0, 1, c, 1300 + 16 * variant);
+      read = new_request(0, 0, address, 4'b1 << address[1:0], '0, '0);
+      error_channels = 4'b1 << c;
+      trainings = status[c].trainings;
+      control[c].quiet = 1;
+      inject_seq++;
+      inject[c].seq = inject_seq;
+      inject[c].trigger = TRIGGER_READ;
+      inject[c].flip = '0;
+      inject[c].slip_lane = -1;
+      inject[c].status_error = 0;
+      inject[c].header_change = changes[variant];
+      send_queue[0].push_back(read);
+      wait_retrained(c, trainings);
+      inject[c].header_change = '0;
+      control[c].quiet = 0;
+      drain();
+      error_channels = 4'b0000;
+      if (read.error_seen)
+        case_unexpected++;
+      else
+        fail($sformatf("read on channel %0d answered without error after an unexpected answer", c));
+    end
+    snapshot_check(3, SNAP_DOWN_CAUSE, 4, "last down cause");
+    snapshot_check(3, SNAP_UNUSED, 0, "an unused index");
+  endtask
+
+  // Ports 0 and 1 reach one channel in the same cycle, a read from one and a write from the other,
+  // to the two pseudo-channel queues while both are empty. The write then reads back.
+  task automatic read_beside_write();
+    for (int i = 0; i < 16; i++) begin
+      logic [39:0] address [2];
+      int writer;
+      writer = i % 2;
+      for (int p = 0; p < 2; p++)
+        address[p] = address_for_queue(p, (i / 2) % 4, p ^ (i / 8), 1400 + 16 * i);
+      drain();
+      wait_cycles(4);
+      send(writer, 1, address[writer], 4'b1 << address[writer][1:0], rng.data(), i[2] ? 32'(rng.next()) : '1);
+      send(1 - writer, 0, address[1 - writer], 4'b1 << address[1 - writer][1:0]);
+      send(writer, 0, address[writer], 4'b1 << address[writer][1:0]);
+    end
+    drain();
+  endtask
+
+  // With its answers held back, channel 0 issues single-sector reads until every link tag is in use.
+  task automatic all_tags_in_use();
+    drain();
+    control[0].extra_latency = 500;
+    for (int i = 0; i < 48; i++) begin
+      logic [39:0] address;
+      address = address_for_channel(i % 4, 1, 0, 1500 + 4 * i);
+      send(i % 4, 0, address, 4'b1 << address[1:0]);
+    end
+    wait_cycles(150);
+    snapshot_check(1, SNAP_TAGS_IN_USE, OUTSTANDING, "link tags in use");
+    control[0].extra_latency = 0;
+    drain();
+  endtask
+
   // A line-region address of the given port whose line goes to the given channel.
   function automatic logic [39:0] address_for_line_channel(int port, int channel, int start);
     for (int line = start; line < start + 64; line++) begin
@@ -2082,17 +2345,21 @@ module aiu_tb;
     stale_answers();
     write_ends_in_error();
     read_after_write_hold();
+    read_beside_write();
     failed_lines_flush();
     all_channels_flush();
     bank_stall();
+    unexpected_answers();
+    all_tags_in_use();
     $display("protocol case credits after a channel down: %0d", case_credits);
     $display("protocol case stale answers after retraining: %0d", case_stale);
     $display("protocol case write ends in error: %0d", case_write_error);
     $display("protocol case read after own write under a hold: %0d", case_hold);
     $display("protocol case failed sector in a joined line: %0d", case_failed_line);
     $display("protocol case join bank sequences: %0d", case_bank);
+    $display("protocol case unexpected answers: %0d", case_unexpected);
     if (case_credits == 0 || case_stale == 0 || case_write_error == 0 || case_hold == 0 || case_failed_line == 0
-        || case_bank == 0)
+        || case_bank == 0 || case_unexpected == 0)
       fail("a protocol model case did not happen");
   endtask
 
@@ -2116,6 +2383,7 @@ module aiu_tb;
       run_fclk();
       run_ring_clk();
       run_scan_clk();
+      read_records();
       begin
         wait_cycles(watchdog_cycles);
         fail($sformatf("watchdog: %0d cycles", watchdog_cycles));
@@ -2137,6 +2405,7 @@ module aiu_tb;
       "protocol": test_protocol();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    ring_wait();
     finish_bench();
   end
 

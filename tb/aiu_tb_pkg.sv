@@ -12,6 +12,8 @@ package aiu_tb_pkg;
   localparam int REQ_DATA_BITS = 256;
   localparam int RET_HEADER_BITS = 12;
   localparam int RET_DATA_BITS = 256;
+  localparam int RET_HEADER_CODE_BITS = 18;
+  localparam int RET_DATA_CODE_BITS = 266;
 
   typedef enum int {CODE_CLEAN, CODE_CORRECTED, CODE_UNCORRECTABLE} code_status_e;
 
@@ -34,6 +36,7 @@ package aiu_tb_pkg;
     logic hold_unlocked;
     int restart;
     int extra_latency;
+    logic pause;
   } ctrl_control_t;
 
   // error injection, acted on when seq changes
@@ -43,6 +46,8 @@ package aiu_tb_pkg;
     logic [303:0] flip;
     int slip_lane;
     logic status_error;
+    logic [11:0] header_change;
+    int sweep;
   } ctrl_inject_t;
 
   typedef struct packed {
