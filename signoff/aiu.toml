@@ -136,3 +136,32 @@ sources.VSS = [
   ["M9", 346.16, 360.0], ["M9", 26.16, 400.0], ["M9", 66.16, 400.0], ["M9", 106.16, 400.0], ["M9", 146.16, 400.0],
   ["M9", 186.16, 400.0], ["M9", 226.16, 400.0], ["M9", 266.16, 400.0], ["M9", 306.16, 400.0], ["M9", 346.16, 400.0],
 ]
+
+# A request names its sectors by its mask, so the sector bits of its address are not read.
+[[allow]]
+what = "unread_input"
+names = ["req0_addr[0]", "req0_addr[1]", "req1_addr[0]", "req1_addr[1]", "req2_addr[0]", "req2_addr[1]",
+  "req3_addr[0]", "req3_addr[1]"]
+reason = "the interface ignores req_addr[1:0]; the mask gives the sectors"
+
+# clock domain crossings
+[[crossing]]
+scheme = "other"
+from = ["fab_rst_n", "ring_rst_n"]
+to = ["u_chan*.fab_rst_n", "u_chan*.ring_rst_n"]
+reason = "each partition takes the raw resets into its own reset synchronizers, which its own sign-off checks"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n", "ring_rst_n"]
+reason = "asynchronous reset pins, into the top's reset synchronizers and the partitions' own"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.commit_request", "u_cfg.commit_acknowledge", "u_cfg.u_node.snap_request", "u_cfg.u_node.snap_acknowledge"]
+reason = "the commit and snapshot handshakes between ring_clk and fclk, four-phase levels"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.shadow", "u_cfg.commit_result", "u_cfg.u_node.fclk_value", "u_cfg.u_node.snap_address"]
+reason = "shadow registers, the commit result and the snapshot data and address, held stable from request to acknowledgement and taken only after the synchronized handshake"

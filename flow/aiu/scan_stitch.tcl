@@ -13,10 +13,18 @@ set partitions {u_chan0 u_chan1 u_chan2 u_chan3}
 set domains [scan_clock_roots {u_fclk_mux.u_mux u_ring_clk_mux.u_mux}]
 set ring_flops {}
 set fabric_flops {}
+set excluded {}
 set stray 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set name [$inst getName]
+
+  # The first stage of every synchronizer keeps its own QN on SI. In a chain it would feed the next
+  # flop's SI or a lockup latch, which the crossing check takes as a second load of that stage.
+  if {[regexp {(sync|_reset)\.stage1\$} $name]} {
+    lappend excluded $name
+    continue
+  }
   if {![dict exists $domains $name]} {
     incr stray
     continue
@@ -42,18 +50,13 @@ set length [expr {int(ceil(double([llength $order]) / $chain_count))}]
 # chains
 # Each chain runs from scan_in[k] through its share of the top's flops into scan_in[k] of partition 0,
 # which the RTL already chains through partitions 1 to 3 to scan_out[k]. The partition's tree is not
-# the top's, so a lockup latch always stands before its scan input. A chain may not end on the first
-# stage of a synchronizer, so such a flop moves one place forward.
+# the top's, so a lockup latch always stands before its scan input.
 file mkdir $build/reports
 set report [open $build/reports/scan_chains.txt w]
 puts $report "# Scan chains of aiu from scan_in to scan_out, written by flow/aiu/scan_stitch.tcl"
 set first_partition [$block findInst [lindex $partitions 0]]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops [lrange $order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-  if {[llength $flops] > 1 && [regexp {\.stage1\$} [lindex $flops end]]} {
-    set flops [linsert [lrange $flops 0 end-2] end [lindex $flops end] [lindex $flops end-1]]
-  }
-
   set target [$first_partition findITerm scan_in\[$chain\]]
   set data [$target getNet]
   $target disconnect
@@ -82,3 +85,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "scan: chain $chain with [llength $flops] top flops and $latches lockup latches"
 }
 close $report
+
+puts "scan: [llength $excluded] synchronizer first stages left out of the chains"
+set listing [open $build/reports/scan_excluded.txt w]
+puts $listing [string map {\\ {}} [join [lsort $excluded] \n]]
+close $listing
