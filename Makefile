@@ -200,22 +200,22 @@ $(BUILD)/aiu_chan/8_final.png: $(BUILD)/aiu_chan/8_final.odb
 aiu_chan-picture: $(BUILD)/aiu_chan/5_place.png $(BUILD)/aiu_chan/8_final.png
 aiu-picture: $(BUILD)/aiu/5_place.png
 
-# floorplan and scan targets on the placed designs
+# floorplan and scan targets on the final layouts
 check-floorplan: aiu_chan-check aiu-check
 
-aiu_chan-check: $(BUILD)/aiu_chan/5_place.odb
-	QT_QPA_PLATFORM=offscreen LEVEL=aiu_chan DEF=$(BUILD)/aiu_chan/5_place.def \
+aiu_chan-check: $(BUILD)/aiu_chan/8_final.odb
+	QT_QPA_PLATFORM=offscreen LEVEL=aiu_chan DEF=$(BUILD)/aiu_chan/8_final.def \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-aiu-check: $(BUILD)/aiu/5_place.odb
-	QT_QPA_PLATFORM=offscreen LEVEL=aiu DEF=$(BUILD)/aiu/5_place.def BLOCK_LEF=$(BUILD)/aiu_chan/aiu_chan.lef \
+aiu-check: $(BUILD)/aiu/8_final.odb
+	QT_QPA_PLATFORM=offscreen LEVEL=aiu DEF=$(BUILD)/aiu/8_final.def BLOCK_LEF=$(BUILD)/aiu_chan/aiu_chan.lef \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # The partition with its first staging macro turned so that its pins face the west edge must fail
 # the orientation check, and only that.
-check-floorplan-turned: $(BUILD)/aiu_chan/5_place.odb
+check-floorplan-turned: $(BUILD)/aiu_chan/8_final.odb
 	@mkdir -p $(BUILD)/check
-	sed '/u_tx.u_stage.g_slice\\\[0\\\]/s/ FN ;/ N ;/' $(BUILD)/aiu_chan/5_place.def > $(BUILD)/check/turned.def
+	sed '/u_tx.u_stage.g_slice\\\[0\\\]/s/ FN ;/ N ;/' $(BUILD)/aiu_chan/8_final.def > $(BUILD)/check/turned.def
 	QT_QPA_PLATFORM=offscreen LEVEL=aiu_chan DEF=$(BUILD)/check/turned.def \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/check/turned.log 2>&1; \
 	  test $$? -eq 1 && grep -q 'FAIL  u_tx.u_stage.g_slice.*0.*pins face west' $(BUILD)/check/turned.log && \
@@ -266,10 +266,10 @@ ci-layout:
 
 # The same check, with its findings kept as reports for the CI gate, which
 # holds each miss to signoff/pending.
-floorplan-reports: $(BUILD)/aiu_chan/5_place.odb $(BUILD)/aiu/5_place.odb
-	QT_QPA_PLATFORM=offscreen LEVEL=aiu_chan DEF=$(BUILD)/aiu_chan/5_place.def \
+floorplan-reports: $(BUILD)/aiu_chan/8_final.odb $(BUILD)/aiu/8_final.odb
+	QT_QPA_PLATFORM=offscreen LEVEL=aiu_chan DEF=$(BUILD)/aiu_chan/8_final.def \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/aiu_chan/reports/floorplan_check.txt 2>&1; true
-	QT_QPA_PLATFORM=offscreen LEVEL=aiu DEF=$(BUILD)/aiu/5_place.def BLOCK_LEF=$(BUILD)/aiu_chan/aiu_chan.lef \
+	QT_QPA_PLATFORM=offscreen LEVEL=aiu DEF=$(BUILD)/aiu/8_final.def BLOCK_LEF=$(BUILD)/aiu_chan/aiu_chan.lef \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/aiu/reports/floorplan_check.txt 2>&1; true
 
 # Every level from a clean checkout to GDS, the whole sign-off run of each, recorded, and the
