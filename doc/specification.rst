@@ -572,9 +572,17 @@ over the core less the partition footprints.
    * - Top cells at 64 %
      - 0.64 x 51,040 - 25,600 = 7,070 um²
 
+The outline was fixed at RTL freeze from the routed areas (runs table, run
+13). The routed partition held 9,841 um² of cells and macros, which at 64 %
+gives a core of 1,515 sites by 697 rows and a partition of 83.97 x 190.35 um.
+The routed top held 72,460 um² of its own cells and macros, which at 64 % of
+the core less the partitions gives 1,794 rows and a die of 370.224 x 488.700
+um (180,928 um²). The first estimate was far too small because the top's
+storage is held in flip-flops at every stage of the 256-bit datapath.
+
 The four partitions sit in a row on the south edge, 10 um apart (the limit is
 12 um), each below its controller's pins, all in the same orientation so that
-they share one abstract. Above them is a band of 110 um for the top.
+they share one abstract. Above them is a band of about 294 um for the top.
 
 Inside a partition the request lanes take the west half of the south edge and
 the return lanes the east half, lane 0 furthest west in each half. Each lane's

@@ -3,7 +3,9 @@ Runs
 
 One row for each run that decided something. Times are in ps, areas in um2,
 all at the slow corner with 5% OCV and the specification's uncertainty. Stage
-is how far the run went; placement figures use ideal clocks.
+is how far the run went; placement figures use ideal clocks, routed ones the
+flow's own extraction. From run 12 on, Area is the cells and macros that the
+utilization script counts (the top's own, without the partitions).
 
 =====  ==========  ========  ===========  =========  ==========  ========  ==========  =====  ==========  ===========================
 Run    Commit      Level     Stage        WNS        TNS (ns)    Hold      Overflow    DRC    Area        Record
@@ -14,4 +16,12 @@ Run    Commit      Level     Stage        WNS        TNS (ns)    Hold      Overf
 04     c0a6b53     aiu       bench        n/a        n/a         n/a       n/a         n/a    n/a         04_credit_loop.rst
 05     53d40ca     both      placement    -613       -506        n/a       11% > 100%  n/a    123,103     05_top_clock_gating.rst
 06     99af62f     aiu       mutants      n/a        n/a         n/a       n/a         n/a    n/a         06_mutants.rst
+07     13616d2     aiu       placement    -234.9     -306.8      n/a       n/a         n/a    n/a         07_top_timing_rtl.rst
+08     13616d2     aiu_chan  GDS          -56.1      -0.06       -7.9      none        0      10,105      08_partition_route.rst
+09     cb84be6     aiu       GDS          -473.7     -335.7      -44.7     0 edges     0      126,780     09_top_route.rst
+10     2bfa288     aiu       placement    -586.7     -307.9      n/a       n/a         n/a    n/a         10_top_timing_rtl2.rst
+11     cd99d0e     aiu       placement    -291.6     -222.4      n/a       n/a         n/a    n/a         11_commit_idle.rst
+12     aa4964c     aiu_chan  GDS          +4.2       0           +5.5      none        0      9,881       12_chan_regfile_grid.rst
+13     669a2ad     aiu_chan  sign-off     +4.2       0           +5.5      none        0      9,881       13_first_signoff.rst
+13     669a2ad     aiu       sign-off     -181.1     -38.4       -41.4     none        0      72,422      13_first_signoff.rst
 =====  ==========  ========  ===========  =========  ==========  ========  ==========  =====  ==========  ===========================
