@@ -226,7 +226,9 @@ check-floorplan-turned: $(BUILD)/aiu_chan/8_final.odb
 # and fails on FAIL or ERROR whatever its exit status. The function checks need only the sources and
 # run beside the layout.
 SIGNOFF_THREADS := 4
-CI_LAYOUT_THREADS := 8
+# The layouts are pinned to the thread counts that made the recorded runs, so that they repeat.
+CHAN_LAYOUT_THREADS := 4
+TOP_LAYOUT_THREADS := 8
 CI_CHECKS := --only lock,design,bench,coverage,mutants
 CI_TOP_CHECKS := --only lock,design,bench,coverage,goals,mutants
 CI_EQUIV := equiv-aiu_chan equiv-aiu equiv-aiu_chan-broken
@@ -256,7 +258,8 @@ ci-function:
 # targets, the gate on the routed reports, equivalence of the final netlists and the scan shift.
 ci-layout: SHELL := /bin/bash
 ci-layout:
-	$(MAKE) THREADS=$(CI_LAYOUT_THREADS) aiu_chan-final aiu_chan-abstract aiu-final
+	$(MAKE) THREADS=$(CHAN_LAYOUT_THREADS) aiu_chan-final aiu_chan-abstract
+	$(MAKE) THREADS=$(TOP_LAYOUT_THREADS) aiu-final
 	$(call signoff_run,signoff/aiu_chan.toml,--early $(BUILD)/aiu_chan/5_place.def,$(BUILD)/so/ci_chan_early)
 	$(call signoff_run,signoff/aiu.toml,--early $(BUILD)/aiu/5_place.def,$(BUILD)/so/ci_aiu_early)
 	$(MAKE) THREADS=$(THREADS) floorplan-reports check-floorplan-turned
@@ -275,7 +278,9 @@ floorplan-reports: $(BUILD)/aiu_chan/8_final.odb $(BUILD)/aiu/8_final.odb
 # Every level from a clean checkout to GDS, the whole sign-off run of each, recorded, and the
 # project's own checks on what the sign-off runs wrote. Outside CI.
 signoff: SHELL := /bin/bash
-signoff: aiu_chan-final aiu_chan-abstract aiu_chan-picture aiu-final aiu-gds
+signoff:
+	$(MAKE) THREADS=$(CHAN_LAYOUT_THREADS) aiu_chan-final aiu_chan-abstract aiu_chan-picture
+	$(MAKE) THREADS=$(TOP_LAYOUT_THREADS) aiu-final aiu-gds
 	signoff run signoff/aiu_chan.toml --record --out $(BUILD)/so/chan_full -j $(SIGNOFF_THREADS) | \
 	  tee $(BUILD)/so/chan_full.log
 	signoff run signoff/aiu.toml --record --out $(BUILD)/so/aiu_full -j $(SIGNOFF_THREADS) | \
