@@ -14,6 +14,19 @@ foreach term [$block getBTerms] {
   }
 }
 
+# At the top, each chain enters partition 0 through the top's own scan flops and a lockup latch, where
+# the RTL joins partition 0 straight to scan_in. With scan_en held at 0 neither path carries function,
+# so the copy joins the partition's scan inputs to the ports as the RTL does.
+set first_partition [$block findInst u_chan0]
+if {$first_partition ne "NULL"} {
+  foreach iterm [$first_partition getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match {scan_in*} $pin]} continue
+    $iterm disconnect
+    $iterm connect [[$block findBTerm $pin] getNet]
+  }
+}
+
 set physical {}
 foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {
   set types [lmap mterm [$master getMTerms] {$mterm getSigType}]
