@@ -1,0 +1,68 @@
+First whole sign-off of both levels
+===================================
+
+This is the first pass of both levels from the frozen RTL (commit cd99d0e) to GDS and through a whole
+sign-off run each, with ``--record``. The partition was built with 4 threads and the top with 8, at
+commit 669a2ad, and the sign-off command ran with ``-j 4`` (``signoff run signoff/aiu_chan.toml
+--record --out build/so/chan_full`` and the same for ``aiu``).
+
+Outline
+-------
+
+The outlines were fixed from 64% of the routed areas. The partition's routed cells and macros took
+9,841 um2, so its core became 1,515 sites by 697 rows (83.97 x 190.35 um). The top's own took 72,460
+um2, so its core became 1,794 rows, and the die 370.224 x 488.700 um. The taller partition first lost
+the request-lane window: hold repair in shift mode had put two ``BUFx2`` (68 ps) on each lane bit, and
+setup at the pins missed by 48.6 ps. In shift mode every scan flop takes SI, so hold from the
+functional inputs and to the functional outputs is false there, and both shift SDCs now say so. The
+lanes came back to a margin of 22 ps.
+
+The register files' supply drop (1.46%) was mended by a macro grid of their own M5 straps (run record
+12). At the top, the chains first put ``u_ring_reset.stage1`` ahead of a lockup latch, which the
+crossings check refused, so the top's stitching now leaves every synchronizer's first stage out, as
+the partition's does.
+
+Flow figures
+------------
+
+From ``build/LEVEL/reports/final_summary.txt`` (the flow's own extraction, functional mode)::
+
+    aiu_chan  worst slack max slow 4.2   min slow 5.5   max fast 20.5   min fast 6.2
+    aiu       worst slack max slow -181.1  min slow -41.4  max fast 9.3  min fast -8.8
+              tns max slow -38360.1
+
+=================================  ==================  ==================
+Figure                             aiu_chan            aiu
+=================================  ==================  ==================
+Synthesized cells                  34,464              172,280
+Utilization (own script)           64.2%               63.9%
+Router violations                  0                   0
+Unrouted nets, open supply pins    0, 0                0, 0
+Setup WNS, slow / fast (ps)        +4.2 / +20.5        -181.1 / +9.3
+Hold WNS, slow / fast (ps)         +5.5 / +6.2         -41.4 / -8.8
+Scan chains                        8 x 1,312 flops     8 x about 8,440 top flops
+Scan shift simulation              pass                pass (54,850 shifts)
+Equivalence with the RTL           proved              proved
+=================================  ==================  ==================
+
+The top's worst setup paths end in port 3's response merge output register (``o_beat``, -208 to -150
+ps), which takes ``rsp3_ready`` from the north pins and the merge's data from the return side, and in
+the SI of ring_clk flops that the chain order by location places after fclk flops. Its hold misses are
+the request lanes at the top's pins. The top's fclk tree carries the forwarded edge, which starts
+from fclk's falling edge, slower than the data's rising edge, so the window that the partition meets
+with 22 ps at its own pins closes at the top's.
+
+Own checks on the partition (``make own-checks-aiu_chan`` on ``build/so/chan_full``)::
+
+    pass  fclk insertion 229.0 ps at most 640 (7920 sinks)
+    pass  fclk skew 32.2 ps within the partition, at most 60
+    FAIL  rx_lane0 insertion 144.9 ps at most 100 (311 sinks)
+    FAIL  rx_lane5 insertion 175.2 ps at most 100 (311 sinks)
+    FAIL  rx_lane0: 78 clock cells, 32 not SLVT (such as clockgate$_414 (ICGx2_ASAP7_75t_R))
+    pass  aiu_chan lane 0 setup margin 24.5 ps (slow)
+    pass  aiu_chan: 5,730 of 45,897 cells SLVT (12.5%), at most 32%
+
+Sign-off
+--------
+
+The verdicts and excerpts of both runs follow; the open items stand in ``signoff/pending``.
