@@ -1673,13 +1673,17 @@ module aiu_tb;
   endtask
 
   // In shift mode the root muxes take scan_clk and every clock gate is open, so each forwarded
-  // clock is scan_clk inverted. Shifting leaves any state behind, so both resets follow.
+  // clock is scan_clk inverted. Shifting leaves any state behind, so both resets follow. In a
+  // netlist the chains also shift their bits onto the partitions' outputs, which the top would
+  // take as returns and credits, so both resets are held low through shift mode as a tester does.
   task automatic shift_clocks();
     int scan_cycles;
     drain();
     for (int c = 0; c < 4; c++)
       control[c].quiet = 1;
     @(negedge scan_clk);
+    fab_rst_n = 0;
+    ring_rst_n = 0;
     test_mode = 1;
     scan_en = 1;
     repeat (4)
