@@ -66,3 +66,52 @@ Sign-off
 --------
 
 The verdicts and excerpts of both runs follow; the open items stand in ``signoff/pending``.
+
+Partition, ``signoff run signoff/aiu_chan.toml --record --out build/so/chan_full -j 4`` (48 minutes)::
+
+    PASS  lvs          7 of 7 items passed, 133 s
+    PASS  crossings    9 of 9 items passed, 418 s
+    PASS  equiv        6 of 6 items passed, 501 s
+    FAIL  slack        35 of 36 items passed, 1095 s
+            fail hold/shift/FF: -0.006725 ns (at least 0), u_rx.g_lane[1].u_lane.entries[219]$_DFFE_PP_/QN
+            to u_rx.g_lane[1].u_lane.head[29]$_DFF_P_/D; 33 of 19367 endpoints miss, by 0.07052 ns in all
+    PASS  ir           2 of 2 items passed, 1271 s
+    PASS  drc          3 of 3 items passed, 2269 s
+    FAIL  constrained  18 of 19 items passed, 2518 s
+            fail port_hold: 1634 ports are timed against a clock for setup, with hold cut
+    FAIL  gatesim      23 of 24 items passed, 2596 s
+            fail final/test=fab_reset: fails from seed1, seed2, seed3, ones: %Error: aiu_req_arbiter.sv:207:
+            Assertion failed in aiu_tb.dut.u_req.g_channel[0].u_arbiter.credit_in_range
+    PASS  mutants      2 of 2 items passed, 2851 s
+    SIGNOFF FAIL aiu_chan (not signed off): 24 passed; failed: gatesim, slack, constrained
+
+The gatesim failure came from the testbench: in shift mode the chains of the partitions' netlists
+shift their bits onto the return and credit outputs, and the top's RTL, running on scan_clk, counted
+them as credits. The bench now holds both resets low through shift mode, and ``--only gatesim`` on the
+same layout then passed 24 of 24 (build/so/chan_gatesim, 28 minutes). The constrained failure is the
+shift SDC's hold exceptions on the functional ports, which the sign-off rules do not accept on a
+clocked port, and the slack failure a shift-mode hold miss of 6.7 ps at the fast corner. Both stand in
+``signoff/pending``, and ``runs/signoff.csv`` holds the recorded figures.
+
+Top, ``signoff run signoff/aiu.toml --record --out build/so/aiu_full -j 4``. The run was still going
+after 100 minutes when these records were written, with the checks below finished::
+
+    FAIL  size         1 of 2 items passed, 69 s
+            fail cells: 1.7228e+05 cells (at most 1.05e+05), buffers and ties aside; 70000 planned
+    PASS  design       14 of 14 items passed, 77 s
+    PASS  structure    7 of 7 items passed, 150 s
+    PASS  bench        49 of 49 items passed, 581 s
+    PASS  placement    4 of 4 items passed, 593 s
+    PASS  coverage     3 of 3 items passed, 596 s
+    FAIL  equiv        5 of 6 items passed, 1290 s
+            fail macros: 8 of 8443 macro inputs differ from the synthesised netlist: u_chan0/scan_in[0] ...
+    FAIL  rtl          4 of 6 items passed, 2572 s
+    PASS  grid         7 of 7 items passed, 2984 s
+    PASS  crossings    6 of 6 items passed, 5870 s
+
+The eight partition 0 scan inputs differ because the top's chains reach them through the top's own
+flops, which the configuration cannot declare (``[[inserted]]`` names ports only; a trial with
+``u_chan0/scan_in*`` was refused). The project's equivalence check proves the routed top equal to the
+RTL with those pins joined as the RTL joins them. Timing, electrical, power, IR, DRC, LVS, gatesim and
+mutants of the top had no verdict yet; the flow's own figures above and the own checks stand for the
+top's timing until they do.
