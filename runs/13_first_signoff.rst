@@ -115,3 +115,11 @@ flops, which the configuration cannot declare (``[[inserted]]`` names ports only
 RTL with those pins joined as the RTL joins them. Timing, electrical, power, IR, DRC, LVS, gatesim and
 mutants of the top had no verdict yet; the flow's own figures above and the own checks stand for the
 top's timing until they do.
+
+Later in the top's run, before landing::
+
+    FAIL  gatesim      16 of 24 items passed, 6220 s
+            fail final/test=link_errors: fails from seed1, seed2, seed3, ones: no verdict after 20 minutes
+            fail final/test=fab_reset: ... not run, since test=link_errors.seed2 had timed out
+
+The bench on the routed top's gate netlist runs too slowly for the command's time-out at this size.
