@@ -123,3 +123,7 @@ Later in the top's run, before landing::
             fail final/test=fab_reset: ... not run, since test=link_errors.seed2 had timed out
 
 The bench on the routed top's gate netlist runs too slowly for the command's time-out at this size.
+    PASS  lvs          7 of 7 items passed, 7323 s
+
+The run was stopped with the session after about 130 minutes, before timing, power, IR, DRC and the
+mutants of the top had a verdict.
