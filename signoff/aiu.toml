@@ -1,6 +1,11 @@
 include = "signoff/aiu.limits.toml"
 design = "designs/aiu.json"
 
+# The top's timing audit asks the timer for the paths between every two of its 66 clocks, at about half
+# a second a pair on the placed top, which takes about 85 minutes in functional mode; the gate-level bench
+# runs up to about 25 minutes each on the routed netlist. Six times every time-out covers both.
+patience = 6
+
 [files]
 synth = "build/aiu/1_synth/aiu.v"
 def = "build/aiu/8_final.def"
