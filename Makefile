@@ -254,14 +254,23 @@ ci-function:
 	$(call signoff_run,signoff/aiu.toml,$(CI_TOP_CHECKS),$(BUILD)/so/ci_aiu)
 	$(MAKE) THREADS=$(THREADS) xcheck xcheck-bad
 
-# Both levels through detailed routing, then the early checks on the placed layouts, the floorplan
-# targets, the gate on the routed reports, equivalence of the final netlists and the scan shift.
-ci-layout: SHELL := /bin/bash
+# Both levels through placement; then, side by side, the early checks on the placed layouts (the top's
+# takes over an hour) and the top's routing with the floorplan targets, the gate on the routed reports,
+# equivalence of the final netlists and the scan shift.
+.PHONY: ci-early ci-routed
+
 ci-layout:
 	$(MAKE) THREADS=$(CHAN_LAYOUT_THREADS) aiu_chan-final aiu_chan-abstract
-	$(MAKE) THREADS=$(TOP_LAYOUT_THREADS) aiu-final
+	$(MAKE) THREADS=$(TOP_LAYOUT_THREADS) aiu-place
+	$(MAKE) -j2 ci-early ci-routed
+
+ci-early: SHELL := /bin/bash
+ci-early:
 	$(call signoff_run,signoff/aiu_chan.toml,--early $(BUILD)/aiu_chan/5_place.def,$(BUILD)/so/ci_chan_early)
 	$(call signoff_run,signoff/aiu.toml,--early $(BUILD)/aiu/5_place.def,$(BUILD)/so/ci_aiu_early)
+
+ci-routed:
+	$(MAKE) THREADS=$(TOP_LAYOUT_THREADS) aiu-final
 	$(MAKE) THREADS=$(THREADS) floorplan-reports check-floorplan-turned
 	tclsh scripts/ci_gate.tcl $(BUILD) final aiu_chan aiu
 	$(MAKE) THREADS=$(THREADS) $(CI_EQUIV)
