@@ -24,4 +24,5 @@ Run    Commit      Level     Stage        WNS        TNS (ns)    Hold      Overf
 12     aa4964c     aiu_chan  GDS          +4.2       0           +5.5      none        0      9,881       12_chan_regfile_grid.rst
 13     669a2ad     aiu_chan  sign-off     +4.2       0           +5.5      none        0      9,881       13_first_signoff.rst
 13     669a2ad     aiu       sign-off     -181.1     -38.4       -41.4     none        0      72,422      13_first_signoff.rst
+14     f4dc351     aiu       early        n/a        n/a         n/a       n/a         n/a    n/a         14_top_signoff_time.rst
 =====  ==========  ========  ===========  =========  ==========  ========  ==========  =====  ==========  ===========================
