@@ -48,3 +48,26 @@ DRC checks, the machine ran out of memory, and the kernel stopped the command's 
 held 33 GB. A whole run of the top needs the machine to itself, and at the current time-outs it will
 take several hours, most of them in the gate-level bench, so the top still has no whole-run verdict
 and ``runs/signoff.csv`` no top row.
+
+Timing and power of the top alone
+---------------------------------
+
+``signoff run signoff/aiu.toml --only macros,parasitics,corners,slack,clocks,electrical,power,ir --out
+build/so/aiu_timing -j 3`` on the same routed layout gave the first sign-off timing of the top. Power
+passed (37 of 37 items, each partition counted with the 152.5 mW of its own run). The worst paths of
+the functional mode, from the command's reports in ``timing/func/CORNER``, were:
+
+=======  ============  ===========
+Corner   Setup (ps)    Hold (ps)
+=======  ============  ===========
+SS       -198.8        +53.6
+TT       -60.2         +80.3
+FF       +15.6         +95.7
+=======  ============  ===========
+
+The worst setup path at SS runs from ``scan_in[0]`` into the scan input of
+``u_cfg.u_node.u_acknowledge_sync.stage2``, a ring_clk flop that the chain order by location puts
+first, under the one-period bound of the fclk to ring_clk crossing. The others are the partitions'
+return-lane inputs and port 0's response skid. The sign-off command sees no hold miss in functional
+mode, where the flow's own report shows -41.4 ps on the request lanes, so those two pending rows rest
+on the flow's extraction. The shift mode and IR had no verdict when this record was written.
