@@ -170,3 +170,6 @@ reason = "the commit and snapshot handshakes between ring_clk and fclk, four-pha
 scheme = "qualified"
 from = ["u_cfg.shadow", "u_cfg.commit_result", "u_cfg.u_node.fclk_value", "u_cfg.u_node.snap_address"]
 reason = "shadow registers, the commit result and the snapshot data and address, held stable from request to acknowledgement and taken only after the synchronized handshake"
+
+[timing]
+depth_derates = "The four aiu_chan instances take no cell derate at this level: the partition's timing views are written with its own 5% early and late derates (10% on its register files) in their min and max arcs, so a second 5% on those arcs would count the same OCV twice, about 30 ps on each side of the request-lane window at the slow corner. Every other cell and net keeps 5%, and the join memories 10%."

@@ -44,6 +44,17 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
 
+# The partitions' timing views are written with the partition's own derates, 5% early and late on
+# its cells and nets (10% on its register files), so their min and max arcs hold that OCV already;
+# a second 5% on the arcs at this level would count it twice (about 30 ps on each side of the
+# request-lane window at the slow corner). Their arcs take no further derate here. Read flat, with
+# the partitions' netlists in place of their views, the level has no such cell and this is skipped.
+set partition_views [get_lib_cells -quiet */aiu_chan]
+if {[llength $partition_views]} {
+  set_timing_derate -early -cell_delay 1.0 $partition_views
+  set_timing_derate -late -cell_delay 1.0 $partition_views
+}
+
 # mode
 # Functional mode: the clock muxes pass fclk, ring_clk and rx_clk, and the clock gates follow their enables.
 set_case_analysis 0 [get_ports test_mode]
