@@ -40,9 +40,13 @@ if {$stray} {
 }
 
 # order
-# The few ring_clk flops lead chain 0, next to the ring pins on the west edge. The fclk flops follow
-# in 10 um strips, so each chain covers one band of the die.
-set order [lmap inst [concat [scan_serpentine $ring_flops 10.0] [scan_serpentine $fabric_flops 10.0]] {
+# The fclk flops run in 10 um strips, so each chain covers one band of the die. The few ring_clk
+# flops stand in chain 0 after its first fclk flop: scan_in is timed against fclk in functional
+# mode, and a ring_clk flop straight after it would put the input budget and the wire from the pin
+# under the one-period bound of the fclk to ring_clk crossing.
+set fabric_order [scan_serpentine $fabric_flops 10.0]
+set order [lmap inst [concat [lrange $fabric_order 0 0] [scan_serpentine $ring_flops 10.0] \
+  [lrange $fabric_order 1 end]] {
   $inst getName
 }]
 set length [expr {int(ceil(double([llength $order]) / $chain_count))}]
