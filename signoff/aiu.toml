@@ -45,10 +45,10 @@ names = ["scan*_lockup*"]
 reason = "scan lockup latches, transparent only while the clock of the flop before them is low"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_chan0/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and chained by location"
+reason = "scan flip-flops are swapped in after the floorplan and chained by location; the layout threads the top's chains through the top's own flops and lockup latches into partition 0's scan inputs, which the RTL joins straight to the scan_in ports, so those eight pins are held at 0 for the comparison, as they are unread inside the partition while scan_en is 0"
 
 # Budgets at the top's own pins beyond the locked crossbar and ring ones.
 # The lanes' windows are the specification's at the partition pins; at the top
