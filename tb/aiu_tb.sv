@@ -1674,16 +1674,34 @@ module aiu_tb;
 
   // In shift mode the root muxes take scan_clk and every clock gate is open, so each forwarded
   // clock is scan_clk inverted. Shifting leaves any state behind, so both resets follow. In a
-  // netlist the chains also shift their bits onto the partitions' outputs, which the top would
-  // take as returns and credits, so both resets are held low through shift mode as a tester does.
+  // netlist the chains also shift their bits onto the partitions' inputs and outputs, which either
+  // side would take as returns and credits, so both resets are held low through shift mode as a
+  // tester does. The resets go low first, for their minimum lengths in their own clocks, since
+  // each synchronizer asserts its reset only two edges after the pin falls; shift starts after.
   task automatic shift_clocks();
     int scan_cycles;
     drain();
     for (int c = 0; c < 4; c++)
       control[c].quiet = 1;
+    $display("shift mode: resets low at %0d ns", now_ps() / 1000);
+    fork
+      begin
+        @(posedge fclk);
+        #(period_ns / 4.0);
+        fab_rst_n = 0;
+        repeat (FAB_RESET_CYCLES)
+          @(posedge fclk);
+      end
+      begin
+        @(posedge ring_clk);
+        #1.0;
+        ring_rst_n = 0;
+        repeat (RING_RESET_CYCLES)
+          @(posedge ring_clk);
+      end
+    join
     @(negedge scan_clk);
-    fab_rst_n = 0;
-    ring_rst_n = 0;
+    $display("shift mode: shifting from %0d ns", now_ps() / 1000);
     test_mode = 1;
     scan_en = 1;
     repeat (4)
