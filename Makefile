@@ -185,6 +185,11 @@ aiu-final: $(BUILD)/aiu/8_final.odb $(BUILD)/aiu/8_final.png
 aiu-gds: $(BUILD)/aiu/8_final.gds
 
 # pictures
+# The README's picture of the routed top is the full-size picture reduced to 480 pixels wide
+# (ImageMagick): make doc-images, after aiu-final.
+doc-images: $(BUILD)/aiu/8_final.png
+	convert $< -resize 480x -colors 256 PNG8:doc/images/aiu_routed.png
+
 $(BUILD)/aiu_chan/5_place.png: $(BUILD)/aiu_chan/5_place.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/aiu_chan/5_place.def IMAGE=$@ \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/aiu_chan/picture.log 2>&1
@@ -315,7 +320,7 @@ lint:
 	$(call lint_rtl,aiu,$(BUILD)/lint)
 
 # scan shift on the netlists and the four-state run after reset
-.PHONY: scan-shift-aiu_chan scan-shift-aiu scan-shift-broken xcheck xcheck-bad
+.PHONY: doc-images scan-shift-aiu_chan scan-shift-aiu scan-shift-broken xcheck xcheck-bad
 
 SCAN_NETLIST_aiu_chan ?= $(BUILD)/aiu_chan/8_final.v
 SCAN_NETLIST_aiu ?= $(BUILD)/aiu/8_final.v
