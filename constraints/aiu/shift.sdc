@@ -74,12 +74,18 @@ set at_scan [at_mean_arrival scan_clk]
 set share [expr {$period / 2}]
 set inputs [get_ports {scan_in* req*_valid req*_write req*_addr* req*_mask* req*_tag* req*_wdata* req*_wstrb*
   rsp*_ready ring_in_* ch*_rx_data*}]
-set outputs [get_ports {scan_out* req*_ready rsp*_valid rsp*_tag* rsp*_sector* rsp*_last rsp*_write rsp*_error
+set outputs [get_ports {req*_ready rsp*_valid rsp*_tag* rsp*_sector* rsp*_last rsp*_write rsp*_error
   rsp*_rdata* ring_out_* ch*_tx_data*}]
 set_input_delay {*}$at_scan -max $share $inputs
 set_input_delay {*}$at_scan -min 0 $inputs
 set_output_delay {*}$at_scan -max $share $outputs
 set_output_delay {*}$at_scan -min 0 $outputs
+
+# Each chain ends in partition 3's scan-output lockup latch, which is open while scan_clk is low, so
+# scan_out changes after the falling edge and its half of the period counts from that edge, as at the
+# partition's own pins.
+set_output_delay {*}$at_scan -clock_fall -max $share [get_ports scan_out*]
+set_output_delay {*}$at_scan -clock_fall -min 0 [get_ports scan_out*]
 
 # functional inputs and outputs
 # With scan_en at 1 every scan flop takes SI, so data that enters on a functional input reaches no
