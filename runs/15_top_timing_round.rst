@@ -119,8 +119,11 @@ The classes left at SS in functional mode are:
   above.
 
 In shift mode the eight ``scan_out`` ports miss setup at every corner (751 ps at SS): partition 3's
-scan-output lockup latches launch them on the falling edge of scan_clk, and the shift SDC gives each
-port half of the period. Shift-mode hold misses in the ring node's crossing registers (27.0 ps at
+scan-output lockup latches launch them on the falling edge of scan_clk, and the top's shift SDC
+counted each port's half period from the rising edge. The partition's shift SDC counts its own
+``scan_out`` from the falling edge, and the top's now does the same. A timer session of our own on
+this layout, with the SS extraction of the run above, then gives +4,287 ps of setup and +533 ps of
+hold on those ports; the sign-off command has not timed them again. Shift-mode hold misses in the ring node's crossing registers (27.0 ps at
 FF), where fclk's and ring_clk's trees both carry scan_clk; the flow's repair times these paths under
 fclk and ring_clk, as crossings with no hold check. Run 13's layout had the same two classes (scan_out -529.6 ps at TT; hold -32.7 ps at TT on 299
 endpoints and -26.1 ps at FF on 305). The slack check passed 28 of its 36 items.
