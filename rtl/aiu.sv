@@ -474,10 +474,14 @@ module aiu
   // The state of the commit cycle shows in the partitions' chan_idle a cycle later and in
   // req_idle two cycles later. A request taken in the commit cycle itself is allowed.
   logic commit_accept;
+  // A reset counts once it has held for two edges: a synchronizer that starts at random
+  // can give a single-cycle pulse before the real reset arrives.
   logic checks_on = 1'b0;
+  logic checks_on_held = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    checks_on_held <= rst;
+    if (rst && checks_on_held) begin
       checks_on <= 1'b1;
     end
   end

@@ -48,10 +48,14 @@ module aiu_req_side
 
   // Assertions wait for the first reset, because registers start at random.
   // Nothing reads this flag outside the checks, so synthesis drops it.
+  // A reset counts once it has held for two edges: a synchronizer that starts at random
+  // can give a single-cycle pulse before the real reset arrives.
   logic checks_on = 1'b0;
+  logic checks_on_held = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    checks_on_held <= rst;
+    if (rst && checks_on_held) begin
       checks_on <= 1'b1;
     end
   end
