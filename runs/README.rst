@@ -26,4 +26,5 @@ Run    Commit      Level     Stage        WNS        TNS (ns)    Hold      Overf
 13     669a2ad     aiu       sign-off     -181.1     -38.4       -41.4     none        0      72,422      13_first_signoff.rst
 14     f4dc351     aiu       early        n/a        n/a         n/a       n/a         n/a    n/a         14_top_signoff_time.rst
 15     36b4cdc     aiu       GDS          -53.4      -3.6        -13.2     none        0      72,513      15_top_timing_round.rst
+16     e0aee0a     aiu       sign-off     n/a        n/a         n/a       n/a         n/a    n/a         16_top_whole_run.rst
 =====  ==========  ========  ===========  =========  ==========  ========  ==========  =====  ==========  ===========================
