@@ -24,6 +24,9 @@ tool_versions = gatesyn --version; laypnr -version
 # network unless told not to.
 export CTS_ARGS := -max_skew 40 -no_gate_clones
 
+# The top's repair on its routed layout (flow/aiu/eco.tcl) sources this step of the layout tool's own.
+export ROUTED_REPAIR := tools/routed_repair.tcl
+
 # Simulation
 # $(call simulate_netlist,FILES,TOP,LOG): a netlist with the kit's cell models and no timing
 simulate_netlist = poppy sim -nospecify --threads $(THREADS) -f $(1) --top $(2) > $(3) 2>&1
