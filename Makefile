@@ -146,13 +146,15 @@ $(BUILD)/aiu/$(1).hash: $(2) $(3) $(COMMON_FLOW) $(BUILD)/aiu/flow.sdc $(AIU_CHA
 	$$(content_hash)
 
 $(BUILD)/aiu/$(1).odb: $(BUILD)/aiu/$(1).hash
-	BUILD_DIR=$(BUILD)/aiu SDC=$(BUILD)/aiu/flow.sdc BLOCK_DIR=$(BUILD)/aiu_chan \
+	BUILD_DIR=$(BUILD)/aiu SDC=$(BUILD)/aiu/flow.sdc SHIFT_SDC=constraints/aiu/shift.sdc BLOCK_DIR=$(BUILD)/aiu_chan \
 	  $$(call layout,$(2),$(BUILD)/aiu/$(1).log)
 endef
 
 $(eval $(call top_stage,6_cts,flow/aiu/cts.tcl,$(BUILD)/aiu/5_place.odb flow/aiu/cts_reports.tcl tools/tools.mk))
 $(eval $(call top_stage,7_route,flow/aiu/route.tcl,$(BUILD)/aiu/6_cts.odb))
-$(eval $(call top_stage,8_final,flow/aiu/final.tcl,$(BUILD)/aiu/7_route.odb flow/route_reports.tcl))
+$(eval $(call top_stage,7_1_eco,flow/aiu/eco.tcl,$(BUILD)/aiu/7_route.odb $(ROUTED_REPAIR)))
+$(eval $(call top_stage,7_2_shift,flow/aiu/shift.tcl,$(BUILD)/aiu/7_1_eco.odb constraints/aiu/shift.sdc $(ROUTED_REPAIR)))
+$(eval $(call top_stage,8_final,flow/aiu/final.tcl,$(BUILD)/aiu/7_2_shift.odb flow/route_reports.tcl))
 
 # GDS: the final DEF with the kit's cells and the partition's own GDS. The kit has no drawn view of
 # the join memories or of the partition's register files, which stay empty cells.
@@ -180,7 +182,7 @@ aiu-synth: $(BUILD)/aiu/1_synth/aiu.v
 aiu-floorplan: $(BUILD)/aiu/4_scan.odb
 aiu-place: $(BUILD)/aiu/5_place.odb
 aiu-cts: $(BUILD)/aiu/6_cts.odb
-aiu-route: $(BUILD)/aiu/7_route.odb
+aiu-route: $(BUILD)/aiu/7_2_shift.odb
 aiu-final: $(BUILD)/aiu/8_final.odb $(BUILD)/aiu/8_final.png
 aiu-gds: $(BUILD)/aiu/8_final.gds
 

@@ -3,7 +3,7 @@
 source flow/common.tcl
 set build $::env(BUILD_DIR)
 
-read_db $build/7_route.odb
+read_db $build/7_2_shift.odb
 foreach corner $corners {
   read_liberty -corner $corner $::env(BLOCK_DIR)/aiu_chan_$corner.lib
 }

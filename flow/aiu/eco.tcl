@@ -1,0 +1,25 @@
+# aiu timing repair on the routed layout
+
+source flow/common.tcl
+set build $::env(BUILD_DIR)
+
+read_db $build/7_route.odb
+foreach corner $corners {
+  read_liberty -corner $corner $::env(BLOCK_DIR)/aiu_chan_$corner.lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_wire_values
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# routed repair
+# Setup and hold are repaired on extracted wires, and each round is routed and extracted again before
+# it is kept. Slew and capacitance are left as routed, since the repair's own limits at the partition
+# pins asked for 12,000 buffers that cost 110 ps of setup, where the sign-off limits are met.
+# The hook holds the layout tool's own command for this step, with a setup margin of 5 ps and a hold
+# margin of 2 ps.
+source $::env(ROUTED_REPAIR)
+check_placement
+
+save_stage $build 7_1_eco

@@ -1,0 +1,36 @@
+# aiu hold repair in shift mode, on the routed layout
+
+source flow/common.tcl
+set build $::env(BUILD_DIR)
+
+read_db $build/7_1_eco.odb
+foreach corner $corners {
+  read_liberty -corner $corner $::env(BLOCK_DIR)/aiu_chan_$corner.lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+set_wire_values
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# routed repair
+# In shift mode fclk's and ring_clk's trees both hang from scan_clk, which reaches the ring_clk mux
+# about 120 ps after the fclk mux, so the ring node's crossings from fclk to ring_clk registers miss
+# hold by up to 37 ps at the fast corner. In functional mode these are crossings without a hold check.
+# Repaired before routing, with the new cells kept from the functional repair, the same fix put about
+# 900 buffers in and cost 16 ps of functional setup, some on functional paths that share an end with
+# the crossings. Here it comes last, on extracted wires, and the final reports time both modes.
+source $::env(ROUTED_REPAIR)
+check_placement
+
+save_stage $build 7_2_shift
+
+set reports $build/reports
+file mkdir $reports
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/shift.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/shift.spef
+  report_checks -path_delay min -corner $corner -group_path_count 1 -format end > $reports/shift_hold_$corner.txt
+}
+report_worst_slack -min -digits 1 > $reports/shift_summary.txt
