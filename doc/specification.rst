@@ -708,11 +708,12 @@ forwarded clock. Each run is selected with ``+test=NAME``.
    * - ``workload``
      - Sustained joined reads in both regions, and the throughput figure
    * - ``uniform``
-     - Single-sector reads hashed uniformly, and the round-robin shares of
-       ports that contend for one pseudo-channel queue
+     - Single-sector reads hashed uniformly, the round-robin shares and order
+       of ports that contend for one pseudo-channel queue, and the order of
+       two ports' writes to one queue after one of them was served alone
    * - ``regions``
      - Both regions and hashes, partial writes, read after write, the hold
-       buffer, a port with every slot in use, and the latency probes
+       buffer, every slot of every port in use, and the latency probes
    * - ``malformed``
      - Error beats for malformed requests and addresses outside the map
    * - ``link_errors``

@@ -97,6 +97,8 @@ module aiu_ctrl_model
   int trainings = 0;
   int commands = 0;
   logic [31:0] pc_trace = '0;
+  int issued = 0;
+  logic [36:0] last_address = '0;
   longint last_command_fs = 0;
   int read_flit_seq = -1;
   longint read_capture_fs = 0;
@@ -108,6 +110,8 @@ module aiu_ctrl_model
   assign status.trainings = trainings;
   assign status.commands = commands;
   assign status.pc_trace = pc_trace;
+  assign status.issued = issued;
+  assign status.last_address = last_address;
   assign status.last_command_fs = last_command_fs;
   assign status.injected_seq = injected_seq;
   assign status.injected_ltag = injected_ltag;
@@ -231,8 +235,11 @@ module aiu_ctrl_model
       commands++;
       last_command_fs = now_fs();
     end
-    if (command == CMD_READ || command == CMD_WRITE || command == CMD_WRITE_HEADER)
+    if (command == CMD_READ || command == CMD_WRITE || command == CMD_WRITE_HEADER) begin
       pc_trace = {pc_trace[30:0], pc};
+      issued++;
+      last_address = address;
+    end
     if ((command == CMD_READ || command == CMD_WRITE || command == CMD_WRITE_HEADER) && tag_pending[tag] != 0)
       report($sformatf("link tag %0d reused while its answers are pending", tag));
     case (command)

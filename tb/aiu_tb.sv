@@ -1054,8 +1054,23 @@ module aiu_tb;
     measure("uniform_gbps", 128, 500);
     drain();
     arbitration_shares();
+    write_alternation();
     check_clean_links();
   endtask
+
+  // Ports of the commands at each controller, in link order, while a check records them. The
+  // channel-local address keeps a[21:20] at bits [18:17], where address_of puts the port.
+  bit command_log_on = 0;
+  int command_log [4][$];
+  int issued_seen [4] = '{default: 0};
+
+  always @(posedge fclk)
+    for (int c = 0; c < 4; c++)
+      if (status[c].issued != issued_seen[c]) begin
+        issued_seen[c] = status[c].issued;
+        if (command_log_on)
+          command_log[c].push_back(int'(status[c].last_address[18:17]));
+      end
 
   // Ports that contend for one pseudo-channel queue share it evenly, because every channel grants
   // round-robin. The queue takes about one command a cycle and each contender keeps a request
@@ -1097,7 +1112,11 @@ module aiu_tb;
       wait_cycles(20);
       for (int p = 0; p < 4; p++)
         start[p] = accepted_count[p];
+      for (int c = 0; c < 4; c++)
+        command_log[c].delete();
+      command_log_on = 1;
       wait_cycles(48);
+      command_log_on = 0;
       for (int p = 0; p < 4; p++)
         taken[p] = accepted_count[p] - start[p];
       for (int c = 0; c < 4; c++) begin
@@ -1115,10 +1134,106 @@ module aiu_tb;
             if (phases[i][c][p] && (taken[p] > mean + 4 + mean / 8 || taken[p] + 4 + mean / 8 < mean))
               fail($sformatf("port %0d took %0d of channel %0d queue %0d, the contenders' mean is %0d", p, taken[p],
                              c, pc, mean));
+          round_robin_order(c, pc, phases[i][c]);
         end
       end
     end
     drain();
+  endtask
+
+  // Round-robin order at the queue, from the commands that reached the controller in the window.
+  // Every contender still has requests waiting then, so each must get a command within any 2n
+  // commands of the queue for n contenders. Strict rotation would be n, but the grant pairs go
+  // out lower port first and the switch from pairs to single grants reorders one round.
+  function automatic void round_robin_order(int c, int pc, logic [3:0] ports);
+    int bound;
+    int since [4];
+    int sources [$];
+    string order;
+    bound = 2 * $countones(ports);
+    since = '{default: 0};
+    sources = command_log[c];
+    order = "";
+    foreach (sources[k]) begin
+      order = {order, $sformatf("%0d", sources[k])};
+      if (!ports[sources[k]])
+        fail($sformatf("channel %0d queue %0d took a command from port %0d, which sent none", c, pc, sources[k]));
+      for (int p = 0; p < 4; p++)
+        if (ports[p])
+          since[p] = p == sources[k] ? 0 : since[p] + 1;
+      for (int p = 0; p < 4; p++)
+        if (ports[p] && since[p] == bound)
+          fail($sformatf("port %0d waited through %0d commands of channel %0d queue %0d (order %s)", p, bound, c,
+                         pc, order));
+    end
+    $display("channel %0d queue %0d, ports %b: order %s", c, pc, ports, order);
+  endfunction
+
+  // Round-robin under the staging rule. Port L is served alone on a channel, so the channel's
+  // priority passes to the ports after it. Ports L and M then stream writes to one queue of that
+  // channel from the same cycle. The first cycle grants both (lower port on cq0), after which the
+  // hold buffer allows one write a cycle, and round-robin must give the next one to M and then
+  // alternate. Each channel sees every port as L, two channels at a time with disjoint ports.
+  task automatic write_alternation();
+    localparam int WRITES = 4;
+    for (int round = 0; round < 8; round++) begin
+      int channel [2];
+      int lone [2];
+      int other [2];
+      int pc;
+      pc = round % 2;
+      for (int k = 0; k < 2; k++) begin
+        channel[k] = (round + k) % 4;
+        lone[k] = (round / 4) * 2 + k;
+        other[k] = lone[k] ^ 2;
+      end
+      drain();
+      for (int k = 0; k < 2; k++) begin
+        logic [39:0] address;
+        address = address_for_queue(lone[k], channel[k], pc, 2000 + 64 * round);
+        send(lone[k], 0, address, 4'b1 << address[1:0]);
+      end
+      drain();
+      wait_cycles(4);
+      for (int c = 0; c < 4; c++)
+        command_log[c].delete();
+      command_log_on = 1;
+      for (int k = 0; k < 2; k++)
+        for (int j = 0; j < 2; j++) begin
+          int port;
+          int line;
+          port = j == 0 ? lone[k] : other[k];
+          line = 2000 + 64 * round;
+          for (int n = 0; n < WRITES; n++) begin
+            logic [39:0] address;
+            address = address_for_queue(port, channel[k], pc, line);
+            line = int'(address[19:2]) + 1;
+            send(port, 1, address, 4'b1 << address[1:0], rng.data());
+          end
+        end
+      drain();
+      command_log_on = 0;
+      for (int k = 0; k < 2; k++) begin
+        int expected [$];
+        int sources [$];
+        string order;
+        expected.push_back(lone[k] < other[k] ? lone[k] : other[k]);
+        expected.push_back(lone[k] < other[k] ? other[k] : lone[k]);
+        for (int n = 1; n < WRITES; n++) begin
+          expected.push_back(other[k]);
+          expected.push_back(lone[k]);
+        end
+        sources = command_log[channel[k]];
+        order = "";
+        foreach (sources[n])
+          order = {order, $sformatf("%0d", sources[n])};
+        $display("channel %0d queue %0d, port %0d served alone, then writes from ports %0d and %0d: order %s",
+                 channel[k], pc, lone[k], lone[k], other[k], order);
+        if (sources != expected)
+          fail($sformatf("channel %0d wrote in the order %s after port %0d was served alone", channel[k], order,
+                         lone[k]));
+      end
+    end
   endtask
 
   // Region boundary in the middle, both hashes, partial writes and read-after-write from one port.
@@ -1187,15 +1302,19 @@ module aiu_tb;
     for (int p = 0; p < 4; p++)
       profile[p].gap_percent = 10;
 
-    // every join slot of port 0 in use, then freed and used again
-    profile[0].ready_percent = 0;
-    for (int line = 0; line < 70; line++)
-      send(0, 0, address_of(0, 1, 128 + line, 0), 4'b1111);
+    // every join slot of every port in use, then freed and used again
+    for (int p = 0; p < 4; p++) begin
+      profile[p].ready_percent = 0;
+      for (int line = 0; line < 70; line++)
+        send(p, 0, address_of(p, 1, 128 + line, 0), 4'b1111);
+    end
     wait_cycles(300);
-    profile[0].ready_percent = 100;
+    for (int p = 0; p < 4; p++)
+      profile[p].ready_percent = 100;
     drain();
-    for (int line = 0; line < 70; line++)
-      send(0, 0, address_of(0, 1, 128 + line, 0), line % 2 ? 4'b1011 : 4'b0110);
+    for (int p = 0; p < 4; p++)
+      for (int line = 0; line < 70; line++)
+        send(p, 0, address_of(p, 1, 128 + line, 0), line % 2 ? 4'b1011 : 4'b0110);
     drain();
 
     // read straight after a write to the same sector from the same port

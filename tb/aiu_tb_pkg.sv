@@ -55,6 +55,8 @@ package aiu_tb_pkg;
     int trainings;
     int commands;
     logic [31:0] pc_trace;
+    int issued;
+    logic [36:0] last_address;
     longint last_command_fs;
     int injected_seq;
     logic [5:0] injected_ltag;
