@@ -27,4 +27,7 @@ Run    Commit      Level     Stage        WNS        TNS (ns)    Hold      Overf
 14     f4dc351     aiu       early        n/a        n/a         n/a       n/a         n/a    n/a         14_top_signoff_time.rst
 15     36b4cdc     aiu       GDS          -53.4      -3.6        -13.2     none        0      72,513      15_top_timing_round.rst
 16     e0aee0a     aiu       sign-off     n/a        n/a         n/a       n/a         n/a    n/a         16_top_whole_run.rst
+17     1b3b354     aiu       sign-off     -53.4      -3.6        -13.2     none        0      72,513      17_top_whole_run.rst
+18     ea02675     aiu       GDS          -1.6       -0.003      -13.2     none        0      73,021      18_top_routed_repair.rst
+19     9b5ef0d     aiu       mutants      n/a        n/a         n/a       n/a         n/a    n/a         19_bench_order_checks.rst
 =====  ==========  ========  ===========  =========  ==========  ========  ==========  =====  ==========  ===========================
