@@ -2,6 +2,11 @@
 
 source scripts/timing_session.tcl
 
+# Read flat, the top also needs the partitions' own exceptions under its names.
+if {$level eq "aiu"} {
+  must [list read_sdc constraints/aiu/flat_$mode.sdc]
+}
+
 if {![info exists ::env(REPORT_DIR)]} {
   give_up "REPORT_DIR is not set"
 }
