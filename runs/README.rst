@@ -30,4 +30,5 @@ Run    Commit      Level     Stage        WNS        TNS (ns)    Hold      Overf
 17     1b3b354     aiu       sign-off     -53.4      -3.6        -13.2     none        0      72,513      17_top_whole_run.rst
 18     ea02675     aiu       GDS          -1.6       -0.003      -13.2     none        0      73,021      18_top_routed_repair.rst
 19     9b5ef0d     aiu       mutants      n/a        n/a         n/a       n/a         n/a    n/a         19_bench_order_checks.rst
+20     398a1a4     aiu       flat timing  -15.5      -0.30       -25.2     none        0      73,021      20_flat_timing_exceptions.rst
 =====  ==========  ========  ===========  =========  ==========  ========  ==========  =====  ==========  ===========================
