@@ -97,14 +97,17 @@ extraction after the stage prices a different sample of nets exactly. The top's 
 views, so ``make THREADS=8 aiu-final`` placed and routed the top again. The flow's timer then read
 -75.9 ps of setup at the slow corner (TNS -20.6 ns), against -1.6 ps (TNS -2.7 ps) for run 18, and
 the routed repair gained nothing in two rounds. The worst paths enter at ``rsp2_ready`` and reach
-port 2's response merge registers (``u_ret.g_port[2].u_merge.o_beat``) through twelve repeaters:
-in this placement the port and the registers it steers lie far apart. The same command on the
-landed sources with run 13's partition rebuilt the top of run 18 to the last digit (-1.6 ps, TNS
--2.7 ps, hold -13.2 ps), so the flow repeats, and the loss comes from the new placement.
+port 2's response merge registers (``u_ret.g_port[2].u_merge.o_beat``) through twelve repeaters in
+series. The merge registers themselves sit where they sat in run 18: the centres of each port's 278
+``o_beat`` registers moved by 2 um at most, about 55 to 65 um below the ready ports on the north
+edge. What changed is the repeater tree of the ready input, which steers every one of those
+registers. The same command on the landed sources with run 13's partition rebuilt the top of run 18
+to the last digit (-1.6 ps, TNS -2.7 ps, hold -13.2 ps), so the flow repeats, and the loss comes from
+how the repairs buffered that net on the new views.
 
-The top's setup of run 18 therefore rests on a placement that a change in the partition's views
-does not keep. The crossbar ports' paths into the response merges want a placement that holds them
-together, by region or by fence, before the partition changes again; then this stage can be taken in.
+The top's setup of run 18 therefore rests on a buffering of the crossbar ports' ready inputs that a
+change in the partition's views does not keep. Those nets want a tree of their own, built before the
+repairs, before the partition changes again; then this stage can be taken in.
 
 The trial's script
 ------------------
