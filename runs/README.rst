@@ -32,4 +32,6 @@ Run    Commit      Level     Stage        WNS        TNS (ns)    Hold      Overf
 19     9b5ef0d     aiu       mutants      n/a        n/a         n/a       n/a         n/a    n/a         19_bench_order_checks.rst
 20     398a1a4     aiu       flat timing  -15.5      -0.30       -25.2     none        0      73,021      20_flat_timing_exceptions.rst
 21     n/a         aiu_chan  trial        +4.2       0           +5.5      none        0      9,881       21_partition_lane_scan_leg.rst
+22     03ebcbe     aiu_chan  sign-off     +4.2       0           +5.5      none        0      9,881       22_whole_runs.rst
+22     03ebcbe     aiu       sign-off     -1.6       -0.003      -13.2     none        0      73,021      22_whole_runs.rst
 =====  ==========  ========  ===========  =========  ==========  ========  ==========  =====  ==========  ===========================
