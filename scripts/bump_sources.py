@@ -1,0 +1,60 @@
+#!/usr/bin/env python3
+"""Writes the supply feed points of the top's bump model into signoff/aiu.toml."""
+
+import argparse
+import pathlib
+import re
+
+# bump grid, um
+PITCH = 40.0
+PAD = 16.0
+STEP = 2.0
+COLUMNS = 9
+ROWS = 12
+
+# the M9 strap of each rail under the first column, and the first row
+FIRST = {"VDD": (8.76, 20.0), "VSS": (26.16, 40.0)}
+
+# where the M9 straps end
+STRAP_ENDS = (2.2, 486.5)
+
+BEGIN = "# bump feed points, written by scripts/bump_sources.py\n"
+END = "# end of bump feed points\n"
+
+
+def points(rail):
+    x0, y0 = FIRST[rail]
+    half = int(PAD / STEP / 2)
+    found = []
+    for column in range(COLUMNS):
+        for row in range(ROWS):
+            x = x0 + column * PITCH
+            y = y0 + row * PITCH
+            along = [y + step * STEP for step in range(-half, half + 1)]
+            found += [(x, point) for point in along if STRAP_ENDS[0] <= point <= STRAP_ENDS[1]]
+    return found
+
+
+def block():
+    text = BEGIN
+    for rail in FIRST:
+        entries = [f'["M9", {x:.2f}, {y:.1f}]' for x, y in points(rail)]
+        lines = ["  " + ", ".join(entries[at:at + 5]) for at in range(0, len(entries), 5)]
+        text += f"sources.{rail} = [\n" + ",\n".join(lines) + "\n]\n"
+    return text + END
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("config", type=pathlib.Path, nargs="?", default=pathlib.Path("signoff/aiu.toml"))
+    args = parser.parse_args()
+    text = args.config.read_text()
+    pattern = re.compile(re.escape(BEGIN) + ".*?" + re.escape(END), re.S)
+    if not pattern.search(text):
+        raise SystemExit(f"bump_sources: no block of feed points in {args.config}")
+    args.config.write_text(pattern.sub(lambda _: block(), text))
+    print(f"bump_sources: {sum(len(points(rail)) for rail in FIRST)} points written to {args.config}")
+
+
+if __name__ == "__main__":
+    main()
