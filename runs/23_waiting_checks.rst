@@ -5,7 +5,8 @@ Run 23 ran the checks of the top that had not reported on the layout of run 18 (
 clocks, goals and levels), each on its own, and tried the top's constraint audit a second time on
 the same layout, with nothing else of the top running beside it. Three trials on copies of the flow
 looked for a way to take in the partition's lane stage of record 21 and to remove the shift-mode
-port hold cuts; none was kept, and the landed flow and layouts are still those of runs 13 and 18.
+port hold cuts, and a fourth tried a stronger grid for the new IR miss; none was kept, and the landed
+flow and layouts are still those of runs 13 and 18.
 
 The waiting checks
 ------------------
@@ -61,16 +62,15 @@ top's own cells average 0.9%. The last run's VSS item stopped on a feed point 1.
 of its strap, at the die's north edge; the script now leaves out points past the straps' ends, and
 ``aiu_ir8`` repeats that run with the committed model (@@IR8@@).
 
-A trial grid with M8 and M9 straps 2.0 um wide every 6 um (the rule's widest, three times the metal
-of the landed grid) on a copy of the flow, with the same bump model:
-
-The top's own logic alone read 1.38% (9.7 mV) on VDD, but the trial's folder had no sign-off run
-of the partition, so the four partitions counted with no power (313.7 mW in all against 924.5), and
-the figure says nothing about the partitions' supply. The grid also changed the top's placement
-(the M7 to M8 vias take routing room), and the flow's setup came out at -32.7 ps (TNS -7.4 ns) and
-hold at -18.2 ps at the slow corner, against -1.6 and -13.2 ps for run 18. A grid for the
-partitions' density is therefore a change of the floorplan's power plan that the next layout of the
-top must carry through timing closure; it was not kept here.
+A trial grid with M8 and M9 straps 2.0 um wide every 6 um (the rule's widest, four times the metal
+of the landed grid) was built on a copy of the flow and run with the same bump model, moved onto the
+new straps (``--only power,ir``; VSS again stopped on the north-edge point). The top's own logic
+alone read 1.38% (9.7 mV) on VDD, but the trial's folder had no sign-off run of the partition, so the
+four partitions counted with no power (313.7 mW in all against 924.5), and the figure says nothing
+about the partitions' supply. The top's placement came out different with the new grid, and the
+flow's setup came out at -32.7 ps (TNS -7.4 ns) and hold at -18.2 ps at the slow corner, against
+-1.6 and -13.2 ps for run 18. A grid for the partitions' density is therefore a change of the power
+plan that the next layout of the top must carry through timing closure; it was not kept here.
 
 
 The constraint audit, again
@@ -84,7 +84,7 @@ audit began at 15:50. Its progress, from the count of records in its facts file:
 Time     Functional mode's audit at SS
 =======  ==============================================================
 16:04    data pins, 15,547 constraint lines, clock pairs fclk-fclk and fclk-ring_clk
-17:04    still in fclk's row: its third pair, fclk into ch0_tx_fwd0, took about 55 minutes
+17:04    fclk's row done, its third pair having taken about 55 minutes
 17:30    all clock pairs (36 with paths), ports begin at about 100 a minute
 18:32    5,046 ports, what each exception covers; the second pass begins
 19:24    second pass past fclk's row, in the rows of the return lane clocks
@@ -118,7 +118,7 @@ Trees on 17 nets within four cells          -222.6        -120.8      -15.8
 The trees came out as planned (the inverter behind each port's OR gate drives 12 group buffers, as
 do the synthesis' BUFx24 copies of that net in the second version), but the worst paths now carry
 hold buffers: four between ``rsp1_ready`` and its OR gate (130 ps) in the first version, and in the
-second, where the port's own nets were held, three between the OR gate and the inverter (149 ps)
+second, where the port's own nets were held, three between the OR gate and the inverter (154 ps)
 and two more in front of each of some response registers. The crossbar inputs have a minimum input
 delay of 0 at the mean clock arrival, and the response registers that ready steers are clocked up
 to 105 ps after it (in run 18, ``rsp1_ready`` to ``o_beat[71]``: 436.2 ps reference, 540.8 ps
