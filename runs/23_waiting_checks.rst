@@ -55,12 +55,17 @@ Bump model (sign-off run)                       VDD         VSS         Worst of
 One point a bump, rows to 420 um (aiu_power7)   13.04%      11.44%      9.4%
 Pads, rows to 420 um (aiu_ir_pads)              7.20%       7.26%       5.4%
 Pads, rows to 460 and 480 um (aiu_ir_pads3)     7.20%       n/a         3.4%
+The committed model (aiu_ir8)                   7.20%       7.26%       3.4%
 ==============================================  ==========  ==========  ======================
 
 The worst drop is now at the partitions' supply nodes (5.4% to 7.2%, partition 2 the worst); the
 top's own cells average 0.9%. The last run's VSS item stopped on a feed point 1.5 um beyond the end
 of its strap, at the die's north edge; the script now leaves out points past the straps' ends, and
-``aiu_ir8`` repeats that run with the committed model (@@IR8@@).
+``aiu_ir8`` repeats that run with the committed model::
+
+    FAIL  ir           0 of 2 items passed, 2871 s
+            fail drop/VDD: 7.201 % (at most 1.5), 50.4 mV at u_chan2 (232.065, 97.004)
+            fail drop/VSS: 7.2554 % (at most 1.5), 50.8 mV at u_chan3 (326.097, 96.62)
 
 A trial grid with M8 and M9 straps 2.0 um wide every 6 um (the rule's widest, four times the metal
 of the landed grid) was built on a copy of the flow and run with the same bump model, moved onto the
@@ -88,6 +93,7 @@ Time     Functional mode's audit at SS
 17:30    all clock pairs (36 with paths), ports begin at about 100 a minute
 18:32    5,046 ports, what each exception covers; the second pass begins
 19:24    second pass past fclk's row, in the rows of the return lane clocks
+20:14    second pass: all clock pairs, 737 ports
 =======  ==============================================================
 
 At that pace the second pass ends about 21:15, and the shift mode's audit follows it, so the three
