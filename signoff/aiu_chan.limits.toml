@@ -1,7 +1,7 @@
 # Channel partition aiu_chan: limits from the block specification
 kind = "block"
 kit = "asap7"
-cells = 120000
+cells = 80000
 
 [limits]
 ir_drop_pct = 1.0
