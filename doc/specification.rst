@@ -8,8 +8,9 @@ programmable XOR hash, carries it over a forwarded-clock link to that channel's
 controller, and gathers the returning sectors back into responses on the same
 four ports. The GPU carries 32 slices. We build it in ASAP7 at 1.5 GHz (fclk
 period 666.67 ps) as a top level (``aiu``) with four copies of one hardened
-channel partition (``aiu_chan``, instances ``u_chan0`` to ``u_chan3``) and 57
-SRAM macros.
+channel partition (``aiu_chan``, instances ``u_chan0`` to ``u_chan3``), four
+copies of one hardened port partition (``aiu_port``, ``u_port0`` to
+``u_port3``) and 57 SRAM macros.
 
 Every port, register, format and rule that can be seen from outside is given
 in the Loupe-AIU interface document. This document gives the structure and
@@ -122,6 +123,283 @@ touched on every line would cap joined traffic at half rate. The record of a
 failed line is read out of the tracker in two registered steps (eight groups of
 eight slots, then the groups), and arrivals at that port wait until it has been
 handed on.
+
+Port partition
+==============
+
+The first full pass left the top with 172,280 synthesized cells, because the
+return side holds 256-bit data in flip-flops at several stages. The return
+side of each crossbar port is therefore a hardened partition of its own,
+``aiu_port``, placed four times (``u_port0`` to ``u_port3``) in one
+orientation so that one abstract serves all four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Level
+     - Units
+     - Macros
+   * - ``aiu`` (top)
+     - request ingress, region select and hashes, split and slot
+       allocation, per-channel arbitration, command transport, return
+       transport, error records and status reads, ring node
+     - join metadata (``fakeram_256x64``)
+   * - ``aiu_chan`` (4)
+     - as before
+     - 5 write staging, 5 return buffer (``fakeregfile_64x64``)
+   * - ``aiu_port`` (4)
+     - port return buffer, 64 join slots with their tracker and drain, the
+       four join banks, response merge and the ``rsp<p>_*`` outputs
+     - 4 join data (``fakeram7_64x256``)
+
+The boundary is drawn on registers. Every input of a partition goes straight
+to a register, every output comes straight from one, no combinational path
+crosses a partition, and no loop crosses a boundary twice in one cycle. The
+port's own response handshake is the one exception to the first rule, as
+before: ``rsp<p>_ready`` comes from the crossbar and enables the response
+output register.
+
+Pins
+----
+
+A port partition drops the ``<p>`` from the crossbar names and has no ring
+node. Its status counters leave on pins and are read through the top's
+status path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 8 48
+
+   * - Pins
+     - Width
+     - Dir
+     - Edge and source
+   * - ``ret<c>_valid``, ``ret<c>_ctx[12:0]``, ``ret<c>_sector[1:0]``,
+       ``ret<c>_write``, ``ret<c>_error``, ``ret<c>_cause[1:0]``,
+       ``ret<c>_ltag[5:0]``, ``ret<c>_rdata[255:0]``, c = 0 to 3
+     - 4 x 282
+     - in
+     - south, channel 0 furthest west; the top's return transport register
+       of channel c, with a valid for each port
+   * - ``ret_credit[3:0]``
+     - 4
+     - out
+     - south; to ``cr_credit[p]`` of each channel partition
+   * - ``alloc_valid``, ``alloc_slot[5:0]``, ``alloc_tag[9:0]``,
+       ``alloc_mask[3:0]``
+     - 21
+     - in
+     - west; the slot allocator's R2 register
+   * - ``free_valid``, ``free_slot[5:0]``
+     - 7
+     - out
+     - west; to the slot allocator
+   * - ``lerr_valid``, ``lerr_tag[9:0]``, ``lerr_write``,
+       ``lerr_sector[1:0]``, and ``lerr_credit``
+     - 14, 1
+     - in, out
+     - west; error beats of malformed requests from the port's error queue
+   * - ``record_valid``, ``record_slot[5:0]``, ``record_data[63:0]``, and
+       ``record_credit``
+     - 71, 1
+     - out, in
+     - west; error records to the metadata macro
+   * - ``beat_count[31:0]``, ``error_count[31:0]``, ``port_idle``
+     - 65
+     - out
+     - west; status counters and the idle flag
+   * - ``rsp_valid``, ``rsp_ready``, ``rsp_tag[9:0]``, ``rsp_sector[1:0]``,
+       ``rsp_last``, ``rsp_write``, ``rsp_error``, ``rsp_rdata[255:0]``
+     - 273
+     - out, in
+     - north, in the crossbar's order, under the top's ``rsp<p>_*`` pins
+   * - ``fclk``
+     - 1
+     - in
+     - south, centre
+   * - ``fab_rst_n``, ``scan_clk``, ``test_mode``, ``scan_en``,
+       ``scan_in[7:0]``
+     - 12
+     - in
+     - west
+   * - ``scan_out[7:0]``
+     - 8
+     - out
+     - east
+
+The south edge carries 1,133 pins. With a pin on every M3 track (0.144 um)
+and every M5 track (0.192 um) an edge holds 12.2 pins per um, so the south
+edge must be at least 93 um long, and we plan about 100 um. The channel
+partition's north edge holds 982 pins on 84 um in the same way. The west edge
+carries 180 pins on M4 and M6.
+
+Boundary registers
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Path
+     - Top side
+     - Port partition side
+   * - Returns, channel c to port p
+     - Transport register of channel c (one for all ports), with the valid
+       decoded per port from ``ctx[11:10]``
+     - Input register per channel, then the port return buffer
+   * - Return credits, port p to channel c
+     - none, the wire runs from the port's pin to ``cr_credit[p]`` of channel
+       partition c, whose credit counter takes it
+     - Credit register, set when an entry of channel c leaves the buffer
+   * - Slot allocation
+     - The slot allocator's R2 register
+     - Input register, then the tracker
+   * - Slot free
+     - The slot allocator's free-slot register
+     - The response merge's free register
+   * - Error beats
+     - The port's error queue, sent while the top holds an error credit (2)
+     - Two-entry error queue, read by the response merge; a credit register
+       returns each entry as it leaves
+   * - Error records
+     - A record register per port, read by the metadata writer; a credit
+       register returns it once written
+     - Record output register, loaded while the port holds its one record
+       credit
+   * - Status counters and idle
+     - Status read register, idle register
+     - The merge's counter registers, the port's idle register
+   * - Responses
+     - none, the top's port buffers only
+     - Response output register
+
+The error beats and records have a credit each way in place of a ready,
+because a ready that crossed the boundary would be a combinational path
+through two levels. Both are rare, so two error credits and one record credit
+cover them.
+
+Budgets
+-------
+
+The top's transport register and the port partition's input register are
+one period apart, and so are the port's output registers and the registers of
+the top and of the channel partitions that take them. As at the channel
+partition, the top takes 400 ps of each such cycle (its register, the wire
+across the band and its repeaters) and the partition 267 ps (its pin to
+register or register to pin hop), and both count from the mean clock arrival
+at the registers. The return credit wire from a port partition's south edge to
+a channel partition's north edge crosses the band once, about 60 to 300 um,
+within the same 400 ps.
+
+The ``rsp<p>_*`` pins have the crossbar's budgets of 270 ps in and 300 ps out
+at the top's pins. The port partition sits under its port's pins, and the
+top's port buffers and about 20 um of wire take 40 ps, so the partition's own
+budgets are 310 ps in and 340 ps out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins of aiu_port
+     - Input or output delay
+     - Partition keeps
+   * - ``ret*``, ``alloc_*``, ``lerr_valid``, ``lerr_tag*``,
+       ``lerr_write``, ``lerr_sector*``, ``record_credit``, ``scan_in*``
+     - 400 ps in
+     - 267 ps
+   * - ``ret_credit*``, ``free_*``, ``lerr_credit``, ``record_*`` out,
+       ``beat_count*``, ``error_count*``, ``port_idle``, ``scan_out*``
+     - 400 ps out
+     - 267 ps
+   * - ``rsp_ready``
+     - 310 ps in
+     - 357 ps
+   * - ``rsp_*`` outputs
+     - 340 ps out
+     - 327 ps
+
+Hold counts from the same mean arrival with no minimum delay (0 ps) on both
+sides, as at the channel partition, and the top's tree brings the eight
+partition fclk pins and its own registers to matched arrivals.
+
+Return credit loop
+------------------
+
+The port return buffer now lies behind the port's input register and hands
+its credits back through the port's credit register, so the return credit loop
+grows from 6 to 8 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - The channel partition picks a return for port p and spends a credit
+   * - 1
+     - Return buffer read in the channel partition
+   * - 2
+     - Channel output register (``cr_*``)
+   * - 3
+     - Top transport register
+   * - 4
+     - Port input register
+   * - 5
+     - Port return buffer entry written
+   * - 6
+     - Entry read out, earliest
+   * - 7
+     - Port credit register (``ret_credit[c]``)
+   * - 8
+     - The channel's credit counter holds the credit again and may spend it
+
+A (channel, port) pair therefore carries ``RET_CREDITS``/8 sectors a cycle. A
+port fed by two channels must still take a sector every cycle, so each pair
+needs 4 credits, and ``RET_CREDITS`` goes from 3 to 4. The port return buffer
+grows to ``PORT_RET_DEPTH`` = 4 x 4 = 16 entries. A port fed by one channel
+alone runs at half rate, as before, since the hashes spread a port's lines over
+the channels.
+
+Bypass and ordering
+-------------------
+
+The top's input register and transport register become one top transport
+register and the port's input register, so the bypass keeps 9 cycles (section
+Bypass latency). A return's path from channel to response port is one
+pipeline without reordering between the channel's output register and the
+port return buffer, so everything the port saw in one order before the split
+arrives in that order now, only later. Error beats reach the response merge
+two cycles later than before, and slot frees reach the allocator one cycle
+later. Neither is ordered against other beats (Loupe-AIU interface,
+Responses).
+
+Idle, reset, clocks and scan
+----------------------------
+
+Each port partition has its own fclk clock mux and its own ``fab_rst_n``
+synchronizer, like a channel partition. Its ``port_idle`` register is set when
+its input registers, return buffer, join, error queue, record register and
+response merge are all empty, and the top's idle for the commit rule ANDs the
+four flags with its own transport registers and record registers. A return
+that leaves a channel partition's output register is covered by the top's
+transport register a cycle later and by the port's flag only four cycles
+after that (input register, idle register, output pin, top idle register), so
+the commit rule now waits for eight quiet cycles where four were enough.
+
+The top's fclk tree feeds the eight partition fclk pins with matched rise and
+fall, within the 200 ps budget to a partition pin. Each top scan chain runs
+through the top's own registers, then chain i of channel partitions 0 to 3 and
+then chain i of port partitions 0 to 3, with a lockup latch at each
+partition's scan outputs.
+
+Routing and power
+-----------------
+
+The port partition routes signals on M1 to M5. Its supply straps and pins are
+on M6, as the channel partition's are, so the top can run horizontal trunks on
+M6 between those straps and vertical ones on M7 over the partition. Its
+four join data macros form one 2 x 2 group with mirrored pairs facing a
+shared pin channel. Its static IR drop is at most 1.0%.
 
 Sizing parameter and depths
 ===========================
