@@ -4,7 +4,10 @@ Loupe-AIU design review
 
 The plan was reviewed from the requirements and the plan alone, by working
 concrete cases through it and recomputing its budgets. DR-1 to DR-10 are the
-first review's findings and SR-1 to SR-6 the cases of a second reading. Each
+first review's findings and SR-1 to SR-6 the cases of a second reading.
+PR-1 to PR-5 are the findings on the revision that split off the port
+partitions after the first full pass, and PB-1 to PB-6 those on the port
+partition's boundary as the specification draws it. Each
 was settled in the plan, and the Loupe-AIU block specification and the
 Loupe-AIU interface describe the design as fixed. Testbench runs are
 ``aiu_tb`` with the ``+test`` named.
@@ -202,3 +205,108 @@ Loupe-AIU interface describe the design as fixed. Testbench runs are
      - the link messages model (``make model``); ``+test=protocol``
        (credits after a channel down) and ``+test=link_errors`` (traffic
        right after a retraining)
+   * - PR-1
+     - serious
+     - With the return storage moved into port partitions, the band left for
+       the top between the two partition rows is about 40 um at 64 %, while
+       the crossbars put about 2,500 wires across the die's centre line, which
+       need about 40 um of every horizontal track on M2, M4 and M6 and twice
+       that at a routable share.
+     - The band is sized from its crossing wires by a global route before the
+       outline is fixed. The port partitions route signals on M1 to M5 and
+       keep M6 for their supply straps, so the top crosses them on M6 between
+       straps and on M7. Channels stay narrow.
+     - global route of the three-level top without overflow before the outline
+       is fixed, the utilization script, and no router violations; not run
+       yet
+   * - PR-2
+     - serious
+     - The sizing rule set OUTSTANDING to bring the design nearest 275,000
+       cells, which at the revised estimates would give about 19, and 152 GB/s.
+     - OUTSTANDING is chosen only among values that keep 192 GB/s, and among
+       those the one nearest the planned total.
+     - ``+test=workload`` at the chosen value, and the table of cells and
+       throughput at 16, 24, 32 and 40 (run record 24)
+   * - PR-3
+     - serious
+     - A port buffer in front of every ``rx_clk``, counted in the 100 ps, puts
+       a lane tree of about 90 ps at 110 to 120 ps.
+     - The port buffer takes the place of one level of the lane's tree and
+       drives the lane's clock mux directly. No lane tree holds an inferred
+       clock gate.
+     - rx insertion and skew script on the routed top, from the block pin, at
+       every corner; not run yet
+   * - PR-4
+     - minor
+     - The return credit loop grows with the split, and with 3 credits a port
+       fed by two channels falls below a sector a cycle.
+     - ``RET_CREDITS`` is sized from the loop as built (8 cycles, see PB-6) and
+       goes to 4.
+     - ``+test=workload`` and ``+test=port_pair`` (one port fed by two
+       channels)
+   * - PR-5
+     - minor
+     - The revision called the partitions' power density several times the die
+       average, where 9.5 W/mm2 against 5.1 W/mm2 is about twice.
+     - Corrected.
+     - none needed
+   * - PB-1
+     - serious
+     - The return credit ran from the port partition's pin straight to the
+       channel partition's, with 267 ps kept by each partition and the wire
+       given the top's 400 ps, 934 ps in all against 666.67 ps. Port 3 to
+       channel 0 is 330 to 400 um of wire.
+     - A credit register in the band for each channel and port. The loop is 8
+       cycles and 4 credits still give a sector a cycle to a port fed by two
+       channels.
+     - flat timing at SS and FF from ``u_port*/ret_credit*`` to
+       ``u_chan*/cr_credit*``, ``+test=port_pair`` and ``+test=workload``
+   * - PB-2
+     - serious
+     - Four port partitions 100 um wide need a die of 430 um, where the channel
+       row is 366 um and may not spread (channels at most 12 um), and at that
+       width the band left to the top at 64 % comes to zero or less.
+     - The south edge's pins are placed one every 0.148 um on each of M3 and
+       M5, so the port partition is 84 um wide like the channel partition and
+       the two rows are equally wide. The band is sized by the top's global
+       route, and the top's utilization is expected below 64 % (section Port
+       partition, Outline of the specification).
+     - the top's floorplan and global route without overflow, the utilization
+       script at every level, and the channel width and pin side checks; not
+       run yet
+   * - PB-3
+     - minor
+     - The pin density of the south edge was worked out from pitches of 0.144
+       and 0.192 um, which are every fourth track of M3 (0.036 um) and M5
+       (0.048 um).
+     - The edge is sized from the spacing that the channel partition's north
+       edge routed with (one pin every 0.167 um on each layer).
+     - the port partition's detailed route without router violations or
+       unrouted pins
+   * - PB-4
+     - minor
+     - The west edge carries 192 pins, not 180, and some were planned on M6,
+       which the partition's signals do not reach.
+     - West pins on M4 alone, about 40 um of edge.
+     - CI's unrouted net check and the pin side and layer check
+   * - PB-5
+     - minor
+     - The channel partitions' pins were clocked at 266 to 312 ps in the first
+       pass, not within 200 ps, and the budgets of each level counted from that
+       level's own mean arrival, so a port partition clocked 80 ps earlier than
+       a channel partition would lose 80 ps of hold on paths between them that
+       neither sign-off shows.
+     - The port partition's tree is built to the channel partition's
+       insertion within 20 ps, every budget counts from the block's mean
+       arrival at its registers, and the 120 ps block-wide skew covers both
+       kinds of partition.
+     - the fclk insertion and skew script on the routed top with all eight
+       partitions at both corners, and flat hold at FF on the boundary paths;
+       not run yet
+   * - PB-6
+     - minor
+     - The return credit loop was 7 cycles before the split, not 6, and the
+       split itself only swaps one top register for one port register.
+     - The loop table counts 7 before and 8 with the band's credit register.
+     - ``+test=port_pair`` and ``+test=workload``; no check counts the loop's
+       cycles directly

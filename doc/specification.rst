@@ -228,11 +228,13 @@ status path.
      - out
      - east
 
-The south edge carries 1,133 pins. With a pin on every M3 track (0.144 um)
-and every M5 track (0.192 um) an edge holds 12.2 pins per um, so the south
-edge must be at least 93 um long, and we plan about 100 um. The channel
-partition's north edge holds 982 pins on 84 um in the same way. The west edge
-carries 180 pins on M4 and M6.
+The south edge carries 1,133 pins, in turn on M3 (track pitch 0.036 um) and
+M5 (0.048 um). The channel partition's north edge routed 981 pins on 84 um,
+one every 0.167 um on each layer. At one every 0.148 um on each layer the port
+partition's south edge fits in 84 um as well, so that the row of four port
+partitions is as wide as the row of channel partitions. The west edge carries
+192 pins on M4 alone, about 40 um of edge, because M6 holds the supply straps
+and the partition's signals route on M1 to M5.
 
 Boundary registers
 ------------------
@@ -249,8 +251,8 @@ Boundary registers
        decoded per port from ``ctx[11:10]``
      - Input register per channel, then the port return buffer
    * - Return credits, port p to channel c
-     - none, the wire runs from the port's pin to ``cr_credit[p]`` of channel
-       partition c, whose credit counter takes it
+     - Credit register in the band, one per channel and port, which drives
+       ``cr_credit[p]`` of channel partition c, whose credit counter takes it
      - Credit register, set when an entry of channel c leaves the buffer
    * - Slot allocation
      - The slot allocator's R2 register
@@ -288,9 +290,18 @@ the top and of the channel partitions that take them. As at the channel
 partition, the top takes 400 ps of each such cycle (its register, the wire
 across the band and its repeaters) and the partition 267 ps (its pin to
 register or register to pin hop), and both count from the mean clock arrival
-at the registers. The return credit wire from a port partition's south edge to
-a channel partition's north edge crosses the band once, about 60 to 300 um,
-within the same 400 ps.
+at the registers. The return credits cross the band in two hops, from a port
+partition's south edge to the band's credit register and from there to a
+channel partition's north edge, up to about 400 um in all, and each hop has
+the top's 400 ps.
+
+Every budget at both kinds of partition counts from one reference, the block's
+mean fclk arrival at its registers. A channel partition's tree took about 200
+to 230 ps inside in the first pass. The port partition's tree is built to the
+same insertion within 20 ps, and the top's tree brings both kinds of partition
+pin to one arrival, so the registers on both sides of every boundary are
+clocked within the 120 ps block-wide skew of one another and a boundary path's
+hold sees no offset between the two kinds.
 
 The ``rsp<p>_*`` pins have the crossbar's budgets of 270 ps in and 300 ps out
 at the top's pins. The port partition sits under its port's pins, and the
@@ -326,8 +337,10 @@ Return credit loop
 ------------------
 
 The port return buffer now lies behind the port's input register and hands
-its credits back through the port's credit register, so the return credit loop
-grows from 6 to 8 cycles.
+its credits back through the port's credit register and a credit register in
+the band. The loop was 7 cycles before the split (the top's input and
+transport registers in place of the transport and port input registers, and no
+credit register in the band), and it is 8 now.
 
 .. list-table::
    :header-rows: 1
@@ -343,19 +356,20 @@ grows from 6 to 8 cycles.
    * - 3
      - Top transport register
    * - 4
-     - Port input register
+     - Port input register, which writes the port return buffer entry
    * - 5
-     - Port return buffer entry written
-   * - 6
      - Entry read out, earliest
-   * - 7
+   * - 6
      - Port credit register (``ret_credit[c]``)
+   * - 7
+     - Top credit register (``cr_credit``)
    * - 8
      - The channel's credit counter holds the credit again and may spend it
 
 A (channel, port) pair therefore carries ``RET_CREDITS``/8 sectors a cycle. A
 port fed by two channels must still take a sector every cycle, so each pair
-needs 4 credits, and ``RET_CREDITS`` goes from 3 to 4. The port return buffer
+needs 4 credits, and ``RET_CREDITS`` goes from 3 to 4. With 3 credits and 7
+cycles such a port took 0.86 sectors a cycle before the split. The port return buffer
 grows to ``PORT_RET_DEPTH`` = 4 x 4 = 16 entries. A port fed by one channel
 alone runs at half rate, as before, since the hashes spread a port's lines over
 the channels.
@@ -380,17 +394,38 @@ Each port partition has its own fclk clock mux and its own ``fab_rst_n``
 synchronizer, like a channel partition. Its ``port_idle`` register is set when
 its input registers, return buffer, join, error queue, record register and
 response merge are all empty, and the top's idle for the commit rule ANDs the
-four flags with its own transport registers and record registers. A return
-that leaves a channel partition's output register is covered by the top's
-transport register a cycle later and by the port's flag only four cycles
-after that (input register, idle register, output pin, top idle register), so
-the commit rule now waits for eight quiet cycles where four were enough.
+four flags with its own transport registers, record registers and error
+credits. A return in a channel partition's output register in cycle h shows in
+the top's idle register through the transport register at h + 2 and through
+the port's flag (input register, port idle register, top idle register) at
+h + 4. The channel's own flag covers it up to h + 2, so one reading is left
+uncovered, and the commit rule's four quiet cycles still cannot be met across
+it.
 
 The top's fclk tree feeds the eight partition fclk pins with matched rise and
-fall, within the 200 ps budget to a partition pin. Each top scan chain runs
+fall, within the 200 ps budget to a partition pin. The fclk skew budget of 120
+ps block-wide covers the registers of both kinds of partition and the top's own
+together. Each top scan chain runs
 through the top's own registers, then chain i of channel partitions 0 to 3 and
 then chain i of port partitions 0 to 3, with a lockup latch at each
 partition's scan outputs.
+
+Outline
+-------
+
+These are estimates from first synthesis (35,002 cells for a port partition
+and 49,320 of the top's own, run record 24), to be replaced by the routed
+areas at the next RTL freeze. A port partition holds about 6,200 um2 of macros
+and, after scan and the clock tree, about 7,800 um2 of cells, which at 64 % is
+a core of about 21,900 um2, or 84 x 260 um. The die is then about 378 um wide
+(the port row with 10 um channels and a few microns of port buffer strip at
+each side) and about 190 + 260 um of partition rows tall plus the band. The
+top's own cells and the metadata macro, about 11,000 um2, fill a band of about
+45 um at 64 %, while the crossbar wires that cross the die's centre line need
+about 40 um of every horizontal track on M2, M4 and M6 and twice that at a
+routable share. The band is therefore sized by a global route of the top
+without overflow, and the top's utilization is expected below 64 %, since the
+channels between partitions and the port buffer strips count in its core too.
 
 Routing and power
 -----------------
@@ -482,18 +517,16 @@ run (``+test=workload``) measures it.
 Return credits and the port return buffer
 -----------------------------------------
 
-A partition sends a return for port p only while it holds one of that port's
-``RET_CREDITS`` = 3 credits, and the top hands a credit back on ``cr_credit``
-when the entry is freed. Each port's return buffer at the top therefore has
-``PORT_RET_DEPTH`` = 4 x 3 = 12 entries, enough for all four partitions to send
-to one port at once with no overflow.
-
-The return credit loop is planned at about six cycles (partition output
-register, top input register, buffer write, earliest read, ``cr_credit``
-register, partition input register). A port takes at most one beat a cycle in
-all, so with uniform hashing each (partition, port) pair carries a quarter of
-a beat per cycle, which needs 1.5 credits over the loop. Three credits cover
-that twice over and absorb short bursts from one channel.
+A channel partition sends a return for port p only while it holds one of that
+port's ``RET_CREDITS`` = 4 credits, and port partition p hands a credit back
+on ``ret_credit[c]`` when the entry leaves its return buffer. Each port
+partition's return buffer therefore has ``PORT_RET_DEPTH`` = 4 x 4 = 16
+entries, enough for all four channels to send to one port at once with no
+overflow. The loop is 8 cycles as built, and its count is in section Port
+partition, Return credit loop. A port takes at most one beat a cycle in all,
+so with uniform hashing each (channel, port) pair carries a quarter of a beat
+per cycle, which needs 2 credits over the loop, and a port fed by two channels
+needs 4.
 
 Link
 ====
@@ -646,20 +679,20 @@ beat contending. The planned stages are these.
    * - Partition output register (``cr_*``)
      - partition
      - 1
-   * - Top input register
-     - top
-     - 1
    * - Transport register
      - top
      - 1
+   * - Input register
+     - port partition
+     - 1
    * - Port return buffer (write, then read)
-     - top
+     - port partition
      - 2
    * - Response merge
-     - top
+     - port partition
      - 1
    * - Response output register
-     - top
+     - port partition
      - 1
    * - Total
      -
