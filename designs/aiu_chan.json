@@ -111,6 +111,7 @@
       "rtl/aiu_rsp_merge.sv",
       "rtl/aiu_join_port.sv",
       "rtl/aiu_join_record.sv",
+      "rtl/aiu_port.sv",
       "rtl/aiu_ret_side.sv",
       "rtl/aiu_cfg.sv",
       "rtl/aiu.sv",

@@ -487,22 +487,109 @@ south edge, the timing of the top's link pins, and these others.
    * - ``cr_credit``
      - in
      - 4
-     - bit p pulses once per freed entry of the top's port p return buffer held
-       for this partition
+     - bit p pulses once per freed entry of port partition p's return buffer
+       held for this partition
    * - ``chan_idle``
      - out
      - 1
      - queues, staging, outstanding table and return buffer all empty
 
 The command and return signals are on the north edge and are registered at
-both ends. Each side gets half the period, so the partition is signed off with
-333 ps of input and output delay on them against fclk at its pin. The top may
+both ends. The top takes 400 ps of the period and the partition 267 ps, so the
+partition is signed off with 400 ps of input and output delay on them, counted
+from the mean fclk arrival at its registers. The top may
 send a command to a pseudo-channel queue only while it holds one of that
 queue's 16 credits, which it holds at reset and regains on ``cq_credit``. Two
 writes in one cycle, or a write while the partition's hold buffer is full, are
 limited by the rule in the Loupe-AIU block specification, Request pipeline. The
 partition sends a return for port p (``ctx[11:10]``) only while it holds a
-credit for p. It holds 3 at reset.
+credit for p. It holds 4 at reset.
+
+Port partition ports
+====================
+
+Ports of ``aiu_port``. Every output comes from a register and every input goes
+to one, except ``rsp_ready``, which enables the response output register as it
+does at the top's pin. The top connects port partition p to the ``rsp<p>_*``
+pins, and all four to the same return transport registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 54
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``fclk``, ``fab_rst_n``
+     - in
+     - 1
+     - fabric clock and reset, synchronized inside as at the top
+   * - ``scan_clk``, ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - scan chains (in on the west edge, out on the east edge)
+   * - ``ret<c>_valid``
+     - in
+     - 1
+     - a return of channel c for this port, c = 0 to 3
+   * - ``ret<c>_ctx``, ``ret<c>_sector``, ``ret<c>_write``, ``ret<c>_error``,
+       ``ret<c>_cause``, ``ret<c>_ltag``, ``ret<c>_rdata``
+     - in
+     - 13, 2, 1, 1, 2, 6, 256
+     - the return as the channel partition sends it on ``cr_*``
+   * - ``ret_credit``
+     - out
+     - 4
+     - bit c pulses once for each entry of channel c that leaves the port
+       return buffer, and goes to ``cr_credit[p]`` of channel partition c
+   * - ``alloc_valid``, ``alloc_slot``, ``alloc_tag``, ``alloc_mask``
+     - in
+     - 1, 6, 10, 4
+     - a join slot allocated to a request with this tag and mask
+   * - ``free_valid``, ``free_slot``
+     - out
+     - 1, 6
+     - the slot is free again, after its last beat was accepted
+   * - ``lerr_valid``, ``lerr_tag``, ``lerr_write``, ``lerr_sector``
+     - in
+     - 1, 10, 1, 2
+     - an error beat for a malformed request
+   * - ``lerr_credit``
+     - out
+     - 1
+     - an error beat left the partition's two-entry queue
+   * - ``record_valid``, ``record_slot``, ``record_data``
+     - out
+     - 1, 6, 64
+     - the error record of a slot whose line completed with an error
+   * - ``record_credit``
+     - in
+     - 1
+     - the top has written the last record into the metadata macro
+   * - ``beat_count``, ``error_count``
+     - out
+     - 32, 32
+     - beats sent on the response port, and of them those with ``error``
+   * - ``port_idle``
+     - out
+     - 1
+     - nothing held from the input registers to the response output
+   * - ``rsp_valid``, ``rsp_ready``, ``rsp_tag``, ``rsp_sector``,
+       ``rsp_last``, ``rsp_write``, ``rsp_error``, ``rsp_rdata``
+     - out, in
+     - as ``rsp<p>_*``
+     - the response port
+
+The top sends an error beat only while it holds one of two error credits, and
+a port partition sends a record only while it holds its one record credit. At
+reset the top holds both error credits and the partition its record credit.
+The return credits follow the channel partition's rule: it holds 4 per port at
+reset.
 
 Link
 ====

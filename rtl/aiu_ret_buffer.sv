@@ -1,5 +1,5 @@
-// Return buffer of one response port: three entries per channel, one read a cycle.
-// Each channel writes its own three entries, which are exactly the RET_CREDITS that the
+// Return buffer of one response port: RET_CREDITS entries per channel, one read a cycle.
+// Each channel writes its own entries, which are exactly the RET_CREDITS that the
 // partition holds for this port, so no write crossbar is needed and a freed entry goes
 // straight back as a credit to the channel that filled it. A bypass candidate and a joined
 // candidate are picked round-robin over the channel heads, each through its own mux, so the
@@ -41,12 +41,13 @@ module aiu_ret_buffer
   end
 
   localparam int DEPTH = RET_CREDITS;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   ret_t entry [CHANNELS][DEPTH];
   logic [DEPTH-1:0] entry_joined [CHANNELS];
   logic [DEPTH-1:0] write_ptr [CHANNELS];
   logic [DEPTH-1:0] read_ptr [CHANNELS];
-  logic [1:0] count [CHANNELS];
+  logic [COUNT_BITS-1:0] count [CHANNELS];
   logic [CHANNELS-1:0] head_valid;
   logic [CHANNELS-1:0] head_joined;
 
@@ -154,9 +155,9 @@ module aiu_ret_buffer
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int c = 0; c < CHANNELS; c++) begin
-        write_ptr[c] <= 3'b001;
-        read_ptr[c] <= 3'b001;
-        count[c] <= 2'd0;
+        write_ptr[c] <= DEPTH'(1);
+        read_ptr[c] <= DEPTH'(1);
+        count[c] <= '0;
         entry_joined[c] <= '0;
       end
       head_valid <= '0;
@@ -166,18 +167,18 @@ module aiu_ret_buffer
       for (int c = 0; c < CHANNELS; c++) begin
         logic [DEPTH-1:0] joined_next;
         logic [DEPTH-1:0] read_next;
-        logic [1:0] count_next;
+        logic [COUNT_BITS-1:0] count_next;
         joined_next = entry_joined[c];
         if (write_valid[c]) begin
           joined_next = (joined_next & ~write_ptr[c]) | (write_ptr[c] & {DEPTH{write_ret[c].ctx[12]}});
           write_ptr[c] <= {write_ptr[c][DEPTH-2:0], write_ptr[c][DEPTH-1]};
         end
         read_next = pop[c] ? {read_ptr[c][DEPTH-2:0], read_ptr[c][DEPTH-1]} : read_ptr[c];
-        count_next = count[c] + 2'(write_valid[c]) - 2'(pop[c]);
+        count_next = count[c] + COUNT_BITS'(write_valid[c]) - COUNT_BITS'(pop[c]);
         entry_joined[c] <= joined_next;
         read_ptr[c] <= read_next;
         count[c] <= count_next;
-        head_valid[c] <= count_next != 2'd0;
+        head_valid[c] <= count_next != '0;
         head_joined[c] <= |(joined_next & read_next);
       end
       credit <= pop;
@@ -188,7 +189,7 @@ module aiu_ret_buffer
 
   // The partition sends only against a credit, so a full channel is never written.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst || !checks_on) write_valid[c] |-> count[c] != 2'(DEPTH))
+    assert property (@(posedge clk) disable iff (rst || !checks_on) write_valid[c] |-> count[c] != COUNT_BITS'(DEPTH))
       else $error("return buffer overflow on channel %0d", c);
   end
 
