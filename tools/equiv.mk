@@ -1,6 +1,6 @@
 # Equivalence of each level's final netlist with the RTL, included by the Makefile
 
-.PHONY: equiv equiv-aiu_chan equiv-aiu equiv-aiu_chan-broken
+.PHONY: equiv equiv-aiu_chan equiv-aiu_port equiv-aiu equiv-aiu_chan-broken
 
 EQUIV_WALL_S ?= 1800
 
@@ -20,9 +20,11 @@ equiv_libs := $(foreach vt,RVT LVT SLVT, \
 
 equiv_lanes := 0 1 2 3 4 5 6 7
 equiv_clocks_aiu_chan := fclk ring_clk scan_clk $(addprefix rx_clk,$(equiv_lanes))
+equiv_clocks_aiu_port := fclk scan_clk
 equiv_clocks_aiu := fclk ring_clk scan_clk $(foreach chan,0 1 2 3,$(addprefix ch$(chan)_rx_clk,$(equiv_lanes)))
 
 equiv_golden_x_aiu_chan := free
+equiv_golden_x_aiu_port := free
 equiv_golden_x_aiu := free
 
 # $(call equiv_job,LEVEL,NETLIST,OUT_DIR), with paths from the level's build folder
@@ -71,9 +73,10 @@ equiv-$(1): $(BUILD)/$(1)/equiv/ref.v $(BUILD)/$(1)/equiv/net.v $(BUILD)/$(1)/1_
 endef
 
 $(eval $(call equiv,aiu_chan,))
-$(eval $(call equiv,aiu,aiu_chan))
+$(eval $(call equiv,aiu_port,))
+$(eval $(call equiv,aiu,aiu_chan aiu_port))
 
-equiv: equiv-aiu_chan equiv-aiu
+equiv: equiv-aiu_chan equiv-aiu_port equiv-aiu
 
 # The same check on a copy of the partition whose port buffer for cr_valid is made an inverter. It
 # passes only if the checker reports the difference (exit 1). A port buffer is changed because a
