@@ -259,7 +259,7 @@ ci-function: SHELL := /bin/bash
 ci-function:
 	$(call signoff_run,signoff/aiu_chan.toml,$(CI_CHECKS),$(BUILD)/so/ci_chan)
 	$(call signoff_run,signoff/aiu.toml,$(CI_TOP_CHECKS),$(BUILD)/so/ci_aiu)
-	$(MAKE) THREADS=$(THREADS) xcheck xcheck-bad
+	$(MAKE) THREADS=$(THREADS) xcheck xcheck-bad assertions-bad
 
 # Both levels through placement; then, side by side, the early checks on the placed layouts (the top's
 # takes over an hour) and the top's routing with the floorplan targets, the gate on the routed reports,
@@ -399,6 +399,22 @@ xcheck-bad: $(XCHECK_FILES)
 	  status=$$?; grep -E '^(reset|first unknown|[0-9]+ outputs)|XCHECK' $(BUILD)/xcheck/bad.log; \
 	  test $$status -ne 0 && grep -q '^first unknown output' $(BUILD)/xcheck/bad.log && \
 	  grep -q 'XCHECK FAIL' $(BUILD)/xcheck/bad.log
+
+# RTL assertions on broken copies
+# Each case in tests/cases/assertions copies the RTL and the testbench, breaks them with sed, and runs the
+# bench run that reaches the broken line. It passes only if that run fails with the assertion's message.
+ASSERT_CASES := $(sort $(wildcard tests/cases/assertions/*.break))
+ASSERT_BAD := $(BUILD)/assert
+
+.PHONY: assertions-bad
+
+assertions-bad: $(SIM_CELLS)
+	@failed=0; for case in $(ASSERT_CASES); do \
+	  out=$(ASSERT_BAD)/$$(basename $$case .break); \
+	  python3 scripts/assertion_breaks.py prepare --case $$case --cells $(SIM_CELLS) --out $$out || { failed=1; continue; }; \
+	  timeout 900 $(call simulate_rtl,$$out/files.f,aiu_tb,$$out/run.log,+test=$$(cat $$out/test)); \
+	  python3 scripts/assertion_breaks.py check --case $$case --log $$out/run.log --status $$? || failed=1; \
+	done; exit $$failed
 
 # own checks on the final layouts
 # Clock trees, request lanes, SLVT share, flat timing, utilization and channels, which the sign-off

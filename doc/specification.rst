@@ -1056,6 +1056,11 @@ forwarded clock. Each run is selected with ``+test=NAME``.
        that reach one channel in the same cycle, and a channel with every link
        tag in use
 
+The RTL's assertions are seen to fire on broken copies: ``make assertions-bad``
+takes each case of ``tests/cases/assertions``, breaks one or two lines of the
+RTL or the bench with sed, and passes only if the named run then fails with
+that assertion's message.
+
 Throughput window
 -----------------
 

@@ -494,9 +494,11 @@ module aiu
   end
 
   commit_clear_of_partitions: assert property (@(posedge clk) disable iff (rst || !checks_on)
-    commit_accept |=> &chan_idle);
+    commit_accept |=> &chan_idle)
+    else $error("commit accepted with a command in a channel partition");
   commit_clear_of_request_side: assert property (@(posedge clk) disable iff (rst || !checks_on)
-    $past(commit_accept) |=> req_idle);
+    $past(commit_accept) |=> req_idle)
+    else $error("commit accepted with a request in flight");
 
   // configuration ring, top node first
   logic [4:0] ring_valid;

@@ -594,7 +594,8 @@ module aiu_req_port
     head_valid |-> head.index < 3'(STORE_ENTRIES));
 
   error_space_matches: assert property (@(posedge clk) disable iff (rst || !checks_on)
-    error_space == 2'd2 - 2'(error_valid[0]) - 2'(error_valid[1]) - 2'(error_taken));
+    error_space == 2'd2 - 2'(error_valid[0]) - 2'(error_valid[1]) - 2'(error_taken))
+    else $error("error queue count differs from its entries");
 
   error_queue_not_overrun: assert property (@(posedge clk) disable iff (rst || !checks_on)
     error_push |-> ~error_valid[error_write_ptr]);
