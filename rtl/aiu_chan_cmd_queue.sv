@@ -122,6 +122,24 @@ module aiu_chan_cmd_queue
     end
   end
 
+  // Pointers wrap at the depth. A depth that is a power of two wraps by itself,
+  // so the compare is only built for other depths.
+  localparam bit WRAP_FREE = QUEUE_DEPTH == (1 << SLOT_BITS);
+
+  function automatic logic [SLOT_BITS-1:0] plus_one(logic [SLOT_BITS-1:0] value);
+    if (WRAP_FREE || value != SLOT_BITS'(QUEUE_DEPTH - 1)) begin
+      return value + SLOT_BITS'(1);
+    end
+    return '0;
+  endfunction
+
+  function automatic logic [SLOT_BITS-1:0] plus_two(logic [SLOT_BITS-1:0] value);
+    if (WRAP_FREE || value < SLOT_BITS'(QUEUE_DEPTH - 2)) begin
+      return value + SLOT_BITS'(2);
+    end
+    return value - SLOT_BITS'(QUEUE_DEPTH - 2);
+  endfunction
+
   // pointers
   always_comb begin
     if (enter[1]) begin
@@ -147,7 +165,7 @@ module aiu_chan_cmd_queue
     end else begin
       if (pop) begin
         head <= head_after;
-        head_after <= head_after + SLOT_BITS'(1);
+        head_after <= plus_one(head_after);
         count <= count_pop;
         head_valid <= count_pop != '0;
       end else begin
@@ -155,11 +173,33 @@ module aiu_chan_cmd_queue
         head_valid <= count_stay != '0;
       end
       if (enter[1]) begin
-        tail <= tail_after + SLOT_BITS'(1);
-        tail_after <= tail_after + SLOT_BITS'(2);
+        tail <= plus_one(tail_after);
+        tail_after <= plus_two(tail_after);
       end else if (enter[0]) begin
         tail <= tail_after;
-        tail_after <= tail_after + SLOT_BITS'(1);
+        tail_after <= plus_one(tail_after);
+      end
+    end
+  end
+
+  // The entry after the head. At a depth that is not a power of two the read
+  // is written over the entries alone, so that no value of the pointer reads
+  // past the end.
+  entry_t entry_after;
+  logic staged_after;
+
+  if (WRAP_FREE) begin : g_after
+    assign entry_after = entries[head_after];
+    assign staged_after = staged[head_after];
+  end else begin : g_after
+    always_comb begin
+      entry_after = '0;
+      staged_after = 1'b0;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (head_after == SLOT_BITS'(i)) begin
+          entry_after = entries[i];
+          staged_after = staged[i];
+        end
       end
     end
   end
@@ -169,9 +209,9 @@ module aiu_chan_cmd_queue
   // entry being written this cycle.
   always_comb begin
     out_stay = out;
-    out_advance = entries[head_after];
+    out_advance = entry_after;
     staged_stay = out_staged;
-    staged_advance = staged[head_after];
+    staged_advance = staged_after;
     for (int k = 0; k < 2; k++) begin
       if (enter[k] && slot[k] == head) begin
         out_stay = incoming[k];

@@ -2,7 +2,7 @@
 // Each entry holds the context, the write flag and the sectors still pending. A return from the link
 // clears its sector and frees the tag once nothing is pending, and a return that matches no pending
 // sector is a protocol error. After a channel down the table is walked once, one tag and sector a cycle
-// (128 cycles), and every pending sector is answered from the table's own context.
+// (4 x OUTSTANDING cycles, 128 at 32), and every pending sector is answered from the table's own context.
 module aiu_chan_ot
   import aiu_pkg::*;
 (
@@ -60,6 +60,12 @@ module aiu_chan_ot
   localparam int TAGS = OUTSTANDING;
   localparam int TW = $clog2(TAGS);
 
+  // The tags must fit the six-bit link tag and tags_in_use, and the link credits
+  // the return buffer's words; the specification allows 16 to 40.
+  if (OUTSTANDING < 16 || OUTSTANDING > 40 || OUTSTANDING > RET_ENTRIES) begin : g_range
+    $error("OUTSTANDING is %0d, outside 16 to 40", OUTSTANDING);
+  end
+
   logic [TAGS-1:0] busy;
   logic [TAGS-1:0][12:0] ctx_table;
   logic [TAGS-1:0] write_table;
@@ -85,6 +91,8 @@ module aiu_chan_ot
   logic in_range;
   logic entry_busy;
   logic [3:0] entry_pending;
+  logic [12:0] entry_ctx;
+  logic entry_write;
   logic [1:0] sector;
   logic hit;
   logic answer;
@@ -93,8 +101,31 @@ module aiu_chan_ot
 
   assign lookup_tag = flushing ? flush_tag : return_tag[TW-1:0];
   assign in_range = flushing || return_tag < 6'(TAGS);
-  assign entry_busy = busy[lookup_tag];
-  assign entry_pending = pending_table[lookup_tag];
+
+  // A return's tag may lie past the table. At a table size that is not a power
+  // of two the lookup is written over the tags alone and reads nothing there,
+  // so that no value reads past the end (in_range already keeps it from a hit).
+  if (TAGS == (1 << TW)) begin : g_lookup
+    assign entry_busy = busy[lookup_tag];
+    assign entry_pending = pending_table[lookup_tag];
+    assign entry_ctx = ctx_table[lookup_tag];
+    assign entry_write = write_table[lookup_tag];
+  end else begin : g_lookup
+    always_comb begin
+      entry_busy = 1'b0;
+      entry_pending = '0;
+      entry_ctx = '0;
+      entry_write = 1'b0;
+      for (int t = 0; t < TAGS; t++) begin
+        if (lookup_tag == TW'(t)) begin
+          entry_busy = busy[t];
+          entry_pending = pending_table[t];
+          entry_ctx = ctx_table[t];
+          entry_write = write_table[t];
+        end
+      end
+    end
+  end
 
   assign sector = flushing ? flush_sector : return_sector;
   assign hit = in_range && entry_busy && entry_pending[sector];
@@ -157,8 +188,8 @@ module aiu_chan_ot
 
   always_ff @(posedge clk) begin
     answer_flush <= flushing;
-    answer_ctx <= ctx_table[lookup_tag];
-    answer_write <= write_table[lookup_tag];
+    answer_ctx <= entry_ctx;
+    answer_write <= entry_write;
     answer_sector <= sector;
     answer_tag <= 6'(lookup_tag);
   end
