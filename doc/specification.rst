@@ -477,6 +477,27 @@ depths follow from it.
      - Six-bit field, OUTSTANDING tags in use. Every outstanding command holds
        at least one link credit, so tags cannot run out before credits.
 
+The values are those at 32. Every depth follows OUTSTANDING as it is, also
+where it is not a power of two, and every pointer and count is as wide as its
+range needs. Link credits and link tags are OUTSTANDING. The outstanding
+table has that many entries, the free-tag choice and the channel-down walk end
+at its last, and a return whose tag lies past it is a protocol error; the tags
+fit the six-bit field, the credit count its seven bits and the tags in use its
+six. Each pseudo-channel queue holds OUTSTANDING/2 entries, rounded down (20
+at 40, 12 at 24 and 25), its pointers wrap at its last entry, and the top's
+queue credits start at the same depth. At a power of two that wrap is the
+pointer's own, so the circuit at 32 is the same. Write staging uses
+OUTSTANDING of its 64 entries, and the two queues together hold no more
+than OUTSTANDING commands, so a staged write always finds an entry.
+
+The return buffer stays at its 64 words, the macro's depth, for every value.
+Up to 32 that is at least twice the link credits. Above 32 it holds the
+OUTSTANDING sectors in flight and 64 - OUTSTANDING more (24 at 40) waiting for
+a port's return credit, beyond which its free-entry count, not the link
+credits, holds issue back. Both counts are exact, so the buffer cannot
+overflow; only a longer wait for a port's return credit reaches into the
+credit loop. The RTL stops at elaboration for a value outside 16 to 40.
+
 Credit loop
 -----------
 
