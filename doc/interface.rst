@@ -250,7 +250,10 @@ Meeting on one resource
    * - One slot
      - A slot serves one joined read at a time and is freed after its last beat
        is accepted. When a port has no free slot its next joined read waits at
-       R2, and the port stops taking requests.
+       R2, and the port stops taking requests. It waits in the same way while
+       the port has more than 56 sectors of joined reads out at the channels,
+       not yet returned by a partition, so that it never has more than 64
+       out.
    * - One bank
      - A drain read wins. A losing return waits in the bank's write buffer, and
        nothing is lost or reordered at the port.

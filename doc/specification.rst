@@ -52,7 +52,9 @@ register.
    * - R2
      - Split into per-channel commands, join slot allocation, and error beats
        for malformed requests. An error beat leaves R2 into a two-entry queue
-       of its own, from which the response merge takes it a cycle later.
+       of its own, from which the response merge takes it a cycle later. A
+       joined read enters R2 only while the port's joined sectors out at the
+       channels leave room for its line (see Joined sectors per port).
    * - R3
      - Per-channel arbitration. Each channel grants up to two commands a cycle
        from different ports, round-robin, under queue credits and the staging
@@ -476,6 +478,11 @@ depths follow from it.
      - 32
      - Six-bit field, OUTSTANDING tags in use. Every outstanding command holds
        at least one link credit, so tags cannot run out before credits.
+   * - Joined sectors out per port
+     - 64
+     - 2 x OUTSTANDING, counted from slot allocation until the sector leaves a
+       partition. A port running alone still covers its own loop to the
+       partition's output, about 35 cycles, one and a half times over.
 
 The values are those at 32. Every depth follows OUTSTANDING as it is, also
 where it is not a power of two, and every pointer and count is as wide as its
@@ -534,6 +541,27 @@ seven cycles late. At 16 the block runs at two thirds of full rate and loses
 about a tenth of its cells. Full rate is one sector per channel per cycle,
 which is 32 bytes x 1.5 GHz x 4 channels = 192 GB/s. The sustained workload
 run (``+test=workload``) measures it.
+
+Joined sectors per port
+-----------------------
+
+The four ports share the channels, their command queues and their return
+buffers, while each port drains at most one beat a cycle. Round-robin grants
+share the channels evenly among the ports that ask, so a lead that one port
+gains at the start of a stream is kept. That port's surplus then waits in the
+command queues and the partitions' return buffers, where it holds back issue
+for every port, while a port that fell behind runs dry. The 64 join slots do
+not stop it, because the leading port holds fewer than 64 lines while their
+data waits in the partitions.
+
+Each request port therefore counts the sectors of its joined reads from slot
+allocation until they leave a partition. The partitions' return outputs reach
+the request side through an input register and a transport register, and are
+counted there per port. A joined read enters R2 only while the count of the
+cycle before is at most 56. Looking a cycle back keeps the flag a compare of
+flops, and the margin covers a line taken meanwhile, so the count never passes
+64. Bypass reads and writes are not counted. A port that is ahead thus waits
+at R1, and the channels serve the others until they catch up.
 
 Return credits and the port return buffer
 -----------------------------------------

@@ -355,6 +355,9 @@ module aiu
   logic req_idle;
   logic [3:0] accepted;
 
+  logic [3:0] cr_valid;
+  ret_t [3:0] cr_ret;
+
   aiu_req_side u_req (
     .clk(clk),
     .rst(rst),
@@ -382,6 +385,8 @@ module aiu
     .alloc_mask(alloc_mask),
     .free_valid(free_valid),
     .free_slot(free_slot),
+    .cr_valid(cr_valid),
+    .cr_ret(cr_ret),
     .lerr_valid(lerr_valid),
     .lerr_tag(lerr_tag),
     .lerr_write(lerr_write),
@@ -392,8 +397,6 @@ module aiu
   );
 
   // return side at the top
-  logic [3:0] cr_valid;
-  ret_t [3:0] cr_ret;
   logic [3:0][3:0] cr_credit;
   logic [3:0][3:0] ret_valid;
   ret_t [3:0] ret_ret;

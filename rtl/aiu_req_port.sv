@@ -44,6 +44,7 @@ module aiu_req_port
   output logic [3:0] alloc_mask,
   input  logic free_valid,
   input  logic [5:0] free_slot,
+  input  logic [2:0] returned,
 
   output logic lerr_valid,
   output logic [9:0] lerr_tag,
@@ -269,6 +270,7 @@ module aiu_req_port
   logic r1_line;
   logic [9:0] r1_tag;
   logic [3:0] r1_mask;
+  logic [2:0] r1_sectors;
   logic [34:0] r1_address;
   logic [2:0] r1_index;
   logic [3:0][2:0] r1_route;
@@ -290,6 +292,7 @@ module aiu_req_port
       r1_line <= line_region;
       r1_tag <= r0.tag;
       r1_mask <= r0.mask;
+      r1_sectors <= 3'($countones(r0.mask));
       r1_address <= r0.address[39:5];
       r1_index <= r0.index;
       r1_route <= route;
@@ -330,6 +333,27 @@ module aiu_req_port
   end
 
   assign slot_any_after_take = free_two[0];
+
+  // Joined sectors out at the channels
+  // We admit a joined read only while the port's joined sectors not yet back from the partitions
+  // leave room for a whole line under JOINED_OUT. Without the bound a port that got ahead keeps its
+  // surplus in the shared command queues and return buffers while another port runs dry.
+  localparam int JOINED_OUT = 2 * OUTSTANDING;
+
+  logic [6:0] joined_out;
+  logic joined_room;
+
+  // The room flag looks at the count a cycle late, so it keeps space for one more line taken
+  // meanwhile and stays a compare of flops with a constant.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      joined_out <= '0;
+      joined_room <= 1'b1;
+    end else begin
+      joined_out <= joined_out + (slot_take ? 7'(r1_sectors) : 7'd0) - 7'(returned);
+      joined_room <= joined_out <= 7'(JOINED_OUT - 8);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -405,7 +429,7 @@ module aiu_req_port
 
   assign head = r2[r2_head];
   assign head_valid = r2_valid[r2_head];
-  assign r1_leave = r1_valid & ~(&r2_valid) & (~r1_joined | slot_any);
+  assign r1_leave = r1_valid & ~(&r2_valid) & (~r1_joined | (slot_any & joined_room));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -605,6 +629,9 @@ module aiu_req_port
 
   slot_any_matches: assert property (@(posedge clk) disable iff (rst || !checks_on)
     slot_any == (|slot_free));
+
+  joined_out_in_range: assert property (@(posedge clk) disable iff (rst || !checks_on)
+    joined_out <= 7'(JOINED_OUT) && joined_out >= 7'(returned));
 
   skid_not_overrun: assert property (@(posedge clk) disable iff (rst || !checks_on)
     accepted |-> ~(r0_valid & skid_valid));
