@@ -226,7 +226,7 @@ Loupe-AIU interface describe the design as fixed. Testbench runs are
      - OUTSTANDING is chosen only among values that keep 192 GB/s, and among
        those the one nearest the planned total.
      - ``+test=workload`` at the chosen value, and the table of cells and
-       throughput at 16, 24, 32 and 40 (run record 24)
+       throughput at 16, 24, 32 and 40 (run record 25)
    * - PR-3
      - serious
      - A port buffer in front of every ``rx_clk``, counted in the 100 ps, puts

@@ -416,7 +416,7 @@ Outline
 -------
 
 These are estimates from first synthesis (35,002 cells for a port partition
-and 49,320 of the top's own, run record 24), to be replaced by the routed
+and 49,320 of the top's own, run record 25), to be replaced by the routed
 areas at the next RTL freeze. A port partition holds about 6,200 um2 of macros
 and, after scan and the clock tree, about 7,800 um2 of cells, which at 64 % is
 a core of about 21,900 um2, or 84 x 260 um. The die is then about 378 um wide

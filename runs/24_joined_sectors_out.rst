@@ -3,7 +3,7 @@ Where the sustained workload loses beats
 
 Run 24 looks for the beats that ``+test=workload`` misses against 192.0 GB/s. The pending list put
 the loss in the join's drain. The drain turned out to lose nothing while it has a line, and the loss
-is in the share of the channels that each port gets. Commit fbf8670 bounds each port's joined
+is in the share of the channels that each port gets. Commit c916dbc bounds each port's joined
 sectors out at the channels, which takes the workload from 187.6 to 190.4 GB/s. The goal stays
 open.
 

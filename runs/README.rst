@@ -35,5 +35,5 @@ Run    Commit      Level     Stage        WNS        TNS (ns)    Hold      Overf
 22     03ebcbe     aiu_chan  sign-off     +4.2       0           +5.5      none        0      9,881       22_whole_runs.rst
 22     03ebcbe     aiu       sign-off     -1.6       -0.003      -13.2     none        0      73,021      22_whole_runs.rst
 23     f16f051     aiu       sign-off     -1.6       -0.003      -13.2     none        0      73,021      23_waiting_checks.rst
-24     fbf8670     aiu       bench        n/a        n/a         n/a       n/a         n/a    n/a         24_joined_sectors_out.rst
+24     c916dbc     aiu       bench        n/a        n/a         n/a       n/a         n/a    n/a         24_joined_sectors_out.rst
 =====  ==========  ========  ===========  =========  ==========  ========  ==========  =====  ==========  ===========================
