@@ -240,8 +240,10 @@ Loupe-AIU interface describe the design as fixed. Testbench runs are
      - minor
      - The return credit loop grows with the split, and with 3 credits a port
        fed by two channels falls below a sector a cycle.
-     - ``RET_CREDITS`` is sized from the loop as built (8 cycles, see PB-6) and
-       goes to 4.
+     - ``RET_CREDITS`` is sized from the loop as built, 8 cycles (see PB-6)
+       and a wait in the port return buffer that averaged 2.3 cycles with
+       single and joined reads mixed, and goes to 5. With 4 the
+       ``+test=port_pair`` stream gave 41.1 GB/s against 48.0.
      - ``+test=workload`` and ``+test=port_pair`` (one port fed by two
        channels)
    * - PR-5
@@ -257,8 +259,8 @@ Loupe-AIU interface describe the design as fixed. Testbench runs are
        given the top's 400 ps, 934 ps in all against 666.67 ps. Port 3 to
        channel 0 is 330 to 400 um of wire.
      - A credit register in the band for each channel and port. The loop is 8
-       cycles and 4 credits still give a sector a cycle to a port fed by two
-       channels.
+       cycles, and with the buffer's wait 5 credits give a sector a cycle to a
+       port fed by two channels (PR-4).
      - flat timing at SS and FF from ``u_port*/ret_credit*`` to
        ``u_chan*/cr_credit*``, ``+test=port_pair`` and ``+test=workload``
    * - PB-2

@@ -506,7 +506,7 @@ queue's 16 credits, which it holds at reset and regains on ``cq_credit``. Two
 writes in one cycle, or a write while the partition's hold buffer is full, are
 limited by the rule in the Loupe-AIU block specification, Request pipeline. The
 partition sends a return for port p (``ctx[11:10]``) only while it holds a
-credit for p. It holds 4 at reset.
+credit for p. It holds 5 at reset.
 
 Port partition ports
 ====================
@@ -591,7 +591,7 @@ pins, and all four to the same return transport registers.
 The top sends an error beat only while it holds one of two error credits, and
 a port partition sends a record only while it holds its one record credit. At
 reset the top holds both error credits and the partition its record credit.
-The return credits follow the channel partition's rule: it holds 4 per port at
+The return credits follow the channel partition's rule: it holds 5 per port at
 reset.
 
 Link

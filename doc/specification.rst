@@ -368,13 +368,18 @@ credit register in the band), and it is 8 now.
    * - 8
      - The channel's credit counter holds the credit again and may spend it
 
-A (channel, port) pair therefore carries ``RET_CREDITS``/8 sectors a cycle. A
-port fed by two channels must still take a sector every cycle, so each pair
-needs 4 credits, and ``RET_CREDITS`` goes from 3 to 4. With 3 credits and 7
-cycles such a port took 0.86 sectors a cycle before the split. The port return buffer
-grows to ``PORT_RET_DEPTH`` = 4 x 4 = 16 entries. A port fed by one channel
-alone runs at half rate, as before, since the hashes spread a port's lines over
-the channels.
+A (channel, port) pair therefore carries at most ``RET_CREDITS``/8 sectors a
+cycle, and less when an entry waits in the port return buffer. That buffer
+reads one entry a cycle, and a single sector waits there while a joined line
+drains, so with single and joined reads mixed a credit came back after 10.3
+cycles on average in ``+test=port_pair`` (7 to 17). A port fed by two channels
+must still take a sector every cycle, so each pair needs 5 credits, and
+``RET_CREDITS`` goes from 3 to 5. With 4 credits that run gave 41.1 GB/s
+against the 48.0 of a sector a cycle, with 5 and 6 it gave 48.0. With 3 credits
+and 7 cycles such a port took 0.86 sectors a cycle before the split. The port
+return buffer grows to ``PORT_RET_DEPTH`` = 4 x 5 = 20 entries. A port fed by
+one channel alone runs at about half rate, as before, since the hashes spread
+a port's lines over the channels.
 
 Bypass and ordering
 -------------------
@@ -567,15 +572,15 @@ Return credits and the port return buffer
 -----------------------------------------
 
 A channel partition sends a return for port p only while it holds one of that
-port's ``RET_CREDITS`` = 4 credits, and port partition p hands a credit back
+port's ``RET_CREDITS`` = 5 credits, and port partition p hands a credit back
 on ``ret_credit[c]`` when the entry leaves its return buffer. Each port
-partition's return buffer therefore has ``PORT_RET_DEPTH`` = 4 x 4 = 16
+partition's return buffer therefore has ``PORT_RET_DEPTH`` = 4 x 5 = 20
 entries, enough for all four channels to send to one port at once with no
 overflow. The loop is 8 cycles as built, and its count is in section Port
 partition, Return credit loop. A port takes at most one beat a cycle in all,
 so with uniform hashing each (channel, port) pair carries a quarter of a beat
 per cycle, which needs 2 credits over the loop, and a port fed by two channels
-needs 4.
+needs 5, since entries also wait in the buffer.
 
 Link
 ====

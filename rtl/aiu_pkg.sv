@@ -8,7 +8,7 @@ package aiu_pkg;
   localparam int SLOTS_PER_PORT = 64;
   localparam int QUEUE_DEPTH = OUTSTANDING / 2;
   localparam int STAGE_ENTRIES = OUTSTANDING;
-  localparam int RET_CREDITS = 4;
+  localparam int RET_CREDITS = 5;
   localparam int RET_ENTRIES = 64;
   localparam int PORT_RET_DEPTH = CHANNELS * RET_CREDITS;
 
