@@ -246,7 +246,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=uniform",
+      "+test=uniform +port_pair",
       "+test=regions",
       "+test=malformed",
       "+test=link_errors",

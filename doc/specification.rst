@@ -989,6 +989,14 @@ forwarded clock. Each run is selected with ``+test=NAME``.
      - Single-sector reads hashed uniformly, the round-robin shares and order
        of ports that contend for one pseudo-channel queue, and the order of
        two ports' writes to one queue after one of them was served alone
+   * - ``port_pair``
+     - One port fed by two channels: port 1 streams joined reads of the two
+       sectors of each line that hash to channels 1 and 2, each followed by a
+       single-sector read to one of them, with ``rsp_ready`` high and the
+       other ports idle. The port must take at least 0.97 beats a cycle
+       (46.6 GB/s, figure ``port_pair_gbps``). The sign-off command takes
+       twelve runs at most, so its list runs this stream at the end of
+       ``uniform`` (``+test=uniform +port_pair``)
    * - ``regions``
      - Both regions and hashes, partial writes, read after write, the hold
        buffer, every slot of every port in use, and the latency probes
@@ -1036,3 +1044,11 @@ buffers and the credit loops hold their running occupancy. The window lasts
 closes, so neither the start nor the tail of the stream is counted. The figure
 is the number of beats in the window times 32 bytes over the window's length,
 so four beats a cycle give the full rate of 192 GB/s.
+
+The port pair stream is measured in the same way on port 1 alone. Its window
+opens once the port has taken 128 beats, by when its return buffer and both
+credit loops are full, and lasts 1,000 cycles. The stream holds 560 lines and
+560 single sectors, so requests still wait when the window closes. The reset
+sector hash sends the four sectors of a line to four different channels, so
+exactly two sectors of every line reach channels 1 and 2, and no commit is
+needed.

@@ -971,16 +971,18 @@ module aiu_tb;
     $display("FIGURE bypass_cycles %0.2f", worst_bypass_cycles);
   endtask
 
-  // Throughput in steady state. The window opens once every port has taken the given number of
-  // beats of the stream (256 in the workload, more lines than a port has join slots, so the slots,
-  // the return buffers and the credit loops have reached their running occupancy) and closes
-  // after the given window (1,000 cycles in the workload). Every port must still have requests
-  // waiting at its end, so the tail of the stream stays out too.
-  task automatic measure(string figure, int warm_beats, int window);
+  // Throughput in steady state. The window opens once every measured port has taken the given
+  // number of beats of the stream (256 in the workload, more lines than a port has join slots, so
+  // the slots, the return buffers and the credit loops have reached their running occupancy) and
+  // closes after the given window (1,000 cycles in the workload). Every measured port must still
+  // have requests waiting at its end, so the tail of the stream stays out too.
+  task automatic measure(string figure, int warm_beats, int window, logic [3:0] ports,
+                         output real beats_per_cycle);
     int start_beats [4];
     int waited;
     bit warm;
     longint first_beats;
+    longint window_beats;
     for (int p = 0; p < 4; p++)
       start_beats[p] = beat_count[p];
     waited = 0;
@@ -989,20 +991,28 @@ module aiu_tb;
       waited++;
       warm = 1;
       for (int p = 0; p < 4; p++)
-        if (beat_count[p] - start_beats[p] < warm_beats)
+        if (ports[p] && beat_count[p] - start_beats[p] < warm_beats)
           warm = 0;
     end while (!warm && waited < 4000);
     if (!warm)
       fail($sformatf("a port took fewer than %0d beats of the stream", warm_beats));
     $display("window opens %0d cycles into the stream", waited);
-    first_beats = beats_total;
+    first_beats = 0;
+    for (int p = 0; p < 4; p++)
+      if (ports[p])
+        first_beats += beat_count[p];
     $display("FIGURE window_start_ns %0.1f", $realtime);
     wait_cycles(window);
     $display("FIGURE window_end_ns %0.1f", $realtime);
+    window_beats = -first_beats;
     for (int p = 0; p < 4; p++)
-      if (send_queue[p].size() == 0 && !background[p])
-        fail($sformatf("port %0d ran out of requests inside the window", p));
-    $display("FIGURE %s %0.1f", figure, real'(beats_total - first_beats) / real'(window) * 32.0 * 1.5);
+      if (ports[p]) begin
+        window_beats += beat_count[p];
+        if (send_queue[p].size() == 0 && !background[p])
+          fail($sformatf("port %0d ran out of requests inside the window", p));
+      end
+    beats_per_cycle = real'(window_beats) / real'(window);
+    $display("FIGURE %s %0.1f", figure, beats_per_cycle * 32.0 * 1.5);
   endtask
 
   function automatic void full_speed();
@@ -1015,6 +1025,7 @@ module aiu_tb;
   // Sustained workload: full lines in the line region, four- and two-sector lines in the sector region.
   task automatic test_workload();
     cfg_t value;
+    real rate;
     startup();
     value = reference.cfg;
     value.boundary = SPLIT_BOUNDARY;
@@ -1038,11 +1049,12 @@ module aiu_tb;
         send(p, 0, address_of(p, 1, line, 0), 4'b0011);
         send(p, 0, address_of(p, 1, line, 2), 4'b1100);
       end
-    measure("throughput_gbps", 256, 1000);
+    measure("throughput_gbps", 256, 1000, 4'b1111, rate);
     drain();
   endtask
 
   task automatic test_uniform();
+    real rate;
     startup();
     full_speed();
     for (int i = 0; i < 700; i++)
@@ -1051,11 +1063,50 @@ module aiu_tb;
         address = address_of(p, 1, rng.below(1 << 18), rng.below(4));
         send(p, 0, address, 4'b1 << address[1:0]);
       end
-    measure("uniform_gbps", 128, 500);
+    measure("uniform_gbps", 128, 500, 4'b1111, rate);
     drain();
     arbitration_shares();
     write_alternation();
     check_clean_links();
+    if ($test$plusargs("port_pair"))
+      port_pair();
+  endtask
+
+  // One port fed by two channels. Port 1 reads sector-region lines joined two sectors at a time,
+  // the two that hash to channels 1 and 2, with a single-sector read to one of those channels
+  // after each. Each (channel, port) pair carries RET_CREDITS sectors per return credit loop, and
+  // the port must still take a sector every cycle. The other ports stay idle.
+  localparam int PAIR_PORT = 1;
+  localparam int PAIR_FIRST = 1;
+  localparam int PAIR_SECOND = 2;
+  localparam int PAIR_LINES = 560;
+  localparam real PAIR_BEATS_NEEDED = 0.97;
+
+  task automatic port_pair();
+    real rate;
+    drain();
+    full_speed();
+    for (int i = 0; i < PAIR_LINES; i++) begin
+      logic [39:0] address;
+      logic [3:0] mask;
+      address = address_of(PAIR_PORT, 1, 4096 + i, 0);
+      mask = sectors_to(address, PAIR_FIRST) | sectors_to(address, PAIR_SECOND);
+      send(PAIR_PORT, 0, address, mask);
+      address = address_for_channel(PAIR_PORT, 1, i % 2 ? PAIR_SECOND : PAIR_FIRST, 8192 + i);
+      send(PAIR_PORT, 0, address, 4'b1 << address[1:0]);
+    end
+    measure("port_pair_gbps", 128, 1000, 4'b1 << PAIR_PORT, rate);
+    $display("port %0d fed by channels %0d and %0d: %0.3f beats a cycle", PAIR_PORT, PAIR_FIRST, PAIR_SECOND, rate);
+    if (rate < PAIR_BEATS_NEEDED)
+      fail($sformatf("port %0d took %0.3f beats a cycle from two channels, at least %0.2f needed", PAIR_PORT, rate,
+                     PAIR_BEATS_NEEDED));
+    drain();
+  endtask
+
+  task automatic test_port_pair();
+    startup();
+    port_pair();
+    check_port_counters(PAIR_PORT);
   endtask
 
   // Ports of the commands at each controller, in link order, while a check records them. The
@@ -2534,6 +2585,7 @@ module aiu_tb;
     case (test_name)
       "workload": test_workload();
       "uniform": test_uniform();
+      "port_pair": test_port_pair();
       "regions": test_regions();
       "malformed": test_malformed();
       "link_errors": test_link_errors();
