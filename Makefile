@@ -259,7 +259,7 @@ ci-function: SHELL := /bin/bash
 ci-function:
 	$(call signoff_run,signoff/aiu_chan.toml,$(CI_CHECKS),$(BUILD)/so/ci_chan)
 	$(call signoff_run,signoff/aiu.toml,$(CI_TOP_CHECKS),$(BUILD)/so/ci_aiu)
-	$(MAKE) THREADS=$(THREADS) xcheck xcheck-bad
+	$(MAKE) THREADS=$(THREADS) xcheck xcheck-bad bench-random-start bench-reset-sweep
 
 # Both levels through placement; then, side by side, the early checks on the placed layouts (the top's
 # takes over an hour) and the top's routing with the floorplan targets, the gate on the routed reports,
@@ -399,6 +399,35 @@ xcheck-bad: $(XCHECK_FILES)
 	  status=$$?; grep -E '^(reset|first unknown|[0-9]+ outputs)|XCHECK' $(BUILD)/xcheck/bad.log; \
 	  test $$status -ne 0 && grep -q '^first unknown output' $(BUILD)/xcheck/bad.log && \
 	  grep -q 'XCHECK FAIL' $(BUILD)/xcheck/bad.log
+
+# The reset runs from random starts. Every register and memory word of aiu starts at a value drawn
+# from each seed, while the bench, the controller models and the ring master start as written. The
+# sweep cuts the commit handshake with an fclk reset at each of its 64 fclk offsets.
+.PHONY: bench-random-start bench-reset-sweep
+
+BENCH_FILES := $(BUILD)/bench/files.f
+RANDOM_START_RUNS := fab_reset ring_reset both_resets
+RANDOM_START_SEEDS := 1 2 3
+
+$(BENCH_FILES): $(RTL) $(MACRO_MODELS) tb/aiu_tb_pkg.sv tb/aiu_ctrl_model.sv tb/aiu_ring_master.sv tb/aiu_tb.sv \
+  $(SIM_CELLS)
+	@mkdir -p $(@D)
+	printf '%s\n' $^ > $@
+
+bench-random-start: $(BENCH_FILES)
+	for run in $(RANDOM_START_RUNS); do \
+	  for seed in $(RANDOM_START_SEEDS); do \
+	    log=$(BUILD)/bench/random_start.$$run.$$seed.log; \
+	    timeout 600 $(call simulate_rtl_random,$(BENCH_FILES),aiu_tb,$$log,+test=$$run,$$seed,aiu); \
+	    status=$$?; echo "$$run from random start $$seed: $$(tail -n 1 $$log)"; \
+	    test $$status -eq 0 && test "$$(tail -n 1 $$log)" = "BENCH PASS" || exit 1; \
+	  done; \
+	done
+
+bench-reset-sweep: $(BENCH_FILES)
+	timeout 600 $(call simulate_rtl,$(BENCH_FILES),aiu_tb,$(BUILD)/bench/reset_sweep.log,+test=both_resets +fclk_sweep_step=1 +watchdog=80000); \
+	  status=$$?; grep -E '^(fclk|ring) reset at offset|BENCH' $(BUILD)/bench/reset_sweep.log; \
+	  test $$status -eq 0 && test "$$(tail -n 1 $(BUILD)/bench/reset_sweep.log)" = "BENCH PASS"
 
 # own checks on the final layouts
 # Clock trees, request lanes, SLVT share, flat timing, utilization and channels, which the sign-off

@@ -1042,13 +1042,20 @@ forwarded clock. Each run is selected with ``+test=NAME``.
        over each port's join buffer, including lines that fail with cause 2
        and then with cause 3
    * - ``fab_reset``
-     - The fclk reset in mid-traffic, stopped return lane clocks, a peer that
-       never locks, queue alternation, and the forwarded clocks in shift mode
+     - The fclk reset in mid-traffic over a committed configuration, a request
+       of each class in the first cycle after it, the shadows, active copy and
+       counters after it, the reset again at each cycle of the lane reset
+       handshakes, stopped return lane clocks, a peer that never locks, queue
+       alternation, and the forwarded clocks in shift mode
    * - ``ring_reset``
-     - The ring reset during traffic, a commit and a snapshot
+     - The ring reset during traffic over a committed configuration, which the
+       active copy and the counters keep, a commit and a snapshot cut by it,
+       and an access in the first ring cycle after it
    * - ``both_resets``
-     - Both resets at their minimum lengths, and the commit handshake cut by a
-       reset at each offset
+     - Both resets at their minimum lengths from the start, with an access on
+       every port and on the ring in the first cycle after each ends, both
+       again in mid-traffic, and the commit handshake cut by a ring reset at
+       each ring cycle and by an fclk reset at six points
    * - ``commit``
      - Commits refused as busy and as singular, then accepted
    * - ``ppm``
@@ -1063,6 +1070,91 @@ forwarded clock. Each run is selected with ``+test=NAME``.
        with a tag not in use or for a sector not pending, a read and a write
        that reach one channel in the same cycle, and a channel with every link
        tag in use
+
+Reset cases
+-----------
+
+The cases that the requirements ask of the two resets are covered as follows.
+Every reset in the bench holds for its minimum length from the Loupe-AIU
+interface document, Resets (16 fclk cycles, 4 ring_clk cycles), except the
+one at the start of the runs other than ``both_resets``, which holds longer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 48
+
+   * - Case
+     - Run
+     - How
+   * - ``fab_rst_n`` alone, mid-traffic
+     - ``fab_reset``
+     - All four ports stream reads and writes in both regions of a committed
+       split boundary. Requests dropped by the reset must never be answered,
+       the shadow boundary keeps its value, the active boundary and one
+       port's counters read from reset, and later traffic is routed with the
+       reset configuration
+   * - ``ring_rst_n`` alone, mid-traffic
+     - ``ring_reset``
+     - Traffic runs through the reset and is checked beat by beat. The active
+       boundary keeps the committed value and one port's counters keep
+       counting
+   * - Both, mid-traffic
+     - ``both_resets``
+     - Both at once while all ports stream and a snapshot is in flight
+   * - Access in the first cycle after ``fab_rst_n`` ends
+     - ``fab_reset``
+     - A joined read, a single-sector read, a write and a malformed request,
+       one a port, wait from the first cycle after the release. Each must be
+       the request taken when its ``req_ready`` first rises (three cycles
+       later), and its beats are checked
+   * - Access in the first cycle after ``ring_rst_n`` ends
+     - ``ring_reset``
+     - A write of ``LIMIT`` whose first byte is sampled on the third ring_clk
+       edge after the release, read back
+   * - Access in the first cycle after both end
+     - ``both_resets``
+     - At the start, the four requests above and a read of ``LIMIT``, which
+       must return its reset value
+   * - Each reset alone at its minimum length
+     - ``fab_reset``, ``ring_reset``
+     - As above. In ``fab_reset`` the fclk reset also comes again 1 to 16
+       cycles after each release, sixteen times in a row
+   * - Both together at their minimum lengths
+     - ``both_resets``
+     - From the start, each released on its own clock, and in mid-traffic
+   * - From a random start state
+     - ``both_resets``
+     - Run by ``make bench-random-start`` with every register and memory word
+       of ``aiu`` drawn at random, for three draws (``fab_reset`` and
+       ``ring_reset`` too, after their longer first reset). The bench, the
+       controller models and the ring master start as written, and the lane
+       clock phases come from the bench's seed. The sign-off command's bench
+       starts the RTL at zero, and its gate-level runs start the netlists from
+       three random states and from all ones
+   * - Each cycle of the commit handshake
+     - ``both_resets``
+     - A ring reset in each ring cycle from the one before the request is
+       set to the one after the acknowledge falls, and an fclk reset at six
+       offsets 12 fclk cycles apart, one in each step of the handshake
+       (request crossing, check, hold, release, acknowledge falling).
+       ``make bench-reset-sweep`` takes every fclk cycle of the 64 that span
+       it. After an fclk reset the active boundary must be the reset value,
+       or the new one with status accepted
+   * - Each cycle of the lane reset handshake
+     - ``fab_reset``
+     - The sixteen resets 1 to 16 cycles after a release fall in each cycle of
+       the four crossings. Every link must then come up and carry traffic
+
+Three cases have no run. The snapshot handshake is cut by a ring reset at one
+ring cycle (``ring_reset``) and by both resets at one drawn cycle
+(``both_resets``), not at each cycle, because every point costs four ring
+packets, about 500 fclk cycles, and its 40 fclk and 8 ring cycles would add
+about 24,000 cycles to runs that must stay within 40 s together. The rx lane
+FIFOs are cut wherever the mid-traffic resets fall against each lane's clock
+phase, which the bench draws, not at each cycle of a word's crossing. A single
+reset from a random start is not run, because the other domain would keep its
+random state, a pending commit among it, and the interface gives the outcome
+only from a reset state.
 
 Throughput window
 -----------------

@@ -694,6 +694,7 @@ module aiu_tb;
   always @(negedge fclk) begin
     for (int p = 0; p < 4; p++) begin
       drive_request(p);
+      check_first_request(p);
       take_response(p);
     end
     if (pending_count != 0 && cycle - last_beat_cycle > STALL_CYCLES) begin
@@ -749,6 +750,44 @@ module aiu_tb;
     end
   endfunction
 
+  // Requests offered from the first cycle after an fclk reset ends, one class a port: a joined read,
+  // a single-sector read, a write and a malformed request, at addresses below the split boundary,
+  // where the reset configuration and the committed one route differently. Whatever a port had
+  // queued and not yet handed over is dropped. Each of these must be the request that its port
+  // takes in the first cycle that req_ready is high.
+  request_t first_request [4];
+  int first_gap_percent [4];
+  longint fab_release_cycle = 0;
+
+  task automatic queue_first_requests();
+    wait (fab_rst_n === 1'b0);
+    background_off();
+    for (int p = 0; p < 4; p++) begin
+      send_queue[p].delete();
+      current[p] = null;
+      first_gap_percent[p] = profile[p].gap_percent;
+      profile[p].gap_percent = 0;
+    end
+    first_request[0] = new_request(0, 0, address_of(0, 0, 40, 0), 4'b1111, '0, '0);
+    first_request[1] = new_request(1, 0, address_of(1, 0, 41, 2), 4'b0100, '0, '0);
+    first_request[2] = new_request(2, 1, address_of(2, 0, 42, 1), 4'b0010, rng.data(), '1);
+    first_request[3] = new_request(3, 0, address_of(3, 0, 43, 0), 4'b0000, '0, '0);
+    for (int p = 0; p < 4; p++)
+      send_queue[p].push_back(first_request[p]);
+  endtask
+
+  function automatic void check_first_request(int p);
+    if (first_request[p] == null || fab_rst_n !== 1'b1 || req_ready[p] !== 1'b1)
+      return;
+    if (first_request[p].id == 0)
+      fail($sformatf("port %0d took another request than the one waiting since the fclk reset", p));
+    else
+      $display("port %0d: req_ready high %0d cycles after fab_rst_n rose, the waiting request taken", p,
+               cycle - fab_release_cycle);
+    first_request[p] = null;
+    profile[p].gap_percent = first_gap_percent[p];
+  endfunction
+
   // Releases land a quarter period after a rising edge, so the next falling edge drives the first cycle.
   task automatic fab_reset(int length = FAB_RESET_CYCLES);
     @(posedge fclk);
@@ -764,6 +803,7 @@ module aiu_tb;
       @(posedge fclk);
     #(period_ns / 4.0);
     fab_rst_n = 1;
+    fab_release_cycle = cycle;
   endtask
 
   task automatic ring_reset(int length = RING_RESET_CYCLES);
@@ -836,7 +876,7 @@ module aiu_tb;
     ring_wait();
     u_ring.snapshot(3'(node), index, value);
     $display("node %0d %s = %0d", node, what, value);
-    if (value != expected)
+    if (value !== expected)
       fail($sformatf("node %0d %s is %0d, expected %0d", node, what, value, expected));
   endtask
 
@@ -852,19 +892,44 @@ module aiu_tb;
       snapshot_check(1 + c, SNAP_CORRECTED_DATA, 0, "corrected data errors");
   endtask
 
-  task automatic startup();
+  // With minimum set, both resets hold for their minimum lengths from the start state, each in its
+  // own clock, and the first cycle after each ends carries an access: a request on every port, and
+  // a read of the shadow limit on the ring.
+  task automatic startup(bit minimum = 0);
+    logic [63:0] data;
     fab_rst_n = 0;
     ring_rst_n = 0;
     controllers_start = 1;
     for (int p = 0; p < 4; p++)
       profile[p] = default_profile();
     shadow = reset_cfg();
-    wait_cycles(FAB_RESET_CYCLES + 4);
-    #(period_ns / 4.0);
-    fab_rst_n = 1;
-    wait_ring_cycles(2);
-    #1.0;
-    ring_rst_n = 1;
+    if (minimum) begin
+      queue_first_requests();
+      fork
+        begin
+          wait_cycles(FAB_RESET_CYCLES);
+          #(period_ns / 4.0);
+          fab_rst_n = 1;
+          fab_release_cycle = cycle;
+        end
+        begin
+          wait_ring_cycles(RING_RESET_CYCLES);
+          #1.0;
+          ring_rst_n = 1;
+          wait_ring_cycles(RING_RESET_END_CYCLES);
+          u_ring.read_register(0, REG_LIMIT, data);
+          if (data != 64'(shadow.limit))
+            fail("shadow limit read in the first ring cycle after the reset is not its reset value");
+        end
+      join
+    end else begin
+      wait_cycles(FAB_RESET_CYCLES + 4);
+      #(period_ns / 4.0);
+      fab_rst_n = 1;
+      wait_ring_cycles(2);
+      #1.0;
+      ring_rst_n = 1;
+    end
     wait_links_up(4'b1111);
     if (failures != 0)
       finish_bench();
@@ -1775,11 +1840,19 @@ module aiu_tb;
     int commands;
     int count [2];
     logic [31:0] trace;
+    logic [63:0] data;
+    cfg_t value;
     startup();
+    value = reference.cfg;
+    value.boundary = SPLIT_BOUNDARY;
+    commit(value, COMMIT_ACCEPTED);
+    for (int p = 0; p < 4; p++)
+      profile[p].line_percent = 50;
     background_on(4'b1111);
     wait_cycles(300);
     fork
       fab_reset();
+      queue_first_requests();
       begin
         wait_cycles(4);
         control[1].lane_stop[3] = 1;
@@ -1787,7 +1860,6 @@ module aiu_tb;
         control[2].hold_unlocked = 1;
       end
     join
-    background_off();
     for (int p = 0; p < 4; p++)
       send(p, 0, address_of(p, 1, p, 0), 4'b1111);
 
@@ -1833,6 +1905,26 @@ module aiu_tb;
     background_on(4'b1111);
     wait_cycles(400);
     background_off();
+    drain();
+
+    // The shadows keep their values, the active copy is back at reset and the counters count
+    // from the reset on.
+    u_ring.read_register(0, REG_BOUNDARY, data);
+    if (data != 64'(SPLIT_BOUNDARY))
+      fail("shadow boundary changed in the fclk reset");
+    snapshot_check(0, SNAP_ACTIVE_BOUNDARY, 0, "active boundary after the fclk reset");
+    check_port_counters(2);
+
+    // fab_rst_n again 1 to 16 cycles after it rose, across each cycle of the lane reset handshakes
+    for (int gap = 0; gap < FAB_RESET_CYCLES; gap++) begin
+      wait_cycles(gap);
+      fab_reset();
+    end
+    wait_links_up(4'b1111);
+    for (int c = 0; c < 4; c++)
+      control[c].quiet = 0;
+    for (int p = 0; p < 4; p++)
+      send(p, 0, address_of(p, 1, 16 + p, 0), 4'b1111);
     drain();
 
     shift_clocks();
@@ -1909,16 +2001,22 @@ module aiu_tb;
     bit lost;
     bit refused;
     startup();
+    value = reference.cfg;
+    value.boundary = SPLIT_BOUNDARY;
+    commit(value, COMMIT_ACCEPTED);
+    for (int p = 0; p < 4; p++)
+      profile[p].line_percent = 50;
     background_on(4'b1111);
     wait_cycles(200);
     ring_reset();
     wait_cycles(100);
     background_off();
     drain();
+    snapshot_check(0, SNAP_ACTIVE_BOUNDARY, 64'(SPLIT_BOUNDARY), "active boundary after the ring reset");
+    check_port_counters(3);
 
     // during a commit
-    value = reference.cfg;
-    value.boundary = SPLIT_BOUNDARY;
+    value.boundary = SPLIT_BOUNDARY >> 1;
     write_shadow(value);
     fork
       u_ring.access(2'd1, 0, REG_COMMIT, 64'd1, answer, lost);
@@ -1933,7 +2031,7 @@ module aiu_tb;
       fail("shadow boundary kept its value through the ring reset");
     u_ring.snapshot(0, SNAP_ACTIVE_BOUNDARY, data);
     $display("active boundary after a ring reset during the commit: %h", data);
-    if (data != 0 && data != 64'(SPLIT_BOUNDARY))
+    if (data != 64'(SPLIT_BOUNDARY) && data != 64'(value.boundary))
       fail("active boundary is neither the old nor the new value");
     reference.cfg.boundary = data[34:0];
 
@@ -1980,7 +2078,8 @@ module aiu_tb;
     logic [34:0] previous;
     logic [63:0] status_value;
     int step;
-    startup();
+    int fclk_step;
+    startup(1);
     for (int p = 0; p < 4; p++)
       profile[p].line_percent = 0;
     background_on(4'b1111);
@@ -2004,12 +2103,20 @@ module aiu_tb;
     drain();
     snapshot_check(1, SNAP_LINK_STATE, 2, "link state");
 
+    // The ring reset falls in each ring cycle of the commit's handshake, from the cycle before the
+    // request is set (offset 2) to the one after the acknowledge has fallen on the ring side
+    // (offset 8). The fclk reset's offsets span 64 fclk cycles, in which the request reaches the
+    // fclk side at about offset 24 and the acknowledge has fallen on the ring side by about offset
+    // 61. The run takes every twelfth, one in each step of the handshake, and +fclk_sweep_step=1
+    // takes them all.
     if (!$value$plusargs("sweep_step=%d", step))
       step = 1;
+    if (!$value$plusargs("fclk_sweep_step=%d", fclk_step))
+      fclk_step = 12;
     value = reset_cfg();
     value.boundary = SPLIT_BOUNDARY;
     for (int kind = 0; kind < 2; kind++)
-      for (int offset = kind == 0 ? 1 : 0; offset < (kind == 0 ? 7 : 32); offset += (kind == 0 ? step : step * 16)) begin
+      for (int offset = kind == 0 ? 2 : 0; offset < (kind == 0 ? 9 : 64); offset += (kind == 0 ? step : fclk_step)) begin
         if (kind == 0)
           value.boundary = reference.cfg.boundary == SPLIT_BOUNDARY ? SPLIT_BOUNDARY >> 1 : SPLIT_BOUNDARY;
         previous = reference.cfg.boundary;
@@ -2037,11 +2144,14 @@ module aiu_tb;
         if (kind == 1)
           commit_status(status_value);
         u_ring.snapshot(0, SNAP_ACTIVE_BOUNDARY, data);
-        $display("%s reset %0d %s cycles after the commit's last byte: active boundary %h, was %h, committing %h, status %0d",
-                 kind == 0 ? "ring" : "fclk", offset - (kind == 0 ? 5 : 16), kind == 0 ? "ring" : "fclk", data,
-                 previous, value.boundary, status_value[1:0]);
-        if (data != 64'(previous) && data != 64'(value.boundary) && !(kind == 1 && data == 0))
+        $display("%s reset at offset %0d: active boundary %h, was %h, committing %h, status %0d",
+                 kind == 0 ? "ring" : "fclk", offset, data, previous, value.boundary, status_value[1:0]);
+        if (kind == 0 && data != 64'(previous) && data != 64'(value.boundary))
           fail("active boundary is neither the old nor the new value");
+        if (kind == 1 && status_value[1:0] != COMMIT_ACCEPTED && status_value[1:0] != COMMIT_BUSY)
+          fail($sformatf("commit cut by the fclk reset ended with status %0d", status_value[1:0]));
+        if (kind == 1 && data != 0 && !(data == 64'(value.boundary) && status_value[1:0] == COMMIT_ACCEPTED))
+          fail("active boundary after the fclk reset is neither the reset value nor a commit accepted after it");
         reference.cfg.boundary = data[34:0];
       end
 

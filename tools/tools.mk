@@ -34,6 +34,11 @@ simulate_netlist = poppy sim -nospecify --threads $(THREADS) -f $(1) --top $(2) 
 # $(call simulate_rtl,FILES,TOP,LOG,PLUSARGS): four states, every variable starting at x
 simulate_rtl = poppy sim --threads $(THREADS) --seed 1 -f $(1) --top $(2) $(4) > $(3) 2>&1
 
+# $(call simulate_rtl_random,FILES,TOP,LOG,PLUSARGS,SEED,MODULE): two states inside MODULE, every register
+# and memory word of it starting at a value drawn from SEED
+simulate_rtl_random = poppy sim --threads $(THREADS) --seed 1 --two-state=random:$(5) --two-state-module $(6) \
+	-f $(1) --top $(2) $(4) > $(3) 2>&1
+
 # Own checks
 # $(call layout_check,SCRIPT,LOG): one session of the layout tool, whose exit status is the script's
 layout_check = laypnr -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
