@@ -1023,7 +1023,7 @@ forwarded clock. Each run is selected with ``+test=NAME``.
        of ports that contend for one pseudo-channel queue, and the order of
        two ports' writes to one queue after one of them was served alone
    * - ``port_pair``
-     - One port fed by two channels: port 1 streams joined reads of the two
+     - One port fed by two channels. Port 1 streams joined reads of the two
        sectors of each line that hash to channels 1 and 2, each followed by a
        single-sector read to one of them, with ``rsp_ready`` high and the
        other ports idle. The port must take at least 0.97 beats a cycle
