@@ -425,7 +425,7 @@ bench-random-start: $(BENCH_FILES)
 	done
 
 bench-reset-sweep: $(BENCH_FILES)
-	timeout 600 $(call simulate_rtl,$(BENCH_FILES),aiu_tb,$(BUILD)/bench/reset_sweep.log,+test=both_resets +fclk_sweep_step=1 +watchdog=80000); \
+	timeout 600 $(call simulate_rtl,$(BENCH_FILES),aiu_tb,$(BUILD)/bench/reset_sweep.log,+test=both_resets +fclk_sweep_all +watchdog=80000); \
 	  status=$$?; grep -E '^(fclk|ring) reset at offset|BENCH' $(BUILD)/bench/reset_sweep.log; \
 	  test $$status -eq 0 && test "$$(tail -n 1 $(BUILD)/bench/reset_sweep.log)" = "BENCH PASS"
 

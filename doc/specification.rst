@@ -1055,7 +1055,7 @@ forwarded clock. Each run is selected with ``+test=NAME``.
      - Both resets at their minimum lengths from the start, with an access on
        every port and on the ring in the first cycle after each ends, both
        again in mid-traffic, and the commit handshake cut by a ring reset at
-       each ring cycle and by an fclk reset at six points
+       each ring cycle and by an fclk reset at four points
    * - ``commit``
      - Commits refused as busy and as singular, then accepted
    * - ``ppm``
@@ -1096,7 +1096,7 @@ one at the start of the runs other than ``both_resets``, which holds longer.
    * - ``ring_rst_n`` alone, mid-traffic
      - ``ring_reset``
      - Traffic runs through the reset and is checked beat by beat. The active
-       boundary keeps the committed value and one port's counters keep
+       boundary keeps the committed value and a port's request counter keeps
        counting
    * - Both, mid-traffic
      - ``both_resets``
@@ -1134,12 +1134,11 @@ one at the start of the runs other than ``both_resets``, which holds longer.
    * - Each cycle of the commit handshake
      - ``both_resets``
      - A ring reset in each ring cycle from the one before the request is
-       set to the one after the acknowledge falls, and an fclk reset at six
+       set to the one after the acknowledge falls, and an fclk reset at four
        offsets 12 fclk cycles apart, one in each step of the handshake
-       (request crossing, check, hold, release, acknowledge falling).
-       ``make bench-reset-sweep`` takes every fclk cycle of the 64 that span
-       it. After an fclk reset the active boundary must be the reset value,
-       or the new one with status accepted
+       (request crossing, check, hold, and the acknowledge's release). ``make bench-reset-sweep`` takes every fclk cycle of
+       the 64 that span it. After an fclk reset the active boundary must be
+       the reset value, or the new one with status accepted
    * - Each cycle of the lane reset handshake
      - ``fab_reset``
      - The sixteen resets 1 to 16 cycles after a release fall in each cycle of
@@ -1172,8 +1171,9 @@ so four beats a cycle give the full rate of 192 GB/s.
 
 The port pair stream is measured in the same way on port 1 alone. Its window
 opens once the port has taken 128 beats, by when its return buffer and both
-credit loops are full, and lasts 1,000 cycles. The stream holds 560 lines and
-560 single sectors, so requests still wait when the window closes. The reset
+credit loops are full, and lasts 500 cycles, as the uniform run's does. The
+stream holds 320 lines and 320 single sectors, so requests still wait when the
+window closes. The reset
 sector hash sends the four sectors of a line to four different channels, so
 exactly two sectors of every line reach channels 1 and 2, and no commit is
 needed.

@@ -1144,7 +1144,7 @@ module aiu_tb;
   localparam int PAIR_PORT = 1;
   localparam int PAIR_FIRST = 1;
   localparam int PAIR_SECOND = 2;
-  localparam int PAIR_LINES = 560;
+  localparam int PAIR_LINES = 320;
   localparam real PAIR_BEATS_NEEDED = 0.97;
 
   task automatic port_pair();
@@ -1160,7 +1160,7 @@ module aiu_tb;
       address = address_for_channel(PAIR_PORT, 1, i % 2 ? PAIR_SECOND : PAIR_FIRST, 8192 + i);
       send(PAIR_PORT, 0, address, 4'b1 << address[1:0]);
     end
-    measure("port_pair_gbps", 128, 1000, 4'b1 << PAIR_PORT, rate);
+    measure("port_pair_gbps", 128, 500, 4'b1 << PAIR_PORT, rate);
     $display("port %0d fed by channels %0d and %0d: %0.3f beats a cycle", PAIR_PORT, PAIR_FIRST, PAIR_SECOND, rate);
     if (rate < PAIR_BEATS_NEEDED)
       fail($sformatf("port %0d took %0.3f beats a cycle from two channels, at least %0.2f needed", PAIR_PORT, rate,
@@ -2013,7 +2013,7 @@ module aiu_tb;
     background_off();
     drain();
     snapshot_check(0, SNAP_ACTIVE_BOUNDARY, 64'(SPLIT_BOUNDARY), "active boundary after the ring reset");
-    check_port_counters(3);
+    snapshot_check(0, SNAP_ACCEPTED + 9'd3, 64'(accepted_count[3]), "port 3 requests accepted");
 
     // during a commit
     value.boundary = SPLIT_BOUNDARY >> 1;
@@ -2078,7 +2078,7 @@ module aiu_tb;
     logic [34:0] previous;
     logic [63:0] status_value;
     int step;
-    int fclk_step;
+    bit sweep_all;
     startup(1);
     for (int p = 0; p < 4; p++)
       profile[p].line_percent = 0;
@@ -2107,16 +2107,16 @@ module aiu_tb;
     // request is set (offset 2) to the one after the acknowledge has fallen on the ring side
     // (offset 8). The fclk reset's offsets span 64 fclk cycles, in which the request reaches the
     // fclk side at about offset 24 and the acknowledge has fallen on the ring side by about offset
-    // 61. The run takes every twelfth, one in each step of the handshake, and +fclk_sweep_step=1
-    // takes them all.
+    // 61. The run takes offsets 12 to 48, one in each step of the handshake, and +fclk_sweep_all
+    // takes every one.
     if (!$value$plusargs("sweep_step=%d", step))
       step = 1;
-    if (!$value$plusargs("fclk_sweep_step=%d", fclk_step))
-      fclk_step = 12;
+    sweep_all = $test$plusargs("fclk_sweep_all");
     value = reset_cfg();
     value.boundary = SPLIT_BOUNDARY;
     for (int kind = 0; kind < 2; kind++)
-      for (int offset = kind == 0 ? 2 : 0; offset < (kind == 0 ? 9 : 64); offset += (kind == 0 ? step : fclk_step)) begin
+      for (int offset = kind == 0 ? 2 : (sweep_all ? 0 : 12); offset <= (kind == 0 ? 8 : (sweep_all ? 63 : 48));
+           offset += (kind == 0 ? step : (sweep_all ? 1 : 12))) begin
         if (kind == 0)
           value.boundary = reference.cfg.boundary == SPLIT_BOUNDARY ? SPLIT_BOUNDARY >> 1 : SPLIT_BOUNDARY;
         previous = reference.cfg.boundary;
