@@ -52,7 +52,9 @@ register.
    * - R2
      - Split into per-channel commands, join slot allocation, and error beats
        for malformed requests. An error beat leaves R2 into a two-entry queue
-       of its own, from which the response merge takes it a cycle later.
+       of its own, from which the response merge takes it a cycle later. A
+       joined read enters R2 only while the port's joined sectors out at the
+       channels leave room for its line (see Joined sectors per port).
    * - R3
      - Per-channel arbitration. Each channel grants up to two commands a cycle
        from different ports, round-robin, under queue credits and the staging
@@ -366,13 +368,18 @@ credit register in the band), and it is 8 now.
    * - 8
      - The channel's credit counter holds the credit again and may spend it
 
-A (channel, port) pair therefore carries ``RET_CREDITS``/8 sectors a cycle. A
-port fed by two channels must still take a sector every cycle, so each pair
-needs 4 credits, and ``RET_CREDITS`` goes from 3 to 4. With 3 credits and 7
-cycles such a port took 0.86 sectors a cycle before the split. The port return buffer
-grows to ``PORT_RET_DEPTH`` = 4 x 4 = 16 entries. A port fed by one channel
-alone runs at half rate, as before, since the hashes spread a port's lines over
-the channels.
+A (channel, port) pair therefore carries at most ``RET_CREDITS``/8 sectors a
+cycle, and less when an entry waits in the port return buffer. That buffer
+reads one entry a cycle, and a single sector waits there while a joined line
+drains, so with single and joined reads mixed a credit came back after 10.3
+cycles on average in ``+test=port_pair`` (7 to 17). A port fed by two channels
+must still take a sector every cycle, so each pair needs 5 credits, and
+``RET_CREDITS`` goes from 3 to 5. With 4 credits that run gave 41.1 GB/s
+against the 48.0 of a sector a cycle, with 5 and 6 it gave 48.0. With 3 credits
+and 7 cycles such a port took 0.86 sectors a cycle before the split. The port
+return buffer grows to ``PORT_RET_DEPTH`` = 4 x 5 = 20 entries. A port fed by
+one channel alone runs at about half rate, as before, since the hashes spread
+a port's lines over the channels.
 
 Bypass and ordering
 -------------------
@@ -414,7 +421,7 @@ Outline
 -------
 
 These are estimates from first synthesis (35,002 cells for a port partition
-and 49,320 of the top's own, run record 24), to be replaced by the routed
+and 49,320 of the top's own, run record 25), to be replaced by the routed
 areas at the next RTL freeze. A port partition holds about 6,200 um2 of macros
 and, after scan and the clock tree, about 7,800 um2 of cells, which at 64 % is
 a core of about 21,900 um2, or 84 x 260 um. The die is then about 378 um wide
@@ -476,6 +483,32 @@ depths follow from it.
      - 32
      - Six-bit field, OUTSTANDING tags in use. Every outstanding command holds
        at least one link credit, so tags cannot run out before credits.
+   * - Joined sectors out per port
+     - 64
+     - 2 x OUTSTANDING, counted from slot allocation until the sector leaves a
+       partition. A port running alone still covers its own loop to the
+       partition's output, about 35 cycles, one and a half times over.
+
+The values are those at 32. Every depth follows OUTSTANDING as it is, also
+where it is not a power of two, and every pointer and count is as wide as its
+range needs. Link credits and link tags are OUTSTANDING. The outstanding
+table has that many entries, the free-tag choice and the channel-down walk end
+at its last, and a return whose tag lies past it is a protocol error; the tags
+fit the six-bit field, the credit count its seven bits and the tags in use its
+six. Each pseudo-channel queue holds OUTSTANDING/2 entries, rounded down (20
+at 40, 12 at 24 and 25), its pointers wrap at its last entry, and the top's
+queue credits start at the same depth. At a power of two that wrap is the
+pointer's own, so the circuit at 32 is the same. Write staging uses
+OUTSTANDING of its 64 entries, and the two queues together hold no more
+than OUTSTANDING commands, so a staged write always finds an entry.
+
+The return buffer stays at its 64 words, the macro's depth, for every value.
+Up to 32 that is at least twice the link credits. Above 32 it holds the
+OUTSTANDING sectors in flight and 64 - OUTSTANDING more (24 at 40) waiting for
+a port's return credit, beyond which its free-entry count, not the link
+credits, holds issue back. Both counts are exact, so the buffer cannot
+overflow; only a longer wait for a port's return credit reaches into the
+credit loop. The RTL stops at elaboration for a value outside 16 to 40.
 
 Credit loop
 -----------
@@ -514,19 +547,40 @@ about a tenth of its cells. Full rate is one sector per channel per cycle,
 which is 32 bytes x 1.5 GHz x 4 channels = 192 GB/s. The sustained workload
 run (``+test=workload``) measures it.
 
+Joined sectors per port
+-----------------------
+
+The four ports share the channels, their command queues and their return
+buffers, while each port drains at most one beat a cycle. Round-robin grants
+share the channels evenly among the ports that ask, so a lead that one port
+gains at the start of a stream is kept. That port's surplus then waits in the
+command queues and the partitions' return buffers, where it holds back issue
+for every port, while a port that fell behind runs dry. The 64 join slots do
+not stop it, because the leading port holds fewer than 64 lines while their
+data waits in the partitions.
+
+Each request port therefore counts the sectors of its joined reads from slot
+allocation until they leave a partition. The partitions' return outputs reach
+the request side through an input register and a transport register, and are
+counted there per port. A joined read enters R2 only while the count of the
+cycle before is at most 56. Looking a cycle back keeps the flag a compare of
+flops, and the margin covers a line taken meanwhile, so the count never passes
+64. Bypass reads and writes are not counted. A port that is ahead thus waits
+at R1, and the channels serve the others until they catch up.
+
 Return credits and the port return buffer
 -----------------------------------------
 
 A channel partition sends a return for port p only while it holds one of that
-port's ``RET_CREDITS`` = 4 credits, and port partition p hands a credit back
+port's ``RET_CREDITS`` = 5 credits, and port partition p hands a credit back
 on ``ret_credit[c]`` when the entry leaves its return buffer. Each port
-partition's return buffer therefore has ``PORT_RET_DEPTH`` = 4 x 4 = 16
+partition's return buffer therefore has ``PORT_RET_DEPTH`` = 4 x 5 = 20
 entries, enough for all four channels to send to one port at once with no
 overflow. The loop is 8 cycles as built, and its count is in section Port
 partition, Return credit loop. A port takes at most one beat a cycle in all,
 so with uniform hashing each (channel, port) pair carries a quarter of a beat
 per cycle, which needs 2 credits over the loop, and a port fed by two channels
-needs 4.
+needs 5, since entries also wait in the buffer.
 
 Link
 ====
@@ -1071,6 +1125,11 @@ forwarded clock. Each run is selected with ``+test=NAME``.
        that reach one channel in the same cycle, and a channel with every link
        tag in use
 
+The RTL's assertions are seen to fire on broken copies: ``make assertions-bad``
+takes each case of ``tests/cases/assertions``, breaks one or two lines of the
+RTL or the bench with sed, and passes only if the named run then fails with
+that assertion's message.
+
 Reset cases
 -----------
 
@@ -1136,9 +1195,10 @@ one at the start of the runs other than ``both_resets``, which holds longer.
      - A ring reset in each ring cycle from the one before the request is
        set to the one after the acknowledge falls, and an fclk reset at four
        offsets 12 fclk cycles apart, one in each step of the handshake
-       (request crossing, check, hold, and the acknowledge's release). ``make bench-reset-sweep`` takes every fclk cycle of
-       the 64 that span it. After an fclk reset the active boundary must be
-       the reset value, or the new one with status accepted
+       (request crossing, check, hold, and the acknowledge's release).
+       ``make bench-reset-sweep`` takes every fclk cycle of the 64 that span
+       it. After an fclk reset the active boundary must be the reset value,
+       or the new one with status accepted
    * - Each cycle of the lane reset handshake
      - ``fab_reset``
      - The sixteen resets 1 to 16 cycles after a release fall in each cycle of

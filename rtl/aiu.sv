@@ -355,6 +355,9 @@ module aiu
   logic req_idle;
   logic [3:0] accepted;
 
+  logic [3:0] cr_valid;
+  ret_t [3:0] cr_ret;
+
   aiu_req_side u_req (
     .clk(clk),
     .rst(rst),
@@ -382,6 +385,8 @@ module aiu
     .alloc_mask(alloc_mask),
     .free_valid(free_valid),
     .free_slot(free_slot),
+    .cr_valid(cr_valid),
+    .cr_ret(cr_ret),
     .lerr_valid(lerr_valid),
     .lerr_tag(lerr_tag),
     .lerr_write(lerr_write),
@@ -392,8 +397,6 @@ module aiu
   );
 
   // return side at the top
-  logic [3:0] cr_valid;
-  ret_t [3:0] cr_ret;
   logic [3:0][3:0] cr_credit;
   logic [3:0][3:0] ret_valid;
   ret_t [3:0] ret_ret;
@@ -494,9 +497,11 @@ module aiu
   end
 
   commit_clear_of_partitions: assert property (@(posedge clk) disable iff (rst || !checks_on)
-    commit_accept |=> &chan_idle);
+    commit_accept |=> &chan_idle)
+    else $error("commit accepted with a command in a channel partition");
   commit_clear_of_request_side: assert property (@(posedge clk) disable iff (rst || !checks_on)
-    $past(commit_accept) |=> req_idle);
+    $past(commit_accept) |=> req_idle)
+    else $error("commit accepted with a request in flight");
 
   // configuration ring, top node first
   logic [4:0] ring_valid;
