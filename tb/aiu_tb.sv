@@ -694,6 +694,7 @@ module aiu_tb;
   always @(negedge fclk) begin
     for (int p = 0; p < 4; p++) begin
       drive_request(p);
+      check_first_request(p);
       take_response(p);
     end
     if (pending_count != 0 && cycle - last_beat_cycle > STALL_CYCLES) begin
@@ -749,6 +750,44 @@ module aiu_tb;
     end
   endfunction
 
+  // Requests offered from the first cycle after an fclk reset ends, one class a port: a joined read,
+  // a single-sector read, a write and a malformed request, at addresses below the split boundary,
+  // where the reset configuration and the committed one route differently. Whatever a port had
+  // queued and not yet handed over is dropped. Each of these must be the request that its port
+  // takes in the first cycle that req_ready is high.
+  request_t first_request [4];
+  int first_gap_percent [4];
+  longint fab_release_cycle = 0;
+
+  task automatic queue_first_requests();
+    wait (fab_rst_n === 1'b0);
+    background_off();
+    for (int p = 0; p < 4; p++) begin
+      send_queue[p].delete();
+      current[p] = null;
+      first_gap_percent[p] = profile[p].gap_percent;
+      profile[p].gap_percent = 0;
+    end
+    first_request[0] = new_request(0, 0, address_of(0, 0, 40, 0), 4'b1111, '0, '0);
+    first_request[1] = new_request(1, 0, address_of(1, 0, 41, 2), 4'b0100, '0, '0);
+    first_request[2] = new_request(2, 1, address_of(2, 0, 42, 1), 4'b0010, rng.data(), '1);
+    first_request[3] = new_request(3, 0, address_of(3, 0, 43, 0), 4'b0000, '0, '0);
+    for (int p = 0; p < 4; p++)
+      send_queue[p].push_back(first_request[p]);
+  endtask
+
+  function automatic void check_first_request(int p);
+    if (first_request[p] == null || fab_rst_n !== 1'b1 || req_ready[p] !== 1'b1)
+      return;
+    if (first_request[p].id == 0)
+      fail($sformatf("port %0d took another request than the one waiting since the fclk reset", p));
+    else
+      $display("port %0d: req_ready high %0d cycles after fab_rst_n rose, the waiting request taken", p,
+               cycle - fab_release_cycle);
+    first_request[p] = null;
+    profile[p].gap_percent = first_gap_percent[p];
+  endfunction
+
   // Releases land a quarter period after a rising edge, so the next falling edge drives the first cycle.
   task automatic fab_reset(int length = FAB_RESET_CYCLES);
     @(posedge fclk);
@@ -764,6 +803,7 @@ module aiu_tb;
       @(posedge fclk);
     #(period_ns / 4.0);
     fab_rst_n = 1;
+    fab_release_cycle = cycle;
   endtask
 
   task automatic ring_reset(int length = RING_RESET_CYCLES);
@@ -836,7 +876,7 @@ module aiu_tb;
     ring_wait();
     u_ring.snapshot(3'(node), index, value);
     $display("node %0d %s = %0d", node, what, value);
-    if (value != expected)
+    if (value !== expected)
       fail($sformatf("node %0d %s is %0d, expected %0d", node, what, value, expected));
   endtask
 
@@ -852,19 +892,44 @@ module aiu_tb;
       snapshot_check(1 + c, SNAP_CORRECTED_DATA, 0, "corrected data errors");
   endtask
 
-  task automatic startup();
+  // With minimum set, both resets hold for their minimum lengths from the start state, each in its
+  // own clock, and the first cycle after each ends carries an access: a request on every port, and
+  // a read of the shadow limit on the ring.
+  task automatic startup(bit minimum = 0);
+    logic [63:0] data;
     fab_rst_n = 0;
     ring_rst_n = 0;
     controllers_start = 1;
     for (int p = 0; p < 4; p++)
       profile[p] = default_profile();
     shadow = reset_cfg();
-    wait_cycles(FAB_RESET_CYCLES + 4);
-    #(period_ns / 4.0);
-    fab_rst_n = 1;
-    wait_ring_cycles(2);
-    #1.0;
-    ring_rst_n = 1;
+    if (minimum) begin
+      queue_first_requests();
+      fork
+        begin
+          wait_cycles(FAB_RESET_CYCLES);
+          #(period_ns / 4.0);
+          fab_rst_n = 1;
+          fab_release_cycle = cycle;
+        end
+        begin
+          wait_ring_cycles(RING_RESET_CYCLES);
+          #1.0;
+          ring_rst_n = 1;
+          wait_ring_cycles(RING_RESET_END_CYCLES);
+          u_ring.read_register(0, REG_LIMIT, data);
+          if (data != 64'(shadow.limit))
+            fail("shadow limit read in the first ring cycle after the reset is not its reset value");
+        end
+      join
+    end else begin
+      wait_cycles(FAB_RESET_CYCLES + 4);
+      #(period_ns / 4.0);
+      fab_rst_n = 1;
+      wait_ring_cycles(2);
+      #1.0;
+      ring_rst_n = 1;
+    end
     wait_links_up(4'b1111);
     if (failures != 0)
       finish_bench();
@@ -971,16 +1036,18 @@ module aiu_tb;
     $display("FIGURE bypass_cycles %0.2f", worst_bypass_cycles);
   endtask
 
-  // Throughput in steady state. The window opens once every port has taken the given number of
-  // beats of the stream (256 in the workload, more lines than a port has join slots, so the slots,
-  // the return buffers and the credit loops have reached their running occupancy) and closes
-  // after the given window (1,000 cycles in the workload). Every port must still have requests
-  // waiting at its end, so the tail of the stream stays out too.
-  task automatic measure(string figure, int warm_beats, int window);
+  // Throughput in steady state. The window opens once every measured port has taken the given
+  // number of beats of the stream (256 in the workload, more lines than a port has join slots, so
+  // the slots, the return buffers and the credit loops have reached their running occupancy) and
+  // closes after the given window (1,000 cycles in the workload). Every measured port must still
+  // have requests waiting at its end, so the tail of the stream stays out too.
+  task automatic measure(string figure, int warm_beats, int window, logic [3:0] ports,
+                         output real beats_per_cycle);
     int start_beats [4];
     int waited;
     bit warm;
     longint first_beats;
+    longint window_beats;
     for (int p = 0; p < 4; p++)
       start_beats[p] = beat_count[p];
     waited = 0;
@@ -989,20 +1056,28 @@ module aiu_tb;
       waited++;
       warm = 1;
       for (int p = 0; p < 4; p++)
-        if (beat_count[p] - start_beats[p] < warm_beats)
+        if (ports[p] && beat_count[p] - start_beats[p] < warm_beats)
           warm = 0;
     end while (!warm && waited < 4000);
     if (!warm)
       fail($sformatf("a port took fewer than %0d beats of the stream", warm_beats));
     $display("window opens %0d cycles into the stream", waited);
-    first_beats = beats_total;
+    first_beats = 0;
+    for (int p = 0; p < 4; p++)
+      if (ports[p])
+        first_beats += beat_count[p];
     $display("FIGURE window_start_ns %0.1f", $realtime);
     wait_cycles(window);
     $display("FIGURE window_end_ns %0.1f", $realtime);
+    window_beats = -first_beats;
     for (int p = 0; p < 4; p++)
-      if (send_queue[p].size() == 0 && !background[p])
-        fail($sformatf("port %0d ran out of requests inside the window", p));
-    $display("FIGURE %s %0.1f", figure, real'(beats_total - first_beats) / real'(window) * 32.0 * 1.5);
+      if (ports[p]) begin
+        window_beats += beat_count[p];
+        if (send_queue[p].size() == 0 && !background[p])
+          fail($sformatf("port %0d ran out of requests inside the window", p));
+      end
+    beats_per_cycle = real'(window_beats) / real'(window);
+    $display("FIGURE %s %0.1f", figure, beats_per_cycle * 32.0 * 1.5);
   endtask
 
   function automatic void full_speed();
@@ -1015,6 +1090,7 @@ module aiu_tb;
   // Sustained workload: full lines in the line region, four- and two-sector lines in the sector region.
   task automatic test_workload();
     cfg_t value;
+    real rate;
     startup();
     value = reference.cfg;
     value.boundary = SPLIT_BOUNDARY;
@@ -1038,11 +1114,12 @@ module aiu_tb;
         send(p, 0, address_of(p, 1, line, 0), 4'b0011);
         send(p, 0, address_of(p, 1, line, 2), 4'b1100);
       end
-    measure("throughput_gbps", 256, 1000);
+    measure("throughput_gbps", 256, 1000, 4'b1111, rate);
     drain();
   endtask
 
   task automatic test_uniform();
+    real rate;
     startup();
     full_speed();
     for (int i = 0; i < 700; i++)
@@ -1051,11 +1128,50 @@ module aiu_tb;
         address = address_of(p, 1, rng.below(1 << 18), rng.below(4));
         send(p, 0, address, 4'b1 << address[1:0]);
       end
-    measure("uniform_gbps", 128, 500);
+    measure("uniform_gbps", 128, 500, 4'b1111, rate);
     drain();
     arbitration_shares();
     write_alternation();
     check_clean_links();
+    if ($test$plusargs("port_pair"))
+      port_pair();
+  endtask
+
+  // One port fed by two channels. Port 1 reads sector-region lines joined two sectors at a time,
+  // the two that hash to channels 1 and 2, with a single-sector read to one of those channels
+  // after each. Each (channel, port) pair carries RET_CREDITS sectors per return credit loop, and
+  // the port must still take a sector every cycle. The other ports stay idle.
+  localparam int PAIR_PORT = 1;
+  localparam int PAIR_FIRST = 1;
+  localparam int PAIR_SECOND = 2;
+  localparam int PAIR_LINES = 320;
+  localparam real PAIR_BEATS_NEEDED = 0.97;
+
+  task automatic port_pair();
+    real rate;
+    drain();
+    full_speed();
+    for (int i = 0; i < PAIR_LINES; i++) begin
+      logic [39:0] address;
+      logic [3:0] mask;
+      address = address_of(PAIR_PORT, 1, 4096 + i, 0);
+      mask = sectors_to(address, PAIR_FIRST) | sectors_to(address, PAIR_SECOND);
+      send(PAIR_PORT, 0, address, mask);
+      address = address_for_channel(PAIR_PORT, 1, i % 2 ? PAIR_SECOND : PAIR_FIRST, 8192 + i);
+      send(PAIR_PORT, 0, address, 4'b1 << address[1:0]);
+    end
+    measure("port_pair_gbps", 128, 500, 4'b1 << PAIR_PORT, rate);
+    $display("port %0d fed by channels %0d and %0d: %0.3f beats a cycle", PAIR_PORT, PAIR_FIRST, PAIR_SECOND, rate);
+    if (rate < PAIR_BEATS_NEEDED)
+      fail($sformatf("port %0d took %0.3f beats a cycle from two channels, at least %0.2f needed", PAIR_PORT, rate,
+                     PAIR_BEATS_NEEDED));
+    drain();
+  endtask
+
+  task automatic test_port_pair();
+    startup();
+    port_pair();
+    check_port_counters(PAIR_PORT);
   endtask
 
   // Ports of the commands at each controller, in link order, while a check records them. The
@@ -1724,11 +1840,19 @@ module aiu_tb;
     int commands;
     int count [2];
     logic [31:0] trace;
+    logic [63:0] data;
+    cfg_t value;
     startup();
+    value = reference.cfg;
+    value.boundary = SPLIT_BOUNDARY;
+    commit(value, COMMIT_ACCEPTED);
+    for (int p = 0; p < 4; p++)
+      profile[p].line_percent = 50;
     background_on(4'b1111);
     wait_cycles(300);
     fork
       fab_reset();
+      queue_first_requests();
       begin
         wait_cycles(4);
         control[1].lane_stop[3] = 1;
@@ -1736,7 +1860,6 @@ module aiu_tb;
         control[2].hold_unlocked = 1;
       end
     join
-    background_off();
     for (int p = 0; p < 4; p++)
       send(p, 0, address_of(p, 1, p, 0), 4'b1111);
 
@@ -1782,6 +1905,26 @@ module aiu_tb;
     background_on(4'b1111);
     wait_cycles(400);
     background_off();
+    drain();
+
+    // The shadows keep their values, the active copy is back at reset and the counters count
+    // from the reset on.
+    u_ring.read_register(0, REG_BOUNDARY, data);
+    if (data != 64'(SPLIT_BOUNDARY))
+      fail("shadow boundary changed in the fclk reset");
+    snapshot_check(0, SNAP_ACTIVE_BOUNDARY, 0, "active boundary after the fclk reset");
+    check_port_counters(2);
+
+    // fab_rst_n again 1 to 16 cycles after it rose, across each cycle of the lane reset handshakes
+    for (int gap = 0; gap < FAB_RESET_CYCLES; gap++) begin
+      wait_cycles(gap);
+      fab_reset();
+    end
+    wait_links_up(4'b1111);
+    for (int c = 0; c < 4; c++)
+      control[c].quiet = 0;
+    for (int p = 0; p < 4; p++)
+      send(p, 0, address_of(p, 1, 16 + p, 0), 4'b1111);
     drain();
 
     shift_clocks();
@@ -1858,16 +2001,22 @@ module aiu_tb;
     bit lost;
     bit refused;
     startup();
+    value = reference.cfg;
+    value.boundary = SPLIT_BOUNDARY;
+    commit(value, COMMIT_ACCEPTED);
+    for (int p = 0; p < 4; p++)
+      profile[p].line_percent = 50;
     background_on(4'b1111);
     wait_cycles(200);
     ring_reset();
     wait_cycles(100);
     background_off();
     drain();
+    snapshot_check(0, SNAP_ACTIVE_BOUNDARY, 64'(SPLIT_BOUNDARY), "active boundary after the ring reset");
+    snapshot_check(0, SNAP_ACCEPTED + 9'd3, 64'(accepted_count[3]), "port 3 requests accepted");
 
     // during a commit
-    value = reference.cfg;
-    value.boundary = SPLIT_BOUNDARY;
+    value.boundary = SPLIT_BOUNDARY >> 1;
     write_shadow(value);
     fork
       u_ring.access(2'd1, 0, REG_COMMIT, 64'd1, answer, lost);
@@ -1882,7 +2031,7 @@ module aiu_tb;
       fail("shadow boundary kept its value through the ring reset");
     u_ring.snapshot(0, SNAP_ACTIVE_BOUNDARY, data);
     $display("active boundary after a ring reset during the commit: %h", data);
-    if (data != 0 && data != 64'(SPLIT_BOUNDARY))
+    if (data != 64'(SPLIT_BOUNDARY) && data != 64'(value.boundary))
       fail("active boundary is neither the old nor the new value");
     reference.cfg.boundary = data[34:0];
 
@@ -1929,7 +2078,8 @@ module aiu_tb;
     logic [34:0] previous;
     logic [63:0] status_value;
     int step;
-    startup();
+    bit sweep_all;
+    startup(1);
     for (int p = 0; p < 4; p++)
       profile[p].line_percent = 0;
     background_on(4'b1111);
@@ -1953,12 +2103,20 @@ module aiu_tb;
     drain();
     snapshot_check(1, SNAP_LINK_STATE, 2, "link state");
 
+    // The ring reset falls in each ring cycle of the commit's handshake, from the cycle before the
+    // request is set (offset 2) to the one after the acknowledge has fallen on the ring side
+    // (offset 8). The fclk reset's offsets span 64 fclk cycles, in which the request reaches the
+    // fclk side at about offset 24 and the acknowledge has fallen on the ring side by about offset
+    // 61. The run takes offsets 12 to 48, one in each step of the handshake, and +fclk_sweep_all
+    // takes every one.
     if (!$value$plusargs("sweep_step=%d", step))
       step = 1;
+    sweep_all = $test$plusargs("fclk_sweep_all");
     value = reset_cfg();
     value.boundary = SPLIT_BOUNDARY;
     for (int kind = 0; kind < 2; kind++)
-      for (int offset = kind == 0 ? 1 : 0; offset < (kind == 0 ? 7 : 32); offset += (kind == 0 ? step : step * 16)) begin
+      for (int offset = kind == 0 ? 2 : (sweep_all ? 0 : 12); offset <= (kind == 0 ? 8 : (sweep_all ? 63 : 48));
+           offset += (kind == 0 ? step : (sweep_all ? 1 : 12))) begin
         if (kind == 0)
           value.boundary = reference.cfg.boundary == SPLIT_BOUNDARY ? SPLIT_BOUNDARY >> 1 : SPLIT_BOUNDARY;
         previous = reference.cfg.boundary;
@@ -1986,11 +2144,14 @@ module aiu_tb;
         if (kind == 1)
           commit_status(status_value);
         u_ring.snapshot(0, SNAP_ACTIVE_BOUNDARY, data);
-        $display("%s reset %0d %s cycles after the commit's last byte: active boundary %h, was %h, committing %h, status %0d",
-                 kind == 0 ? "ring" : "fclk", offset - (kind == 0 ? 5 : 16), kind == 0 ? "ring" : "fclk", data,
-                 previous, value.boundary, status_value[1:0]);
-        if (data != 64'(previous) && data != 64'(value.boundary) && !(kind == 1 && data == 0))
+        $display("%s reset at offset %0d: active boundary %h, was %h, committing %h, status %0d",
+                 kind == 0 ? "ring" : "fclk", offset, data, previous, value.boundary, status_value[1:0]);
+        if (kind == 0 && data != 64'(previous) && data != 64'(value.boundary))
           fail("active boundary is neither the old nor the new value");
+        if (kind == 1 && status_value[1:0] != COMMIT_ACCEPTED && status_value[1:0] != COMMIT_BUSY)
+          fail($sformatf("commit cut by the fclk reset ended with status %0d", status_value[1:0]));
+        if (kind == 1 && data != 0 && !(data == 64'(value.boundary) && status_value[1:0] == COMMIT_ACCEPTED))
+          fail("active boundary after the fclk reset is neither the reset value nor a commit accepted after it");
         reference.cfg.boundary = data[34:0];
       end
 
@@ -2534,6 +2695,7 @@ module aiu_tb;
     case (test_name)
       "workload": test_workload();
       "uniform": test_uniform();
+      "port_pair": test_port_pair();
       "regions": test_regions();
       "malformed": test_malformed();
       "link_errors": test_link_errors();
