@@ -375,8 +375,9 @@ drains, so with single and joined reads mixed a credit came back after 10.3
 cycles on average in ``+test=port_pair`` (7 to 17). A port fed by two channels
 must still take a sector every cycle, so each pair needs 5 credits, and
 ``RET_CREDITS`` goes from 3 to 5. With 4 credits that run gave 41.1 GB/s
-against the 48.0 of a sector a cycle, with 5 and 6 it gave 48.0. With 3 credits
-and 7 cycles such a port took 0.86 sectors a cycle before the split. The port
+against the 48.0 of a sector a cycle, with 5 and 6 it gave 48.0. The same stream
+took 0.76 sectors a cycle on the RTL before the split, with 3 credits and a
+7-cycle loop. The port
 return buffer grows to ``PORT_RET_DEPTH`` = 4 x 5 = 20 entries. A port fed by
 one channel alone runs at about half rate, as before, since the hashes spread
 a port's lines over the channels.
