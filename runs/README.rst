@@ -36,4 +36,5 @@ Run    Commit      Level     Stage        WNS        TNS (ns)    Hold      Overf
 22     03ebcbe     aiu       sign-off     -1.6       -0.003      -13.2     none        0      73,021      22_whole_runs.rst
 23     f16f051     aiu       sign-off     -1.6       -0.003      -13.2     none        0      73,021      23_waiting_checks.rst
 24     c916dbc     aiu       bench        n/a        n/a         n/a       n/a         n/a    n/a         24_joined_sectors_out.rst
+25     03fb4d2     all       synthesis    n/a        n/a         n/a       n/a         n/a    see record  25_port_partitions.rst
 =====  ==========  ========  ===========  =========  ==========  ========  ==========  =====  ==========  ===========================
