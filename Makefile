@@ -8,9 +8,10 @@ include tools/equiv.mk
 
 .PHONY: all ci lint tool-versions check-floorplan check-floorplan-turned FORCE \
 	aiu_chan-synth aiu_chan-floorplan aiu_chan-place aiu_chan-cts aiu_chan-route aiu_chan-final aiu_chan-abstract aiu_chan-picture aiu_chan-check \
+	aiu_port-synth aiu_port-floorplan aiu_port-place aiu_port-cts aiu_port-route aiu_port-final aiu_port-abstract aiu_port-picture aiu_port-check \
 	aiu-synth aiu-floorplan aiu-place aiu-cts aiu-route aiu-final aiu-gds aiu-picture aiu-check
 
-all: aiu_chan-place aiu-place
+all: aiu_chan-place aiu_port-place aiu-place
 
 # Each stage has a stamp that holds the hash of its inputs. The stamp is rewritten only when that
 # hash changes, so a stage is redone when the content of its inputs changes, never for a date alone.
@@ -46,27 +47,27 @@ $(eval $(call stage,aiu_chan,4_scan,flow/aiu_chan/scan.tcl,$(BUILD)/aiu_chan/3_p
 $(eval $(call stage,aiu_chan,5_place,flow/aiu_chan/place.tcl,$(BUILD)/aiu_chan/4_scan.odb flow/place_reports.tcl \
   flow/aiu_chan/chains.tcl flow/scan_stitch.tcl))
 
-# From the clock trees on, the layout reads the constraints with scan_en free, so that the shift paths
-# between scan flops get hold repair too.
-$(BUILD)/aiu_chan/flow.sdc: constraints/aiu_chan/func.sdc flow/sdc_filter.tcl
+# From the clock trees on, a partition's layout reads the constraints with scan_en free, so that the
+# shift paths between scan flops get hold repair too.
+$(BUILD)/%/flow.sdc: constraints/%/func.sdc flow/sdc_filter.tcl
 	tclsh flow/sdc_filter.tcl $< $@ '^set_case_analysis 0 \[get_ports scan_en\]'
 
-# stage_late NAME, SCRIPT, INPUTS
+# stage_late LEVEL, NAME, SCRIPT, INPUTS
 define stage_late
-$(BUILD)/aiu_chan/$(1).hash: $(2) $(3) $(COMMON_FLOW) $(BUILD)/aiu_chan/flow.sdc FORCE
+$(BUILD)/$(1)/$(2).hash: $(3) $(4) $(COMMON_FLOW) $(BUILD)/$(1)/flow.sdc FORCE
 	$$(content_hash)
 
-$(BUILD)/aiu_chan/$(1).odb: $(BUILD)/aiu_chan/$(1).hash
-	BUILD_DIR=$(BUILD)/aiu_chan SDC=$(BUILD)/aiu_chan/flow.sdc SHIFT_SDC=constraints/aiu_chan/shift.sdc \
-	  $$(call layout,$(2),$(BUILD)/aiu_chan/$(1).log)
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
+	BUILD_DIR=$(BUILD)/$(1) SDC=$(BUILD)/$(1)/flow.sdc SHIFT_SDC=constraints/$(1)/shift.sdc \
+	  $$(call layout,$(3),$(BUILD)/$(1)/$(2).log)
 endef
 
-$(eval $(call stage_late,6_cts,flow/aiu_chan/cts.tcl,$(BUILD)/aiu_chan/5_place.odb flow/aiu_chan/stage_reports.tcl \
+$(eval $(call stage_late,aiu_chan,6_cts,flow/aiu_chan/cts.tcl,$(BUILD)/aiu_chan/5_place.odb flow/aiu_chan/stage_reports.tcl \
   flow/scan_stitch.tcl tools/tools.mk))
-$(eval $(call stage_late,6_1_shift,flow/aiu_chan/shift.tcl,$(BUILD)/aiu_chan/6_cts.odb constraints/aiu_chan/shift.sdc \
+$(eval $(call stage_late,aiu_chan,6_1_shift,flow/aiu_chan/shift.tcl,$(BUILD)/aiu_chan/6_cts.odb constraints/aiu_chan/shift.sdc \
   flow/scan_stitch.tcl))
-$(eval $(call stage_late,7_route,flow/aiu_chan/route.tcl,$(BUILD)/aiu_chan/6_1_shift.odb flow/aiu_chan/stage_reports.tcl))
-$(eval $(call stage_late,8_final,flow/aiu_chan/final.tcl,$(BUILD)/aiu_chan/7_route.odb flow/route_reports.tcl))
+$(eval $(call stage_late,aiu_chan,7_route,flow/aiu_chan/route.tcl,$(BUILD)/aiu_chan/6_1_shift.odb flow/aiu_chan/stage_reports.tcl))
+$(eval $(call stage_late,aiu_chan,8_final,flow/aiu_chan/final.tcl,$(BUILD)/aiu_chan/7_route.odb flow/route_reports.tcl))
 
 # GDS
 # KLayout merges the cells' layouts into the routed DEF. Its technology file names the LEFs relative to
@@ -116,6 +117,62 @@ aiu_chan-route: $(BUILD)/aiu_chan/7_route.odb
 aiu_chan-final: $(BUILD)/aiu_chan/8_final.gds $(BUILD)/aiu_chan/reports/clocks_slow.txt $(BUILD)/aiu_chan/8_final.png
 aiu_chan-abstract: $(BUILD)/aiu_chan/aiu_chan.lef
 
+# port partition
+$(BUILD)/aiu_port/1_synth.hash: $(RTL) constraints/aiu_port/func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(content_hash)
+
+$(BUILD)/aiu_port/1_synth/aiu_port.v: $(BUILD)/aiu_port/1_synth.hash
+	@mkdir -p $(@D)
+	$(call synthesize,aiu_port,constraints/aiu_port/func.sdc,$(@D),) > $(@D)/log.txt 2>&1
+
+$(eval $(call stage,aiu_port,2_floorplan,flow/aiu_port/floorplan.tcl,$(BUILD)/aiu_port/1_synth/aiu_port.v constraints/aiu_port/func.sdc))
+$(eval $(call stage,aiu_port,3_pdn,flow/aiu_port/pdn.tcl,$(BUILD)/aiu_port/2_floorplan.odb))
+$(eval $(call stage,aiu_port,4_scan,flow/aiu_port/scan.tcl,$(BUILD)/aiu_port/3_pdn.odb flow/scan_swap.tcl))
+$(eval $(call stage,aiu_port,5_place,flow/aiu_port/place.tcl,$(BUILD)/aiu_port/4_scan.odb flow/place_reports.tcl \
+  flow/aiu_port/chains.tcl flow/scan_stitch.tcl))
+$(eval $(call stage_late,aiu_port,6_cts,flow/aiu_port/cts.tcl,$(BUILD)/aiu_port/5_place.odb flow/aiu_port/stage_reports.tcl \
+  flow/scan_stitch.tcl tools/tools.mk))
+$(eval $(call stage_late,aiu_port,6_1_shift,flow/aiu_port/shift.tcl,$(BUILD)/aiu_port/6_cts.odb constraints/aiu_port/shift.sdc))
+$(eval $(call stage_late,aiu_port,7_route,flow/aiu_port/route.tcl,$(BUILD)/aiu_port/6_1_shift.odb flow/aiu_port/stage_reports.tcl))
+$(eval $(call stage_late,aiu_port,8_final,flow/aiu_port/final.tcl,$(BUILD)/aiu_port/7_route.odb flow/route_reports.tcl))
+
+# GDS
+# The join memories have no layout in the kit, so their cells stay empty.
+PORT_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7)/lef/fakeram7_64x256.lef
+
+$(BUILD)/aiu_port/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(PORT_LEFS) \
+	  --reference-dir $(BUILD)/aiu_port
+
+$(BUILD)/aiu_port/8_final.gds: $(BUILD)/aiu_port/8_final.odb $(BUILD)/aiu_port/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram7_64x256' klayout -zz -rd design_name=aiu_port -rd in_def=$(BUILD)/aiu_port/8_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/aiu_port/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/aiu_port/8_final_gds.log 2>&1
+
+# The views are written as the channel partition's are: from the routed block, one session a corner,
+# from constraints without the driving cells.
+$(BUILD)/aiu_port/abstract.sdc: constraints/aiu_port/func.sdc flow/sdc_filter.tcl
+	tclsh flow/sdc_filter.tcl $< $@ '^set_driving_cell'
+
+$(BUILD)/aiu_port/abstract.hash: flow/aiu_port/abstract.tcl $(BUILD)/aiu_port/8_final.odb $(COMMON_FLOW) \
+  $(BUILD)/aiu_port/abstract.sdc FORCE
+	$(content_hash)
+
+$(BUILD)/aiu_port/aiu_port.lef: $(BUILD)/aiu_port/abstract.hash
+	for corner in slow typical fast; do \
+	  BUILD_DIR=$(BUILD)/aiu_port SDC=$(BUILD)/aiu_port/abstract.sdc CORNERS=$$corner \
+	    $(call layout,flow/aiu_port/abstract.tcl,$(BUILD)/aiu_port/abstract_$$corner.log) || exit 1; \
+	done
+
+aiu_port-synth: $(BUILD)/aiu_port/1_synth/aiu_port.v
+aiu_port-floorplan: $(BUILD)/aiu_port/4_scan.odb
+aiu_port-place: $(BUILD)/aiu_port/5_place.odb
+aiu_port-cts: $(BUILD)/aiu_port/6_cts.odb
+aiu_port-route: $(BUILD)/aiu_port/7_route.odb
+aiu_port-final: $(BUILD)/aiu_port/8_final.gds $(BUILD)/aiu_port/8_final.png
+aiu_port-abstract: $(BUILD)/aiu_port/aiu_port.lef
+
 # top
 $(BUILD)/aiu/1_synth.hash: $(RTL) constraints/aiu/func.sdc tools/synth.tcl tools/tools.mk FORCE
 	$(content_hash)
@@ -124,16 +181,19 @@ $(BUILD)/aiu/1_synth/aiu.v: $(BUILD)/aiu/1_synth.hash
 	@mkdir -p $(@D)
 	$(call synthesize,aiu,constraints/aiu/func.sdc,$(@D),aiu_chan) > $(@D)/log.txt 2>&1
 
-$(eval $(call stage,aiu,2_floorplan,flow/aiu/floorplan.tcl,$(BUILD)/aiu/1_synth/aiu.v constraints/aiu/func.sdc $(BUILD)/aiu_chan/aiu_chan.lef))
+$(eval $(call stage,aiu,2_floorplan,flow/aiu/floorplan.tcl,$(BUILD)/aiu/1_synth/aiu.v constraints/aiu/func.sdc $(BUILD)/aiu_chan/aiu_chan.lef \
+  $(BUILD)/aiu_port/aiu_port.lef))
 $(eval $(call stage,aiu,3_pdn,flow/aiu/pdn.tcl,$(BUILD)/aiu/2_floorplan.odb))
 $(eval $(call stage,aiu,4_scan,flow/aiu/scan.tcl,$(BUILD)/aiu/3_pdn.odb flow/scan_swap.tcl))
 
-# The partition's timing views are written together with its LEF.
+# The partitions' timing views are written together with their LEFs.
 AIU_CHAN_VIEWS := $(foreach corner,slow typical fast,$(BUILD)/aiu_chan/aiu_chan_$(corner).lib)
 $(AIU_CHAN_VIEWS): $(BUILD)/aiu_chan/aiu_chan.lef ;
+AIU_PORT_VIEWS := $(foreach corner,slow typical fast,$(BUILD)/aiu_port/aiu_port_$(corner).lib)
+$(AIU_PORT_VIEWS): $(BUILD)/aiu_port/aiu_port.lef ;
 
 $(eval $(call stage,aiu,5_place,flow/aiu/place.tcl,$(BUILD)/aiu/4_scan.odb flow/place_reports.tcl \
-  flow/aiu/scan_stitch.tcl flow/scan_stitch.tcl $(AIU_CHAN_VIEWS)))
+  flow/aiu/scan_stitch.tcl flow/scan_stitch.tcl $(AIU_CHAN_VIEWS) $(AIU_PORT_VIEWS)))
 
 # From the clock trees on, the top reads its constraints with scan_en free, so that the shift paths
 # between scan flops get hold repair too.
@@ -142,7 +202,7 @@ $(BUILD)/aiu/flow.sdc: constraints/aiu/func.sdc flow/sdc_filter.tcl
 
 # top_stage NAME, SCRIPT, INPUTS
 define top_stage
-$(BUILD)/aiu/$(1).hash: $(2) $(3) $(COMMON_FLOW) $(BUILD)/aiu/flow.sdc $(AIU_CHAN_VIEWS) FORCE
+$(BUILD)/aiu/$(1).hash: $(2) $(3) $(COMMON_FLOW) $(BUILD)/aiu/flow.sdc $(AIU_CHAN_VIEWS) $(AIU_PORT_VIEWS) FORCE
 	$$(content_hash)
 
 $(BUILD)/aiu/$(1).odb: $(BUILD)/aiu/$(1).hash
@@ -204,14 +264,27 @@ $(BUILD)/aiu_chan/8_final.png: $(BUILD)/aiu_chan/8_final.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/aiu_chan/8_final.def IMAGE=$@ \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/aiu_chan/picture_final.log 2>&1
 
+$(BUILD)/aiu_port/5_place.png: $(BUILD)/aiu_port/5_place.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/aiu_port/5_place.def IMAGE=$@ \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/aiu_port/picture.log 2>&1
+
+$(BUILD)/aiu_port/8_final.png: $(BUILD)/aiu_port/8_final.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/aiu_port/8_final.def IMAGE=$@ \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/aiu_port/picture_final.log 2>&1
+
 aiu_chan-picture: $(BUILD)/aiu_chan/5_place.png $(BUILD)/aiu_chan/8_final.png
+aiu_port-picture: $(BUILD)/aiu_port/5_place.png $(BUILD)/aiu_port/8_final.png
 aiu-picture: $(BUILD)/aiu/5_place.png
 
 # floorplan and scan targets on the final layouts
-check-floorplan: aiu_chan-check aiu-check
+check-floorplan: aiu_chan-check aiu_port-check aiu-check
 
 aiu_chan-check: $(BUILD)/aiu_chan/8_final.odb
 	QT_QPA_PLATFORM=offscreen LEVEL=aiu_chan DEF=$(BUILD)/aiu_chan/8_final.def \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+aiu_port-check: $(BUILD)/aiu_port/8_final.odb
+	QT_QPA_PLATFORM=offscreen LEVEL=aiu_port DEF=$(BUILD)/aiu_port/8_final.def \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 aiu-check: $(BUILD)/aiu/8_final.odb
@@ -235,6 +308,7 @@ check-floorplan-turned: $(BUILD)/aiu_chan/8_final.odb
 SIGNOFF_THREADS := 4
 # The layouts are pinned to the thread counts that made the recorded runs, so that they repeat.
 CHAN_LAYOUT_THREADS := 4
+PORT_LAYOUT_THREADS := 4
 TOP_LAYOUT_THREADS := 8
 CI_CHECKS := --only lock,design,bench,coverage,mutants
 CI_TOP_CHECKS := --only lock,design,bench,coverage,goals,mutants
@@ -268,26 +342,30 @@ ci-function:
 
 ci-layout:
 	$(MAKE) THREADS=$(CHAN_LAYOUT_THREADS) aiu_chan-final aiu_chan-abstract
+	$(MAKE) THREADS=$(PORT_LAYOUT_THREADS) aiu_port-final aiu_port-abstract
 	$(MAKE) THREADS=$(TOP_LAYOUT_THREADS) aiu-place
 	$(MAKE) -j2 ci-early ci-routed
 
 ci-early: SHELL := /bin/bash
 ci-early:
 	$(call signoff_run,signoff/aiu_chan.toml,--early $(BUILD)/aiu_chan/5_place.def,$(BUILD)/so/ci_chan_early)
+	$(call signoff_run,signoff/aiu_port.toml,--early $(BUILD)/aiu_port/5_place.def,$(BUILD)/so/ci_port_early)
 	$(call signoff_run,signoff/aiu.toml,--early $(BUILD)/aiu/5_place.def,$(BUILD)/so/ci_aiu_early)
 
 ci-routed:
 	$(MAKE) THREADS=$(TOP_LAYOUT_THREADS) aiu-final
 	$(MAKE) THREADS=$(THREADS) floorplan-reports check-floorplan-turned
-	tclsh scripts/ci_gate.tcl $(BUILD) final aiu_chan aiu
+	tclsh scripts/ci_gate.tcl $(BUILD) final aiu_chan aiu_port aiu
 	$(MAKE) THREADS=$(THREADS) $(CI_EQUIV)
 	$(MAKE) THREADS=$(THREADS) scan-shift-aiu_chan scan-shift-aiu scan-shift-broken
 
 # The same check, with its findings kept as reports for the CI gate, which
 # holds each miss to signoff/pending.
-floorplan-reports: $(BUILD)/aiu_chan/8_final.odb $(BUILD)/aiu/8_final.odb
+floorplan-reports: $(BUILD)/aiu_chan/8_final.odb $(BUILD)/aiu_port/8_final.odb $(BUILD)/aiu/8_final.odb
 	QT_QPA_PLATFORM=offscreen LEVEL=aiu_chan DEF=$(BUILD)/aiu_chan/8_final.def \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/aiu_chan/reports/floorplan_check.txt 2>&1; true
+	QT_QPA_PLATFORM=offscreen LEVEL=aiu_port DEF=$(BUILD)/aiu_port/8_final.def \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/aiu_port/reports/floorplan_check.txt 2>&1; true
 	QT_QPA_PLATFORM=offscreen LEVEL=aiu DEF=$(BUILD)/aiu/8_final.def BLOCK_LEF=$(BUILD)/aiu_chan/aiu_chan.lef \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/aiu/reports/floorplan_check.txt 2>&1; true
 
@@ -296,14 +374,20 @@ floorplan-reports: $(BUILD)/aiu_chan/8_final.odb $(BUILD)/aiu/8_final.odb
 signoff: SHELL := /bin/bash
 signoff:
 	$(MAKE) THREADS=$(CHAN_LAYOUT_THREADS) aiu_chan-final aiu_chan-abstract aiu_chan-picture
+	$(MAKE) THREADS=$(PORT_LAYOUT_THREADS) aiu_port-final aiu_port-abstract aiu_port-picture
 	$(MAKE) THREADS=$(TOP_LAYOUT_THREADS) aiu-final aiu-gds
 	signoff run signoff/aiu_chan.toml --record --out $(BUILD)/so/chan_full -j $(SIGNOFF_THREADS) | \
 	  tee $(BUILD)/so/chan_full.log
+	signoff run signoff/aiu_port.toml --record --out $(BUILD)/so/port_full -j $(SIGNOFF_THREADS) | \
+	  tee $(BUILD)/so/port_full.log
 	signoff run signoff/aiu.toml --record --out $(BUILD)/so/aiu_full -j $(SIGNOFF_THREADS) | \
 	  tee $(BUILD)/so/aiu_full.log
-	$(MAKE) -k own-checks-aiu_chan own-checks-aiu scan-shift-aiu_chan scan-shift-aiu xcheck
+	$(MAKE) -k own-checks-aiu_chan own-checks-aiu_port own-checks-aiu scan-shift-aiu_chan scan-shift-aiu xcheck
 
-# The top's early run on its placed layout
+# The port partition's and the top's early runs on their placed layouts
+early-aiu_port: $(BUILD)/aiu_port/5_place.odb
+	$(call signoff_run,signoff/aiu_port.toml,--early $(BUILD)/aiu_port/5_place.def,$(BUILD)/so/early_port)
+
 early-aiu: $(BUILD)/aiu/5_place.odb
 	$(call signoff_run,signoff/aiu.toml,--early $(BUILD)/aiu/5_place.def,$(BUILD)/so/early_aiu)
 
@@ -449,18 +533,22 @@ bench-reset-sweep: $(BENCH_FILES)
 # Clock trees, request lanes, SLVT share, flat timing, utilization and channels, which the sign-off
 # command doesn't judge. Each level's inputs are its final layout and its sign-off output folder.
 # own-checks-LEVEL runs every check of the level and fails if one misses or can't run.
-.PHONY: own-checks-aiu_chan own-checks-aiu own-checks-aiu_chan-bad own-checks-aiu-bad
+.PHONY: own-checks-aiu_chan own-checks-aiu_port own-checks-aiu own-checks-aiu_chan-bad own-checks-aiu-bad
 
 CHAN_FINAL_DEF ?= $(BUILD)/aiu_chan/8_final.def
+PORT_FINAL_DEF ?= $(BUILD)/aiu_port/8_final.def
 AIU_FINAL_DEF ?= $(BUILD)/aiu/8_final.def
 CHAN_LEF ?= $(BUILD)/aiu_chan/aiu_chan.lef
 CHAN_SIGNOFF ?= $(BUILD)/so/chan_full
+PORT_SIGNOFF ?= $(BUILD)/so/port_full
 AIU_SIGNOFF ?= $(BUILD)/so/aiu_full
 
 OWN_INPUTS_aiu_chan = LEVEL=aiu_chan NETLIST=$(CHAN_SIGNOFF)/layout/final.v PARASITICS=$(CHAN_SIGNOFF)/parasitics
+OWN_INPUTS_aiu_port = LEVEL=aiu_port NETLIST=$(PORT_SIGNOFF)/layout/final.v PARASITICS=$(PORT_SIGNOFF)/parasitics
 OWN_INPUTS_aiu = LEVEL=aiu NETLIST=$(AIU_SIGNOFF)/layout/final.v PARASITICS=$(AIU_SIGNOFF)/parasitics \
   BLOCK_NETLIST=$(CHAN_SIGNOFF)/layout/final.v BLOCK_PARASITICS=$(CHAN_SIGNOFF)/parasitics
 FINAL_DEF_aiu_chan = $(CHAN_FINAL_DEF)
+FINAL_DEF_aiu_port = $(PORT_FINAL_DEF)
 FINAL_DEF_aiu = $(AIU_FINAL_DEF)
 
 # $(call own_verdicts,LOGS): each log's misses and verdict; fails where a log has no pass
@@ -475,6 +563,9 @@ endef
 
 own-checks-aiu_chan:
 	$(MAKE) -k clock-targets-aiu_chan lane-report-aiu_chan slvt-share-aiu_chan utilization-aiu_chan
+
+own-checks-aiu_port:
+	$(MAKE) -k clock-targets-aiu_port utilization-aiu_port
 
 own-checks-aiu:
 	$(MAKE) -k clock-targets-aiu lane-report-aiu slvt-share-aiu utilization-aiu flat-timing-aiu

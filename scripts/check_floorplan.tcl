@@ -38,8 +38,8 @@ proc judge {ok text} {
 set utilization_range {0.63 0.69}
 set halo 1.9
 set widest_channel 12.0
-set routing_top [dict get {aiu_chan M6 aiu M7} $level]
-set supply_top [dict get {aiu_chan M6 aiu M9} $level]
+set routing_top [dict get {aiu_chan M6 aiu_port M5 aiu M7} $level]
+set supply_top [dict get {aiu_chan M6 aiu_port M6 aiu M9} $level]
 
 set core [$block getCoreArea]
 set die [$block getDieArea]
@@ -155,6 +155,28 @@ foreach inst $macros {
   }
 }
 
+# join memories of the port partition: one 2 x 2 group, the west bank of each row mirrored, both
+# facing the pin channel between the columns
+if {$level eq "aiu_port"} {
+  set columns [lsort -unique [lmap inst $macros {[$inst getBBox] xMin}]]
+  set rows [lsort -unique [lmap inst $macros {[$inst getBBox] yMin}]]
+  judge [expr {[llength $macros] == 4 && [llength $columns] == 2 && [llength $rows] == 2}] \
+    "[llength $macros] join memories in [llength $columns] columns and [llength $rows] rows, 2 x 2 wanted"
+  set turned {}
+  foreach inst $macros {
+    set west [expr {[[$inst getBBox] xMin] == [lindex $columns 0]}]
+    if {[$inst getOrient] ne [expr {$west ? "MY" : "R0"}]} {
+      lappend turned "[$inst getName] [$inst getOrient]"
+    }
+  }
+  judge [expr {[llength $turned] == 0}] "west memories MY and east ones R0 ([llength $turned] not: [lrange $turned 0 1])"
+  if {[llength $columns] == 2} {
+    set west_right [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] xMax}]]
+    set channel [microns [expr {[lindex $columns 1] - $west_right}]]
+    judge [expr {$channel >= 20.0}] [format "pin channel %.1f um wide, at least 20" $channel]
+  }
+}
+
 # channels between partitions
 if {[llength $partitions]} {
   set lefts [lsort -real [lmap inst $partitions {microns [[$inst getBBox] xMin]}]]
@@ -192,6 +214,14 @@ if {$level eq "aiu_chan"} {
     west {ring_in_* ring_clk ring_rst_n scan_in* scan_clk test_mode scan_en chan_id*}
     east {ring_out_* scan_out*}
   }
+} elseif {$level eq "aiu_port"} {
+  set sides {
+    north {rsp_*}
+    south {ret* fclk}
+    west {alloc_* free_* lerr_* record_* beat_count* error_count* port_idle fab_rst_n scan_in* scan_clk test_mode
+      scan_en}
+    east {scan_out*}
+  }
 } else {
   set sides {
     north {req* rsp* fclk fab_rst_n}
@@ -228,6 +258,16 @@ if {$level eq "aiu_chan"} {
     }
   }
   judge [expr {[llength $stray] == 0}] "request lanes in the west half, return lanes in the east half"
+} elseif {$level eq "aiu_port"} {
+  set order [lmap name {ret0_valid ret1_valid ret2_valid ret3_valid} {pin_x $name}]
+  judge [expr {$order eq [lsort -real $order]}] "returns of channels 0 to 3 from west to east"
+  set middle [expr {([$die xMin] + [$die xMax]) / 2.0}]
+  judge [expr {abs([pin_x fclk] - $middle) < 5.0 * $dbu}] \
+    [format "fclk %.1f um from the middle of the south edge" [microns [expr {abs([pin_x fclk] - $middle)}]]]
+  set order [lmap name {rsp_valid rsp_ready rsp_tag[0] rsp_sector[0] rsp_last rsp_write rsp_error rsp_rdata[0]} {
+    pin_x $name
+  }]
+  judge [expr {$order eq [lsort -real $order]}] "response pins from west to east in the crossbar's order"
 } else {
   set stray {}
   foreach inst $partitions {
@@ -278,6 +318,24 @@ foreach net [$block getNets] {
   }
 }
 judge [expr {$high == 0}] "supply wires on $supply_top or below ($high above)"
+
+# supply pins on the supply layer, where the top lands on them
+set wrong 0
+set count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      incr count
+      if {[[$box getTechLayer] getName] ne $supply_top} {
+        incr wrong
+      }
+    }
+  }
+}
+if {$level eq "aiu_port"} {
+  judge [expr {$count > 0 && $wrong == 0}] "supply pins on $supply_top ($count shapes, $wrong elsewhere)"
+}
 
 # the flow's routing layers
 set script [open flow/$level/place.tcl]

@@ -43,7 +43,7 @@ set lane_insertion 100.0
 set lane_skew 20.0
 
 set prefixes [expr {$level eq "aiu" ? {u_chan0/ u_chan1/ u_chan2/ u_chan3/} : {{}}}]
-set port_prefixes [expr {$level eq "aiu" ? {ch0_ ch1_ ch2_ ch3_} : {{}}}]
+set port_prefixes [dict get {aiu_chan {{}} aiu_port {} aiu {ch0_ ch1_ ch2_ ch3_}} $level]
 
 # The tree targets are set at the slow corner, in functional mode.
 if {$corner eq "slow" && $mode eq "func"} {

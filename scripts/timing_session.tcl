@@ -70,7 +70,7 @@ foreach name {LEVEL CORNER} {
 set level $::env(LEVEL)
 set corner $::env(CORNER)
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
-if {$level ni {aiu_chan aiu} || $corner ni {slow fast} || $mode ni {func shift}} {
+if {$level ni {aiu_chan aiu_port aiu} || $corner ni {slow fast} || $mode ni {func shift}} {
   give_up "LEVEL, CORNER or MODE not understood ($level, $corner, $mode)"
 }
 set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$level/$mode.sdc"}]

@@ -18,7 +18,7 @@ proc give_up {text} {
 }
 
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : ""}]
-if {$level ni {aiu_chan aiu}} {
+if {$level ni {aiu_chan aiu_port aiu}} {
   give_up "LEVEL not understood ($level)"
 }
 foreach name [expr {$level eq "aiu" ? {DEF BLOCK_LEF} : {DEF}}] {

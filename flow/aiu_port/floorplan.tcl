@@ -1,0 +1,125 @@
+# aiu_port floorplan: outline, join memories, pins and taps
+
+source flow/common.tcl
+set build $::env(BUILD_DIR)
+
+read_verilog $::env(NETLIST)
+link_design aiu_port
+read_sdc $::env(SDC)
+set_wire_values
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc microns {value} {
+  expr {double($value) / $::dbu}
+}
+
+set banks {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    lappend banks $inst
+  } else {
+    lappend cells $inst
+  }
+}
+if {[llength $banks] != 4} {
+  error "floorplan: [llength $banks] join memories found, 4 expected"
+}
+set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $banks]
+
+# outline
+# The die is 100 um wide, for the 1,133 pins of the south edge and for the join group's pin channel.
+# At the channel partition's 84 um the channel is 15 um wide, and global routing after placement
+# asked for up to 631% of its tracks; at 100 um it is 31 um and asks for 146%. The core holds the scan
+# netlist's cells and the four memories at 64%.
+set die_width 100.0
+set core_space 1.08
+set utilization 0.64
+set sites [expr {int(($die_width - 2 * $core_space) / 0.054)}]
+set cell_area [scan_area $cells]
+set macro_area [scan_area $banks]
+set rows [expr {int(ceil(($cell_area + $macro_area) / $utilization / ($sites * 0.054) / 0.27))}]
+initialize_floorplan -rows $rows -sites $sites -core_space $core_space -site $site
+source $platform/openRoad/make_tracks.tcl
+puts [format "outline: %d sites x %d rows for %.1f um2 of the scan netlist's cells and %.1f um2 of macros" \
+  $sites $rows $cell_area $macro_area]
+
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_right [microns [$core xMax]]
+set core_bottom [microns [$core yMin]]
+set core_top [microns [$core yMax]]
+set die [$block getDieArea]
+set die_right [microns [$die xMax]]
+set die_top [microns [$die yMax]]
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um" $die_right $die_top \
+  [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}]]
+
+# join memories
+# The four banks form a 2 x 2 group flush with the west and east core edges, so that no narrow rows
+# stand beside them. The west bank of each row is mirrored, and both face the pin channel in the
+# middle, which holds the bank write buffers and the drain's read multiplexers. Returns come in from
+# the south through the input registers and the port return buffer, and completed lines leave north
+# through the drain and the response merge, so the group stands between those two bands. The rows
+# stand 16 um apart so that the nets of the lower row can also leave sideways.
+set bank_width [microns [[[lindex $banks 0] getMaster] getWidth]]
+set bank_height [microns [[[lindex $banks 0] getMaster] getHeight]]
+set row_gap 16.0
+set group_height [expr {2 * $bank_height + $row_gap}]
+set south_share 0.55
+set group_bottom [expr {$core_bottom + ($core_top - $core_bottom - $group_height) * $south_share}]
+set group_top [expr {$group_bottom + $group_height}]
+set index 0
+foreach inst $banks {
+  set column [expr {$index % 2}]
+  set row [expr {$index / 2}]
+  set x [expr {$column ? $core_right - $bank_width : $core_left}]
+  set y [expr {$group_bottom + $row * ($bank_height + $row_gap)}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$column ? "R0" : "MY"}]
+  $inst setPlacementStatus FIRM
+  incr index
+}
+puts [format "floorplan: join group %.1f to %.1f um high, pin channel %.1f um wide" $group_bottom $group_top \
+  [expr {$core_right - $core_left - 2 * $bank_width}]]
+
+# south pins: returns from channel 0 in the west to channel 3 in the east, fclk in the middle
+# Each channel's credit stands at the end of its returns, on the side of that channel's wire.
+set south {}
+for {set channel 0} {$channel < 4} {incr channel} {
+  set south [concat $south [port_names ret${channel}_*] [list "ret_credit\[$channel\]"]]
+}
+set south [linsert $south [expr {[llength $south] / 2}] fclk]
+place_ports_along $south {M3 M5} [list 1.0 0] [list [expr {$die_right - 1.0}] 0]
+
+# north pins: the response port in the crossbar's order
+set north {}
+foreach pattern {rsp_valid rsp_ready rsp_tag* rsp_sector* rsp_last rsp_write rsp_error rsp_rdata*} {
+  set north [concat $north [port_names $pattern]]
+}
+place_ports_along $north {M3 M5} [list 1.0 $die_top] [list [expr {$die_right - 1.0}] $die_top]
+
+# west and east pins: slot allocation, errors, records, status, reset and test
+# They face the tracker and the response merge in the band above the group. Signals stay below the
+# M6 supply layer, so these pins are on M4 alone, two tracks apart at least.
+set west {}
+foreach pattern {alloc_* free_* lerr_* record_* beat_count* error_count* port_idle fab_rst_n scan_clk test_mode
+    scan_en scan_in*} {
+  set west [concat $west [port_names $pattern]]
+}
+set east [port_names scan_out*]
+set pitch 0.192
+set band_top [expr {$die_top - 2.0}]
+set band_bottom [expr {min($group_top + 2.0, $band_top - [llength $west] * $pitch)}]
+place_ports_along $west {M4} [list 0 $band_top] [list 0 $band_bottom]
+set scan_top [expr {$band_top - ($band_top - $band_bottom) * ([llength $west] - 8) / [llength $west]}]
+place_ports_along $east {M4} [list $die_right $scan_top] [list $die_right $band_bottom]
+
+# taps
+# Rows stop 2 um short of the macros above and below them, and 4 um short of their pin edges, which
+# leaves the pins' M4 escapes into the channel free of cells. With 2 um there, 9 gcell edges of the
+# channel were short of tracks after placement, and none with 4 um.
+tapcell -distance 24 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 4 -halo_width_y 2
+
+save_stage $build 2_floorplan
