@@ -39,6 +39,11 @@ what = "latch"
 names = ["scan*_lockup*"]
 reason = "lockup latches ahead of each scan output"
 
+[[allow]]
+what = "unread_input"
+names = ["ret*_ctx[10]", "ret*_ctx[11]"]
+reason = "context bits 11 and 10 name the response port, whose valid the top decodes from them, so the partition leaves them unread"
+
 # Budgets at the partition's own pins. The top registers both ends of its
 # interface, so each side of a top-to-partition path gets part of the cycle, and
 # the response port keeps the crossbar's budgets less the top's port buffers.

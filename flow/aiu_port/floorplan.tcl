@@ -31,15 +31,16 @@ set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName
 # outline
 # The die is 100 um wide, for the 1,133 pins of the south edge and for the join group's pin channel.
 # At the channel partition's 84 um the channel is 15 um wide, and global routing after placement
-# asked for up to 631% of its tracks; at 100 um it is 31 um and asks for 146%. The core holds the scan
-# netlist's cells and the four memories at 64%.
+# asked for up to 631% of its tracks; at 100 um it is 31 um and asks for 146%. The height is frozen
+# with the RTL: the first routed partition held 15,025 um2 of cells and macros (taps and fill aside),
+# which is 64% of a core of 1,811 sites by 890 rows. The scan netlist alone held 13,725 um2, 9% less,
+# since port buffers, the tree and repair add to it.
 set die_width 100.0
 set core_space 1.08
-set utilization 0.64
 set sites [expr {int(($die_width - 2 * $core_space) / 0.054)}]
+set rows 890
 set cell_area [scan_area $cells]
 set macro_area [scan_area $banks]
-set rows [expr {int(ceil(($cell_area + $macro_area) / $utilization / ($sites * 0.054) / 0.27))}]
 initialize_floorplan -rows $rows -sites $sites -core_space $core_space -site $site
 source $platform/openRoad/make_tracks.tcl
 puts [format "outline: %d sites x %d rows for %.1f um2 of the scan netlist's cells and %.1f um2 of macros" \
@@ -63,6 +64,10 @@ puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um" $die_right $die_
 # the south through the input registers and the port return buffer, and completed lines leave north
 # through the drain and the response merge, so the group stands between those two bands. The rows
 # stand 16 um apart so that the nets of the lower row can also leave sideways.
+# A bank's read data pins take the lowest 12 um of its pin edge, so the drain's multiplexers stand
+# between the two rows' read data, 63 um apart. With the lower row turned upside down they met around
+# the gap between the rows, but 2,278 nets then had to cross the lower half of the channel, which has
+# 2,137 tracks across, and global routing failed.
 set bank_width [microns [[[lindex $banks 0] getMaster] getWidth]]
 set bank_height [microns [[[lindex $banks 0] getMaster] getHeight]]
 set row_gap 16.0

@@ -13,9 +13,12 @@ set_wire_values
 
 # global route
 # Signals and clocks stay on M2 to M5. M6 holds the supply straps and is left to the top's trunks.
+# The lower half of the join group's pin channel carries about 2,200 nets across its edge, as many as
+# its tracks at this adjustment, and global routing leaves a few gcell edges there a track short.
+# Those are left to the detailed router, whose violations the route report counts.
 set_routing_layers -signal M2-M5 -clock M2-M5
 set_global_routing_layer_adjustment M2-M5 0.25
-global_route -congestion_report_file $reports/route_congestion.rpt
+global_route -allow_congestion -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $reports/groute_summary.txt
 report_worst_slack -min -digits 1 >> $reports/groute_summary.txt
