@@ -1,0 +1,5 @@
+# Routed repair for flow/aiu_port/eco.tcl: laypnr's rounds of repair, incremental routing and extraction,
+# each round kept only if it gains. Unlike the top's, it keeps the repair_design pass, since the routed
+# partition breaks the cells' slew limit on a few long nets.
+repair_routed_timing -extract_args "-ext_model_file $::platform/rcx_patterns.rules" \
+  -setup_margin 5 -hold_margin 2
