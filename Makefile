@@ -134,8 +134,10 @@ $(eval $(call stage_late,aiu_port,6_cts,flow/aiu_port/cts.tcl,$(BUILD)/aiu_port/
   flow/scan_stitch.tcl tools/tools.mk))
 $(eval $(call stage_late,aiu_port,6_1_shift,flow/aiu_port/shift.tcl,$(BUILD)/aiu_port/6_cts.odb constraints/aiu_port/shift.sdc))
 $(eval $(call stage_late,aiu_port,7_route,flow/aiu_port/route.tcl,$(BUILD)/aiu_port/6_1_shift.odb flow/aiu_port/stage_reports.tcl))
-$(eval $(call stage_late,aiu_port,7_1_eco,flow/aiu_port/eco.tcl,$(BUILD)/aiu_port/7_route.odb $(PORT_ROUTED_REPAIR)))
-$(eval $(call stage_late,aiu_port,8_final,flow/aiu_port/final.tcl,$(BUILD)/aiu_port/7_1_eco.odb flow/route_reports.tcl))
+$(eval $(call stage_late,aiu_port,7_1_shift,flow/aiu_port/eco_shift.tcl,$(BUILD)/aiu_port/7_route.odb constraints/aiu_port/shift.sdc \
+  $(PORT_ROUTED_REPAIR)))
+$(eval $(call stage_late,aiu_port,7_2_eco,flow/aiu_port/eco.tcl,$(BUILD)/aiu_port/7_1_shift.odb $(PORT_ROUTED_REPAIR)))
+$(eval $(call stage_late,aiu_port,8_final,flow/aiu_port/final.tcl,$(BUILD)/aiu_port/7_2_eco.odb flow/route_reports.tcl))
 
 # GDS
 # The join memories have no layout in the kit, so their cells stay empty.
@@ -170,7 +172,7 @@ aiu_port-synth: $(BUILD)/aiu_port/1_synth/aiu_port.v
 aiu_port-floorplan: $(BUILD)/aiu_port/4_scan.odb
 aiu_port-place: $(BUILD)/aiu_port/5_place.odb
 aiu_port-cts: $(BUILD)/aiu_port/6_cts.odb
-aiu_port-route: $(BUILD)/aiu_port/7_1_eco.odb
+aiu_port-route: $(BUILD)/aiu_port/7_2_eco.odb
 aiu_port-final: $(BUILD)/aiu_port/8_final.gds $(BUILD)/aiu_port/8_final.png
 aiu_port-abstract: $(BUILD)/aiu_port/aiu_port.lef
 

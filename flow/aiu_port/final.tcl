@@ -4,7 +4,7 @@ source flow/common.tcl
 set build $::env(BUILD_DIR)
 set reports $build/reports
 
-read_db $build/7_1_eco.odb
+read_db $build/7_2_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
