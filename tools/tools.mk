@@ -25,7 +25,7 @@ tool_versions = gatesyn --version; laypnr -version
 export CTS_ARGS := -max_skew 40 -no_gate_clones
 
 # The top's repair on its routed layout (flow/aiu/eco.tcl) sources this step of the layout tool's own,
-# and the port partition's (flow/aiu_port/eco.tcl) its own version of it.
+# and the port partition's (flow/aiu_port/eco.tcl and eco_shift.tcl) its own version of it.
 export ROUTED_REPAIR := tools/routed_repair.tcl
 export PORT_ROUTED_REPAIR := tools/port_routed_repair.tcl
 
