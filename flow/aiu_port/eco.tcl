@@ -16,7 +16,9 @@ set_routing_layers -signal M2-M5 -clock M2-M5
 # channel. Their wires came out longer after routing than placement had estimated, and the routed
 # partition missed setup by 83 ps at the slow corner. Setup, hold, slew and capacitance are repaired
 # on extracted wires, and each round is routed and extracted again before it is kept. The hook holds
-# the layout tool's own command for this step, with a setup margin of 5 ps and a hold margin of 2 ps.
+# the layout tool's own command for this step.
+set setup_margin 12
+set hold_margin 2
 source $::env(PORT_ROUTED_REPAIR)
 check_placement
 

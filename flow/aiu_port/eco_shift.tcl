@@ -11,12 +11,16 @@ set_wire_values
 set_routing_layers -signal M2-M5 -clock M2-M5
 
 # routed repair
-# The shift stage repairs hold before routing with a margin of 2 ps, and the routed wires then left
-# the return input registers short of shift-mode hold by up to 4.5 ps at the fast corner, where their
-# ports keep a hold check from scan_clk. The same step as the functional repair runs here in shift
-# mode, before it. Its new cells are kept from the functional repair, which would see them idle or
-# slow; run the other way round, the shift repair left an error queue input 3.9 ps short of
-# functional setup.
+# Repaired before routing with a margin of 2 ps, the routed return input registers missed shift-mode
+# hold by up to 4.5 ps at the fast corner, where their ports keep a hold check from scan_clk. The same
+# step as the functional repair runs here in shift mode, ahead of it, and its new cells are kept from
+# the functional repair; the other way round, the shift repair left an error queue input 3.9 ps short
+# of functional setup. The margin is 12 ps, because the sign-off command, which times one corner a
+# session, read shift-mode hold at the fast corner 10 ps worse on the error queue inputs (-5.1 ps
+# against +5.3 ps here). Loaded alone, the fast corner takes the same reference as sign-off, but its
+# hold buffers then cost the functional repair 30 ps of setup on those inputs.
+set setup_margin 5
+set hold_margin 12
 set before {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] 1

@@ -104,12 +104,12 @@ foreach pattern {rsp_valid rsp_ready rsp_tag* rsp_sector* rsp_last rsp_write rsp
 }
 place_ports_along $north {M3 M5} [list 1.0 $die_top] [list [expr {$die_right - 1.0}] $die_top]
 
-# west and east pins: slot allocation, errors, records, status, reset and test
+# west and east pins: slot allocation, records, status, reset and test
 # They face the tracker and the response merge in the band above the group. Signals stay below the
 # M6 supply layer, so these pins are on M4 alone, two tracks apart at least.
 set west {}
-foreach pattern {alloc_* free_* lerr_* record_* beat_count* error_count* port_idle fab_rst_n scan_clk test_mode
-    scan_en scan_in*} {
+foreach pattern {alloc_* free_* record_* beat_count* error_count* port_idle fab_rst_n scan_clk test_mode scan_en
+    scan_in*} {
   set west [concat $west [port_names $pattern]]
 }
 set east [port_names scan_out*]
@@ -119,6 +119,15 @@ set band_bottom [expr {min($group_top + 2.0, $band_top - [llength $west] * $pitc
 place_ports_along $west {M4} [list 0 $band_top] [list 0 $band_bottom]
 set scan_top [expr {$band_top - ($band_top - $band_bottom) * ([llength $west] - 8) / [llength $west]}]
 place_ports_along $east {M4} [list $die_right $scan_top] [list $die_right $band_bottom]
+
+# west pins: error beats
+# The error queue feeds the response merge's beat register, which spreads over the channel. With the
+# pins in the band above the group, the queue's full flags stood in the channel 100 um below them, and
+# lerr_valid missed setup by 2.5 ps once shift-mode hold had its buffers. The pins face the gap
+# between the rows instead.
+set gap_bottom [expr {$group_bottom + $bank_height}]
+place_ports_along [port_names lerr_*] {M4} [list 0 [expr {$gap_bottom + $row_gap - 2.0}]] \
+  [list 0 [expr {$gap_bottom + 2.0}]]
 
 # taps
 # Rows stop 2 um short of the macros above and below them, and 4 um short of their pin edges, which
