@@ -29,16 +29,17 @@ if {[llength $banks] != 4} {
 set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $banks]
 
 # outline
-# The die is 100 um wide, for the 1,133 pins of the south edge and for the join group's pin channel.
+# The die is 106 um wide, for the 1,133 pins of the south edge and for the join group's pin channel.
 # At the channel partition's 84 um the channel is 15 um wide, and global routing after placement
-# asked for up to 631% of its tracks; at 100 um it is 31 um and asks for 146%. The height is frozen
-# with the RTL: the first routed partition held 15,025 um2 of cells and macros (taps and fill aside),
-# which is 64% of a core of 1,811 sites by 890 rows. The scan netlist alone held 13,725 um2, 9% less,
-# since port buffers, the tree and repair add to it.
-set die_width 100.0
+# asked for up to 631% of its tracks; at 100 um it is 31 um and routed with four return credits a
+# channel. With five, the return buffer's four more entries crowded the channel's edges at the banks'
+# pins, and the router left 25,719 violations at 100 um; at 106 um the channel is 37 um and routes
+# clean. The height follows the routed area: 64% of about 15,550 um2 of cells and macros, at 106 um,
+# is 900 rows.
+set die_width 106.0
 set core_space 1.08
 set sites [expr {int(($die_width - 2 * $core_space) / 0.054)}]
-set rows 890
+set rows 900
 set cell_area [scan_area $cells]
 set macro_area [scan_area $banks]
 initialize_floorplan -rows $rows -sites $sites -core_space $core_space -site $site
@@ -130,10 +131,11 @@ place_ports_along [port_names lerr_*] {M4} [list 0 [expr {$gap_bottom + $row_gap
   [list 0 [expr {$gap_bottom + 2.0}]]
 
 # taps
-# Rows stop 2 um short of the macros above and below them, and 4 um short of their pin edges, which
+# Rows stop 2 um short of the macros above and below them, and 7 um short of their pin edges, which
 # leaves the pins' M4 escapes into the channel free of cells. With 2 um there, 9 gcell edges of the
-# channel were short of tracks after placement, and none with 4 um.
+# channel were short of tracks after placement; with 4 um, the five-credit return buffer's cells still
+# crowded the escapes (18,657 first-pass violations at 7 um against 29,069 at 4 um).
 tapcell -distance 24 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x 4 -halo_width_y 2
+  -halo_width_x 7 -halo_width_y 2
 
 save_stage $build 2_floorplan
