@@ -268,11 +268,12 @@ Loupe-AIU interface describe the design as fixed. Testbench runs are
      - Four port partitions 100 um wide need a die of 430 um, where the channel
        row is 366 um and may not spread (channels at most 12 um), and at that
        width the band left to the top at 64 % comes to zero or less.
-     - The south edge's pins are placed one every 0.148 um on each of M3 and
-       M5, so the port partition is 84 um wide like the channel partition and
-       the two rows are equally wide. The band is sized by the top's global
-       route, and the top's utilization is expected below 64 % (section Port
-       partition, Outline of the specification).
+     - The pins alone would fit 84 um, but the join group's pin channel did not
+       route there, and the port partition is 106 um wide (section Port
+       partition, Outline of the specification). The die follows the port row,
+       and the channel partitions keep their compact row. The band is sized by
+       the top's global route, and the top's utilization is expected below
+       64 %.
      - the top's floorplan and global route without overflow, the utilization
        script at every level, and the channel width and pin side checks; not
        run yet

@@ -232,9 +232,9 @@ status path.
 
 The south edge carries 1,133 pins, in turn on M3 (track pitch 0.036 um) and
 M5 (0.048 um). The channel partition's north edge routed 981 pins on 84 um,
-one every 0.167 um on each layer. At one every 0.148 um on each layer the port
-partition's south edge fits in 84 um as well, so that the row of four port
-partitions is as wide as the row of channel partitions. The west edge carries
+one every 0.167 um on each layer, so the pins alone would fit a port partition
+84 um wide. The join group's pin channel sets the width instead (section
+Outline). The west edge carries
 192 pins on M4 alone, about 40 um of edge, because M6 holds the supply straps
 and the partition's signals route on M1 to M5.
 
@@ -421,15 +421,19 @@ partition's scan outputs.
 Outline
 -------
 
-These are estimates from first synthesis (35,002 cells for a port partition
-and 49,320 of the top's own, run record 25), to be replaced by the routed
-areas at the next RTL freeze. A port partition holds about 6,200 um2 of macros
-and, after scan and the clock tree, about 7,800 um2 of cells, which at 64 % is
-a core of about 21,900 um2, or 84 x 260 um. The die is then about 378 um wide
-(the port row with 10 um channels and a few microns of port buffer strip at
-each side) and about 190 + 260 um of partition rows tall plus the band. The
-top's own cells and the metadata macro, about 11,000 um2, fill a band of about
-45 um at 64 %, while the crossbar wires that cross the die's centre line need
+A port partition holds 6,224 um2 of macros and, routed, about 9,300 um2 of
+cells. The four banks stand as a 2 x 2 group flush with the west and east
+core edges, with their pins facing a channel in the middle that carries about
+2,100 bank pins and the write buffers and read multiplexers between them. At
+84 um that channel is 15 um wide and global routing asked for up to 631 % of
+its tracks. At 100 um (31 um of channel) the partition routed with four
+return credits, and with five it needs 106 um (37 um of channel). The routed
+partition is 105.948 x 245.160 um, where its cells and macros fill 61.5 % of
+the core; at 64 % the router left a violation in the channel and setup fell by
+60 ps. The row of four port partitions is therefore wider than the channel
+partitions' row, which stays compact because its channels may not exceed
+12 um. The top's own cells (49,653 synthesized) and the metadata macro fill
+a band of about 45 um at 64 %, while the crossbar wires that cross the die's centre line need
 about 40 um of every horizontal track on M2, M4 and M6 and twice that at a
 routable share. The band is therefore sized by a global route of the top
 without overflow, and the top's utilization is expected below 64 %, since the
