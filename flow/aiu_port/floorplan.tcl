@@ -34,8 +34,9 @@ set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName
 # asked for up to 631% of its tracks; at 100 um it is 31 um and routed with four return credits a
 # channel. With five, the return buffer's four more entries crowded the channel's edges at the banks'
 # pins, and the router left 25,719 violations at 100 um; at 106 um the channel is 37 um and routes
-# clean. The height follows the routed area: 64% of about 15,550 um2 of cells and macros, at 106 um,
-# is 900 rows.
+# clean. The core takes 900 rows, where the routed cells and macros fill 61.5% of it. At 866 rows,
+# 64%, the router left one violation in the channel and setup fell from +3.5 to -58.0 ps at the slow
+# corner, on the bank write data and the error queue, so the partition stays below the target.
 set die_width 106.0
 set core_space 1.08
 set sites [expr {int(($die_width - 2 * $core_space) / 0.054)}]
