@@ -409,9 +409,10 @@ lint:
 	$(call lint_rtl,aiu,$(BUILD)/lint)
 
 # scan shift on the netlists and the four-state run after reset
-.PHONY: doc-images scan-shift-aiu_chan scan-shift-aiu scan-shift-broken xcheck xcheck-bad
+.PHONY: doc-images scan-shift-aiu_chan scan-shift-aiu_port scan-shift-aiu scan-shift-broken xcheck xcheck-bad
 
 SCAN_NETLIST_aiu_chan ?= $(BUILD)/aiu_chan/8_final.v
+SCAN_NETLIST_aiu_port ?= $(BUILD)/aiu_port/8_final.v
 SCAN_NETLIST_aiu ?= $(BUILD)/aiu/8_final.v
 SIM_CELLS := $(BUILD)/sim/cells.v
 MACRO_MODELS := $(wildcard rtl/models/*.sv)
@@ -423,6 +424,7 @@ SCAN_UNCHAINED := (sync|_reset)\.stage1\$$
 
 # The final stage writes each level's netlist beside its layout.
 $(BUILD)/aiu_chan/8_final.v: $(BUILD)/aiu_chan/8_final.odb ;
+$(BUILD)/aiu_port/8_final.v: $(BUILD)/aiu_port/8_final.odb ;
 $(BUILD)/aiu/8_final.v: $(BUILD)/aiu/8_final.odb ;
 
 $(SIM_CELLS): scripts/sim_cells.py
@@ -438,6 +440,9 @@ endef
 
 scan-shift-aiu_chan: $(SIM_CELLS) $(SCAN_NETLIST_aiu_chan)
 	$(call scan_shift,$(BUILD)/scan_shift/aiu_chan,$(SCAN_NETLIST_aiu_chan),)
+
+scan-shift-aiu_port: $(SIM_CELLS) $(SCAN_NETLIST_aiu_port)
+	$(call scan_shift,$(BUILD)/scan_shift/aiu_port,$(SCAN_NETLIST_aiu_port),)
 
 scan-shift-aiu: $(SIM_CELLS) $(SCAN_NETLIST_aiu) $(SCAN_NETLIST_aiu_chan)
 	$(call scan_shift,$(BUILD)/scan_shift/aiu,$(SCAN_NETLIST_aiu),$(SCAN_NETLIST_aiu_chan))

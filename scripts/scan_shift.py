@@ -10,6 +10,7 @@ import sys
 CHAINS = 8
 SCAN_CLOCK_NS = 10.0
 PARTITION = "aiu_chan"
+PARTITIONS = ("aiu_chan", "aiu_port")
 
 # Pattern segments, in shifts, after the longest chain is known. The random part is longer than
 # the longest chain, and the constant parts are long enough to fill it.
@@ -322,7 +323,7 @@ def lockup_findings(netlist, drivers, chain, level):
                 findings.append(f"{previous[0]} ({previous[1]}) to {name} without a lockup latch")
             previous = None
             latched = False
-    if level == PARTITION:
+    if level in PARTITIONS:
         last = [kind for kind, _, _ in chain.elements if kind not in ("buffer", "inverter")]
         if not last or last[-1] != "latch":
             findings.append("no lockup latch at scan_out")
@@ -352,7 +353,7 @@ def analyse(netlist, outputs, level, blocks, unchained=None):
             continue
         for finding in lockup_findings(netlist, drivers, chain, level):
             findings.append(f"chain {chain.index}: {finding}")
-        if level != PARTITION:
+        if level not in PARTITIONS:
             for finding in order_findings(chain):
                 findings.append(f"chain {chain.index}: {finding}")
 
@@ -520,7 +521,7 @@ def prepare(args):
         print()
 
     netlist = Netlist(args.netlist)
-    level = PARTITION if netlist.name == PARTITION else "top"
+    level = netlist.name if netlist.name in PARTITIONS else "top"
     chains, level_findings, notes, flops = analyse(netlist, outputs, level, blocks, args.unchained)
     print_table(netlist.name, chains, flops, notes)
     findings += [f"{netlist.name} {finding}" for finding in level_findings]
