@@ -9,7 +9,7 @@ include tools/equiv.mk
 .PHONY: all ci lint tool-versions check-floorplan check-floorplan-turned FORCE \
 	aiu_chan-synth aiu_chan-floorplan aiu_chan-place aiu_chan-cts aiu_chan-route aiu_chan-final aiu_chan-abstract aiu_chan-picture aiu_chan-check \
 	aiu_port-synth aiu_port-floorplan aiu_port-place aiu_port-cts aiu_port-route aiu_port-final aiu_port-abstract aiu_port-picture aiu_port-check \
-	aiu-synth aiu-floorplan aiu-place aiu-cts aiu-route aiu-final aiu-gds aiu-picture aiu-check
+	aiu-synth aiu-floorplan aiu-place aiu-cts aiu-groute aiu-route aiu-final aiu-gds aiu-picture aiu-check
 
 all: aiu_chan-place aiu_port-place aiu-place
 
@@ -23,6 +23,15 @@ endef
 
 COMMON_FLOW := flow/common.tcl
 
+# The top reads the abstracts and timing views of both kinds of partition, which their abstract
+# stages write.
+CHAN_DIR := $(BUILD)/aiu_chan
+PORT_DIR := $(BUILD)/aiu_port
+PARTITION_VIEWS := $(foreach kind,aiu_chan aiu_port,$(BUILD)/$(kind)/$(kind).lef \
+  $(foreach corner,slow typical fast,$(BUILD)/$(kind)/$(kind)_$(corner).lib))
+PARTITION_LEFS := $(BUILD)/aiu_chan/aiu_chan.lef $(BUILD)/aiu_port/aiu_port.lef
+TOP_FLOW := flow/aiu/partitions.tcl
+
 # stage LEVEL, NAME, SCRIPT, INPUTS
 define stage
 $(BUILD)/$(1)/$(2).hash: $(3) $(4) $(COMMON_FLOW) constraints/$(1)/func.sdc FORCE
@@ -30,7 +39,7 @@ $(BUILD)/$(1)/$(2).hash: $(3) $(4) $(COMMON_FLOW) constraints/$(1)/func.sdc FORC
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
 	BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/1_synth/$(1).v SDC=constraints/$(1)/func.sdc \
-	  BLOCK_DIR=$(BUILD)/aiu_chan $$(call layout,$(3),$(BUILD)/$(1)/$(2).log)
+	  CHAN_DIR=$(CHAN_DIR) PORT_DIR=$(PORT_DIR) $$(call layout,$(3),$(BUILD)/$(1)/$(2).log)
 endef
 
 # partition
@@ -182,10 +191,10 @@ $(BUILD)/aiu/1_synth.hash: $(RTL) constraints/aiu/func.sdc tools/synth.tcl tools
 
 $(BUILD)/aiu/1_synth/aiu.v: $(BUILD)/aiu/1_synth.hash
 	@mkdir -p $(@D)
-	$(call synthesize,aiu,constraints/aiu/func.sdc,$(@D),aiu_chan) > $(@D)/log.txt 2>&1
+	$(call synthesize,aiu,constraints/aiu/func.sdc,$(@D),aiu_chan aiu_port) > $(@D)/log.txt 2>&1
 
-$(eval $(call stage,aiu,2_floorplan,flow/aiu/floorplan.tcl,$(BUILD)/aiu/1_synth/aiu.v constraints/aiu/func.sdc $(BUILD)/aiu_chan/aiu_chan.lef \
-  $(BUILD)/aiu_port/aiu_port.lef))
+$(eval $(call stage,aiu,2_floorplan,flow/aiu/floorplan.tcl,$(BUILD)/aiu/1_synth/aiu.v constraints/aiu/func.sdc \
+  $(TOP_FLOW) $(PARTITION_VIEWS)))
 $(eval $(call stage,aiu,3_pdn,flow/aiu/pdn.tcl,$(BUILD)/aiu/2_floorplan.odb))
 $(eval $(call stage,aiu,4_scan,flow/aiu/scan.tcl,$(BUILD)/aiu/3_pdn.odb flow/scan_swap.tcl))
 
@@ -196,7 +205,7 @@ AIU_PORT_VIEWS := $(foreach corner,slow typical fast,$(BUILD)/aiu_port/aiu_port_
 $(AIU_PORT_VIEWS): $(BUILD)/aiu_port/aiu_port.lef ;
 
 $(eval $(call stage,aiu,5_place,flow/aiu/place.tcl,$(BUILD)/aiu/4_scan.odb flow/place_reports.tcl \
-  flow/aiu/scan_stitch.tcl flow/scan_stitch.tcl $(AIU_CHAN_VIEWS) $(AIU_PORT_VIEWS)))
+  flow/aiu/scan_stitch.tcl flow/scan_stitch.tcl $(TOP_FLOW) $(PARTITION_VIEWS)))
 
 # From the clock trees on, the top reads its constraints with scan_en free, so that the shift paths
 # between scan flops get hold repair too.
@@ -205,46 +214,49 @@ $(BUILD)/aiu/flow.sdc: constraints/aiu/func.sdc flow/sdc_filter.tcl
 
 # top_stage NAME, SCRIPT, INPUTS
 define top_stage
-$(BUILD)/aiu/$(1).hash: $(2) $(3) $(COMMON_FLOW) $(BUILD)/aiu/flow.sdc $(AIU_CHAN_VIEWS) $(AIU_PORT_VIEWS) FORCE
+$(BUILD)/aiu/$(1).hash: $(2) $(3) $(COMMON_FLOW) $(TOP_FLOW) $(BUILD)/aiu/flow.sdc $(PARTITION_VIEWS) FORCE
 	$$(content_hash)
 
 $(BUILD)/aiu/$(1).odb: $(BUILD)/aiu/$(1).hash
-	BUILD_DIR=$(BUILD)/aiu SDC=$(BUILD)/aiu/flow.sdc SHIFT_SDC=constraints/aiu/shift.sdc BLOCK_DIR=$(BUILD)/aiu_chan \
-	  $$(call layout,$(2),$(BUILD)/aiu/$(1).log)
+	BUILD_DIR=$(BUILD)/aiu SDC=$(BUILD)/aiu/flow.sdc SHIFT_SDC=constraints/aiu/shift.sdc CHAN_DIR=$(CHAN_DIR) \
+	  PORT_DIR=$(PORT_DIR) $$(call layout,$(2),$(BUILD)/aiu/$(1).log)
 endef
 
 $(eval $(call top_stage,6_cts,flow/aiu/cts.tcl,$(BUILD)/aiu/5_place.odb flow/aiu/cts_reports.tcl tools/tools.mk))
-$(eval $(call top_stage,7_route,flow/aiu/route.tcl,$(BUILD)/aiu/6_cts.odb))
+$(eval $(call top_stage,7_0_groute,flow/aiu/groute.tcl,$(BUILD)/aiu/6_cts.odb))
+$(eval $(call top_stage,7_route,flow/aiu/route.tcl,$(BUILD)/aiu/7_0_groute.odb))
 $(eval $(call top_stage,7_1_eco,flow/aiu/eco.tcl,$(BUILD)/aiu/7_route.odb $(ROUTED_REPAIR)))
 $(eval $(call top_stage,7_2_shift,flow/aiu/shift.tcl,$(BUILD)/aiu/7_1_eco.odb constraints/aiu/shift.sdc $(ROUTED_REPAIR)))
 $(eval $(call top_stage,8_final,flow/aiu/final.tcl,$(BUILD)/aiu/7_2_shift.odb flow/route_reports.tcl))
 
-# GDS: the final DEF with the kit's cells and the partition's own GDS. The kit has no drawn view of
-# the join memories or of the partition's register files, which stay empty cells.
+# GDS: the final DEF with the kit's cells and both partitions' own GDS. The kit has no drawn view of
+# the metadata macro, the port partitions' join memories or the channel partitions' register files,
+# which stay empty cells.
 AIU_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(foreach macro,fakeram7_64x256 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
-  $(BUILD)/aiu_chan/aiu_chan.lef
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(PARTITION_LEFS)
 AIU_GDS_IN := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-  $(BUILD)/aiu_chan/8_final.gds
+  $(BUILD)/aiu_chan/8_final.gds $(BUILD)/aiu_port/8_final.gds
 
-$(BUILD)/aiu/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(BUILD)/aiu_chan/aiu_chan.lef
+$(BUILD)/aiu/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(PARTITION_LEFS)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(AIU_LEFS) \
 	  --reference-dir $(BUILD)/aiu
 
-$(BUILD)/aiu/8_final.gds: $(BUILD)/aiu/8_final.odb $(BUILD)/aiu/klayout.lyt $(BUILD)/aiu_chan/8_final.gds
+$(BUILD)/aiu/8_final.gds: $(BUILD)/aiu/8_final.odb $(BUILD)/aiu/klayout.lyt $(BUILD)/aiu_chan/8_final.gds \
+  $(BUILD)/aiu_port/8_final.gds
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=aiu -rd in_def=$(BUILD)/aiu/8_final.def \
 	  -rd in_files="$(AIU_GDS_IN)" -rd seal_file="" -rd layer_map="" -rd tech_file=$(BUILD)/aiu/klayout.lyt \
 	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/aiu/8_final_gds.log 2>&1
 
 $(BUILD)/aiu/8_final.png: $(BUILD)/aiu/8_final.odb
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/aiu/8_final.def IMAGE=$@ BLOCK_LEFS=$(BUILD)/aiu_chan/aiu_chan.lef \
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/aiu/8_final.def IMAGE=$@ BLOCK_LEFS="$(PARTITION_LEFS)" \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/aiu/final_picture.log 2>&1
 
 aiu-synth: $(BUILD)/aiu/1_synth/aiu.v
 aiu-floorplan: $(BUILD)/aiu/4_scan.odb
 aiu-place: $(BUILD)/aiu/5_place.odb
 aiu-cts: $(BUILD)/aiu/6_cts.odb
+aiu-groute: $(BUILD)/aiu/7_0_groute.odb
 aiu-route: $(BUILD)/aiu/7_2_shift.odb
 aiu-final: $(BUILD)/aiu/8_final.odb $(BUILD)/aiu/8_final.png
 aiu-gds: $(BUILD)/aiu/8_final.gds
@@ -260,7 +272,7 @@ $(BUILD)/aiu_chan/5_place.png: $(BUILD)/aiu_chan/5_place.odb
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/aiu_chan/picture.log 2>&1
 
 $(BUILD)/aiu/5_place.png: $(BUILD)/aiu/5_place.odb
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/aiu/5_place.def IMAGE=$@ BLOCK_LEFS=$(BUILD)/aiu_chan/aiu_chan.lef \
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/aiu/5_place.def IMAGE=$@ BLOCK_LEFS="$(PARTITION_LEFS)" \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/aiu/picture.log 2>&1
 
 $(BUILD)/aiu_chan/8_final.png: $(BUILD)/aiu_chan/8_final.odb
@@ -291,7 +303,7 @@ aiu_port-check: $(BUILD)/aiu_port/8_final.odb
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 aiu-check: $(BUILD)/aiu/8_final.odb
-	QT_QPA_PLATFORM=offscreen LEVEL=aiu DEF=$(BUILD)/aiu/8_final.def BLOCK_LEF=$(BUILD)/aiu_chan/aiu_chan.lef \
+	QT_QPA_PLATFORM=offscreen LEVEL=aiu DEF=$(BUILD)/aiu/8_final.def BLOCK_LEFS="$(PARTITION_LEFS)" \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # The partition with its first staging macro turned so that its pins face the west edge must fail
@@ -369,7 +381,7 @@ floorplan-reports: $(BUILD)/aiu_chan/8_final.odb $(BUILD)/aiu_port/8_final.odb $
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/aiu_chan/reports/floorplan_check.txt 2>&1; true
 	QT_QPA_PLATFORM=offscreen LEVEL=aiu_port DEF=$(BUILD)/aiu_port/8_final.def \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/aiu_port/reports/floorplan_check.txt 2>&1; true
-	QT_QPA_PLATFORM=offscreen LEVEL=aiu DEF=$(BUILD)/aiu/8_final.def BLOCK_LEF=$(BUILD)/aiu_chan/aiu_chan.lef \
+	QT_QPA_PLATFORM=offscreen LEVEL=aiu DEF=$(BUILD)/aiu/8_final.def BLOCK_LEFS="$(PARTITION_LEFS)" \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/aiu/reports/floorplan_check.txt 2>&1; true
 
 # Every level from a clean checkout to GDS, the whole sign-off run of each, recorded, and the
@@ -546,7 +558,6 @@ bench-reset-sweep: $(BENCH_FILES)
 CHAN_FINAL_DEF ?= $(BUILD)/aiu_chan/8_final.def
 PORT_FINAL_DEF ?= $(BUILD)/aiu_port/8_final.def
 AIU_FINAL_DEF ?= $(BUILD)/aiu/8_final.def
-CHAN_LEF ?= $(BUILD)/aiu_chan/aiu_chan.lef
 CHAN_SIGNOFF ?= $(BUILD)/so/chan_full
 PORT_SIGNOFF ?= $(BUILD)/so/port_full
 AIU_SIGNOFF ?= $(BUILD)/so/aiu_full
@@ -606,7 +617,7 @@ slvt-share-%:
 
 utilization-%:
 	@mkdir -p $(BUILD)/$*/reports
-	LEVEL=$* DEF=$(FINAL_DEF_$*) BLOCK_LEF=$(CHAN_LEF) \
+	LEVEL=$* DEF=$(FINAL_DEF_$*) BLOCK_LEFS="$(PARTITION_LEFS)" \
 	  $(call layout_check,scripts/utilization.tcl,$(BUILD)/$*/reports/utilization.txt); true
 	$(call own_verdicts,$(BUILD)/$*/reports/utilization.txt)
 
@@ -673,7 +684,7 @@ own-checks-aiu-bad:
 	python3 scripts/slvt_share.py --partition $(CHAN_SIGNOFF)/layout/final.v --top $(OWN_BAD)/aiu/slvt.v \
 	  > $(OWN_BAD)/aiu/slvt_share.log; test $$? -eq 1 && grep '^FAIL  the block' $(OWN_BAD)/aiu/slvt_share.log
 	$(BAD_MOVE) $(AIU_FINAL_DEF) > $(OWN_BAD)/aiu/moved.def
-	LEVEL=aiu DEF=$(OWN_BAD)/aiu/moved.def BLOCK_LEF=$(CHAN_LEF) \
+	LEVEL=aiu DEF=$(OWN_BAD)/aiu/moved.def BLOCK_LEFS="$(PARTITION_LEFS)" \
 	  $(call layout_check,scripts/utilization.tcl,$(OWN_BAD)/aiu/utilization.log); \
 	  test $$? -eq 1 && grep '^FAIL  channel .* u_chan2 and u_chan3' $(OWN_BAD)/aiu/utilization.log
 	$(BAD_BARE) $(CHAN_SIGNOFF)/parasitics/SS.spef > $(OWN_BAD)/aiu/bare/SS.spef

@@ -1,4 +1,4 @@
-# Holds a placed level (LEVEL, DEF) to the floorplan and scan targets; exits 1 on any miss.
+# Holds a placed level (LEVEL, DEF, at the top BLOCK_LEFS) to the floorplan and scan targets; exits 1 on any miss.
 # make check-floorplan-turned shows it failing on a partition whose first staging macro is turned.
 
 set level $::env(LEVEL)
@@ -11,7 +11,9 @@ foreach macro {fakeregfile_64x64 fakeram7_64x256 fakeram_256x64} {
   read_lef $platform/lef/$macro.lef
 }
 if {$level eq "aiu"} {
-  read_lef $::env(BLOCK_LEF)
+  foreach lef $::env(BLOCK_LEFS) {
+    read_lef $lef
+  }
 }
 read_def $::env(DEF)
 
@@ -47,6 +49,7 @@ set die_middle [expr {([$die xMin] + [$die xMax]) / 2.0}]
 
 # instances by kind
 set partitions {}
+set rows_of [dict create]
 set macros {}
 set cells {}
 set flops {}
@@ -54,8 +57,9 @@ set plain_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  if {$name eq "aiu_chan"} {
+  if {$name in {aiu_chan aiu_port}} {
     lappend partitions $inst
+    dict lappend rows_of $name $inst
   } elseif {[$master isBlock]} {
     lappend macros $inst
   } elseif {[$master getType] eq "CORE"} {
@@ -178,17 +182,29 @@ if {$level eq "aiu_port"} {
 }
 
 # channels between partitions
-if {[llength $partitions]} {
-  set lefts [lsort -real [lmap inst $partitions {microns [[$inst getBBox] xMin]}]]
-  set width [microns [[[lindex $partitions 0] getBBox] getDX]]
+# Each kind of partition stands in one row, the channel partitions along the south edge of the core
+# and the port partitions along its north edge, each row at most a port buffer strip away from it. The
+# north strip is the wider, since the response pins step sideways there to the partitions' pitch.
+set widest_strip 11.0
+dict for {kind row} $rows_of {
+  set lefts [lsort -real [lmap inst $row {microns [[$inst getBBox] xMin]}]]
+  set width [microns [[[lindex $row 0] getBBox] getDX]]
   set widest 0.0
   foreach left [lrange $lefts 0 end-1] right [lrange $lefts 1 end] {
     set widest [expr {max($widest, $right - $left - $width)}]
   }
-  judge [expr {$widest > 0 && $widest <= $widest_channel}] [format "partitions %.2f um apart at most" $widest]
-  set bottoms [lsort -unique [lmap inst $partitions {[$inst getBBox] yMin}]]
-  judge [expr {[llength $bottoms] == 1 && [microns [expr {[lindex $bottoms 0] - [$core yMin]}]] < 1.0}] \
-    "partitions in one row on the south edge of the core"
+  judge [expr {$widest > 0 && $widest <= $widest_channel}] [format "%s partitions %.2f um apart at most" $kind $widest]
+  set bottoms [lsort -unique [lmap inst $row {[$inst getBBox] yMin}]]
+  set tops [lsort -unique [lmap inst $row {[$inst getBBox] yMax}]]
+  if {$kind eq "aiu_port"} {
+    set gap [microns [expr {[$core yMax] - [lindex $tops 0]}]]
+    set edge north
+  } else {
+    set gap [microns [expr {[lindex $bottoms 0] - [$core yMin]}]]
+    set edge south
+  }
+  judge [expr {[llength $bottoms] == 1 && $gap >= 0 && $gap <= $widest_strip}] \
+    [format "%s partitions in one row %.2f um from the %s edge of the core, at most %.0f" $kind $gap $edge $widest_strip]
 }
 
 # pin sides
@@ -270,7 +286,7 @@ if {$level eq "aiu_chan"} {
   judge [expr {$order eq [lsort -real $order]}] "response pins from west to east in the crossbar's order"
 } else {
   set stray {}
-  foreach inst $partitions {
+  foreach inst [dict get $rows_of aiu_chan] {
     regexp {(\d+)$} [$inst getName] -> channel
     set box [$inst getBBox]
     foreach bterm [$block getBTerms] {
@@ -288,6 +304,23 @@ if {$level eq "aiu_chan"} {
     lappend order [pin_x req${port}_valid] [pin_x rsp${port}_valid]
   }
   judge [expr {$order eq [lsort -real $order]}] "crossbar ports 0 to 3 from west to east, requests before responses"
+
+  # Each port's pins stand over its port partition and half of the channels beside it.
+  set stray {}
+  set reach [expr {int($widest_channel / 2 * $dbu)}]
+  foreach inst [dict get $rows_of aiu_port] {
+    regexp {(\d+)$} [$inst getName] -> port
+    set box [$inst getBBox]
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {![string match req${port}_* $name] && ![string match rsp${port}_* $name]} continue
+      set x [pin_x $name]
+      if {$x < [$box xMin] - $reach || $x > [$box xMax] + $reach} {
+        lappend stray $name
+      }
+    }
+  }
+  judge [expr {[llength $stray] == 0}] "each crossbar port's pins over its port partition ([llength $stray] not: [lrange $stray 0 2])"
 }
 
 # layers: no signal pin above the level's top routing layer, no supply wire above its supply layer

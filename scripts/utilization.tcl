@@ -1,4 +1,4 @@
-# Utilization and the channels between partitions of a final layout (LEVEL, DEF, at the top BLOCK_LEF)
+# Utilization and the channels between partitions of a final layout (LEVEL, DEF, at the top BLOCK_LEFS)
 
 set misses 0
 
@@ -21,9 +21,17 @@ set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : ""}]
 if {$level ni {aiu_chan aiu_port aiu}} {
   give_up "LEVEL not understood ($level)"
 }
-foreach name [expr {$level eq "aiu" ? {DEF BLOCK_LEF} : {DEF}}] {
-  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
-    give_up "cannot read $name"
+if {![info exists ::env(DEF)] || ![file readable $::env(DEF)]} {
+  give_up "cannot read DEF"
+}
+if {$level eq "aiu"} {
+  if {![info exists ::env(BLOCK_LEFS)] || [llength $::env(BLOCK_LEFS)] != 2} {
+    give_up "BLOCK_LEFS names no two partition abstracts"
+  }
+  foreach lef $::env(BLOCK_LEFS) {
+    if {![file readable $lef]} {
+      give_up "cannot read $lef"
+    }
   }
 }
 
@@ -36,7 +44,9 @@ foreach macro {fakeregfile_64x64 fakeram7_64x256 fakeram_256x64} {
   read_lef $platform/lef/$macro.lef
 }
 if {$level eq "aiu"} {
-  read_lef $::env(BLOCK_LEF)
+  foreach lef $::env(BLOCK_LEFS) {
+    read_lef $lef
+  }
 }
 if {[catch {read_def $::env(DEF)} message]} {
   give_up "read_def failed: $message"
@@ -63,7 +73,7 @@ set used 0.0
 set cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getName] eq "aiu_chan"} {
+  if {[$master getName] in {aiu_chan aiu_port}} {
     lappend partitions $inst
   } elseif {[$master isBlock] || [$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
     set used [expr {$used + [area [$inst getBBox]]}]
@@ -87,17 +97,22 @@ judge [expr {$utilization >= $least && $utilization <= $most}] [format \
   "utilization %.1f%% (%.0f of %.0f um2, %d cells and macros) within %.0f to %.0f%%" [expr {100 * $utilization}] \
   $used $free $cells [expr {100 * $least}] [expr {100 * $most}]]
 
-# channels between partitions
+# channels between partitions, in each row
 if {$level eq "aiu"} {
-  judge [expr {[llength $partitions] == 4}] "[llength $partitions] partitions placed"
-  set boxes [lsort -integer -index 0 [lmap inst $partitions {
-    set box [$inst getBBox]
-    list [$box xMin] [$box xMax] [$inst getName]
-  }]]
-  foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
-    set width [expr {double([lindex $right 0] - [lindex $left 1]) / $dbu}]
-    judge [expr {$width >= 0 && $width <= $widest_channel}] [format "channel %.2f um between %s and %s, at most %.0f" \
-      $width [lindex $left 2] [lindex $right 2] $widest_channel]
+  judge [expr {[llength $partitions] == 8}] "[llength $partitions] partitions placed, 8 wanted"
+  foreach kind {aiu_chan aiu_port} {
+    set boxes {}
+    foreach inst $partitions {
+      if {[[$inst getMaster] getName] ne $kind} continue
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+    set boxes [lsort -integer -index 0 $boxes]
+    foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
+      set width [expr {double([lindex $right 0] - [lindex $left 1]) / $dbu}]
+      judge [expr {$width >= 0 && $width <= $widest_channel}] [format "channel %.2f um between %s and %s, at most %.0f" \
+        $width [lindex $left 2] [lindex $right 2] $widest_channel]
+    }
   }
 }
 

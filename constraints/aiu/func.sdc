@@ -40,16 +40,16 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The join memories have only a typical view, so they get twice the derate of the cells.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
+# The metadata macro has only a typical view, so it gets twice the derate of the cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # The partitions' timing views are written with the partition's own derates, 5% early and late on
 # its cells and nets (10% on its register files), so their min and max arcs hold that OCV already;
 # a second 5% on the arcs at this level would count it twice (about 30 ps on each side of the
 # request-lane window at the slow corner). Their arcs take no further derate here. Read flat, with
 # the partitions' netlists in place of their views, the level has no such cell and this is skipped.
-set partition_views [get_lib_cells -quiet */aiu_chan]
+set partition_views [get_lib_cells -quiet {*/aiu_chan */aiu_port}]
 if {[llength $partition_views]} {
   set_timing_derate -early -cell_delay 1.0 $partition_views
   set_timing_derate -late -cell_delay 1.0 $partition_views
@@ -132,7 +132,7 @@ set_output_delay {*}$at_fclk -min 0 [get_ports scan_out*]
 # partitions' scan inputs and the last partition's scan outputs are reached only through the chains,
 # whose paths are false here and timed in shift mode. The equivalence check, run with scan_en held at 0
 # and scan_out left out, proves that no functional output depends on them.
-set_false_path -to [get_pins u_chan*/scan_in*]
+set_false_path -to [get_pins {u_chan*/scan_in* u_port*/scan_in*}]
 set_false_path -to [get_ports scan_out*]
 
 # asynchronous inputs

@@ -23,16 +23,16 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The join memories have only a typical view, so they get twice the derate of the cells.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
+# The metadata macro has only a typical view, so it gets twice the derate of the cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # The partitions' timing views are written with the partition's own derates, 5% early and late on
 # its cells and nets (10% on its register files), so their min and max arcs hold that OCV already;
 # a second 5% on the arcs at this level would count it twice (about 30 ps on each side of the
 # request-lane window at the slow corner). Their arcs take no further derate here. Read flat, with
 # the partitions' netlists in place of their views, the level has no such cell and this is skipped.
-set partition_views [get_lib_cells -quiet */aiu_chan]
+set partition_views [get_lib_cells -quiet {*/aiu_chan */aiu_port}]
 if {[llength $partition_views]} {
   set_timing_derate -early -cell_delay 1.0 $partition_views
   set_timing_derate -late -cell_delay 1.0 $partition_views

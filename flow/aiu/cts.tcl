@@ -1,23 +1,22 @@
 # aiu clock trees and timing repair
 
 source flow/common.tcl
+source flow/aiu/partitions.tcl
 set build $::env(BUILD_DIR)
 
 read_db $build/5_place.odb
-foreach corner $corners {
-  read_liberty -corner $corner $::env(BLOCK_DIR)/aiu_chan_$corner.lib
-}
+read_partitions
 read_sdc $::env(SDC)
 set_wire_values
 set_routing_layers -signal M2-M7 -clock M2-M7
 set block [ord::get_db_block]
 
-# join memory clocks
-# Left on fclk, the seventeen join memories get a macro tree of their own and are clocked well before
-# the registers. Their clock pins come off for the build and go onto the nearest register leaf after it.
+# metadata macro clock
+# Left on fclk, the metadata macro gets a macro tree of its own and is clocked well before the
+# registers. Its clock pin comes off for the build and goes onto the nearest register leaf after it.
 set memory_pins {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni {fakeram7_64x256 fakeram_256x64}} continue
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
   set iterm [$inst findITerm clk]
   lappend memory_pins $iterm
   $iterm disconnect
@@ -25,7 +24,7 @@ foreach inst [$block getInsts] {
 
 # scan clock
 # scan_clk is no clock in functional mode. It is declared for the build alone, so that its net to the
-# two root muxes and the four partitions gets a tree of its own.
+# two root muxes and the eight partitions gets a tree of its own.
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 
 # trees
@@ -36,11 +35,11 @@ set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_size 24 \
   -sink_clustering_max_diameter 30 {*}$cts_args
 
-# memories onto the tree
-# Each memory goes on the net that feeds its nearest register leaf, one buffer ahead of the registers.
-# On the leaf itself the memories were clocked up to 80 ps after the registers, and hold repair put a
-# string of about ten buffers before each of their 1,600 data inputs. Only leaves on the ungated part
-# of the fclk tree count, since the memories have enables of their own.
+# macro onto the tree
+# The macro goes on the net that feeds its nearest register leaf, one buffer ahead of the registers.
+# On the leaf itself the join memories were clocked up to 80 ps after the registers, and hold repair
+# put a string of about ten buffers before each of their data inputs. Only leaves on the ungated part
+# of the fclk tree count, since the macro has an enable of its own.
 proc register_leaves {root} {
   set pending [list [[[[ord::get_db_block] findInst $root] findITerm Y] getNet]]
   set leaves {}

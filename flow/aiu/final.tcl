@@ -1,12 +1,11 @@
 # aiu final database, netlist and reports on extracted parasitics
 
 source flow/common.tcl
+source flow/aiu/partitions.tcl
 set build $::env(BUILD_DIR)
 
 read_db $build/7_2_shift.odb
-foreach corner $corners {
-  read_liberty -corner $corner $::env(BLOCK_DIR)/aiu_chan_$corner.lib
-}
+read_partitions
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_wire_values

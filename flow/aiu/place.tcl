@@ -1,39 +1,34 @@
 # aiu placement
 
 source flow/common.tcl
+source flow/aiu/partitions.tcl
 set build $::env(BUILD_DIR)
 
 read_db $build/4_scan.odb
-foreach corner $corners {
-  read_liberty -corner $corner $::env(BLOCK_DIR)/aiu_chan_$corner.lib
-}
+read_partitions
 read_sdc $::env(SDC)
 set_wire_values
 set_routing_layers -signal M2-M7 -clock M2-M7
 
-# transport regions
-# Each channel's R4 registers read the write stores of all four ports, which stand under the north
-# pins from the west to the east edge, and its R5 registers drive the pins of one partition. Left to
-# the placer, both stages crowd together low in the channels between the partitions, and the path
-# from the far port's store to R4 then crosses the die alone. R4 is held to the middle of the band
-# between the partitions and the join groups, and each channel's R5 to a strip right above its
-# partition, so that each stage carries part of the distance. R4 placed right under the join groups
-# gained nothing on its own path and crowded the routes.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set partition_top 0
-set group_bottom [$core yMax]
+
+# partition rows
+set channel_top [$core yMin]
+set port_bottom [$core yMax]
 foreach inst [$block getInsts] {
+  set box [$inst getBBox]
   switch [[$inst getMaster] getName] {
     aiu_chan {
-      set box [$inst getBBox]
-      set partition_top [expr {max($partition_top, [$box yMax])}]
+      set channel_bottom [$box yMin]
+      set channel_top [expr {max($channel_top, [$box yMax])}]
       regexp {(\d+)$} [$inst getName] -> channel
       set partition_span($channel) [list [$box xMin] [$box xMax]]
     }
-    fakeram7_64x256 {
-      set group_bottom [expr {min($group_bottom, [[$inst getBBox] yMin])}]
+    aiu_port {
+      set port_bottom [expr {min($port_bottom, [$box yMin])}]
+      set port_top [$box yMax]
     }
   }
 }
@@ -45,13 +40,22 @@ proc region_with {name box insts} {
   foreach inst $insts {
     $group addInst $inst
   }
-  puts "place: [llength $insts] registers in $name"
+  puts "place: [llength $insts] cells in $name"
 }
 
+# transport regions
+# Each channel's R4 registers read the write stores of all four ports, and its R5 registers drive the
+# pins of one channel partition. Left to the placer, both stages crowd together low in the channels
+# between the partitions, and the path from the far port's store to R4 then crosses the die alone.
+# R4 is held to the middle of the band and each channel's R5 to a strip right above its partition, so
+# that each stage carries part of the distance. Held in the top 40 um of the band under their ports
+# as well, the ports' own registers crowded it, and global routing found 2.3 times the overflow.
+set r5_bottom [expr {$channel_top + int(2.0 * $dbu)}]
+set r5_top [expr {$channel_top + int(24.0 * $dbu)}]
 set r4_width [expr {int(140.0 * $dbu)}]
 set r4_height [expr {int(36.0 * $dbu)}]
 set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set middle_y [expr {($partition_top + $group_bottom) / 2}]
+set middle_y [expr {($channel_top + $port_bottom) / 2}]
 set r4_box [list [expr {$middle_x - $r4_width / 2}] [expr {$middle_y - $r4_height / 2}] \
   [expr {$middle_x + $r4_width / 2}] [expr {$middle_y + $r4_height / 2}]]
 set r4_insts {}
@@ -68,8 +72,6 @@ foreach inst [$block getInsts] {
 region_with r4_transport $r4_box $r4_insts
 
 # The R5 words are packed by channel, so bit i of a word of n bits belongs to channel 4i/n.
-set r5_bottom [expr {$partition_top + int(2.0 * $dbu)}]
-set r5_top [expr {$partition_top + int(24.0 * $dbu)}]
 foreach entry $r5_insts {
   lassign $entry word bit inst
   set width [expr {[tcl::mathfunc::max {*}$r5_bits($word)] + 1}]
@@ -81,18 +83,139 @@ foreach channel [lsort [array names r5_channel]] {
 }
 
 # port buffers
-# Each lane port lies 2 um under the partition pin that it joins, and the partition covers the room
-# where its buffer would stand. A buffer placed above the partition stretched the 2 um join to 350 um,
-# so the lane nets keep their direct joins.
-set lane_nets [get_nets -of_objects [get_ports {ch*_tx_* ch*_rx_*}]]
-set_dont_touch $lane_nets
+# Every switching port gets a buffer. Repair buffers too come from the SLVT cells alone: given the
+# other thresholds, it strings regular BUFx2 every 30 um along the long nets, at 63 ps a stage. Those of the crossbar ports stand in the
+# strip between the port partitions and the north edge, those of the lane ports in the strip under
+# the channel partitions. A lane's data and clock buffers are the same cell, and repair leaves them
+# alone, so that the forwarded clock and its data leave the block alike.
+set_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
 buffer_ports
 
+proc port_buffers {pattern} {
+  set insts {}
+  foreach bterm [$::block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} continue
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend insts $inst
+      }
+    }
+  }
+  return $insts
+}
+
+# Each buffer stands at its pin, in the strip's rows in turn, so that neighbours clear each other.
+# Left free in the strip, the buffers slid along it towards their loads, and the crossbar wires then
+# ran sideways in the strip and down the channels. They are held during global placement and freed
+# for repair and legalization.
+proc place_at_pins {buffers rows} {
+  set site_width [expr {int(0.054 * $::dbu)}]
+  set index 0
+  foreach inst $buffers {
+    set bterm ""
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]]} {
+        set bterm [lindex [$net getBTerms] 0]
+      }
+    }
+    set box [$bterm getBBox]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {([$box xMin] + [$box xMax] - $width) / 2}]
+    set x [expr {[$::core xMin] + ($x - [$::core xMin]) / $site_width * $site_width}]
+    set row [lindex $rows [expr {$index % [llength $rows]}]]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+}
+
+# One row of each height in a strip, the rows within 2 um of the partitions aside, since the taps'
+# halo cut them there.
+proc strip_rows {bottom top} {
+  set heights {}
+  set rows {}
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $bottom || [$box yMax] > $top || [$box yMin] in $heights} continue
+    lappend heights [$box yMin]
+    lappend rows $row
+  }
+  return $rows
+}
+
+# The request inputs cross their port partition on M7 to the band, about 250 um with no room for a
+# repeater on the way. Each run goes from its port buffer to one landing buffer at the foot of the
+# partition, both sized for it, and repair leaves the run alone: its repeaters could stand only beside
+# the partitions, and filled the channels. With the ingress registers hung on the run itself, global
+# routing took the branches round about, and the slowest reached its register 717 ps late.
+set long_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set landings {}
+foreach inst [port_buffers req*] {
+  if {[llength [[[$inst findITerm A] getNet] getBTerms]] == 0} continue
+  $inst swapMaster $long_master
+  set run [[$inst findITerm Y] getNet]
+  set loads [get_pins -of_objects [get_nets [$run getName]] -filter "direction == input"]
+  set landing [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $loads -buffer_name landing \
+    -net_name landing]
+  lappend landings [list [[lindex [[[$inst findITerm A] getNet] getBTerms] 0] getBBox] \
+    [[ord::get_db_block] findInst [get_full_name $landing]]]
+  $run setDoNotTouch 1
+}
+
+set north_buffers [concat [port_buffers req*] [port_buffers rsp*] [port_buffers fab_rst_n]]
+set lane_buffers [port_buffers ch*]
+set halo [expr {int(2.0 * $dbu)}]
+place_at_pins $north_buffers [strip_rows [expr {$port_top + $halo}] [$core yMax]]
+place_at_pins $lane_buffers [strip_rows [$core yMin] [expr {$channel_bottom - $halo}]]
+set_dont_touch [get_cells [lmap inst $lane_buffers {$inst getName}]]
+
+# The landing buffers stand under their pins too, in the band's rows right below the port partitions,
+# held like the port buffers. Left free, the placer drew them up the channels.
+set landing_rows [strip_rows [expr {$port_bottom - int(6.0 * $dbu)}] [expr {$port_bottom - $halo}]]
+set index 0
+set site_width [expr {int(0.054 * $dbu)}]
+foreach entry $landings {
+  lassign $entry box inst
+  set x [expr {([$box xMin] + [$box xMax] - [[$inst getMaster] getWidth]) / 2}]
+  set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
+  set row [lindex $landing_rows [expr {$index % [llength $landing_rows]}]]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+  lappend north_buffers $inst
+  incr index
+}
+
+# The nets from the pins to their buffers are kept as they are. Timing-driven placement otherwise
+# strings its own buffers onto them, tens of microns away from the pins.
+foreach inst [concat $north_buffers $lane_buffers] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]]} {
+      $net setDoNotTouch 1
+    }
+  }
+}
+puts "place: [llength $north_buffers] crossbar and [llength $lane_buffers] lane port buffers at their pins"
+
 # global placement
-# Repair buffers come from the SLVT cells alone. Given the other thresholds too, it strings regular
-# BUFx2 every 30 um along the long nets, at 63 ps a stage.
-set_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
-global_placement -timing_driven -routability_driven -density 0.68
+global_placement -timing_driven -routability_driven -density 0.5
+foreach inst [concat $north_buffers $lane_buffers] {
+  $inst setPlacementStatus PLACED
+}
+
+# The strips' soft blockages served global placement alone. Legalization takes any blockage as a hard
+# one and pushed the port buffers up to 40 um along the strips, off their pins.
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box yMin] == [$core yMin] || [$box yMax] == [$core yMax]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 # scan chains
 source flow/aiu/scan_stitch.tcl
@@ -103,7 +226,16 @@ source flow/aiu/scan_stitch.tcl
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
+
+# The port buffers stay where legalization put them, since the wire-length pass moved them up to
+# 20 um along the strips.
+foreach inst [concat $north_buffers $lane_buffers] {
+  $inst setPlacementStatus FIRM
+}
 improve_placement
+foreach inst [concat $north_buffers $lane_buffers] {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 
 save_stage $build 5_place

@@ -5,7 +5,7 @@ source flow/scan_stitch.tcl
 set block [ord::get_db_block]
 set chain_count 8
 set latch_master DLLx1_ASAP7_75t_R
-set partitions {u_chan0 u_chan1 u_chan2 u_chan3}
+set partitions {u_chan0 u_chan1 u_chan2 u_chan3 u_port0 u_port1 u_port2 u_port3}
 
 # clock trees
 # Every scan flop hangs below the fclk or the ring_clk root mux, gates included. A flop found under
@@ -52,9 +52,10 @@ set order [lmap inst [concat [lrange $fabric_order 0 0] [scan_serpentine $ring_f
 set length [expr {int(ceil(double([llength $order]) / $chain_count))}]
 
 # chains
-# Each chain runs from scan_in[k] through its share of the top's flops into scan_in[k] of partition 0,
-# which the RTL already chains through partitions 1 to 3 to scan_out[k]. The partition's tree is not
-# the top's, so a lockup latch always stands before its scan input.
+# Each chain runs from scan_in[k] through its share of the top's flops into scan_in[k] of u_chan0,
+# which the RTL already chains through the other channel partitions and then the port partitions to
+# scan_out[k]. The partition's tree is not the top's, so a lockup latch always stands before its scan
+# input.
 file mkdir $build/reports
 set report [open $build/reports/scan_chains.txt w]
 puts $report "# Scan chains of aiu from scan_in to scan_out, written by flow/aiu/scan_stitch.tcl"

@@ -1,12 +1,11 @@
 # aiu hold repair in shift mode, on the routed layout
 
 source flow/common.tcl
+source flow/aiu/partitions.tcl
 set build $::env(BUILD_DIR)
 
 read_db $build/7_1_eco.odb
-foreach corner $corners {
-  read_liberty -corner $corner $::env(BLOCK_DIR)/aiu_chan_$corner.lib
-}
+read_partitions
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
