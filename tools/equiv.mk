@@ -54,6 +54,11 @@ endef
 run_equiv = (cd $(realpath $(BUILD)/$(1)) && eqcheck --config $(2)/job.yaml > $(2)/check.log 2>&1); \
 	status=$$?; grep -h 'Verdict:' $(BUILD)/$(1)/$(2)/check.log; test $$status -eq $(3)
 
+# The netlist checked is the final one, or that of the last stage a level's flow reaches. The
+# three-level top is taken to global routing so far.
+EQUIV_STAGE_aiu := 7_0_groute
+equiv_stage = $(or $(EQUIV_STAGE_$(1)),8_final)
+
 # equiv LEVEL, BLACKBOXES
 define equiv
 $(BUILD)/$(1)/equiv/ref.v: $(RTL) tools/equiv.mk
@@ -62,9 +67,10 @@ $(BUILD)/$(1)/equiv/ref.v: $(RTL) tools/equiv.mk
 	  --remove-port scan_out --threads $$(THREADS) --findings $$(@D)/ref.findings -o $$@ \
 	  $$(RTL) > $$(@D)/ref.log 2>&1
 
-$(BUILD)/$(1)/equiv/final.v $(BUILD)/$(1)/equiv/net.v &: $(BUILD)/$(1)/8_final.odb flow/netlist.tcl
+$(BUILD)/$(1)/equiv/final.v $(BUILD)/$(1)/equiv/net.v &: $(BUILD)/$(1)/$(call equiv_stage,$(1)).odb flow/netlist.tcl
 	@mkdir -p $$(@D)
-	BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/equiv/final.v FUNCTIONAL_NETLIST=$(BUILD)/$(1)/equiv/net.v \
+	BUILD_DIR=$(BUILD)/$(1) STAGE=$(call equiv_stage,$(1)) NETLIST=$(BUILD)/$(1)/equiv/final.v \
+	  FUNCTIONAL_NETLIST=$(BUILD)/$(1)/equiv/net.v \
 	  $$(call layout,flow/netlist.tcl,$(BUILD)/$(1)/equiv/netlist.log)
 
 equiv-$(1): $(BUILD)/$(1)/equiv/ref.v $(BUILD)/$(1)/equiv/net.v $(BUILD)/$(1)/1_synth/$(1).v
