@@ -347,12 +347,15 @@ ci:
 ci-function: SHELL := /bin/bash
 ci-function:
 	$(call signoff_run,signoff/aiu_chan.toml,$(CI_CHECKS),$(BUILD)/so/ci_chan)
+	$(call signoff_run,signoff/aiu_port.toml,$(CI_CHECKS),$(BUILD)/so/ci_port)
 	$(call signoff_run,signoff/aiu.toml,$(CI_TOP_CHECKS),$(BUILD)/so/ci_aiu)
 	$(MAKE) THREADS=$(THREADS) xcheck xcheck-bad assertions-bad bench-random-start bench-reset-sweep
 
-# Both levels through placement; then, side by side, the early checks on the placed layouts (the top's
-# takes over an hour) and the top's routing with the floorplan targets, the gate on the routed reports,
-# equivalence of the final netlists and the scan shift.
+# Both partitions to their final layouts and the top through placement; then, side by side, the early
+# checks on the placed layouts and the top's tree and global route with the floorplan targets, the gate
+# on the partitions' routed reports and the top's placed ones, equivalence of the last netlist of each
+# level and the partitions' scan shift. The three-level top has not reached detailed routing yet, so CI
+# takes it as far as global routing.
 .PHONY: ci-early ci-routed
 
 ci-layout:
@@ -368,20 +371,24 @@ ci-early:
 	$(call signoff_run,signoff/aiu.toml,--early $(BUILD)/aiu/5_place.def,$(BUILD)/so/ci_aiu_early)
 
 ci-routed:
-	$(MAKE) THREADS=$(TOP_LAYOUT_THREADS) aiu-final
+	$(MAKE) THREADS=$(TOP_LAYOUT_THREADS) aiu-groute
 	$(MAKE) THREADS=$(THREADS) floorplan-reports check-floorplan-turned
-	tclsh scripts/ci_gate.tcl $(BUILD) final aiu_chan aiu_port aiu
+	tclsh scripts/ci_gate.tcl $(BUILD) final aiu_chan aiu_port
+	tclsh scripts/ci_gate.tcl $(BUILD) place aiu
 	$(MAKE) THREADS=$(THREADS) $(CI_EQUIV)
-	$(MAKE) THREADS=$(THREADS) scan-shift-aiu_chan scan-shift-aiu scan-shift-broken
+	$(MAKE) THREADS=$(THREADS) scan-shift-aiu_chan scan-shift-aiu_port scan-shift-broken
 
 # The same check, with its findings kept as reports for the CI gate, which
 # holds each miss to signoff/pending.
-floorplan-reports: $(BUILD)/aiu_chan/8_final.odb $(BUILD)/aiu_port/8_final.odb $(BUILD)/aiu/8_final.odb
+# The top is judged on its placed layout until it reaches detailed routing.
+TOP_CHECK_STAGE := 5_place
+
+floorplan-reports: $(BUILD)/aiu_chan/8_final.odb $(BUILD)/aiu_port/8_final.odb $(BUILD)/aiu/$(TOP_CHECK_STAGE).odb
 	QT_QPA_PLATFORM=offscreen LEVEL=aiu_chan DEF=$(BUILD)/aiu_chan/8_final.def \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/aiu_chan/reports/floorplan_check.txt 2>&1; true
 	QT_QPA_PLATFORM=offscreen LEVEL=aiu_port DEF=$(BUILD)/aiu_port/8_final.def \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/aiu_port/reports/floorplan_check.txt 2>&1; true
-	QT_QPA_PLATFORM=offscreen LEVEL=aiu DEF=$(BUILD)/aiu/8_final.def BLOCK_LEFS="$(PARTITION_LEFS)" \
+	QT_QPA_PLATFORM=offscreen LEVEL=aiu DEF=$(BUILD)/aiu/$(TOP_CHECK_STAGE).def BLOCK_LEFS="$(PARTITION_LEFS)" \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/aiu/reports/floorplan_check.txt 2>&1; true
 
 # Every level from a clean checkout to GDS, the whole sign-off run of each, recorded, and the

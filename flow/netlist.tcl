@@ -1,7 +1,9 @@
 # Final netlist and its functional copy
 
 set build $::env(BUILD_DIR)
-read_db $build/8_final.odb
+# the final layout, or the stage given, where a level's flow stops earlier
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "8_final"}]
+read_db $build/$stage.odb
 write_verilog $::env(NETLIST)
 
 # functional copy
