@@ -54,9 +54,8 @@ endef
 run_equiv = (cd $(realpath $(BUILD)/$(1)) && eqcheck --config $(2)/job.yaml > $(2)/check.log 2>&1); \
 	status=$$?; grep -h 'Verdict:' $(BUILD)/$(1)/$(2)/check.log; test $$status -eq $(3)
 
-# The netlist checked is the final one, or that of the last stage a level's flow reaches. The
-# three-level top is taken to global routing so far.
-EQUIV_STAGE_aiu := 7_0_groute
+# The netlist checked is the final one, or that of the last stage a level's flow reaches, named
+# as EQUIV_STAGE_LEVEL.
 equiv_stage = $(or $(EQUIV_STAGE_$(1)),8_final)
 
 # equiv LEVEL, BLACKBOXES
