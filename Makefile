@@ -352,10 +352,8 @@ ci-function:
 	$(MAKE) THREADS=$(THREADS) xcheck xcheck-bad assertions-bad bench-random-start bench-reset-sweep
 
 # Both partitions to their final layouts and the top through placement; then, side by side, the early
-# checks on the placed layouts and the top's tree and global route with the floorplan targets, the gate
-# on the partitions' routed reports and the top's placed ones, equivalence of the last netlist of each
-# level and the partitions' scan shift. The three-level top has not reached detailed routing yet, so CI
-# takes it as far as global routing.
+# checks on the placed layouts and the top's routing with the floorplan targets, the gate on the routed
+# reports, equivalence of the final netlists and the scan shift.
 .PHONY: ci-early ci-routed
 
 ci-layout:
@@ -371,24 +369,20 @@ ci-early:
 	$(call signoff_run,signoff/aiu.toml,--early $(BUILD)/aiu/5_place.def,$(BUILD)/so/ci_aiu_early)
 
 ci-routed:
-	$(MAKE) THREADS=$(TOP_LAYOUT_THREADS) aiu-groute
+	$(MAKE) THREADS=$(TOP_LAYOUT_THREADS) aiu-final
 	$(MAKE) THREADS=$(THREADS) floorplan-reports check-floorplan-turned
-	tclsh scripts/ci_gate.tcl $(BUILD) final aiu_chan aiu_port
-	tclsh scripts/ci_gate.tcl $(BUILD) place aiu
+	tclsh scripts/ci_gate.tcl $(BUILD) final aiu_chan aiu_port aiu
 	$(MAKE) THREADS=$(THREADS) $(CI_EQUIV)
-	$(MAKE) THREADS=$(THREADS) scan-shift-aiu_chan scan-shift-aiu_port scan-shift-broken
+	$(MAKE) THREADS=$(THREADS) scan-shift-aiu_chan scan-shift-aiu_port scan-shift-aiu scan-shift-broken
 
 # The same check, with its findings kept as reports for the CI gate, which
 # holds each miss to signoff/pending.
-# The top is judged on its placed layout until it reaches detailed routing.
-TOP_CHECK_STAGE := 5_place
-
-floorplan-reports: $(BUILD)/aiu_chan/8_final.odb $(BUILD)/aiu_port/8_final.odb $(BUILD)/aiu/$(TOP_CHECK_STAGE).odb
+floorplan-reports: $(BUILD)/aiu_chan/8_final.odb $(BUILD)/aiu_port/8_final.odb $(BUILD)/aiu/8_final.odb
 	QT_QPA_PLATFORM=offscreen LEVEL=aiu_chan DEF=$(BUILD)/aiu_chan/8_final.def \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/aiu_chan/reports/floorplan_check.txt 2>&1; true
 	QT_QPA_PLATFORM=offscreen LEVEL=aiu_port DEF=$(BUILD)/aiu_port/8_final.def \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/aiu_port/reports/floorplan_check.txt 2>&1; true
-	QT_QPA_PLATFORM=offscreen LEVEL=aiu DEF=$(BUILD)/aiu/$(TOP_CHECK_STAGE).def BLOCK_LEFS="$(PARTITION_LEFS)" \
+	QT_QPA_PLATFORM=offscreen LEVEL=aiu DEF=$(BUILD)/aiu/8_final.def BLOCK_LEFS="$(PARTITION_LEFS)" \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/aiu/reports/floorplan_check.txt 2>&1; true
 
 # Every level from a clean checkout to GDS, the whole sign-off run of each, recorded, and the
@@ -451,7 +445,7 @@ $(SIM_CELLS): scripts/sim_cells.py
 
 # $(call scan_shift,OUT_DIR,NETLIST,PARTITION_NETLIST)
 define scan_shift
-	python3 scripts/scan_shift.py prepare --netlist $(2) $(if $(3),--partition $(3)) --cells $(SIM_CELLS) \
+	python3 scripts/scan_shift.py prepare --netlist $(2) $(foreach netlist,$(3),--partition $(netlist)) --cells $(SIM_CELLS) \
 	  --macro-models $(MACRO_MODELS) --unchained '$(SCAN_UNCHAINED)' --out $(1)
 	timeout $(SIM_TIMEOUT_S) $(call simulate_netlist,$(1)/files.f,scan_shift_tb,$(1)/sim.log); \
 	  python3 scripts/scan_shift.py check --out $(1) --log $(1)/sim.log --status $$?
@@ -463,8 +457,8 @@ scan-shift-aiu_chan: $(SIM_CELLS) $(SCAN_NETLIST_aiu_chan)
 scan-shift-aiu_port: $(SIM_CELLS) $(SCAN_NETLIST_aiu_port)
 	$(call scan_shift,$(BUILD)/scan_shift/aiu_port,$(SCAN_NETLIST_aiu_port),)
 
-scan-shift-aiu: $(SIM_CELLS) $(SCAN_NETLIST_aiu) $(SCAN_NETLIST_aiu_chan)
-	$(call scan_shift,$(BUILD)/scan_shift/aiu,$(SCAN_NETLIST_aiu),$(SCAN_NETLIST_aiu_chan))
+scan-shift-aiu: $(SIM_CELLS) $(SCAN_NETLIST_aiu) $(SCAN_NETLIST_aiu_chan) $(SCAN_NETLIST_aiu_port)
+	$(call scan_shift,$(BUILD)/scan_shift/aiu,$(SCAN_NETLIST_aiu),$(SCAN_NETLIST_aiu_chan) $(SCAN_NETLIST_aiu_port))
 
 # Two copies of the partition must fail on chain 3 alone. In the first, one flop takes its own QN
 # on SI, which the trace must report. In the second, that flop's SE is tied low, which only the

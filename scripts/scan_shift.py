@@ -9,7 +9,6 @@ import sys
 
 CHAINS = 8
 SCAN_CLOCK_NS = 10.0
-PARTITION = "aiu_chan"
 PARTITIONS = ("aiu_chan", "aiu_port")
 
 # Pattern segments, in shifts, after the longest chain is known. The random part is longer than
@@ -331,14 +330,15 @@ def lockup_findings(netlist, drivers, chain, level):
 
 
 def order_findings(chain):
-    """At the top, own registers come first and then partitions 0 to 3."""
+    """At the top, own registers come first, then channel partitions 0 to 3 and port partitions 0 to 3."""
     findings = []
     kinds = [(kind, name) for kind, name, _ in chain.elements if kind in ("flop", "partition")]
     first_partition = next((position for position, (kind, _) in enumerate(kinds) if kind == "partition"),
                            len(kinds))
     if any(kind == "flop" for kind, _ in kinds[first_partition:]):
         findings.append("top registers after a partition")
-    if chain.partitions != [f"u_chan{number}" for number in range(4)]:
+    expected = [f"u_chan{number}" for number in range(4)] + [f"u_port{number}" for number in range(4)]
+    if chain.partitions != expected:
         findings.append(f"partitions in the order {', '.join(chain.partitions) or 'none'}")
     return findings
 
@@ -509,15 +509,15 @@ def prepare(args):
     blocks = {}
     findings = []
     sources = [args.cells] + args.macro_models
-    if args.partition:
-        partition = Netlist(args.partition)
+    for path in args.partition or []:
+        partition = Netlist(path)
         outputs[partition.name] = {name for name, (kind, _) in partition.ports.items() if kind == "output"}
-        partition_chains, partition_findings, notes, flops = analyse(partition, outputs, PARTITION, {},
+        partition_chains, partition_findings, notes, flops = analyse(partition, outputs, partition.name, {},
                                                                      args.unchained)
         print_table(partition.name, partition_chains, flops, notes)
         findings += [f"{partition.name} {finding}" for finding in partition_findings]
         blocks[partition.name] = [None if chain.error else summary(chain) for chain in partition_chains]
-        sources.append(args.partition)
+        sources.append(path)
         print()
 
     netlist = Netlist(args.netlist)
@@ -626,7 +626,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     step = commands.add_parser("prepare", help="trace the chains and write the testbench")
     step.add_argument("--netlist", required=True)
-    step.add_argument("--partition", help="the partition's netlist, for the top")
+    step.add_argument("--partition", action="append", help="a partition's netlist, for the top; once for each kind")
     step.add_argument("--cells", required=True, help="cell models")
     step.add_argument("--macro-models", nargs="*", default=[])
     step.add_argument("--unchained", help="pattern of flop names allowed off the chains")
