@@ -31,6 +31,14 @@ lib = { slow = "build/aiu_chan/aiu_chan_slow.lib", typical = "build/aiu_chan/aiu
 # the partition's whole run, as 'make signoff' writes it
 report = "build/so/chan_full/report.json"
 
+[[macro]]
+name = "aiu_port"
+lef = "build/aiu_port/aiu_port.lef"
+gds = "build/aiu_port/8_final.gds"
+lib = { slow = "build/aiu_port/aiu_port_slow.lib", typical = "build/aiu_port/aiu_port_typical.lib", fast = "build/aiu_port/aiu_port_fast.lib" }
+# the partition's whole run, as 'make signoff' writes it
+report = "build/so/port_full/report.json"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/aiu/func.sdc"]
@@ -508,7 +516,7 @@ reason = "the interface ignores req_addr[1:0]; the mask gives the sectors"
 [[crossing]]
 scheme = "other"
 from = ["fab_rst_n", "ring_rst_n"]
-to = ["u_chan*.fab_rst_n", "u_chan*.ring_rst_n"]
+to = ["u_chan*.fab_rst_n", "u_chan*.ring_rst_n", "u_port*.fab_rst_n"]
 reason = "each partition takes the raw resets into its own reset synchronizers, which its own sign-off checks"
 
 [[crossing]]
@@ -527,4 +535,4 @@ from = ["u_cfg.shadow", "u_cfg.commit_result", "u_cfg.u_node.fclk_value", "u_cfg
 reason = "shadow registers, the commit result and the snapshot data and address, held stable from request to acknowledgement and taken only after the synchronized handshake"
 
 [timing]
-depth_derates = "The four aiu_chan instances take no cell derate at this level: the partition's timing views are written with its own 5% early and late derates (10% on its register files) in their min and max arcs, so a second 5% on those arcs would count the same OCV twice, about 30 ps on each side of the request-lane window at the slow corner. Every other cell and net keeps 5%, and the join memories 10%."
+depth_derates = "The four aiu_chan and four aiu_port instances take no cell derate at this level: each partition's timing views are written with its own 5% early and late derates (10% on its memories) in their min and max arcs, so a second 5% on those arcs would count the same OCV twice, about 30 ps on each side of the request-lane window at the slow corner. Every other cell and net keeps 5%, and the metadata memory 10%."
