@@ -54,6 +54,7 @@ module aiu_ctrl_model
   longint answer_due [ANSWER_DEPTH];
   logic [11:0] answer_header [ANSWER_DEPTH];
   logic [255:0] answer_data [ANSWER_DEPTH];
+  logic [1:0] answer_failure [ANSWER_DEPTH];
   int answer_write = 0;
   int answer_read = 0;
   int tag_pending [64] = '{default: 0};
@@ -185,7 +186,8 @@ module aiu_ctrl_model
   end
 
   // answers
-  function automatic void schedule_answer(logic [1:0] kind, logic [5:0] tag, logic [1:0] sector, logic [255:0] data);
+  function automatic void schedule_answer(logic [1:0] kind, logic [5:0] tag, logic [1:0] sector, logic [255:0] data,
+                                         logic [1:0] failure = CAUSE_NONE);
     int slot;
     if (answer_write - answer_read >= ANSWER_DEPTH) begin
       report("answer queue overflows the model");
@@ -195,6 +197,7 @@ module aiu_ctrl_model
     answer_due[slot] = now_fs() + (CTRL_LATENCY + control.extra_latency) * control.fclk_period_fs;
     answer_header[slot] = {2'b00, sector, tag, kind};
     answer_data[slot] = data;
+    answer_failure[slot] = failure;
     answer_write++;
     tag_pending[tag]++;
   endfunction
@@ -253,8 +256,18 @@ module aiu_ctrl_model
         if (data_info[255:4] != '0)
           report("read with data bits set above its mask");
         for (int s = 0; s < 4; s++)
-          if (data_info[s])
-            schedule_answer(KIND_READ, tag, 2'(s), storage_read(pc, {address[36:2], 2'(s)}));
+          if (data_info[s]) begin
+            logic [39:0] key;
+            logic [1:0] failure;
+            key = {2'(CHANNEL), pc, address[36:2], 2'(s)};
+            read_link_tag[key] = tag;
+            failure = CAUSE_NONE;
+            if (failure_plan.exists(key)) begin
+              failure = 2'(failure_plan[key]);
+              failure_plan.delete(key);
+            end
+            schedule_answer(KIND_READ, tag, 2'(s), storage_read(pc, {address[36:2], 2'(s)}), failure);
+          end
       end
       CMD_WRITE: begin
         storage[{pc, address}] = data_info;
@@ -445,6 +458,7 @@ module aiu_ctrl_model
     logic [319:0] data_code;
     bit due;
     bit send_skip;
+    logic [1:0] failure;
     arm_injection();
 
     // A restart drops everything, as the controller's own reset does.
@@ -478,9 +492,13 @@ module aiu_ctrl_model
       end else begin
         header = '0;
         data = '0;
+        failure = CAUSE_NONE;
         if (due) begin
           header = answer_header[answer_read % ANSWER_DEPTH];
           data = answer_data[answer_read % ANSWER_DEPTH];
+          failure = answer_failure[answer_read % ANSWER_DEPTH];
+          if (failure == CAUSE_STATUS)
+            header[11:10] = 2'd1;
           tag_pending[header[7:2]]--;
           answer_read++;
           if (status_armed && header[1:0] == KIND_READ) begin
@@ -511,6 +529,8 @@ module aiu_ctrl_model
           read_flit_seq = flit_seq;
           read_capture_fs = 0;
         end
+        if (failure == CAUSE_DATA)
+          words = words ^ (304'(1) << return_flip_position(40)) ^ (304'(1) << return_flip_position(200));
         // A sweep flips one bit of the data code in each of the next read flits, stepping by 97,
         // which is prime to the code's 266 bits, so the first 266 flits visit every bit once.
         if (sweep_left > 0 && header[1:0] == KIND_READ) begin

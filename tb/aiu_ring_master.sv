@@ -136,4 +136,91 @@ module aiu_ring_master (
     read_register(node, SNAP_DATA, data);
   endtask
 
+  // Sends packets back to back, each byte on a falling edge, and leaves ring_in idle after them.
+  task automatic send_packets(input logic [79:0] stream [$]);
+    foreach (stream[k])
+      for (int b = 0; b < 10; b++) begin
+        @(negedge ring_clk);
+        ring_in_valid = 1;
+        ring_in_data = stream[k][8*b +: 8];
+      end
+    @(negedge ring_clk);
+    ring_in_valid = 0;
+    ring_in_data = '0;
+  endtask
+
+  // Snapshots in one stream: for each index the SNAP_ADDR write, a pause while the node fetches the
+  // value, and the status and data reads back to back, with the next write right behind them. A
+  // value counts only if its status read found it ready; any other is fetched again on its own.
+  // Each snapshot takes 34 ring cycles against 51 for three separate accesses.
+  localparam int SNAPSHOT_PAUSE = 4;
+
+  task automatic snapshot_list(input logic [2:0] node, input logic [8:0] indexes [$], output logic [63:0] values [$]);
+    logic [79:0] stream [$];
+    logic [79:0] sent [$];
+    bit ready [$];
+    int waited;
+    values.delete();
+    received.delete();
+    foreach (indexes[k]) begin
+      sent.push_back({64'(indexes[k]), SNAP_ADDR, OP_WRITE, node, 3'b000});
+      sent.push_back({64'd0, SNAP_STATUS, OP_READ, node, 3'b000});
+      sent.push_back({64'd0, SNAP_DATA, OP_READ, node, 3'b000});
+    end
+    stream.push_back(sent[0]);
+    foreach (indexes[k]) begin
+      send_packets(stream);
+      repeat (SNAPSHOT_PAUSE - 1)
+        @(negedge ring_clk);
+      stream = sent[3 * k + 1 : 3 * k + 2];
+      if (k + 1 < indexes.size())
+        stream.push_back(sent[3 * k + 3]);
+    end
+    send_packets(stream);
+    waited = 0;
+    while (received.size() < sent.size() && waited < TIMEOUT_CYCLES) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    packets += sent.size();
+    if (received.size() < sent.size()) begin
+      report($sformatf("snapshots of node %0d: %0d of %0d packets came back", node, received.size(), sent.size()));
+      foreach (indexes[k])
+        values.push_back('0);
+      return;
+    end
+    foreach (sent[k]) begin
+      logic [79:0] answer;
+      answer = received.pop_front();
+      if (answer[15:3] != sent[k][15:3])
+        report($sformatf("packet came back with header %h, sent %h", answer[15:0], sent[k][15:0]));
+      else if (!answer[0])
+        report($sformatf("snapshot packet %0d of node %0d not done", k, node));
+      case (k % 3)
+        0: begin
+          if (answer[1])
+            report($sformatf("snapshot %h of node %0d refused", indexes[k / 3], node));
+          else if (answer[79:16] != sent[k][79:16])
+            report($sformatf("snapshot %h of node %0d: the write changed its data", indexes[k / 3], node));
+        end
+        1: ready.push_back(answer[16]);
+        default: values.push_back(answer[79:16]);
+      endcase
+    end
+    foreach (indexes[k])
+      if (!ready[k]) begin
+        logic [63:0] value;
+        snapshot(node, indexes[k], value);
+        values[k] = value;
+      end
+  endtask
+
+  task automatic snapshot_streamed(input logic [2:0] node, input logic [8:0] index, output logic [63:0] data);
+    logic [8:0] indexes [$];
+    logic [63:0] values [$];
+    indexes.push_back(index);
+    snapshot_list(node, indexes, values);
+    data = values[0];
+  endtask
+
 endmodule

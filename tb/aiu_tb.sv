@@ -434,6 +434,8 @@ module aiu_tb;
   int either_reads = 0;
   int accepted_count [4] = '{default: 0};
   int beat_count [4] = '{default: 0};
+  int error_beat_count [4] = '{default: 0};
+  int failed_line_count = 0;
 
   // response port state
   bit held [4] = '{default: 0};
@@ -469,6 +471,7 @@ module aiu_tb;
     r.next_beat = 0;
     r.error_seen = 0;
     r.first_beat_fs = 0;
+    r.planned_failures = '0;
     return r;
   endfunction
 
@@ -550,6 +553,9 @@ module aiu_tb;
   function automatic void accept_request(request_t r);
     r.accept_fs = now_fs() + fclk_period_fs / 2;
     reference.accept(r);
+    if (!r.write)
+      foreach (r.beats[b])
+        read_link_tag.delete(r.beats[b].key);
     pending[r.port * 1024 + int'(r.tag)] = r;
     pending_count++;
     accepted_count[r.port]++;
@@ -587,7 +593,7 @@ module aiu_tb;
   endfunction
 
   function automatic bit errors_allowed(request_t r);
-    return (r.channels & error_channels) != 0;
+    return (r.channels & error_channels) != 0 || r.planned_failures != 0;
   endfunction
 
   function automatic void check_beat(int p);
@@ -616,6 +622,9 @@ module aiu_tb;
       fail($sformatf("%s: beat %0d has sector %0d last %0d write %0d, expected %0d %0d %0d", where, r.next_beat,
                      rsp_sector[p], rsp_last[p], rsp_write[p], expected.sector, expected.last, expected.write));
     if (rsp_error[p] === 1'b1) begin
+      error_beat_count[p]++;
+      if (r.kind == KIND_JOINED && !r.error_seen)
+        failed_line_count++;
       if (r.kind != KIND_TOP_ERROR && !errors_allowed(r))
         fail($sformatf("%s: unexpected error beat (address %h mask %b)", where, r.address, r.mask));
       if (r.kind != KIND_JOINED && rsp_rdata[p] !== '0)
@@ -636,6 +645,9 @@ module aiu_tb;
       fail($sformatf("%s: expected an error beat (address %h mask %b write %0d)", where, r.address, r.mask, r.write));
     end else if (r.kind == KIND_JOINED && r.error_seen) begin
       fail($sformatf("%s: beat %0d of a failed joined line without error", where, r.next_beat));
+    end else if (r.planned_failures != 0) begin
+      fail($sformatf("%s: beat %0d of a line with failed sectors %b without error", where, r.next_beat,
+                     r.planned_failures));
     end else if (r.write) begin
       if (rsp_rdata[p] !== '0)
         fail($sformatf("%s: write acknowledgement with read data", where));
@@ -798,6 +810,8 @@ module aiu_tb;
     drop_outstanding();
     accepted_count = '{default: 0};
     beat_count = '{default: 0};
+    error_beat_count = '{default: 0};
+    failed_line_count = 0;
     reference.cfg = reset_cfg();
     repeat (length)
       @(posedge fclk);
@@ -874,7 +888,7 @@ module aiu_tb;
   task automatic snapshot_check(int node, logic [8:0] index, logic [63:0] expected, string what);
     logic [63:0] value;
     ring_wait();
-    u_ring.snapshot(3'(node), index, value);
+    u_ring.snapshot_streamed(3'(node), index, value);
     $display("node %0d %s = %0d", node, what, value);
     if (value !== expected)
       fail($sformatf("node %0d %s is %0d, expected %0d", node, what, value, expected));
@@ -1490,37 +1504,59 @@ module aiu_tb;
     return flip;
   endfunction
 
+  typedef struct {
+    request_t r;
+    int slot;
+    logic [3:0] failed;
+    logic [1:0] cause;
+    logic [3:0][5:0] link_tags;
+    logic [3:0] tags_known;
+    bit check_good;
+  } record_check_t;
+
   // The record of a failed line names the cause of its first failed sector, the sectors that came
-  // back good and the route of every requested sector. The link tag is known only for a sector the
-  // controller model changed. The search starts at the expected slot and wraps round.
-  task automatic check_record(request_t r, int first_slot, logic [3:0] failed, logic [1:0] cause,
-                              int tagged_sector = -1, logic [5:0] link_tag = '0, bit check_good = 1);
+  // back good and the route of every requested sector, and is compared field by field. A link tag
+  // is known for each sector whose read command the controller model received after the request
+  // was accepted. The search starts at the expected slot and wraps round.
+  task automatic check_record(record_check_t check, logic [63:0] first_record);
+    request_t r;
     logic [63:0] record;
     bit found;
+    r = check.r;
     found = 0;
     for (int i = 0; i < SLOTS_PER_PORT && !found; i++) begin
       int slot;
-      slot = (first_slot + i) % SLOTS_PER_PORT;
-      u_ring.snapshot(0, SNAP_ERROR_RECORD + 9'(r.port * SLOTS_PER_PORT + slot), record);
+      slot = (check.slot + i) % SLOTS_PER_PORT;
+      if (i == 0)
+        record = first_record;
+      else
+        u_ring.snapshot_streamed(0, SNAP_ERROR_RECORD + 9'(r.port * SLOTS_PER_PORT + slot), record);
       if (record[9:0] == r.tag && record[13:10] == r.mask) begin
+        string where;
         found = 1;
-        $display("error record of port %0d slot %0d: %h", r.port, slot, record);
-        if (check_good && record[17:14] != (r.mask & ~failed))
-          fail($sformatf("error record of port %0d slot %0d has good sectors %b, expected %b", r.port, slot,
-                         record[17:14], r.mask & ~failed));
-        if (record[19:18] != cause)
-          fail($sformatf("error record of port %0d slot %0d has cause %0d, expected %0d", r.port, slot,
-                         record[19:18], cause));
-        foreach (r.beats[b])
-          if (record[20 + 8 * r.beats[b].sector + 6 +: 2] != r.beats[b].channel)
-            fail($sformatf("error record of port %0d slot %0d routes sector %0d to channel %0d, expected %0d",
-                           r.port, slot, r.beats[b].sector, record[20 + 8 * r.beats[b].sector + 6 +: 2],
+        where = $sformatf("error record of port %0d slot %0d", r.port, slot);
+        $display("%s: %h", where, record);
+        if (check.check_good && record[17:14] !== (r.mask & ~check.failed))
+          fail($sformatf("%s has good sectors %b, expected %b", where, record[17:14], r.mask & ~check.failed));
+        if (record[19:18] !== check.cause)
+          fail($sformatf("%s has cause %0d, expected %0d", where, record[19:18], check.cause));
+        foreach (r.beats[b]) begin
+          logic [7:0] route;
+          int s;
+          s = r.beats[b].sector;
+          route = record[20 + 8 * s +: 8];
+          if (route[7:6] !== r.beats[b].channel)
+            fail($sformatf("%s routes sector %0d to channel %0d, expected %0d", where, s, route[7:6],
                            r.beats[b].channel));
-        if (tagged_sector >= 0 && record[20 + 8 * tagged_sector +: 6] != link_tag)
-          fail($sformatf("error record of port %0d slot %0d names link tag %0d for sector %0d, expected %0d",
-                         r.port, slot, record[20 + 8 * tagged_sector +: 6], tagged_sector, link_tag));
-        if (record[63:52] != 0)
-          fail("error record has bits set above bit 51");
+          if (check.tags_known[s] && route[5:0] !== check.link_tags[s])
+            fail($sformatf("%s names link tag %0d for sector %0d, expected %0d", where, route[5:0], s,
+                           check.link_tags[s]));
+        end
+        for (int s = 0; s < 4; s++)
+          if (!r.mask[s] && record[20 + 8 * s +: 8] !== '0)
+            fail($sformatf("%s has a route for sector %0d, which was not requested", where, s));
+        if (record[63:52] !== '0)
+          fail($sformatf("%s has bits set above bit 51", where));
       end
     end
     if (!found)
@@ -1549,34 +1585,42 @@ module aiu_tb;
 
   // Records of failed lines are read in the background, while the bench goes on with traffic that
   // leaves no new record. Every other ring access waits for the queue to empty.
-  typedef struct {
-    request_t r;
-    int slot;
-    logic [3:0] failed;
-    logic [1:0] cause;
-    int tagged_sector;
-    logic [5:0] link_tag;
-    bit check_good;
-  } record_check_t;
-
   record_check_t record_checks [$];
-  bit record_busy = 0;
+  record_check_t records_reading [$];
+  localparam int RECORD_BATCH = 8;
 
+  // Up to eight waiting records are read in one stream.
   task automatic read_records();
     forever begin
-      record_check_t check;
+      logic [8:0] indexes [$];
+      logic [63:0] values [$];
       while (record_checks.size() == 0)
         @(posedge fclk);
-      record_busy = 1;
-      check = record_checks.pop_front();
-      check_record(check.r, check.slot, check.failed, check.cause, check.tagged_sector, check.link_tag,
-                   check.check_good);
-      record_busy = 0;
+      while (record_checks.size() != 0 && records_reading.size() < RECORD_BATCH)
+        records_reading.push_back(record_checks.pop_front());
+      indexes.delete();
+      foreach (records_reading[k])
+        indexes.push_back(SNAP_ERROR_RECORD + 9'(records_reading[k].r.port * SLOTS_PER_PORT + records_reading[k].slot));
+      u_ring.snapshot_list(0, indexes, values);
+      foreach (records_reading[k])
+        check_record(records_reading[k], values[k]);
+      records_reading.delete();
     end
   endtask
 
+  // whether the record of a slot is still to be read
+  function automatic bit record_unread(int port, int slot);
+    foreach (record_checks[k])
+      if (record_checks[k].r.port == port && record_checks[k].slot == slot)
+        return 1;
+    foreach (records_reading[k])
+      if (records_reading[k].r.port == port && records_reading[k].slot == slot)
+        return 1;
+    return 0;
+  endfunction
+
   task automatic ring_wait();
-    while (record_busy || record_checks.size() != 0)
+    while (records_reading.size() != 0 || record_checks.size() != 0)
       @(posedge fclk);
   endtask
 
@@ -1588,8 +1632,17 @@ module aiu_tb;
     check.slot = slot;
     check.failed = failed;
     check.cause = cause;
-    check.tagged_sector = channel < 0 ? -1 : int'(status[channel].injected_sector);
-    check.link_tag = channel < 0 ? '0 : status[channel].injected_ltag;
+    check.link_tags = '0;
+    check.tags_known = '0;
+    foreach (r.beats[b])
+      if (read_link_tag.exists(r.beats[b].key)) begin
+        check.tags_known[r.beats[b].sector] = 1;
+        check.link_tags[r.beats[b].sector] = read_link_tag[r.beats[b].key];
+      end
+    if (channel >= 0) begin
+      check.tags_known[status[channel].injected_sector] = 1;
+      check.link_tags[status[channel].injected_sector] = status[channel].injected_ltag;
+    end
     record_checks.push_back(check);
   endfunction
 
@@ -1629,6 +1682,8 @@ module aiu_tb;
       fail("no line found with sectors on the channels asked for");
       return;
     end
+    while (record_unread(port, slot))
+      @(posedge fclk);
     error_channels = 4'b1 << first;
     if (second >= 0) begin
       error_channels[second] = 1;
@@ -1668,12 +1723,155 @@ module aiu_tb;
 
   // Two failed lines on every port, in slots drawn over the whole join buffer. In the first a
   // sector fails with cause 2 or 1, and in the second one sector fails with cause 2 and then
-  // another with cause 3.
+  // another with cause 3. Port 0 comes last, so that the records of its earlier lines are read
+  // while the other ports run.
   task automatic join_causes();
-    for (int p = 0; p < 4; p++) begin
+    for (int i = 1; i <= 4; i++) begin
+      int p;
+      p = i % 4;
       failed_line(p, rng.below(SLOTS_PER_PORT), (p + 2) % 4, p % 2 ? CAUSE_STATUS : CAUSE_DATA, 2000 + 512 * p);
       failed_line(p, rng.below(SLOTS_PER_PORT), (p + 3) % 4, CAUSE_DATA, 2256 + 512 * p, p);
     end
+  endtask
+
+  // Error records of every join slot of port 0. With rsp_ready low, 64 full lines take the slots
+  // in order, in four batches of sixteen. In batch b channel b answers first and the other
+  // channels 30, 36 and 42 cycles later, so the first failure of each line is its sector on
+  // channel b, with cause 1 or 2, before any sector of the line has come back good. A sector on
+  // one of the later channels then fails with the other cause, and the last to arrive is sector
+  // slot mod 4. Two single-sector reads wait beside the lines. Once every line is complete the
+  // port must send a beat in every cycle, the lines back to back and each single read between
+  // two lines.
+  localparam int SWEEP_BATCH = 16;
+  localparam int SWEEP_LATE = 30;
+  localparam int SWEEP_PACE = 3;
+  localparam int SWEEP_SETTLE = 48;
+  localparam int SWEEP_RESTART_BEATS = 8;
+  localparam logic [8:0] SNAP_ERROR_BEATS = 9'h018;
+
+  // Ring reads are slow, so sixteen records are read back: two in each group of eight slots that
+  // the record read-out merges, each offset within a group twice, each bank offset (slot mod 4)
+  // four times and four slots of each batch.
+  localparam int SWEEP_READ_SLOTS [16] = '{0, 6, 10, 11, 20, 21, 24, 30, 34, 39, 43, 44, 49, 55, 57, 61};
+  localparam logic [8:0] SNAP_FAILED_LINES = 9'h01c;
+
+  request_t sweep_lines [SLOTS_PER_PORT];
+  logic [1:0] sweep_causes [SLOTS_PER_PORT];
+  int uncorrectable_planned [4] = '{default: 0};
+
+  function automatic void plan_failure(logic [39:0] address, int sector, logic [1:0] cause);
+    logic [39:0] key;
+    key = reference.sector_key({address[39:2], 2'(sector)});
+    failure_plan[key] = int'(cause);
+    if (cause == CAUSE_DATA)
+      uncorrectable_planned[key[39:38]]++;
+  endfunction
+
+  // A sector-region line of the port with one sector on each channel and the given sector on the
+  // given channel.
+  function automatic logic [39:0] line_with_sector_on(int port, int channel, int sector, inout int line);
+    for (int tries = 0; tries < 256; tries++) begin
+      logic [39:0] address;
+      bit spread;
+      address = address_of(port, 1, line, 0);
+      line++;
+      spread = 1;
+      for (int c = 0; c < 4; c++)
+        if ($countones(sectors_to(address, c)) != 1)
+          spread = 0;
+      if (spread && sectors_to(address, channel) == 4'b1 << sector)
+        return address;
+    end
+    fail("no line found with its sectors spread over the channels");
+    return '0;
+  endfunction
+
+  function automatic int sector_on(logic [39:0] address, int channel);
+    logic [3:0] sectors;
+    sectors = sectors_to(address, channel);
+    for (int s = 0; s < 4; s++)
+      if (sectors[s])
+        return s;
+    return 0;
+  endfunction
+
+  task automatic record_sweep(int first_line);
+    request_t singles [$];
+    profile_t saved;
+    int line;
+    int start_beats;
+    int total;
+    int gaps;
+    int waited;
+    saved = profile[0];
+    profile[0].gap_percent = 0;
+    profile[0].ready_percent = 0;
+    line = first_line;
+    for (int batch = 0; batch < SLOTS_PER_PORT / SWEEP_BATCH; batch++) begin
+      for (int rank = 0; rank < 4; rank++)
+        control[(batch + rank) % 4].extra_latency = rank == 0 ? 0 : SWEEP_LATE + 6 * (rank - 1);
+      for (int j = 0; j < SWEEP_BATCH; j++) begin
+        request_t r;
+        logic [39:0] address;
+        int slot;
+        int second;
+        slot = batch * SWEEP_BATCH + j;
+        second = (batch + 1 + (j / 2) % 3) % 4;
+        address = line_with_sector_on(0, (batch + 3) % 4, slot % 4, line);
+        sweep_causes[slot] = j % 2 ? CAUSE_DATA : CAUSE_STATUS;
+        plan_failure(address, sector_on(address, batch), sweep_causes[slot]);
+        plan_failure(address, sector_on(address, second), CAUSE_STATUS + CAUSE_DATA - sweep_causes[slot]);
+        r = new_request(0, 0, address, 4'b1111, '0, '0);
+        r.planned_failures = sectors_to(address, batch) | sectors_to(address, second);
+        sweep_lines[slot] = r;
+        send_queue[0].push_back(r);
+        waited = 0;
+        while (r.id == 0 && waited < 400) begin
+          @(posedge fclk);
+          waited++;
+        end
+        wait_cycles(SWEEP_PACE);
+      end
+      if (batch == 1 || batch == 2) begin
+        logic [39:0] address;
+        address = address_for_channel(0, 1, batch, line);
+        singles.push_back(new_request(0, 0, address, 4'b1 << address[1:0], '0, '0));
+        send_queue[0].push_back(singles[singles.size() - 1]);
+      end
+      if (batch < SLOTS_PER_PORT / SWEEP_BATCH - 1)
+        wait_cycles(SWEEP_SETTLE);
+    end
+    wait_cycles(SWEEP_LATE + 80);
+    for (int c = 0; c < 4; c++)
+      control[c].extra_latency = 0;
+
+    start_beats = beat_count[0];
+    total = 4 * SLOTS_PER_PORT + singles.size();
+    profile[0].ready_percent = 100;
+    waited = 0;
+    while (beat_count[0] == start_beats && waited < 100) begin
+      @(posedge fclk);
+      waited++;
+    end
+    gaps = 0;
+    while (beat_count[0] - start_beats < total && gaps < 100) begin
+      int seen;
+      seen = beat_count[0];
+      @(posedge fclk);
+      if (beat_count[0] == seen && seen - start_beats >= SWEEP_RESTART_BEATS)
+        gaps++;
+    end
+    $display("record sweep: %0d beats on port 0 with %0d cycles between them empty", beat_count[0] - start_beats, gaps);
+    if (gaps != 0)
+      fail($sformatf("port 0 left %0d cycles without a beat while complete lines and single reads waited", gaps));
+    drain();
+    profile[0] = saved;
+
+    snapshot_check(0, SNAP_ERROR_BEATS, error_beat_count[0], "port 0 error beats");
+    snapshot_check(0, SNAP_FAILED_LINES, failed_line_count, "joined lines ended in error");
+    foreach (SWEEP_READ_SLOTS[k])
+      check_record_later(sweep_lines[SWEEP_READ_SLOTS[k]], SWEEP_READ_SLOTS[k],
+                         sweep_lines[SWEEP_READ_SLOTS[k]].planned_failures, sweep_causes[SWEEP_READ_SLOTS[k]]);
   endtask
 
   task automatic wait_retrained(int c, int trainings_before);
@@ -1727,6 +1925,7 @@ module aiu_tb;
     int trainings;
     request_t flushed [3];
     startup();
+    record_sweep(3072);
     join_causes();
     profile[3].multi_percent = 0;
     background_on(4'b1111);
@@ -1831,7 +2030,7 @@ module aiu_tb;
     snapshot_check(2, SNAP_DOWN_CAUSE, 2, "last down cause");
     snapshot_check(3, SNAP_CHANNEL_DOWNS, 3, "channel downs");
     snapshot_check(3, SNAP_DOWN_CAUSE, 2, "last down cause");
-    snapshot_check(3, SNAP_UNCORRECTABLE_DATA, 2, "uncorrectable data errors");
+    snapshot_check(3, SNAP_UNCORRECTABLE_DATA, 2 + uncorrectable_planned[2], "uncorrectable data errors");
   endtask
 
   // fab_rst_n alone in mid-traffic, with one return lane clock stopped until after the reset. The lane

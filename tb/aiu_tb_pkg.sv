@@ -244,6 +244,14 @@ package aiu_tb_pkg;
     endfunction
   endclass
 
+  // Read answers that the controller models fail on purpose, by sector key, with the cause the
+  // partition must report (CAUSE_STATUS or CAUSE_DATA). An entry is taken by the first read
+  // command for that sector.
+  int failure_plan [logic [39:0]];
+
+  // link tag of the last read command each controller model received for a sector key
+  logic [5:0] read_link_tag [logic [39:0]];
+
   // expectations
 
   localparam int KIND_TOP_ERROR = 0;
@@ -281,6 +289,7 @@ package aiu_tb_pkg;
     longint first_beat_fs;
     bit error_seen;
     bit probe;
+    logic [3:0] planned_failures;
   endclass
 
   // Reference model of the port behaviour. Storage is kept per (channel, pc, local address), as in the
