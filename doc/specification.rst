@@ -1102,7 +1102,13 @@ forwarded clock. Each run is selected with ``+test=NAME``.
        the data code on every channel, controller status errors, channel downs
        in mid-traffic, and the error records of failed lines in slots drawn
        over each port's join buffer, including lines that fail with cause 2
-       and then with cause 3
+       and then with cause 3. Before these, port 0 holds a failed line in each
+       of its 64 slots, with one sector failing with cause 1 or 2 before any
+       has come back good and a later one with the other cause. Sixteen of
+       their records are read back and compared field by field, with the link
+       tag of every sector, the port's error beat and failed line counters are
+       read, and once every line is complete the port must send a beat in
+       every cycle, with two single reads waiting beside the lines
    * - ``fab_reset``
      - The fclk reset in mid-traffic over a committed configuration, a request
        of each class in the first cycle after it, the shadows, active copy and
