@@ -37,4 +37,7 @@ Run    Commit      Level     Stage        WNS        TNS (ns)    Hold      Overf
 23     f16f051     aiu       sign-off     -1.6       -0.003      -13.2     none        0      73,021      23_waiting_checks.rst
 24     c916dbc     aiu       bench        n/a        n/a         n/a       n/a         n/a    n/a         24_joined_sectors_out.rst
 25     03fb4d2     all       synthesis    n/a        n/a         n/a       n/a         n/a    see record  25_port_partitions.rst
+26     a9c83e4     aiu_chan  GDS          +7.3       0           +4.4      none        0      see record  26_three_level_layout.rst
+26     a9c83e4     aiu_port  GDS          +3.5       0           +12.1     none        0      see record  26_three_level_layout.rst
+26     a9c83e4     aiu       routed       -339.3     -247.2      +4.8      none        0      see record  26_three_level_layout.rst
 =====  ==========  ========  ===========  =========  ==========  ========  ==========  =====  ==========  ===========================
