@@ -94,6 +94,17 @@ every 6.0 um over the whole die. Along a strap the drop scales with pitch over w
 6/2, so the 7.2% of run record 23 would fall to about 1.7%, still over the top's 1.5%. That is an
 estimate; no IR run was made.
 
+Mutation checks
+---------------
+
+On the bench of commit 2b014be, with the error-record sweep of port 0 in ``+test=link_errors``, the
+port partition's check catches 29 of 30 drawn mutants and 20 of 20 control ones (it caught 23 and 17
+on the bench before the sweep). Its one survivor, a bit of a slot's good mask on the side taken only
+when the arriving sector has failed, cannot change any outcome. The top's check catches 25 of 30
+drawn mutants (83.3%, against 85%) and 16 of 20 control ones. It caught 26 drawn on the bench before
+the reset cases were added; the new survivor is the first stage of an rx lane's write-pointer
+synchronizer, which is listed and not yet analysed.
+
 What was not run
 ----------------
 
