@@ -266,7 +266,8 @@
     "fakeram7_64x256",
     "fakeram_256x64",
     "fakeregfile_64x64",
-    "aiu_chan"
+    "aiu_chan",
+    "aiu_port"
   ],
   "platform": "asap7",
   "flow": {
