@@ -6,17 +6,20 @@ import pathlib
 import re
 
 # bump grid, um
-PITCH = 40.0
+# Columns step seven M9 strap pitches (42 um), so that every bump lands on a strap of its own rail,
+# and rows step 40 um. The VSS grid sits half a pitch off the VDD grid both ways.
+COLUMN_PITCH = 42.0
+ROW_PITCH = 40.0
 PAD = 16.0
 STEP = 2.0
-COLUMNS = 9
-ROWS = 12
+COLUMNS = 12
+ROWS = 14
 
-# the M9 strap of each rail under the first column, and the first row
-FIRST = {"VDD": (8.76, 20.0), "VSS": (26.16, 40.0)}
+# centre of the M9 strap of each rail under the first column, and the first row
+FIRST = {"VDD": (5.08, 20.0), "VSS": (26.08, 40.0)}
 
 # where the M9 straps end
-STRAP_ENDS = (2.2, 486.5)
+STRAP_ENDS = (1.071, 570.519)
 
 BEGIN = "# bump feed points, written by scripts/bump_sources.py\n"
 END = "# end of bump feed points\n"
@@ -28,8 +31,8 @@ def points(rail):
     found = []
     for column in range(COLUMNS):
         for row in range(ROWS):
-            x = x0 + column * PITCH
-            y = y0 + row * PITCH
+            x = x0 + column * COLUMN_PITCH
+            y = y0 + row * ROW_PITCH
             along = [y + step * STEP for step in range(-half, half + 1)]
             found += [(x, point) for point in along if STRAP_ENDS[0] <= point <= STRAP_ENDS[1]]
     return found
