@@ -982,8 +982,8 @@ Power
 
 Static IR drop is at most 2.5 % per rail across both levels, shared as 1.0 %
 inside a partition and 1.5 % at the top, because the two drops add. Each SRAM
-draws 4 mW at full rate for the analysis (40 mW per partition and 68 mW for
-the top's 17 macros).
+draws 4 mW at full rate for the analysis (40 mW per channel partition, 16 mW
+per port partition and 4 mW for the top's metadata macro).
 
 Each partition has M1 and M2 rails under its rows, straps on M5 and M6, and its
 supply pins on M6. Nothing of its grid goes above M6. The top has the same
