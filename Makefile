@@ -566,7 +566,8 @@ AIU_SIGNOFF ?= $(BUILD)/so/aiu_full
 OWN_INPUTS_aiu_chan = LEVEL=aiu_chan NETLIST=$(CHAN_SIGNOFF)/layout/final.v PARASITICS=$(CHAN_SIGNOFF)/parasitics
 OWN_INPUTS_aiu_port = LEVEL=aiu_port NETLIST=$(PORT_SIGNOFF)/layout/final.v PARASITICS=$(PORT_SIGNOFF)/parasitics
 OWN_INPUTS_aiu = LEVEL=aiu NETLIST=$(AIU_SIGNOFF)/layout/final.v PARASITICS=$(AIU_SIGNOFF)/parasitics \
-  BLOCK_NETLIST=$(CHAN_SIGNOFF)/layout/final.v BLOCK_PARASITICS=$(CHAN_SIGNOFF)/parasitics
+  BLOCK_NETLIST=$(CHAN_SIGNOFF)/layout/final.v BLOCK_PARASITICS=$(CHAN_SIGNOFF)/parasitics \
+  PORT_NETLIST=$(PORT_SIGNOFF)/layout/final.v PORT_PARASITICS=$(PORT_SIGNOFF)/parasitics
 FINAL_DEF_aiu_chan = $(CHAN_FINAL_DEF)
 FINAL_DEF_aiu_port = $(PORT_FINAL_DEF)
 FINAL_DEF_aiu = $(AIU_FINAL_DEF)

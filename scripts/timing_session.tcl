@@ -30,6 +30,15 @@ proc input_path {name {file ""}} {
   return $path
 }
 
+# PARASITICS and its kin name either a folder of one SPEF a corner (SS.spef, FF.spef), as a sign-off run
+# writes them, or the one SPEF of this session's corner.
+proc parasitics_path {name} {
+  if {[info exists ::env($name)] && [file isdirectory $::env($name)]} {
+    return [input_path $name $::process.spef]
+  }
+  input_path $name
+}
+
 proc must {command} {
   if {[catch {uplevel #0 $command} message]} {
     give_up "[lindex $command 0] failed: $message"
@@ -99,22 +108,26 @@ foreach macro {fakeregfile_64x64 fakeram7_64x256 fakeram_256x64} {
 }
 
 # netlists
-# At the top the partition is linked from its own netlist, so the design is timed flat. The hierarchy
-# is kept, because the partitions' SPEF is read below their instances.
+# At the top both kinds of partition are linked from their own netlists (BLOCK_NETLIST for the channel
+# partition, PORT_NETLIST for the port partition), so the design is timed flat. The hierarchy is kept,
+# because the partitions' SPEF is read below their instances.
 must [list read_verilog [input_path NETLIST]]
 if {$level eq "aiu"} {
   must [list read_verilog [input_path BLOCK_NETLIST]]
+  must [list read_verilog [input_path PORT_NETLIST]]
   must [list link_design -hier $level]
 } else {
   must [list link_design $level]
 }
 
 # parasitics
-must [list read_spef [input_path PARASITICS $process.spef]]
+must [list read_spef [parasitics_path PARASITICS]]
 if {$level eq "aiu"} {
-  set block_spef [input_path BLOCK_PARASITICS $process.spef]
-  for {set channel 0} {$channel < 4} {incr channel} {
-    must [list read_spef -path u_chan$channel $block_spef]
+  foreach {prefix name} {u_chan BLOCK_PARASITICS u_port PORT_PARASITICS} {
+    set block_spef [parasitics_path $name]
+    for {set index 0} {$index < 4} {incr index} {
+      must [list read_spef -path $prefix$index $block_spef]
+    }
   }
 }
 
