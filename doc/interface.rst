@@ -270,6 +270,22 @@ Meeting on one resource
    * - A commit and traffic
      - A commit is refused (busy) unless the block is idle. Each request is
        hashed whole with one configuration, the old or the new one.
+   * - One error record
+     - A slot's record is that of the last line in it that failed. A later
+       failed line in the same slot replaces it, and a line that completes
+       without error leaves it as it was. Records of different ports are
+       written in turn and none is lost.
+   * - A snapshot and a record write
+     - A snapshot of an error record takes the metadata macro ahead of a
+       record write in the same cycle and reads the record as it was. The
+       write follows in a later cycle.
+   * - One ring register
+     - Packets to one node take effect in the order they reach it, each write
+       on its last byte, so a packet sees every write of the packets before
+       it.
+   * - A snapshot and reads of its node
+     - While a snapshot is pending, ``SNAP_STATUS`` reads 0 and ``SNAP_DATA``
+       keeps the value of the last snapshot that completed.
 
 Interface timing
 ================
@@ -858,7 +874,9 @@ The addressed node sets done. A read replaces the data bytes with the register
 value. A refused write sets refused and changes nothing. Packets with a
 reserved op, or addressed to no node, pass unchanged with done = 0. A read of
 an address with no register returns zero, and a write to it has no effect.
-Register bits above a field's width read as zero and are ignored on a write.
+A write to a read-only register (``SNAP_DATA``, ``SNAP_STATUS``) changes
+nothing, and the node still sets done. Register bits above a field's width
+read as zero and are ignored on a write.
 
 Top registers (node 0)
 ----------------------
@@ -1069,6 +1087,9 @@ empty FIFO is not a fault.
 A reset alone
 -------------
 
+Each effect below follows a reset held for at least its minimum length. A
+shorter reset is outside this specification.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 80
@@ -1087,7 +1108,8 @@ A reset alone
        normally refused as busy and must be repeated.
    * - ``ring_rst_n`` alone
      - Shadow registers return to their reset values, ``COMMIT`` reads none and
-       not pending, and a ring packet in flight is lost. A pending snapshot or
+       not pending, ``SNAP_ADDR``, ``SNAP_DATA`` and ``SNAP_STATUS`` of every
+       node read 0, and a ring packet in flight is lost. A pending snapshot or
        commit is abandoned on the ring side, but a commit already captured by
        the fclk side still completes. Crossbar traffic, the active hashes and
        the fclk counters are unchanged.
