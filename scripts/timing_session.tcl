@@ -222,23 +222,32 @@ proc is_clock_pin {pin} {
   expr {[llength $port] && [get_property $port is_clock]}
 }
 
-# The cell output that drives a net, looked for outside a partition when its pin drives the net
+# The cell output that drives a net. Where a partition's output pin drives the net, the driver is looked
+# for on the net inside, which carries the pin's name; where the net is that of a partition's input pin,
+# it is looked for on the net outside.
 proc driver_of {net} {
+  set seen [list [get_full_name $net]]
   while {1} {
-    set outer {}
+    set next {}
     foreach pin [get_pins -quiet -of_objects $net] {
-      set direction [get_property $pin direction]
-      if {![get_property $pin is_hierarchical] && $direction eq "output"} {
-        return $pin
-      }
-      if {[get_property $pin is_hierarchical] && $direction eq "input"} {
-        set outer [get_nets -quiet -of_objects $pin]
+      if {![get_property $pin is_hierarchical]} {
+        if {[get_property $pin direction] eq "output"} {
+          return $pin
+        }
+      } elseif {[get_property $pin direction] eq "output"} {
+        set next [get_nets -quiet [get_full_name $pin]]
       }
     }
-    if {![llength $outer] || [get_full_name $outer] eq [get_full_name $net]} {
+    set input [get_pins -quiet [get_full_name $net]]
+    if {![llength $next] && [llength $input] && [get_property $input is_hierarchical] &&
+        [get_property $input direction] eq "input"} {
+      set next [get_nets -quiet -of_objects $input]
+    }
+    if {![llength $next] || [get_full_name $next] in $seen} {
       return {}
     }
-    set net $outer
+    lappend seen [get_full_name $next]
+    set net $next
   }
 }
 
