@@ -267,6 +267,12 @@ aiu-gds: $(BUILD)/aiu/8_final.gds
 doc-images: $(BUILD)/aiu/8_final.png
 	convert $< -resize 480x -colors 256 PNG8:doc/images/aiu_routed.png
 
+# The lane pins along the south edge of the final top, committed in doc/ beside the script that writes
+# them: make pin-order, after aiu-final.
+.PHONY: pin-order
+pin-order: $(BUILD)/aiu/8_final.odb
+	python3 scripts/pin_order.py --def $(BUILD)/aiu/8_final.def --output doc/pin_order.csv
+
 $(BUILD)/aiu_chan/5_place.png: $(BUILD)/aiu_chan/5_place.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/aiu_chan/5_place.def IMAGE=$@ \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/aiu_chan/picture.log 2>&1
