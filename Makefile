@@ -9,7 +9,7 @@ include tools/equiv.mk
 .PHONY: all ci lint tool-versions check-floorplan check-floorplan-turned FORCE \
 	aiu_chan-synth aiu_chan-floorplan aiu_chan-place aiu_chan-cts aiu_chan-route aiu_chan-final aiu_chan-abstract aiu_chan-picture aiu_chan-check \
 	aiu_port-synth aiu_port-floorplan aiu_port-place aiu_port-cts aiu_port-route aiu_port-final aiu_port-abstract aiu_port-picture aiu_port-check \
-	aiu-synth aiu-floorplan aiu-place aiu-cts aiu-groute aiu-route aiu-final aiu-gds aiu-picture aiu-check
+	aiu-synth aiu-floorplan aiu-place aiu-cts aiu-groute aiu-route aiu-final aiu-gds aiu-abstract aiu-picture aiu-check
 
 all: aiu_chan-place aiu_port-place aiu-place
 
@@ -260,6 +260,25 @@ aiu-groute: $(BUILD)/aiu/7_0_groute.odb
 aiu-route: $(BUILD)/aiu/7_2_shift.odb
 aiu-final: $(BUILD)/aiu/8_final.odb $(BUILD)/aiu/8_final.png
 aiu-gds: $(BUILD)/aiu/8_final.gds
+aiu-abstract: $(BUILD)/aiu/aiu.lef
+
+# The top's views are written as the partitions' are: from the final layout, one session a corner, from
+# constraints without the driving cells.
+$(BUILD)/aiu/abstract.sdc: constraints/aiu/func.sdc flow/sdc_filter.tcl
+	tclsh flow/sdc_filter.tcl $< $@ '^set_driving_cell'
+
+$(BUILD)/aiu/abstract.hash: flow/aiu/abstract.tcl $(BUILD)/aiu/8_final.odb $(COMMON_FLOW) $(TOP_FLOW) $(PARTITION_VIEWS) \
+  $(BUILD)/aiu/abstract.sdc FORCE
+	$(content_hash)
+
+$(BUILD)/aiu/aiu.lef: $(BUILD)/aiu/abstract.hash
+	for corner in slow typical fast; do \
+	  BUILD_DIR=$(BUILD)/aiu SDC=$(BUILD)/aiu/abstract.sdc CORNERS=$$corner CHAN_DIR=$(CHAN_DIR) PORT_DIR=$(PORT_DIR) \
+	    $(call layout,flow/aiu/abstract.tcl,$(BUILD)/aiu/abstract_$$corner.log) || exit 1; \
+	done
+
+AIU_VIEWS := $(foreach corner,slow typical fast,$(BUILD)/aiu/aiu_$(corner).lib)
+$(AIU_VIEWS): $(BUILD)/aiu/aiu.lef ;
 
 # pictures
 # The README's picture of the routed top is the full-size picture reduced to 480 pixels wide
