@@ -719,4 +719,108 @@ own-checks-aiu-bad:
 	  $(call layout_check,scripts/flat_timing.tcl,$(OWN_BAD)/aiu/flat_timing.log); \
 	  test $$? -eq 1 && grep '^FAIL  .* loaded nets without parasitics' $(OWN_BAD)/aiu/flat_timing.log
 
+# hand-off to chip integration
+# make handoff gathers every view the chip needs into one folder, with a manifest of each file's size,
+# checksum, commit and the target that wrote it, and fails when any view is missing or empty.
+.PHONY: handoff lane-report-handoff lane-report-handoff-bad
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+LEVELS := aiu_chan aiu_port aiu
+HANDOFF_THREADS := 4
+
+# The hand-off's own sessions run on a pinned thread count, which the layouts that they read do not
+# inherit.
+$(BUILD)/aiu/aiu.lef $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).spef)) \
+  $(HANDOFF)/lane_report_slow.txt $(HANDOFF)/lane_report_fast.txt lane-report-handoff-bad: private override \
+  THREADS := $(HANDOFF_THREADS)
+
+# views of the levels' own targets, copied
+# $(call handoff_copy,FILE,SOURCE)
+define handoff_copy
+$(HANDOFF)/$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(foreach level,$(LEVELS),\
+  $(eval $(call handoff_copy,$(level).gds,$(BUILD)/$(level)/8_final.gds)) \
+  $(eval $(call handoff_copy,$(level).v,$(BUILD)/$(level)/8_final.v)) \
+  $(eval $(call handoff_copy,$(level).lef,$(BUILD)/$(level)/$(level).lef)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(level)_$(corner).lib,$(BUILD)/$(level)/$(level)_$(corner).lib))))
+
+# Parasitics of each level's final layout, extracted in a session of its own for each corner
+# $(call handoff_spef,LEVEL,CORNER)
+define handoff_spef
+$(HANDOFF)/$(1)_$(2).spef: $(BUILD)/$(1)/8_final.odb flow/corner_spef.tcl $(COMMON_FLOW)
+	@mkdir -p $$(@D) $(BUILD)/$(1)/reports
+	BUILD_DIR=$(BUILD)/$(1) CORNERS=$(2) SPEF=$$@ $$(call layout,flow/corner_spef.tcl,$(BUILD)/$(1)/reports/spef_$(2).log)
+endef
+
+$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(level),$(corner)))))
+
+# Each level's constraints for both modes, as its sign-off configuration lists them
+$(foreach level,$(LEVELS),$(HANDOFF)/$(level)_func.sdc $(HANDOFF)/$(level)_shift.sdc) &: \
+  $(foreach level,$(LEVELS),signoff/$(level).toml constraints/$(level)/func.sdc constraints/$(level)/shift.sdc) \
+  scripts/handoff.py
+	for level in $(LEVELS); do python3 scripts/handoff.py sdc --config signoff/$$level.toml --level $$level --out $(HANDOFF) \
+	  || exit 1; done
+
+# the top's black box: its ports alone, from the RTL
+$(HANDOFF)/aiu_ports.v: $(RTL) $(MACRO_MODELS) scripts/blackbox.py
+	python3 scripts/blackbox.py --top aiu --lib-dir $(LIB_DIR) --output $@ --commit $$(git describe --always --dirty) \
+	  $(RTL) $(MACRO_MODELS)
+
+# the lane pins along the south edge
+$(HANDOFF)/aiu_pin_order.csv: $(BUILD)/aiu/8_final.odb scripts/pin_order.py
+	python3 scripts/pin_order.py --def $(BUILD)/aiu/8_final.def --output $@
+
+# The lane report on the hand-off's netlists and parasitics. It records every miss and fails the hand-off
+# only where it did not finish, when the report is missing.
+HANDOFF_TIMING = LEVEL=aiu NETLIST=$(HANDOFF)/aiu.v PARASITICS=$(HANDOFF)/aiu_$(1).spef \
+  BLOCK_NETLIST=$(HANDOFF)/aiu_chan.v BLOCK_PARASITICS=$(HANDOFF)/aiu_chan_$(1).spef \
+  PORT_NETLIST=$(HANDOFF)/aiu_port.v PORT_PARASITICS=$(HANDOFF)/aiu_port_$(1).spef CORNER=$(1)
+HANDOFF_LANE_INPUTS := $(foreach level,$(LEVELS),$(HANDOFF)/$(level).v $(HANDOFF)/$(level)_slow.spef \
+  $(HANDOFF)/$(level)_fast.spef)
+
+$(HANDOFF)/lane_report_slow.txt $(HANDOFF)/lane_report_fast.txt &: $(HANDOFF_LANE_INPUTS) scripts/lane_report.tcl \
+  scripts/timing_session.tcl constraints/aiu/func.sdc
+	@mkdir -p $(BUILD)/aiu/reports
+	rm -f $(HANDOFF)/lane_report_slow.txt $(HANDOFF)/lane_report_fast.txt
+	for corner in slow fast; do \
+	  $(call HANDOFF_TIMING,$$corner) REPORT_DIR=$(HANDOFF) \
+	    $(call layout_check,scripts/lane_report.tcl,$(BUILD)/aiu/reports/lane_report_handoff_$$corner.log); \
+	done; true
+	-$(call own_verdicts,$(BUILD)/aiu/reports/lane_report_handoff_slow.log $(BUILD)/aiu/reports/lane_report_handoff_fast.log)
+
+lane-report-handoff: $(HANDOFF)/lane_report_slow.txt
+
+# The report must fail on a copy of the top's parasitics in which channel 2's return lane 5 clock wire
+# has a thousand times its resistance: that lane's hold margin is then negative.
+BAD_RX_WIRE := awk '/^\*[0-9]+ / && NF == 2 {name[$$1] = $$2} /^\*D_NET /{net = ($$2 in name) ? name[$$2] : $$2} \
+  /^\*(CONN|CAP|RES)/{section = $$1} net == "ch2_rx_clk5" && section == "*RES" && NF == 4 {$$4 = $$4 * 1000} {print}'
+
+lane-report-handoff-bad: $(HANDOFF_LANE_INPUTS)
+	@mkdir -p $(OWN_BAD)/handoff
+	$(BAD_RX_WIRE) $(HANDOFF)/aiu_slow.spef > $(OWN_BAD)/handoff/aiu_slow.spef
+	$(call HANDOFF_TIMING,slow) PARASITICS=$(OWN_BAD)/handoff/aiu_slow.spef REPORT_DIR=$(OWN_BAD)/handoff \
+	  $(call layout_check,scripts/lane_report.tcl,$(OWN_BAD)/handoff/lane_report.log); \
+	  test $$? -eq 1 && grep '^FAIL  u_chan2 return lane 5: .*misses .*hold' $(OWN_BAD)/handoff/lane_report.log
+	test $$(grep -c '^FAIL  .* misses .*hold' $(OWN_BAD)/handoff/lane_report.log) -eq 1
+
+# everything, with the manifest
+HANDOFF_ENTRIES := \
+  $(foreach level,aiu_chan aiu_port,$(level).gds=$(level)-final $(level).lef=$(level)-abstract \
+    $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib=$(level)-abstract)) \
+  aiu.gds=aiu-gds aiu.lef=aiu-abstract $(foreach corner,$(HANDOFF_CORNERS),aiu_$(corner).lib=aiu-abstract) \
+  $(foreach level,$(LEVELS),$(level).v=$(level)-final \
+    $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef=handoff:flow/corner_spef.tcl) \
+    $(foreach mode,func shift,$(level)_$(mode).sdc=handoff:signoff/$(level).toml)) \
+  aiu_ports.v=handoff:scripts/blackbox.py aiu_pin_order.csv=handoff:scripts/pin_order.py \
+  lane_report_slow.txt=lane-report-handoff lane_report_fast.txt=lane-report-handoff
+
+handoff: $(addprefix $(HANDOFF)/,$(foreach entry,$(HANDOFF_ENTRIES),$(firstword $(subst =, ,$(entry)))))
+	python3 scripts/handoff.py manifest --folder $(HANDOFF) --output $(HANDOFF)/manifest.txt $(HANDOFF_ENTRIES)
+	@cat $(HANDOFF)/manifest.txt
+
 FORCE:
