@@ -808,7 +808,7 @@ lane-report-handoff-bad: $(HANDOFF_LANE_INPUTS)
 	  test $$? -eq 1 && grep '^FAIL  u_chan2 return lane 5: .*misses .*hold' $(OWN_BAD)/handoff/lane_report.log
 	test $$(grep -c '^FAIL  .* misses .*hold' $(OWN_BAD)/handoff/lane_report.log) -eq 1
 
-# everything, with the manifest
+# everything, with the manifest; the top's black box, abstract and timing views must agree pin for pin
 HANDOFF_ENTRIES := \
   $(foreach level,aiu_chan aiu_port,$(level).gds=$(level)-final $(level).lef=$(level)-abstract \
     $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib=$(level)-abstract)) \
@@ -820,6 +820,8 @@ HANDOFF_ENTRIES := \
   lane_report_slow.txt=lane-report-handoff lane_report_fast.txt=lane-report-handoff
 
 handoff: $(addprefix $(HANDOFF)/,$(foreach entry,$(HANDOFF_ENTRIES),$(firstword $(subst =, ,$(entry)))))
+	python3 scripts/handoff.py pins --verilog $(HANDOFF)/aiu_ports.v --lef $(HANDOFF)/aiu.lef \
+	  --lib $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/aiu_$(corner).lib)
 	python3 scripts/handoff.py manifest --folder $(HANDOFF) --output $(HANDOFF)/manifest.txt $(HANDOFF_ENTRIES)
 	@cat $(HANDOFF)/manifest.txt
 

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Gathers the constraints of a level as its sign-off configuration reads them, and writes the hand-off manifest."""
+"""Gathers a level's constraints as its sign-off configuration reads them, checks the top's views against one
+another, and writes the hand-off manifest."""
 
 import argparse
 import hashlib
 import pathlib
+import re
 import subprocess
 import sys
 import tomllib
@@ -32,6 +34,48 @@ def constraints(args):
         else:
             target.write_text("".join(f"# {name}\n{name.read_text()}" for name in files))
         print(f"handoff: {target} from {', '.join(map(str, files))}")
+
+
+def verilog_pins(path):
+    pins = {}
+    pattern = re.compile(r"^\s*(input|output|inout)\s+wire\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)", re.M)
+    for direction, msb, lsb, name in pattern.findall(path.read_text()):
+        if msb:
+            low, high = sorted((int(msb), int(lsb)))
+            pins.update({f"{name}[{bit}]": direction for bit in range(low, high + 1)})
+        else:
+            pins[name] = direction
+    return pins
+
+
+def lef_pins(path):
+    pattern = re.compile(r"^  PIN (\S+)\n(?:    .*\n)*?    DIRECTION (\w+)", re.M)
+    return {name: direction.lower() for name, direction in pattern.findall(path.read_text())}
+
+
+def liberty_pins(path):
+    pattern = re.compile(r'pin\("([^"]+)"\)\s*\{\s*direction\s*:\s*(\w+)')
+    return dict(pattern.findall(path.read_text()))
+
+
+def pins(args):
+    """The ports-only module, the abstract and each timing view must name the same pins, each one way"""
+    reference = verilog_pins(args.verilog)
+    views = [(args.lef, lef_pins(args.lef))] + [(path, liberty_pins(path)) for path in args.lib]
+    faults = 0
+    for path, found in views:
+        found = {name: direction for name, direction in found.items() if name not in args.supplies}
+        missing = sorted(set(reference) - set(found))
+        extra = sorted(set(found) - set(reference))
+        turned = sorted(name for name in set(reference) & set(found) if reference[name] != found[name])
+        for what, names in (("lacks", missing), ("adds", extra), ("turns", turned)):
+            if names:
+                print(f"FAIL  {path.name} {what} {len(names)} pins of {args.verilog.name}, such as {', '.join(names[:3])}")
+                faults += 1
+        if not (missing or extra or turned):
+            print(f"pass  {path.name}: the {len(reference)} pins of {args.verilog.name}, each in its direction")
+    if faults:
+        sys.exit(1)
 
 
 def manifest(args):
@@ -81,12 +125,17 @@ def main():
     sdc.add_argument("--config", type=pathlib.Path, required=True)
     sdc.add_argument("--level", required=True)
     sdc.add_argument("--out", type=pathlib.Path, required=True)
+    check = commands.add_parser("pins")
+    check.add_argument("--verilog", type=pathlib.Path, required=True)
+    check.add_argument("--lef", type=pathlib.Path, required=True)
+    check.add_argument("--lib", type=pathlib.Path, nargs="+", required=True)
+    check.add_argument("--supplies", nargs="*", default=["VDD", "VSS"])
     listing = commands.add_parser("manifest")
     listing.add_argument("--folder", type=pathlib.Path, required=True)
     listing.add_argument("--output", type=pathlib.Path, required=True)
     listing.add_argument("entries", nargs="+", help="FILE=TARGET, the file in the folder and the make target that wrote it")
     args = parser.parse_args()
-    {"sdc": constraints, "manifest": manifest}[args.command](args)
+    {"sdc": constraints, "pins": pins, "manifest": manifest}[args.command](args)
 
 
 if __name__ == "__main__":
