@@ -13,7 +13,9 @@ Views
 
 ``make handoff`` gathers the views in ``build/handoff/`` and lists each file
 with its size, checksum, commit and the target that wrote it in
-``manifest.txt``. It fails when a view is missing or empty.
+``manifest.txt``. It fails when a view is missing or empty, and when the
+top's ports-only module, abstract and timing views do not name the same pins
+in the same directions.
 
 .. list-table::
    :header-rows: 1
@@ -133,8 +135,8 @@ Resets
 
 Both resets are active low and asynchronous at the pin, and are synchronized
 inside. Neither needs the other. Each may be asserted alone or with the
-other at any time, and each is released on its own clock. The SDC bounds each reset
-wire to one ``fclk`` period and gives it no hold check.
+other at any time, and each is released on its own clock. The SDC bounds each
+reset wire to one ``fclk`` period and gives it no hold check.
 
 .. list-table::
    :header-rows: 1
