@@ -77,7 +77,8 @@ def layout_commit():
 
 
 def order_notes(rows):
-    """Where a channel's order differs from the rule of the interface document, section Top ports"""
+    """Where a channel departs from its order: request lanes west of return lanes, lane 0 furthest west, each clock
+    amid its data"""
     notes = []
     for channel in range(CHANNELS):
         own = [row for row in rows if row["channel"] == channel]
