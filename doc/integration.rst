@@ -44,8 +44,8 @@ in the same directions.
    * - ``<level>_func.sdc``, ``<level>_shift.sdc``
      - The constraints of each level in both modes, as the sign-off
        configurations read them. They take the mean clock arrival at the
-       registers from the sign-off command's SDC helper
-       (``at_mean_arrival``), which the chip's timer must provide.
+       registers from ``at_mean_arrival``, a procedure of the sign-off
+       command's SDC library, which the chip's timer must provide.
    * - ``aiu_ports.v``
      - The top's ports alone, written from the RTL.
    * - ``aiu_pin_order.csv``
