@@ -51,7 +51,8 @@ in the same directions.
    * - ``aiu_pin_order.csv``
      - The lane pins along the south edge (section Lane pins).
    * - ``lane_report_slow.txt``, ``lane_report_fast.txt``
-     - The lane report on these netlists and parasitics.
+     - The lane report on these netlists and parasitics. Its misses on the
+       current layout are listed in ``signoff/pending`` (``aiu_lane_report``).
 
 Instantiation
 =============
