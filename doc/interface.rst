@@ -874,8 +874,8 @@ The addressed node sets done. A read replaces the data bytes with the register
 value. A refused write sets refused and changes nothing. Packets with a
 reserved op, or addressed to no node, pass unchanged with done = 0. A read of
 an address with no register returns zero, and a write to it has no effect.
-A write to a read-only register (``SNAP_DATA``, ``SNAP_STATUS``) changes
-nothing, and the node still sets done. Register bits above a field's width
+A write to a read-only register (``SNAP_DATA``, ``SNAP_STATUS``) that is not
+refused changes nothing, and the node still sets done. Register bits above a field's width
 read as zero and are ignored on a write.
 
 Top registers (node 0)
