@@ -250,22 +250,22 @@ The IR figures assume the bump model of ``signoff/aiu.toml``, which
    * - Item
      - Model
    * - Bump grid
-     - 40 um pitch for each rail, the VSS grid offset from the VDD grid by
-       about half a pitch
+     - 42 um across and 40 um up for each rail, the VSS grid offset from the
+       VDD grid by half a pitch both ways, so that each bump lands on an M9
+       strap of its rail
    * - Pad
      - 16 um, feeding the M9 strap of its rail under it
    * - Feed points
      - Nine points 2 um apart along that strap for each bump
    * - First column and row
-     - VDD at x = 8.76 um, y = 20 um; VSS at x = 26.16 um, y = 40 um
+     - VDD at x = 5.08 um, y = 20 um; VSS at x = 26.08 um, y = 40 um
    * - Extent
-     - 9 columns by 12 rows for each rail, points between y = 2.2 and
-       486.5 um
+     - 12 columns by 14 rows for each rail, points between y = 1.071 and
+       570.519 um, where the M9 straps end
 
-The model still covers the two-level die of 370.224 x 488.700 um, not the
-current die, and must be written again before the top's IR drop is judged
-(``signoff/pending``, ``aiu:ir``). The chip's bumps must give each rail at
-least the modelled pads and pitch over the whole die.
+The model covers the three-level die of 481.356 x 571.590 um. The chip's
+bumps must give each rail at least the modelled pads and pitch over the whole
+die.
 
 Port budgets
 ============
