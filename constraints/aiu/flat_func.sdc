@@ -19,4 +19,4 @@ for {set channel 0} {$channel < 4} {incr channel} {
 
 # The top's constraints end the scan paths at the partitions' scan inputs, which are cell pins to the
 # sign-off command; read flat they are hierarchical pins, so the paths are cut through them.
-set_false_path -through [get_pins u_chan*/scan_in*]
+set_false_path -through [get_pins {u_chan*/scan_in* u_port*/scan_in*}]
