@@ -1152,6 +1152,13 @@ Every reset in the bench holds for its minimum length from the Loupe-AIU
 interface document, Resets (16 fclk cycles, 4 ring_clk cycles), except the
 one at the start of the runs other than ``both_resets``, which holds longer.
 
+No ring reset is released in the middle of a ring packet, which the interface
+forbids. The ring master reports such a release as an error, and a ring reset
+whose minimum length would end inside a packet is held until the packet has
+been sent. In ``both_resets`` the reset that cuts the snapshot write falls in
+its last bytes or just after them, so its release at the minimum length comes
+after the packet.
+
 .. list-table::
    :header-rows: 1
    :widths: 36 16 48

@@ -26,6 +26,9 @@ module aiu_ring_master (
   int errors = 0;
   int packets = 0;
 
+  // set from a packet's first byte until the ring has sampled its last
+  bit sending = 0;
+
   initial begin
     ring_in_valid = 0;
     ring_in_data = '0;
@@ -65,6 +68,12 @@ module aiu_ring_master (
     end
   end
 
+  // The nodes drop the bytes of the first two edges after the reset ends, so a release inside a
+  // packet would leave its tail to be taken for the head of another.
+  always @(posedge ring_rst_n)
+    if (sending)
+      report("ring_rst_n released in the middle of a packet");
+
   // Drives byte 0 on the next falling edge, so a call made just after a rising edge
   // puts the packet's first byte into the following ring cycle.
   task automatic access(input logic [1:0] op, input logic [2:0] node, input logic [7:0] address,
@@ -77,7 +86,10 @@ module aiu_ring_master (
       @(negedge ring_clk);
       ring_in_valid = 1;
       ring_in_data = packet[8*b +: 8];
+      sending = 1;
     end
+    @(posedge ring_clk);
+    sending = 0;
     @(negedge ring_clk);
     ring_in_valid = 0;
     ring_in_data = '0;
@@ -143,7 +155,10 @@ module aiu_ring_master (
         @(negedge ring_clk);
         ring_in_valid = 1;
         ring_in_data = stream[k][8*b +: 8];
+        sending = 1;
       end
+    @(posedge ring_clk);
+    sending = 0;
     @(negedge ring_clk);
     ring_in_valid = 0;
     ring_in_data = '0;

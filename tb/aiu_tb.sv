@@ -820,7 +820,10 @@ module aiu_tb;
     fab_release_cycle = cycle;
   endtask
 
+  // A packet that the reset cut short is still sent to its end, and the release waits for it,
+  // because the interface forbids a release in the middle of a packet.
   task automatic ring_reset(int length = RING_RESET_CYCLES);
+    int held;
     @(posedge ring_clk);
     #1.0;
     ring_rst_n = 0;
@@ -828,6 +831,14 @@ module aiu_tb;
     repeat (length)
       @(posedge ring_clk);
     #1.0;
+    held = 0;
+    while (u_ring.sending) begin
+      @(posedge ring_clk);
+      #1.0;
+      held++;
+    end
+    if (held != 0)
+      $display("ring reset held %0d ring cycles past its minimum length, until the packet in flight ended", held);
     ring_rst_n = 1;
   endtask
 
@@ -2283,10 +2294,12 @@ module aiu_tb;
       profile[p].line_percent = 0;
     background_on(4'b1111);
     wait_cycles(100 + rng.below(100));
+    // The ring reset falls in the last bytes of the snapshot write or just after them, so that its
+    // release at the minimum length comes after the packet.
     fork
       u_ring.access(2'd1, 1, REG_SNAP_ADDR, 64'h3, answer, lost);
       begin
-        wait_ring_cycles(3 + rng.below(8));
+        wait_ring_cycles(6 + rng.below(5));
         fork
           fab_reset();
           ring_reset();
