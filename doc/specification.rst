@@ -1128,8 +1128,13 @@ forwarded clock. Each run is selected with ``+test=NAME``.
      - Commits refused as busy and as singular, then accepted
    * - ``ppm``
      - Return clocks 2000 ppm off fclk with frequent skips, one lane of each
-       channel nearly a flit late, and all return clocks of a channel stopped
-       for a few flits in mid-traffic
+       channel nearly a flit late, and all return clocks of every channel
+       stopped for a few flits in mid-traffic, eight times. Each stop comes
+       just after a rising edge of the late lane, when the other lanes hold
+       the next word and it does not, so its FIFO alone runs empty, and while
+       the clocks stand the next lane becomes the late one. Every lane of
+       every channel is thus once the only empty one, which a lane whose
+       FIFO showed a word before it was written would not survive
    * - ``mixed``
      - A random mix of every request class with random ``rsp_ready``, after
        which every credit must be back

@@ -77,6 +77,7 @@ module aiu_ctrl_model
   logic [37:0] lane_word [8] = '{default: '0};
   int lane_flit [8] = '{default: -1};
   longint lane_next_fs [8] = '{default: 0};
+  longint lane_delay_now_fs [8] = '{default: 0};
   bit lane_rise_next [8] = '{default: 0};
   longint base_next_fs = 0;
 
@@ -607,19 +608,25 @@ module aiu_ctrl_model
     enter_training();
     trainings = 0;
     base_next_fs = control.phase_fs;
-    for (int l = 0; l < 8; l++)
-      lane_next_fs[l] = control.phase_fs + control.lane_delay_fs[l] + control.period_fs / 2;
+    for (int l = 0; l < 8; l++) begin
+      lane_delay_now_fs[l] = control.lane_delay_fs[l];
+      lane_next_fs[l] = control.phase_fs + lane_delay_now_fs[l] + control.period_fs / 2;
+    end
     forever begin
       next_fs = base_next_fs;
       for (int l = 0; l < 8; l++)
         if (lane_next_fs[l] < next_fs)
           next_fs = lane_next_fs[l];
       wait_until(next_fs);
-      // A paused controller holds every clock where it is, and no word is lost.
+      // A paused controller holds every clock where it is, and no word is lost. A lane delay
+      // changed meanwhile is taken up while the clocks stand, and since a delay stays below one
+      // period, no lane's next edge comes sooner than it would have without the pause.
       if (control.pause) begin
         base_next_fs += control.period_fs;
-        for (int l = 0; l < 8; l++)
-          lane_next_fs[l] += control.period_fs;
+        for (int l = 0; l < 8; l++) begin
+          lane_next_fs[l] += control.period_fs + longint'(control.lane_delay_fs[l]) - lane_delay_now_fs[l];
+          lane_delay_now_fs[l] = control.lane_delay_fs[l];
+        end
         continue;
       end
       if (base_next_fs == next_fs) begin

@@ -2440,6 +2440,27 @@ module aiu_tb;
     snapshot_check(0, SNAP_COMMITS_REFUSED, 3, "commits refused");
   endtask
 
+  // late lane of a channel from the given stop of its return clocks on, most of a flit behind
+  localparam int LATE_LANE_PERCENT = 90;
+
+  function automatic int late_lane(int c, int stop);
+    return (7 - 2 * c + stop) % 8;
+  endfunction
+
+  function automatic void set_late_lane(int c, int stop);
+    for (int l = 0; l < 8; l++)
+      control[c].lane_delay_fs[l] = l == late_lane(c, stop) ? 32'(fclk_period_fs * LATE_LANE_PERCENT / 100) : 0;
+  endfunction
+
+  task automatic stop_return_clocks(int c, int stop);
+    @(posedge rx_clk[c][late_lane(c, stop)]);
+    #(period_ns / 5.0);
+    control[c].pause = 1;
+    set_late_lane(c, stop + 1);
+    wait_cycles(3 + stop);
+    control[c].pause = 0;
+  endtask
+
   // Return clocks off frequency: two channels fast and two slow by 2000 ppm. The controllers send a skip
   // every 256 flits instead of 4096, which keeps up with that offset in a short run (specification,
   // Link formats: skips).
@@ -2450,9 +2471,7 @@ module aiu_tb;
       control[c].period_fs = fclk_period_fs - fclk_period_fs * ppm[c] / 1000000;
       control[c].skip_interval = 256;
       control[c].skip_force = 512;
-      // one lane of each channel lags the others by most of a flit, so its FIFO runs empty first
-      for (int l = 0; l < 8; l++)
-        control[c].lane_delay_fs[l] = l == 7 - 2 * c ? 32'(fclk_period_fs * 9 / 10) : 0;
+      set_late_lane(c, 0);
       $display("channel %0d return clock %0d ppm from fclk, period %0d fs", c, ppm[c], control[c].period_fs);
     end
     startup();
@@ -2461,12 +2480,18 @@ module aiu_tb;
     background_on(4'b1111);
     wait_cycles(500);
 
-    // Every return clock of a channel stops for a few flits in mid-traffic. The FIFOs run empty,
-    // which is no fault, and returns wait until the clocks run again.
+    // Every return clock of every channel stops for a few flits in mid-traffic. The FIFOs run
+    // empty, which is no fault, and returns wait until the clocks run again. Each stop comes a
+    // fifth of a period after a rising edge of the late lane, when the other lanes have taken
+    // the next word and it has not, so its FIFO alone runs empty. While the clocks stand the next
+    // lane becomes the late one, and over the eight stops every lane of every channel does.
     for (int i = 0; i < 8; i++) begin
-      control[i % 4].pause = 1;
-      wait_cycles(3 + i);
-      control[i % 4].pause = 0;
+      fork
+        stop_return_clocks(0, i);
+        stop_return_clocks(1, i);
+        stop_return_clocks(2, i);
+        stop_return_clocks(3, i);
+      join
       wait_cycles(100);
     end
     wait_cycles(200);
