@@ -1108,7 +1108,12 @@ forwarded clock. Each run is selected with ``+test=NAME``.
        their records are read back and compared field by field, with the link
        tag of every sector, the port's error beat and failed line counters are
        read, and once every line is complete the port must send a beat in
-       every cycle, with two single reads waiting beside the lines
+       every cycle, with two single reads waiting beside the lines. Then
+       each port in turn takes five failed lines back to back, whose failing
+       sectors (cause 2) arrive last, each while the record of the line
+       before it holds the join's arrivals, so that the last ones pass
+       through the third and second places of the arrival queue. The record
+       of each port's last line is read back
    * - ``fab_reset``
      - The fclk reset in mid-traffic over a committed configuration, a request
        of each class in the first cycle after it, the shadows, active copy and

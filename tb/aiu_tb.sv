@@ -1745,6 +1745,45 @@ module aiu_tb;
     end
   endtask
 
+  // Failed lines back to back on each port in turn. Each line has one sector on every channel,
+  // and its sector on the late channel fails with cause 2 and arrives last, so the line ends in
+  // error as that sector lands and the arrivals behind it wait while its record is read out. The
+  // failing sectors of the last lines pass through the third and second places of the join's
+  // arrival queue. Ring reads are slow, so only the last line's record is read back, which must
+  // still name cause 2 and the route of every sector.
+  localparam int QUEUED_LINES = 5;
+  localparam int QUEUED_LATE = 16;
+
+  task automatic queued_failures(int first_line);
+    for (int p = 0; p < 4; p++) begin
+      request_t lines [QUEUED_LINES];
+      profile_t saved;
+      int late;
+      int line;
+      late = (p + 1) % 4;
+      line = first_line + 256 * p;
+      for (int k = 0; k < QUEUED_LINES; k++)
+        while (record_unread(p, k))
+          @(posedge fclk);
+      saved = profile[p];
+      profile[p].gap_percent = 0;
+      control[late].extra_latency = QUEUED_LATE;
+      for (int k = 0; k < QUEUED_LINES; k++) begin
+        logic [39:0] address;
+        address = line_with_sector_on(p, late, k % 4, line);
+        plan_failure(address, k % 4, CAUSE_DATA);
+        lines[k] = new_request(p, 0, address, 4'b1111, '0, '0);
+        lines[k].planned_failures = 4'b1 << (k % 4);
+        send_queue[p].push_back(lines[k]);
+      end
+      drain();
+      control[late].extra_latency = 0;
+      profile[p] = saved;
+      check_record_later(lines[QUEUED_LINES - 1], QUEUED_LINES - 1, lines[QUEUED_LINES - 1].planned_failures,
+                         CAUSE_DATA);
+    end
+  endtask
+
   // Error records of every join slot of port 0. With rsp_ready low, 64 full lines take the slots
   // in order, in four batches of sixteen. In batch b channel b answers first and the other
   // channels 30, 36 and 42 cycles later, so the first failure of each line is its sector on
@@ -1938,6 +1977,7 @@ module aiu_tb;
     startup();
     record_sweep(3072);
     join_causes();
+    queued_failures(5000);
     profile[3].multi_percent = 0;
     background_on(4'b1111);
     wait_cycles(200);
