@@ -1154,6 +1154,23 @@ takes each case of ``tests/cases/assertions``, breaks one or two lines of the
 RTL or the bench with sed, and passes only if the named run then fails with
 that assertion's message.
 
+Some logic is out of reach of any run, so a mutant there survives the
+mutation check.
+
+* The status counters are 32 bits wide and only ``fab_rst_n`` clears them.
+  The interface gives no way to load one, and a run counts a few thousand
+  events at most, so the upper bits of the request counters and of the
+  partitions' link error counters are never set. Bit 29 of a counter would
+  take more than 5 x 10^8 events, about 85 hours of simulation at the runs'
+  pace.
+* Write staging's all-free flag feeds only the partition's idle flag, and a
+  flag that reads all free too early matters only in the cycle or two after a
+  write issues, while its staging entry is still held and the queues are
+  already empty. The outstanding table holds the write from then on, but its
+  count of link tags in use reaches the idle flag a cycle later, so the flag
+  can rise for one cycle, as it does after every read, and the commit rule's
+  four quiet cycles do not count a single one.
+
 Reset cases
 -----------
 
