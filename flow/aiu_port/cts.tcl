@@ -29,6 +29,18 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
+# inferred clock gates
+# Synthesis maps the clock gates that it infers to the RVT ICGx2. About 11,500 of the 15,400 registers
+# hang behind them, so their 27 to 42 ps at the slow corner set the depth to which the whole tree is
+# balanced. They take the SLVT cell of the same footprint, as the wrapped gates have.
+set db [ord::get_db]
+set gate [$db findMaster ICGx2_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx2_ASAP7_75t_R"} {
+    $inst swapMaster $gate
+  }
+}
+
 # tree
 # The tree is built of the channel partition's SLVT buffers, so that the top finds the same insertion
 # at all eight partition fclk pins.
