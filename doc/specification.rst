@@ -192,25 +192,26 @@ status path.
        ``alloc_mask[3:0]``
      - 21
      - in
-     - west; the slot allocator's R2 register
+     - west, south end; the slot allocator's R2 register
    * - ``free_valid``, ``free_slot[5:0]``
      - 7
      - out
-     - west; to the slot allocator
+     - west, south end; to the slot allocator
    * - ``lerr_valid``, ``lerr_tag[9:0]``, ``lerr_write``,
        ``lerr_sector[1:0]``, and ``lerr_credit``
      - 14, 1
      - in, out
-     - west; error beats of malformed requests from the port's error queue
+     - west, between the bank rows; error beats of malformed requests from
+       the port's error queue
    * - ``record_valid``, ``record_slot[5:0]``, ``record_data[63:0]``, and
        ``record_credit``
      - 71, 1
      - out, in
-     - west; error records to the metadata macro
+     - west, south end; error records to the metadata macro
    * - ``beat_count[31:0]``, ``error_count[31:0]``, ``port_idle``
      - 65
      - out
-     - west; status counters and the idle flag
+     - west, south end; status counters and the idle flag
    * - ``rsp_valid``, ``rsp_ready``, ``rsp_tag[9:0]``, ``rsp_sector[1:0]``,
        ``rsp_last``, ``rsp_write``, ``rsp_error``, ``rsp_rdata[255:0]``
      - 273
@@ -224,19 +225,24 @@ status path.
        ``scan_in[7:0]``
      - 12
      - in
-     - west
+     - west, south end
    * - ``scan_out[7:0]``
      - 8
      - out
-     - east
+     - east, south end
 
 The south edge carries 1,133 pins, in turn on M3 (track pitch 0.036 um) and
 M5 (0.048 um). The channel partition's north edge routed 981 pins on 84 um,
 one every 0.167 um on each layer, so the pins alone would fit a port partition
 84 um wide. The join group's pin channel sets the width instead (section
 Outline). The west edge carries
-192 pins on M4 alone, about 40 um of edge, because M6 holds the supply straps
-and the partition's signals route on M1 to M5.
+192 pins on M4 alone, because M6 holds the supply straps and the partition's
+signals route on M1 to M5. The 177 pins of slot allocation, records, status,
+reset and test take its south end, about 34 um, facing the top's band, and the
+error beat pins face the gap between the bank rows. The registers behind the
+slot allocation, record and status pins stay in the band north of the bank
+group, beside the tracker and the response merge, so the long wire between pin
+and register lies inside the partition, within its 267 ps.
 
 Boundary registers
 ------------------

@@ -107,8 +107,10 @@ foreach pattern {rsp_valid rsp_ready rsp_tag* rsp_sector* rsp_last rsp_write rsp
 place_ports_along $north {M3 M5} [list 1.0 $die_top] [list [expr {$die_right - 1.0}] $die_top]
 
 # west and east pins: slot allocation, records, status, reset and test
-# They face the tracker and the response merge in the band above the group. Signals stay below the
-# M6 supply layer, so these pins are on M4 alone, two tracks apart at least.
+# The top's slot allocator, metadata writer and status read stand in the band south of the partition,
+# so these pins take the south end of the west edge, and the long wire up to the tracker and the
+# response merge lies inside the partition. Signals stay below the M6 supply layer, so these pins are
+# on M4 alone, two tracks apart at least. The scan outputs stand across from the scan inputs.
 set west {}
 foreach pattern {alloc_* free_* record_* beat_count* error_count* port_idle fab_rst_n scan_clk test_mode scan_en
     scan_in*} {
@@ -116,11 +118,11 @@ foreach pattern {alloc_* free_* record_* beat_count* error_count* port_idle fab_
 }
 set east [port_names scan_out*]
 set pitch 0.192
-set band_top [expr {$die_top - 2.0}]
-set band_bottom [expr {min($group_top + 2.0, $band_top - [llength $west] * $pitch)}]
-place_ports_along $west {M4} [list 0 $band_top] [list 0 $band_bottom]
-set scan_top [expr {$band_top - ($band_top - $band_bottom) * ([llength $west] - 8) / [llength $west]}]
-place_ports_along $east {M4} [list $die_right $scan_top] [list $die_right $band_bottom]
+set pins_bottom 2.0
+set pins_top [expr {$pins_bottom + [llength $west] * $pitch}]
+place_ports_along $west {M4} [list 0 $pins_top] [list 0 $pins_bottom]
+set scan_top [expr {$pins_bottom + [llength $east] * $pitch}]
+place_ports_along $east {M4} [list $die_right $scan_top] [list $die_right $pins_bottom]
 
 # west pins: error beats
 # The error queue feeds the response merge's beat register, which spreads over the channel. With the
@@ -130,6 +132,54 @@ place_ports_along $east {M4} [list $die_right $scan_top] [list $die_right $band_
 set gap_bottom [expr {$group_bottom + $bank_height}]
 place_ports_along [port_names lerr_*] {M4} [list 0 [expr {$gap_bottom + $row_gap - 2.0}]] \
   [list 0 [expr {$gap_bottom + 2.0}]]
+
+# boundary registers of the west pins
+# The registers of the slot allocation, record and status pins stay in the band above the group,
+# beside the tracker and the response merge, and the port buffers at the pins drive the long wire.
+# Placed freely, the registers and their logic came down to the pins, and the pin channel, whose lower
+# half already carries as many nets as it has tracks, took the nets up to the tracker and the merge:
+# at 900 rows placement foretold 54,669 first-pass router violations, and 34,612 with the registers
+# held north. The walk from a pin passes through buffers and inverters, two cells deep at most, since
+# an output leaves its register's QN through an inverter.
+proc boundary_registers {net} {
+  set registers {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+          lappend registers $inst
+        } elseif {[regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+          foreach other [$inst getITerms] {
+            if {[$other getSigType] ni {POWER GROUND} && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $registers
+}
+
+set region [odb::dbRegion_create $block west_registers]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($core_left * $dbu)}] [expr {round(($group_top + 2.0) * $dbu)}] \
+  [expr {round($core_right * $dbu)}] [expr {round($core_top * $dbu)}]
+set group [odb::dbGroup_create $region west_registers]
+foreach pattern {alloc_* free_* record_* beat_count* error_count* port_idle} {
+  foreach name [port_names $pattern] {
+    foreach inst [boundary_registers [[$block findBTerm $name] getNet]] {
+      if {[$inst getGroup] eq "NULL"} {
+        $group addInst $inst
+      }
+    }
+  }
+}
+puts "floorplan: [llength [$group getInsts]] registers of the west pins held above the group"
 
 # taps
 # Rows stop 2 um short of the macros above and below them, and 7 um short of their pin edges, which
