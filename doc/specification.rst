@@ -451,6 +451,7 @@ Routing and power
 The port partition routes signals on M1 to M5. Its supply straps and pins are
 on M6, as the channel partition's are, so the top can run horizontal trunks on
 M6 between those straps and vertical ones on M7 over the partition. Its
+abstract therefore blocks M1 to M5 whole and M6 only under the straps. Its
 four join data macros form one 2 x 2 group with mirrored pairs facing a
 shared pin channel. Its static IR drop is at most 1.0%.
 
