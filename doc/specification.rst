@@ -433,12 +433,14 @@ core edges, with their pins facing a channel in the middle that carries about
 2,100 bank pins and the write buffers and read multiplexers between them. At
 84 um that channel is 15 um wide and global routing asked for up to 631 % of
 its tracks. At 100 um (31 um of channel) the partition routed with four
-return credits, and with five it needs 106 um (37 um of channel). The routed
-partition is 105.948 x 245.160 um, where its cells and macros fill 61.5 % of
-the core; at 64 % the router left a violation in the channel and setup fell by
-60 ps. The row of four port partitions is therefore wider than the channel
-partitions' row, which stays compact because its channels may not exceed
-12 um. The top's own cells (49,653 synthesized) and the metadata macro fill
+return credits, and with five it needs 106 um (37 um of channel), since at
+104 and 105 um the router did not close. The routed partition is 105.948 x
+235.980 um (866 rows), where its cells and macros fill 62.7 % of the core.
+With 858 and 848 rows it filled 64.0 and 64.1 % and routed clean, but missed
+setup by 16.5 and 146.6 ps at the slow corner, so the partition stays just
+below the floorplan's 63 %. The row of four port partitions is therefore wider
+than the channel partitions' row, which stays compact because its channels may
+not exceed 12 um. The top's own cells (49,653 synthesized) and the metadata macro fill
 a band of about 45 um at 64 %, while the crossbar wires that cross the die's centre line need
 about 40 um of every horizontal track on M2, M4 and M6 and twice that at a
 routable share. The band is therefore sized by a global route of the top

@@ -33,14 +33,17 @@ set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName
 # At the channel partition's 84 um the channel is 15 um wide, and global routing after placement
 # asked for up to 631% of its tracks; at 100 um it is 31 um and routed with four return credits a
 # channel. With five, the return buffer's four more entries crowded the channel's edges at the banks'
-# pins, and the router left 25,719 violations at 100 um; at 106 um the channel is 37 um and routes
-# clean. The core takes 900 rows, where the routed cells and macros fill 61.5% of it. At 866 rows,
-# 64%, the router left one violation in the channel and setup fell from +3.5 to -58.0 ps at the slow
-# corner, on the bank write data and the error queue, so the partition stays below the target.
+# pins, and the router left 25,719 violations at 100 um. At 866 rows it left 51,577 after three
+# rounds at 104 um and 2,072 at 105 um, while at 106 um the channel is 37 um and routes clean.
+# The core takes 866 rows, where the routed cells and macros fill 62.7% of it. Fewer rows routed clean
+# but missed setup at the slow corner: at 858 rows (64.0%) the routed layout missed by 58.5 ps and its
+# repair left 16.5 ps, and at 848 rows (64.1%) the routed repair in shift mode laid hold buffers on
+# long wires at the return inputs, which took setup from -7.1 to -146.6 ps. At 862 rows the router
+# still had 56,907 violations after three rounds, so the partition stays just below the target.
 set die_width 106.0
 set core_space 1.08
 set sites [expr {int(($die_width - 2 * $core_space) / 0.054)}]
-set rows 900
+set rows 866
 set cell_area [scan_area $cells]
 set macro_area [scan_area $banks]
 initialize_floorplan -rows $rows -sites $sites -core_space $core_space -site $site
