@@ -40,4 +40,5 @@ Run    Commit      Level     Stage        WNS        TNS (ns)    Hold      Overf
 26     a9c83e4     aiu_chan  GDS          +7.3       0           +4.4      none        0      see record  26_three_level_layout.rst
 26     a9c83e4     aiu_port  GDS          +3.5       0           +12.1     none        0      see record  26_three_level_layout.rst
 26     a9c83e4     aiu       routed       -339.3     -247.2      +4.8      none        0      see record  26_three_level_layout.rst
+27     62fde8e     aiu_port  GDS          +5.5       0           +5.0      none        0      see record  27_port_partition_layout.rst
 =====  ==========  ========  ===========  =========  ==========  ========  ==========  =====  ==========  ===========================
