@@ -426,6 +426,7 @@ signoff:
 	$(MAKE) -k own-checks-aiu_chan own-checks-aiu_port own-checks-aiu scan-shift-aiu_chan scan-shift-aiu xcheck
 
 # The port partition's and the top's early runs on their placed layouts
+early-aiu_port early-aiu: SHELL := /bin/bash
 early-aiu_port: $(BUILD)/aiu_port/5_place.odb
 	$(call signoff_run,signoff/aiu_port.toml,--early $(BUILD)/aiu_port/5_place.def,$(BUILD)/so/early_port)
 
