@@ -2493,7 +2493,9 @@ module aiu_tb;
   endfunction
 
   task automatic stop_return_clocks(int c, int stop);
-    @(posedge rx_clk[c][late_lane(c, stop)]);
+    int lane;
+    lane = late_lane(c, stop);
+    @(posedge rx_clk[c][lane]);
     #(period_ns / 5.0);
     control[c].pause = 1;
     set_late_lane(c, stop + 1);
