@@ -9,7 +9,10 @@ set_wire_values
 set_routing_layers -signal M2-M5 -clock M2-M5
 
 # port buffers
+# rsp_ready arrives late and fans out into the response merge, and timing repair after the tree took
+# its port buffer off and drove the logic from the pin. The pin's net is held so that the buffer stays.
 buffer_ports
+set_dont_touch [get_nets rsp_ready]
 
 # global placement
 global_placement -timing_driven -routability_driven -density 0.68
