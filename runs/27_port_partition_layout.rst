@@ -142,6 +142,16 @@ width, and the rows cannot go below 866 with the partition's repair as it stands
 ``aiu_port_floorplan`` stays in ``signoff/pending``. The row of four port partitions keeps its width, and the top gets 9.2 um of
 height back.
 
+Port buffer on rsp_ready
+------------------------
+
+The whole sign-off run of the partition of run 26 failed its electrical check on one port:
+``rsp_ready`` met logic with no port buffer, because timing repair after the tree had taken the
+buffer off this late input. The placement stage now holds the pin's net once the port buffers are
+in. Built again from placement at commit 348e7db, the partition keeps a BUFx6f on the pin and routes
+with 0 violations, setup +0.7 ps and hold +28.1 ps at the slow corner, and hold +11.0 ps at the fast
+one. These views are the ones the top reads next.
+
 What was not run
 ----------------
 
