@@ -27,8 +27,9 @@ set_dont_use {ICGx1* ICGx2p* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx2_ASAP7_75t_
 
 # clock gating
 # Enables of eight bits or more become clock gates. Synthesis ties their SE pins low, and the scan
-# step of the layout moves them to scan_en.
-set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 8
+# step of the layout moves them to scan_en. The return lanes' FIFO entries keep their multiplexers,
+# because a gate in a lane's tree is a level more than its 100 ps insertion allows.
+set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 8 -except {u_rx.g_lane*.u_lane.entries*}
 
 # registers
 # Registers keep their names and polarity, also constant and equal ones, so that the
