@@ -23,8 +23,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# return lane clocks
+# Each lane's clock mux is taken off its rx_clk pin while the other trees are built, so that the tree
+# builder leaves the lanes alone; their single level of buffers is built below.
+set lane_muxes {}
+for {set lane 0} {$lane < 8} {incr lane} {
+  set mux [$block findInst "u_rx.g_lane\\\[$lane\\\].u_lane.u_clock_mux.u_mux"]
+  set pin [$mux findITerm A1]
+  lappend lane_muxes $mux [$pin getNet]
+  $pin disconnect
+}
+
 # trees
-# Every tree is built of SLVT buffers, for the return lanes' short insertion budget.
+# Every tree is built of SLVT buffers.
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_size 24 \
@@ -98,6 +109,71 @@ dict for {macro pins} $macros {
     $iterm connect $net
   }
   incr index
+}
+
+# return lane trees
+# The top's port buffer in front of each rx_clk pin stands for the first level of a lane's tree, so
+# inside the partition the clock mux drives one level of SLVT buffers, each at the centre of a group
+# of about 80 registers. The groups come from halving the lane's registers along the longer side of
+# their box until there are four. The mux moves to the centre of the lane. Eight groups, or eight
+# smaller buffers, load the mux more and came out 8 to 25 ps later at the slow corner.
+proc split_sinks {sinks parts} {
+  if {$parts == 1 || [llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set ranked [lsort -integer -index 0 [lmap iterm $sinks {list [lindex [[$iterm getInst] getLocation] $index] $iterm}]]
+  set ranked [lmap item $ranked {lindex $item 1}]
+  set half [expr {[llength $ranked] / 2}]
+  concat [split_sinks [lrange $ranked 0 [expr {$half - 1}]] [expr {$parts / 2}]] \
+    [split_sinks [lrange $ranked $half end] [expr {$parts / 2}]]
+}
+
+set lane_groups 4
+foreach {mux clock_net} $lane_muxes {
+  [$mux findITerm A1] connect $clock_net
+  set lane_net [[$mux findITerm Y] getNet]
+  set sinks {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$lane_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend sinks $iterm
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $mux setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  set lane [regsub -all {\D} [$clock_net getName] {}]
+  set index 0
+  foreach group [split_sinks $sinks $lane_groups] {
+    set group_x 0
+    set group_y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      incr group_x $x
+      incr group_y $y
+    }
+    set buffer [scan_cell rx_lane${lane}_clkbuf$index BUFx16f_ASAP7_75t_SL \
+      [expr {$group_x / [llength $group]}] [expr {$group_y / [llength $group]}]]
+    [$buffer findITerm A] connect $lane_net
+    set net [scan_net rx_lane${lane}_clk$index]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr index
+  }
+  puts "cts: rx_lane$lane takes [llength $sinks] registers through $index buffers"
 }
 
 # request lane leaves

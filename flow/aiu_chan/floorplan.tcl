@@ -116,6 +116,39 @@ set band_top [expr {$band_bottom + 8.0}]
 place_ports_along $west {M4} [list 0 $band_bottom] [list 0 $band_top]
 place_ports_along $east {M4} [list $die_right $band_bottom] [list $die_right $band_top]
 
+# return lane regions
+# Each lane's write side gets a region of its own near the lane's pins, so that one level of buffers
+# reaches all of it (the placement stage names the members, since the scan step makes the flops anew).
+# Lanes 1, 3, 5 and 7 take the rows right above their pins, lane 7 under the return buffer column.
+# Lanes 0, 2, 4 and 6 take narrower regions above those, between the middle and the column, so that
+# the request lanes' rows stay clear. The members fill about 150 um2, and the regions are near 280 um2,
+# so that the FIFO words find room for their wires out of the region.
+set low_width [expr {($core_right - $macro_width - 2.0 - $middle) / 3}]
+set high_width [expr {($core_right - $macro_width - 2.0 - $middle) / 4}]
+set low_height 27.0
+set high_height 37.0
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  if {$lane % 2} {
+    set left [expr {$middle + ($lane / 2) * $low_width}]
+    set right [expr {$left + $low_width}]
+    set bottom $core_bottom
+    set top [expr {$core_bottom + $low_height}]
+    if {$lane == 7} {
+      set top [expr {$column_bottom - 2.0}]
+    }
+  } else {
+    set left [expr {$middle + ($lane / 2) * $high_width}]
+    set right [expr {$left + $high_width}]
+    set bottom [expr {$core_bottom + $low_height}]
+    set top [expr {$bottom + $high_height}]
+  }
+  set region [odb::dbRegion_create $block rx_lane$lane]
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+  puts [format "region rx_lane%d: %.2f x %.2f um at (%.2f, %.2f)" $lane [expr {$right - $left}] \
+    [expr {$top - $bottom}] $left $bottom]
+}
+
 # taps
 # Rows stop 2 um short of the macros, which keeps that margin free of cells.
 tapcell -distance 24 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

@@ -51,8 +51,77 @@ for {set lane 0} {$lane < 8} {incr lane} {
 # port buffers
 buffer_ports
 
+# return lane regions
+# A lane's region takes its clock mux, the registers on the lane clock, the logic in front of the FIFO
+# entries and the write pointer back to the registers and pins, the inverter behind each entry, and
+# the lane's port buffers. The regions fence their cells and keep others out, so that a buffer that
+# repair puts on such a net would have to stand outside, where a lane in the middle of the row has no
+# free rows near it. They are therefore held for global placement alone.
+proc fanin_cone {pins} {
+  set cone {}
+  set pending $pins
+  while {[llength $pending]} {
+    set iterm [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal]} continue
+      set inst [$other getInst]
+      if {[dict exists $cone $inst] || [regexp {^(SDFH|DFF|DLL|ICG)} [[$inst getMaster] getName]]} continue
+      dict set cone $inst 1
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend pending $input
+        }
+      }
+    }
+  }
+  dict keys $cone
+}
+
+for {set lane 0} {$lane < 8} {incr lane} {
+  set region [$block findRegion rx_lane$lane]
+  set prefix "u_rx.g_lane\\\[$lane\\\].u_lane."
+  set members {}
+  set write_pins {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string first $prefix $name] != 0} continue
+    set rest [string range $name [string length $prefix] end]
+    if {![regexp {^(entries|write_gray|u_request_sync\.|u_clock_mux\.)} $rest]} continue
+    lappend members $inst
+    if {[regexp {^(entries|write_gray)} $rest]} {
+      lappend write_pins [$inst findITerm D]
+      foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+        if {[string match INV* [[[$iterm getInst] getMaster] getName]]} {
+          lappend members [$iterm getInst]
+        }
+      }
+    }
+  }
+  foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {![string match "rx_data$lane\\\[*" $name] && $name ne "rx_clk$lane"} continue
+    foreach iterm [[$port getNet] getITerms] {
+      lappend members [$iterm getInst]
+    }
+  }
+  foreach inst [lsort -unique [concat $members [fanin_cone $write_pins]]] {
+    if {[$inst getRegion] eq "NULL"} {
+      $region addInst $inst
+    }
+  }
+  puts "region rx_lane$lane: [llength [$region getRegionInsts]] cells"
+}
+
 # global placement
 global_placement -timing_driven -routability_driven -density 0.68
+
+# regions released
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # scan chains
 source flow/aiu_chan/chains.tcl
