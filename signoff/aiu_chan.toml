@@ -116,6 +116,28 @@ driver = "BUFx8_ASAP7_75t_R"
 name = "*clk*"
 driver = "BUFx8_ASAP7_75t_R"
 
+# In shift mode the command, credit and ring inputs come from the top's scan flops, whose
+# clock-to-output (20 ps at the fast corner after derate) is their least delay.
+[[timing.port]]
+name = "cq0_*"
+modes = ["shift"]
+input_ns = [0.02, 5.0]
+
+[[timing.port]]
+name = "cq1_*"
+modes = ["shift"]
+input_ns = [0.02, 5.0]
+
+[[timing.port]]
+name = "cr_credit*"
+modes = ["shift"]
+input_ns = [0.02, 5.0]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.02, 5.0]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

@@ -141,6 +141,43 @@ load_ff = 10
 name = "*clk*"
 driver = "BUFx8_ASAP7_75t_R"
 
+# In shift mode the return, allocation, error beat and record credit inputs come from the top's
+# scan flops, whose clock-to-output (20 ps at the fast corner after derate) is their least delay.
+[[timing.port]]
+name = "ret*"
+modes = ["shift"]
+input_ns = [0.02, 5.0]
+
+[[timing.port]]
+name = "alloc_*"
+modes = ["shift"]
+input_ns = [0.02, 5.0]
+
+[[timing.port]]
+name = "lerr_valid"
+modes = ["shift"]
+input_ns = [0.02, 5.0]
+
+[[timing.port]]
+name = "lerr_tag*"
+modes = ["shift"]
+input_ns = [0.02, 5.0]
+
+[[timing.port]]
+name = "lerr_write"
+modes = ["shift"]
+input_ns = [0.02, 5.0]
+
+[[timing.port]]
+name = "lerr_sector*"
+modes = ["shift"]
+input_ns = [0.02, 5.0]
+
+[[timing.port]]
+name = "record_credit"
+modes = ["shift"]
+input_ns = [0.02, 5.0]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

@@ -70,16 +70,14 @@ set at_scan [at_mean_arrival scan_clk]
 
 # scan chains and every other data port
 # In shift mode the chains reach the ports through the launch and capture flops, so every data port
-# is timed to scan_clk, with half of its period on each side.
+# is timed to scan_clk, with half of its period on each side for setup.
 set share [expr {$period / 2}]
 set inputs [get_ports {scan_in* req*_valid req*_write req*_addr* req*_mask* req*_tag* req*_wdata* req*_wstrb*
   rsp*_ready ring_in_* ch*_rx_data*}]
 set outputs [get_ports {req*_ready rsp*_valid rsp*_tag* rsp*_sector* rsp*_last rsp*_write rsp*_error
   rsp*_rdata* ring_out_* ch*_tx_data*}]
 set_input_delay {*}$at_scan -max $share $inputs
-set_input_delay {*}$at_scan -min 0 $inputs
 set_output_delay {*}$at_scan -max $share $outputs
-set_output_delay {*}$at_scan -min 0 $outputs
 
 # Each chain ends in partition 3's scan-output lockup latch, which is open while scan_clk is low, so
 # scan_out changes after the falling edge and its half of the period counts from that edge, as at the
@@ -87,17 +85,12 @@ set_output_delay {*}$at_scan -min 0 $outputs
 set_output_delay {*}$at_scan -clock_fall -max $share [get_ports scan_out*]
 set_output_delay {*}$at_scan -clock_fall -min 0 [get_ports scan_out*]
 
-# functional inputs and outputs
-# With scan_en at 1 every scan flop takes SI, so data that enters on a functional input reaches no
-# register that captures it. The register files may write it, but scan observes nothing in them, and
-# the clock gates are held open by their test enable. Of the outputs only scan_out is compared by the
-# tester, and the others toggle with the chains. The hold checks on these ports are false in this
-# mode, and repairing them would cost functional setup on the same paths (the request lanes lost
-# 68 ps to such buffers). Setup keeps its bound.
-set_false_path -hold -from [get_ports {req*_valid req*_write req*_addr* req*_mask* req*_tag* req*_wdata* req*_wstrb*
-  rsp*_ready ring_in_* ch*_rx_data*}]
-set_false_path -hold -to [get_ports {req*_ready rsp*_valid rsp*_tag* rsp*_sector* rsp*_last rsp*_write rsp*_error rsp*_rdata*
-  ring_out_* ch*_tx_data*}]
+# ports, hold
+# Every port keeps its hold check in shift mode, with the tester's changes counted from the mean clock
+# arrival at the pins. The lane and response ports pass through port buffers to the partitions, whose
+# shift constraints take the same minimum at their pins and count no buffer, so the levels agree.
+set_input_delay {*}$at_scan -min 0 $inputs
+set_output_delay {*}$at_scan -min 0 $outputs
 
 # asynchronous inputs
 # The resets are asynchronous at the pins and enter through reset synchronizers. Each is bounded to

@@ -54,31 +54,40 @@ set at_scan [at_mean_arrival scan_clk]
 
 # scan chains and every other data port
 # In shift mode the chains reach the ports through the launch and capture flops, so every data port
-# is timed to scan_clk, with half of its period on each side.
+# is timed to scan_clk, with half of its period on each side for setup.
 set share [expr {$period / 2}]
-set inputs [get_ports {scan_in* cq0_* cq1_* cr_credit* ring_in_* rx_data*}]
-set outputs [get_ports {cq_credit* cr_valid cr_ctx* cr_sector* cr_write cr_error cr_cause* cr_ltag* cr_rdata* chan_idle
-  ring_out_* tx_data*}]
-set_input_delay {*}$at_scan -max $share $inputs
-set_input_delay {*}$at_scan -min 0 $inputs
-set_output_delay {*}$at_scan -max $share $outputs
-set_output_delay {*}$at_scan -min 0 $outputs
+set top_inputs [get_ports {cq0_* cq1_* cr_credit* ring_in_*}]
+set top_outputs [get_ports {cq_credit* cr_valid cr_ctx* cr_sector* cr_write cr_error cr_cause* cr_ltag* cr_rdata* chan_idle
+  ring_out_*}]
+set_input_delay {*}$at_scan -max $share [get_ports {scan_in* rx_data*}]
+set_input_delay {*}$at_scan -max $share $top_inputs
+set_output_delay {*}$at_scan -max $share [get_ports tx_data*]
+set_output_delay {*}$at_scan -max $share $top_outputs
 
 # Each chain ends in a lockup latch that is open while scan_clk is low, so scan_out changes after the
 # falling edge and its half of the period counts from that edge.
 set_output_delay {*}$at_scan -clock_fall -max $share [get_ports scan_out*]
 set_output_delay {*}$at_scan -clock_fall -min 0 [get_ports scan_out*]
 
-# functional inputs and outputs
-# With scan_en at 1 every scan flop takes SI, so data that enters on a functional input reaches no
-# register that captures it. The register files may write it, but scan observes nothing in them, and
-# the clock gates are held open by their test enable. Of the outputs only scan_out is compared by the
-# tester, and the others toggle with the chains. The hold checks on these ports are false in this
-# mode, and repairing them would cost functional setup on the same paths (the request lanes lost
-# 68 ps to such buffers). Setup keeps its bound.
-set_false_path -hold -from [get_ports {cq0_* cq1_* cr_credit* ring_in_* rx_data*}]
-set_false_path -hold -to [get_ports {cq_credit* cr_valid cr_ctx* cr_sector* cr_write cr_error cr_cause* cr_ltag* cr_rdata* chan_idle
-  ring_out_* tx_data*}]
+# top interface, hold
+# These ports keep their hold checks in shift mode, with the top's side counted from the same mean
+# arrival. The inputs come from scan flops of the top (its transport and credit registers, its ring
+# node or the ring registers of the partition before), whose clock-to-output at the fast corner is at
+# least 22 ps, or 20 ps after the 5% early derate and with no wire counted.
+set top_launch 20
+set_input_delay {*}$at_scan -min $top_launch $top_inputs
+
+# The top's registers that take the outputs need at most 7 ps of hold at the fast corner on its layout,
+# so with 3 ps of margin and no wire counted the outputs must hold until 10 ps after the mean arrival.
+set top_hold 10
+set_output_delay {*}$at_scan -min [expr {-$top_hold}] $top_outputs
+
+# lanes and scan ports, hold
+# The lanes pass through the top's port buffers to its pins, where the top's own shift constraints
+# take the tester's changes at the mean arrival, and the buffers are not counted. The scan ports keep
+# the same minimum.
+set_input_delay {*}$at_scan -min 0 [get_ports {scan_in* rx_data*}]
+set_output_delay {*}$at_scan -min 0 [get_ports tx_data*]
 
 # asynchronous and static inputs
 # The resets are asynchronous at the pins and enter through reset synchronizers, and chan_id is tied at
