@@ -23,7 +23,9 @@ report_tns -digits 1 >> $reports/groute_summary.txt
 report_checks -path_delay max -corner slow -group_path_count 1 -format end > $reports/groute_groups.txt
 
 # repair on global routes
-repair_design
+# Slew keeps a tenth of its limit in hand for detailed routing, which took a FIFO entry's output to the
+# read multiplexers outside the lane's region 60 ps over it.
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement
