@@ -22,9 +22,42 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -guide_file $build/route.guide -congestion_iterations 100 \
   -congestion_report_file $reports/route_congestion.rpt -verbose
 
-# No repair runs on the global routes. On the two-level top, hold repair here put 16,348 more buffers
-# into the rows next to the join memories' pins, and the incremental route then overflowed. The tree
-# stage's repairs stand.
+# electrical repair on the global routes
+# Placement judged slew and load on estimated wires, and the routed three-level top of run 26 had 387
+# pins over the slew limit in sign-off, mostly on long nets in the band. Only the nets that the global
+# routes put within a tenth of a limit are opened to repair here: with every net open, repair met long
+# wire and load rules on 44,804 nets with 49,669 buffers and the incremental route overflowed. No
+# timing repair runs here either: on the two-level top, hold repair at this point put 16,348 buffers
+# beside the join memories' pins and the incremental route overflowed.
+estimate_parasitics -global_routing
+set_max_transition 288 [current_design]
+with_output_to_variable violations {report_check_types -max_slew -max_capacitance -violators}
+set_max_transition 320 [current_design]
+set repair_nets {}
+foreach line [split $violations "\n"] {
+  if {![string match *VIOLATED* $line]} continue
+  set name [string map {[ \\[ ] \\]} [lindex $line 0]]
+  set pins [get_pins -quiet $name]
+  set net [expr {[llength $pins] ? [get_nets -quiet -of_objects $pins] : [get_nets -quiet $name]}]
+  if {[llength $net]} {
+    dict set repair_nets [get_full_name $net] 1
+  }
+}
+set held {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [dict exists $repair_nets [$net getName]]} continue
+  $net setDoNotTouch 1
+  lappend held $net
+}
+puts "groute: [dict size $repair_nets] nets opened to electrical repair"
+repair_design
+foreach net $held {
+  $net setDoNotTouch 0
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+write_guides $build/route.guide
 save_stage $build 7_0_groute
 
 # timing on the global routes, in functional mode
