@@ -118,10 +118,13 @@ def main():
 
     rows.sort(key=lambda row: (row["channel"], row["x"]))
     digest = hashlib.sha256(args.def_path.read_bytes()).hexdigest()[:16]
+
+    # The commit is read before the output is opened, since the output itself is a tracked file.
+    commit = layout_commit()
     args.output.parent.mkdir(parents=True, exist_ok=True)
     with args.output.open("w", newline="") as output:
         output.write(f"# Lane pins of aiu on the die's south edge, written by scripts/pin_order.py from {args.def_path}\n")
-        output.write(f"# (sha256 {digest}...) at commit {layout_commit()}. Each channel's pins run from west to east,\n")
+        output.write(f"# (sha256 {digest}...) at commit {commit}. Each channel's pins run from west to east,\n")
         output.write("# as its controller meets them; x and y are the pin centres in um from the die's lower left corner,\n")
         output.write("# and the direction is that of the block.\n")
         table = csv.writer(output, lineterminator="\n")
