@@ -5,7 +5,7 @@ Run 27 takes the port partition of run record 26 through four changes to its lay
 leaves M6 to the top between the supply straps, the side pins at the south end of the west edge, an
 fclk tree as deep as the channel partition's, and a shorter outline. Unless named, figures are from
 the flow's own timer at the slow corner with 5% OCV and the specification's uncertainty, in a build
-at 4 threads from the synthesized netlist of run 26, at commit 62fde8e. Clock insertion is nominal,
+at 4 threads from the synthesized netlist of run 26, at commit f8d9176. Clock insertion is nominal,
 without derates, on the routed and extracted layout, at every register and memory clock pin.
 
 Results

@@ -3,7 +3,7 @@ Return lane trees and shift-mode hold in the channel partition
 
 Run 28 takes up two open classes of the channel partition of run record 26: the return lanes' clock
 insertion, and the shift-mode hold cuts on its functional ports. The partition was built again from
-synthesis at commit 716218b with ``make THREADS=4 aiu_chan-final aiu_chan-abstract``. The port
+synthesis at commit bd16ce5 with ``make THREADS=4 aiu_chan-final aiu_chan-abstract``. The port
 partition and the top were not built again, and their new shift constraints were judged by early runs
 on their placed layouts of run 26. Unless named, figures are from the sign-off command.
 

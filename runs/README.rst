@@ -40,6 +40,6 @@ Run    Commit      Level     Stage        WNS        TNS (ns)    Hold      Overf
 26     a9c83e4     aiu_chan  GDS          +7.3       0           +4.4      none        0      see record  26_three_level_layout.rst
 26     a9c83e4     aiu_port  GDS          +3.5       0           +12.1     none        0      see record  26_three_level_layout.rst
 26     a9c83e4     aiu       routed       -339.3     -247.2      +4.8      none        0      see record  26_three_level_layout.rst
-27     62fde8e     aiu_port  GDS          +5.5       0           +5.0      none        0      see record  27_port_partition_layout.rst
-28     716218b     aiu_chan  GDS          +0.6       0           +3.3      none        0      see record  28_chan_lanes_and_shift.rst
+27     f8d9176     aiu_port  GDS          +5.5       0           +5.0      none        0      see record  27_port_partition_layout.rst
+28     bd16ce5     aiu_chan  GDS          +0.6       0           +3.3      none        0      see record  28_chan_lanes_and_shift.rst
 =====  ==========  ========  ===========  =========  ==========  ========  ==========  =====  ==========  ===========================
