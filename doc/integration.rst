@@ -261,9 +261,9 @@ The IR figures assume the bump model of ``signoff/aiu.toml``, which
      - VDD at x = 5.08 um, y = 20 um; VSS at x = 26.08 um, y = 40 um
    * - Extent
      - 12 columns by 14 rows for each rail, points between y = 1.071 and
-       570.519 um, where the M9 straps end
+       561.339 um, where the M9 straps end
 
-The model covers the three-level die of 481.356 x 571.590 um. The chip's
+The model covers the three-level die of 481.356 x 562.410 um. The chip's
 bumps must give each rail at least the modelled pads and pitch over the whole
 die.
 

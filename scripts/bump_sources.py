@@ -19,7 +19,7 @@ ROWS = 14
 FIRST = {"VDD": (5.08, 20.0), "VSS": (26.08, 40.0)}
 
 # where the M9 straps end
-STRAP_ENDS = (1.071, 570.519)
+STRAP_ENDS = (1.071, 561.339)
 
 BEGIN = "# bump feed points, written by scripts/bump_sources.py\n"
 END = "# end of bump feed points\n"
