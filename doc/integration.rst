@@ -62,7 +62,7 @@ in the interface document, section Top ports. The crossbar ports are on the
 north edge, port 0 to port 3 from west to east, with ``fclk`` and
 ``fab_rst_n`` at the centre. The links of the four channels are on the south
 edge, each in front of its channel partition. The ring and test ports are on
-the west edge. The current die is 481.356 x 571.590 um. The top routes
+the west edge. The current die is 481.356 x 562.410 um. The top routes
 signals on M1 to M7 and its supply grid on M8 and M9, so the chip routes no
 wire over the block.
 
