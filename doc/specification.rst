@@ -440,7 +440,7 @@ With 858 and 848 rows it filled 64.0 and 64.1 % and routed clean, but missed
 setup by 16.5 and 146.6 ps at the slow corner, so the partition stays just
 below the floorplan's 63 %. The row of four port partitions is therefore wider
 than the channel partitions' row, which stays compact because its channels may
-not exceed 12 um. The top's own cells (49,653 synthesized) and the metadata macro fill
+not exceed 12 um. The top's own cells (50,682 synthesized) and the metadata macro fill
 a band of about 45 um at 64 %, while the crossbar wires that cross the die's centre line need
 about 40 um of every horizontal track on M2, M4 and M6 and twice that at a
 routable share. The band is therefore sized by a global route of the top
@@ -1023,8 +1023,11 @@ Size
 The first estimates were about 60,000 cells per partition and 35,000 of the
 top's own, 275,000 in all, with 57 macros (16 join data, 1 join metadata, and
 10 per partition). With the port partitions and OUTSTANDING at 32, synthesis
-gives 34,930 cells a channel partition, 36,510 a port partition and 49,653 of
-the top's own, 335,413 in all (run record 25). The table below is the storage
+gave 34,930 cells a channel partition, 36,510 a port partition and 49,653 of
+the top's own, 335,413 in all (run record 25). Since the rx lanes' FIFO entries
+lost their clock gates, a channel partition takes 39,525 cells, and the whole
+design 354,978 with 36,549 a port partition and 50,682 of the top's own (run
+record 29). The table below is the storage
 of the first plan, before the port partitions took the return side and the
 port return buffers grew to 20 entries.
 
