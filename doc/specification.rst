@@ -70,6 +70,15 @@ Each port hashes against its own copy of the active configuration, which
 follows a commit one cycle later. A request accepted in the commit cycle is
 therefore hashed whole with the old configuration.
 
+A joined read takes the lowest free slot of its port. The slot allocator
+prepares that choice a cycle ahead, as the lowest free slot and as the next
+one up for the case that a read takes the first, and holds it one-hot and
+encoded in registers. A slot freed by the port partition waits a cycle in a
+register beside the free inputs and wins over the prepared choice when it is
+lower, which a compare of six bits decides. R2 and the clear of the taken slot
+therefore start from registers, and the choice is the one a search of all free
+slots in that cycle would make.
+
 Commands granted to one channel in one cycle leave on ``cq0`` (lower port
 index) and ``cq1``. The partition's write staging takes one write a cycle and
 holds a second one in a one-entry buffer. The arbiter therefore tracks the

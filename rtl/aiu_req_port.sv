@@ -300,39 +300,103 @@ module aiu_req_port
   end
 
   // Slot allocation
+  // A joined read takes the lowest free slot. The slot freed in the last cycle waits in a register
+  // beside the free inputs and joins slot_held a cycle later, so that slot_held and the choice sit
+  // in the band away from the port partition's pins. The choice itself is prepared a cycle ahead
+  // from slot_free, as the lowest free slot and as the one after it for a read that takes the first.
+  // The freed slot wins when it lies lower, which a compare of six bits decides, so R2 and the clear
+  // of the taken slot start from flops.
+  logic [63:0] slot_held;
   logic [63:0] slot_free;
-  logic slot_any;
-  logic [5:0] slot_pick;
+  logic [63:0] base_one_hot;
+  logic [5:0] base_slot;
+  logic base_valid;
+  logic freed_valid;
+  logic [5:0] freed_slot;
+  logic use_freed;
+  logic [63:0] pick_one_hot;
+  logic [5:0] pick;
+  logic pick_valid;
   logic slot_take;
+  logic [63:0] one_below;
+  logic [63:0] two_below;
+  logic [63:0] freed_below;
+  logic [63:0] one_free_below;
+  logic [63:0] two_free_below;
+  logic [63:0] first_free;
+  logic [63:0] second_free;
+  logic any_free;
+  logic two_free;
 
-  always_comb begin
-    slot_pick = 6'd0;
-    for (int i = 63; i >= 0; i--) begin
-      if (slot_free[i])
-        slot_pick = 6'(i);
+  function automatic logic [5:0] one_hot_index(input logic [63:0] one_hot);
+    logic [5:0] index;
+    index = 6'd0;
+    for (int i = 0; i < 64; i++) begin
+      if (one_hot[i])
+        index = index | 6'(i);
     end
-  end
+    return index;
+  endfunction
 
+  assign slot_free = slot_held | (freed_valid ? 64'd1 << freed_slot : 64'd0);
+  assign use_freed = freed_valid & (~base_valid | (freed_slot < base_slot));
+  assign pick = use_freed ? freed_slot : base_slot;
+  assign pick_one_hot = use_freed ? 64'd1 << freed_slot : base_one_hot;
+  assign pick_valid = base_valid | freed_valid;
   assign slot_take = r1_leave & r1_joined;
 
-  // slot_any is kept in a flop, because it gates the whole R1 to R0 stall path.
-  logic [63:0] free_one;
-  logic [63:0] free_two;
-  logic slot_any_after_take;
-
-  // Two or more free slots
+  // Prefixes of one and of two or more held slots below each position, in six steps. The freed
+  // slot joins them afterwards through the positions above it, so that its decode runs beside the
+  // prefixes rather than ahead of them.
   always_comb begin
-    free_one = slot_free;
-    free_two = 64'd0;
-    for (int width = 32; width >= 1; width = width / 2) begin
-      for (int i = 0; i < width; i++) begin
-        free_two[i] = free_two[2 * i] | free_two[2 * i + 1] | (free_one[2 * i] & free_one[2 * i + 1]);
-        free_one[i] = free_one[2 * i] | free_one[2 * i + 1];
-      end
+    one_below = slot_held << 1;
+    two_below = '0;
+    for (int shift = 1; shift < 64; shift = shift * 2) begin
+      two_below = two_below | (two_below << shift) | (one_below & (one_below << shift));
+      one_below = one_below | (one_below << shift);
+    end
+    for (int i = 0; i < 64; i++) begin
+      freed_below[i] = freed_valid & (freed_slot < 6'(i));
     end
   end
 
-  assign slot_any_after_take = free_two[0];
+  assign one_free_below = one_below | freed_below;
+  assign two_free_below = two_below | (one_below & freed_below);
+  assign first_free = slot_free & ~one_free_below;
+  assign second_free = slot_free & one_free_below & ~two_free_below;
+  assign any_free = one_free_below[63] | slot_free[63];
+  assign two_free = two_free_below[63] | (one_free_below[63] & slot_free[63]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      base_valid <= 1'b1;
+      base_one_hot <= 64'd1;
+      base_slot <= 6'd0;
+      freed_valid <= 1'b0;
+    end else begin
+      if (slot_take) begin
+        base_valid <= two_free;
+        base_one_hot <= second_free;
+        base_slot <= one_hot_index(second_free);
+      end else begin
+        base_valid <= any_free;
+        base_one_hot <= first_free;
+        base_slot <= one_hot_index(first_free);
+      end
+      freed_valid <= free_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    freed_slot <= free_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      slot_held <= '1;
+    else
+      slot_held <= slot_free & ~({64{slot_take}} & pick_one_hot);
+  end
 
   // Joined sectors out at the channels
   // We admit a joined read only while the port's joined sectors not yet back from the partitions
@@ -341,7 +405,12 @@ module aiu_req_port
   localparam int JOINED_OUT = 2 * OUTSTANDING;
 
   logic [6:0] joined_out;
+  logic [6:0] joined_out_kept;
+  logic [6:0] joined_out_taken;
   logic joined_room;
+
+  assign joined_out_kept = joined_out - 7'(returned);
+  assign joined_out_taken = joined_out_kept + 7'(r1_sectors);
 
   // The room flag looks at the count a cycle late, so it keeps space for one more line taken
   // meanwhile and stays a compare of flops with a constant.
@@ -350,30 +419,8 @@ module aiu_req_port
       joined_out <= '0;
       joined_room <= 1'b1;
     end else begin
-      joined_out <= joined_out + (slot_take ? 7'(r1_sectors) : 7'd0) - 7'(returned);
+      joined_out <= slot_take ? joined_out_taken : joined_out_kept;
       joined_room <= joined_out <= 7'(JOINED_OUT - 8);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      slot_any <= 1'b1;
-    else if (slot_take)
-      slot_any <= slot_any_after_take | free_valid;
-    else
-      slot_any <= slot_any | free_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      slot_free <= '1;
-    end else begin
-      for (int i = 0; i < 64; i++) begin
-        if (slot_take & (slot_pick == 6'(i)))
-          slot_free[i] <= 1'b0;
-        else if (free_valid & (free_slot == 6'(i)))
-          slot_free[i] <= 1'b1;
-      end
     end
   end
 
@@ -386,7 +433,7 @@ module aiu_req_port
 
   always_ff @(posedge clk) begin
     if (slot_take) begin
-      alloc_slot <= slot_pick;
+      alloc_slot <= pick;
       alloc_tag <= r1_tag;
       alloc_mask <= r1_mask;
     end
@@ -399,7 +446,7 @@ module aiu_req_port
     fresh.error = r1_error;
     fresh.write = r1_write;
     if (r1_joined)
-      fresh.ctx = {1'b1, PORT, 4'b0000, slot_pick};
+      fresh.ctx = {1'b1, PORT, 4'b0000, pick};
     else
       fresh.ctx = {1'b0, PORT, r1_tag};
     fresh.error_sector = lowest_sector(r1_mask);
@@ -429,7 +476,7 @@ module aiu_req_port
 
   assign head = r2[r2_head];
   assign head_valid = r2_valid[r2_head];
-  assign r1_leave = r1_valid & ~(&r2_valid) & (~r1_joined | (slot_any & joined_room));
+  assign r1_leave = r1_valid & ~(&r2_valid) & (~r1_joined | (pick_valid & joined_room));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -627,8 +674,11 @@ module aiu_req_port
   slot_freed_once: assert property (@(posedge clk) disable iff (rst || !checks_on)
     free_valid |-> ~slot_free[free_slot]);
 
-  slot_any_matches: assert property (@(posedge clk) disable iff (rst || !checks_on)
-    slot_any == (|slot_free));
+  pick_is_lowest_free: assert property (@(posedge clk) disable iff (rst || !checks_on)
+    pick_valid |-> slot_free[pick] & ((slot_free & ((64'd1 << pick) - 64'd1)) == 64'd0));
+
+  pick_valid_matches: assert property (@(posedge clk) disable iff (rst || !checks_on)
+    pick_valid == (|slot_free));
 
   joined_out_in_range: assert property (@(posedge clk) disable iff (rst || !checks_on)
     joined_out <= 7'(JOINED_OUT) && joined_out >= 7'(returned));
