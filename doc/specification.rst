@@ -47,10 +47,13 @@ register.
      - Ingress register with a two-entry skid buffer. ``req<p>_ready`` is a
        register output.
    * - R1
-     - Region select (the address against the boundary and limit registers),
-       both hashes for all four sector addresses, and the request class.
+     - Both hashes for all four sector addresses and both region compares
+       (the address against the boundary and limit registers), each
+       registered as it is, and the bits of the mask that the request class
+       needs.
    * - R2
-     - Split into per-channel commands, join slot allocation, and error beats
+     - Choice of hash and the request class from the R1 registers, split into
+       per-channel commands, join slot allocation, and error beats
        for malformed requests. An error beat leaves R2 into a two-entry queue
        of its own, from which the response merge takes it a cycle later. A
        joined read enters R2 only while the port's joined sectors out at the

@@ -229,15 +229,15 @@ module aiu_req_port
   end
 
   // R1 hashes and region
+  // Both hashes and both region compares are registered as they are, and the choice of hash and
+  // the request class are formed from those flops in R2. The compares and the hash trees then run
+  // side by side in R1 instead of one after the other.
   logic [39:0] hash_address;
   logic [2:0] line_route;
   logic [2:0] sector_base;
-  logic [3:0][2:0] route;
+  logic [3:0][2:0] sector_route;
   logic outside;
   logic line_region;
-  logic mask_zero;
-  logic mask_multiple;
-  logic classify_error;
 
   assign hash_address = {r0.address, 2'b00};
 
@@ -248,31 +248,31 @@ module aiu_req_port
     end
     for (int s = 0; s < 4; s++) begin
       for (int k = 0; k < 3; k++) begin
-        if (line_region)
-          route[s][k] = line_route[k];
-        else
-          route[s][k] = sector_base[k] ^ (s[0] & port_cfg.sector_hash[k][0])
-                        ^ (s[1] & port_cfg.sector_hash[k][1]);
+        sector_route[s][k] = sector_base[k] ^ (s[0] & port_cfg.sector_hash[k][0])
+                             ^ (s[1] & port_cfg.sector_hash[k][1]);
       end
     end
   end
 
   assign outside = above(r0.address[39:5], port_cfg.limit);
   assign line_region = above(port_cfg.boundary, r0.address[39:5]);
-  assign mask_zero = r0.mask == 4'b0000;
-  assign mask_multiple = |(r0.mask & (r0.mask - 4'd1));
-  assign classify_error = mask_zero | outside | (r0.write & mask_multiple);
 
   logic r1_valid;
   logic r1_write;
-  logic r1_error;
-  logic r1_joined;
+  logic r1_outside;
   logic r1_line;
+  logic r1_mask_zero;
+  logic r1_write_multiple;
+  logic r1_read_multiple;
   logic [9:0] r1_tag;
   logic [3:0] r1_mask;
   logic [2:0] r1_sectors;
   logic [34:0] r1_address;
   logic [2:0] r1_index;
+  logic [2:0] r1_line_route;
+  logic [3:0][2:0] r1_sector_route;
+  logic r1_error;
+  logic r1_joined;
   logic [3:0][2:0] r1_route;
 
   assign r1_ready = ~r1_valid | r1_leave;
@@ -287,15 +287,28 @@ module aiu_req_port
   always_ff @(posedge clk) begin
     if (r1_ready) begin
       r1_write <= r0.write;
-      r1_error <= classify_error;
-      r1_joined <= ~classify_error & ~r0.write & mask_multiple;
+      r1_outside <= outside;
       r1_line <= line_region;
+      r1_mask_zero <= r0.mask == 4'b0000;
+      r1_write_multiple <= r0.write & (|(r0.mask & (r0.mask - 4'd1)));
+      r1_read_multiple <= ~r0.write & (|(r0.mask & (r0.mask - 4'd1)));
       r1_tag <= r0.tag;
       r1_mask <= r0.mask;
       r1_sectors <= 3'($countones(r0.mask));
       r1_address <= r0.address[39:5];
       r1_index <= r0.index;
-      r1_route <= route;
+      r1_line_route <= line_route;
+      r1_sector_route <= sector_route;
+    end
+  end
+
+  // request class and route, from the R1 flops
+  assign r1_error = r1_mask_zero | r1_outside | r1_write_multiple;
+  assign r1_joined = r1_read_multiple & ~r1_outside;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      r1_route[s] = r1_line ? r1_line_route : r1_sector_route[s];
     end
   end
 
