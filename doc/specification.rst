@@ -82,6 +82,11 @@ lower, which a compare of six bits decides. R2 and the clear of the taken slot
 therefore start from registers, and the choice is the one a search of all free
 slots in that cycle would make.
 
+The head of each port's R2 queue drives the arbiters from registers of its
+own, which hold its pending channels, queue, write and error bits. Their next
+values, the head as it stays and the entry behind it, are formed ahead of the
+grants, which only clear bits and choose between the two.
+
 Commands granted to one channel in one cycle leave on ``cq0`` (lower port
 index) and ``cq1``. The partition's write staging takes one write a cycle and
 holds a second one in a one-entry buffer. The arbiter therefore tracks the

@@ -514,41 +514,77 @@ module aiu_req_port
   end
 
   // Arbiter requests of the head
-  // Each R2 entry keeps the channels it still waits for, and the arbiters read the head's entry
-  // through a copy of the head pointer. A grant then only clears bits and moves the pointers, so
-  // the arbitration loop ends in a few gates rather than in the refill of a request register.
-  logic [1:0][3:0] r2_pending;
-  logic request_head;
+  // The head's pending channels, queue, write and error bits are held in registers of their own,
+  // which drive the arbiters straight from flops. Both possible next values, the head as it stays
+  // and the entry behind it, are formed ahead of the grants, which only clear bits and choose
+  // between the two at the end.
+  logic request_valid;
+  logic request_error;
+  logic [3:0] stay_request;
+  logic [3:0] stay_pc;
+  logic stay_write;
+  logic stay_valid;
+  logic stay_error;
+  logic [3:0] next_request;
+  logic [3:0] next_pc;
+  logic next_write;
+  logic next_valid;
+  logic next_error;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      r2_pending <= '0;
-      request_head <= 1'b0;
+  always_comb begin
+    if (request_valid) begin
+      stay_request = request;
+      stay_pc = request_pc;
+      stay_write = request_write;
+      stay_valid = 1'b1;
+      stay_error = request_error;
     end else begin
-      if (head_done) begin
-        request_head <= ~request_head;
-      end
-      for (int k = 0; k < 2; k++) begin
-        if (r1_leave & (r2_tail == 1'(k))) begin
-          r2_pending[k] <= fresh.want;
-        end else if (r2_head == 1'(k)) begin
-          r2_pending[k] <= r2_pending[k] & ~grant;
-        end
-      end
+      stay_request = fresh.want;
+      stay_pc = fresh.pc;
+      stay_write = fresh.write;
+      stay_valid = r1_leave;
+      stay_error = fresh.error;
+    end
+    if (r2_valid[~r2_head]) begin
+      next_request = r2[~r2_head].want;
+      next_pc = r2[~r2_head].pc;
+      next_write = r2[~r2_head].write;
+      next_valid = 1'b1;
+      next_error = r2[~r2_head].error;
+    end else begin
+      next_request = fresh.want;
+      next_pc = fresh.pc;
+      next_write = fresh.write;
+      next_valid = r1_leave;
+      next_error = fresh.error;
     end
   end
 
-  assign request = r2_pending[request_head];
-  assign request_pc = r2[request_head].pc;
-  assign request_write = r2[request_head].write;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request <= 4'b0000;
+      request_valid <= 1'b0;
+      request_error <= 1'b0;
+    end else if (head_done) begin
+      request <= next_valid ? next_request : 4'b0000;
+      request_valid <= next_valid;
+      request_error <= next_valid & next_error;
+    end else begin
+      request <= stay_valid ? stay_request & ~grant : 4'b0000;
+      request_valid <= stay_valid;
+      request_error <= stay_valid & stay_error;
+    end
+  end
 
-  // The head's valid and error bits for the pointer update are read through request_head as well,
-  // which keeps the loop off r2_head and its wide fanout.
-  logic control_valid;
-  logic control_error;
-
-  assign control_valid = r2_valid[request_head];
-  assign control_error = r2[request_head].error;
+  always_ff @(posedge clk) begin
+    if (head_done) begin
+      request_pc <= next_pc;
+      request_write <= next_write;
+    end else begin
+      request_pc <= stay_pc;
+      request_write <= stay_write;
+    end
+  end
 
   // Local error beats
   // An error head moves into a two-entry queue and leaves R2 at once. The queue's ready comes from
@@ -569,7 +605,7 @@ module aiu_req_port
   logic error_taken;
   logic [1:0] error_space;
 
-  assign error_push = control_valid & control_error & ((error_space != 2'd0) | error_taken);
+  assign error_push = request_valid & request_error & ((error_space != 2'd0) | error_taken);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -582,10 +618,10 @@ module aiu_req_port
   end
 
   always_comb begin
-    if (control_error)
+    if (request_error)
       head_done = error_push;
     else
-      head_done = control_valid & ~(|(request & ~grant));
+      head_done = request_valid & ~(|(request & ~grant));
   end
 
   always_ff @(posedge clk) begin
@@ -665,8 +701,8 @@ module aiu_req_port
   request_matches_head: assert property (@(posedge clk) disable iff (rst || !checks_on)
     head_valid & ~head.error |-> (request & ~head.want) == 4'b0000 & request_pc == head.pc & request_write == head.write);
 
-  request_pointer_follows: assert property (@(posedge clk) disable iff (rst || !checks_on)
-    request_head == r2_head);
+  request_follows_head: assert property (@(posedge clk) disable iff (rst || !checks_on)
+    request_valid == head_valid & (~head_valid | (request_error == head.error)));
 
   request_clear_unless_head: assert property (@(posedge clk) disable iff (rst || !checks_on)
     ~head_valid | head.error |-> request == 4'b0000);
