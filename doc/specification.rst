@@ -45,7 +45,8 @@ register.
      - Work
    * - R0
      - Ingress register with a two-entry skid buffer. ``req<p>_ready`` is a
-       register output.
+       register output. The write data lands in a register of its own and
+       enters the port's five-entry store a cycle later.
    * - R1
      - Both hashes for all four sector addresses and both region compares
        (the address against the boundary and limit registers), each

@@ -209,11 +209,34 @@ module aiu_req_port
   end
 
   // An entry is free whenever req_ready is high, so it is written without waiting for req_valid.
+  // The data lands in a register beside the ingress first and reaches its entry a cycle later, so
+  // that each crossbar input drives one flop instead of five spread over the band. The entry is
+  // read at the earliest two cycles after that write.
+  logic [255:0] land_wdata;
+  logic [31:0] land_wstrb;
+  logic land_write;
+  logic [2:0] land_index;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      land_write <= 1'b0;
+    else
+      land_write <= req_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    land_index <= store_pointer;
+    if (req_ready) begin
+      land_wdata <= req_wdata;
+      land_wstrb <= req_wstrb;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < STORE_ENTRIES; e++) begin
-      if (req_ready & (store_pointer == 3'(e))) begin
-        store_wdata[e] <= req_wdata;
-        store_wstrb[e] <= req_wstrb;
+      if (land_write & (land_index == 3'(e))) begin
+        store_wdata[e] <= land_wdata;
+        store_wstrb[e] <= land_wstrb;
       end
     end
   end
