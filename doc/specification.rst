@@ -200,8 +200,8 @@ status path.
        ``ret<c>_ltag[5:0]``, ``ret<c>_rdata[255:0]``, c = 0 to 3
      - 4 x 282
      - in
-     - south, channel 0 furthest west; the top's return transport register
-       of channel c, with a valid for each port
+     - south, channel 0 furthest west; the copy for port p of the top's
+       return transport register of channel c
    * - ``ret_credit[3:0]``
      - 4
      - out
@@ -267,8 +267,9 @@ Boundary registers
      - Top side
      - Port partition side
    * - Returns, channel c to port p
-     - Transport register of channel c (one for all ports), with the valid
-       decoded per port from ``ctx[11:10]``
+     - Transport register of channel c, one copy for each port placed between
+       the channel and the port, with the valid decoded per port from
+       ``ctx[11:10]``
      - Input register per channel, then the port return buffer
    * - Return credits, port p to channel c
      - Credit register in the band, one per channel and port, which drives
@@ -584,8 +585,9 @@ data waits in the partitions.
 
 Each request port therefore counts the sectors of its joined reads from slot
 allocation until they leave a partition. The partitions' return outputs reach
-the request side through an input register and a transport register, and are
-counted there per port. A joined read enters R2 only while the count of the
+the request side through the port's copies of the return transport registers,
+which take the place of its own input register, and are counted there per
+port. A joined read enters R2 only while the count of the
 cycle before is at most 56. Looking a cycle back keeps the flag a compare of
 flops, and the margin covers a line taken meanwhile, so the count never passes
 64. Bypass reads and writes are not counted. A port that is ahead thus waits

@@ -35,8 +35,7 @@ module aiu_req_side
   output logic [3:0][3:0] alloc_mask,
   input  logic [3:0] free_valid,
   input  logic [3:0][5:0] free_slot,
-  input  logic [3:0] cr_valid,
-  input  ret_t [3:0] cr_ret,
+  input  logic [3:0][3:0] joined_returns,
 
   output logic [3:0] lerr_valid,
   output logic [3:0][9:0] lerr_tag,
@@ -62,31 +61,16 @@ module aiu_req_side
     end
   end
 
-  // Joined returns by port, through an input and a transport register
-  logic [3:0] joined_in;
-  logic [3:0][1:0] joined_in_port;
+  // Joined returns by port, counted from the return transport registers' copies for the port
   logic [3:0][2:0] returned;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      joined_in <= '0;
       returned <= '0;
     end else begin
-      joined_in <= cr_valid & {cr_ret[3].ctx[12], cr_ret[2].ctx[12], cr_ret[1].ctx[12], cr_ret[0].ctx[12]};
       for (int p = 0; p < 4; p++) begin
-        logic [2:0] count;
-        count = '0;
-        for (int c = 0; c < 4; c++) begin
-          count = count + 3'(joined_in[c] && joined_in_port[c] == 2'(p));
-        end
-        returned[p] <= count;
+        returned[p] <= 3'($countones(joined_returns[p]));
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++) begin
-      joined_in_port[c] <= cr_ret[c].ctx[11:10];
     end
   end
 

@@ -1,8 +1,8 @@
 // Return side of the top: the transport from the channel partitions to the port partitions
 // and of the return credits back, the credits for error beats and error records that cross
 // into the port partitions, and the error records and status reads. Each channel's return is
-// registered once in the band, with a valid for each port, and goes on to all four port
-// partitions.
+// registered in the band once for each port partition, so that each copy can stand on the way
+// from its channel to its port.
 module aiu_ret_side
   import aiu_pkg::*;
 (
@@ -12,7 +12,7 @@ module aiu_ret_side
   input  logic [CHANNELS-1:0] cr_valid,
   input  ret_t [CHANNELS-1:0] cr_ret,
   output logic [PORTS-1:0][CHANNELS-1:0] ret_valid,
-  output ret_t [CHANNELS-1:0] ret_ret,
+  output ret_t [PORTS-1:0][CHANNELS-1:0] ret_ret,
   input  logic [PORTS-1:0][CHANNELS-1:0] ret_credit,
   output logic [CHANNELS-1:0][PORTS-1:0] cr_credit,
 
@@ -53,7 +53,9 @@ module aiu_ret_side
   end
 
   always_ff @(posedge clk) begin
-    ret_ret <= cr_ret;
+    for (int p = 0; p < PORTS; p++) begin
+      ret_ret[p] <= cr_ret;
+    end
   end
 
   // return credits
