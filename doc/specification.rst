@@ -286,12 +286,13 @@ Boundary registers
      - Two-entry error queue, read by the response merge; a credit register
        returns each entry as it leaves
    * - Error records
-     - A record register per port, read by the metadata writer; a credit
-       register returns it once written
+     - An input register per port, then a hold register read by the metadata
+       writer beside the macro; a credit register returns the record once
+       written
      - Record output register, loaded while the port holds its one record
        credit
    * - Status counters and idle
-     - Status read register, idle register
+     - A counter copy per port, loaded for a status read; idle register
      - The merge's counter registers, the port's idle register
    * - Responses
      - none, the top's port buffers only

@@ -97,6 +97,13 @@ module aiu_ret_side
   end
 
   // error records held for the metadata writer
+  // A record is taken into an input register near its port partition's pins and moves on to the
+  // hold register in the next cycle, since the metadata macro stands at the east edge, up to 700 um
+  // from the pins. The hold register is always empty by then, because each port holds a single
+  // record credit.
+  logic [PORTS-1:0] input_valid;
+  logic [PORTS-1:0][5:0] input_slot;
+  logic [PORTS-1:0][63:0] input_data;
   logic [PORTS-1:0] hold_valid;
   logic [PORTS-1:0][5:0] hold_slot;
   logic [PORTS-1:0][63:0] hold_data;
@@ -104,10 +111,12 @@ module aiu_ret_side
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      input_valid <= '0;
       hold_valid <= '0;
       record_credit <= '0;
     end else begin
-      hold_valid <= (hold_valid & ~hold_taken) | record_valid;
+      input_valid <= record_valid;
+      hold_valid <= (hold_valid & ~hold_taken) | input_valid;
       record_credit <= hold_taken;
     end
   end
@@ -115,8 +124,12 @@ module aiu_ret_side
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
       if (record_valid[p]) begin
-        hold_slot[p] <= record_slot[p];
-        hold_data[p] <= record_data[p];
+        input_slot[p] <= record_slot[p];
+        input_data[p] <= record_data[p];
+      end
+      if (input_valid[p]) begin
+        hold_slot[p] <= input_slot[p];
+        hold_data[p] <= input_data[p];
       end
     end
   end
@@ -152,7 +165,7 @@ module aiu_ret_side
     if (rst) begin
       idle <= 1'b0;
     end else begin
-      idle <= !(|ret_valid) && (&port_idle) && !(|hold_valid) && lerr_home;
+      idle <= !(|ret_valid) && (&port_idle) && !(|input_valid) && !(|hold_valid) && lerr_home;
     end
   end
 
