@@ -292,7 +292,8 @@ Boundary registers
      - Record output register, loaded while the port holds its one record
        credit
    * - Status counters and idle
-     - A counter copy per port, loaded for a status read; idle register
+     - A counter copy per port, loaded for a status read; a quiet register per
+       port, then the idle register
      - The merge's counter registers, the port's idle register
    * - Responses
      - none, the top's port buffers only
@@ -421,14 +422,16 @@ Idle, reset, clocks and scan
 Each port partition has its own fclk clock mux and its own ``fab_rst_n``
 synchronizer, like a channel partition. Its ``port_idle`` register is set when
 its input registers, return buffer, join, error queue, record register and
-response merge are all empty, and the top's idle for the commit rule ANDs the
-four flags with its own transport registers, record registers and error
-credits. A return in a channel partition's output register in cycle h shows in
-the top's idle register through the transport register at h + 2 and through
-the port's flag (input register, port idle register, top idle register) at
-h + 4. The channel's own flag covers it up to h + 2, so one reading is left
-uncovered, and the commit rule's four quiet cycles still cannot be met across
-it.
+response merge are all empty. The top ANDs each port's flag with that port's
+transport register copies, record registers and error credits in a quiet
+register near the port, because the four flags leave the north row far apart,
+and its idle register for the commit rule ANDs the four quiet registers. A
+return in a channel partition's output register in cycle h shows in the top's
+idle register through the transport register at h + 3 and through the port's
+flag (input register, port idle register, quiet register, top idle register)
+at h + 5. The channel's own flag covers it up to h + 2, so reading h + 4 is
+left uncovered, and the commit rule's four quiet cycles still cannot be met
+across it.
 
 The top's fclk tree feeds the eight partition fclk pins with matched rise and
 fall, within the 200 ps budget to a partition pin. The fclk skew budget of 120

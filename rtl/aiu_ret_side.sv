@@ -150,22 +150,20 @@ module aiu_ret_side
   );
 
   // idle
-  logic lerr_home;
-
-  always_comb begin
-    lerr_home = 1'b1;
-    for (int p = 0; p < PORTS; p++) begin
-      if (lerr_credits[p] != 2'(LERR_CREDITS)) begin
-        lerr_home = 1'b0;
-      end
-    end
-  end
+  // Each port's share of the flag is registered near its partition first, because the port
+  // partitions' idle pins lie far apart along the north row.
+  logic [PORTS-1:0] port_quiet;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      port_quiet <= '0;
       idle <= 1'b0;
     end else begin
-      idle <= !(|ret_valid) && (&port_idle) && !(|input_valid) && !(|hold_valid) && lerr_home;
+      for (int p = 0; p < PORTS; p++) begin
+        port_quiet[p] <= port_idle[p] && !(|ret_valid[p]) && !input_valid[p] && !hold_valid[p]
+                         && (lerr_credits[p] == 2'(LERR_CREDITS));
+      end
+      idle <= &port_quiet;
     end
   end
 
