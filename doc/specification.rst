@@ -287,8 +287,8 @@ Boundary registers
        returns each entry as it leaves
    * - Error records
      - An input register per port, then a hold register read by the metadata
-       writer beside the macro; a credit register returns the record once
-       written
+       writer beside the macro; a credit register beside the macro and one
+       near the port partition return the record's credit once written
      - Record output register, loaded while the port holds its one record
        credit
    * - Status counters and idle

@@ -108,16 +108,20 @@ module aiu_ret_side
   logic [PORTS-1:0][5:0] hold_slot;
   logic [PORTS-1:0][63:0] hold_data;
   logic [PORTS-1:0] hold_taken;
+  logic [PORTS-1:0] record_taken;
 
+  // The credit goes back the same way, through a register beside the macro and one near the pins.
   always_ff @(posedge clk) begin
     if (rst) begin
       input_valid <= '0;
       hold_valid <= '0;
+      record_taken <= '0;
       record_credit <= '0;
     end else begin
       input_valid <= record_valid;
       hold_valid <= (hold_valid & ~hold_taken) | input_valid;
-      record_credit <= hold_taken;
+      record_taken <= hold_taken;
+      record_credit <= record_taken;
     end
   end
 
