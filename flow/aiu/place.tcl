@@ -82,6 +82,83 @@ foreach channel [lsort [array names r5_channel]] {
   region_with r5_transport$channel [list $left $r5_bottom $right $r5_top] $r5_channel($channel)
 }
 
+# return transport copies
+# Each channel's return is registered once for each port partition. Each copy is held to a box in the
+# strip between the R5 strips and the R4 box, at the point where its wire from the channel's output
+# pins and its wire on to the port partition's input pins are about as long as each other, and the
+# boxes are then moved apart as little as their width asks. Left to the placer, the copies stood in the
+# top of the band, and at global route their wires on to the far port partitions missed by up to 226 ps.
+proc pin_mean_x {inst pattern} {
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {![string match $pattern [[$iterm getMTerm] getName]]} continue
+    set box [$iterm getBBox]
+    set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+set copy_bits {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_ret\.ret_ret\\?\[(\d+)\\?\]} $name -> bit]} {
+    lappend copy_bits [list $bit $inst]
+  } elseif {[regexp {^u_ret\.ret_valid\\?\[(\d+)\\?\]} $name -> copy]} {
+    lappend copy_insts($copy) $inst
+  }
+}
+set copy_width [expr {([tcl::mathfunc::max {*}[lmap entry $copy_bits {lindex $entry 0}]] + 1) / 16}]
+foreach entry $copy_bits {
+  lassign $entry bit inst
+  lappend copy_insts([expr {$bit / $copy_width}]) $inst
+}
+
+set strip_bottom [expr {$r5_top + int(1.0 * $dbu)}]
+set strip_top [expr {$middle_y - $r4_height / 2 - int(1.0 * $dbu)}]
+set strip_middle [expr {($strip_bottom + $strip_top) / 2.0}]
+set box_width [expr {18.0 * $dbu}]
+set copies {}
+for {set copy 0} {$copy < 16} {incr copy} {
+  set port [expr {$copy / 4}]
+  set channel [expr {$copy % 4}]
+  set source [pin_mean_x [$block findInst u_chan$channel] cr_rdata*]
+  set target [pin_mean_x [$block findInst u_port$port] ret${channel}_rdata*]
+  set span [expr {abs($target - $source)}]
+  set shift [expr {($span + ($port_bottom - $strip_middle) - ($strip_middle - $channel_top)) / 2.0}]
+  set shift [expr {min(max($shift, 0.0), $span)}]
+  set x [expr {$target >= $source ? $source + $shift : $source - $shift}]
+  lappend copies [list $x $copy]
+}
+
+# Pool adjacent boxes that overlap around their mean wanted place, from west to east.
+set copies [lsort -real -index 0 $copies]
+set pools {}
+set index 0
+foreach entry $copies {
+  lappend pools [list [expr {[lindex $entry 0] - $index * $box_width}] 1]
+  incr index
+  while {[llength $pools] > 1} {
+    lassign [lindex $pools end-1] sum_a count_a
+    lassign [lindex $pools end] sum_b count_b
+    if {$sum_a / $count_a <= $sum_b / $count_b} break
+    set pools [lreplace $pools end-1 end [list [expr {$sum_a + $sum_b}] [expr {$count_a + $count_b}]]]
+  }
+}
+set index 0
+foreach pool $pools {
+  lassign $pool sum count
+  for {set k 0} {$k < $count} {incr k} {
+    set copy [lindex $copies $index 1]
+    set x [expr {int($sum / $count + $index * $box_width)}]
+    set left [expr {max([$core xMin], $x - int($box_width / 2))}]
+    set right [expr {min([$core xMax], $left + int($box_width))}]
+    region_with ret_copy$copy [list $left $strip_bottom $right $strip_top] $copy_insts($copy)
+    incr index
+  }
+}
+
 # port buffers
 # Every switching port gets a buffer. Repair buffers too come from the SLVT cells alone: given the
 # other thresholds, it strings regular BUFx2 every 30 um along the long nets, at 63 ps a stage. Those of the crossbar ports stand in the
