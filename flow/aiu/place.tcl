@@ -43,6 +43,45 @@ proc region_with {name box insts} {
   puts "place: [llength $insts] cells in $name"
 }
 
+# Logic cells that feed the given registers' data inputs, back to the registers, macros, ports and
+# fixed buffers before them
+proc fanin_logic {registers} {
+  set logic {}
+  set seen {}
+  set queue $registers
+  while {[llength $queue]} {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[$inst getMaster] ne "" && [[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] ne "D"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {[dict exists $seen [$source getName]] || [$master isSequential] || [$master isBlock]} continue
+        if {[$source getPlacementStatus] eq "FIRM" || [string match TIE* [$master getName]]} continue
+        if {[llength [[$driver getNet] getITerms]] > 48} continue
+        dict set seen [$source getName] 1
+        lappend logic $source
+        lappend queue $source
+      }
+    }
+  }
+  return $logic
+}
+
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  return $area
+}
+
 # transport regions
 # Each channel's R4 registers read the write stores of all four ports, and its R5 registers drive the
 # pins of one channel partition. Left to the placer, both stages crowd together low in the channels
@@ -158,6 +197,45 @@ foreach pool $pools {
     incr index
   }
 }
+
+# port front ends
+# Each port's ingress, its write data landing register, its copy of the configuration, R1 and the slot
+# allocator are held to a box in the top of the band under their port partition, together with the
+# logic that feeds them. Left free, every port's configuration copy and R1 stood beside the shared
+# configuration registers at the west end of the band, over 200 um from the R0 of ports 2 and 3, and
+# the hash missed by 144 ps at global route. Other cells keep out of a box, so each is sized to its
+# cells at half density, and wide nets such as the reset's stop the search for that logic. The write
+# stores and the R2 copies are left free, since they feed R4 in the middle of the band.
+set front_top [expr {$port_bottom - int(7.0 * $dbu)}]
+foreach inst [$block getInsts] {
+  set pattern {^u_req\.g_port\\?\[(\d)\\?\]\.u_port\.(r0|skid|port_cfg|r1_|req_ready|store_pointer|land_|slot_held|base_|freed_|alloc_|joined_)}
+  if {[regexp $pattern [$inst getName] -> port]} {
+    lappend front_registers($port) $inst
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "aiu_port"} continue
+  regexp {(\d+)$} [$inst getName] -> port
+  set box [$inst getBBox]
+  set members [concat $front_registers($port) [fanin_logic $front_registers($port)]]
+  set height [expr {int([cell_area $members] / (0.5 * ([$box xMax] - [$box xMin])))}]
+  set front_bottom [expr {max($front_top - $height, $port_bottom - int(40.0 * $dbu))}]
+  region_with port_front$port [list [$box xMin] $front_bottom [$box xMax] $front_top] $members
+}
+
+# metadata macro
+# The error records' hold registers and the macro's input and read data registers stand in a strip
+# beside its pins.
+set macro [$block findInst u_ret.u_record.u_records.u_macro]
+set macro_box [$macro getBBox]
+set macro_insts {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_ret\.(hold_|u_record\.memory_|u_record\.record_read)} [$inst getName]]} {
+    lappend macro_insts $inst
+  }
+}
+region_with metadata_registers [list [expr {[$macro_box xMin] - int(16.0 * $dbu)}] [$macro_box yMin] \
+  [expr {[$macro_box xMin] - int(2.0 * $dbu)}] [$macro_box yMax]] $macro_insts
 
 # port buffers
 # Every switching port gets a buffer. Repair buffers too come from the SLVT cells alone: given the
