@@ -1039,7 +1039,8 @@ The first estimates were about 60,000 cells per partition and 35,000 of the
 top's own, 275,000 in all, with 57 macros (16 join data, 1 join metadata, and
 10 per partition). With the port partitions and OUTSTANDING at 32, synthesis
 gives 34,930 cells a channel partition, 36,510 a port partition and 49,653 of
-the top's own, 335,413 in all (run record 25). The table below is the storage
+the top's own, 335,413 in all (run record 25). The registers that the top's
+RTL paths took since bring its own to 63,861 (run record 27). The table below is the storage
 of the first plan, before the port partitions took the return side and the
 port return buffers grew to 20 entries.
 

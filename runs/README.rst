@@ -40,4 +40,5 @@ Run    Commit      Level     Stage        WNS        TNS (ns)    Hold      Overf
 26     a9c83e4     aiu_chan  GDS          +7.3       0           +4.4      none        0      see record  26_three_level_layout.rst
 26     a9c83e4     aiu_port  GDS          +3.5       0           +12.1     none        0      see record  26_three_level_layout.rst
 26     a9c83e4     aiu       routed       -339.3     -247.2      +4.8      none        0      see record  26_three_level_layout.rst
+27     4d60cd2     aiu       routed       -337.3     -118.6      -14.1     none        18     see record  27_top_rtl_paths.rst
 =====  ==========  ========  ===========  =========  ==========  ========  ==========  =====  ==========  ===========================
