@@ -91,7 +91,8 @@ Bench
 179.3 GB/s uniform, 48.0 GB/s for a port fed by two channels. The bypass probes read 14.74, 14.66,
 14.46 and 14.03 cycles from the return flit at the rx pins to ``rsp_valid``, as before, since the
 transport copy is one register as the single one was. ``make xcheck assertions-bad`` passes. The
-top's netlist at global route was proved equal to the RTL with both partitions as boxes.
+top's netlists at global route and after the routed repairs of the shift stage were proved equal to
+the RTL with both partitions as boxes.
 
 Left open
 ---------
