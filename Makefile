@@ -9,7 +9,7 @@ include tools/equiv.mk
 .PHONY: all ci lint tool-versions check-floorplan check-floorplan-turned FORCE \
 	aiu_chan-synth aiu_chan-floorplan aiu_chan-place aiu_chan-cts aiu_chan-route aiu_chan-final aiu_chan-abstract aiu_chan-picture aiu_chan-check \
 	aiu_port-synth aiu_port-floorplan aiu_port-place aiu_port-cts aiu_port-route aiu_port-final aiu_port-abstract aiu_port-picture aiu_port-check \
-	aiu-synth aiu-floorplan aiu-place aiu-cts aiu-groute aiu-route aiu-final aiu-gds aiu-picture aiu-check
+	aiu-synth aiu-floorplan aiu-place aiu-cts aiu-groute aiu-route aiu-final aiu-gds aiu-abstract aiu-picture aiu-check
 
 all: aiu_chan-place aiu_port-place aiu-place
 
@@ -260,12 +260,37 @@ aiu-groute: $(BUILD)/aiu/7_0_groute.odb
 aiu-route: $(BUILD)/aiu/7_2_shift.odb
 aiu-final: $(BUILD)/aiu/8_final.odb $(BUILD)/aiu/8_final.png
 aiu-gds: $(BUILD)/aiu/8_final.gds
+aiu-abstract: $(BUILD)/aiu/aiu.lef
+
+# The top's views are written as the partitions' are: from the final layout, one session a corner, from
+# constraints without the driving cells.
+$(BUILD)/aiu/abstract.sdc: constraints/aiu/func.sdc flow/sdc_filter.tcl
+	tclsh flow/sdc_filter.tcl $< $@ '^set_driving_cell'
+
+$(BUILD)/aiu/abstract.hash: flow/aiu/abstract.tcl $(BUILD)/aiu/8_final.odb $(COMMON_FLOW) $(TOP_FLOW) $(PARTITION_VIEWS) \
+  $(BUILD)/aiu/abstract.sdc FORCE
+	$(content_hash)
+
+$(BUILD)/aiu/aiu.lef: $(BUILD)/aiu/abstract.hash
+	for corner in slow typical fast; do \
+	  BUILD_DIR=$(BUILD)/aiu SDC=$(BUILD)/aiu/abstract.sdc CORNERS=$$corner CHAN_DIR=$(CHAN_DIR) PORT_DIR=$(PORT_DIR) \
+	    $(call layout,flow/aiu/abstract.tcl,$(BUILD)/aiu/abstract_$$corner.log) || exit 1; \
+	done
+
+AIU_VIEWS := $(foreach corner,slow typical fast,$(BUILD)/aiu/aiu_$(corner).lib)
+$(AIU_VIEWS): $(BUILD)/aiu/aiu.lef ;
 
 # pictures
 # The README's picture of the routed top is the full-size picture reduced to 480 pixels wide
 # (ImageMagick): make doc-images, after aiu-final.
 doc-images: $(BUILD)/aiu/8_final.png
 	convert $< -resize 480x -colors 256 PNG8:doc/images/aiu_routed.png
+
+# The lane pins along the south edge of the final top, committed in doc/ beside the script that writes
+# them: make pin-order, after aiu-final.
+.PHONY: pin-order
+pin-order: $(BUILD)/aiu/8_final.odb
+	python3 scripts/pin_order.py --def $(BUILD)/aiu/8_final.def --output doc/pin_order.csv
 
 $(BUILD)/aiu_chan/5_place.png: $(BUILD)/aiu_chan/5_place.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/aiu_chan/5_place.def IMAGE=$@ \
@@ -401,6 +426,7 @@ signoff:
 	$(MAKE) -k own-checks-aiu_chan own-checks-aiu_port own-checks-aiu scan-shift-aiu_chan scan-shift-aiu xcheck
 
 # The port partition's and the top's early runs on their placed layouts
+early-aiu_port early-aiu: SHELL := /bin/bash
 early-aiu_port: $(BUILD)/aiu_port/5_place.odb
 	$(call signoff_run,signoff/aiu_port.toml,--early $(BUILD)/aiu_port/5_place.def,$(BUILD)/so/early_port)
 
@@ -566,7 +592,8 @@ AIU_SIGNOFF ?= $(BUILD)/so/aiu_full
 OWN_INPUTS_aiu_chan = LEVEL=aiu_chan NETLIST=$(CHAN_SIGNOFF)/layout/final.v PARASITICS=$(CHAN_SIGNOFF)/parasitics
 OWN_INPUTS_aiu_port = LEVEL=aiu_port NETLIST=$(PORT_SIGNOFF)/layout/final.v PARASITICS=$(PORT_SIGNOFF)/parasitics
 OWN_INPUTS_aiu = LEVEL=aiu NETLIST=$(AIU_SIGNOFF)/layout/final.v PARASITICS=$(AIU_SIGNOFF)/parasitics \
-  BLOCK_NETLIST=$(CHAN_SIGNOFF)/layout/final.v BLOCK_PARASITICS=$(CHAN_SIGNOFF)/parasitics
+  BLOCK_NETLIST=$(CHAN_SIGNOFF)/layout/final.v BLOCK_PARASITICS=$(CHAN_SIGNOFF)/parasitics \
+  PORT_NETLIST=$(PORT_SIGNOFF)/layout/final.v PORT_PARASITICS=$(PORT_SIGNOFF)/parasitics
 FINAL_DEF_aiu_chan = $(CHAN_FINAL_DEF)
 FINAL_DEF_aiu_port = $(PORT_FINAL_DEF)
 FINAL_DEF_aiu = $(AIU_FINAL_DEF)
@@ -692,5 +719,111 @@ own-checks-aiu-bad:
 	$(OWN_INPUTS_aiu) BLOCK_PARASITICS=$(OWN_BAD)/aiu/bare CORNER=slow MODE=func REPORT_DIR=$(OWN_BAD)/aiu \
 	  $(call layout_check,scripts/flat_timing.tcl,$(OWN_BAD)/aiu/flat_timing.log); \
 	  test $$? -eq 1 && grep '^FAIL  .* loaded nets without parasitics' $(OWN_BAD)/aiu/flat_timing.log
+
+# hand-off to chip integration
+# make handoff gathers every view the chip needs into one folder, with a manifest of each file's size,
+# checksum, commit and the target that wrote it, and fails when any view is missing or empty.
+.PHONY: handoff lane-report-handoff lane-report-handoff-bad
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+LEVELS := aiu_chan aiu_port aiu
+HANDOFF_THREADS := 4
+
+# The hand-off's own sessions run on a pinned thread count, which the layouts that they read do not
+# inherit.
+$(BUILD)/aiu/aiu.lef $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).spef)) \
+  $(HANDOFF)/lane_report_slow.txt $(HANDOFF)/lane_report_fast.txt lane-report-handoff-bad: private override \
+  THREADS := $(HANDOFF_THREADS)
+
+# views of the levels' own targets, copied
+# $(call handoff_copy,FILE,SOURCE)
+define handoff_copy
+$(HANDOFF)/$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(foreach level,$(LEVELS),\
+  $(eval $(call handoff_copy,$(level).gds,$(BUILD)/$(level)/8_final.gds)) \
+  $(eval $(call handoff_copy,$(level).v,$(BUILD)/$(level)/8_final.v)) \
+  $(eval $(call handoff_copy,$(level).lef,$(BUILD)/$(level)/$(level).lef)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(level)_$(corner).lib,$(BUILD)/$(level)/$(level)_$(corner).lib))))
+
+# Parasitics of each level's final layout, extracted in a session of its own for each corner
+# $(call handoff_spef,LEVEL,CORNER)
+define handoff_spef
+$(HANDOFF)/$(1)_$(2).spef: $(BUILD)/$(1)/8_final.odb flow/corner_spef.tcl $(COMMON_FLOW)
+	@mkdir -p $$(@D) $(BUILD)/$(1)/reports
+	BUILD_DIR=$(BUILD)/$(1) CORNERS=$(2) SPEF=$$@ $$(call layout,flow/corner_spef.tcl,$(BUILD)/$(1)/reports/spef_$(2).log)
+endef
+
+$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(level),$(corner)))))
+
+# Each level's constraints for both modes, as its sign-off configuration lists them
+$(foreach level,$(LEVELS),$(HANDOFF)/$(level)_func.sdc $(HANDOFF)/$(level)_shift.sdc) &: \
+  $(foreach level,$(LEVELS),signoff/$(level).toml constraints/$(level)/func.sdc constraints/$(level)/shift.sdc) \
+  scripts/handoff.py
+	for level in $(LEVELS); do python3 scripts/handoff.py sdc --config signoff/$$level.toml --level $$level --out $(HANDOFF) \
+	  || exit 1; done
+
+# the top's black box: its ports alone, from the RTL
+$(HANDOFF)/aiu_ports.v: $(RTL) $(MACRO_MODELS) scripts/blackbox.py
+	python3 scripts/blackbox.py --top aiu --lib-dir $(LIB_DIR) --output $@ --commit $$(git describe --always --dirty) \
+	  $(RTL) $(MACRO_MODELS)
+
+# the lane pins along the south edge
+$(HANDOFF)/aiu_pin_order.csv: $(BUILD)/aiu/8_final.odb scripts/pin_order.py
+	python3 scripts/pin_order.py --def $(BUILD)/aiu/8_final.def --output $@
+
+# The lane report on the hand-off's netlists and parasitics. It records every miss and fails the hand-off
+# only where it did not finish, when the report is missing.
+HANDOFF_TIMING = LEVEL=aiu NETLIST=$(HANDOFF)/aiu.v PARASITICS=$(HANDOFF)/aiu_$(1).spef \
+  BLOCK_NETLIST=$(HANDOFF)/aiu_chan.v BLOCK_PARASITICS=$(HANDOFF)/aiu_chan_$(1).spef \
+  PORT_NETLIST=$(HANDOFF)/aiu_port.v PORT_PARASITICS=$(HANDOFF)/aiu_port_$(1).spef CORNER=$(1)
+HANDOFF_LANE_INPUTS := $(foreach level,$(LEVELS),$(HANDOFF)/$(level).v $(HANDOFF)/$(level)_slow.spef \
+  $(HANDOFF)/$(level)_fast.spef)
+
+$(HANDOFF)/lane_report_slow.txt $(HANDOFF)/lane_report_fast.txt &: $(HANDOFF_LANE_INPUTS) scripts/lane_report.tcl \
+  scripts/timing_session.tcl constraints/aiu/func.sdc
+	@mkdir -p $(BUILD)/aiu/reports
+	rm -f $(HANDOFF)/lane_report_slow.txt $(HANDOFF)/lane_report_fast.txt
+	for corner in slow fast; do \
+	  $(call HANDOFF_TIMING,$$corner) REPORT_DIR=$(HANDOFF) \
+	    $(call layout_check,scripts/lane_report.tcl,$(BUILD)/aiu/reports/lane_report_handoff_$$corner.log); \
+	done; true
+	-$(call own_verdicts,$(BUILD)/aiu/reports/lane_report_handoff_slow.log $(BUILD)/aiu/reports/lane_report_handoff_fast.log)
+
+lane-report-handoff: $(HANDOFF)/lane_report_slow.txt
+
+# The report must fail on a copy of the top's parasitics in which channel 2's return lane 5 clock wire
+# has a thousand times its resistance: that lane's hold margin is then negative.
+BAD_RX_WIRE := awk '/^\*[0-9]+ / && NF == 2 {name[$$1] = $$2} /^\*D_NET /{net = ($$2 in name) ? name[$$2] : $$2} \
+  /^\*(CONN|CAP|RES)/{section = $$1} net == "ch2_rx_clk5" && section == "*RES" && NF == 4 {$$4 = $$4 * 1000} {print}'
+
+lane-report-handoff-bad: $(HANDOFF_LANE_INPUTS)
+	@mkdir -p $(OWN_BAD)/handoff
+	$(BAD_RX_WIRE) $(HANDOFF)/aiu_slow.spef > $(OWN_BAD)/handoff/aiu_slow.spef
+	$(call HANDOFF_TIMING,slow) PARASITICS=$(OWN_BAD)/handoff/aiu_slow.spef REPORT_DIR=$(OWN_BAD)/handoff \
+	  $(call layout_check,scripts/lane_report.tcl,$(OWN_BAD)/handoff/lane_report.log); \
+	  test $$? -eq 1 && grep '^FAIL  u_chan2 return lane 5: .*misses .*hold' $(OWN_BAD)/handoff/lane_report.log
+	test $$(grep -c '^FAIL  .* misses .*hold' $(OWN_BAD)/handoff/lane_report.log) -eq 1
+
+# everything, with the manifest; the top's black box, abstract and timing views must agree pin for pin
+HANDOFF_ENTRIES := \
+  $(foreach level,aiu_chan aiu_port,$(level).gds=$(level)-final $(level).lef=$(level)-abstract \
+    $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib=$(level)-abstract)) \
+  aiu.gds=aiu-gds aiu.lef=aiu-abstract $(foreach corner,$(HANDOFF_CORNERS),aiu_$(corner).lib=aiu-abstract) \
+  $(foreach level,$(LEVELS),$(level).v=$(level)-final \
+    $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef=handoff:flow/corner_spef.tcl) \
+    $(foreach mode,func shift,$(level)_$(mode).sdc=handoff:signoff/$(level).toml)) \
+  aiu_ports.v=handoff:scripts/blackbox.py aiu_pin_order.csv=handoff:scripts/pin_order.py \
+  lane_report_slow.txt=lane-report-handoff lane_report_fast.txt=lane-report-handoff
+
+handoff: $(addprefix $(HANDOFF)/,$(foreach entry,$(HANDOFF_ENTRIES),$(firstword $(subst =, ,$(entry)))))
+	python3 scripts/handoff.py pins --verilog $(HANDOFF)/aiu_ports.v --lef $(HANDOFF)/aiu.lef \
+	  --lib $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/aiu_$(corner).lib)
+	python3 scripts/handoff.py manifest --folder $(HANDOFF) --output $(HANDOFF)/manifest.txt $(HANDOFF_ENTRIES)
+	@cat $(HANDOFF)/manifest.txt
 
 FORCE:

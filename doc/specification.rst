@@ -210,25 +210,26 @@ status path.
        ``alloc_mask[3:0]``
      - 21
      - in
-     - west; the slot allocator's R2 register
+     - west, south end; the slot allocator's R2 register
    * - ``free_valid``, ``free_slot[5:0]``
      - 7
      - out
-     - west; to the slot allocator
+     - west, south end; to the slot allocator
    * - ``lerr_valid``, ``lerr_tag[9:0]``, ``lerr_write``,
        ``lerr_sector[1:0]``, and ``lerr_credit``
      - 14, 1
      - in, out
-     - west; error beats of malformed requests from the port's error queue
+     - west, between the bank rows; error beats of malformed requests from
+       the port's error queue
    * - ``record_valid``, ``record_slot[5:0]``, ``record_data[63:0]``, and
        ``record_credit``
      - 71, 1
      - out, in
-     - west; error records to the metadata macro
+     - west, south end; error records to the metadata macro
    * - ``beat_count[31:0]``, ``error_count[31:0]``, ``port_idle``
      - 65
      - out
-     - west; status counters and the idle flag
+     - west, south end; status counters and the idle flag
    * - ``rsp_valid``, ``rsp_ready``, ``rsp_tag[9:0]``, ``rsp_sector[1:0]``,
        ``rsp_last``, ``rsp_write``, ``rsp_error``, ``rsp_rdata[255:0]``
      - 273
@@ -242,19 +243,24 @@ status path.
        ``scan_in[7:0]``
      - 12
      - in
-     - west
+     - west, south end
    * - ``scan_out[7:0]``
      - 8
      - out
-     - east
+     - east, south end
 
 The south edge carries 1,133 pins, in turn on M3 (track pitch 0.036 um) and
 M5 (0.048 um). The channel partition's north edge routed 981 pins on 84 um,
 one every 0.167 um on each layer, so the pins alone would fit a port partition
 84 um wide. The join group's pin channel sets the width instead (section
 Outline). The west edge carries
-192 pins on M4 alone, about 40 um of edge, because M6 holds the supply straps
-and the partition's signals route on M1 to M5.
+192 pins on M4 alone, because M6 holds the supply straps and the partition's
+signals route on M1 to M5. The 177 pins of slot allocation, records, status,
+reset and test take its south end, about 34 um, facing the top's band, and the
+error beat pins face the gap between the bank rows. The registers behind the
+slot allocation, record and status pins stay in the band north of the bank
+group, beside the tracker and the response merge, so the long wire between pin
+and register lies inside the partition, within its 267 ps.
 
 Boundary registers
 ------------------
@@ -450,12 +456,14 @@ core edges, with their pins facing a channel in the middle that carries about
 2,100 bank pins and the write buffers and read multiplexers between them. At
 84 um that channel is 15 um wide and global routing asked for up to 631 % of
 its tracks. At 100 um (31 um of channel) the partition routed with four
-return credits, and with five it needs 106 um (37 um of channel). The routed
-partition is 105.948 x 245.160 um, where its cells and macros fill 61.5 % of
-the core; at 64 % the router left a violation in the channel and setup fell by
-60 ps. The row of four port partitions is therefore wider than the channel
-partitions' row, which stays compact because its channels may not exceed
-12 um. The top's own cells (49,653 synthesized) and the metadata macro fill
+return credits, and with five it needs 106 um (37 um of channel), since at
+104 and 105 um the router did not close. The routed partition is 105.948 x
+235.980 um (866 rows), where its cells and macros fill 62.7 % of the core.
+With 858 and 848 rows it filled 64.0 and 64.1 % and routed clean, but missed
+setup by 16.5 and 146.6 ps at the slow corner, so the partition stays just
+below the floorplan's 63 %. The row of four port partitions is therefore wider
+than the channel partitions' row, which stays compact because its channels may
+not exceed 12 um. The top's own cells (49,653 synthesized) and the metadata macro fill
 a band of about 45 um at 64 %, while the crossbar wires that cross the die's centre line need
 about 40 um of every horizontal track on M2, M4 and M6 and twice that at a
 routable share. The band is therefore sized by a global route of the top
@@ -468,6 +476,7 @@ Routing and power
 The port partition routes signals on M1 to M5. Its supply straps and pins are
 on M6, as the channel partition's are, so the top can run horizontal trunks on
 M6 between those straps and vertical ones on M7 over the partition. Its
+abstract therefore blocks M1 to M5 whole and M6 only under the straps. Its
 four join data macros form one 2 x 2 group with mirrored pairs facing a
 shared pin channel. Its static IR drop is at most 1.0%.
 
@@ -1006,8 +1015,8 @@ Power
 
 Static IR drop is at most 2.5 % per rail across both levels, shared as 1.0 %
 inside a partition and 1.5 % at the top, because the two drops add. Each SRAM
-draws 4 mW at full rate for the analysis (40 mW per partition and 68 mW for
-the top's 17 macros).
+draws 4 mW at full rate for the analysis (40 mW per channel partition, 16 mW
+per port partition and 4 mW for the top's metadata macro).
 
 Each partition has M1 and M2 rails under its rows, straps on M5 and M6, and its
 supply pins on M6. Nothing of its grid goes above M6. The top has the same
@@ -1040,7 +1049,7 @@ top's own, 275,000 in all, with 57 macros (16 join data, 1 join metadata, and
 10 per partition). With the port partitions and OUTSTANDING at 32, synthesis
 gives 34,930 cells a channel partition, 36,510 a port partition and 49,653 of
 the top's own, 335,413 in all (run record 25). The registers that the top's
-RTL paths took since bring its own to 63,861 (run record 27). The table below is the storage
+RTL paths took since bring its own to 63,861 (run record 29). The table below is the storage
 of the first plan, before the port partitions took the return side and the
 port return buffers grew to 20 entries.
 
@@ -1133,7 +1142,12 @@ forwarded clock. Each run is selected with ``+test=NAME``.
        their records are read back and compared field by field, with the link
        tag of every sector, the port's error beat and failed line counters are
        read, and once every line is complete the port must send a beat in
-       every cycle, with two single reads waiting beside the lines
+       every cycle, with two single reads waiting beside the lines. Then
+       each port in turn takes five failed lines back to back, whose failing
+       sectors (cause 2) arrive last, each while the record of the line
+       before it holds the join's arrivals, so that the last ones pass
+       through the third and second places of the arrival queue. The record
+       of each port's last line is read back
    * - ``fab_reset``
      - The fclk reset in mid-traffic over a committed configuration, a request
        of each class in the first cycle after it, the shadows, active copy and
@@ -1153,8 +1167,13 @@ forwarded clock. Each run is selected with ``+test=NAME``.
      - Commits refused as busy and as singular, then accepted
    * - ``ppm``
      - Return clocks 2000 ppm off fclk with frequent skips, one lane of each
-       channel nearly a flit late, and all return clocks of a channel stopped
-       for a few flits in mid-traffic
+       channel nearly a flit late, and all return clocks of every channel
+       stopped for a few flits in mid-traffic, eight times. Each stop comes
+       just after a rising edge of the late lane, when the other lanes hold
+       the next word and it does not, so its FIFO alone runs empty, and while
+       the clocks stand the next lane becomes the late one. Every lane of
+       every channel is thus once the only empty one, which a lane whose
+       FIFO showed a word before it was written would not survive
    * - ``mixed``
      - A random mix of every request class with random ``rsp_ready``, after
        which every credit must be back
@@ -1169,6 +1188,23 @@ takes each case of ``tests/cases/assertions``, breaks one or two lines of the
 RTL or the bench with sed, and passes only if the named run then fails with
 that assertion's message.
 
+Some logic is out of reach of any run, so a mutant there survives the
+mutation check.
+
+* The status counters are 32 bits wide and only ``fab_rst_n`` clears them.
+  The interface gives no way to load one, and a run counts a few thousand
+  events at most, so the upper bits of the request counters and of the
+  partitions' link error counters are never set. Bit 29 of a counter would
+  take more than 5 x 10^8 events, about 85 hours of simulation at the runs'
+  pace.
+* Write staging's all-free flag feeds only the partition's idle flag, and a
+  flag that reads all free too early matters only in the cycle or two after a
+  write issues, while its staging entry is still held and the queues are
+  already empty. The outstanding table holds the write from then on, but its
+  count of link tags in use reaches the idle flag a cycle later, so the flag
+  can rise for one cycle, as it does after every read, and the commit rule's
+  four quiet cycles do not count a single one.
+
 Reset cases
 -----------
 
@@ -1176,6 +1212,13 @@ The cases that the requirements ask of the two resets are covered as follows.
 Every reset in the bench holds for its minimum length from the Loupe-AIU
 interface document, Resets (16 fclk cycles, 4 ring_clk cycles), except the
 one at the start of the runs other than ``both_resets``, which holds longer.
+
+No ring reset is released in the middle of a ring packet, which the interface
+forbids. The ring master reports such a release as an error, and a ring reset
+whose minimum length would end inside a packet is held until the packet has
+been sent. In ``both_resets`` the reset that cuts the snapshot write falls in
+its last bytes or just after them, so its release at the minimum length comes
+after the packet.
 
 .. list-table::
    :header-rows: 1

@@ -30,6 +30,15 @@ proc input_path {name {file ""}} {
   return $path
 }
 
+# PARASITICS and its kin name either a folder of one SPEF a corner (SS.spef, FF.spef), as a sign-off run
+# writes them, or the one SPEF of this session's corner.
+proc parasitics_path {name} {
+  if {[info exists ::env($name)] && [file isdirectory $::env($name)]} {
+    return [input_path $name $::process.spef]
+  }
+  input_path $name
+}
+
 proc must {command} {
   if {[catch {uplevel #0 $command} message]} {
     give_up "[lindex $command 0] failed: $message"
@@ -99,22 +108,26 @@ foreach macro {fakeregfile_64x64 fakeram7_64x256 fakeram_256x64} {
 }
 
 # netlists
-# At the top the partition is linked from its own netlist, so the design is timed flat. The hierarchy
-# is kept, because the partitions' SPEF is read below their instances.
+# At the top both kinds of partition are linked from their own netlists (BLOCK_NETLIST for the channel
+# partition, PORT_NETLIST for the port partition), so the design is timed flat. The hierarchy is kept,
+# because the partitions' SPEF is read below their instances.
 must [list read_verilog [input_path NETLIST]]
 if {$level eq "aiu"} {
   must [list read_verilog [input_path BLOCK_NETLIST]]
+  must [list read_verilog [input_path PORT_NETLIST]]
   must [list link_design -hier $level]
 } else {
   must [list link_design $level]
 }
 
 # parasitics
-must [list read_spef [input_path PARASITICS $process.spef]]
+must [list read_spef [parasitics_path PARASITICS]]
 if {$level eq "aiu"} {
-  set block_spef [input_path BLOCK_PARASITICS $process.spef]
-  for {set channel 0} {$channel < 4} {incr channel} {
-    must [list read_spef -path u_chan$channel $block_spef]
+  foreach {prefix name} {u_chan BLOCK_PARASITICS u_port PORT_PARASITICS} {
+    set block_spef [parasitics_path $name]
+    for {set index 0} {$index < 4} {incr index} {
+      must [list read_spef -path $prefix$index $block_spef]
+    }
   }
 }
 
@@ -209,23 +222,32 @@ proc is_clock_pin {pin} {
   expr {[llength $port] && [get_property $port is_clock]}
 }
 
-# The cell output that drives a net, looked for outside a partition when its pin drives the net
+# The cell output that drives a net. Where a partition's output pin drives the net, the driver is looked
+# for on the net inside, which carries the pin's name; where the net is that of a partition's input pin,
+# it is looked for on the net outside.
 proc driver_of {net} {
+  set seen [list [get_full_name $net]]
   while {1} {
-    set outer {}
+    set next {}
     foreach pin [get_pins -quiet -of_objects $net] {
-      set direction [get_property $pin direction]
-      if {![get_property $pin is_hierarchical] && $direction eq "output"} {
-        return $pin
-      }
-      if {[get_property $pin is_hierarchical] && $direction eq "input"} {
-        set outer [get_nets -quiet -of_objects $pin]
+      if {![get_property $pin is_hierarchical]} {
+        if {[get_property $pin direction] eq "output"} {
+          return $pin
+        }
+      } elseif {[get_property $pin direction] eq "output"} {
+        set next [get_nets -quiet [get_full_name $pin]]
       }
     }
-    if {![llength $outer] || [get_full_name $outer] eq [get_full_name $net]} {
+    set input [get_pins -quiet [get_full_name $net]]
+    if {![llength $next] && [llength $input] && [get_property $input is_hierarchical] &&
+        [get_property $input direction] eq "input"} {
+      set next [get_nets -quiet -of_objects $input]
+    }
+    if {![llength $next] || [get_full_name $next] in $seen} {
       return {}
     }
-    set net $outer
+    lappend seen [get_full_name $next]
+    set net $next
   }
 }
 

@@ -820,7 +820,10 @@ module aiu_tb;
     fab_release_cycle = cycle;
   endtask
 
+  // A packet that the reset cut short is still sent to its end, and the release waits for it,
+  // because the interface forbids a release in the middle of a packet.
   task automatic ring_reset(int length = RING_RESET_CYCLES);
+    int held;
     @(posedge ring_clk);
     #1.0;
     ring_rst_n = 0;
@@ -828,6 +831,14 @@ module aiu_tb;
     repeat (length)
       @(posedge ring_clk);
     #1.0;
+    held = 0;
+    while (u_ring.sending) begin
+      @(posedge ring_clk);
+      #1.0;
+      held++;
+    end
+    if (held != 0)
+      $display("ring reset held %0d ring cycles past its minimum length, until the packet in flight ended", held);
     ring_rst_n = 1;
   endtask
 
@@ -1734,6 +1745,45 @@ module aiu_tb;
     end
   endtask
 
+  // Failed lines back to back on each port in turn. Each line has one sector on every channel,
+  // and its sector on the late channel fails with cause 2 and arrives last, so the line ends in
+  // error as that sector lands and the arrivals behind it wait while its record is read out. The
+  // failing sectors of the last lines pass through the third and second places of the join's
+  // arrival queue. Ring reads are slow, so only the last line's record is read back, which must
+  // still name cause 2 and the route of every sector.
+  localparam int QUEUED_LINES = 5;
+  localparam int QUEUED_LATE = 16;
+
+  task automatic queued_failures(int first_line);
+    for (int p = 0; p < 4; p++) begin
+      request_t lines [QUEUED_LINES];
+      profile_t saved;
+      int late;
+      int line;
+      late = (p + 1) % 4;
+      line = first_line + 256 * p;
+      for (int k = 0; k < QUEUED_LINES; k++)
+        while (record_unread(p, k))
+          @(posedge fclk);
+      saved = profile[p];
+      profile[p].gap_percent = 0;
+      control[late].extra_latency = QUEUED_LATE;
+      for (int k = 0; k < QUEUED_LINES; k++) begin
+        logic [39:0] address;
+        address = line_with_sector_on(p, late, k % 4, line);
+        plan_failure(address, k % 4, CAUSE_DATA);
+        lines[k] = new_request(p, 0, address, 4'b1111, '0, '0);
+        lines[k].planned_failures = 4'b1 << (k % 4);
+        send_queue[p].push_back(lines[k]);
+      end
+      drain();
+      control[late].extra_latency = 0;
+      profile[p] = saved;
+      check_record_later(lines[QUEUED_LINES - 1], QUEUED_LINES - 1, lines[QUEUED_LINES - 1].planned_failures,
+                         CAUSE_DATA);
+    end
+  endtask
+
   // Error records of every join slot of port 0. With rsp_ready low, 64 full lines take the slots
   // in order, in four batches of sixteen. In batch b channel b answers first and the other
   // channels 30, 36 and 42 cycles later, so the first failure of each line is its sector on
@@ -1927,6 +1977,7 @@ module aiu_tb;
     startup();
     record_sweep(3072);
     join_causes();
+    queued_failures(5000);
     profile[3].multi_percent = 0;
     background_on(4'b1111);
     wait_cycles(200);
@@ -2283,10 +2334,12 @@ module aiu_tb;
       profile[p].line_percent = 0;
     background_on(4'b1111);
     wait_cycles(100 + rng.below(100));
+    // The ring reset falls in the last bytes of the snapshot write or just after them, so that its
+    // release at the minimum length comes after the packet.
     fork
       u_ring.access(2'd1, 1, REG_SNAP_ADDR, 64'h3, answer, lost);
       begin
-        wait_ring_cycles(3 + rng.below(8));
+        wait_ring_cycles(6 + rng.below(5));
         fork
           fab_reset();
           ring_reset();
@@ -2427,6 +2480,29 @@ module aiu_tb;
     snapshot_check(0, SNAP_COMMITS_REFUSED, 3, "commits refused");
   endtask
 
+  // late lane of a channel from the given stop of its return clocks on, most of a flit behind
+  localparam int LATE_LANE_PERCENT = 90;
+
+  function automatic int late_lane(int c, int stop);
+    return (7 - 2 * c + stop) % 8;
+  endfunction
+
+  function automatic void set_late_lane(int c, int stop);
+    for (int l = 0; l < 8; l++)
+      control[c].lane_delay_fs[l] = l == late_lane(c, stop) ? 32'(fclk_period_fs * LATE_LANE_PERCENT / 100) : 0;
+  endfunction
+
+  task automatic stop_return_clocks(int c, int stop);
+    int lane;
+    lane = late_lane(c, stop);
+    @(posedge rx_clk[c][lane]);
+    #(period_ns / 5.0);
+    control[c].pause = 1;
+    set_late_lane(c, stop + 1);
+    wait_cycles(3 + stop);
+    control[c].pause = 0;
+  endtask
+
   // Return clocks off frequency: two channels fast and two slow by 2000 ppm. The controllers send a skip
   // every 256 flits instead of 4096, which keeps up with that offset in a short run (specification,
   // Link formats: skips).
@@ -2437,9 +2513,7 @@ module aiu_tb;
       control[c].period_fs = fclk_period_fs - fclk_period_fs * ppm[c] / 1000000;
       control[c].skip_interval = 256;
       control[c].skip_force = 512;
-      // one lane of each channel lags the others by most of a flit, so its FIFO runs empty first
-      for (int l = 0; l < 8; l++)
-        control[c].lane_delay_fs[l] = l == 7 - 2 * c ? 32'(fclk_period_fs * 9 / 10) : 0;
+      set_late_lane(c, 0);
       $display("channel %0d return clock %0d ppm from fclk, period %0d fs", c, ppm[c], control[c].period_fs);
     end
     startup();
@@ -2448,12 +2522,18 @@ module aiu_tb;
     background_on(4'b1111);
     wait_cycles(500);
 
-    // Every return clock of a channel stops for a few flits in mid-traffic. The FIFOs run empty,
-    // which is no fault, and returns wait until the clocks run again.
+    // Every return clock of every channel stops for a few flits in mid-traffic. The FIFOs run
+    // empty, which is no fault, and returns wait until the clocks run again. Each stop comes a
+    // fifth of a period after a rising edge of the late lane, when the other lanes have taken
+    // the next word and it has not, so its FIFO alone runs empty. While the clocks stand the next
+    // lane becomes the late one, and over the eight stops every lane of every channel does.
     for (int i = 0; i < 8; i++) begin
-      control[i % 4].pause = 1;
-      wait_cycles(3 + i);
-      control[i % 4].pause = 0;
+      fork
+        stop_return_clocks(0, i);
+        stop_return_clocks(1, i);
+        stop_return_clocks(2, i);
+        stop_return_clocks(3, i);
+      join
       wait_cycles(100);
     end
     wait_cycles(200);

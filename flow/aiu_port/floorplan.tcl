@@ -33,14 +33,17 @@ set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName
 # At the channel partition's 84 um the channel is 15 um wide, and global routing after placement
 # asked for up to 631% of its tracks; at 100 um it is 31 um and routed with four return credits a
 # channel. With five, the return buffer's four more entries crowded the channel's edges at the banks'
-# pins, and the router left 25,719 violations at 100 um; at 106 um the channel is 37 um and routes
-# clean. The core takes 900 rows, where the routed cells and macros fill 61.5% of it. At 866 rows,
-# 64%, the router left one violation in the channel and setup fell from +3.5 to -58.0 ps at the slow
-# corner, on the bank write data and the error queue, so the partition stays below the target.
+# pins, and the router left 25,719 violations at 100 um. At 866 rows it left 51,577 after three
+# rounds at 104 um and 2,072 at 105 um, while at 106 um the channel is 37 um and routes clean.
+# The core takes 866 rows, where the routed cells and macros fill 62.7% of it. Fewer rows routed clean
+# but missed setup at the slow corner: at 858 rows (64.0%) the routed layout missed by 58.5 ps and its
+# repair left 16.5 ps, and at 848 rows (64.1%) the routed repair in shift mode laid hold buffers on
+# long wires at the return inputs, which took setup from -7.1 to -146.6 ps. At 862 rows the router
+# still had 56,907 violations after three rounds, so the partition stays just below the target.
 set die_width 106.0
 set core_space 1.08
 set sites [expr {int(($die_width - 2 * $core_space) / 0.054)}]
-set rows 900
+set rows 866
 set cell_area [scan_area $cells]
 set macro_area [scan_area $banks]
 initialize_floorplan -rows $rows -sites $sites -core_space $core_space -site $site
@@ -107,8 +110,10 @@ foreach pattern {rsp_valid rsp_ready rsp_tag* rsp_sector* rsp_last rsp_write rsp
 place_ports_along $north {M3 M5} [list 1.0 $die_top] [list [expr {$die_right - 1.0}] $die_top]
 
 # west and east pins: slot allocation, records, status, reset and test
-# They face the tracker and the response merge in the band above the group. Signals stay below the
-# M6 supply layer, so these pins are on M4 alone, two tracks apart at least.
+# The top's slot allocator, metadata writer and status read stand in the band south of the partition,
+# so these pins take the south end of the west edge, and the long wire up to the tracker and the
+# response merge lies inside the partition. Signals stay below the M6 supply layer, so these pins are
+# on M4 alone, two tracks apart at least. The scan outputs stand across from the scan inputs.
 set west {}
 foreach pattern {alloc_* free_* record_* beat_count* error_count* port_idle fab_rst_n scan_clk test_mode scan_en
     scan_in*} {
@@ -116,11 +121,11 @@ foreach pattern {alloc_* free_* record_* beat_count* error_count* port_idle fab_
 }
 set east [port_names scan_out*]
 set pitch 0.192
-set band_top [expr {$die_top - 2.0}]
-set band_bottom [expr {min($group_top + 2.0, $band_top - [llength $west] * $pitch)}]
-place_ports_along $west {M4} [list 0 $band_top] [list 0 $band_bottom]
-set scan_top [expr {$band_top - ($band_top - $band_bottom) * ([llength $west] - 8) / [llength $west]}]
-place_ports_along $east {M4} [list $die_right $scan_top] [list $die_right $band_bottom]
+set pins_bottom 2.0
+set pins_top [expr {$pins_bottom + [llength $west] * $pitch}]
+place_ports_along $west {M4} [list 0 $pins_top] [list 0 $pins_bottom]
+set scan_top [expr {$pins_bottom + [llength $east] * $pitch}]
+place_ports_along $east {M4} [list $die_right $scan_top] [list $die_right $pins_bottom]
 
 # west pins: error beats
 # The error queue feeds the response merge's beat register, which spreads over the channel. With the
@@ -130,6 +135,54 @@ place_ports_along $east {M4} [list $die_right $scan_top] [list $die_right $band_
 set gap_bottom [expr {$group_bottom + $bank_height}]
 place_ports_along [port_names lerr_*] {M4} [list 0 [expr {$gap_bottom + $row_gap - 2.0}]] \
   [list 0 [expr {$gap_bottom + 2.0}]]
+
+# boundary registers of the west pins
+# The registers of the slot allocation, record and status pins stay in the band above the group,
+# beside the tracker and the response merge, and the port buffers at the pins drive the long wire.
+# Placed freely, the registers and their logic came down to the pins, and the pin channel, whose lower
+# half already carries as many nets as it has tracks, took the nets up to the tracker and the merge:
+# at 900 rows placement foretold 54,669 first-pass router violations, and 34,612 with the registers
+# held north. The walk from a pin passes through buffers and inverters, two cells deep at most, since
+# an output leaves its register's QN through an inverter.
+proc boundary_registers {net} {
+  set registers {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+          lappend registers $inst
+        } elseif {[regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+          foreach other [$inst getITerms] {
+            if {[$other getSigType] ni {POWER GROUND} && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $registers
+}
+
+set region [odb::dbRegion_create $block west_registers]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($core_left * $dbu)}] [expr {round(($group_top + 2.0) * $dbu)}] \
+  [expr {round($core_right * $dbu)}] [expr {round($core_top * $dbu)}]
+set group [odb::dbGroup_create $region west_registers]
+foreach pattern {alloc_* free_* record_* beat_count* error_count* port_idle} {
+  foreach name [port_names $pattern] {
+    foreach inst [boundary_registers [[$block findBTerm $name] getNet]] {
+      if {[$inst getGroup] eq "NULL"} {
+        $group addInst $inst
+      }
+    }
+  }
+}
+puts "floorplan: [llength [$group getInsts]] registers of the west pins held above the group"
 
 # taps
 # Rows stop 2 um short of the macros above and below them, and 7 um short of their pin edges, which

@@ -1,7 +1,7 @@
 RTL paths of the top
 ====================
 
-Run 27 mends the RTL paths that left the routed top of run record 26 at -339.3 ps, and then holds the
+Run 29 mends the RTL paths that left the routed top of run record 26 at -339.3 ps, and then holds the
 logic that the changes move to boxes in the band where the placer had left it far from its use. Both
 partitions are their layouts of run 26, and the top's stages ran at 4 threads. The top was placed
 again at commit af08753 first and gave run 26's figures to the tenth of a ps at the clock tree and at
