@@ -70,9 +70,14 @@ register.
    * - Partition input
      - Command input registers ``cq0`` and ``cq1``.
 
-Each port hashes against its own copy of the active configuration, which
-follows a commit one cycle later. A request accepted in the commit cycle is
-therefore hashed whole with the old configuration.
+Each port hashes against its own copy of the active configuration, held
+beside the port. The shared active registers reach it through a relay
+register halfway across the band, so the copy follows a commit two cycles
+later, and all four copies change in the same cycle. A request accepted in
+the commit cycle or in the cycle after it is therefore hashed whole with the
+old configuration. This is allowed, since the interface asks only that each
+request be hashed whole with one configuration, the old or the new one
+(Loupe-AIU interface, Meeting on one resource).
 
 A joined read takes the lowest free slot of its port. The slot allocator
 prepares that choice a cycle ahead, as the lowest free slot and as the next

@@ -243,12 +243,15 @@ module aiu_req_port
 
   // Local copy of the active configuration
   // The hashes and region compares read a copy held beside the port rather than the shared active
-  // registers across the die. The copy follows a commit one cycle late, so a request taken in the
-  // commit cycle is hashed whole with the old configuration, which the commit rule allows.
+  // registers, which stand up to 400 um away. The value crosses the band through a relay register
+  // halfway, so the copy follows a commit two cycles late. A request taken in the commit cycle or the
+  // cycle after is hashed whole with the old configuration, which the commit rule allows.
+  cfg_t cfg_relay;
   cfg_t port_cfg;
 
   always_ff @(posedge clk) begin
-    port_cfg <= cfg;
+    cfg_relay <= cfg;
+    port_cfg <= cfg_relay;
   end
 
   // R1 hashes and region
@@ -731,7 +734,7 @@ module aiu_req_port
     ~head_valid | head.error |-> request == 4'b0000);
 
   copy_follows_active: assert property (@(posedge clk) disable iff (rst || !checks_on)
-    port_cfg == $past(cfg));
+    port_cfg == $past(cfg, 2));
 
   store_index_in_range: assert property (@(posedge clk) disable iff (rst || !checks_on)
     head_valid |-> head.index < 3'(STORE_ENTRIES));
