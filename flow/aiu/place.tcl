@@ -82,13 +82,51 @@ proc cell_area {insts} {
   return $area
 }
 
-# transport regions
+# Cells held in a box during global placement, spread evenly over every few of its rows, and freed
+# for legalization. Unlike a region, a held box lets the placer put other cells among them.
+set held {}
+proc hold_in_box {insts box} {
+  lassign $box left bottom right top
+  set rows {}
+  foreach row [$::block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] >= $bottom && [$row_box yMax] <= $top} {
+      lappend rows [list [$row_box yMin] $row]
+    }
+  }
+  set rows [lsort -integer -index 0 $rows]
+  set width 0.0
+  foreach inst $insts {
+    set width [expr {$width + [[$inst getMaster] getWidth]}]
+  }
+  set span [expr {$right - $left}]
+  set used [expr {max(1, min([llength $rows], int(ceil($width / (0.6 * $span)))))}]
+  set per_row [expr {int(ceil(double([llength $insts]) / $used))}]
+  set site_width [expr {int(0.054 * $::dbu)}]
+  set index 0
+  foreach inst $insts {
+    set row [lindex $rows [expr {($index / $per_row) * [llength $rows] / $used}] 1]
+    set x [expr {$left + (($index % $per_row) * $span) / $per_row}]
+    set x [expr {[$::core xMin] + ($x - [$::core xMin]) / $site_width * $site_width}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    lappend ::held $inst
+    incr index
+  }
+  puts "place: [llength $insts] cells held in [expr {$span / $::dbu}] x [expr {($top - $bottom) / $::dbu}] um"
+}
+
+# transport registers
 # Each channel's R4 registers read the write stores of all four ports, and its R5 registers drive the
 # pins of one channel partition. Left to the placer, both stages crowd together low in the channels
 # between the partitions, and the path from the far port's store to R4 then crosses the die alone.
 # R4 is held to the middle of the band and each channel's R5 to a strip right above its partition, so
 # that each stage carries part of the distance. Held in the top 40 um of the band under their ports
 # as well, the ports' own registers crowded it, and global routing found 2.3 times the overflow.
+# R4 stands in four slices of its box, one for each channel from west to east, and is held there
+# during global placement rather than fenced. As a region it kept its multiplexers out, which piled up
+# along its west and east edges, and the router left 18 shorts at the west edge.
 set r5_bottom [expr {$channel_top + int(2.0 * $dbu)}]
 set r5_top [expr {$channel_top + int(24.0 * $dbu)}]
 set r4_width [expr {int(140.0 * $dbu)}]
@@ -101,16 +139,28 @@ set r4_insts {}
 set r5_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match {u_req.r4_*} $name]} {
-    lappend r4_insts $inst
+  if {[regexp {^(u_req\.r4_\w+)\\?\[(\d+)\\?\]} $name -> word bit]} {
+    lappend r4_bits($word) $bit
+    lappend r4_insts [list $word $bit $inst]
   } elseif {[regexp {^(u_req\.cq\d_\w+)\\?\[(\d+)\\?\]} $name -> word bit]} {
     lappend r5_bits($word) $bit
     lappend r5_insts [list $word $bit $inst]
   }
 }
-region_with r4_transport $r4_box $r4_insts
 
-# The R5 words are packed by channel, so bit i of a word of n bits belongs to channel 4i/n.
+# The R4 and R5 words are packed by channel, so bit i of a word of n bits belongs to channel 4i/n.
+foreach entry $r4_insts {
+  lassign $entry word bit inst
+  set width [expr {[tcl::mathfunc::max {*}$r4_bits($word)] + 1}]
+  lappend r4_channel([expr {4 * $bit / $width}]) $inst
+}
+lassign $r4_box r4_left r4_bottom r4_right r4_top
+for {set channel 0} {$channel < 4} {incr channel} {
+  set left [expr {$r4_left + $channel * ($r4_right - $r4_left) / 4}]
+  set right [expr {$r4_left + ($channel + 1) * ($r4_right - $r4_left) / 4}]
+  hold_in_box $r4_channel($channel) [list $left $r4_bottom $right $r4_top]
+}
+
 foreach entry $r5_insts {
   lassign $entry word bit inst
   set width [expr {[tcl::mathfunc::max {*}$r5_bits($word)] + 1}]
@@ -221,6 +271,32 @@ foreach inst [$block getInsts] {
   set height [expr {int([cell_area $members] / (0.5 * ([$box xMax] - [$box xMin])))}]
   set front_bottom [expr {max($front_top - $height, $port_bottom - int(40.0 * $dbu))}]
   region_with port_front$port [list [$box xMin] $front_bottom [$box xMax] $front_top] $members
+}
+
+# configuration copies
+# Each port's copy of the active configuration is fed through a relay register halfway across the
+# band. The shared registers are held above the middle of R4's box, and each port's relays halfway
+# from there to the middle of its port partition, in the strip between R4 and the front ends. Free,
+# the shared registers stood at the east end of the band, up to 350 um from the copy of port 0.
+set relay_bottom [expr {$r4_top + int(2.0 * $dbu)}]
+set relay_top [expr {$r4_top + int(20.0 * $dbu)}]
+set relay_width [expr {int(20.0 * $dbu)}]
+set shared {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_cfg\.cfg\\?\[} $name]} {
+    lappend shared $inst
+  } elseif {[regexp {^u_req\.g_port\\?\[(\d)\\?\]\.u_port\.cfg_relay} $name -> port]} {
+    lappend relays($port) $inst
+  }
+}
+hold_in_box $shared [list [expr {$middle_x - $relay_width / 2}] $relay_bottom [expr {$middle_x + $relay_width / 2}] \
+  $relay_top]
+foreach port [lsort [array names relays]] {
+  set box [[$block findInst u_port$port] getBBox]
+  set x [expr {(([$box xMin] + [$box xMax]) / 2 + $middle_x) / 2}]
+  hold_in_box $relays($port) [list [expr {$x - $relay_width / 2}] $relay_bottom [expr {$x + $relay_width / 2}] \
+    $relay_top]
 }
 
 # metadata macro
@@ -359,7 +435,7 @@ puts "place: [llength $north_buffers] crossbar and [llength $lane_buffers] lane 
 
 # global placement
 global_placement -timing_driven -routability_driven -density 0.5
-foreach inst [concat $north_buffers $lane_buffers] {
+foreach inst [concat $north_buffers $lane_buffers $held] {
   $inst setPlacementStatus PLACED
 }
 
