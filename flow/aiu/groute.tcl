@@ -33,15 +33,24 @@ estimate_parasitics -global_routing
 set_max_transition 288 [current_design]
 with_output_to_variable violations {report_check_types -max_slew -max_capacitance -violators}
 set_max_transition 320 [current_design]
+
+# Nets whose driver has less than 100 ps of setup slack are left to the routed repair, which buffers
+# them for timing. Repair here strung its buffers 5 to 10 um apart along the R3 copies' wires to R4,
+# and the routed top then read -251.9 ps at the slow corner against -127.6 ps without this repair.
 set repair_nets {}
+set left_to_timing {}
 foreach line [split $violations "\n"] {
   if {![string match *VIOLATED* $line]} continue
   set name [string map {[ \\[ ] \\]} [lindex $line 0]]
   set pins [get_pins -quiet $name]
   set net [expr {[llength $pins] ? [get_nets -quiet -of_objects $pins] : [get_nets -quiet $name]}]
-  if {[llength $net]} {
-    dict set repair_nets [get_full_name $net] 1
+  if {![llength $net]} continue
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] && [get_property [lindex $driver 0] slack_max] < 100.0} {
+    dict set left_to_timing [get_full_name $net] 1
+    continue
   }
+  dict set repair_nets [get_full_name $net] 1
 }
 set held {}
 foreach net [[ord::get_db_block] getNets] {
@@ -49,7 +58,11 @@ foreach net [[ord::get_db_block] getNets] {
   $net setDoNotTouch 1
   lappend held $net
 }
-puts "groute: [dict size $repair_nets] nets opened to electrical repair"
+puts "groute: [dict size $repair_nets] nets opened to electrical repair, [dict size $left_to_timing] left to timing"
+
+# The repeaters come from the SLVT buffers alone, as in placement. Given the RVT and LVT ones as well,
+# global route read -534.6 ps at the slow corner after the repair, and -331.8 ps with SLVT alone.
+set_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
 repair_design
 foreach net $held {
   $net setDoNotTouch 0
