@@ -274,10 +274,12 @@ foreach inst [$block getInsts] {
 }
 
 # configuration copies
-# Each port's copy of the active configuration is fed through a relay register halfway across the
-# band. The shared registers are held above the middle of R4's box, and each port's relays halfway
-# from there to the middle of its port partition, in the strip between R4 and the front ends. Free,
-# the shared registers stood at the east end of the band, up to 350 um from the copy of port 0.
+# Each port's copy of the active configuration is fed through a relay register on its way across the
+# band. The shared registers are held above the middle of R4's box, and each port's relays a third of
+# the way from there to the middle of its port partition, in the strip between R4 and the front ends.
+# Free, the shared registers stood at the east end of the band, up to 350 um from the copy of port 0.
+# Halfway, the shared registers' wires to the relays of ports 0 and 3 kept 17 ps of setup and missed
+# the slew limit by up to 50%, while the copies kept over 200 ps.
 set relay_bottom [expr {$r4_top + int(2.0 * $dbu)}]
 set relay_top [expr {$r4_top + int(20.0 * $dbu)}]
 set relay_width [expr {int(20.0 * $dbu)}]
@@ -294,7 +296,7 @@ hold_in_box $shared [list [expr {$middle_x - $relay_width / 2}] $relay_bottom [e
   $relay_top]
 foreach port [lsort [array names relays]] {
   set box [[$block findInst u_port$port] getBBox]
-  set x [expr {(([$box xMin] + [$box xMax]) / 2 + $middle_x) / 2}]
+  set x [expr {(([$box xMin] + [$box xMax]) / 2 + 2 * $middle_x) / 3}]
   hold_in_box $relays($port) [list [expr {$x - $relay_width / 2}] $relay_bottom [expr {$x + $relay_width / 2}] \
     $relay_top]
 }
