@@ -43,4 +43,5 @@ Run    Commit      Level     Stage        WNS        TNS (ns)    Hold      Overf
 27     62fde8e     aiu_port  GDS          +5.5       0           +5.0      none        0      see record  27_port_partition_layout.rst
 28     716218b     aiu_chan  GDS          +0.6       0           +3.3      none        0      see record  28_chan_lanes_and_shift.rst
 29     4d60cd2     aiu       routed       -337.3     -118.6      -14.1     none        18     see record  29_top_rtl_paths.rst
+30     34b92c2     aiu       final        -138.7     -50.0       +4.1      none        0      see record  30_top_routed_clean.rst
 =====  ==========  ========  ===========  =========  ==========  ========  ==========  =====  ==========  ===========================
