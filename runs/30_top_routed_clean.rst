@@ -108,7 +108,9 @@ Checks
 
 ``signoff run signoff/aiu.toml --only bench``: 49 of 49 items, 190.9 GB/s sustained, 179.3 GB/s
 uniform, 48.0 GB/s for a port fed by two channels, as before. ``make THREADS=4 equiv-aiu`` proves
-the final netlist equal to the RTL with both partitions as boxes. The top's mutation check passes,
+the final netlist equal to the RTL with both partitions as boxes, and ``make scan-shift-aiu`` shifts
+the final netlists of all three levels clean through the top's eight chains (64,846 shifts, chains of
+16,188 to 16,199 bits). The top's mutation check passes,
 with 27 of 30 drawn mutants caught (90%) and 15 of 20 control (75%). The drawn survivors are a
 counter's upper bit, a bit of the rx counter's upper half and the staging all-free flag.
 
