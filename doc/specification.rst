@@ -45,12 +45,16 @@ register.
      - Work
    * - R0
      - Ingress register with a two-entry skid buffer. ``req<p>_ready`` is a
-       register output.
+       register output. The write data lands in a register of its own and
+       enters the port's five-entry store a cycle later.
    * - R1
-     - Region select (the address against the boundary and limit registers),
-       both hashes for all four sector addresses, and the request class.
+     - Both hashes for all four sector addresses and both region compares
+       (the address against the boundary and limit registers), each
+       registered as it is, and the bits of the mask that the request class
+       needs.
    * - R2
-     - Split into per-channel commands, join slot allocation, and error beats
+     - Choice of hash and the request class from the R1 registers, split into
+       per-channel commands, join slot allocation, and error beats
        for malformed requests. An error beat leaves R2 into a two-entry queue
        of its own, from which the response merge takes it a cycle later. A
        joined read enters R2 only while the port's joined sectors out at the
@@ -66,9 +70,28 @@ register.
    * - Partition input
      - Command input registers ``cq0`` and ``cq1``.
 
-Each port hashes against its own copy of the active configuration, which
-follows a commit one cycle later. A request accepted in the commit cycle is
-therefore hashed whole with the old configuration.
+Each port hashes against its own copy of the active configuration, held
+beside the port. The shared active registers reach it through a relay
+register halfway across the band, so the copy follows a commit two cycles
+later, and all four copies change in the same cycle. A request accepted in
+the commit cycle or in the cycle after it is therefore hashed whole with the
+old configuration. This is allowed, since the interface asks only that each
+request be hashed whole with one configuration, the old or the new one
+(Loupe-AIU interface, Meeting on one resource).
+
+A joined read takes the lowest free slot of its port. The slot allocator
+prepares that choice a cycle ahead, as the lowest free slot and as the next
+one up for the case that a read takes the first, and holds it one-hot and
+encoded in registers. A slot freed by the port partition waits a cycle in a
+register beside the free inputs and wins over the prepared choice when it is
+lower, which a compare of six bits decides. R2 and the clear of the taken slot
+therefore start from registers, and the choice is the one a search of all free
+slots in that cycle would make.
+
+The head of each port's R2 queue drives the arbiters from registers of its
+own, which hold its pending channels, queue, write and error bits. Their next
+values, the head as it stays and the entry behind it, are formed ahead of the
+grants, which only clear bits and choose between the two.
 
 Commands granted to one channel in one cycle leave on ``cq0`` (lower port
 index) and ``cq1``. The partition's write staging takes one write a cycle and
@@ -182,8 +205,8 @@ status path.
        ``ret<c>_ltag[5:0]``, ``ret<c>_rdata[255:0]``, c = 0 to 3
      - 4 x 282
      - in
-     - south, channel 0 furthest west; the top's return transport register
-       of channel c, with a valid for each port
+     - south, channel 0 furthest west; the copy for port p of the top's
+       return transport register of channel c
    * - ``ret_credit[3:0]``
      - 4
      - out
@@ -255,8 +278,9 @@ Boundary registers
      - Top side
      - Port partition side
    * - Returns, channel c to port p
-     - Transport register of channel c (one for all ports), with the valid
-       decoded per port from ``ctx[11:10]``
+     - Transport register of channel c, one copy for each port placed between
+       the channel and the port, with the valid decoded per port from
+       ``ctx[11:10]``
      - Input register per channel, then the port return buffer
    * - Return credits, port p to channel c
      - Credit register in the band, one per channel and port, which drives
@@ -273,12 +297,14 @@ Boundary registers
      - Two-entry error queue, read by the response merge; a credit register
        returns each entry as it leaves
    * - Error records
-     - A record register per port, read by the metadata writer; a credit
-       register returns it once written
+     - An input register per port, then a hold register read by the metadata
+       writer beside the macro; a credit register beside the macro and one
+       near the port partition return the record's credit once written
      - Record output register, loaded while the port holds its one record
        credit
    * - Status counters and idle
-     - Status read register, idle register
+     - A counter copy per port, loaded for a status read; a quiet register per
+       port, then the idle register
      - The merge's counter registers, the port's idle register
    * - Responses
      - none, the top's port buffers only
@@ -407,14 +433,16 @@ Idle, reset, clocks and scan
 Each port partition has its own fclk clock mux and its own ``fab_rst_n``
 synchronizer, like a channel partition. Its ``port_idle`` register is set when
 its input registers, return buffer, join, error queue, record register and
-response merge are all empty, and the top's idle for the commit rule ANDs the
-four flags with its own transport registers, record registers and error
-credits. A return in a channel partition's output register in cycle h shows in
-the top's idle register through the transport register at h + 2 and through
-the port's flag (input register, port idle register, top idle register) at
-h + 4. The channel's own flag covers it up to h + 2, so one reading is left
-uncovered, and the commit rule's four quiet cycles still cannot be met across
-it.
+response merge are all empty. The top ANDs each port's flag with that port's
+transport register copies, record registers and error credits in a quiet
+register near the port, because the four flags leave the north row far apart,
+and its idle register for the commit rule ANDs the four quiet registers. A
+return in a channel partition's output register in cycle h shows in the top's
+idle register through the transport register at h + 3 and through the port's
+flag (input register, port idle register, quiet register, top idle register)
+at h + 5. The channel's own flag covers it up to h + 2, so reading h + 4 is
+left uncovered, and the commit rule's four quiet cycles still cannot be met
+across it.
 
 The top's fclk tree feeds the eight partition fclk pins with matched rise and
 fall, within the 200 ps budget to a partition pin. The fclk skew budget of 120
@@ -575,8 +603,9 @@ data waits in the partitions.
 
 Each request port therefore counts the sectors of its joined reads from slot
 allocation until they leave a partition. The partitions' return outputs reach
-the request side through an input register and a transport register, and are
-counted there per port. A joined read enters R2 only while the count of the
+the request side through the port's copies of the return transport registers,
+which take the place of its own input register, and are counted there per
+port. A joined read enters R2 only while the count of the
 cycle before is at most 56. Looking a cycle back keeps the flag a compare of
 flops, and the margin covers a line taken meanwhile, so the count never passes
 64. Bypass reads and writes are not counted. A port that is ahead thus waits
@@ -1025,9 +1054,10 @@ top's own, 275,000 in all, with 57 macros (16 join data, 1 join metadata, and
 10 per partition). With the port partitions and OUTSTANDING at 32, synthesis
 gave 34,930 cells a channel partition, 36,510 a port partition and 49,653 of
 the top's own, 335,413 in all (run record 25). Since the rx lanes' FIFO entries
-lost their clock gates, a channel partition takes 39,525 cells, and the whole
-design 354,978 with 36,549 a port partition and 50,682 of the top's own (run
-record 29). The table below is the storage
+lost their clock gates, a channel partition takes 39,525 cells (run record 28),
+and the registers that the top's RTL paths took bring the top's own to 66,292
+(run record 30), so that with 36,549 a port partition the whole design is
+370,588 (run record 31). The table below is the storage
 of the first plan, before the port partitions took the return side and the
 port return buffers grew to 20 entries.
 

@@ -209,35 +209,61 @@ module aiu_req_port
   end
 
   // An entry is free whenever req_ready is high, so it is written without waiting for req_valid.
+  // The data lands in a register beside the ingress first and reaches its entry a cycle later, so
+  // that each crossbar input drives one flop instead of five spread over the band. The entry is
+  // read at the earliest two cycles after that write.
+  logic [255:0] land_wdata;
+  logic [31:0] land_wstrb;
+  logic land_write;
+  logic [2:0] land_index;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      land_write <= 1'b0;
+    else
+      land_write <= req_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    land_index <= store_pointer;
+    if (req_ready) begin
+      land_wdata <= req_wdata;
+      land_wstrb <= req_wstrb;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < STORE_ENTRIES; e++) begin
-      if (req_ready & (store_pointer == 3'(e))) begin
-        store_wdata[e] <= req_wdata;
-        store_wstrb[e] <= req_wstrb;
+      if (land_write & (land_index == 3'(e))) begin
+        store_wdata[e] <= land_wdata;
+        store_wstrb[e] <= land_wstrb;
       end
     end
   end
 
   // Local copy of the active configuration
   // The hashes and region compares read a copy held beside the port rather than the shared active
-  // registers across the die. The copy follows a commit one cycle late, so a request taken in the
-  // commit cycle is hashed whole with the old configuration, which the commit rule allows.
+  // registers, which stand up to 400 um away. The value crosses the band through a relay register
+  // halfway, so the copy follows a commit two cycles late. A request taken in the commit cycle or the
+  // cycle after is hashed whole with the old configuration, which the commit rule allows.
+  cfg_t cfg_relay;
   cfg_t port_cfg;
 
   always_ff @(posedge clk) begin
-    port_cfg <= cfg;
+    cfg_relay <= cfg;
+    port_cfg <= cfg_relay;
   end
 
   // R1 hashes and region
+  // Both hashes and both region compares are registered as they are, and the choice of hash and
+  // the request class are formed from those flops in R2. The compares and the hash trees then run
+  // side by side in R1 instead of one after the other.
   logic [39:0] hash_address;
   logic [2:0] line_route;
   logic [2:0] sector_base;
-  logic [3:0][2:0] route;
+  logic [3:0][2:0] sector_route;
   logic outside;
   logic line_region;
-  logic mask_zero;
-  logic mask_multiple;
-  logic classify_error;
 
   assign hash_address = {r0.address, 2'b00};
 
@@ -248,31 +274,31 @@ module aiu_req_port
     end
     for (int s = 0; s < 4; s++) begin
       for (int k = 0; k < 3; k++) begin
-        if (line_region)
-          route[s][k] = line_route[k];
-        else
-          route[s][k] = sector_base[k] ^ (s[0] & port_cfg.sector_hash[k][0])
-                        ^ (s[1] & port_cfg.sector_hash[k][1]);
+        sector_route[s][k] = sector_base[k] ^ (s[0] & port_cfg.sector_hash[k][0])
+                             ^ (s[1] & port_cfg.sector_hash[k][1]);
       end
     end
   end
 
   assign outside = above(r0.address[39:5], port_cfg.limit);
   assign line_region = above(port_cfg.boundary, r0.address[39:5]);
-  assign mask_zero = r0.mask == 4'b0000;
-  assign mask_multiple = |(r0.mask & (r0.mask - 4'd1));
-  assign classify_error = mask_zero | outside | (r0.write & mask_multiple);
 
   logic r1_valid;
   logic r1_write;
-  logic r1_error;
-  logic r1_joined;
+  logic r1_outside;
   logic r1_line;
+  logic r1_mask_zero;
+  logic r1_write_multiple;
+  logic r1_read_multiple;
   logic [9:0] r1_tag;
   logic [3:0] r1_mask;
   logic [2:0] r1_sectors;
   logic [34:0] r1_address;
   logic [2:0] r1_index;
+  logic [2:0] r1_line_route;
+  logic [3:0][2:0] r1_sector_route;
+  logic r1_error;
+  logic r1_joined;
   logic [3:0][2:0] r1_route;
 
   assign r1_ready = ~r1_valid | r1_leave;
@@ -287,52 +313,129 @@ module aiu_req_port
   always_ff @(posedge clk) begin
     if (r1_ready) begin
       r1_write <= r0.write;
-      r1_error <= classify_error;
-      r1_joined <= ~classify_error & ~r0.write & mask_multiple;
+      r1_outside <= outside;
       r1_line <= line_region;
+      r1_mask_zero <= r0.mask == 4'b0000;
+      r1_write_multiple <= r0.write & (|(r0.mask & (r0.mask - 4'd1)));
+      r1_read_multiple <= ~r0.write & (|(r0.mask & (r0.mask - 4'd1)));
       r1_tag <= r0.tag;
       r1_mask <= r0.mask;
       r1_sectors <= 3'($countones(r0.mask));
       r1_address <= r0.address[39:5];
       r1_index <= r0.index;
-      r1_route <= route;
+      r1_line_route <= line_route;
+      r1_sector_route <= sector_route;
+    end
+  end
+
+  // request class and route, from the R1 flops
+  assign r1_error = r1_mask_zero | r1_outside | r1_write_multiple;
+  assign r1_joined = r1_read_multiple & ~r1_outside;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      r1_route[s] = r1_line ? r1_line_route : r1_sector_route[s];
     end
   end
 
   // Slot allocation
+  // A joined read takes the lowest free slot. The slot freed in the last cycle waits in a register
+  // beside the free inputs and joins slot_held a cycle later, so that slot_held and the choice sit
+  // in the band away from the port partition's pins. The choice itself is prepared a cycle ahead
+  // from slot_free, as the lowest free slot and as the one after it for a read that takes the first.
+  // The freed slot wins when it lies lower, which a compare of six bits decides, so R2 and the clear
+  // of the taken slot start from flops.
+  logic [63:0] slot_held;
   logic [63:0] slot_free;
-  logic slot_any;
-  logic [5:0] slot_pick;
+  logic [63:0] base_one_hot;
+  logic [5:0] base_slot;
+  logic base_valid;
+  logic freed_valid;
+  logic [5:0] freed_slot;
+  logic use_freed;
+  logic [63:0] pick_one_hot;
+  logic [5:0] pick;
+  logic pick_valid;
   logic slot_take;
+  logic [63:0] one_below;
+  logic [63:0] two_below;
+  logic [63:0] freed_below;
+  logic [63:0] one_free_below;
+  logic [63:0] two_free_below;
+  logic [63:0] first_free;
+  logic [63:0] second_free;
+  logic any_free;
+  logic two_free;
 
-  always_comb begin
-    slot_pick = 6'd0;
-    for (int i = 63; i >= 0; i--) begin
-      if (slot_free[i])
-        slot_pick = 6'(i);
+  function automatic logic [5:0] one_hot_index(input logic [63:0] one_hot);
+    logic [5:0] index;
+    index = 6'd0;
+    for (int i = 0; i < 64; i++) begin
+      if (one_hot[i])
+        index = index | 6'(i);
     end
-  end
+    return index;
+  endfunction
 
+  assign slot_free = slot_held | (freed_valid ? 64'd1 << freed_slot : 64'd0);
+  assign use_freed = freed_valid & (~base_valid | (freed_slot < base_slot));
+  assign pick = use_freed ? freed_slot : base_slot;
+  assign pick_one_hot = use_freed ? 64'd1 << freed_slot : base_one_hot;
+  assign pick_valid = base_valid | freed_valid;
   assign slot_take = r1_leave & r1_joined;
 
-  // slot_any is kept in a flop, because it gates the whole R1 to R0 stall path.
-  logic [63:0] free_one;
-  logic [63:0] free_two;
-  logic slot_any_after_take;
-
-  // Two or more free slots
+  // Prefixes of one and of two or more held slots below each position, in six steps. The freed
+  // slot joins them afterwards through the positions above it, so that its decode runs beside the
+  // prefixes rather than ahead of them.
   always_comb begin
-    free_one = slot_free;
-    free_two = 64'd0;
-    for (int width = 32; width >= 1; width = width / 2) begin
-      for (int i = 0; i < width; i++) begin
-        free_two[i] = free_two[2 * i] | free_two[2 * i + 1] | (free_one[2 * i] & free_one[2 * i + 1]);
-        free_one[i] = free_one[2 * i] | free_one[2 * i + 1];
-      end
+    one_below = slot_held << 1;
+    two_below = '0;
+    for (int shift = 1; shift < 64; shift = shift * 2) begin
+      two_below = two_below | (two_below << shift) | (one_below & (one_below << shift));
+      one_below = one_below | (one_below << shift);
+    end
+    for (int i = 0; i < 64; i++) begin
+      freed_below[i] = freed_valid & (freed_slot < 6'(i));
     end
   end
 
-  assign slot_any_after_take = free_two[0];
+  assign one_free_below = one_below | freed_below;
+  assign two_free_below = two_below | (one_below & freed_below);
+  assign first_free = slot_free & ~one_free_below;
+  assign second_free = slot_free & one_free_below & ~two_free_below;
+  assign any_free = one_free_below[63] | slot_free[63];
+  assign two_free = two_free_below[63] | (one_free_below[63] & slot_free[63]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      base_valid <= 1'b1;
+      base_one_hot <= 64'd1;
+      base_slot <= 6'd0;
+      freed_valid <= 1'b0;
+    end else begin
+      if (slot_take) begin
+        base_valid <= two_free;
+        base_one_hot <= second_free;
+        base_slot <= one_hot_index(second_free);
+      end else begin
+        base_valid <= any_free;
+        base_one_hot <= first_free;
+        base_slot <= one_hot_index(first_free);
+      end
+      freed_valid <= free_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    freed_slot <= free_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      slot_held <= '1;
+    else
+      slot_held <= slot_free & ~({64{slot_take}} & pick_one_hot);
+  end
 
   // Joined sectors out at the channels
   // We admit a joined read only while the port's joined sectors not yet back from the partitions
@@ -341,7 +444,12 @@ module aiu_req_port
   localparam int JOINED_OUT = 2 * OUTSTANDING;
 
   logic [6:0] joined_out;
+  logic [6:0] joined_out_kept;
+  logic [6:0] joined_out_taken;
   logic joined_room;
+
+  assign joined_out_kept = joined_out - 7'(returned);
+  assign joined_out_taken = joined_out_kept + 7'(r1_sectors);
 
   // The room flag looks at the count a cycle late, so it keeps space for one more line taken
   // meanwhile and stays a compare of flops with a constant.
@@ -350,30 +458,8 @@ module aiu_req_port
       joined_out <= '0;
       joined_room <= 1'b1;
     end else begin
-      joined_out <= joined_out + (slot_take ? 7'(r1_sectors) : 7'd0) - 7'(returned);
+      joined_out <= slot_take ? joined_out_taken : joined_out_kept;
       joined_room <= joined_out <= 7'(JOINED_OUT - 8);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      slot_any <= 1'b1;
-    else if (slot_take)
-      slot_any <= slot_any_after_take | free_valid;
-    else
-      slot_any <= slot_any | free_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      slot_free <= '1;
-    end else begin
-      for (int i = 0; i < 64; i++) begin
-        if (slot_take & (slot_pick == 6'(i)))
-          slot_free[i] <= 1'b0;
-        else if (free_valid & (free_slot == 6'(i)))
-          slot_free[i] <= 1'b1;
-      end
     end
   end
 
@@ -386,7 +472,7 @@ module aiu_req_port
 
   always_ff @(posedge clk) begin
     if (slot_take) begin
-      alloc_slot <= slot_pick;
+      alloc_slot <= pick;
       alloc_tag <= r1_tag;
       alloc_mask <= r1_mask;
     end
@@ -399,7 +485,7 @@ module aiu_req_port
     fresh.error = r1_error;
     fresh.write = r1_write;
     if (r1_joined)
-      fresh.ctx = {1'b1, PORT, 4'b0000, slot_pick};
+      fresh.ctx = {1'b1, PORT, 4'b0000, pick};
     else
       fresh.ctx = {1'b0, PORT, r1_tag};
     fresh.error_sector = lowest_sector(r1_mask);
@@ -429,7 +515,7 @@ module aiu_req_port
 
   assign head = r2[r2_head];
   assign head_valid = r2_valid[r2_head];
-  assign r1_leave = r1_valid & ~(&r2_valid) & (~r1_joined | (slot_any & joined_room));
+  assign r1_leave = r1_valid & ~(&r2_valid) & (~r1_joined | (pick_valid & joined_room));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -454,41 +540,77 @@ module aiu_req_port
   end
 
   // Arbiter requests of the head
-  // Each R2 entry keeps the channels it still waits for, and the arbiters read the head's entry
-  // through a copy of the head pointer. A grant then only clears bits and moves the pointers, so
-  // the arbitration loop ends in a few gates rather than in the refill of a request register.
-  logic [1:0][3:0] r2_pending;
-  logic request_head;
+  // The head's pending channels, queue, write and error bits are held in registers of their own,
+  // which drive the arbiters straight from flops. Both possible next values, the head as it stays
+  // and the entry behind it, are formed ahead of the grants, which only clear bits and choose
+  // between the two at the end.
+  logic request_valid;
+  logic request_error;
+  logic [3:0] stay_request;
+  logic [3:0] stay_pc;
+  logic stay_write;
+  logic stay_valid;
+  logic stay_error;
+  logic [3:0] next_request;
+  logic [3:0] next_pc;
+  logic next_write;
+  logic next_valid;
+  logic next_error;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      r2_pending <= '0;
-      request_head <= 1'b0;
+  always_comb begin
+    if (request_valid) begin
+      stay_request = request;
+      stay_pc = request_pc;
+      stay_write = request_write;
+      stay_valid = 1'b1;
+      stay_error = request_error;
     end else begin
-      if (head_done) begin
-        request_head <= ~request_head;
-      end
-      for (int k = 0; k < 2; k++) begin
-        if (r1_leave & (r2_tail == 1'(k))) begin
-          r2_pending[k] <= fresh.want;
-        end else if (r2_head == 1'(k)) begin
-          r2_pending[k] <= r2_pending[k] & ~grant;
-        end
-      end
+      stay_request = fresh.want;
+      stay_pc = fresh.pc;
+      stay_write = fresh.write;
+      stay_valid = r1_leave;
+      stay_error = fresh.error;
+    end
+    if (r2_valid[~r2_head]) begin
+      next_request = r2[~r2_head].want;
+      next_pc = r2[~r2_head].pc;
+      next_write = r2[~r2_head].write;
+      next_valid = 1'b1;
+      next_error = r2[~r2_head].error;
+    end else begin
+      next_request = fresh.want;
+      next_pc = fresh.pc;
+      next_write = fresh.write;
+      next_valid = r1_leave;
+      next_error = fresh.error;
     end
   end
 
-  assign request = r2_pending[request_head];
-  assign request_pc = r2[request_head].pc;
-  assign request_write = r2[request_head].write;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request <= 4'b0000;
+      request_valid <= 1'b0;
+      request_error <= 1'b0;
+    end else if (head_done) begin
+      request <= next_valid ? next_request : 4'b0000;
+      request_valid <= next_valid;
+      request_error <= next_valid & next_error;
+    end else begin
+      request <= stay_valid ? stay_request & ~grant : 4'b0000;
+      request_valid <= stay_valid;
+      request_error <= stay_valid & stay_error;
+    end
+  end
 
-  // The head's valid and error bits for the pointer update are read through request_head as well,
-  // which keeps the loop off r2_head and its wide fanout.
-  logic control_valid;
-  logic control_error;
-
-  assign control_valid = r2_valid[request_head];
-  assign control_error = r2[request_head].error;
+  always_ff @(posedge clk) begin
+    if (head_done) begin
+      request_pc <= next_pc;
+      request_write <= next_write;
+    end else begin
+      request_pc <= stay_pc;
+      request_write <= stay_write;
+    end
+  end
 
   // Local error beats
   // An error head moves into a two-entry queue and leaves R2 at once. The queue's ready comes from
@@ -509,7 +631,7 @@ module aiu_req_port
   logic error_taken;
   logic [1:0] error_space;
 
-  assign error_push = control_valid & control_error & ((error_space != 2'd0) | error_taken);
+  assign error_push = request_valid & request_error & ((error_space != 2'd0) | error_taken);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -522,10 +644,10 @@ module aiu_req_port
   end
 
   always_comb begin
-    if (control_error)
+    if (request_error)
       head_done = error_push;
     else
-      head_done = control_valid & ~(|(request & ~grant));
+      head_done = request_valid & ~(|(request & ~grant));
   end
 
   always_ff @(posedge clk) begin
@@ -605,14 +727,14 @@ module aiu_req_port
   request_matches_head: assert property (@(posedge clk) disable iff (rst || !checks_on)
     head_valid & ~head.error |-> (request & ~head.want) == 4'b0000 & request_pc == head.pc & request_write == head.write);
 
-  request_pointer_follows: assert property (@(posedge clk) disable iff (rst || !checks_on)
-    request_head == r2_head);
+  request_follows_head: assert property (@(posedge clk) disable iff (rst || !checks_on)
+    request_valid == head_valid & (~head_valid | (request_error == head.error)));
 
   request_clear_unless_head: assert property (@(posedge clk) disable iff (rst || !checks_on)
     ~head_valid | head.error |-> request == 4'b0000);
 
   copy_follows_active: assert property (@(posedge clk) disable iff (rst || !checks_on)
-    port_cfg == $past(cfg));
+    port_cfg == $past(cfg, 2));
 
   store_index_in_range: assert property (@(posedge clk) disable iff (rst || !checks_on)
     head_valid |-> head.index < 3'(STORE_ENTRIES));
@@ -627,8 +749,11 @@ module aiu_req_port
   slot_freed_once: assert property (@(posedge clk) disable iff (rst || !checks_on)
     free_valid |-> ~slot_free[free_slot]);
 
-  slot_any_matches: assert property (@(posedge clk) disable iff (rst || !checks_on)
-    slot_any == (|slot_free));
+  pick_is_lowest_free: assert property (@(posedge clk) disable iff (rst || !checks_on)
+    pick_valid |-> slot_free[pick] & ((slot_free & ((64'd1 << pick) - 64'd1)) == 64'd0));
+
+  pick_valid_matches: assert property (@(posedge clk) disable iff (rst || !checks_on)
+    pick_valid == (|slot_free));
 
   joined_out_in_range: assert property (@(posedge clk) disable iff (rst || !checks_on)
     joined_out <= 7'(JOINED_OUT) && joined_out >= 7'(returned));

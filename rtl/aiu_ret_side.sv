@@ -1,8 +1,8 @@
 // Return side of the top: the transport from the channel partitions to the port partitions
 // and of the return credits back, the credits for error beats and error records that cross
 // into the port partitions, and the error records and status reads. Each channel's return is
-// registered once in the band, with a valid for each port, and goes on to all four port
-// partitions.
+// registered in the band once for each port partition, so that each copy can stand on the way
+// from its channel to its port.
 module aiu_ret_side
   import aiu_pkg::*;
 (
@@ -12,7 +12,7 @@ module aiu_ret_side
   input  logic [CHANNELS-1:0] cr_valid,
   input  ret_t [CHANNELS-1:0] cr_ret,
   output logic [PORTS-1:0][CHANNELS-1:0] ret_valid,
-  output ret_t [CHANNELS-1:0] ret_ret,
+  output ret_t [PORTS-1:0][CHANNELS-1:0] ret_ret,
   input  logic [PORTS-1:0][CHANNELS-1:0] ret_credit,
   output logic [CHANNELS-1:0][PORTS-1:0] cr_credit,
 
@@ -53,7 +53,9 @@ module aiu_ret_side
   end
 
   always_ff @(posedge clk) begin
-    ret_ret <= cr_ret;
+    for (int p = 0; p < PORTS; p++) begin
+      ret_ret[p] <= cr_ret;
+    end
   end
 
   // return credits
@@ -95,26 +97,43 @@ module aiu_ret_side
   end
 
   // error records held for the metadata writer
+  // A record is taken into an input register near its port partition's pins and moves on to the
+  // hold register in the next cycle, since the metadata macro stands at the east edge, up to 700 um
+  // from the pins. The hold register is always empty by then, because each port holds a single
+  // record credit.
+  logic [PORTS-1:0] input_valid;
+  logic [PORTS-1:0][5:0] input_slot;
+  logic [PORTS-1:0][63:0] input_data;
   logic [PORTS-1:0] hold_valid;
   logic [PORTS-1:0][5:0] hold_slot;
   logic [PORTS-1:0][63:0] hold_data;
   logic [PORTS-1:0] hold_taken;
+  logic [PORTS-1:0] record_taken;
 
+  // The credit goes back the same way, through a register beside the macro and one near the pins.
   always_ff @(posedge clk) begin
     if (rst) begin
+      input_valid <= '0;
       hold_valid <= '0;
+      record_taken <= '0;
       record_credit <= '0;
     end else begin
-      hold_valid <= (hold_valid & ~hold_taken) | record_valid;
-      record_credit <= hold_taken;
+      input_valid <= record_valid;
+      hold_valid <= (hold_valid & ~hold_taken) | input_valid;
+      record_taken <= hold_taken;
+      record_credit <= record_taken;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
       if (record_valid[p]) begin
-        hold_slot[p] <= record_slot[p];
-        hold_data[p] <= record_data[p];
+        input_slot[p] <= record_slot[p];
+        input_data[p] <= record_data[p];
+      end
+      if (input_valid[p]) begin
+        hold_slot[p] <= input_slot[p];
+        hold_data[p] <= input_data[p];
       end
     end
   end
@@ -135,22 +154,20 @@ module aiu_ret_side
   );
 
   // idle
-  logic lerr_home;
-
-  always_comb begin
-    lerr_home = 1'b1;
-    for (int p = 0; p < PORTS; p++) begin
-      if (lerr_credits[p] != 2'(LERR_CREDITS)) begin
-        lerr_home = 1'b0;
-      end
-    end
-  end
+  // Each port's share of the flag is registered near its partition first, because the port
+  // partitions' idle pins lie far apart along the north row.
+  logic [PORTS-1:0] port_quiet;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      port_quiet <= '0;
       idle <= 1'b0;
     end else begin
-      idle <= !(|ret_valid) && (&port_idle) && !(|hold_valid) && lerr_home;
+      for (int p = 0; p < PORTS; p++) begin
+        port_quiet[p] <= port_idle[p] && !(|ret_valid[p]) && !input_valid[p] && !hold_valid[p]
+                         && (lerr_credits[p] == 2'(LERR_CREDITS));
+      end
+      idle <= &port_quiet;
     end
   end
 
