@@ -1,8 +1,8 @@
 Whole sign-off runs of the three levels
 =======================================
 
-Run 31 gives every level its whole sign-off run on the three-level design, and records the lane
-report of all 64 lanes and the hand-off views on the routed top of run record 30. It also covers
+Run 31 gives every level its whole sign-off run on the three-level design, and records sign-off timing,
+the lane report of all 64 lanes and the hand-off views on the routed top of run record 30. It also covers
 the electrical repair on the top's global routes as it was first measured, and the constraint audit
 of the top, whose row in ``signoff/pending`` started 'tool:'.
 
@@ -102,18 +102,63 @@ repeaters and left nets with little setup slack to the routed repair.
 Top of run record 30
 --------------------
 
-Sign-off timing and electrical checks on the routed top of run record 30 (commit a07b49b), and the
-lane report with the hand-off, are below.
+Sign-off's slack and electrical checks were run on the routed top of run record 30 at commit
+a07b49b (``--only slack,electrical``, 655 s):
+
+========================  ============================================================================
+Item                      Finding
+========================  ============================================================================
+setup, func, SS           -128.4 ps on 419 of 61,248 endpoints (15.5 ns in all), worst from
+                          u_req.g_port[3].u_port.request_write to request_pc[2]
+setup, func, TT and FF    met
+output setup, func, SS    -15.6 ps on 1,344 of 2,445 endpoints, the request lanes' data outputs
+hold, func                met at every corner
+hold, shift, SS           -9.7 ps on 19 endpoints, request write data from its pins into the landing
+                          registers (req1_wdata[202] to land_wdata[202])
+hold, shift, FF           -2.5 ps on one endpoint, from scan_in[4]
+slew                      50 pins over 320 ps at SS (worst 381 ps), 18 at TT, 14 at FF
+capacitance, fanout       met
+========================  ============================================================================
+
+The flow's timer read -138.7 ps at SS on the same layout, so sign-off is 10.3 ps better there. The
+shift-mode misses are new with run record 28's constraints, which keep hold on the top's functional
+ports in that mode, and the top's routed shift repair stops short of these inputs.
 
 Lane report at both corners
 ---------------------------
 
-``make handoff`` ran the lane report on the routed top with the netlists and extraction it gathers
-(scripts/lane_report.tcl, one session a corner).
+``make handoff`` gathered 37 views into ``build/handoff`` on this layout, with its manifest, and ran
+the lane report with the netlists and extraction it gathers (scripts/lane_report.tcl, one session a
+corner). Excerpt::
+
+    slow corner
+    worst request launch skew, either side       18.9 ps, u_chan2 lane 4
+    worst request setup margin                   -3.3 ps, u_chan2 lane 4
+    worst request hold margin                    35.5 ps, u_chan2 lane 4
+    worst forwarded edge spread                   5.8 ps, u_chan2
+    worst return insertion                      122.3 ps, u_chan0 lane 2
+    worst return skew within a lane               6.4 ps, u_chan1 lane 2
+    worst return setup margin                    29.0 ps, u_chan1 lane 6
+    worst return hold margin                    153.0 ps, u_chan0 lane 0
+    request lanes meeting every target: 19 of 32
+    return lanes meeting every target: 0 of 32
+
+    fast corner
+    worst request setup margin                   20.7 ps, u_chan3 lane 6
+    worst return insertion                       76.6 ps, u_chan0 lane 2
+    request lanes meeting every target: 32 of 32
+    return lanes meeting every target: 32 of 32
+
+At SS the request lanes that miss are lane 4 of u_chan2 (-3.3 ps) and lanes 3, 6 and 7 of every
+channel (-0.1 to -1.7 ps). The return lanes take 102.2 to 122.3 ps from the top's pins, since the
+port buffer's delay adds to the partition's lane trees of 89 to 113 ps. On the layout of run 26 the
+same report had 19 request lanes short by up to 9.4 ps and return insertion of 155.2 to 176.3 ps.
+Both misses stay open as ``aiu_lane_report``. The lane pin order in ``doc/pin_order.csv`` is
+written from this layout.
 
 What was not run
 ----------------
 
-No whole run of the top of run record 30, whose DRC check needs more memory than the machine had
-beside the partitions' runs. No IR run of the top (``aiu:power``), no flat timing of the three
+No whole run of the top of run record 30: its DRC check needs more memory than the machine had
+beside the partitions' runs, and the run takes longer than what was left of the session. No IR run of the top (``aiu:power``), no flat timing of the three
 levels, and no clock targets script at the top.

@@ -44,4 +44,7 @@ Run    Commit      Level     Stage        WNS        TNS (ns)    Hold      Overf
 28     bd16ce5     aiu_chan  GDS          +0.6       0           +3.3      none        0      see record  28_chan_lanes_and_shift.rst
 29     4d60cd2     aiu       routed       -337.3     -118.6      -14.1     none        18     see record  29_top_rtl_paths.rst
 30     34b92c2     aiu       final        -138.7     -50.0       +4.1      none        0      see record  30_top_routed_clean.rst
+31     13375a8     aiu_chan  sign-off     +16.6      0           +4.5      none        0      see record  31_three_levels_signoff_runs.rst
+31     13375a8     aiu_port  sign-off     +12.4      0           +3.8      none        0      see record  31_three_levels_signoff_runs.rst
+31     a07b49b     aiu       sign-off     -128.4     -15.5       -9.7      none        0      see record  31_three_levels_signoff_runs.rst
 =====  ==========  ========  ===========  =========  ==========  ========  ==========  =====  ==========  ===========================
