@@ -72,7 +72,7 @@ register.
 
 Each port hashes against its own copy of the active configuration, held
 beside the port. The shared active registers reach it through a relay
-register halfway across the band, so the copy follows a commit two cycles
+register a third of the way across the band, so the copy follows a commit two cycles
 later, and all four copies change in the same cycle. A request accepted in
 the commit cycle or in the cycle after it is therefore hashed whole with the
 old configuration. This is allowed, since the interface asks only that each
