@@ -374,7 +374,7 @@ ci-function:
 	$(call signoff_run,signoff/aiu_chan.toml,$(CI_CHECKS),$(BUILD)/so/ci_chan)
 	$(call signoff_run,signoff/aiu_port.toml,$(CI_CHECKS),$(BUILD)/so/ci_port)
 	$(call signoff_run,signoff/aiu.toml,$(CI_TOP_CHECKS),$(BUILD)/so/ci_aiu)
-	$(MAKE) THREADS=$(THREADS) xcheck xcheck-bad assertions-bad bench-random-start bench-reset-sweep
+	$(MAKE) THREADS=$(THREADS) xcheck xcheck-bad assertions-bad bench-random-start bench-reset-sweep bench-cases
 
 # Both partitions to their final layouts and the top through placement; then, side by side, the early
 # checks on the placed layouts and the top's routing with the floorplan targets, the gate on the routed
@@ -570,6 +570,19 @@ bench-random-start: $(BENCH_FILES)
 	    test $$status -eq 0 && test "$$(tail -n 1 $$log)" = "BENCH PASS" || exit 1; \
 	  done; \
 	done
+
+# Runs of single cases at the block's ports, each ending in BENCH PASS. They stay outside the sign-off
+# command's bench list, whose runs must take under 40 seconds together.
+BENCH_CASE_RUNS :=
+
+.PHONY: bench-cases
+bench-cases: $(BENCH_FILES)
+	@failed=0; for run in $(BENCH_CASE_RUNS); do \
+	  log=$(BUILD)/bench/case.$$run.log; \
+	  timeout 600 $(call simulate_rtl,$(BENCH_FILES),aiu_tb,$$log,+test=$$run); \
+	  status=$$?; echo "$$run: $$(tail -n 1 $$log)"; \
+	  test $$status -eq 0 && test "$$(tail -n 1 $$log)" = "BENCH PASS" || failed=1; \
+	done; exit $$failed
 
 bench-reset-sweep: $(BENCH_FILES)
 	timeout 600 $(call simulate_rtl,$(BENCH_FILES),aiu_tb,$(BUILD)/bench/reset_sweep.log,+test=both_resets +fclk_sweep_all +watchdog=80000); \

@@ -10,7 +10,9 @@ ir_drop_pct = 1.5
 top_layer = "M7"
 
 [power]
-macro_mw = { fakeram7_64x256 = 4.0, fakeram_256x64 = 4.0 }
+# The sixteen join data macros (fakeram7_64x256) stand inside the port partitions, whose own
+# limits give each 4 mW; the top counts each partition copy with its own run's power.
+macro_mw = { fakeram_256x64 = 4.0 }
 
 [[timing.clock]]
 name = "fclk"
