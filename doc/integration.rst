@@ -135,9 +135,10 @@ Resets
 ======
 
 Both resets are active low and asynchronous at the pin, and are synchronized
-inside. Neither needs the other. Each may be asserted alone or with the
-other at any time, and each is released on its own clock. The SDC bounds each
-reset wire to one ``fclk`` period and gives it no hold check.
+inside. Each may be asserted alone or with the other at any time. When both
+are asserted, ``fab_rst_n`` must not rise before ``ring_rst_n`` (interface
+document, section Resets). The SDC bounds each reset wire to one ``fclk``
+period and gives it no hold check.
 
 .. list-table::
    :header-rows: 1

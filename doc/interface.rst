@@ -1074,6 +1074,11 @@ Minimum lengths
      - Two synchronizer stages, one cycle for the five nodes' synchronizers to
        agree, and one cycle in which every ring register is cleared.
 
+When both resets are asserted, ``fab_rst_n`` must not rise before
+``ring_rst_n``. The ring reset clears a commit or snapshot request held on the
+ring side only on the third ring_clk edge after ``ring_rst_n`` falls, and an
+fclk domain already out of reset would take that request.
+
 Each rx lane's reset request is an fclk flip-flop that the fclk reset sets and
 only that lane's acknowledgement clears. The lane's rx domain is held in reset
 while the synchronized request is high, and its FIFO read side stays in reset
