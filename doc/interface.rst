@@ -251,9 +251,10 @@ Meeting on one resource
      - A slot serves one joined read at a time and is freed after its last beat
        is accepted. When a port has no free slot its next joined read waits at
        R2, and the port stops taking requests. It waits in the same way while
-       the port has more than 56 sectors of joined reads out at the channels,
-       not yet returned by a partition, so that it never has more than 64
-       out.
+       the port has more than 2 x ``OUTSTANDING`` - 8 sectors of joined reads
+       out at the channels (56 at 32, see the Loupe-AIU block specification,
+       Sizing parameter and depths), not yet returned by a partition, so that
+       it never has more than 2 x ``OUTSTANDING`` (64) out.
    * - One bank
      - A drain read wins. A losing return waits in the bank's write buffer, and
        nothing is lost or reordered at the port.
