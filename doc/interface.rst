@@ -1034,7 +1034,9 @@ No port takes a transfer while the logic behind it is in reset.
      - 0
      - unaffected
    * - ``ch<c>_tx_clk<l>``
-     - stopped (held high)
+     - As the reset takes effect, each lane sends one more word, all zero
+       (A = 00), and ``tx_clk`` then stays high. A partial write may lose its
+       data flit.
      - unaffected
    * - ``ring_out_valid``
      - unaffected
