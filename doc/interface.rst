@@ -822,7 +822,9 @@ Channel down
 
 On a channel down the partition stops issuing. It answers every pending sector
 of every outstanding link tag once, with ``cr_error`` = 1, ``cr_cause`` = 3 and
-``cr_rdata`` = 0, and discards returns that arrive meanwhile. It then retrains.
+``cr_rdata`` = 0, and discards returns that arrive meanwhile. A sector returned
+in the flit just before the one that takes the channel down may also be
+answered this way. It then retrains.
 Commands still in its queues are kept and issue after the next link-up. At the
 ports each answered sector is a beat with ``error`` set, and every request is
 still answered once.
