@@ -759,7 +759,8 @@ Link errors
    * - one lane with an odd alignment vote
      - corrected and counted, per lane
    * - uncorrectable data field
-     - the sector fails with cause 2, and the link stays up
+     - a read's sector fails with cause 2, and an acknowledgement or an idle
+       flit fails nothing. Either way it is counted, and the link stays up
    * - status 1, 2 or 3
      - the sector fails with cause 1
    * - uncorrectable header
