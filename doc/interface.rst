@@ -719,7 +719,7 @@ for even n and A = 11 for odd n, the first being n = 0. A skip flit repeats
 the A of the normal flit before it and has an all-zero payload. Skips are
 never back to back. Each transmitter sends a skip once 4096 flits have passed
 since its last one, in the first slot with nothing else to send, and sends one
-regardless at 8192.
+regardless at 8192. A skip never falls between a partial write's two flits.
 
 After realignment the receiver takes a vote on each lane, with E the A
 expected for the next normal flit. A lane votes normal if A = E, skip if
