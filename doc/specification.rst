@@ -564,30 +564,34 @@ buffer's own wait for a port credit is outside the loop, because that buffer
 has its own count of free entries. Neither count is reloaded at link-up. Both
 count exactly, because the answers of a channel down may still sit in the
 return buffer when the link comes back, and a reload would let it overflow
-(the link messages model found this, see Loupe-AIU protocol models). A channel therefore runs at
-min(1, OUTSTANDING/25) sectors a cycle.
+(the link messages model found this, see Loupe-AIU protocol models). A link
+tag is offered to issue again two cycles after its last answer, so a channel
+busy with single-sector reads, each of which holds a tag of its own, runs at
+min(1, OUTSTANDING/27) sectors a cycle.
 
 .. list-table::
    :header-rows: 1
 
    * - OUTSTANDING
-     - Rate (sectors per cycle)
+     - Rate under single-sector reads (sectors per cycle)
      - Controller latency that still gives full rate
    * - 16
-     - 0.67
+     - 0.59
      - none
-   * - 25
+   * - 27
      - 1.0
      - 12 cycles
    * - 32 (planned)
      - 1.0
-     - up to 19 cycles
+     - up to 17 cycles
 
-At 32 we keep seven sectors of margin, enough for a controller that answers
-seven cycles late. At 16 the block runs at two thirds of full rate and loses
-about a tenth of its cells. Full rate is one sector per channel per cycle,
-which is 32 bytes x 1.5 GHz x 4 channels = 192 GB/s. The sustained workload
-run (``+test=workload``) measures it.
+Full rate is one sector per channel per cycle, which is 32 bytes x 1.5 GHz x
+4 channels = 192 GB/s. The sustained workload run (``+test=workload``)
+measures it. At 32 we keep five sectors of margin, enough for a controller
+that answers five cycles late. At 16 the block loses about a tenth of its
+cells, and the workload gets 0.56 of full rate (108.2 GB/s), less than a
+channel under single-sector reads, because a line-region read needs four
+credits at once.
 
 Joined sectors per port
 -----------------------
