@@ -1314,14 +1314,23 @@ Throughput window
 
 The workload streams full lines in the line region and full, lower-half and
 upper-half lines in the sector region from every port, with no gaps between
-requests and ``rsp_ready`` held high. Its figure is taken in steady state. The
-window opens once every port has taken 256 beats of the stream. That is more
-lines than a port has join slots, so by then the slots, the port return
-buffers and the credit loops hold their running occupancy. The window lasts
-1,000 fclk cycles, and every port must still have requests waiting when it
-closes, so neither the start nor the tail of the stream is counted. The figure
-is the number of beats in the window times 32 bytes over the window's length,
-so four beats a cycle give the full rate of 192 GB/s.
+requests and ``rsp_ready`` held high. ``BOUNDARY`` is committed at
+``35'h8_0000``, so a ``req_addr`` below 2^24 lies in the line region. Port p
+reads 150 lines, n = 4p, 4p + 1 and on, wrapping at 16, and reads each line
+four times in turn: mask ``4'hF`` at ``req_addr`` = p x 2^20 + 4n in the line
+region, then masks ``4'hF``, ``4'h3`` and ``4'hC`` at 2^24 + p x 2^20 + 4n in
+the sector region. The controller models answer each read 12 fclk cycles after
+they take its command flit off the request lanes, and the return lanes run at
+the phases that the bench draws from its default seed (1).
+
+The figure is taken in steady state. The window opens once every port has
+taken 256 beats of the stream. That is more lines than a port has join slots,
+so by then the slots, the port return buffers and the credit loops hold their
+running occupancy. The window lasts 1,000 fclk cycles, and every port must
+still have requests waiting when it closes, so neither the start nor the tail
+of the stream is counted. The figure is the number of beats in the window
+times 32 bytes over the window's length, so four beats a cycle give the full
+rate of 192 GB/s.
 
 The port pair stream is measured in the same way on port 1 alone. Its window
 opens once the port has taken 128 beats, by when its return buffer and both
