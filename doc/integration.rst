@@ -361,7 +361,9 @@ What the chip must guarantee
   its lanes within one flit of one another, and the controller obligations
   of the interface document, section Link.
 * Resets asserted for at least their minimum lengths, with their clocks
-  running, and ``ring_rst_n`` never released in the middle of a packet.
+  running, ``ring_rst_n`` never released in the middle of a packet, and,
+  when both are asserted, ``fab_rst_n`` released no earlier than
+  ``ring_rst_n``.
 * A commit only while the slice is idle.
 * ``test_mode`` and ``scan_en`` static within a mode, and the rx clocks held
   low in shift mode.
