@@ -1190,6 +1190,12 @@ forwarded clock. Each run is selected with ``+test=NAME``.
        with a tag not in use or for a sector not pending, a read and a write
        that reach one channel in the same cycle, and a channel with every link
        tag in use
+   * - ``commit_readback``
+     - An accepted commit of line hash rows with columns 1 and 0 set, every
+       active copy read back, and line-region reads through the new hash
+
+The sign-off command takes twelve runs at most, so the runs after
+``protocol`` stay out of its list, and ``make bench-cases`` runs them.
 
 The RTL's assertions are seen to fire on broken copies: ``make assertions-bad``
 takes each case of ``tests/cases/assertions``, breaks one or two lines of the

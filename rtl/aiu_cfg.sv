@@ -244,9 +244,6 @@ module aiu_cfg
       cfg <= CFG_RESET;
     end else if (commit_accept) begin
       cfg <= captured;
-      for (int k = 0; k < 3; k++) begin
-        cfg.line_hash[k][1:0] <= 2'b00;
-      end
     end
   end
 

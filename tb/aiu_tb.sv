@@ -2480,6 +2480,42 @@ module aiu_tb;
     snapshot_check(0, SNAP_COMMITS_REFUSED, 3, "commits refused");
   endtask
 
+  // An accepted commit loads every active copy as written, columns 1 and 0 of the line hash too,
+  // and line-region reads still go where the hash with a[1:0] forced to zero sends them.
+  task automatic test_commit_readback();
+    cfg_t value;
+    logic [63:0] committed [8];
+    logic [63:0] data;
+    startup();
+    value = reference.cfg;
+    value.line_hash[0] = 40'h00_0002_4927;
+    value.line_hash[1] = 40'h00_0004_924a;
+    value.line_hash[2] = 40'h00_0009_2491;
+    value.boundary = SPLIT_BOUNDARY;
+    value.limit = SPLIT_LIMIT;
+    if (!dropped_invertible(value.line_hash))
+      fail("line hash with columns 1 and 0 set is not invertible");
+    commit(value, COMMIT_ACCEPTED);
+
+    for (int i = 0; i < 3; i++) begin
+      committed[i] = 64'(value.line_hash[i]);
+      committed[3 + i] = 64'(value.sector_hash[i]);
+    end
+    committed[6] = 64'(value.boundary);
+    committed[7] = 64'(value.limit);
+    for (int i = 0; i < 8; i++) begin
+      u_ring.snapshot_streamed(0, 9'(i), data);
+      $display("node 0 active copy of register 0x%02h = %h", i, data);
+      if (data !== committed[i])
+        fail($sformatf("active copy of register 0x%02h reads %h, committed %h", i, data, committed[i]));
+    end
+
+    for (int line = 0; line < 16; line++)
+      for (int p = 0; p < 4; p++)
+        send(p, 0, address_of(p, 0, line, 0), 4'b1111);
+    drain();
+  endtask
+
   // late lane of a channel from the given stop of its return clocks on, most of a flit behind
   localparam int LATE_LANE_PERCENT = 90;
 
@@ -2985,6 +3021,7 @@ module aiu_tb;
       "ppm": test_ppm();
       "mixed": test_mixed();
       "protocol": test_protocol();
+      "commit_readback": test_commit_readback();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     ring_wait();
