@@ -1193,6 +1193,10 @@ forwarded clock. Each run is selected with ``+test=NAME``.
    * - ``commit_readback``
      - An accepted commit of line hash rows with columns 1 and 0 set, every
        active copy read back, and line-region reads through the new hash
+   * - ``link_error_counts``
+     - On one channel with no traffic, single errors in the data field and in
+       the header and double errors in the data field of idle flits and write
+       acknowledgements, with the channel's counters read back
 
 The sign-off command takes twelve runs at most, so the runs after
 ``protocol`` stay out of its list, and ``make bench-cases`` runs them.

@@ -312,7 +312,7 @@ module aiu_chan_rx
   // counters
   logic link_data;
 
-  assign link_data = decoded_valid && !decoded_bad && decoded_kind == KIND_READ;
+  assign link_data = decoded_valid && !decoded_bad;
 
   aiu_chan_rx_counter u_corr_header (
     .clk(clk),

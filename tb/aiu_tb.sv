@@ -2084,6 +2084,66 @@ module aiu_tb;
     snapshot_check(3, SNAP_UNCORRECTABLE_DATA, 2 + uncorrectable_planned[2], "uncorrectable data errors");
   endtask
 
+  // Errors in idle flits and write acknowledgements of one channel on an otherwise quiet link: their
+  // data fields are counted as their headers are, and an uncorrectable data field fails no write.
+  localparam int COUNT_CHANNEL = 1;
+
+  function automatic int header_code_position();
+    return return_flip_position(rng.below(RET_HEADER_CODE_BITS));
+  endfunction
+
+  function automatic int data_code_position();
+    return return_flip_position(RET_HEADER_CODE_BITS + rng.below(RET_DATA_CODE_BITS));
+  endfunction
+
+  task automatic acknowledgement_flip(logic [303:0] flip, int line);
+    logic [39:0] address;
+    address = address_for_channel(0, 1, COUNT_CHANNEL, line);
+    arm_flip(COUNT_CHANNEL, TRIGGER_WRITE, flip);
+    send(0, 1, address, 4'b1 << address[1:0], rng.data());
+    drain();
+    if (status[COUNT_CHANNEL].injected_seq != inject_seq)
+      fail("no write acknowledgement carried the flip");
+    send(0, 0, address, 4'b1 << address[1:0]);
+    drain();
+  endtask
+
+  task automatic test_link_error_counts();
+    int trainings;
+    int first;
+    int second;
+    startup();
+    trainings = status[COUNT_CHANNEL].trainings;
+    wait_cycles(20);
+
+    // idle flits
+    inject_flip(COUNT_CHANNEL, TRIGGER_IDLE, flip_bits(data_code_position()));
+    wait_cycles(4);
+    inject_flip(COUNT_CHANNEL, TRIGGER_IDLE, flip_bits(data_code_position()));
+    wait_cycles(4);
+    inject_flip(COUNT_CHANNEL, TRIGGER_IDLE, flip_bits(header_code_position()));
+    snapshot_check(1 + COUNT_CHANNEL, SNAP_CORRECTED_HEADER, 1, "corrected header errors");
+    snapshot_check(1 + COUNT_CHANNEL, SNAP_CORRECTED_DATA, 2, "corrected data errors");
+
+    // write acknowledgements
+    acknowledgement_flip(flip_bits(data_code_position()), 0);
+    acknowledgement_flip(flip_bits(header_code_position()), 64);
+    snapshot_check(1 + COUNT_CHANNEL, SNAP_CORRECTED_HEADER, 2, "corrected header errors");
+    snapshot_check(1 + COUNT_CHANNEL, SNAP_CORRECTED_DATA, 3, "corrected data errors");
+
+    // uncorrectable data fields
+    first = RET_HEADER_CODE_BITS + rng.below(RET_DATA_CODE_BITS);
+    second = RET_HEADER_CODE_BITS + (first - RET_HEADER_CODE_BITS + 1 + rng.below(RET_DATA_CODE_BITS - 1))
+             % RET_DATA_CODE_BITS;
+    inject_flip(COUNT_CHANNEL, TRIGGER_IDLE, flip_bits(return_flip_position(first), return_flip_position(second)));
+    acknowledgement_flip(flip_bits(return_flip_position(first), return_flip_position(second)), 128);
+    snapshot_check(1 + COUNT_CHANNEL, SNAP_UNCORRECTABLE_DATA, 2, "uncorrectable data errors");
+    snapshot_check(1 + COUNT_CHANNEL, SNAP_CORRECTED_DATA, 3, "corrected data errors");
+    snapshot_check(1 + COUNT_CHANNEL, SNAP_CHANNEL_DOWNS, 0, "channel downs");
+    if (status[COUNT_CHANNEL].trainings != trainings)
+      fail($sformatf("channel %0d trained again", COUNT_CHANNEL));
+  endtask
+
   // fab_rst_n alone in mid-traffic, with one return lane clock stopped until after the reset. The lane
   // must come up once its clock runs (specification, Resets: rx lane reset handshake).
   task automatic test_fab_reset();
@@ -3022,6 +3082,7 @@ module aiu_tb;
       "mixed": test_mixed();
       "protocol": test_protocol();
       "commit_readback": test_commit_readback();
+      "link_error_counts": test_link_error_counts();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     ring_wait();
