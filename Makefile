@@ -556,8 +556,10 @@ BENCH_FILES := $(BUILD)/bench/files.f
 RANDOM_START_RUNS := fab_reset ring_reset both_resets
 RANDOM_START_SEEDS := 1 2 3
 
+# These runs also bind the bypass probe into the bench. It looks inside the design, so the sign-off
+# command's bench leaves it out.
 $(BENCH_FILES): $(RTL) $(MACRO_MODELS) tb/aiu_tb_pkg.sv tb/aiu_ctrl_model.sv tb/aiu_ring_master.sv tb/aiu_tb.sv \
-  $(SIM_CELLS)
+  tb/aiu_bypass_probe.sv $(SIM_CELLS)
 	@mkdir -p $(@D)
 	printf '%s\n' $^ > $@
 
@@ -573,7 +575,7 @@ bench-random-start: $(BENCH_FILES)
 
 # Runs of single cases at the block's ports, each ending in BENCH PASS. They stay outside the sign-off
 # command's bench list, whose runs must take under 40 seconds together.
-BENCH_CASE_RUNS := commit_readback link_error_counts
+BENCH_CASE_RUNS := commit_readback link_error_counts bypass
 
 .PHONY: bench-cases
 bench-cases: $(BENCH_FILES)

@@ -418,8 +418,8 @@ Bypass and ordering
 -------------------
 
 The top's input register and transport register become one top transport
-register and the port's input register, so the bypass keeps 9 cycles (section
-Bypass latency). A return's path from channel to response port is one
+register and the port's input register, so the bypass stays within 9 cycles
+(section Bypass latency). A return's path from channel to response port is one
 pipeline without reordering between the channel's output register and the
 port return buffer, so everything the port saw in one order before the split
 arrives in that order now, only later. Error beats reach the response merge
@@ -759,14 +759,15 @@ Bypass latency
 
 The bound is 9 fclk cycles from the cycle a returned word is at the head of
 its return queue to ``rsp<p>_valid``, with ``rsp<p>_ready`` high and no other
-beat contending. The planned stages are these.
+beat contending. Both the head cycle and the first cycle of ``rsp<p>_valid``
+are counted. The stages are these.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Level
-     - Cycles (planned)
+     - Cycles
    * - Head of the return queue, port choice and read address
      - partition
      - 1
@@ -779,12 +780,12 @@ beat contending. The planned stages are these.
    * - Transport register
      - top
      - 1
-   * - Input register
+   * - Input register, which writes the port return buffer at its end
      - port partition
      - 1
-   * - Port return buffer (write, then read)
+   * - Port return buffer read
      - port partition
-     - 2
+     - 1
    * - Response merge
      - port partition
      - 1
@@ -793,10 +794,19 @@ beat contending. The planned stages are these.
      - 1
    * - Total
      -
-     - 9
+     - 8
 
-The bypass count is to be checked in ``+test=uniform``. The runs table will
-record the count that the RTL gives.
+The testbench's bypass probe times every answer that meets nothing else on
+its way. Such an answer enters an empty queue of a channel whose other queues
+are empty too, while every return credit of its port is at home and the port
+partition is idle, and ``rsp<p>_ready`` stays high with no other return or
+error beat for that port until it leaves. The probe fails the run when such an
+answer has not reached ``rsp<p>_valid`` within 9 cycles. It looks inside the
+design, which the sign-off command's bench must not do, so only the project's
+own simulator runs bind it into the bench. ``+test=bypass`` sends one
+single-sector read for each of the 16 pairs of channel and port on an idle
+block, and each answer takes 8 cycles. With the probe's bound lowered to 7,
+``make assertions-bad`` sees that run fail.
 
 Clocks, modes and resets
 ========================
@@ -1197,6 +1207,9 @@ forwarded clock. Each run is selected with ``+test=NAME``.
      - On one channel with no traffic, single errors in the data field and in
        the header and double errors in the data field of idle flits and write
        acknowledgements, with the channel's counters read back
+   * - ``bypass``
+     - A single-sector read for every channel and port on an idle block, each
+       timed by the bypass probe (section Bypass latency)
 
 The sign-off command takes twelve runs at most, so the runs after
 ``protocol`` stay out of its list, and ``make bench-cases`` runs them.

@@ -7,7 +7,7 @@ import shutil
 import subprocess
 import sys
 
-BENCH = ("tb/aiu_tb_pkg.sv", "tb/aiu_ctrl_model.sv", "tb/aiu_ring_master.sv", "tb/aiu_tb.sv")
+BENCH = ("tb/aiu_tb_pkg.sv", "tb/aiu_ctrl_model.sv", "tb/aiu_ring_master.sv", "tb/aiu_tb.sv", "tb/aiu_bypass_probe.sv")
 
 
 def read_case(path):

@@ -1061,6 +1061,31 @@ module aiu_tb;
     $display("FIGURE bypass_cycles %0.2f", worst_bypass_cycles);
   endtask
 
+  // A single-sector read for every channel and port on an idle block, each answer timed from the
+  // head of its channel's return queue by aiu_bypass_probe, which fails the run past its bound
+  task automatic test_bypass();
+    int worst;
+    startup();
+    for (int p = 0; p < 4; p++)
+      for (int c = 0; c < 4; c++) begin
+        logic [39:0] address;
+        address = address_for_channel(p, 1, c, 16 * (4 * p + c));
+        probe(p, address, 4'b0001 << address[1:0]);
+      end
+    wait_cycles(2);
+    worst = 0;
+    for (int c = 0; c < 4; c++)
+      for (int p = 0; p < 4; p++) begin
+        if (bypass_head_cycles[c][p] == 0)
+          fail($sformatf("no answer of channel %0d to port %0d was timed from its return queue", c, p));
+        $display("channel %0d to port %0d: %0d cycles from the head of the return queue to rsp_valid", c, p,
+                 bypass_head_cycles[c][p]);
+        if (bypass_head_cycles[c][p] > worst)
+          worst = bypass_head_cycles[c][p];
+      end
+    $display("FIGURE bypass_head_cycles %0d", worst);
+  endtask
+
   // Throughput in steady state. The window opens once every measured port has taken the given
   // number of beats of the stream (256 in the workload, more lines than a port has join slots, so
   // the slots, the return buffers and the credit loops have reached their running occupancy) and
@@ -3083,6 +3108,7 @@ module aiu_tb;
       "protocol": test_protocol();
       "commit_readback": test_commit_readback();
       "link_error_counts": test_link_error_counts();
+      "bypass": test_bypass();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     ring_wait();

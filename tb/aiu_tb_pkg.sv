@@ -252,6 +252,10 @@ package aiu_tb_pkg;
   // link tag of the last read command each controller model received for a sector key
   logic [5:0] read_link_tag [logic [39:0]];
 
+  // Slowest bypass answer timed by aiu_bypass_probe for each channel and port, in cycles from the
+  // head of the return queue to rsp_valid, both counted, or 0 where none was timed
+  int bypass_head_cycles [CHANNELS][PORTS];
+
   // expectations
 
   localparam int KIND_TOP_ERROR = 0;
