@@ -1061,6 +1061,31 @@ module aiu_tb;
     $display("FIGURE bypass_cycles %0.2f", worst_bypass_cycles);
   endtask
 
+  // A single-sector read for every channel and port on an idle block, each answer timed from the
+  // head of its channel's return queue by aiu_bypass_probe, which fails the run past its bound
+  task automatic test_bypass();
+    int worst;
+    startup();
+    for (int p = 0; p < 4; p++)
+      for (int c = 0; c < 4; c++) begin
+        logic [39:0] address;
+        address = address_for_channel(p, 1, c, 16 * (4 * p + c));
+        probe(p, address, 4'b0001 << address[1:0]);
+      end
+    wait_cycles(2);
+    worst = 0;
+    for (int c = 0; c < 4; c++)
+      for (int p = 0; p < 4; p++) begin
+        if (bypass_head_cycles[c][p] == 0)
+          fail($sformatf("no answer of channel %0d to port %0d was timed from its return queue", c, p));
+        $display("channel %0d to port %0d: %0d cycles from the head of the return queue to rsp_valid", c, p,
+                 bypass_head_cycles[c][p]);
+        if (bypass_head_cycles[c][p] > worst)
+          worst = bypass_head_cycles[c][p];
+      end
+    $display("FIGURE bypass_head_cycles %0d", worst);
+  endtask
+
   // Throughput in steady state. The window opens once every measured port has taken the given
   // number of beats of the stream (256 in the workload, more lines than a port has join slots, so
   // the slots, the return buffers and the credit loops have reached their running occupancy) and
@@ -2084,6 +2109,66 @@ module aiu_tb;
     snapshot_check(3, SNAP_UNCORRECTABLE_DATA, 2 + uncorrectable_planned[2], "uncorrectable data errors");
   endtask
 
+  // Errors in idle flits and write acknowledgements of one channel on an otherwise quiet link: their
+  // data fields are counted as their headers are, and an uncorrectable data field fails no write.
+  localparam int COUNT_CHANNEL = 1;
+
+  function automatic int header_code_position();
+    return return_flip_position(rng.below(RET_HEADER_CODE_BITS));
+  endfunction
+
+  function automatic int data_code_position();
+    return return_flip_position(RET_HEADER_CODE_BITS + rng.below(RET_DATA_CODE_BITS));
+  endfunction
+
+  task automatic acknowledgement_flip(logic [303:0] flip, int line);
+    logic [39:0] address;
+    address = address_for_channel(0, 1, COUNT_CHANNEL, line);
+    arm_flip(COUNT_CHANNEL, TRIGGER_WRITE, flip);
+    send(0, 1, address, 4'b1 << address[1:0], rng.data());
+    drain();
+    if (status[COUNT_CHANNEL].injected_seq != inject_seq)
+      fail("no write acknowledgement carried the flip");
+    send(0, 0, address, 4'b1 << address[1:0]);
+    drain();
+  endtask
+
+  task automatic test_link_error_counts();
+    int trainings;
+    int first;
+    int second;
+    startup();
+    trainings = status[COUNT_CHANNEL].trainings;
+    wait_cycles(20);
+
+    // idle flits
+    inject_flip(COUNT_CHANNEL, TRIGGER_IDLE, flip_bits(data_code_position()));
+    wait_cycles(4);
+    inject_flip(COUNT_CHANNEL, TRIGGER_IDLE, flip_bits(data_code_position()));
+    wait_cycles(4);
+    inject_flip(COUNT_CHANNEL, TRIGGER_IDLE, flip_bits(header_code_position()));
+    snapshot_check(1 + COUNT_CHANNEL, SNAP_CORRECTED_HEADER, 1, "corrected header errors");
+    snapshot_check(1 + COUNT_CHANNEL, SNAP_CORRECTED_DATA, 2, "corrected data errors");
+
+    // write acknowledgements
+    acknowledgement_flip(flip_bits(data_code_position()), 0);
+    acknowledgement_flip(flip_bits(header_code_position()), 64);
+    snapshot_check(1 + COUNT_CHANNEL, SNAP_CORRECTED_HEADER, 2, "corrected header errors");
+    snapshot_check(1 + COUNT_CHANNEL, SNAP_CORRECTED_DATA, 3, "corrected data errors");
+
+    // uncorrectable data fields
+    first = RET_HEADER_CODE_BITS + rng.below(RET_DATA_CODE_BITS);
+    second = RET_HEADER_CODE_BITS + (first - RET_HEADER_CODE_BITS + 1 + rng.below(RET_DATA_CODE_BITS - 1))
+             % RET_DATA_CODE_BITS;
+    inject_flip(COUNT_CHANNEL, TRIGGER_IDLE, flip_bits(return_flip_position(first), return_flip_position(second)));
+    acknowledgement_flip(flip_bits(return_flip_position(first), return_flip_position(second)), 128);
+    snapshot_check(1 + COUNT_CHANNEL, SNAP_UNCORRECTABLE_DATA, 2, "uncorrectable data errors");
+    snapshot_check(1 + COUNT_CHANNEL, SNAP_CORRECTED_DATA, 3, "corrected data errors");
+    snapshot_check(1 + COUNT_CHANNEL, SNAP_CHANNEL_DOWNS, 0, "channel downs");
+    if (status[COUNT_CHANNEL].trainings != trainings)
+      fail($sformatf("channel %0d trained again", COUNT_CHANNEL));
+  endtask
+
   // fab_rst_n alone in mid-traffic, with one return lane clock stopped until after the reset. The lane
   // must come up once its clock runs (specification, Resets: rx lane reset handshake).
   task automatic test_fab_reset();
@@ -2478,6 +2563,42 @@ module aiu_tb;
     drain();
     snapshot_check(0, SNAP_COMMITS_ACCEPTED, 1, "commits accepted");
     snapshot_check(0, SNAP_COMMITS_REFUSED, 3, "commits refused");
+  endtask
+
+  // An accepted commit loads every active copy as written, columns 1 and 0 of the line hash too,
+  // and line-region reads still go where the hash with a[1:0] forced to zero sends them.
+  task automatic test_commit_readback();
+    cfg_t value;
+    logic [63:0] committed [8];
+    logic [63:0] data;
+    startup();
+    value = reference.cfg;
+    value.line_hash[0] = 40'h00_0002_4927;
+    value.line_hash[1] = 40'h00_0004_924a;
+    value.line_hash[2] = 40'h00_0009_2491;
+    value.boundary = SPLIT_BOUNDARY;
+    value.limit = SPLIT_LIMIT;
+    if (!dropped_invertible(value.line_hash))
+      fail("line hash with columns 1 and 0 set is not invertible");
+    commit(value, COMMIT_ACCEPTED);
+
+    for (int i = 0; i < 3; i++) begin
+      committed[i] = 64'(value.line_hash[i]);
+      committed[3 + i] = 64'(value.sector_hash[i]);
+    end
+    committed[6] = 64'(value.boundary);
+    committed[7] = 64'(value.limit);
+    for (int i = 0; i < 8; i++) begin
+      u_ring.snapshot_streamed(0, 9'(i), data);
+      $display("node 0 active copy of register 0x%02h = %h", i, data);
+      if (data !== committed[i])
+        fail($sformatf("active copy of register 0x%02h reads %h, committed %h", i, data, committed[i]));
+    end
+
+    for (int line = 0; line < 16; line++)
+      for (int p = 0; p < 4; p++)
+        send(p, 0, address_of(p, 0, line, 0), 4'b1111);
+    drain();
   endtask
 
   // late lane of a channel from the given stop of its return clocks on, most of a flit behind
@@ -2985,6 +3106,9 @@ module aiu_tb;
       "ppm": test_ppm();
       "mixed": test_mixed();
       "protocol": test_protocol();
+      "commit_readback": test_commit_readback();
+      "link_error_counts": test_link_error_counts();
+      "bypass": test_bypass();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     ring_wait();
