@@ -593,7 +593,8 @@ bench-reset-sweep: $(BENCH_FILES)
 # Clock trees, request lanes, SLVT share, flat timing, utilization and channels, which the sign-off
 # command doesn't judge. Each level's inputs are its final layout and its sign-off output folder.
 # own-checks-LEVEL runs every check of the level and fails if one misses or can't run.
-.PHONY: own-checks-aiu_chan own-checks-aiu_port own-checks-aiu own-checks-aiu_chan-bad own-checks-aiu-bad
+.PHONY: own-checks-aiu_chan own-checks-aiu_port own-checks-aiu own-checks-aiu_chan-bad own-checks-aiu_port-bad \
+  own-checks-aiu-bad
 
 CHAN_FINAL_DEF ?= $(BUILD)/aiu_chan/8_final.def
 PORT_FINAL_DEF ?= $(BUILD)/aiu_port/8_final.def
@@ -625,7 +626,7 @@ own-checks-aiu_chan:
 	$(MAKE) -k clock-targets-aiu_chan lane-report-aiu_chan slvt-share-aiu_chan utilization-aiu_chan
 
 own-checks-aiu_port:
-	$(MAKE) -k clock-targets-aiu_port utilization-aiu_port
+	$(MAKE) -k clock-targets-aiu_port slvt-share-aiu_port utilization-aiu_port
 
 own-checks-aiu:
 	$(MAKE) -k clock-targets-aiu lane-report-aiu slvt-share-aiu utilization-aiu flat-timing-aiu
@@ -650,10 +651,15 @@ lane-report-%:
 	done; true
 	$(call own_verdicts,$(BUILD)/$*/reports/lane_report_slow.log $(BUILD)/$*/reports/lane_report_fast.log)
 
+# Each partition is judged alone, and the top for its own cells and for the whole block, with every
+# copy of each partition.
+SLVT_NETLISTS_aiu_chan = --partition $(CHAN_SIGNOFF)/layout/final.v
+SLVT_NETLISTS_aiu_port = --partition $(PORT_SIGNOFF)/layout/final.v
+SLVT_NETLISTS_aiu = $(SLVT_NETLISTS_aiu_chan) $(SLVT_NETLISTS_aiu_port) --top $(AIU_SIGNOFF)/layout/final.v
+
 slvt-share-%:
 	@mkdir -p $(BUILD)/$*/reports
-	python3 scripts/slvt_share.py --partition $(CHAN_SIGNOFF)/layout/final.v \
-	  $(if $(filter aiu,$*),--top $(AIU_SIGNOFF)/layout/final.v) > $(BUILD)/$*/reports/slvt_share.txt 2>&1; true
+	python3 scripts/slvt_share.py $(SLVT_NETLISTS_$*) > $(BUILD)/$*/reports/slvt_share.txt 2>&1; true
 	$(call own_verdicts,$(BUILD)/$*/reports/slvt_share.txt)
 
 utilization-%:
@@ -711,6 +717,12 @@ own-checks-aiu_chan-bad:
 	  $(call layout_check,scripts/utilization.tcl,$(OWN_BAD)/aiu_chan/utilization.log); \
 	  test $$? -eq 1 && grep '^FAIL  utilization' $(OWN_BAD)/aiu_chan/utilization.log
 
+own-checks-aiu_port-bad:
+	@mkdir -p $(OWN_BAD)/aiu_port
+	$(BAD_SLVT) $(PORT_SIGNOFF)/layout/final.v > $(OWN_BAD)/aiu_port/slvt.v
+	python3 scripts/slvt_share.py --partition $(OWN_BAD)/aiu_port/slvt.v > $(OWN_BAD)/aiu_port/slvt_share.log; \
+	  test $$? -eq 1 && grep '^FAIL  aiu_port: ' $(OWN_BAD)/aiu_port/slvt_share.log
+
 own-checks-aiu-bad:
 	@mkdir -p $(OWN_BAD)/aiu/wire $(OWN_BAD)/aiu/bare
 	$(BAD_MUX) $(CHAN_SIGNOFF)/layout/final.v > $(OWN_BAD)/aiu/mux.v
@@ -721,9 +733,16 @@ own-checks-aiu-bad:
 	$(OWN_INPUTS_aiu) BLOCK_PARASITICS=$(OWN_BAD)/aiu/wire CORNER=slow REPORT_DIR=$(OWN_BAD)/aiu \
 	  $(call layout_check,scripts/lane_report.tcl,$(OWN_BAD)/aiu/lane_report.log); \
 	  test $$? -eq 1 && grep '^FAIL  u_chan0 forwarded clock edges' $(OWN_BAD)/aiu/lane_report.log
+	$(BAD_SLVT) $(CHAN_SIGNOFF)/layout/final.v > $(OWN_BAD)/aiu/slvt_chan.v
+	$(BAD_SLVT) $(PORT_SIGNOFF)/layout/final.v > $(OWN_BAD)/aiu/slvt_port.v
 	$(BAD_SLVT) $(AIU_SIGNOFF)/layout/final.v > $(OWN_BAD)/aiu/slvt.v
-	python3 scripts/slvt_share.py --partition $(CHAN_SIGNOFF)/layout/final.v --top $(OWN_BAD)/aiu/slvt.v \
-	  > $(OWN_BAD)/aiu/slvt_share.log; test $$? -eq 1 && grep '^FAIL  the block' $(OWN_BAD)/aiu/slvt_share.log
+	python3 scripts/slvt_share.py --partition $(OWN_BAD)/aiu/slvt_chan.v --partition $(OWN_BAD)/aiu/slvt_port.v \
+	  --top $(OWN_BAD)/aiu/slvt.v > $(OWN_BAD)/aiu/slvt_share.log; \
+	  test $$? -eq 1 && grep "^FAIL  aiu's own cells" $(OWN_BAD)/aiu/slvt_share.log && \
+	  grep '^FAIL  the block' $(OWN_BAD)/aiu/slvt_share.log
+	python3 scripts/slvt_share.py $(SLVT_NETLISTS_aiu_chan) --top $(AIU_SIGNOFF)/layout/final.v \
+	  > $(OWN_BAD)/aiu/slvt_one_kind.log; \
+	  test $$? -eq 1 && grep '^FAIL  unknown master aiu_port' $(OWN_BAD)/aiu/slvt_one_kind.log
 	$(BAD_MOVE) $(AIU_FINAL_DEF) > $(OWN_BAD)/aiu/moved.def
 	LEVEL=aiu DEF=$(OWN_BAD)/aiu/moved.def BLOCK_LEFS="$(PARTITION_LEFS)" \
 	  $(call layout_check,scripts/utilization.tcl,$(OWN_BAD)/aiu/utilization.log); \

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""SLVT share of the standard cells in the final netlists of the partition and, with --top, the top."""
+"""SLVT share of the standard cells in the final netlists of each partition and, with --top, of the
+top's own cells and the whole block."""
 
 import argparse
 import re
@@ -47,6 +48,15 @@ def read_modules(path):
     return modules
 
 
+def top_module(modules, path):
+    """The one module of a netlist that no other module of it instantiates."""
+    inner = {master for masters in modules.values() for master in masters}
+    tops = [name for name in modules if name not in inner]
+    if len(tops) != 1:
+        raise Unreadable(f"{path}: {len(tops)} modules are instantiated by none ({', '.join(tops[:4])}), not one")
+    return tops[0]
+
+
 def count(modules, name, blocks):
     """Cells of a module, as (all, SLVT), with the instances of the given blocks counted apart."""
     cells = slvt = 0
@@ -71,28 +81,40 @@ def count(modules, name, blocks):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--partition", required=True, help="the partition's final netlist")
-    parser.add_argument("--top", help="the top's final netlist, to judge the top and the whole block too")
+    parser.add_argument("--partition", action="append", default=[], metavar="NETLIST",
+                        help="a partition's final netlist; give one for each kind of partition")
+    parser.add_argument("--top", metavar="NETLIST",
+                        help="the top's final netlist, to judge its own cells and the whole block too")
     arguments = parser.parse_args()
+    if not arguments.partition and not arguments.top:
+        parser.error("give at least one netlist")
 
     results = []
     try:
-        partition = read_modules(arguments.partition)
-        if "aiu_chan" not in partition:
-            raise Unreadable(f"{arguments.partition} holds no module aiu_chan")
-        chan_cells, chan_slvt, _ = count(partition, "aiu_chan", set())
-        results.append(("aiu_chan", chan_cells, chan_slvt))
+        partitions = {}
+        for path in arguments.partition:
+            modules = read_modules(path)
+            name = top_module(modules, path)
+            if name in partitions:
+                raise Unreadable(f"{path}: partition {name} given twice")
+            cells, slvt, _ = count(modules, name, set())
+            partitions[name] = (cells, slvt)
+            results.append((name, cells, slvt))
         if arguments.top:
-            top = read_modules(arguments.top)
-            if "aiu" not in top:
-                raise Unreadable(f"{arguments.top} holds no module aiu")
-            top_cells, top_slvt, placed = count(top, "aiu", {"aiu_chan"})
-            copies = placed["aiu_chan"]
-            if copies != 4:
-                raise Unreadable(f"{arguments.top} places {copies} partitions, not 4")
-            results.append(("aiu's own cells", top_cells, top_slvt))
-            results.append((f"the block (aiu and {copies} x aiu_chan)",
-                            top_cells + copies * chan_cells, top_slvt + copies * chan_slvt))
+            modules = read_modules(arguments.top)
+            name = top_module(modules, arguments.top)
+            try:
+                top_cells, top_slvt, placed = count(modules, name, set(partitions))
+            except Unreadable as error:
+                raise Unreadable(f"{error} (a partition whose netlist is not given, or no cell)")
+            for partition in partitions:
+                if not placed[partition]:
+                    raise Unreadable(f"{arguments.top} places no {partition}")
+            results.append((f"{name}'s own cells", top_cells, top_slvt))
+            copies = " and ".join(f"{placed[partition]} x {partition}" for partition in sorted(partitions))
+            results.append((f"the block ({name}, {copies})",
+                            top_cells + sum(placed[partition] * partitions[partition][0] for partition in partitions),
+                            top_slvt + sum(placed[partition] * partitions[partition][1] for partition in partitions)))
     except Unreadable as error:
         print(f"FAIL  {error}")
         print("1 targets missed")
