@@ -691,6 +691,10 @@ BAD_WIRE := awk '/^\*[0-9]+ / && NF == 2 {name[$$1] = $$2} /^\*D_NET /{net = ($$
   /^\*(CONN|CAP|RES)/{section = $$1} net == "tx_clk5" && section == "*RES" && NF == 4 {$$4 = $$4 * 300} {print}'
 # every RVT cell in SLVT
 BAD_SLVT := sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /'
+# the fclk leaf net at the fab reset synchronizer's first stage at a thousand times its resistance
+BAD_LEAF := awk '/^\*[0-9]+ / && NF == 2 && $$2 ~ /^u_fab_reset.*stage1/ {sink = $$1} /^\*D_NET /{hit = 0} \
+  /^\*(CONN|CAP|RES)/{section = $$1} section == "*CONN" && $$1 == "*I" && \
+  ($$2 == sink ":CLK" || $$2 ~ /^u_fab_reset.*stage1.*:CLK$$/) {hit = 1} hit && section == "*RES" && NF == 4 {$$4 = $$4 * 1000} {print}'
 # the partition's rows a third longer
 BAD_ROWS := awk '/^ROW /{$$8 = int($$8 * 4 / 3)} {print}'
 # u_chan3 moved 5 um east
@@ -705,6 +709,12 @@ own-checks-aiu_chan-bad:
 	$(OWN_INPUTS_aiu_chan) NETLIST=$(OWN_BAD)/aiu_chan/mux.v CORNER=slow MODE=func \
 	  $(call layout_check,scripts/clock_targets.tcl,$(OWN_BAD)/aiu_chan/clock_targets.log); \
 	  test $$? -eq 1 && grep '^FAIL  rx_lane3: .*u_clock_mux' $(OWN_BAD)/aiu_chan/clock_targets.log
+	@mkdir -p $(OWN_BAD)/aiu_chan/leaf
+	$(BAD_LEAF) $(CHAN_SIGNOFF)/parasitics/SS.spef > $(OWN_BAD)/aiu_chan/leaf/SS.spef
+	$(OWN_INPUTS_aiu_chan) PARASITICS=$(OWN_BAD)/aiu_chan/leaf CORNER=slow MODE=func \
+	  $(call layout_check,scripts/clock_targets.tcl,$(OWN_BAD)/aiu_chan/clock_leaf.log); \
+	  test $$? -eq 1 && grep '^FAIL  fclk insertion' $(OWN_BAD)/aiu_chan/clock_leaf.log && \
+	  grep '^FAIL  fclk skew .* within the partition' $(OWN_BAD)/aiu_chan/clock_leaf.log
 	$(BAD_WIRE) $(CHAN_SIGNOFF)/parasitics/SS.spef > $(OWN_BAD)/aiu_chan/wire/SS.spef
 	$(OWN_INPUTS_aiu_chan) PARASITICS=$(OWN_BAD)/aiu_chan/wire CORNER=slow REPORT_DIR=$(OWN_BAD)/aiu_chan \
 	  $(call layout_check,scripts/lane_report.tcl,$(OWN_BAD)/aiu_chan/lane_report.log); \
@@ -718,17 +728,27 @@ own-checks-aiu_chan-bad:
 	  test $$? -eq 1 && grep '^FAIL  utilization' $(OWN_BAD)/aiu_chan/utilization.log
 
 own-checks-aiu_port-bad:
-	@mkdir -p $(OWN_BAD)/aiu_port
+	@mkdir -p $(OWN_BAD)/aiu_port/leaf
+	$(BAD_LEAF) $(PORT_SIGNOFF)/parasitics/SS.spef > $(OWN_BAD)/aiu_port/leaf/SS.spef
+	$(OWN_INPUTS_aiu_port) PARASITICS=$(OWN_BAD)/aiu_port/leaf CORNER=slow MODE=func \
+	  $(call layout_check,scripts/clock_targets.tcl,$(OWN_BAD)/aiu_port/clock_leaf.log); \
+	  test $$? -eq 1 && grep '^FAIL  fclk insertion' $(OWN_BAD)/aiu_port/clock_leaf.log && \
+	  grep '^FAIL  fclk skew .* within the partition' $(OWN_BAD)/aiu_port/clock_leaf.log
 	$(BAD_SLVT) $(PORT_SIGNOFF)/layout/final.v > $(OWN_BAD)/aiu_port/slvt.v
 	python3 scripts/slvt_share.py --partition $(OWN_BAD)/aiu_port/slvt.v > $(OWN_BAD)/aiu_port/slvt_share.log; \
 	  test $$? -eq 1 && grep '^FAIL  aiu_port: ' $(OWN_BAD)/aiu_port/slvt_share.log
 
 own-checks-aiu-bad:
-	@mkdir -p $(OWN_BAD)/aiu/wire $(OWN_BAD)/aiu/bare
+	@mkdir -p $(OWN_BAD)/aiu/wire $(OWN_BAD)/aiu/bare $(OWN_BAD)/aiu/leaf
 	$(BAD_MUX) $(CHAN_SIGNOFF)/layout/final.v > $(OWN_BAD)/aiu/mux.v
 	$(OWN_INPUTS_aiu) BLOCK_NETLIST=$(OWN_BAD)/aiu/mux.v CORNER=slow MODE=func \
 	  $(call layout_check,scripts/clock_targets.tcl,$(OWN_BAD)/aiu/clock_targets.log); \
 	  test $$? -eq 1 && grep '^FAIL  ch0_rx_lane3: .*u_clock_mux' $(OWN_BAD)/aiu/clock_targets.log
+	$(BAD_LEAF) $(CHAN_SIGNOFF)/parasitics/SS.spef > $(OWN_BAD)/aiu/leaf/SS.spef
+	$(OWN_INPUTS_aiu) BLOCK_PARASITICS=$(OWN_BAD)/aiu/leaf CORNER=slow MODE=func \
+	  $(call layout_check,scripts/clock_targets.tcl,$(OWN_BAD)/aiu/clock_leaf.log); \
+	  test $$? -eq 1 && grep '^FAIL  fclk skew .* block-wide' $(OWN_BAD)/aiu/clock_leaf.log && \
+	  grep '^FAIL  fclk skew .* within u_chan0' $(OWN_BAD)/aiu/clock_leaf.log
 	$(BAD_WIRE) $(CHAN_SIGNOFF)/parasitics/SS.spef > $(OWN_BAD)/aiu/wire/SS.spef
 	$(OWN_INPUTS_aiu) BLOCK_PARASITICS=$(OWN_BAD)/aiu/wire CORNER=slow REPORT_DIR=$(OWN_BAD)/aiu \
 	  $(call layout_check,scripts/lane_report.tcl,$(OWN_BAD)/aiu/lane_report.log); \

@@ -6,20 +6,74 @@ source scripts/timing_session.tcl
 # and the lane report apply.
 unset_timing_derate
 
-# Delay from the clock's source to each sink's active edge, as a dict of sink names and times. A sink
-# behind an odd number of inversions is timed from its falling edge. The times include the driving cell
-# that the SDC sets on the clock pin (5 ps at the slow corner).
+# Delay from the clock's source to each sink's active edge, as a dict of sink names and times. The
+# active edge is the one that the sink's setup check starts from, or else its clock-to-output arc.
+# Behind an odd number of inversions it comes from the source's other edge, and is timed from that.
+# The times include the driving cell that the SDC sets on the clock pin (5 ps at the slow corner).
 proc insertion {clock sinks} {
   set source [get_property [get_clocks $clock] sources]
-  set start [edge_time $source rise late]
-  set period [get_property [get_clocks $clock] period]
+  set starts [dict create rise [edge_time $source rise late] fall [edge_time $source fall late]]
   set times {}
   foreach sink $sinks {
-    set rise [edge_time $sink rise late]
-    set fall [expr {[edge_time $sink fall late] - $period / 2.0}]
-    dict set times [get_full_name $sink] [expr {min($rise, $fall) - $start}]
+    set edge [active_edge $sink]
+    set launch [expr {[inverted $clock $sink] ? [dict get {rise fall fall rise} $edge] : $edge}]
+    dict set times [get_full_name $sink] [expr {[edge_time $sink $edge late] - [dict get $starts $launch]}]
   }
   return $times
+}
+
+proc active_edge {sink} {
+  set edges {}
+  foreach role {setup {Reg Clk to Q}} {
+    foreach edge [get_timing_edges -of_objects [get_cells -of_objects $sink]] {
+      if {[get_full_name [get_property $edge from_pin]] ne [get_full_name $sink] ||
+          ![string match "* -> * $role" [get_full_name $edge]]} continue
+      foreach arc [$edge timing_arcs] {
+        lappend edges [$arc from_edge_name]
+      }
+    }
+    if {[llength $edges]} break
+  }
+  set edges [lsort -unique $edges]
+  if {$edges ni {rise fall}} {
+    give_up "no single active edge at [get_full_name $sink] ([get_property [get_cells -of_objects $sink] ref_name])"
+  }
+  return $edges
+}
+
+# Whether a pin is reached from the clock's source through an odd number of inversions. Each cell on
+# the way must pass the clock through a unate arc. The parity of each driver is kept, since the sinks
+# share their trees.
+set parities {}
+proc inverted {clock pin} {
+  set driver [driver_of [net_of $pin]]
+  if {![llength $driver]} {
+    return 0
+  }
+  set key "$clock [get_full_name $driver]"
+  if {[dict exists $::parities $key]} {
+    return [dict get $::parities $key]
+  }
+  set input {}
+  foreach candidate [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+    if {$clock in [lmap item [get_property $candidate clocks] {get_name $item}]} {
+      set input $candidate
+      break
+    }
+  }
+  if {$input eq {}} {
+    give_up "cannot follow $clock back through [get_full_name $driver]"
+  }
+  set senses [lsort -unique [lmap edge [get_timing_edges -from $input -to $driver] {get_property $edge sense}]]
+  switch -- $senses {
+    positive_unate {set parity [inverted $clock $input]}
+    negative_unate {set parity [expr {![inverted $clock $input]}]}
+    default {
+      give_up "$clock passes [get_full_name $input] to [get_full_name $driver] through no unate arc ($senses)"
+    }
+  }
+  dict set ::parities $key $parity
+  return $parity
 }
 
 proc spread {times} {
@@ -42,7 +96,7 @@ set block_skew 120.0
 set lane_insertion 100.0
 set lane_skew 20.0
 
-set prefixes [expr {$level eq "aiu" ? {u_chan0/ u_chan1/ u_chan2/ u_chan3/} : {{}}}]
+set prefixes [expr {$level eq "aiu" ? {u_chan0/ u_chan1/ u_chan2/ u_chan3/ u_port0/ u_port1/ u_port2/ u_port3/} : {{}}}]
 set port_prefixes [dict get {aiu_chan {{}} aiu_port {} aiu {ch0_ ch1_ ch2_ ch3_}} $level]
 
 # The tree targets are set at the slow corner, in functional mode.
