@@ -358,8 +358,30 @@ CI_EQUIV := equiv-aiu_chan equiv-aiu_port equiv-aiu equiv-aiu_chan-broken
 define signoff_run
 	@mkdir -p $(3)
 	signoff run $(1) $(2) --out $(3) -j $(SIGNOFF_THREADS) 2>&1 | tee $(3).log; \
-	  test $${PIPESTATUS[0]} -eq 0 && ! grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(3).log
+	  $(call signoff_verdict,$(3).log,$${PIPESTATUS[0]})
 endef
+
+# $(call signoff_verdict,LOG,STATUS): a run that exited 0 with one of the passing verdicts and no other
+signoff_verdict = test $(2) -eq 0 && grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)\( \|$$\)' $(1) && \
+  ! grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(1)
+
+# The verdict test must pass an open run, and fail a run that ends in FAIL or ERROR whatever its exit
+# status, one cut off before its verdict, and one killed after it.
+VERDICT_BAD := $(BUILD)/check/verdict
+
+.PHONY: signoff-verdict-bad
+signoff-verdict-bad: SHELL := /bin/bash
+signoff-verdict-bad:
+	@mkdir -p $(VERDICT_BAD)
+	printf '  pass lock\nSIGNOFF OPEN aiu_chan (not signed off): 2 passed; open: slack\n' > $(VERDICT_BAD)/open.log
+	printf '  fail slack\nSIGNOFF FAIL aiu_chan (not signed off): 1 passed; failed: slack\n' > $(VERDICT_BAD)/fail.log
+	printf 'SIGNOFF ERROR: signoff/aiu_chan.toml cannot be read\n' > $(VERDICT_BAD)/error.log
+	printf '  pass lock\n  pass design\n' > $(VERDICT_BAD)/cut.log
+	$(call signoff_verdict,$(VERDICT_BAD)/open.log,0)
+	! { $(call signoff_verdict,$(VERDICT_BAD)/fail.log,0); }
+	! { $(call signoff_verdict,$(VERDICT_BAD)/error.log,0); }
+	! { $(call signoff_verdict,$(VERDICT_BAD)/cut.log,0); }
+	! { $(call signoff_verdict,$(VERDICT_BAD)/open.log,137); }
 
 .PHONY: ci-function ci-layout
 
@@ -374,7 +396,8 @@ ci-function:
 	$(call signoff_run,signoff/aiu_chan.toml,$(CI_CHECKS),$(BUILD)/so/ci_chan)
 	$(call signoff_run,signoff/aiu_port.toml,$(CI_CHECKS),$(BUILD)/so/ci_port)
 	$(call signoff_run,signoff/aiu.toml,$(CI_TOP_CHECKS),$(BUILD)/so/ci_aiu)
-	$(MAKE) THREADS=$(THREADS) xcheck xcheck-bad assertions-bad bench-random-start bench-reset-sweep bench-cases
+	$(MAKE) THREADS=$(THREADS) xcheck xcheck-bad assertions-bad bench-random-start bench-reset-sweep bench-cases \
+	  signoff-verdict-bad
 
 # Both partitions to their final layouts and the top through placement; then, side by side, the early
 # checks on the placed layouts and the top's routing with the floorplan targets, the gate on the routed
@@ -411,19 +434,26 @@ floorplan-reports: $(BUILD)/aiu_chan/8_final.odb $(BUILD)/aiu_port/8_final.odb $
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/aiu/reports/floorplan_check.txt 2>&1; true
 
 # Every level from a clean checkout to GDS, the whole sign-off run of each, recorded, and the
-# project's own checks on what the sign-off runs wrote. Outside CI.
-signoff: SHELL := /bin/bash
+# project's own checks on what the sign-off runs wrote. Each run and check goes on after another
+# fails, and the target fails if any of them did. Outside CI.
+.PHONY: signoff signoff-aiu_chan signoff-aiu_port signoff-aiu
+
 signoff:
 	$(MAKE) THREADS=$(CHAN_LAYOUT_THREADS) aiu_chan-final aiu_chan-abstract aiu_chan-picture
 	$(MAKE) THREADS=$(PORT_LAYOUT_THREADS) aiu_port-final aiu_port-abstract aiu_port-picture
 	$(MAKE) THREADS=$(TOP_LAYOUT_THREADS) aiu-final aiu-gds
-	signoff run signoff/aiu_chan.toml --record --out $(BUILD)/so/chan_full -j $(SIGNOFF_THREADS) | \
-	  tee $(BUILD)/so/chan_full.log
-	signoff run signoff/aiu_port.toml --record --out $(BUILD)/so/port_full -j $(SIGNOFF_THREADS) | \
-	  tee $(BUILD)/so/port_full.log
-	signoff run signoff/aiu.toml --record --out $(BUILD)/so/aiu_full -j $(SIGNOFF_THREADS) | \
-	  tee $(BUILD)/so/aiu_full.log
-	$(MAKE) -k own-checks-aiu_chan own-checks-aiu_port own-checks-aiu scan-shift-aiu_chan scan-shift-aiu xcheck
+	$(MAKE) -k signoff-aiu_chan signoff-aiu_port signoff-aiu own-checks-aiu_chan own-checks-aiu_port own-checks-aiu \
+	  scan-shift-aiu_chan scan-shift-aiu xcheck
+
+signoff-aiu_chan signoff-aiu_port signoff-aiu: SHELL := /bin/bash
+signoff-aiu_chan:
+	$(call signoff_run,signoff/aiu_chan.toml,--record,$(CHAN_SIGNOFF))
+
+signoff-aiu_port:
+	$(call signoff_run,signoff/aiu_port.toml,--record,$(PORT_SIGNOFF))
+
+signoff-aiu:
+	$(call signoff_run,signoff/aiu.toml,--record,$(AIU_SIGNOFF))
 
 # The port partition's and the top's early runs on their placed layouts
 early-aiu_port early-aiu: SHELL := /bin/bash
