@@ -123,7 +123,8 @@ aiu_chan-floorplan: $(BUILD)/aiu_chan/4_scan.odb
 aiu_chan-place: $(BUILD)/aiu_chan/5_place.odb
 aiu_chan-cts: $(BUILD)/aiu_chan/6_cts.odb
 aiu_chan-route: $(BUILD)/aiu_chan/7_route.odb
-aiu_chan-final: $(BUILD)/aiu_chan/8_final.gds $(BUILD)/aiu_chan/reports/clocks_slow.txt $(BUILD)/aiu_chan/8_final.png
+aiu_chan-final: $(BUILD)/aiu_chan/8_final.gds $(BUILD)/aiu_chan/reports/clocks_slow.txt $(BUILD)/aiu_chan/8_final.png \
+  $(BUILD)/aiu_chan/reports/final_shift_summary.txt
 aiu_chan-abstract: $(BUILD)/aiu_chan/aiu_chan.lef
 
 # port partition
@@ -182,7 +183,7 @@ aiu_port-floorplan: $(BUILD)/aiu_port/4_scan.odb
 aiu_port-place: $(BUILD)/aiu_port/5_place.odb
 aiu_port-cts: $(BUILD)/aiu_port/6_cts.odb
 aiu_port-route: $(BUILD)/aiu_port/7_2_eco.odb
-aiu_port-final: $(BUILD)/aiu_port/8_final.gds $(BUILD)/aiu_port/8_final.png
+aiu_port-final: $(BUILD)/aiu_port/8_final.gds $(BUILD)/aiu_port/8_final.png $(BUILD)/aiu_port/reports/final_shift_summary.txt
 aiu_port-abstract: $(BUILD)/aiu_port/aiu_port.lef
 
 # top
@@ -258,7 +259,7 @@ aiu-place: $(BUILD)/aiu/5_place.odb
 aiu-cts: $(BUILD)/aiu/6_cts.odb
 aiu-groute: $(BUILD)/aiu/7_0_groute.odb
 aiu-route: $(BUILD)/aiu/7_2_shift.odb
-aiu-final: $(BUILD)/aiu/8_final.odb $(BUILD)/aiu/8_final.png
+aiu-final: $(BUILD)/aiu/8_final.odb $(BUILD)/aiu/8_final.png $(BUILD)/aiu/reports/final_shift_summary.txt
 aiu-gds: $(BUILD)/aiu/8_final.gds
 aiu-abstract: $(BUILD)/aiu/aiu.lef
 
@@ -279,6 +280,13 @@ $(BUILD)/aiu/aiu.lef: $(BUILD)/aiu/abstract.hash
 
 AIU_VIEWS := $(foreach corner,slow typical fast,$(BUILD)/aiu/aiu_$(corner).lib)
 $(AIU_VIEWS): $(BUILD)/aiu/aiu.lef ;
+
+# The final stage of each level times the functional mode. Shift mode is timed from the same database
+# and extraction in a session of its own, with the shift constraints alone.
+$(BUILD)/%/reports/final_shift_summary.txt: $(BUILD)/%/8_final.odb constraints/%/shift.sdc flow/shift_reports.tcl \
+  $(COMMON_FLOW) $(TOP_FLOW)
+	BUILD_DIR=$(BUILD)/$* LEVEL=$* SHIFT_SDC=constraints/$*/shift.sdc CHAN_DIR=$(CHAN_DIR) PORT_DIR=$(PORT_DIR) \
+	  $(call layout,flow/shift_reports.tcl,$(BUILD)/$*/final_shift.log)
 
 # pictures
 # The README's picture of the routed top is the full-size picture reduced to 480 pixels wide

@@ -117,8 +117,8 @@ proc judge_place {level reports} {
   judge_macros ${level}_place_macros $reports/place_macros.txt
 }
 
-# routed layout: slack at each corner on extracted parasitics, constraints that match nothing,
-# coverage, macros, wiring, supplies and the router's DRC count
+# routed layout: slack at each corner in both modes on extracted parasitics, constraints that match
+# nothing, coverage, macros, wiring, supplies and the router's DRC count
 proc judge_final {level reports} {
   foreach name {final_summary.txt final_check.txt final_macros.txt route_drc.rpt} {
     if {![file exists $reports/$name]} {
@@ -139,6 +139,28 @@ proc judge_final {level reports} {
       judge ${level}_final_${kind}_$corner [expr {$slack < 0}] "worst $kind slack $slack ps at the $corner corner"
     }
   }
+
+  # shift mode, timed in a session of its own on the same layout and extraction
+  set shift $reports/final_shift_summary.txt
+  if {![file exists $shift]} {
+    puts "FAIL  ${level}_final_shift  $shift is missing"
+    incr ::failures
+  } else {
+    set summary_shift [read_file $shift]
+    foreach corner {slow fast} {
+      foreach {kind delay} {setup max hold min} {
+        set key ${level}_final_shift_${kind}_$corner
+        if {![regexp -line "^worst slack $delay $corner (\\S+)\$" $summary_shift -> slack] ||
+            ![string is double -strict $slack]} {
+          puts "FAIL  $key  no worst shift-mode $kind slack at the $corner corner"
+          incr ::failures
+          continue
+        }
+        judge $key [expr {$slack < 0}] "worst shift-mode $kind slack $slack ps at the $corner corner"
+      }
+    }
+  }
+
   foreach {key pattern} {unrouted {unrouted nets} supply {unconnected supply pins}} {
     if {![regexp -line "^$pattern (\\d+)(.*)\$" $summary -> count examples]} {
       puts "FAIL  ${level}_$key  no count of $pattern"
