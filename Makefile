@@ -428,6 +428,7 @@ ci-routed:
 	$(MAKE) THREADS=$(TOP_LAYOUT_THREADS) aiu-final
 	$(MAKE) THREADS=$(THREADS) floorplan-reports check-floorplan-turned
 	tclsh scripts/ci_gate.tcl $(BUILD) final aiu_chan aiu_port aiu
+	$(MAKE) ci-gate-bad
 	$(MAKE) THREADS=$(THREADS) $(CI_EQUIV)
 	$(MAKE) THREADS=$(THREADS) scan-shift-aiu_chan scan-shift-aiu_port scan-shift-aiu scan-shift-broken
 
@@ -440,6 +441,39 @@ floorplan-reports: $(BUILD)/aiu_chan/8_final.odb $(BUILD)/aiu_port/8_final.odb $
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/aiu_port/reports/floorplan_check.txt 2>&1; true
 	QT_QPA_PLATFORM=offscreen LEVEL=aiu DEF=$(BUILD)/aiu/8_final.def BLOCK_LEFS="$(PARTITION_LEFS)" \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/aiu/reports/floorplan_check.txt 2>&1; true
+
+# The gate must fail on copies of the channel partition's final reports with one fault each: an
+# unconstrained endpoint that signoff/pending does not name, one fewer of those it names, shift-mode
+# hold missed at the fast corner, and no shift-mode summary.
+GATE_BAD := $(BUILD)/check/gate
+GATE_REPORTS := $(BUILD)/aiu_chan/reports
+GATE_CASE = $(GATE_BAD)/$(1)/aiu_chan/reports
+BAD_ENDPOINT := awk 'match($$0, /[0-9]+ unconstrained endpoints?\.$$/) {$$0 = substr($$0, 1, RSTART - 1) \
+  (substr($$0, RSTART) + 1) " unconstrained endpoints."; print; print "  u_status.extra$$_DFF_P_/D"; found = 1; next} \
+  {print} END {if (!found) print "Warning: There is 1 unconstrained endpoint.\n  u_status.extra$$_DFF_P_/D"}'
+FEWER_ENDPOINTS := awk 'match($$0, /[0-9]+ unconstrained endpoints?\.$$/) {$$0 = substr($$0, 1, RSTART - 1) \
+  (substr($$0, RSTART) - 1) " unconstrained endpoints."; print; skip = 1; next} skip {skip = 0; next} {print}'
+
+.PHONY: ci-gate-bad
+ci-gate-bad: $(BUILD)/aiu_chan/8_final.odb $(GATE_REPORTS)/final_shift_summary.txt
+	rm -rf $(GATE_BAD)
+	for case in endpoint fewer shift missing; do \
+	  mkdir -p $(call GATE_CASE,$$case) && cp $(GATE_REPORTS)/* $(call GATE_CASE,$$case) && \
+	  cp $(BUILD)/aiu_chan/8_final.log $(GATE_BAD)/$$case/aiu_chan || exit 1; \
+	done
+	$(BAD_ENDPOINT) $(GATE_REPORTS)/final_check.txt > $(call GATE_CASE,endpoint)/final_check.txt
+	$(FEWER_ENDPOINTS) $(GATE_REPORTS)/final_check.txt > $(call GATE_CASE,fewer)/final_check.txt
+	sed 's/^worst slack min fast .*/worst slack min fast -3.0/' $(GATE_REPORTS)/final_shift_summary.txt \
+	  > $(call GATE_CASE,shift)/final_shift_summary.txt
+	rm $(call GATE_CASE,missing)/final_shift_summary.txt
+	for case in endpoint fewer shift missing; do \
+	  tclsh scripts/ci_gate.tcl $(GATE_BAD)/$$case final aiu_chan > $(GATE_BAD)/$$case.log; \
+	  test $$? -eq 1 || exit 1; \
+	done
+	grep '^FAIL  aiu_chan_final_unconstrained .*1 not named in signoff/pending (u_status.extra' $(GATE_BAD)/endpoint.log
+	grep '^FAIL  aiu_chan_final_unconstrained .* matches [0-9]*, listed as' $(GATE_BAD)/fewer.log
+	grep '^FAIL  aiu_chan_final_shift_hold_fast  ' $(GATE_BAD)/shift.log
+	grep '^FAIL  aiu_chan_final_shift  .* is missing' $(GATE_BAD)/missing.log
 
 # Every level from a clean checkout to GDS, the whole sign-off run of each, recorded, and the
 # project's own checks on what the sign-off runs wrote. Each run and check goes on after another

@@ -78,16 +78,94 @@ proc judge_macros {key path} {
   judge $key [expr {[llength $unplaced] + [llength $overlaps] > 0 || [llength $macros] == 0}] $text
 }
 
+# The endpoints that a pending row of unconstrained endpoints covers, as a dict of patterns and counts.
+# The row's reason begins with their number and list, such as "10 endpoints: tx_clk? (8),
+# u_fab_reset.stage1*/D (1) and u_ring_reset.stage1*/D (1)." In a pattern * and ? are wildcards and
+# brackets stand for themselves.
+proc listed_endpoints {key} {
+  set reason [dict get $::pending $key]
+  if {![regexp {^(\d+) endpoints?: (.*?\(\d+\))\.(?:\s|$)} $reason -> total list]} {
+    return -code error "its reason does not begin with the endpoints it covers"
+  }
+  set patterns {}
+  set sum 0
+  foreach {- pattern count} [regexp -all -inline {(\S+) \((\d+)\)} $list] {
+    dict set patterns $pattern $count
+    incr sum $count
+  }
+  regsub -all {\S+ \(\d+\)} $list {} rest
+  if {[string trim [string map {, {} and {}} $rest]] ne "" || $sum != $total} {
+    return -code error "cannot read its list of endpoints ($total endpoints: $list)"
+  }
+  return $patterns
+}
+
+proc endpoint_matches {pattern name} {
+  string match [string map {\\ \\\\ [ \\[ ] \\]} $pattern] $name
+}
+
 # unconstrained endpoints in a check_setup report
+# A listed row covers exactly the endpoints that it names. Any other endpoint, or a pattern whose count
+# differs from the report, fails.
 proc judge_unconstrained {key path} {
   set check [read_file $path]
-  set unconstrained 0
-  set examples {}
-  if {[regexp {There (?:are|is) (\d+) unconstrained endpoints?\.\n((?:  \S+\n)*)} $check -> unconstrained list]} {
-    set examples [lrange [string trim $list] 0 3]
+  set names {}
+  if {[regexp {There (?:are|is) (\d+) unconstrained endpoints?\.\n((?:  \S+\n)*)} $check -> count list]} {
+    set names [lmap line [split [string trim $list] \n] {string trim $line}]
+    if {[llength $names] != $count} {
+      puts "FAIL  $key  $path gives $count unconstrained endpoints and lists [llength $names]"
+      incr ::failures
+      return
+    }
+  } elseif {[string match -nocase *unconstrained* $check]} {
+    puts "FAIL  $key  cannot read the unconstrained endpoints in $path"
+    incr ::failures
+    return
   }
-  judge $key [expr {$unconstrained > 0}] \
-    "$unconstrained unconstrained endpoints[expr {$unconstrained ? " (such as [join $examples {, }])" : ""}]"
+  set text "[llength $names] unconstrained endpoints"
+  if {[llength $names]} {
+    append text " (such as [join [lrange $names 0 3] {, }])"
+  }
+  if {![llength $names] || ![dict exists $::pending $key]} {
+    judge $key [expr {[llength $names] > 0}] $text
+    return
+  }
+
+  if {[catch {listed_endpoints $key} patterns]} {
+    puts "FAIL  $key  signoff/pending: $patterns"
+    incr ::failures
+    return
+  }
+  set found [dict map {pattern count} $patterns {list}]
+  set other {}
+  foreach name $names {
+    set covered 0
+    foreach pattern [dict keys $patterns] {
+      if {[endpoint_matches $pattern $name]} {
+        dict lappend found $pattern $name
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      lappend other $name
+    }
+  }
+  set misses {}
+  if {[llength $other]} {
+    lappend misses "[llength $other] not named in signoff/pending ([join [lrange $other 0 3] {, }])"
+  }
+  dict for {pattern matched} $found {
+    if {[llength $matched] != [dict get $patterns $pattern]} {
+      lappend misses "$pattern matches [llength $matched], listed as [dict get $patterns $pattern]"
+    }
+  }
+  if {[llength $misses]} {
+    puts "FAIL  $key  $text: [join $misses {; }]"
+    incr ::failures
+  } else {
+    judge $key 1 "$text, each named in signoff/pending"
+  }
 }
 
 # placement: setup slack with ideal clocks, constraint coverage, macros
