@@ -123,7 +123,8 @@ aiu_chan-floorplan: $(BUILD)/aiu_chan/4_scan.odb
 aiu_chan-place: $(BUILD)/aiu_chan/5_place.odb
 aiu_chan-cts: $(BUILD)/aiu_chan/6_cts.odb
 aiu_chan-route: $(BUILD)/aiu_chan/7_route.odb
-aiu_chan-final: $(BUILD)/aiu_chan/8_final.gds $(BUILD)/aiu_chan/reports/clocks_slow.txt $(BUILD)/aiu_chan/8_final.png
+aiu_chan-final: $(BUILD)/aiu_chan/8_final.gds $(BUILD)/aiu_chan/reports/clocks_slow.txt $(BUILD)/aiu_chan/8_final.png \
+  $(BUILD)/aiu_chan/reports/final_shift_summary.txt
 aiu_chan-abstract: $(BUILD)/aiu_chan/aiu_chan.lef
 
 # port partition
@@ -182,7 +183,7 @@ aiu_port-floorplan: $(BUILD)/aiu_port/4_scan.odb
 aiu_port-place: $(BUILD)/aiu_port/5_place.odb
 aiu_port-cts: $(BUILD)/aiu_port/6_cts.odb
 aiu_port-route: $(BUILD)/aiu_port/7_2_eco.odb
-aiu_port-final: $(BUILD)/aiu_port/8_final.gds $(BUILD)/aiu_port/8_final.png
+aiu_port-final: $(BUILD)/aiu_port/8_final.gds $(BUILD)/aiu_port/8_final.png $(BUILD)/aiu_port/reports/final_shift_summary.txt
 aiu_port-abstract: $(BUILD)/aiu_port/aiu_port.lef
 
 # top
@@ -258,7 +259,7 @@ aiu-place: $(BUILD)/aiu/5_place.odb
 aiu-cts: $(BUILD)/aiu/6_cts.odb
 aiu-groute: $(BUILD)/aiu/7_0_groute.odb
 aiu-route: $(BUILD)/aiu/7_2_shift.odb
-aiu-final: $(BUILD)/aiu/8_final.odb $(BUILD)/aiu/8_final.png
+aiu-final: $(BUILD)/aiu/8_final.odb $(BUILD)/aiu/8_final.png $(BUILD)/aiu/reports/final_shift_summary.txt
 aiu-gds: $(BUILD)/aiu/8_final.gds
 aiu-abstract: $(BUILD)/aiu/aiu.lef
 
@@ -279,6 +280,13 @@ $(BUILD)/aiu/aiu.lef: $(BUILD)/aiu/abstract.hash
 
 AIU_VIEWS := $(foreach corner,slow typical fast,$(BUILD)/aiu/aiu_$(corner).lib)
 $(AIU_VIEWS): $(BUILD)/aiu/aiu.lef ;
+
+# The final stage of each level times the functional mode. Shift mode is timed from the same database
+# and extraction in a session of its own, with the shift constraints alone.
+$(BUILD)/%/reports/final_shift_summary.txt: $(BUILD)/%/8_final.odb constraints/%/shift.sdc flow/shift_reports.tcl \
+  $(COMMON_FLOW) $(TOP_FLOW)
+	BUILD_DIR=$(BUILD)/$* LEVEL=$* SHIFT_SDC=constraints/$*/shift.sdc CHAN_DIR=$(CHAN_DIR) PORT_DIR=$(PORT_DIR) \
+	  $(call layout,flow/shift_reports.tcl,$(BUILD)/$*/final_shift.log)
 
 # pictures
 # The README's picture of the routed top is the full-size picture reduced to 480 pixels wide
@@ -358,8 +366,30 @@ CI_EQUIV := equiv-aiu_chan equiv-aiu_port equiv-aiu equiv-aiu_chan-broken
 define signoff_run
 	@mkdir -p $(3)
 	signoff run $(1) $(2) --out $(3) -j $(SIGNOFF_THREADS) 2>&1 | tee $(3).log; \
-	  test $${PIPESTATUS[0]} -eq 0 && ! grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(3).log
+	  $(call signoff_verdict,$(3).log,$${PIPESTATUS[0]})
 endef
+
+# $(call signoff_verdict,LOG,STATUS): a run that exited 0 with one of the passing verdicts and no other
+signoff_verdict = test $(2) -eq 0 && grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)\( \|$$\)' $(1) && \
+  ! grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(1)
+
+# The verdict test must pass an open run, and fail a run that ends in FAIL or ERROR whatever its exit
+# status, one cut off before its verdict, and one killed after it.
+VERDICT_BAD := $(BUILD)/check/verdict
+
+.PHONY: signoff-verdict-bad
+signoff-verdict-bad: SHELL := /bin/bash
+signoff-verdict-bad:
+	@mkdir -p $(VERDICT_BAD)
+	printf '  pass lock\nSIGNOFF OPEN aiu_chan (not signed off): 2 passed; open: slack\n' > $(VERDICT_BAD)/open.log
+	printf '  fail slack\nSIGNOFF FAIL aiu_chan (not signed off): 1 passed; failed: slack\n' > $(VERDICT_BAD)/fail.log
+	printf 'SIGNOFF ERROR: signoff/aiu_chan.toml cannot be read\n' > $(VERDICT_BAD)/error.log
+	printf '  pass lock\n  pass design\n' > $(VERDICT_BAD)/cut.log
+	$(call signoff_verdict,$(VERDICT_BAD)/open.log,0)
+	! { $(call signoff_verdict,$(VERDICT_BAD)/fail.log,0); }
+	! { $(call signoff_verdict,$(VERDICT_BAD)/error.log,0); }
+	! { $(call signoff_verdict,$(VERDICT_BAD)/cut.log,0); }
+	! { $(call signoff_verdict,$(VERDICT_BAD)/open.log,137); }
 
 .PHONY: ci-function ci-layout
 
@@ -374,7 +404,8 @@ ci-function:
 	$(call signoff_run,signoff/aiu_chan.toml,$(CI_CHECKS),$(BUILD)/so/ci_chan)
 	$(call signoff_run,signoff/aiu_port.toml,$(CI_CHECKS),$(BUILD)/so/ci_port)
 	$(call signoff_run,signoff/aiu.toml,$(CI_TOP_CHECKS),$(BUILD)/so/ci_aiu)
-	$(MAKE) THREADS=$(THREADS) xcheck xcheck-bad assertions-bad bench-random-start bench-reset-sweep bench-cases
+	$(MAKE) THREADS=$(THREADS) xcheck xcheck-bad assertions-bad bench-random-start bench-reset-sweep bench-cases \
+	  signoff-verdict-bad
 
 # Both partitions to their final layouts and the top through placement; then, side by side, the early
 # checks on the placed layouts and the top's routing with the floorplan targets, the gate on the routed
@@ -397,6 +428,7 @@ ci-routed:
 	$(MAKE) THREADS=$(TOP_LAYOUT_THREADS) aiu-final
 	$(MAKE) THREADS=$(THREADS) floorplan-reports check-floorplan-turned
 	tclsh scripts/ci_gate.tcl $(BUILD) final aiu_chan aiu_port aiu
+	$(MAKE) ci-gate-bad
 	$(MAKE) THREADS=$(THREADS) $(CI_EQUIV)
 	$(MAKE) THREADS=$(THREADS) scan-shift-aiu_chan scan-shift-aiu_port scan-shift-aiu scan-shift-broken
 
@@ -410,20 +442,60 @@ floorplan-reports: $(BUILD)/aiu_chan/8_final.odb $(BUILD)/aiu_port/8_final.odb $
 	QT_QPA_PLATFORM=offscreen LEVEL=aiu DEF=$(BUILD)/aiu/8_final.def BLOCK_LEFS="$(PARTITION_LEFS)" \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/aiu/reports/floorplan_check.txt 2>&1; true
 
+# The gate must fail on copies of the channel partition's final reports with one fault each: an
+# unconstrained endpoint that signoff/pending does not name, one fewer of those it names, shift-mode
+# hold missed at the fast corner, and no shift-mode summary.
+GATE_BAD := $(BUILD)/check/gate
+GATE_REPORTS := $(BUILD)/aiu_chan/reports
+GATE_CASE = $(GATE_BAD)/$(1)/aiu_chan/reports
+BAD_ENDPOINT := awk 'match($$0, /[0-9]+ unconstrained endpoints?\.$$/) {$$0 = substr($$0, 1, RSTART - 1) \
+  (substr($$0, RSTART) + 1) " unconstrained endpoints."; print; print "  u_status.extra$$_DFF_P_/D"; found = 1; next} \
+  {print} END {if (!found) print "Warning: There is 1 unconstrained endpoint.\n  u_status.extra$$_DFF_P_/D"}'
+FEWER_ENDPOINTS := awk 'match($$0, /[0-9]+ unconstrained endpoints?\.$$/) {$$0 = substr($$0, 1, RSTART - 1) \
+  (substr($$0, RSTART) - 1) " unconstrained endpoints."; print; skip = 1; next} skip {skip = 0; next} {print}'
+
+.PHONY: ci-gate-bad
+ci-gate-bad: $(BUILD)/aiu_chan/8_final.odb $(GATE_REPORTS)/final_shift_summary.txt
+	rm -rf $(GATE_BAD)
+	for case in endpoint fewer shift missing; do \
+	  mkdir -p $(call GATE_CASE,$$case) && cp $(GATE_REPORTS)/* $(call GATE_CASE,$$case) && \
+	  cp $(BUILD)/aiu_chan/8_final.log $(GATE_BAD)/$$case/aiu_chan || exit 1; \
+	done
+	$(BAD_ENDPOINT) $(GATE_REPORTS)/final_check.txt > $(call GATE_CASE,endpoint)/final_check.txt
+	$(FEWER_ENDPOINTS) $(GATE_REPORTS)/final_check.txt > $(call GATE_CASE,fewer)/final_check.txt
+	sed 's/^worst slack min fast .*/worst slack min fast -3.0/' $(GATE_REPORTS)/final_shift_summary.txt \
+	  > $(call GATE_CASE,shift)/final_shift_summary.txt
+	rm $(call GATE_CASE,missing)/final_shift_summary.txt
+	for case in endpoint fewer shift missing; do \
+	  tclsh scripts/ci_gate.tcl $(GATE_BAD)/$$case final aiu_chan > $(GATE_BAD)/$$case.log; \
+	  test $$? -eq 1 || exit 1; \
+	done
+	grep '^FAIL  aiu_chan_final_unconstrained .*1 not named in signoff/pending (u_status.extra' $(GATE_BAD)/endpoint.log
+	grep '^FAIL  aiu_chan_final_unconstrained .* matches [0-9]*, listed as' $(GATE_BAD)/fewer.log
+	grep '^FAIL  aiu_chan_final_shift_hold_fast  ' $(GATE_BAD)/shift.log
+	grep '^FAIL  aiu_chan_final_shift  .* is missing' $(GATE_BAD)/missing.log
+
 # Every level from a clean checkout to GDS, the whole sign-off run of each, recorded, and the
-# project's own checks on what the sign-off runs wrote. Outside CI.
-signoff: SHELL := /bin/bash
+# project's own checks on what the sign-off runs wrote. Each run and check goes on after another
+# fails, and the target fails if any of them did. Outside CI.
+.PHONY: signoff signoff-aiu_chan signoff-aiu_port signoff-aiu
+
 signoff:
 	$(MAKE) THREADS=$(CHAN_LAYOUT_THREADS) aiu_chan-final aiu_chan-abstract aiu_chan-picture
 	$(MAKE) THREADS=$(PORT_LAYOUT_THREADS) aiu_port-final aiu_port-abstract aiu_port-picture
 	$(MAKE) THREADS=$(TOP_LAYOUT_THREADS) aiu-final aiu-gds
-	signoff run signoff/aiu_chan.toml --record --out $(BUILD)/so/chan_full -j $(SIGNOFF_THREADS) | \
-	  tee $(BUILD)/so/chan_full.log
-	signoff run signoff/aiu_port.toml --record --out $(BUILD)/so/port_full -j $(SIGNOFF_THREADS) | \
-	  tee $(BUILD)/so/port_full.log
-	signoff run signoff/aiu.toml --record --out $(BUILD)/so/aiu_full -j $(SIGNOFF_THREADS) | \
-	  tee $(BUILD)/so/aiu_full.log
-	$(MAKE) -k own-checks-aiu_chan own-checks-aiu_port own-checks-aiu scan-shift-aiu_chan scan-shift-aiu xcheck
+	$(MAKE) -k signoff-aiu_chan signoff-aiu_port signoff-aiu own-checks-aiu_chan own-checks-aiu_port own-checks-aiu \
+	  scan-shift-aiu_chan scan-shift-aiu xcheck
+
+signoff-aiu_chan signoff-aiu_port signoff-aiu: SHELL := /bin/bash
+signoff-aiu_chan:
+	$(call signoff_run,signoff/aiu_chan.toml,--record,$(CHAN_SIGNOFF))
+
+signoff-aiu_port:
+	$(call signoff_run,signoff/aiu_port.toml,--record,$(PORT_SIGNOFF))
+
+signoff-aiu:
+	$(call signoff_run,signoff/aiu.toml,--record,$(AIU_SIGNOFF))
 
 # The port partition's and the top's early runs on their placed layouts
 early-aiu_port early-aiu: SHELL := /bin/bash
@@ -595,7 +667,8 @@ bench-reset-sweep: $(BENCH_FILES)
 # Clock trees, request lanes, SLVT share, flat timing, utilization and channels, which the sign-off
 # command doesn't judge. Each level's inputs are its final layout and its sign-off output folder.
 # own-checks-LEVEL runs every check of the level and fails if one misses or can't run.
-.PHONY: own-checks-aiu_chan own-checks-aiu_port own-checks-aiu own-checks-aiu_chan-bad own-checks-aiu-bad
+.PHONY: own-checks-aiu_chan own-checks-aiu_port own-checks-aiu own-checks-aiu_chan-bad own-checks-aiu_port-bad \
+  own-checks-aiu-bad
 
 CHAN_FINAL_DEF ?= $(BUILD)/aiu_chan/8_final.def
 PORT_FINAL_DEF ?= $(BUILD)/aiu_port/8_final.def
@@ -627,7 +700,7 @@ own-checks-aiu_chan:
 	$(MAKE) -k clock-targets-aiu_chan lane-report-aiu_chan slvt-share-aiu_chan utilization-aiu_chan
 
 own-checks-aiu_port:
-	$(MAKE) -k clock-targets-aiu_port utilization-aiu_port
+	$(MAKE) -k clock-targets-aiu_port slvt-share-aiu_port utilization-aiu_port
 
 own-checks-aiu:
 	$(MAKE) -k clock-targets-aiu lane-report-aiu slvt-share-aiu utilization-aiu flat-timing-aiu
@@ -652,10 +725,15 @@ lane-report-%:
 	done; true
 	$(call own_verdicts,$(BUILD)/$*/reports/lane_report_slow.log $(BUILD)/$*/reports/lane_report_fast.log)
 
+# Each partition is judged alone, and the top for its own cells and for the whole block, with every
+# copy of each partition.
+SLVT_NETLISTS_aiu_chan = --partition $(CHAN_SIGNOFF)/layout/final.v
+SLVT_NETLISTS_aiu_port = --partition $(PORT_SIGNOFF)/layout/final.v
+SLVT_NETLISTS_aiu = $(SLVT_NETLISTS_aiu_chan) $(SLVT_NETLISTS_aiu_port) --top $(AIU_SIGNOFF)/layout/final.v
+
 slvt-share-%:
 	@mkdir -p $(BUILD)/$*/reports
-	python3 scripts/slvt_share.py --partition $(CHAN_SIGNOFF)/layout/final.v \
-	  $(if $(filter aiu,$*),--top $(AIU_SIGNOFF)/layout/final.v) > $(BUILD)/$*/reports/slvt_share.txt 2>&1; true
+	python3 scripts/slvt_share.py $(SLVT_NETLISTS_$*) > $(BUILD)/$*/reports/slvt_share.txt 2>&1; true
 	$(call own_verdicts,$(BUILD)/$*/reports/slvt_share.txt)
 
 utilization-%:
@@ -687,6 +765,10 @@ BAD_WIRE := awk '/^\*[0-9]+ / && NF == 2 {name[$$1] = $$2} /^\*D_NET /{net = ($$
   /^\*(CONN|CAP|RES)/{section = $$1} net == "tx_clk5" && section == "*RES" && NF == 4 {$$4 = $$4 * 300} {print}'
 # every RVT cell in SLVT
 BAD_SLVT := sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /'
+# the fclk leaf net at the fab reset synchronizer's first stage at a thousand times its resistance
+BAD_LEAF := awk '/^\*[0-9]+ / && NF == 2 && $$2 ~ /^u_fab_reset.*stage1/ {sink = $$1} /^\*D_NET /{hit = 0} \
+  /^\*(CONN|CAP|RES)/{section = $$1} section == "*CONN" && $$1 == "*I" && \
+  ($$2 == sink ":CLK" || $$2 ~ /^u_fab_reset.*stage1.*:CLK$$/) {hit = 1} hit && section == "*RES" && NF == 4 {$$4 = $$4 * 1000} {print}'
 # the partition's rows a third longer
 BAD_ROWS := awk '/^ROW /{$$8 = int($$8 * 4 / 3)} {print}'
 # u_chan3 moved 5 um east
@@ -701,6 +783,12 @@ own-checks-aiu_chan-bad:
 	$(OWN_INPUTS_aiu_chan) NETLIST=$(OWN_BAD)/aiu_chan/mux.v CORNER=slow MODE=func \
 	  $(call layout_check,scripts/clock_targets.tcl,$(OWN_BAD)/aiu_chan/clock_targets.log); \
 	  test $$? -eq 1 && grep '^FAIL  rx_lane3: .*u_clock_mux' $(OWN_BAD)/aiu_chan/clock_targets.log
+	@mkdir -p $(OWN_BAD)/aiu_chan/leaf
+	$(BAD_LEAF) $(CHAN_SIGNOFF)/parasitics/SS.spef > $(OWN_BAD)/aiu_chan/leaf/SS.spef
+	$(OWN_INPUTS_aiu_chan) PARASITICS=$(OWN_BAD)/aiu_chan/leaf CORNER=slow MODE=func \
+	  $(call layout_check,scripts/clock_targets.tcl,$(OWN_BAD)/aiu_chan/clock_leaf.log); \
+	  test $$? -eq 1 && grep '^FAIL  fclk insertion' $(OWN_BAD)/aiu_chan/clock_leaf.log && \
+	  grep '^FAIL  fclk skew .* within the partition' $(OWN_BAD)/aiu_chan/clock_leaf.log
 	$(BAD_WIRE) $(CHAN_SIGNOFF)/parasitics/SS.spef > $(OWN_BAD)/aiu_chan/wire/SS.spef
 	$(OWN_INPUTS_aiu_chan) PARASITICS=$(OWN_BAD)/aiu_chan/wire CORNER=slow REPORT_DIR=$(OWN_BAD)/aiu_chan \
 	  $(call layout_check,scripts/lane_report.tcl,$(OWN_BAD)/aiu_chan/lane_report.log); \
@@ -713,19 +801,42 @@ own-checks-aiu_chan-bad:
 	  $(call layout_check,scripts/utilization.tcl,$(OWN_BAD)/aiu_chan/utilization.log); \
 	  test $$? -eq 1 && grep '^FAIL  utilization' $(OWN_BAD)/aiu_chan/utilization.log
 
+own-checks-aiu_port-bad:
+	@mkdir -p $(OWN_BAD)/aiu_port/leaf
+	$(BAD_LEAF) $(PORT_SIGNOFF)/parasitics/SS.spef > $(OWN_BAD)/aiu_port/leaf/SS.spef
+	$(OWN_INPUTS_aiu_port) PARASITICS=$(OWN_BAD)/aiu_port/leaf CORNER=slow MODE=func \
+	  $(call layout_check,scripts/clock_targets.tcl,$(OWN_BAD)/aiu_port/clock_leaf.log); \
+	  test $$? -eq 1 && grep '^FAIL  fclk insertion' $(OWN_BAD)/aiu_port/clock_leaf.log && \
+	  grep '^FAIL  fclk skew .* within the partition' $(OWN_BAD)/aiu_port/clock_leaf.log
+	$(BAD_SLVT) $(PORT_SIGNOFF)/layout/final.v > $(OWN_BAD)/aiu_port/slvt.v
+	python3 scripts/slvt_share.py --partition $(OWN_BAD)/aiu_port/slvt.v > $(OWN_BAD)/aiu_port/slvt_share.log; \
+	  test $$? -eq 1 && grep '^FAIL  aiu_port: ' $(OWN_BAD)/aiu_port/slvt_share.log
+
 own-checks-aiu-bad:
-	@mkdir -p $(OWN_BAD)/aiu/wire $(OWN_BAD)/aiu/bare
+	@mkdir -p $(OWN_BAD)/aiu/wire $(OWN_BAD)/aiu/bare $(OWN_BAD)/aiu/leaf
 	$(BAD_MUX) $(CHAN_SIGNOFF)/layout/final.v > $(OWN_BAD)/aiu/mux.v
 	$(OWN_INPUTS_aiu) BLOCK_NETLIST=$(OWN_BAD)/aiu/mux.v CORNER=slow MODE=func \
 	  $(call layout_check,scripts/clock_targets.tcl,$(OWN_BAD)/aiu/clock_targets.log); \
 	  test $$? -eq 1 && grep '^FAIL  ch0_rx_lane3: .*u_clock_mux' $(OWN_BAD)/aiu/clock_targets.log
+	$(BAD_LEAF) $(CHAN_SIGNOFF)/parasitics/SS.spef > $(OWN_BAD)/aiu/leaf/SS.spef
+	$(OWN_INPUTS_aiu) BLOCK_PARASITICS=$(OWN_BAD)/aiu/leaf CORNER=slow MODE=func \
+	  $(call layout_check,scripts/clock_targets.tcl,$(OWN_BAD)/aiu/clock_leaf.log); \
+	  test $$? -eq 1 && grep '^FAIL  fclk skew .* block-wide' $(OWN_BAD)/aiu/clock_leaf.log && \
+	  grep '^FAIL  fclk skew .* within u_chan0' $(OWN_BAD)/aiu/clock_leaf.log
 	$(BAD_WIRE) $(CHAN_SIGNOFF)/parasitics/SS.spef > $(OWN_BAD)/aiu/wire/SS.spef
 	$(OWN_INPUTS_aiu) BLOCK_PARASITICS=$(OWN_BAD)/aiu/wire CORNER=slow REPORT_DIR=$(OWN_BAD)/aiu \
 	  $(call layout_check,scripts/lane_report.tcl,$(OWN_BAD)/aiu/lane_report.log); \
 	  test $$? -eq 1 && grep '^FAIL  u_chan0 forwarded clock edges' $(OWN_BAD)/aiu/lane_report.log
+	$(BAD_SLVT) $(CHAN_SIGNOFF)/layout/final.v > $(OWN_BAD)/aiu/slvt_chan.v
+	$(BAD_SLVT) $(PORT_SIGNOFF)/layout/final.v > $(OWN_BAD)/aiu/slvt_port.v
 	$(BAD_SLVT) $(AIU_SIGNOFF)/layout/final.v > $(OWN_BAD)/aiu/slvt.v
-	python3 scripts/slvt_share.py --partition $(CHAN_SIGNOFF)/layout/final.v --top $(OWN_BAD)/aiu/slvt.v \
-	  > $(OWN_BAD)/aiu/slvt_share.log; test $$? -eq 1 && grep '^FAIL  the block' $(OWN_BAD)/aiu/slvt_share.log
+	python3 scripts/slvt_share.py --partition $(OWN_BAD)/aiu/slvt_chan.v --partition $(OWN_BAD)/aiu/slvt_port.v \
+	  --top $(OWN_BAD)/aiu/slvt.v > $(OWN_BAD)/aiu/slvt_share.log; \
+	  test $$? -eq 1 && grep "^FAIL  aiu's own cells" $(OWN_BAD)/aiu/slvt_share.log && \
+	  grep '^FAIL  the block' $(OWN_BAD)/aiu/slvt_share.log
+	python3 scripts/slvt_share.py $(SLVT_NETLISTS_aiu_chan) --top $(AIU_SIGNOFF)/layout/final.v \
+	  > $(OWN_BAD)/aiu/slvt_one_kind.log; \
+	  test $$? -eq 1 && grep '^FAIL  unknown master aiu_port' $(OWN_BAD)/aiu/slvt_one_kind.log
 	$(BAD_MOVE) $(AIU_FINAL_DEF) > $(OWN_BAD)/aiu/moved.def
 	LEVEL=aiu DEF=$(OWN_BAD)/aiu/moved.def BLOCK_LEFS="$(PARTITION_LEFS)" \
 	  $(call layout_check,scripts/utilization.tcl,$(OWN_BAD)/aiu/utilization.log); \
