@@ -1,5 +1,6 @@
-# Routed repair for flow/aiu/eco.tcl: laypnr's rounds of repair, incremental routing and extraction,
-# each round kept only if it gains. Its repair_design pass is left out (-skip_design), because it
-# asked for 12,000 buffers on limits of its own at the partition pins, where the sign-off limits are met.
+# Routed repair for flow/aiu/eco.tcl and flow/aiu/shift.tcl: laypnr's rounds of repair, incremental
+# routing and extraction, each round kept only if it gains. Its repair_design pass is left out
+# (-skip_design), because it asked for 12,000 buffers on limits of its own at the partition pins, where
+# the sign-off limits are met. The caller sets ::repair_hold_margin in ps.
 repair_routed_timing -extract_args "-ext_model_file $::platform/rcx_patterns.rules" \
-  -setup_margin 5 -hold_margin 2 -skip_design
+  -setup_margin 5 -hold_margin $::repair_hold_margin -skip_design
