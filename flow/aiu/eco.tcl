@@ -16,8 +16,8 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # Setup and hold are repaired on extracted wires, and each round is routed and extracted again before
 # it is kept. Slew and capacitance are left as routed, since the repair's own limits at the partition
 # pins asked for 12,000 buffers that cost 110 ps of setup, where the sign-off limits are met.
-# The hook holds the layout tool's own command for this step, with a setup margin of 5 ps and a hold
-# margin of 2 ps.
+# The hook holds the layout tool's own command for this step, with a setup margin of 5 ps.
+set ::repair_hold_margin 2
 source $::env(ROUTED_REPAIR)
 check_placement
 

@@ -19,6 +19,10 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # Repaired before routing, with the new cells kept from the functional repair, the same fix put about
 # 900 buffers in and cost 16 ps of functional setup, some on functional paths that share an end with
 # the crossings. Here it comes last, on extracted wires, and the final reports time both modes.
+# Sign-off reads the shift-mode hold of the request inputs into the landing registers about 12 ps
+# worse than this session does, because it counts each port's minimum delay from the early arrival
+# of the clock's mean at every corner, so this round repairs to a margin of 20 ps.
+set ::repair_hold_margin 20
 source $::env(ROUTED_REPAIR)
 check_placement
 
