@@ -539,13 +539,19 @@ ASSERT_BAD := $(BUILD)/assert
 
 .PHONY: assertions-bad
 
-assertions-bad: $(SIM_CELLS)
-	@failed=0; for case in $(ASSERT_CASES); do \
-	  out=$(ASSERT_BAD)/$$(basename $$case .break); \
+# $(call broken_runs,CASES,OUT_DIR)
+define broken_runs
+	@test -n "$(strip $(1))" || { echo "FAIL  no broken copies to run"; exit 1; }
+	@failed=0; for case in $(1); do \
+	  out=$(2)/$$(basename $$case .break); \
 	  python3 scripts/assertion_breaks.py prepare --case $$case --cells $(SIM_CELLS) --out $$out || { failed=1; continue; }; \
-	  timeout 900 $(call simulate_rtl,$$out/files.f,aiu_tb,$$out/run.log,+test=$$(cat $$out/test)); \
+	  timeout 900 $(call simulate_rtl,$$out/files.f,aiu_tb,$$out/run.log,+test=$$(cat $$out/test) $$(cat $$out/plusargs)); \
 	  python3 scripts/assertion_breaks.py check --case $$case --log $$out/run.log --status $$? || failed=1; \
 	done; exit $$failed
+endef
+
+assertions-bad: $(SIM_CELLS)
+	$(call broken_runs,$(ASSERT_CASES),$(ASSERT_BAD))
 
 # The reset runs from random starts. Every register and memory word of aiu starts at a value drawn
 # from each seed, while the bench, the controller models and the ring master start as written. The

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Broken copies of the RTL on which each RTL assertion must fire."""
+"""Broken copies of the RTL on which a bench run must fail with a named message."""
 
 import argparse
 import pathlib
+import re
 import shutil
 import subprocess
 import sys
@@ -11,12 +12,12 @@ BENCH = ("tb/aiu_tb_pkg.sv", "tb/aiu_ctrl_model.sv", "tb/aiu_ring_master.sv", "t
 
 
 def read_case(path):
-    case = {"test": None, "expect": None, "edits": []}
+    case = {"test": None, "expect": None, "plusargs": "", "edits": []}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
             continue
         key, _, rest = line.partition(" ")
-        if key in ("test", "expect") and rest:
+        if key in ("test", "expect", "plusargs") and rest:
             case[key] = rest
         elif key == "sed":
             target, _, expression = rest.partition(" ")
@@ -53,14 +54,21 @@ def prepare(args):
     files += [args.cells] + [out / name for name in BENCH]
     (out / "files.f").write_text("".join(f"{path}\n" for path in files))
     (out / "test").write_text(case["test"] + "\n")
+    (out / "plusargs").write_text(case["plusargs"] + "\n")
+
+
+# The bench's own errors end with the time, which the expected message leaves out.
+def message(line):
+    return re.sub(r" at [0-9.]+ ns$", "", line.rstrip())
 
 
 def check(args):
     case = read_case(args.case)
     log = args.log.read_text(errors="replace") if args.log.exists() else ""
-    fired = any(line.startswith("ERROR:") and line.rstrip().endswith(case["expect"])
-                for line in log.splitlines())
-    if args.status == 0:
+    lines = log.splitlines()
+    fired = any(line.startswith("ERROR:") and message(line).endswith(case["expect"]) for line in lines)
+    # The simulator exits with 0 on the bench's own errors, which the last line reports.
+    if args.status == 0 and lines and lines[-1] == "BENCH PASS":
         print(f"FAIL  {args.case.stem}: the broken copy passed +test={case['test']}")
         return 1
     if not fired:
