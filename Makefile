@@ -554,9 +554,8 @@ assertions-bad: $(SIM_CELLS)
 	$(call broken_runs,$(ASSERT_CASES),$(ASSERT_BAD))
 
 # The reset runs from random starts. Every register and memory word of aiu starts at a value drawn
-# from each seed, while the bench, the controller models and the ring master start as written. The
-# sweep cuts the commit handshake with an fclk reset at each of its 64 fclk offsets.
-.PHONY: bench-random-start bench-reset-sweep
+# from each seed, while the bench, the controller models and the ring master start as written.
+.PHONY: bench-random-start bench-reset-sweep bench-snapshot-sweep reset-sweeps-bad
 
 BENCH_FILES := $(BUILD)/bench/files.f
 RANDOM_START_RUNS := fab_reset ring_reset both_resets
@@ -590,10 +589,29 @@ bench-cases: $(BENCH_FILES)
 	  test $$status -eq 0 && test "$$(tail -n 1 $$log)" = "BENCH PASS" || failed=1; \
 	done; exit $$failed
 
+# The reset sweeps, each a bench run that ends in BENCH PASS. The first cuts the commit handshake
+# with an fclk reset at each of its 64 fclk offsets, and the second the snapshot handshakes of the
+# top's node and channel 0's with a ring reset at each ring cycle and an fclk reset at each fclk
+# cycle.
+# $(call bench_sweep,LOG,PLUSARGS)
+define bench_sweep
+	timeout 600 $(call simulate_rtl,$(BENCH_FILES),aiu_tb,$(1),$(2)); \
+	  status=$$?; grep -E '^(fclk|ring) reset at offset|BENCH' $(1); \
+	  test $$status -eq 0 && test "$$(tail -n 1 $(1))" = "BENCH PASS"
+endef
+
 bench-reset-sweep: $(BENCH_FILES)
-	timeout 600 $(call simulate_rtl,$(BENCH_FILES),aiu_tb,$(BUILD)/bench/reset_sweep.log,+test=both_resets +fclk_sweep_all +watchdog=80000); \
-	  status=$$?; grep -E '^(fclk|ring) reset at offset|BENCH' $(BUILD)/bench/reset_sweep.log; \
-	  test $$status -eq 0 && test "$$(tail -n 1 $(BUILD)/bench/reset_sweep.log)" = "BENCH PASS"
+	$(call bench_sweep,$(BUILD)/bench/reset_sweep.log,+test=both_resets +fclk_sweep_all +watchdog=80000)
+
+bench-snapshot-sweep: $(BENCH_FILES)
+	$(call bench_sweep,$(BUILD)/bench/snapshot_sweep.log,+test=snapshot_resets)
+
+# Each case in tests/cases/resets breaks one line of the RTL, and the sweep that it names must then
+# fail with the case's message.
+RESET_CASES := $(sort $(wildcard tests/cases/resets/*.break))
+
+reset-sweeps-bad: $(SIM_CELLS)
+	$(call broken_runs,$(RESET_CASES),$(BUILD)/reset_breaks)
 
 # own checks on the final layouts
 # Clock trees, request lanes, SLVT share, flat timing, utilization and channels, which the sign-off

@@ -20,6 +20,8 @@ module aiu_tb;
   localparam logic [7:0] REG_LIMIT = 8'h07;
   localparam logic [7:0] REG_COMMIT = 8'h08;
   localparam logic [7:0] REG_SNAP_ADDR = 8'h09;
+  localparam logic [7:0] REG_SNAP_DATA = 8'h0a;
+  localparam logic [7:0] REG_SNAP_STATUS = 8'h0b;
 
   // snapshot indexes
   localparam logic [8:0] SNAP_ACTIVE_BOUNDARY = 9'h006;
@@ -919,8 +921,8 @@ module aiu_tb;
 
   // With minimum set, both resets hold for their minimum lengths from the start state, each in its
   // own clock, and the first cycle after each ends carries an access: a request on every port, and
-  // a read of the shadow limit on the ring.
-  task automatic startup(bit minimum = 0);
+  // a read of the shadow limit on the ring. With ring_first set, fab_rst_n rises after ring_rst_n.
+  task automatic startup(bit minimum = 0, bit ring_first = 0);
     logic [63:0] data;
     fab_rst_n = 0;
     ring_rst_n = 0;
@@ -947,6 +949,13 @@ module aiu_tb;
             fail("shadow limit read in the first ring cycle after the reset is not its reset value");
         end
       join
+    end else if (ring_first) begin
+      wait_ring_cycles(RING_RESET_CYCLES);
+      #1.0;
+      ring_rst_n = 1;
+      wait_cycles(4);
+      #(period_ns / 4.0);
+      fab_rst_n = 1;
     end else begin
       wait_cycles(FAB_RESET_CYCLES + 4);
       #(period_ns / 4.0);
@@ -2418,6 +2427,116 @@ module aiu_tb;
     drain();
   endtask
 
+  // Snapshot handshake cut by resets
+  // The top's node snapshots the active boundary and channel 0's node its link state, because the
+  // fclk reset changes both, so the value shows on which side of the reset it was taken. A ring
+  // reset falls in each ring cycle from the one before the request is set to the one after the
+  // acknowledge has fallen on the ring side. The fclk resets start about six fclk cycles before
+  // the request reaches the fclk side and end about eight after that side has released its
+  // acknowledge (specification, Reset cases).
+  localparam int SNAP_RING_START = 6;
+  localparam int SNAP_RING_OFFSETS = 8;
+  localparam int SNAP_FCLK_START = 10;
+  localparam int SNAP_FCLK_OFFSETS = 40;
+
+  function automatic logic [8:0] snapshot_index(int node);
+    return node == 0 ? SNAP_ACTIVE_BOUNDARY : SNAP_LINK_STATE;
+  endfunction
+
+  // A ring reset in the SNAP_ADDR write or its handshake, with traffic running
+  task automatic snapshot_ring_cut(int node, int offset, cfg_t value);
+    logic [63:0] data;
+    logic [79:0] answer;
+    bit lost;
+    write_shadow(value);
+    fork
+      u_ring.access(2'd1, 3'(node), REG_SNAP_ADDR, 64'(snapshot_index(node)), answer, lost);
+      begin
+        wait_ring_cycles(SNAP_RING_START + node + offset);
+        ring_reset();
+        wait_ring_cycles(RING_RESET_END_CYCLES);
+      end
+    join
+    $display("ring reset at offset %0d of node %0d's snapshot: write %s", offset, node, lost ? "lost" : "answered");
+
+    // ring side at its reset values
+    u_ring.read_register(3'(node), REG_SNAP_ADDR, data);
+    if (data != 0)
+      fail($sformatf("node %0d SNAP_ADDR reads %h after the ring reset", node, data));
+    u_ring.read_register(3'(node), REG_SNAP_DATA, data);
+    if (data != 0)
+      fail($sformatf("node %0d SNAP_DATA reads %h after the ring reset", node, data));
+    u_ring.read_register(3'(node), REG_SNAP_STATUS, data);
+    if (data != 0)
+      fail($sformatf("node %0d SNAP_STATUS reads %h after the ring reset", node, data));
+    u_ring.read_register(0, REG_BOUNDARY, data);
+    if (data != 0)
+      fail("shadow boundary kept its value through the ring reset");
+    u_ring.read_register(0, REG_COMMIT, data);
+    if (data != 0)
+      fail($sformatf("COMMIT reads %h after the ring reset", data));
+
+    // the fclk side untouched, and the next snapshot
+    snapshot_check(node, snapshot_index(node), node == 0 ? 64'(reference.cfg.boundary) : 64'd2,
+                   "snapshot after the ring reset");
+  endtask
+
+  // An fclk reset in the handshake of a snapshot on an idle block. The snapshot must still be
+  // answered, with the value from before the reset or the one from just after it.
+  task automatic snapshot_fclk_cut(int node, int offset, cfg_t value);
+    logic [63:0] data;
+    logic [63:0] previous;
+    logic [63:0] reset_value;
+    commit(value, COMMIT_ACCEPTED);
+    previous = node == 0 ? 64'(value.boundary) : 64'd2;
+    reset_value = node == 0 ? 64'd0 : 64'd1;
+    fork
+      u_ring.snapshot(3'(node), snapshot_index(node), data);
+      begin
+        wait_ring_cycles(SNAP_FCLK_START + node);
+        wait_cycles(offset);
+        fab_reset();
+      end
+    join
+    $display("fclk reset at offset %0d of node %0d's snapshot: value %0d, %s the reset", offset, node, data,
+             data == previous ? "from before" : data == reset_value ? "from after" : "from neither side of");
+    if (data != previous && data != reset_value)
+      fail($sformatf("snapshot cut by the fclk reset read %0d, neither %0d nor %0d", data, previous, reset_value));
+    wait_links_up(4'b1111);
+    for (int c = 0; c < 4; c++)
+      control[c].quiet = 0;
+
+    // shadows kept, active copy and counters from reset, and the next transfers
+    u_ring.read_register(0, REG_BOUNDARY, data);
+    if (data != 64'(value.boundary))
+      fail("shadow boundary changed in the fclk reset");
+    snapshot_check(0, SNAP_ACTIVE_BOUNDARY, 0, "active boundary after the fclk reset");
+    for (int p = 0; p < 4; p++)
+      send(p, 0, address_of(p, 1, offset, p), 4'b1 << p);
+    drain();
+    check_port_counters(0);
+    snapshot_check(node, snapshot_index(node), node == 0 ? 64'd0 : 64'd2, "snapshot after the fclk reset");
+  endtask
+
+  task automatic test_snapshot_resets();
+    cfg_t value;
+    startup(0, 1);
+    value = reference.cfg;
+    value.boundary = SPLIT_BOUNDARY;
+    commit(value, COMMIT_ACCEPTED);
+    snapshot_check(0, SNAP_ACTIVE_BOUNDARY, 64'(SPLIT_BOUNDARY), "active boundary");
+    snapshot_check(1, SNAP_LINK_STATE, 2, "link state");
+    background_on(4'b1111);
+    for (int node = 0; node < 2; node++)
+      for (int offset = 0; offset < SNAP_RING_OFFSETS; offset++)
+        snapshot_ring_cut(node, offset, value);
+    background_off();
+    drain();
+    for (int node = 0; node < 2; node++)
+      for (int offset = 0; offset < SNAP_FCLK_OFFSETS; offset++)
+        snapshot_fclk_cut(node, offset, value);
+  endtask
+
   // Commit refused while busy, refused for a singular dropped-bit or sibling submatrix, accepted when
   // idle, after which data written earlier reads back through the new mapping (specification, Address
   // map and hashing: commit rule).
@@ -2958,7 +3077,11 @@ module aiu_tb;
     for (int p = 0; p < 4; p++)
       current[p] = null;
     if (!$value$plusargs("watchdog=%d", watchdog_cycles))
-      watchdog_cycles = test_name == "both_resets" || test_name == "link_errors" || test_name == "protocol" ? 20000 : 10000;
+      case (test_name)
+        "both_resets", "link_errors", "protocol": watchdog_cycles = 20000;
+        "snapshot_resets": watchdog_cycles = 400000;
+        default: watchdog_cycles = 10000;
+      endcase
     $display("test %s seed %0d fclk period %0d fs", test_name, seed, fclk_period_fs);
     fork
       run_fclk();
@@ -2981,6 +3104,7 @@ module aiu_tb;
       "fab_reset": test_fab_reset();
       "ring_reset": test_ring_reset();
       "both_resets": test_both_resets();
+      "snapshot_resets": test_snapshot_resets();
       "commit": test_commit();
       "ppm": test_ppm();
       "mixed": test_mixed();
