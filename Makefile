@@ -555,7 +555,7 @@ assertions-bad: $(SIM_CELLS)
 
 # The reset runs from random starts. Every register and memory word of aiu starts at a value drawn
 # from each seed, while the bench, the controller models and the ring master start as written.
-.PHONY: bench-random-start bench-reset-sweep bench-snapshot-sweep reset-sweeps-bad
+.PHONY: bench-random-start bench-reset-sweep bench-snapshot-sweep bench-rx-fifo-sweep reset-sweeps-bad
 
 BENCH_FILES := $(BUILD)/bench/files.f
 RANDOM_START_RUNS := fab_reset ring_reset both_resets
@@ -590,9 +590,9 @@ bench-cases: $(BENCH_FILES)
 	done; exit $$failed
 
 # The reset sweeps, each a bench run that ends in BENCH PASS. The first cuts the commit handshake
-# with an fclk reset at each of its 64 fclk offsets, and the second the snapshot handshakes of the
-# top's node and channel 0's with a ring reset at each ring cycle and an fclk reset at each fclk
-# cycle.
+# with an fclk reset at each of its 64 fclk offsets, the second the snapshot handshakes of the top's
+# node and channel 0's with a ring reset at each ring cycle and an fclk reset at each fclk cycle,
+# and the third an rx FIFO word's crossing with an fclk reset at each fclk cycle.
 # $(call bench_sweep,LOG,PLUSARGS)
 define bench_sweep
 	timeout 600 $(call simulate_rtl,$(BENCH_FILES),aiu_tb,$(1),$(2)); \
@@ -605,6 +605,9 @@ bench-reset-sweep: $(BENCH_FILES)
 
 bench-snapshot-sweep: $(BENCH_FILES)
 	$(call bench_sweep,$(BUILD)/bench/snapshot_sweep.log,+test=snapshot_resets)
+
+bench-rx-fifo-sweep: $(BENCH_FILES)
+	$(call bench_sweep,$(BUILD)/bench/rx_fifo_sweep.log,+test=rx_fifo_resets)
 
 # Each case in tests/cases/resets breaks one line of the RTL, and the sweep that it names must then
 # fail with the case's message.

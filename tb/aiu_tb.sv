@@ -2537,6 +2537,60 @@ module aiu_tb;
         snapshot_fclk_cut(node, offset, value);
   endtask
 
+  // rx FIFO word crossing cut by fclk resets
+  // The offsets count from the cycle in which channel 0's controller takes a read, which it answers
+  // 12 cycles later. The reset reaches the FIFO read side six cycles after its offset, so the first
+  // offsets cut the answer's lane words before they are written, the next ones in each cycle of
+  // their crossing into fclk, and the last ones on their way to the port and after the beat
+  // (specification, Reset cases).
+  localparam int RX_FIFO_OFFSETS = 40;
+
+  task automatic rx_fifo_cut(int offset);
+    logic [8:0] indexes [$];
+    logic [63:0] values [$];
+    int expected [$];
+    logic [39:0] address;
+    request_t r;
+    int commands;
+    longint taken_fs;
+    address = address_for_channel(0, 1, 0, 4 * offset);
+    r = new_request(0, 0, address, 4'b1 << address[1:0], '0, '0);
+    commands = status[0].commands;
+    send_queue[0].push_back(r);
+    wait (status[0].commands != commands);
+    taken_fs = now_fs();
+    wait_cycles(offset);
+    fab_reset();
+    $display("fclk reset at offset %0d of a return word's crossing: read %s, its words written at %0.1f", offset,
+             r.next_beat == r.beats.size() ? "answered" : "dropped",
+             real'(status[0].read_capture_fs - taken_fs) / real'(fclk_period_fs));
+    wait_links_up(4'b1111);
+    for (int c = 0; c < 4; c++)
+      control[c].quiet = 0;
+
+    // the channel's status from reset once its link is up
+    indexes = '{SNAP_LINK_STATE, SNAP_CORRECTED_HEADER, SNAP_CORRECTED_DATA, SNAP_CORRECTED_ALIGN,
+                SNAP_UNCORRECTABLE_DATA, SNAP_CHANNEL_DOWNS, SNAP_CREDITS, SNAP_TAGS_IN_USE};
+    expected = '{2, 0, 0, 0, 0, 0, OUTSTANDING, 0};
+    u_ring.snapshot_list(1, indexes, values);
+    foreach (indexes[k])
+      if (values[k] != 64'(expected[k]))
+        fail($sformatf("channel 0 status %h reads %0d after the fclk reset, expected %0d", indexes[k], values[k],
+                       expected[k]));
+
+    // the same read again and a request on every other port
+    send(0, 0, address, 4'b1 << address[1:0]);
+    for (int p = 1; p < 4; p++)
+      send(p, 0, address_of(p, 1, offset, p), 4'b1 << p);
+    drain();
+  endtask
+
+  task automatic test_rx_fifo_resets();
+    startup(0, 1);
+    for (int offset = 0; offset < RX_FIFO_OFFSETS; offset++)
+      rx_fifo_cut(offset);
+  endtask
+
   // Commit refused while busy, refused for a singular dropped-bit or sibling submatrix, accepted when
   // idle, after which data written earlier reads back through the new mapping (specification, Address
   // map and hashing: commit rule).
@@ -3080,6 +3134,7 @@ module aiu_tb;
       case (test_name)
         "both_resets", "link_errors", "protocol": watchdog_cycles = 20000;
         "snapshot_resets": watchdog_cycles = 400000;
+        "rx_fifo_resets": watchdog_cycles = 150000;
         default: watchdog_cycles = 10000;
       endcase
     $display("test %s seed %0d fclk period %0d fs", test_name, seed, fclk_period_fs);
@@ -3105,6 +3160,7 @@ module aiu_tb;
       "ring_reset": test_ring_reset();
       "both_resets": test_both_resets();
       "snapshot_resets": test_snapshot_resets();
+      "rx_fifo_resets": test_rx_fifo_resets();
       "commit": test_commit();
       "ppm": test_ppm();
       "mixed": test_mixed();
