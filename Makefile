@@ -374,7 +374,8 @@ ci-function:
 	$(call signoff_run,signoff/aiu_chan.toml,$(CI_CHECKS),$(BUILD)/so/ci_chan)
 	$(call signoff_run,signoff/aiu_port.toml,$(CI_CHECKS),$(BUILD)/so/ci_port)
 	$(call signoff_run,signoff/aiu.toml,$(CI_TOP_CHECKS),$(BUILD)/so/ci_aiu)
-	$(MAKE) THREADS=$(THREADS) xcheck xcheck-bad assertions-bad bench-random-start bench-reset-sweep bench-cases
+	$(MAKE) THREADS=$(THREADS) xcheck xcheck-bad assertions-bad bench-random-start bench-reset-sweep \
+	  bench-snapshot-sweep bench-rx-fifo-sweep reset-sweeps-bad bench-cases
 
 # Both partitions to their final layouts and the top through placement; then, side by side, the early
 # checks on the placed layouts and the top's routing with the floorplan targets, the gate on the routed
