@@ -1190,6 +1190,15 @@ forwarded clock. Each run is selected with ``+test=NAME``.
        with a tag not in use or for a sector not pending, a read and a write
        that reach one channel in the same cycle, and a channel with every link
        tag in use
+   * - ``snapshot_resets``
+     - The snapshot handshake cut by a ring reset at each ring cycle and by an
+       fclk reset at each fclk cycle (see Reset cases)
+   * - ``rx_fifo_resets``
+     - An rx FIFO word's crossing cut by an fclk reset at each fclk cycle (see
+       Reset cases)
+
+The last two runs are not in the sign-off command's list, whose runs must
+take under 40 s together, and run in their own make targets.
 
 The RTL's assertions are seen to fire on broken copies: ``make assertions-bad``
 takes each case of ``tests/cases/assertions``, breaks one or two lines of the
@@ -1289,21 +1298,61 @@ after the packet.
        ``make bench-reset-sweep`` takes every fclk cycle of the 64 that span
        it. After an fclk reset the active boundary must be the reset value,
        or the new one with status accepted
+   * - Each cycle of the snapshot handshake
+     - ``snapshot_resets``
+     - Run by ``make bench-snapshot-sweep`` on the top's node, which reads
+       the active boundary, and on channel 0's node, which reads its link
+       state. A ring reset falls in each of the 8 ring cycles from the one
+       before the request is set to the one after the acknowledge falls on
+       the ring side, while all ports stream. The node's ``SNAP_ADDR``,
+       ``SNAP_DATA`` and ``SNAP_STATUS``, the shadow boundary and ``COMMIT``
+       must then read 0, and the next snapshot must read the value that the
+       fclk side kept. An fclk reset falls at each of 40 fclk offsets, from
+       about six cycles before the request reaches the fclk side to about
+       eight after that side has released its acknowledge, on an idle block.
+       The snapshot must still be answered, with the value from before the
+       reset or the one from just after it (offsets 0 to 11 read the reset
+       value, the later ones the old one). The shadow boundary must keep its
+       value, the active boundary and a port's counters must read from
+       reset, and a request on every port and the next snapshot must go
+       through
+   * - Each cycle of an rx FIFO word's crossing
+     - ``rx_fifo_resets``
+     - Run by ``make bench-rx-fifo-sweep`` on an idle block. An fclk reset
+       falls at each of 40 fclk offsets from the cycle in which channel 0's
+       controller takes a single-sector read. The lane words of its answer
+       are written about 14 cycles later, and the reset reaches the FIFO read
+       side six cycles after its offset, so offsets 0 to 7 fall before the
+       words are written, 8 to 13 in each cycle of their crossing, from the
+       write to the aligner, and the later ones on their way to the port.
+       From offset 29 the beat has been taken before the reset. The read must
+       be answered in full or not at all. Once the link is up, the channel's
+       link state, error and down counters, credits and tags in use must read
+       their reset values, and the same read and a request on every port must
+       go through
    * - Each cycle of the lane reset handshake
      - ``fab_reset``
      - The sixteen resets 1 to 16 cycles after a release fall in each cycle of
        the four crossings. Every link must then come up and carry traffic
 
-Three cases have no run. The snapshot handshake is cut by a ring reset at one
-ring cycle (``ring_reset``) and by both resets at one drawn cycle
-(``both_resets``), not at each cycle, because every point costs four ring
-packets, about 500 fclk cycles, and its 40 fclk and 8 ring cycles would add
-about 24,000 cycles to runs that must stay within 40 s together. The rx lane
-FIFOs are cut wherever the mid-traffic resets fall against each lane's clock
-phase, which the bench draws, not at each cycle of a word's crossing. A single
-reset from a random start is not run, because the other domain would keep its
-random state, a pending commit among it, and the interface gives the outcome
-only from a reset state.
+The snapshot and rx FIFO sweeps release ``ring_rst_n`` first at their start,
+and each of their cuts asserts one reset alone. Each sweep is seen to fail on a
+broken copy of the RTL (``make reset-sweeps-bad``, cases in
+``tests/cases/resets``). The commit sweep fails at 15 of its 64 fclk offsets
+when the fclk reset clears the commit result. The snapshot sweep fails at its
+first ring reset when the ring reset leaves ``SNAP_DATA``, and at fclk offset 7
+of the top's node when the fclk side keeps its state through an fclk reset
+while the ring side's request is high. The rx FIFO sweep fails at its first
+offset when the partition's link credit and tag counts take only the first fclk
+reset. Faults in the FIFO's own resets do not show at the ports, because the
+link trains again after every fclk reset and drops whatever the FIFO held. A
+copy whose synchronized count keeps its value through the reset, or whose read
+side leaves reset without the lane handshake, passes the sweep, and one whose
+pointers or window are never reset fails from the first reset of every run.
+
+One case has no run. A single reset from a random start is not run, because
+the other domain would keep its random state, a pending commit among it, and
+the interface gives the outcome only from a reset state.
 
 Throughput window
 -----------------
