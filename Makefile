@@ -404,8 +404,8 @@ ci-function:
 	$(call signoff_run,signoff/aiu_chan.toml,$(CI_CHECKS),$(BUILD)/so/ci_chan)
 	$(call signoff_run,signoff/aiu_port.toml,$(CI_CHECKS),$(BUILD)/so/ci_port)
 	$(call signoff_run,signoff/aiu.toml,$(CI_TOP_CHECKS),$(BUILD)/so/ci_aiu)
-	$(MAKE) THREADS=$(THREADS) xcheck xcheck-bad assertions-bad bench-random-start bench-reset-sweep bench-cases \
-	  signoff-verdict-bad
+	$(MAKE) THREADS=$(THREADS) xcheck xcheck-bad assertions-bad bench-random-start bench-reset-sweep \
+	  bench-snapshot-sweep bench-rx-fifo-sweep reset-sweeps-bad bench-cases signoff-verdict-bad
 
 # Both partitions to their final layouts and the top through placement; then, side by side, the early
 # checks on the placed layouts and the top's routing with the floorplan targets, the gate on the routed
@@ -611,18 +611,23 @@ ASSERT_BAD := $(BUILD)/assert
 
 .PHONY: assertions-bad
 
-assertions-bad: $(SIM_CELLS)
-	@failed=0; for case in $(ASSERT_CASES); do \
-	  out=$(ASSERT_BAD)/$$(basename $$case .break); \
+# $(call broken_runs,CASES,OUT_DIR)
+define broken_runs
+	@test -n "$(strip $(1))" || { echo "FAIL  no broken copies to run"; exit 1; }
+	@failed=0; for case in $(1); do \
+	  out=$(2)/$$(basename $$case .break); \
 	  python3 scripts/assertion_breaks.py prepare --case $$case --cells $(SIM_CELLS) --out $$out || { failed=1; continue; }; \
-	  timeout 900 $(call simulate_rtl,$$out/files.f,aiu_tb,$$out/run.log,+test=$$(cat $$out/test)); \
+	  timeout 900 $(call simulate_rtl,$$out/files.f,aiu_tb,$$out/run.log,+test=$$(cat $$out/test) $$(cat $$out/plusargs)); \
 	  python3 scripts/assertion_breaks.py check --case $$case --log $$out/run.log --status $$? || failed=1; \
 	done; exit $$failed
+endef
+
+assertions-bad: $(SIM_CELLS)
+	$(call broken_runs,$(ASSERT_CASES),$(ASSERT_BAD))
 
 # The reset runs from random starts. Every register and memory word of aiu starts at a value drawn
-# from each seed, while the bench, the controller models and the ring master start as written. The
-# sweep cuts the commit handshake with an fclk reset at each of its 64 fclk offsets.
-.PHONY: bench-random-start bench-reset-sweep
+# from each seed, while the bench, the controller models and the ring master start as written.
+.PHONY: bench-random-start bench-reset-sweep bench-snapshot-sweep bench-rx-fifo-sweep reset-sweeps-bad
 
 BENCH_FILES := $(BUILD)/bench/files.f
 RANDOM_START_RUNS := fab_reset ring_reset both_resets
@@ -658,10 +663,32 @@ bench-cases: $(BENCH_FILES)
 	  test $$status -eq 0 && test "$$(tail -n 1 $$log)" = "BENCH PASS" || failed=1; \
 	done; exit $$failed
 
+# The reset sweeps, each a bench run that ends in BENCH PASS. The first cuts the commit handshake
+# with an fclk reset at each of its 64 fclk offsets, the second the snapshot handshakes of the top's
+# node and channel 0's with a ring reset at each ring cycle and an fclk reset at each fclk cycle,
+# and the third an rx FIFO word's crossing with an fclk reset at each fclk cycle.
+# $(call bench_sweep,LOG,PLUSARGS)
+define bench_sweep
+	timeout 600 $(call simulate_rtl,$(BENCH_FILES),aiu_tb,$(1),$(2)); \
+	  status=$$?; grep -E '^(fclk|ring) reset at offset|BENCH' $(1); \
+	  test $$status -eq 0 && test "$$(tail -n 1 $(1))" = "BENCH PASS"
+endef
+
 bench-reset-sweep: $(BENCH_FILES)
-	timeout 600 $(call simulate_rtl,$(BENCH_FILES),aiu_tb,$(BUILD)/bench/reset_sweep.log,+test=both_resets +fclk_sweep_all +watchdog=80000); \
-	  status=$$?; grep -E '^(fclk|ring) reset at offset|BENCH' $(BUILD)/bench/reset_sweep.log; \
-	  test $$status -eq 0 && test "$$(tail -n 1 $(BUILD)/bench/reset_sweep.log)" = "BENCH PASS"
+	$(call bench_sweep,$(BUILD)/bench/reset_sweep.log,+test=both_resets +fclk_sweep_all +watchdog=80000)
+
+bench-snapshot-sweep: $(BENCH_FILES)
+	$(call bench_sweep,$(BUILD)/bench/snapshot_sweep.log,+test=snapshot_resets)
+
+bench-rx-fifo-sweep: $(BENCH_FILES)
+	$(call bench_sweep,$(BUILD)/bench/rx_fifo_sweep.log,+test=rx_fifo_resets)
+
+# Each case in tests/cases/resets breaks one line of the RTL, and the sweep that it names must then
+# fail with the case's message.
+RESET_CASES := $(sort $(wildcard tests/cases/resets/*.break))
+
+reset-sweeps-bad: $(SIM_CELLS)
+	$(call broken_runs,$(RESET_CASES),$(BUILD)/reset_breaks)
 
 # own checks on the final layouts
 # Clock trees, request lanes, SLVT share, flat timing, utilization and channels, which the sign-off
