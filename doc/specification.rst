@@ -1304,7 +1304,11 @@ after the packet.
        cycles after each release, sixteen times in a row
    * - Both together at their minimum lengths
      - ``both_resets``
-     - From the start, each released on its own clock, and in mid-traffic
+     - From the start, ``ring_rst_n`` after 4 ring_clk cycles and
+       ``fab_rst_n`` after 16 fclk cycles or in the fclk cycle after
+       ``ring_rst_n`` rises, whichever is later, and in mid-traffic. The bench
+       never releases ``fab_rst_n`` while ``ring_rst_n`` is asserted, as the
+       interface's Resets section requires
    * - From a random start state
      - ``both_resets``
      - Run by ``make bench-random-start`` with every register and memory word

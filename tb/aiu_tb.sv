@@ -817,6 +817,8 @@ module aiu_tb;
     reference.cfg = reset_cfg();
     repeat (length)
       @(posedge fclk);
+    while (!ring_rst_n)
+      @(posedge fclk);
     #(period_ns / 4.0);
     fab_rst_n = 1;
     fab_release_cycle = cycle;
@@ -935,6 +937,8 @@ module aiu_tb;
       fork
         begin
           wait_cycles(FAB_RESET_CYCLES);
+          while (!ring_rst_n)
+            @(posedge fclk);
           #(period_ns / 4.0);
           fab_rst_n = 1;
           fab_release_cycle = cycle;
@@ -958,11 +962,12 @@ module aiu_tb;
       fab_rst_n = 1;
     end else begin
       wait_cycles(FAB_RESET_CYCLES + 4);
-      #(period_ns / 4.0);
-      fab_rst_n = 1;
       wait_ring_cycles(2);
       #1.0;
       ring_rst_n = 1;
+      wait_cycles(4);
+      #(period_ns / 4.0);
+      fab_rst_n = 1;
     end
     wait_links_up(4'b1111);
     if (failures != 0)
