@@ -794,7 +794,8 @@ Both ends run the same procedure.
 
 1. A side enters training. The partition does so after ``fab_rst_n`` and after
    a channel down. The controller does so at its reset and when its receiver
-   sees five or more odd votes (the partition training).
+   sees five or more odd votes (the partition training). Either side also does
+   so by step 6.
 2. It sends training groups continuously. Its receiver deskews, each lane
    discarding words until a marker is at its head and holding it there. When
    all eight lanes hold a marker they are popped together. Every following
@@ -809,12 +810,20 @@ Both ends run the same procedure.
    normal flits, the first with A = 00.
 5. An aligned receiver takes the first flit after training with a majority of
    A = 00 as normal flit 0 and classifies from then on.
+6. A side that has ended training while its receiver has not yet seen normal
+   flit 0 enters training again when all eight lanes present a marker together
+   and not all of them carry locked = 1. Such a marker means that the peer has
+   restarted training (at a controller reset or an fclk reset, for example). The
+   peer's receiver cannot align while normal flits arrive, so its markers keep
+   locked = 0 until this side trains too.
 
 The partition's link is up when its transmitter has ended training and its
 receiver has seen normal flit 0, and issue starts then. The credits are not
 reloaded at link-up: they count exactly, because answers of the last channel
 down may still wait in the return buffer.
 Until then the partition issues nothing, and commands wait in its queues.
+A return to training by step 6 is therefore not a channel down, and the
+partition's down count and last down cause keep their values.
 
 Channel down
 ------------

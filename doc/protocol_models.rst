@@ -62,6 +62,8 @@ It leaves out the following.
 * Data values, partial writes and the error classes made at the top (mask 0, multi-sector writes, outside the map).
 * The top's port return buffer and its credits. The top takes returns straight from the partition buffer.
 * Link faults on the channel that holds sector 0 in the sector region.
+* The training procedure. Training is one message each way, and the controller resets only while the link is up,
+  so the order in which the two ends end training, and a reset between the two, are left to the testbench.
 * Commands that the controller still executes after a channel down and before it sees training. Their answers are
   discarded, so only the ordering of the link matters, and that is kept.
 * Port 1 reads and a second port 1 request, which made the run too long (more than 50 million states).
