@@ -169,6 +169,7 @@ module aiu_chan
   logic [2:0] issue_sectors;
   logic rx_aligned;
   logic rx_peer_locked;
+  logic rx_peer_unlocked;
   logic rx_normal;
   logic rx_fault;
   logic [2:0] rx_fault_cause;
@@ -214,6 +215,7 @@ module aiu_chan
     .issue_sectors(issue_sectors),
     .rx_aligned(rx_aligned),
     .rx_peer_locked(rx_peer_locked),
+    .rx_peer_unlocked(rx_peer_unlocked),
     .rx_normal(rx_normal),
     .rx_fault(rx_fault),
     .rx_fault_cause(rx_fault_cause),
@@ -247,6 +249,7 @@ module aiu_chan
     .issue_sectors(issue_sectors),
     .rx_aligned(rx_aligned),
     .rx_peer_locked(rx_peer_locked),
+    .rx_peer_unlocked(rx_peer_unlocked),
     .rx_normal(rx_normal),
     .rx_fault(rx_fault),
     .rx_fault_cause(rx_fault_cause),

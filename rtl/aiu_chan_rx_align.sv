@@ -16,6 +16,7 @@ module aiu_chan_rx_align
   input  logic drop,
   output logic aligned,
   output logic peer_locked,
+  output logic peer_unlocked,
   output logic normal,
   output logic fault,
   output logic [2:0] fault_cause,
@@ -130,6 +131,11 @@ module aiu_chan_rx_align
   assign next_skip_stray = expect_odd ? |next_zeros : |next_ones;
   assign misaligned = (head_normal && head_skip_stray) || (head_skip && head_normal_stray) || (take_two && next_skip_stray);
 
+  // A marker taken on all lanes, the one that ends the deskew included
+  logic marker_taken;
+
+  assign marker_taken = state != RUNNING && all_head && all_marker;
+
   // decisions
   logic [1:0] take;
   logic deliver;
@@ -228,10 +234,19 @@ module aiu_chan_rx_align
         peer_locked <= 1'b0;
       end else begin
         expect_odd <= expect_odd ^ deliver;
-        if (state != RUNNING && all_head && all_marker && &head_locked) begin
+        if (marker_taken && &head_locked) begin
           peer_locked <= 1'b1;
         end
       end
+    end
+  end
+
+  // a peer that has started training again
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      peer_unlocked <= 1'b0;
+    end else begin
+      peer_unlocked <= marker_taken && !(&head_locked);
     end
   end
 

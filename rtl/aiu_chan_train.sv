@@ -2,7 +2,9 @@
 // once the rx side has answered what was outstanding, we send training groups
 // until our receiver is aligned, the peer reports lock and we have sent a whole
 // locked group, then switch to normal flits at the next group boundary. The link
-// counts as up once the receiver has also seen the peer's first normal flit.
+// counts as up once the receiver has also seen the peer's first normal flit. A
+// marker with locked = 0 before that means the peer has started training again,
+// and we do too.
 module aiu_chan_train
   import aiu_pkg::*;
 (
@@ -11,6 +13,7 @@ module aiu_chan_train
 
   input  logic rx_aligned,
   input  logic rx_peer_locked,
+  input  logic rx_peer_unlocked,
   input  logic rx_normal,
   input  logic rx_fault,
   input  logic [2:0] rx_fault_cause,
@@ -49,6 +52,7 @@ module aiu_chan_train
 
   logic group_end;
   logic enter_down;
+  logic peer_restart;
   logic enter_train;
   logic end_train;
 
@@ -56,7 +60,8 @@ module aiu_chan_train
 
   // transitions
   assign enter_down = rx_fault & (state != DOWN);
-  assign enter_train = !started | (state == DOWN && down_wait == '0 && !flush_busy);
+  assign peer_restart = state == NORMAL && rx_peer_unlocked;
+  assign enter_train = !started | (state == DOWN && down_wait == '0 && !flush_busy) | peer_restart;
   assign end_train = state == TRAIN && group_end
       && groups_sent >= GROUP_BITS'(TRAIN_MIN_GROUPS - 1)
       && rx_aligned && rx_peer_locked && (locked_sent | group_locked);
