@@ -28,6 +28,7 @@ module aiu_ctrl_model
 
   // request lane capture
   logic [41:0] lane_words [8][LANE_DEPTH];
+  longint lane_time [8][LANE_DEPTH];
   int lane_write [8] = '{default: 0};
   int lane_read [8] = '{default: 0};
   logic [7:0] tx_clk_seen = '0;
@@ -109,6 +110,7 @@ module aiu_ctrl_model
   int skips_received = 0;
 
   assign status.link_up = tx_normal && rx_normal;
+  assign status.tx_normal = tx_normal;
   assign status.trainings = trainings;
   assign status.commands = commands;
   assign status.pc_trace = pc_trace;
@@ -162,6 +164,12 @@ module aiu_ctrl_model
     return lane_words[l][lane_read[l] % LANE_DEPTH];
   endfunction
 
+  // A word reaches the receiver's decisions control.receive_delay fclk cycles after its capture.
+  function automatic bit lane_ready(int l);
+    return lane_count(l) > 0 && lane_time[l][lane_read[l] % LANE_DEPTH]
+           + longint'(control.receive_delay) * control.fclk_period_fs <= now_fs();
+  endfunction
+
   function automatic bit request_marker(logic [41:0] word, int l);
     return word[41:40] == ALIGN_MARKER && word[38:0] == {3'b101, 4'(l), 32'h5a5a_c3c3};
   endfunction
@@ -175,12 +183,13 @@ module aiu_ctrl_model
     rising = tx_clk & ~tx_clk_seen;
     tx_clk_seen = tx_clk;
     for (int l = 0; l < 8; l++) begin
-      if (rising[l] === 1'b1) begin
+      if (rising[l] === 1'b1 && !control.capture_off) begin
         if (lane_count(l) >= LANE_DEPTH) begin
           report($sformatf("request lane %0d overflows the model", l));
           lane_read[l]++;
         end
         lane_words[l][lane_write[l] % LANE_DEPTH] = tx_data[l];
+        lane_time[l][lane_write[l] % LANE_DEPTH] = now_fs();
         lane_write[l]++;
       end
     end
@@ -341,11 +350,23 @@ module aiu_ctrl_model
     end
   endfunction
 
+  // A marker taken on all lanes. One with locked = 0 while we send normal flits and wait for the
+  // peer's first one means that the peer has started training again, so we train again too.
+  function automatic void take_marker(logic [7:0][41:0] words);
+    bit locked;
+    locked = 1;
+    for (int l = 0; l < 8; l++)
+      locked &= words[l][39];
+    if (locked)
+      peer_locked = 1;
+    else if (tx_normal)
+      enter_training();
+  endfunction
+
   function automatic void receive_flit(logic [7:0][41:0] words);
     int markers;
     int idles;
     int zeros;
-    int locked;
     if (rx_state == RX_NORMAL) begin
       receive_normal(words);
       return;
@@ -353,16 +374,13 @@ module aiu_ctrl_model
     markers = 0;
     idles = 0;
     zeros = 0;
-    locked = 0;
     for (int l = 0; l < 8; l++) begin
       markers += request_marker(words[l], l);
       idles += request_training_idle(words[l], l);
       zeros += words[l][41:40] == ALIGN_EVEN;
-      locked += words[l][39];
     end
     if (markers == 8) begin
-      if (locked == 8)
-        peer_locked = 1;
+      take_marker(words);
       if (rx_state == RX_CHECK) begin
         rx_state = RX_ALIGNED;
         rx_aligned = 1;
@@ -390,7 +408,7 @@ module aiu_ctrl_model
 
   function automatic bit flit_ready();
     for (int l = 0; l < 8; l++)
-      if (lane_count(l) == 0)
+      if (!lane_ready(l))
         return 0;
     return 1;
   endfunction
@@ -401,14 +419,13 @@ module aiu_ctrl_model
     int guard;
     if (rx_state == RX_DESKEW) begin
       for (int l = 0; l < 8; l++)
-        while (lane_count(l) > 0 && !request_marker(lane_head(l), l))
+        while (lane_ready(l) && !request_marker(lane_head(l), l))
           lane_read[l]++;
       if (!flit_ready())
         return;
       words = pop_flit();
-      peer_locked |= words[0][39] & words[1][39] & words[2][39] & words[3][39]
-                   & words[4][39] & words[5][39] & words[6][39] & words[7][39];
       rx_state = RX_CHECK;
+      take_marker(words);
     end
     guard = 0;
     while (flit_ready() && guard < 4 && rx_state != RX_DESKEW) begin
@@ -420,6 +437,16 @@ module aiu_ctrl_model
   always @(posedge fclk)
     if (start)
       receive_step();
+
+  // The controller's own reset takes effect at once. It drops everything, the words on their way
+  // through its receive path included.
+  always @(control.restart)
+    if (control.restart != restart_seen) begin
+      restart_seen = control.restart;
+      for (int l = 0; l < 8; l++)
+        lane_read[l] = lane_write[l];
+      enter_training();
+    end
 
   // transmitter
   function automatic logic [7:0][37:0] training_flit();
@@ -461,12 +488,6 @@ module aiu_ctrl_model
     bit send_skip;
     logic [1:0] failure;
     arm_injection();
-
-    // A restart drops everything, as the controller's own reset does.
-    if (control.restart != restart_seen) begin
-      restart_seen = control.restart;
-      enter_training();
-    end
     if (!tx_normal) begin
       if (group_position == 0)
         group_locked = rx_aligned && !control.hold_unlocked;

@@ -329,6 +329,8 @@ module aiu_tb;
       control[c].quiet = 0;
       control[c].hold_unlocked = 0;
       control[c].restart = 0;
+      control[c].receive_delay = 0;
+      control[c].capture_off = 0;
       control[c].extra_latency = 0;
       control[c].pause = 0;
       inject[c] = '0;

@@ -35,6 +35,8 @@ package aiu_tb_pkg;
     logic quiet;
     logic hold_unlocked;
     int restart;
+    int receive_delay;
+    logic capture_off;
     int extra_latency;
     logic pause;
   } ctrl_control_t;
@@ -52,6 +54,7 @@ package aiu_tb_pkg;
 
   typedef struct packed {
     logic link_up;
+    logic tx_normal;
     int trainings;
     int commands;
     logic [31:0] pc_trace;
