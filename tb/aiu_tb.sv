@@ -2946,6 +2946,215 @@ module aiu_tb;
       fail("a protocol model case did not happen");
   endtask
 
+  // Request pins of each channel, read in the middle of each cycle. A channel's partition has ended
+  // training from the first flit with A = 00 on every lane after training flits on every lane, until
+  // its next training flit or fclk reset.
+  bit request_training [4] = '{default: 0};
+  bit partition_ended [4] = '{default: 0};
+
+  function automatic int request_code(int c);
+    int odd;
+    int even;
+    odd = 0;
+    even = 0;
+    for (int l = 0; l < 8; l++) begin
+      odd += tx_data[c][l][41] ^ tx_data[c][l][40];
+      even += tx_data[c][l][41:40] == 2'b00;
+    end
+    return odd == 8 ? 1 : even == 8 ? 2 : 0;
+  endfunction
+
+  always @(negedge fclk)
+    for (int c = 0; c < 4; c++) begin
+      if (fab_rst_n !== 1'b1) begin
+        request_training[c] = 0;
+        partition_ended[c] = 0;
+      end else if (request_code(c) == 1) begin
+        request_training[c] = 1;
+        partition_ended[c] = 0;
+      end else if (request_training[c] && request_code(c) == 2) begin
+        request_training[c] = 0;
+        partition_ended[c] = 1;
+      end
+    end
+
+  // Words that leave lane 0 of each channel after its last training flit. An fclk reset sends one
+  // all-zero word as it takes effect, which looks like normal flit 0, so a partition that had ended
+  // training before its reset took effect sends at least two.
+  logic [3:0] lane0_clk_seen = '0;
+  int words_after_training [4] = '{default: 0};
+
+  always @(tx_clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (tx_clk[c][0] === 1'b1 && lane0_clk_seen[c] !== 1'b1) begin
+        if (tx_data[c][0][41] ^ tx_data[c][0][40])
+          words_after_training[c] = 0;
+        else
+          words_after_training[c]++;
+      end
+      lane0_clk_seen[c] = tx_clk[c][0];
+    end
+  end
+
+  // An fclk reset in which every controller resets too, as at power-up.
+  task automatic power_up_reset();
+    fork
+      fab_reset();
+      begin
+        wait (fab_rst_n === 1'b0);
+        for (int c = 0; c < 4; c++)
+          control[c].restart++;
+      end
+    join
+  endtask
+
+  // Waits for the first cycle in which normal flit 0 is at a channel's request pins after training.
+  task automatic wait_normal_flit0(int c);
+    bit training;
+    training = 0;
+    forever begin
+      @(negedge fclk);
+      if (fab_rst_n !== 1'b1)
+        training = 0;
+      else if (request_code(c) == 1)
+        training = 1;
+      else if (training && request_code(c) == 2)
+        return;
+    end
+  endtask
+
+  // One single-sector read from every port to each channel in the mask, all answered.
+  task automatic read_channels(logic [3:0] channels, int start);
+    for (int c = 0; c < 4; c++)
+      if (channels[c])
+        for (int p = 0; p < 4; p++) begin
+          logic [39:0] address;
+          address = address_for_channel(p, 1, c, start + 4 * p);
+          send(p, 0, address, 4'b1 << address[1:0]);
+        end
+    drain();
+  endtask
+
+  // The controller on channel 1 takes 24 fclk cycles from its pins to its decisions, so the partition
+  // ends training first. The controller resets in the first cycle in which the partition's normal
+  // flit 0 is at the pins, before it has ended training itself, and the link must train again.
+  localparam int SLOW_RECEIVE_CYCLES = 24;
+
+  task automatic restart_at_first_flit();
+    int c;
+    c = 1;
+    control[c].receive_delay = SLOW_RECEIVE_CYCLES;
+    fork
+      startup();
+      begin
+        wait_normal_flit0(c);
+        if (status[c].tx_normal)
+          fail($sformatf("controller %0d ended training before the partition", c));
+        control[c].restart++;
+        $display("controller %0d reset at cycle %0d, with normal flit 0 at the request pins", c, cycle);
+      end
+    join
+    read_channels(4'b1 << c, 2000);
+    snapshot_check(1 + c, SNAP_LINK_STATE, 2, "link state");
+    snapshot_check(1 + c, SNAP_CHANNEL_DOWNS, 0, "channel downs");
+    control[c].receive_delay = 0;
+  endtask
+
+  // Controller resets at 24 moments after an fclk reset, four a round, one on each channel, with the
+  // slow receive path on every controller. The partitions end training about 71 cycles after the
+  // release and the controllers' links come up about 24 cycles later, and the moments run from 50 to
+  // 96 cycles. An earlier moment can hang the link too, when the partition then ends training on a
+  // locked marker that came before the reset.
+  localparam int RESTART_ROUNDS = 6;
+
+  task automatic restart_sweep();
+    int window;
+    window = 0;
+    for (int c = 0; c < 4; c++)
+      control[c].receive_delay = SLOW_RECEIVE_CYCLES;
+    for (int round = 0; round < RESTART_ROUNDS; round++) begin
+      power_up_reset();
+      // The inner fork keeps the wait to these four processes.
+      fork
+        begin
+          for (int c = 0; c < 4; c++)
+            fork
+              automatic int channel = c;
+              automatic int moment = 50 + 2 * (4 * round + channel);
+              begin
+                string phase;
+                wait_cycles(moment);
+                if (!partition_ended[channel])
+                  phase = "partition training";
+                else if (!status[channel].tx_normal)
+                  phase = "partition ended, controller training";
+                else if (!status[channel].link_up)
+                  phase = "both ended, controller's receiver training";
+                else
+                  phase = "controller's link up";
+                window += partition_ended[channel] && !status[channel].link_up;
+                control[channel].restart++;
+                wait_cycles(4);
+                wait_links_up(4'b1 << channel);
+                $display("controller %0d reset %0d cycles after the fclk reset (%s), link up %0d cycles later",
+                         channel, moment, phase, cycle - fab_release_cycle - moment);
+              end
+            join_none
+          wait fork;
+        end
+      join
+      for (int c = 0; c < 4; c++)
+        control[c].quiet = 0;
+      read_channels(4'b1111, 2100 + 16 * round);
+    end
+    for (int c = 0; c < 4; c++) begin
+      control[c].receive_delay = 0;
+      snapshot_check(1 + c, SNAP_LINK_STATE, 2, "link state");
+    end
+    $display("%0d of %0d controller resets fell after the partition had ended training and before the controller's link was up",
+             window, 4 * RESTART_ROUNDS);
+    if (window < 8)
+      fail("too few controller resets fell between the partition's end of training and link-up");
+  endtask
+
+  // An fclk reset after channel 1's controller has ended training and before its partition has. In
+  // the second variant the controller captures nothing from the reset's start to its release, so it
+  // never sees the all-zero word that leaves the request lanes as the reset takes effect, and only
+  // the partition's markers with locked = 0 can bring it back to training.
+  task automatic fab_reset_after_controller();
+    int c;
+    c = 1;
+    for (int variant = 0; variant < 2; variant++) begin
+      longint reset_cycle;
+      int trainings;
+      power_up_reset();
+      while (!status[c].tx_normal)
+        @(posedge fclk);
+      if (partition_ended[c])
+        fail($sformatf("partition %0d ended training before its controller", c));
+      trainings = status[c].trainings;
+      reset_cycle = cycle;
+      control[c].capture_off = variant == 1;
+      fab_reset();
+      control[c].capture_off = 0;
+      if (words_after_training[c] > 1)
+        fail($sformatf("partition %0d ended training before the fclk reset took effect", c));
+      $display("fclk reset at cycle %0d with controller %0d sending normal flits and its partition training%s",
+               reset_cycle, c, variant == 1 ? ", nothing captured in the reset" : "");
+      wait_retrained(c, trainings);
+      wait_links_up(4'b1111);
+      for (int d = 0; d < 4; d++)
+        control[d].quiet = 0;
+      read_channels(4'b1111, 2300 + 16 * variant);
+    end
+  endtask
+
+  task automatic test_train_restart();
+    restart_at_first_flit();
+    restart_sweep();
+    fab_reset_after_controller();
+  endtask
+
   initial begin
     int watchdog_cycles;
     if (!$value$plusargs("test=%s", test_name))
@@ -2987,6 +3196,7 @@ module aiu_tb;
       "ppm": test_ppm();
       "mixed": test_mixed();
       "protocol": test_protocol();
+      "train_restart": test_train_restart();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     ring_wait();
