@@ -3334,17 +3334,19 @@ module aiu_tb;
     drain();
   endtask
 
-  // The controller on channel 1 takes 24 fclk cycles from its pins to its decisions, so the partition
-  // ends training first. The controller resets in the first cycle in which the partition's normal
-  // flit 0 is at the pins, before it has ended training itself, and the link must train again.
+  // The controller on channel 1 takes 24 fclk cycles from its pins to its decisions, so after an fclk
+  // reset that both ends take at once the partition ends training first. The controller resets in the
+  // first cycle in which the partition's normal flit 0 is at the pins, before it has ended training
+  // itself, and the link must train again.
   localparam int SLOW_RECEIVE_CYCLES = 24;
 
   task automatic restart_at_first_flit();
     int c;
     c = 1;
     control[c].receive_delay = SLOW_RECEIVE_CYCLES;
+    startup();
     fork
-      startup();
+      power_up_reset();
       begin
         wait_normal_flit0(c);
         if (status[c].tx_normal)
