@@ -787,9 +787,12 @@ flat-timing-%:
 OWN_BAD := $(BUILD)/check/own
 # lane 3's return clock mux in RVT
 BAD_MUX := sed '/u_rx.g_lane\[3\].u_lane.u_clock_mux.u_mux /s/_ASAP7_75t_SL /_ASAP7_75t_R /'
-# tx_clk5's wire at three hundred times its resistance. The SPEF may name its nets by index.
-BAD_WIRE := awk '/^\*[0-9]+ / && NF == 2 {name[$$1] = $$2} /^\*D_NET /{net = ($$2 in name) ? name[$$2] : $$2} \
-  /^\*(CONN|CAP|RES)/{section = $$1} net == "tx_clk5" && section == "*RES" && NF == 4 {$$4 = $$4 * 300} {print}'
+# $(call bad_wire,FACTOR): tx_clk5's wire at FACTOR times its resistance. The SPEF may name its nets by
+# index. The partition's case takes 300 and the top's 3000, because the wire's delay scales with the load
+# behind it. In the partition that is the 15 fF that the SDC sets on the lane pins, while at the top the
+# pin drives only the port buffer's input and 0.3 fF of wire, about 1 fF in all.
+bad_wire = awk '/^\*[0-9]+ / && NF == 2 {name[$$1] = $$2} /^\*D_NET /{net = ($$2 in name) ? name[$$2] : $$2} \
+  /^\*(CONN|CAP|RES)/{section = $$1} net == "tx_clk5" && section == "*RES" && NF == 4 {$$4 = $$4 * $(1)} {print}'
 # every RVT cell in SLVT
 BAD_SLVT := sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /'
 # the fclk leaf net at the fab reset synchronizer's first stage at a thousand times its resistance
@@ -816,7 +819,7 @@ own-checks-aiu_chan-bad:
 	  $(call layout_check,scripts/clock_targets.tcl,$(OWN_BAD)/aiu_chan/clock_leaf.log); \
 	  test $$? -eq 1 && grep '^FAIL  fclk insertion' $(OWN_BAD)/aiu_chan/clock_leaf.log && \
 	  grep '^FAIL  fclk skew .* within the partition' $(OWN_BAD)/aiu_chan/clock_leaf.log
-	$(BAD_WIRE) $(CHAN_SIGNOFF)/parasitics/SS.spef > $(OWN_BAD)/aiu_chan/wire/SS.spef
+	$(call bad_wire,300) $(CHAN_SIGNOFF)/parasitics/SS.spef > $(OWN_BAD)/aiu_chan/wire/SS.spef
 	$(OWN_INPUTS_aiu_chan) PARASITICS=$(OWN_BAD)/aiu_chan/wire CORNER=slow REPORT_DIR=$(OWN_BAD)/aiu_chan \
 	  $(call layout_check,scripts/lane_report.tcl,$(OWN_BAD)/aiu_chan/lane_report.log); \
 	  test $$? -eq 1 && grep '^FAIL  aiu_chan forwarded clock edges' $(OWN_BAD)/aiu_chan/lane_report.log
@@ -850,7 +853,7 @@ own-checks-aiu-bad:
 	  $(call layout_check,scripts/clock_targets.tcl,$(OWN_BAD)/aiu/clock_leaf.log); \
 	  test $$? -eq 1 && grep '^FAIL  fclk skew .* block-wide' $(OWN_BAD)/aiu/clock_leaf.log && \
 	  grep '^FAIL  fclk skew .* within u_chan0' $(OWN_BAD)/aiu/clock_leaf.log
-	$(BAD_WIRE) $(CHAN_SIGNOFF)/parasitics/SS.spef > $(OWN_BAD)/aiu/wire/SS.spef
+	$(call bad_wire,3000) $(CHAN_SIGNOFF)/parasitics/SS.spef > $(OWN_BAD)/aiu/wire/SS.spef
 	$(OWN_INPUTS_aiu) BLOCK_PARASITICS=$(OWN_BAD)/aiu/wire CORNER=slow REPORT_DIR=$(OWN_BAD)/aiu \
 	  $(call layout_check,scripts/lane_report.tcl,$(OWN_BAD)/aiu/lane_report.log); \
 	  test $$? -eq 1 && grep '^FAIL  u_chan0 forwarded clock edges' $(OWN_BAD)/aiu/lane_report.log
