@@ -573,7 +573,7 @@ bench-random-start: $(BENCH_FILES)
 
 # Runs of single cases at the block's ports, each ending in BENCH PASS. They stay outside the sign-off
 # command's bench list, whose runs must take under 40 seconds together.
-BENCH_CASE_RUNS :=
+BENCH_CASE_RUNS := rsp_stall rsp_stall_streams rsp_stall_two rsp_stall_three
 
 .PHONY: bench-cases
 bench-cases: $(BENCH_FILES)

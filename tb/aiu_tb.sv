@@ -2944,6 +2944,135 @@ module aiu_tb;
       fail("a protocol model case did not happen");
   endtask
 
+  // Stalled response ports
+  // A port held with rsp_ready low streams reads that the others must not wait behind. Its answers
+  // may pile up in the partitions only as far as the per-port bound on sectors out to a channel lets
+  // them, so the other ports keep being served, and everything drains once rsp_ready rises.
+  localparam int HELD_FILL_CYCLES = 2000;
+  localparam int HELD_PROBE_READS = 20;
+  localparam int HELD_PROBE_CYCLES = 200;
+  localparam int HELD_WINDOW = 500;
+  localparam int HELD_WINDOWS = 8;
+  localparam int HELD_WINDOW_BEATS = 100;
+
+  // A port that offers a new request every cycle it can: single-sector reads, or single-sector
+  // writes, at random sector-region addresses, with rsp_ready held low.
+  function automatic void hold_port(int p, bit writes);
+    profile[p] = default_profile();
+    profile[p].write_percent = writes ? 100 : 0;
+    profile[p].multi_percent = 0;
+    profile[p].partial_percent = 0;
+    profile[p].line_percent = 0;
+    profile[p].lines = 1 << 18;
+    profile[p].gap_percent = 0;
+    profile[p].ready_percent = 0;
+    background[p] = 1;
+  endfunction
+
+  // A port that streams reads of every size in both regions at full speed.
+  function automatic void stream_reads(int p);
+    profile[p] = default_profile();
+    profile[p].write_percent = 0;
+    profile[p].multi_percent = 50;
+    profile[p].line_percent = 50;
+    profile[p].gap_percent = 0;
+    profile[p].ready_percent = 100;
+    background[p] = 1;
+  endfunction
+
+  task automatic check_channels_settled(string when);
+    for (int c = 0; c < 4; c++) begin
+      snapshot_check(1 + c, SNAP_CREDITS, OUTSTANDING, $sformatf("credits %s", when));
+      snapshot_check(1 + c, SNAP_TAGS_IN_USE, 0, $sformatf("link tags in use %s", when));
+    end
+  endtask
+
+  // Port 1 is held while it streams single-sector reads, and port 0 then reads.
+  task automatic test_rsp_stall();
+    request_t reads [$];
+    int waited;
+    int answered;
+    startup();
+    full_speed();
+    hold_port(1, 0);
+    wait_cycles(HELD_FILL_CYCLES);
+    $display("port 1 held for %0d cycles: %0d requests accepted", HELD_FILL_CYCLES, accepted_count[1]);
+    background_off();
+    for (int i = 0; i < HELD_PROBE_READS; i++) begin
+      logic [39:0] address;
+      address = address_of(0, 1, rng.below(1 << 18), rng.below(4));
+      reads.push_back(new_request(0, 0, address, 4'b1 << address[1:0], '0, '0));
+      send_queue[0].push_back(reads[i]);
+    end
+    waited = 0;
+    do begin
+      @(posedge fclk);
+      waited++;
+      answered = 0;
+      foreach (reads[i])
+        if (reads[i].id != 0 && reads[i].next_beat == reads[i].beats.size())
+          answered++;
+    end while (answered < HELD_PROBE_READS && waited < HELD_PROBE_CYCLES);
+    $display("port 0: %0d of %0d reads answered in %0d cycles with port 1 held", answered, HELD_PROBE_READS, waited);
+    if (answered < HELD_PROBE_READS)
+      fail($sformatf("port 0 had %0d of %0d reads answered within %0d cycles while port 1 was held", answered,
+                     HELD_PROBE_READS, HELD_PROBE_CYCLES));
+    for (int c = 0; c < 4; c++)
+      snapshot_check(1 + c, SNAP_CREDITS, OUTSTANDING, "credits with port 1 held");
+    profile[1].ready_percent = 100;
+    drain();
+    check_channels_settled("after the hold");
+    check_port_counters(0);
+    check_port_counters(1);
+  endtask
+
+  // The held ports stream for HELD_WINDOWS windows while the others stream reads of every size,
+  // and each of the others must take at least HELD_WINDOW_BEATS beats in every window.
+  task automatic held_windows(logic [3:0] held, logic [3:0] writers);
+    cfg_t value;
+    int start_beats [4];
+    startup();
+    value = reference.cfg;
+    value.boundary = SPLIT_BOUNDARY;
+    commit(value, COMMIT_ACCEPTED);
+    for (int p = 0; p < 4; p++)
+      if (held[p])
+        hold_port(p, writers[p]);
+      else
+        stream_reads(p);
+    for (int w = 0; w < HELD_WINDOWS; w++) begin
+      for (int p = 0; p < 4; p++)
+        start_beats[p] = beat_count[p];
+      wait_cycles(HELD_WINDOW);
+      for (int p = 0; p < 4; p++)
+        if (!held[p]) begin
+          $display("window %0d: port %0d took %0d beats", w, p, beat_count[p] - start_beats[p]);
+          if (beat_count[p] - start_beats[p] < HELD_WINDOW_BEATS)
+            fail($sformatf("port %0d took %0d beats in window %0d with ports %b held, at least %0d needed", p,
+                           beat_count[p] - start_beats[p], w, held, HELD_WINDOW_BEATS));
+        end
+    end
+    background_off();
+    for (int p = 0; p < 4; p++)
+      profile[p].ready_percent = 100;
+    drain();
+    check_channels_settled("after the hold");
+    for (int p = 0; p < 4; p++)
+      check_port_counters(p);
+  endtask
+
+  task automatic test_rsp_stall_streams();
+    held_windows(4'b0010, 4'b0000);
+  endtask
+
+  task automatic test_rsp_stall_two();
+    held_windows(4'b0110, 4'b0100);
+  endtask
+
+  task automatic test_rsp_stall_three();
+    held_windows(4'b1110, 4'b0100);
+  endtask
+
   initial begin
     int watchdog_cycles;
     if (!$value$plusargs("test=%s", test_name))
@@ -2958,7 +3087,8 @@ module aiu_tb;
     for (int p = 0; p < 4; p++)
       current[p] = null;
     if (!$value$plusargs("watchdog=%d", watchdog_cycles))
-      watchdog_cycles = test_name == "both_resets" || test_name == "link_errors" || test_name == "protocol" ? 20000 : 10000;
+      watchdog_cycles = test_name == "both_resets" || test_name == "link_errors" || test_name == "protocol"
+                        || test_name.substr(0, 8) == "rsp_stall" ? 20000 : 10000;
     $display("test %s seed %0d fclk period %0d fs", test_name, seed, fclk_period_fs);
     fork
       run_fclk();
@@ -2985,6 +3115,10 @@ module aiu_tb;
       "ppm": test_ppm();
       "mixed": test_mixed();
       "protocol": test_protocol();
+      "rsp_stall": test_rsp_stall();
+      "rsp_stall_streams": test_rsp_stall_streams();
+      "rsp_stall_two": test_rsp_stall_two();
+      "rsp_stall_three": test_rsp_stall_three();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     ring_wait();
