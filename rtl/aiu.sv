@@ -358,6 +358,7 @@ module aiu
   logic [3:0] cr_valid;
   ret_t [3:0] cr_ret;
   logic [3:0][3:0] joined_returns;
+  logic [3:0][3:0] ret_valid;
 
   aiu_req_side u_req (
     .clk(clk),
@@ -387,6 +388,7 @@ module aiu
     .free_valid(free_valid),
     .free_slot(free_slot),
     .joined_returns(joined_returns),
+    .returns(ret_valid),
     .lerr_valid(lerr_valid),
     .lerr_tag(lerr_tag),
     .lerr_write(lerr_write),
@@ -398,7 +400,6 @@ module aiu
 
   // return side at the top
   logic [3:0][3:0] cr_credit;
-  logic [3:0][3:0] ret_valid;
   ret_t [3:0][3:0] ret_ret;
   logic [3:0][3:0] ret_credit;
   logic [3:0] lerr_send;

@@ -12,6 +12,7 @@ module aiu_req_arbiter
   input  logic [3:0] request,
   input  logic [3:0] request_pc,
   input  logic [3:0] request_write,
+  input  logic [3:0] room,
   output logic [3:0] grant,
 
   input  logic [1:0] cq_credit,
@@ -64,7 +65,7 @@ module aiu_req_arbiter
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      eligible[p] = request[p] & credit_one[request_pc[p]];
+      eligible[p] = request[p] & room[p] & credit_one[request_pc[p]];
       for (int q = 0; q < 4; q++) begin
         pair_allowed[p][q] = ((request_pc[p] != request_pc[q]) | credit_two[request_pc[q]])
                            & ~(request_write[p] & request_write[q] & hold);

@@ -28,6 +28,7 @@ module aiu_req_port
   output logic [3:0] request_pc,
   output logic request_write,
   input  logic [3:0] grant,
+  output logic [3:0] room,
 
   output logic copy_write,
   output logic [34:0] copy_address,
@@ -45,6 +46,7 @@ module aiu_req_port
   input  logic free_valid,
   input  logic [5:0] free_slot,
   input  logic [2:0] returned,
+  input  logic [3:0] channel_returns,
 
   output logic lerr_valid,
   output logic [9:0] lerr_tag,
@@ -90,6 +92,7 @@ module aiu_req_port
     logic [3:0] pc;
     logic [3:0][1:0] low;
     logic [3:0][3:0] sectors;
+    logic [3:0][2:0] count;
   } entry_t;
 
   function automatic logic [1:0] lowest_sector(input logic [3:0] mask);
@@ -496,6 +499,7 @@ module aiu_req_port
         fresh.sectors[c][s] = r1_mask[s] & (r1_route[s][1:0] == 2'(c));
       end
       fresh.want[c] = ~r1_error & (|fresh.sectors[c]);
+      fresh.count[c] = 3'($countones(fresh.sectors[c]));
       fresh.pc[c] = r1_route[lowest_sector(fresh.sectors[c])][2];
       if (r1_line & ~r1_write)
         fresh.low[c] = 2'd0;
@@ -610,6 +614,115 @@ module aiu_req_port
       request_pc <= stay_pc;
       request_write <= stay_write;
     end
+  end
+
+  // Sectors out per channel
+  // The answers of a port whose rsp_ready stays low wait in the channels' shared return buffers, so
+  // the head may ask a channel only while its sectors there fit under PORT_SECTORS_OUT, counted from
+  // the grant until they reach the top's transport register. The bound leaves room in a buffer for
+  // a line of one port beside the sectors of the other three.
+  //
+  // The room flag of the next cycle is formed for each way the head can go (granted now, still
+  // waiting, or not asking, with the entry behind it or else the request leaving R1 as the next
+  // head) and the grant only picks one, so the arbiters read a flop and the bound is never passed.
+  // The free part of the bound is kept in the same way, as it stands and as it would stand after a
+  // grant of either R2 entry. The compares are formed for either entry as the head and a copy of
+  // R2's head pointer picks one, which keeps the loads of the grants and of r2_head down, and the
+  // late sectors of the request in R1 meet only the last gates.
+  localparam int PORT_SECTORS_OUT = (RET_ENTRIES - 4) / (PORTS - 1);
+  localparam int OUT_BITS = $clog2(PORT_SECTORS_OUT + 1);
+  localparam int LEFT_BITS = OUT_BITS + 1;
+
+  // room for n sectors as bit n, four standing for four or more
+  function automatic logic [4:0] limit_code(input logic signed [LEFT_BITS-1:0] left);
+    logic [4:0] code;
+    code = '0;
+    for (int n = 0; n < 4; n++)
+      code[n] = left == LEFT_BITS'(n);
+    code[4] = left >= 4;
+    return code;
+  endfunction
+
+  // no more sectors set than the code allows
+  function automatic logic fits_in(input logic [3:0] sectors, input logic [4:0] code);
+    logic [4:0] at_most;
+    at_most[0] = sectors == 4'b0000;
+    at_most[1] = (sectors & (sectors - 4'd1)) == 4'b0000;
+    at_most[2] = !((sectors[0] & sectors[1] & (sectors[2] | sectors[3]))
+                   | (sectors[2] & sectors[3] & (sectors[0] | sectors[1])));
+    at_most[3] = sectors != 4'b1111;
+    at_most[4] = 1'b1;
+    return |(code & at_most);
+  endfunction
+
+  logic room_head;
+  logic granted_head;
+  logic [3:0] granted;
+  logic [3:0][OUT_BITS-1:0] left_kept;
+  logic [1:0][3:0][OUT_BITS-1:0] left_granted;
+  logic signed [LEFT_BITS-1:0] left_before [4];
+  logic [3:0][OUT_BITS-1:0] left_now;
+  logic signed [LEFT_BITS-1:0] taken [2][4];
+  logic signed [LEFT_BITS-1:0] taken_pair [2][4];
+  logic signed [LEFT_BITS-1:0] left_after [2][4];
+  logic [1:0][3:0] entry_fits;
+  logic [1:0][3:0] pair_fits;
+  logic [1:0][3:0] fresh_pair_fits;
+  logic [3:0] fresh_fits;
+  logic behind_valid;
+  logic [3:0] room_granted;
+  logic [3:0] room_waiting;
+  logic [3:0] room_idle;
+
+  assign behind_valid = r2_valid[~room_head];
+
+  // A return frees its sector at once. It is taken off the entries' counts, which come from
+  // registers, rather than added to the free part, which comes through the grant's choice.
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      left_before[c] = LEFT_BITS'(granted[c] ? left_granted[granted_head][c] : left_kept[c]);
+      left_now[c] = OUT_BITS'(left_before[c]) + OUT_BITS'(channel_returns[c]);
+      for (int k = 0; k < 2; k++)
+        taken[k][c] = LEFT_BITS'(r2[k].count[c]) - LEFT_BITS'(channel_returns[c]);
+      for (int k = 0; k < 2; k++) begin
+        taken_pair[k][c] = taken[k][c] + LEFT_BITS'(r2[1 - k].count[c]);
+        left_after[k][c] = left_before[c] - taken[k][c];
+        entry_fits[k][c] = taken[k][c] <= left_before[c];
+        pair_fits[k][c] = taken_pair[k][c] <= left_before[c];
+        fresh_pair_fits[k][c] = fits_in(fresh.sectors[c], limit_code(left_after[k][c]));
+      end
+      fresh_fits[c] = fits_in(fresh.sectors[c], limit_code(LEFT_BITS'(left_now[c])));
+      room_waiting[c] = entry_fits[room_head][c];
+      room_idle[c] = behind_valid ? entry_fits[~room_head][c] : fresh_fits[c];
+      room_granted[c] = behind_valid ? pair_fits[room_head][c] : fresh_pair_fits[room_head][c];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      room_head <= 1'b0;
+      granted <= 4'b0000;
+      left_kept <= {4{OUT_BITS'(PORT_SECTORS_OUT)}};
+      room <= 4'b1111;
+    end else begin
+      if (head_done)
+        room_head <= ~room_head;
+      granted <= grant;
+      left_kept <= left_now;
+      for (int c = 0; c < 4; c++) begin
+        if (grant[c])
+          room[c] <= room_granted[c];
+        else
+          room[c] <= request[c] ? room_waiting[c] : room_idle[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    granted_head <= room_head;
+    for (int k = 0; k < 2; k++)
+      for (int c = 0; c < 4; c++)
+        left_granted[k][c] <= OUT_BITS'(left_after[k][c]);
   end
 
   // Local error beats
@@ -757,6 +870,36 @@ module aiu_req_port
 
   joined_out_in_range: assert property (@(posedge clk) disable iff (rst || !checks_on)
     joined_out <= 7'(JOINED_OUT) && joined_out >= 7'(returned));
+
+  // sectors out after the last grant, before this cycle's returns
+  logic [3:0][OUT_BITS-1:0] out_before;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++)
+      out_before[c] = OUT_BITS'(PORT_SECTORS_OUT) - OUT_BITS'(left_before[c]);
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_out_check
+    out_in_range: assert property (@(posedge clk) disable iff (rst || !checks_on)
+      left_before[c] >= 0 && left_before[c] <= LEFT_BITS'(PORT_SECTORS_OUT))
+      else $error("channel %0d sectors out outside 0 to %0d", c, PORT_SECTORS_OUT);
+
+    grant_within_bound: assert property (@(posedge clk) disable iff (rst || !checks_on)
+      grant[c] |-> 32'(out_before[c]) + 32'($countones(head.sectors[c])) <= 32'(PORT_SECTORS_OUT))
+      else $error("channel %0d granted past the port's sectors out", c);
+
+    room_matches_count: assert property (@(posedge clk) disable iff (rst || !checks_on)
+      request[c] |-> room[c] == (32'(out_before[c]) + 32'($countones(head.sectors[c])) <= 32'(PORT_SECTORS_OUT)))
+      else $error("channel %0d room flag differs from the port's sectors out", c);
+
+    return_counted: assert property (@(posedge clk) disable iff (rst || !checks_on)
+      channel_returns[c] |-> out_before[c] != '0)
+      else $error("return from channel %0d with no sector out", c);
+  end
+
+  room_head_matches: assert property (@(posedge clk) disable iff (rst || !checks_on)
+    room_head == r2_head)
+    else $error("copy of the R2 head pointer differs from it");
 
   skid_not_overrun: assert property (@(posedge clk) disable iff (rst || !checks_on)
     accepted |-> ~(r0_valid & skid_valid));

@@ -36,6 +36,7 @@ module aiu_req_side
   input  logic [3:0] free_valid,
   input  logic [3:0][5:0] free_slot,
   input  logic [3:0][3:0] joined_returns,
+  input  logic [3:0][3:0] returns,
 
   output logic [3:0] lerr_valid,
   output logic [3:0][9:0] lerr_tag,
@@ -79,6 +80,7 @@ module aiu_req_side
   logic [3:0][3:0] port_request_pc;
   logic [3:0] port_request_write;
   logic [3:0][3:0] port_grant;
+  logic [3:0][3:0] port_room;
   logic [3:0] copy_write;
   logic [3:0][34:0] copy_address;
   logic [3:0][12:0] copy_ctx;
@@ -110,6 +112,7 @@ module aiu_req_side
       .request_pc(port_request_pc[p]),
       .request_write(port_request_write[p]),
       .grant(port_grant[p]),
+      .room(port_room[p]),
       .copy_write(copy_write[p]),
       .copy_address(copy_address[p]),
       .copy_ctx(copy_ctx[p]),
@@ -125,6 +128,7 @@ module aiu_req_side
       .free_valid(free_valid[p]),
       .free_slot(free_slot[p]),
       .returned(returned[p]),
+      .channel_returns(returns[p]),
       .lerr_valid(lerr_valid[p]),
       .lerr_tag(lerr_tag[p]),
       .lerr_write(lerr_write[p]),
@@ -137,6 +141,7 @@ module aiu_req_side
   // Channel arbiters
   logic [3:0][3:0] channel_request;
   logic [3:0][3:0] channel_request_pc;
+  logic [3:0][3:0] channel_room;
   logic [3:0][3:0] channel_grant;
   logic [3:0] select0_valid;
   logic [3:0][1:0] select0;
@@ -148,6 +153,7 @@ module aiu_req_side
       for (int p = 0; p < 4; p++) begin
         channel_request[c][p] = port_request[p][c];
         channel_request_pc[c][p] = port_request_pc[p][c];
+        channel_room[c][p] = port_room[p][c];
         port_grant[p][c] = channel_grant[c][p];
       end
     end
@@ -160,6 +166,7 @@ module aiu_req_side
       .request(channel_request[c]),
       .request_pc(channel_request_pc[c]),
       .request_write(port_request_write),
+      .room(channel_room[c]),
       .grant(channel_grant[c]),
       .cq_credit(cq_credit[c]),
       .select0_valid(select0_valid[c]),

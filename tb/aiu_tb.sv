@@ -1784,17 +1784,20 @@ module aiu_tb;
     end
   endtask
 
-  // Error records of every join slot of port 0. With rsp_ready low, 64 full lines take the slots
-  // in order, in four batches of sixteen. In batch b channel b answers first and the other
-  // channels 30, 36 and 42 cycles later, so the first failure of each line is its sector on
-  // channel b, with cause 1 or 2, before any sector of the line has come back good. A sector on
-  // one of the later channels then fails with the other cause, and the last to arrive is sector
-  // slot mod 4. Two single-sector reads wait beside the lines. Once every line is complete the
-  // port must send a beat in every cycle, the lines back to back and each single read between
-  // two lines.
+  // Error records of every join slot of port 0. With rsp_ready low, 64 full lines take the slots in
+  // order, in four batches of sixteen. In batch b channel b answers first and the other channels
+  // 30, 36 and 42 cycles later, so the first failure of each line is its sector on channel b, with
+  // cause 1 or 2, before any sector of the line has come back good. A sector on one of the later
+  // channels then fails with the other cause, and the last to arrive is sector slot mod 4. Arrivals
+  // at the join hold while a record is on its way, so the lines go out SWEEP_PACE cycles apart, to
+  // keep the records from queuing up and every line's failures in the order its channels answer.
+  // Two single-sector reads follow the lines and wait beside them. They come last because a held
+  // bypass beat stops its channel's queue in the port return buffer, and lines behind it would soon
+  // find the port at its bound of sectors out to that channel. Once every line is complete the port
+  // must send a beat in every cycle, the lines back to back and each single read between two lines.
   localparam int SWEEP_BATCH = 16;
   localparam int SWEEP_LATE = 30;
-  localparam int SWEEP_PACE = 3;
+  localparam int SWEEP_PACE = 6;
   localparam int SWEEP_SETTLE = 48;
   localparam int SWEEP_RESTART_BEATS = 8;
   localparam logic [8:0] SNAP_ERROR_BEATS = 9'h018;
@@ -1882,14 +1885,14 @@ module aiu_tb;
         end
         wait_cycles(SWEEP_PACE);
       end
-      if (batch == 1 || batch == 2) begin
-        logic [39:0] address;
-        address = address_for_channel(0, 1, batch, line);
-        singles.push_back(new_request(0, 0, address, 4'b1 << address[1:0], '0, '0));
-        send_queue[0].push_back(singles[singles.size() - 1]);
-      end
       if (batch < SLOTS_PER_PORT / SWEEP_BATCH - 1)
         wait_cycles(SWEEP_SETTLE);
+    end
+    for (int c = 1; c <= 2; c++) begin
+      logic [39:0] address;
+      address = address_for_channel(0, 1, c, line);
+      singles.push_back(new_request(0, 0, address, 4'b1 << address[1:0], '0, '0));
+      send_queue[0].push_back(singles[singles.size() - 1]);
     end
     wait_cycles(SWEEP_LATE + 80);
     for (int c = 0; c < 4; c++)
