@@ -259,7 +259,12 @@ Meeting on one resource
        nothing is lost or reordered at the port.
    * - One channel
      - Up to two commands a cycle from different ports, round-robin. One
-       port's commands reach the channel in request order.
+       port's commands reach the channel in request order. Each port has at
+       most 20 sectors out to one channel, reads and writes alike, counted
+       from the grant until the channel hands the answer on. A request that
+       would pass this waits at R2, and the port stops taking requests
+       meanwhile. The other ports are therefore served however long a port's
+       ``rsp_ready`` stays low.
    * - One pseudo-channel queue
      - Commands enter in arrival order (``cq0`` before ``cq1`` in one cycle),
        including a write whose data waits in the hold buffer, and issue in

@@ -61,8 +61,9 @@ register.
        channels leave room for its line (see Joined sectors per port).
    * - R3
      - Per-channel arbitration. Each channel grants up to two commands a cycle
-       from different ports, round-robin, under queue credits and the staging
-       rule below. A split request leaves only when every sibling is granted.
+       from different ports, round-robin, under queue credits, the staging
+       rule below and each port's sectors out to the channel (see Return path
+       and join). A split request leaves only when every sibling is granted.
        The port's copy of its R2 head, with the write data and strobes read
        out of the port's five-entry store, is registered beside the port.
    * - R4, R5
@@ -131,6 +132,27 @@ port and is read out of order, round-robin among ports that hold a return
 credit, so a busy port never blocks the others. At the top each port has a
 return buffer, from which bypass beats go to the response merge and joined
 sectors go to the join banks.
+
+The entries of a channel's return buffer are shared by all four ports, and the
+answers of a port whose ``rsp_ready`` stays low wait there for its credits. If
+they filled the buffer, no command of any port would issue. Each port
+therefore has at most 20 sectors out to one channel, reads and writes,
+bypassed and joined alike, counted from the grant until the answer reaches the
+top's transport register. Any three ports then hold at most 60 of the 64
+entries, their commands still in the queues included, so the commands queued
+ahead of a fourth port's line all issue and its line of four sectors finds
+room. The bound follows from the buffer alone.
+
+Each request port keeps the room left under it for each channel, which its
+grants take and its copies of the return transport registers give back, and
+drives the arbiters from a room flag per channel, which the head needs in
+order to ask. The flag is formed a cycle ahead for each way the head can go
+(granted in this cycle, still waiting, or replaced by the entry behind it or
+by the request leaving R1), and the grant only chooses among them, so the
+bound is never passed. The room left is kept in the same way, as it stands and
+as it would stand after a grant of either R2 entry, so a grant drives just
+those two choices, and each R2 entry holds its count of sectors for every
+channel.
 
 The join has 256 slots of a 128-byte line, 64 per port. The sibling tracker
 keeps each slot's tag, masks and error state in flip-flops because up to four
@@ -530,6 +552,10 @@ depths follow from it.
      - 2 x OUTSTANDING, counted from slot allocation until the sector leaves a
        partition. A port running alone still covers its own loop to the
        partition's output, about 35 cycles, one and a half times over.
+   * - Sectors out per port and channel
+     - 20
+     - (64 - 4) / 3 at every OUTSTANDING, so that three ports leave a line's
+       room in the return buffer for the fourth (see Return path and join).
 
 The values are those at 32. Every depth follows OUTSTANDING as it is, also
 where it is not a power of two, and every pointer and count is as wide as its
@@ -588,6 +614,13 @@ seven cycles late. At 16 the block runs at two thirds of full rate and loses
 about a tenth of its cells. Full rate is one sector per channel per cycle,
 which is 32 bytes x 1.5 GHz x 4 channels = 192 GB/s. The sustained workload
 run (``+test=workload``) measures it.
+
+One port alone draws less from a channel, because of its bound of sectors out
+(section Return path and join). From the grant to the top's transport register
+a sector takes about 35 cycles on an idle block and 38 on average in
+``+test=port_pair``, so a port gets about half a sector a cycle from one
+channel. A port fed by two channels still takes a sector every cycle, with
+about four cycles of controller latency to spare.
 
 Joined sectors per port
 -----------------------
