@@ -47,4 +47,5 @@ Run    Commit      Level     Stage        WNS        TNS (ns)    Hold      Overf
 31     13375a8     aiu_chan  sign-off     +16.6      0           +4.5      none        0      see record  31_three_levels_signoff_runs.rst
 31     13375a8     aiu_port  sign-off     +12.4      0           +3.8      none        0      see record  31_three_levels_signoff_runs.rst
 31     a07b49b     aiu       sign-off     -128.4     -15.5       -9.7      none        0      see record  31_three_levels_signoff_runs.rst
+32     86fd946     aiu       bench        n/a        n/a         n/a       n/a         n/a    n/a         32_port_sectors_out.rst
 =====  ==========  ========  ===========  =========  ==========  ========  ==========  =====  ==========  ===========================
