@@ -49,4 +49,5 @@ Run    Commit      Level     Stage        WNS        TNS (ns)    Hold      Overf
 31     a07b49b     aiu       sign-off     -128.4     -15.5       -9.7      none        0      see record  31_three_levels_signoff_runs.rst
 32     db4d2a7     all       own checks   n/a        n/a         n/a       n/a         n/a    n/a         32_own_checks_restored.rst
 33     17f0072     aiu       own checks   n/a        n/a         n/a       n/a         n/a    n/a         33_lane_report_bad_wire.rst
+34     86fd946     aiu       bench        n/a        n/a         n/a       n/a         n/a    n/a         34_port_sectors_out.rst
 =====  ==========  ========  ===========  =========  ==========  ========  ==========  =====  ==========  ===========================

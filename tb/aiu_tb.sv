@@ -1825,17 +1825,20 @@ module aiu_tb;
     end
   endtask
 
-  // Error records of every join slot of port 0. With rsp_ready low, 64 full lines take the slots
-  // in order, in four batches of sixteen. In batch b channel b answers first and the other
-  // channels 30, 36 and 42 cycles later, so the first failure of each line is its sector on
-  // channel b, with cause 1 or 2, before any sector of the line has come back good. A sector on
-  // one of the later channels then fails with the other cause, and the last to arrive is sector
-  // slot mod 4. Two single-sector reads wait beside the lines. Once every line is complete the
-  // port must send a beat in every cycle, the lines back to back and each single read between
-  // two lines.
+  // Error records of every join slot of port 0. With rsp_ready low, 64 full lines take the slots in
+  // order, in four batches of sixteen. In batch b channel b answers first and the other channels
+  // 30, 36 and 42 cycles later, so the first failure of each line is its sector on channel b, with
+  // cause 1 or 2, before any sector of the line has come back good. A sector on one of the later
+  // channels then fails with the other cause, and the last to arrive is sector slot mod 4. Arrivals
+  // at the join hold while a record is on its way, so the lines go out SWEEP_PACE cycles apart, to
+  // keep the records from queuing up and every line's failures in the order its channels answer.
+  // Two single-sector reads follow the lines and wait beside them. They come last because a held
+  // bypass beat stops its channel's queue in the port return buffer, and lines behind it would soon
+  // find the port at its bound of sectors out to that channel. Once every line is complete the port
+  // must send a beat in every cycle, the lines back to back and each single read between two lines.
   localparam int SWEEP_BATCH = 16;
   localparam int SWEEP_LATE = 30;
-  localparam int SWEEP_PACE = 3;
+  localparam int SWEEP_PACE = 6;
   localparam int SWEEP_SETTLE = 48;
   localparam int SWEEP_RESTART_BEATS = 8;
   localparam logic [8:0] SNAP_ERROR_BEATS = 9'h018;
@@ -1923,14 +1926,14 @@ module aiu_tb;
         end
         wait_cycles(SWEEP_PACE);
       end
-      if (batch == 1 || batch == 2) begin
-        logic [39:0] address;
-        address = address_for_channel(0, 1, batch, line);
-        singles.push_back(new_request(0, 0, address, 4'b1 << address[1:0], '0, '0));
-        send_queue[0].push_back(singles[singles.size() - 1]);
-      end
       if (batch < SLOTS_PER_PORT / SWEEP_BATCH - 1)
         wait_cycles(SWEEP_SETTLE);
+    end
+    for (int c = 1; c <= 2; c++) begin
+      logic [39:0] address;
+      address = address_for_channel(0, 1, c, line);
+      singles.push_back(new_request(0, 0, address, 4'b1 << address[1:0], '0, '0));
+      send_queue[0].push_back(singles[singles.size() - 1]);
     end
     wait_cycles(SWEEP_LATE + 80);
     for (int c = 0; c < 4; c++)
@@ -3454,6 +3457,133 @@ module aiu_tb;
     restart_at_first_flit();
     restart_sweep();
     fab_reset_after_controller();
+  // Stalled response ports
+  // A port held with rsp_ready low streams reads that the others must not wait behind. Its answers
+  // may pile up in the partitions only as far as the per-port bound on sectors out to a channel lets
+  // them, so the other ports keep being served, and everything drains once rsp_ready rises.
+  localparam int HELD_FILL_CYCLES = 2000;
+  localparam int HELD_PROBE_READS = 20;
+  localparam int HELD_PROBE_CYCLES = 200;
+  localparam int HELD_WINDOW = 500;
+  localparam int HELD_WINDOWS = 8;
+  localparam int HELD_WINDOW_BEATS = 100;
+
+  // A port that offers a new request every cycle it can: single-sector reads, or single-sector
+  // writes, at random sector-region addresses, with rsp_ready held low.
+  function automatic void hold_port(int p, bit writes);
+    profile[p] = default_profile();
+    profile[p].write_percent = writes ? 100 : 0;
+    profile[p].multi_percent = 0;
+    profile[p].partial_percent = 0;
+    profile[p].line_percent = 0;
+    profile[p].lines = 1 << 18;
+    profile[p].gap_percent = 0;
+    profile[p].ready_percent = 0;
+    background[p] = 1;
+  endfunction
+
+  // A port that streams reads of every size in both regions at full speed.
+  function automatic void stream_reads(int p);
+    profile[p] = default_profile();
+    profile[p].write_percent = 0;
+    profile[p].multi_percent = 50;
+    profile[p].line_percent = 50;
+    profile[p].gap_percent = 0;
+    profile[p].ready_percent = 100;
+    background[p] = 1;
+  endfunction
+
+  task automatic check_channels_settled(string when);
+    for (int c = 0; c < 4; c++) begin
+      snapshot_check(1 + c, SNAP_CREDITS, OUTSTANDING, $sformatf("credits %s", when));
+      snapshot_check(1 + c, SNAP_TAGS_IN_USE, 0, $sformatf("link tags in use %s", when));
+    end
+  endtask
+
+  // Port 1 is held while it streams single-sector reads, and port 0 then reads.
+  task automatic test_rsp_stall();
+    request_t reads [$];
+    int waited;
+    int answered;
+    startup();
+    full_speed();
+    hold_port(1, 0);
+    wait_cycles(HELD_FILL_CYCLES);
+    $display("port 1 held for %0d cycles: %0d requests accepted", HELD_FILL_CYCLES, accepted_count[1]);
+    background_off();
+    for (int i = 0; i < HELD_PROBE_READS; i++) begin
+      logic [39:0] address;
+      address = address_of(0, 1, rng.below(1 << 18), rng.below(4));
+      reads.push_back(new_request(0, 0, address, 4'b1 << address[1:0], '0, '0));
+      send_queue[0].push_back(reads[i]);
+    end
+    waited = 0;
+    do begin
+      @(posedge fclk);
+      waited++;
+      answered = 0;
+      foreach (reads[i])
+        if (reads[i].id != 0 && reads[i].next_beat == reads[i].beats.size())
+          answered++;
+    end while (answered < HELD_PROBE_READS && waited < HELD_PROBE_CYCLES);
+    $display("port 0: %0d of %0d reads answered in %0d cycles with port 1 held", answered, HELD_PROBE_READS, waited);
+    if (answered < HELD_PROBE_READS)
+      fail($sformatf("port 0 had %0d of %0d reads answered within %0d cycles while port 1 was held", answered,
+                     HELD_PROBE_READS, HELD_PROBE_CYCLES));
+    for (int c = 0; c < 4; c++)
+      snapshot_check(1 + c, SNAP_CREDITS, OUTSTANDING, "credits with port 1 held");
+    profile[1].ready_percent = 100;
+    drain();
+    check_channels_settled("after the hold");
+    check_port_counters(0);
+    check_port_counters(1);
+  endtask
+
+  // The held ports stream for HELD_WINDOWS windows while the others stream reads of every size,
+  // and each of the others must take at least HELD_WINDOW_BEATS beats in every window.
+  task automatic held_windows(logic [3:0] held, logic [3:0] writers);
+    cfg_t value;
+    int start_beats [4];
+    startup();
+    value = reference.cfg;
+    value.boundary = SPLIT_BOUNDARY;
+    commit(value, COMMIT_ACCEPTED);
+    for (int p = 0; p < 4; p++)
+      if (held[p])
+        hold_port(p, writers[p]);
+      else
+        stream_reads(p);
+    for (int w = 0; w < HELD_WINDOWS; w++) begin
+      for (int p = 0; p < 4; p++)
+        start_beats[p] = beat_count[p];
+      wait_cycles(HELD_WINDOW);
+      for (int p = 0; p < 4; p++)
+        if (!held[p]) begin
+          $display("window %0d: port %0d took %0d beats", w, p, beat_count[p] - start_beats[p]);
+          if (beat_count[p] - start_beats[p] < HELD_WINDOW_BEATS)
+            fail($sformatf("port %0d took %0d beats in window %0d with ports %b held, at least %0d needed", p,
+                           beat_count[p] - start_beats[p], w, held, HELD_WINDOW_BEATS));
+        end
+    end
+    background_off();
+    for (int p = 0; p < 4; p++)
+      profile[p].ready_percent = 100;
+    drain();
+    check_channels_settled("after the hold");
+    for (int p = 0; p < 4; p++)
+      check_port_counters(p);
+  endtask
+
+  task automatic test_rsp_stall_streams();
+    held_windows(4'b0010, 4'b0000);
+  endtask
+
+  task automatic test_rsp_stall_two();
+    held_windows(4'b0110, 4'b0100);
+  endtask
+
+  task automatic test_rsp_stall_three();
+    held_windows(4'b1110, 4'b0100);
   endtask
 
   initial begin
@@ -3471,7 +3601,8 @@ module aiu_tb;
       current[p] = null;
     if (!$value$plusargs("watchdog=%d", watchdog_cycles))
       case (test_name)
-        "both_resets", "link_errors", "protocol": watchdog_cycles = 20000;
+        "both_resets", "link_errors", "protocol", "rsp_stall", "rsp_stall_streams", "rsp_stall_two",
+          "rsp_stall_three": watchdog_cycles = 20000;
         "snapshot_resets": watchdog_cycles = 400000;
         "rx_fifo_resets": watchdog_cycles = 150000;
         default: watchdog_cycles = 10000;
@@ -3508,6 +3639,10 @@ module aiu_tb;
       "link_error_counts": test_link_error_counts();
       "bypass": test_bypass();
       "train_restart": test_train_restart();
+      "rsp_stall": test_rsp_stall();
+      "rsp_stall_streams": test_rsp_stall_streams();
+      "rsp_stall_two": test_rsp_stall_two();
+      "rsp_stall_three": test_rsp_stall_three();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     ring_wait();
