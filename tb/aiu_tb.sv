@@ -3457,6 +3457,8 @@ module aiu_tb;
     restart_at_first_flit();
     restart_sweep();
     fab_reset_after_controller();
+  endtask
+
   // Stalled response ports
   // A port held with rsp_ready low streams reads that the others must not wait behind. Its answers
   // may pile up in the partitions only as far as the per-port bound on sectors out to a channel lets
