@@ -3588,6 +3588,224 @@ module aiu_tb;
     held_windows(4'b1110, 4'b0100);
   endtask
 
+  // Each test runs from an initial block of its own, which the main block starts and waits for, so
+  // that a Verilator build compiles every test as a function of its own rather than one for all.
+  bit test_started = 0;
+  bit test_ended = 0;
+
+  function automatic bit known_test(string name);
+    case (name)
+      "workload": return 1;
+      "uniform": return 1;
+      "port_pair": return 1;
+      "regions": return 1;
+      "malformed": return 1;
+      "link_errors": return 1;
+      "fab_reset": return 1;
+      "ring_reset": return 1;
+      "both_resets": return 1;
+      "snapshot_resets": return 1;
+      "rx_fifo_resets": return 1;
+      "commit": return 1;
+      "ppm": return 1;
+      "mixed": return 1;
+      "protocol": return 1;
+      "commit_readback": return 1;
+      "link_error_counts": return 1;
+      "bypass": return 1;
+      "train_restart": return 1;
+      "rsp_stall": return 1;
+      "rsp_stall_streams": return 1;
+      "rsp_stall_two": return 1;
+      "rsp_stall_three": return 1;
+      default: return 0;
+    endcase
+  endfunction
+
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "uniform") begin
+      test_uniform();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "port_pair") begin
+      test_port_pair();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "regions") begin
+      test_regions();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "malformed") begin
+      test_malformed();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "link_errors") begin
+      test_link_errors();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "fab_reset") begin
+      test_fab_reset();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ring_reset") begin
+      test_ring_reset();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "both_resets") begin
+      test_both_resets();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "snapshot_resets") begin
+      test_snapshot_resets();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "rx_fifo_resets") begin
+      test_rx_fifo_resets();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "commit") begin
+      test_commit();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ppm") begin
+      test_ppm();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "mixed") begin
+      test_mixed();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "protocol") begin
+      test_protocol();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "commit_readback") begin
+      test_commit_readback();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "link_error_counts") begin
+      test_link_error_counts();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "bypass") begin
+      test_bypass();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "train_restart") begin
+      test_train_restart();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "rsp_stall") begin
+      test_rsp_stall();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "rsp_stall_streams") begin
+      test_rsp_stall_streams();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "rsp_stall_two") begin
+      test_rsp_stall_two();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "rsp_stall_three") begin
+      test_rsp_stall_three();
+      test_ended = 1;
+    end
+  end
+
   initial begin
     int watchdog_cycles;
     if (!$value$plusargs("test=%s", test_name))
@@ -3621,32 +3839,11 @@ module aiu_tb;
         finish_bench();
       end
     join_none
-    case (test_name)
-      "workload": test_workload();
-      "uniform": test_uniform();
-      "port_pair": test_port_pair();
-      "regions": test_regions();
-      "malformed": test_malformed();
-      "link_errors": test_link_errors();
-      "fab_reset": test_fab_reset();
-      "ring_reset": test_ring_reset();
-      "both_resets": test_both_resets();
-      "snapshot_resets": test_snapshot_resets();
-      "rx_fifo_resets": test_rx_fifo_resets();
-      "commit": test_commit();
-      "ppm": test_ppm();
-      "mixed": test_mixed();
-      "protocol": test_protocol();
-      "commit_readback": test_commit_readback();
-      "link_error_counts": test_link_error_counts();
-      "bypass": test_bypass();
-      "train_restart": test_train_restart();
-      "rsp_stall": test_rsp_stall();
-      "rsp_stall_streams": test_rsp_stall_streams();
-      "rsp_stall_two": test_rsp_stall_two();
-      "rsp_stall_three": test_rsp_stall_three();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    test_started = 1;
+    if (!known_test(test_name))
+      fail($sformatf("unknown test %s", test_name));
+    else
+      wait (test_ended);
     ring_wait();
     finish_bench();
   end
