@@ -4,7 +4,7 @@ source flow/common.tcl
 source flow/aiu/partitions.tcl
 set build $::env(BUILD_DIR)
 
-read_db $build/7_1_eco.odb
+read_db $build/7_route.odb
 read_partitions
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
@@ -18,7 +18,9 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # hold by up to 37 ps at the fast corner. In functional mode these are crossings without a hold check.
 # Repaired before routing, with the new cells kept from the functional repair, the same fix put about
 # 900 buffers in and cost 16 ps of functional setup, some on functional paths that share an end with
-# the crossings. Here it comes last, on extracted wires, and the final reports time both modes.
+# the crossings. Here it comes on the routed layout, on extracted wires, ahead of the functional repair
+# (flow/aiu/eco.tcl), which then mends what its buffers cost functional setup: in the other order the
+# functional setup of run record 35's layout lost 28 ps to this round. The final reports time both modes.
 # Sign-off reads the shift-mode hold of the request inputs into the landing registers about 12 ps
 # worse than this session does, because it counts each port's minimum delay from the early arrival
 # of the clock's mean at every corner, so this round repairs to a margin of 20 ps.
@@ -26,7 +28,7 @@ set ::repair_hold_margin 20
 source $::env(ROUTED_REPAIR)
 check_placement
 
-save_stage $build 7_2_shift
+save_stage $build 7_1_shift
 
 set reports $build/reports
 file mkdir $reports
