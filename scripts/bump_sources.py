@@ -18,8 +18,9 @@ ROWS = 14
 # centre of the M9 strap of each rail under the first column, and the first row
 FIRST = {"VDD": (5.08, 20.0), "VSS": (26.08, 40.0)}
 
-# where the M9 straps end
+# where the M9 straps end, and the die's east edge: the VSS grid's last column falls off the die
 STRAP_ENDS = (1.071, 561.339)
+DIE_WIDTH = 481.356
 
 BEGIN = "# bump feed points, written by scripts/bump_sources.py\n"
 END = "# end of bump feed points\n"
@@ -30,8 +31,10 @@ def points(rail):
     half = int(PAD / STEP / 2)
     found = []
     for column in range(COLUMNS):
+        x = x0 + column * COLUMN_PITCH
+        if x > DIE_WIDTH:
+            continue
         for row in range(ROWS):
-            x = x0 + column * COLUMN_PITCH
             y = y0 + row * ROW_PITCH
             along = [y + step * STEP for step in range(-half, half + 1)]
             found += [(x, point) for point in along if STRAP_ENDS[0] <= point <= STRAP_ENDS[1]]
