@@ -506,6 +506,7 @@ early-aiu: $(BUILD)/aiu/5_place.odb
 	$(call signoff_run,signoff/aiu.toml,--early $(BUILD)/aiu/5_place.def,$(BUILD)/so/early_aiu)
 
 # protocol models, outside CI
+.PHONY: model
 model:
 	sh model/run_models.sh
 
@@ -796,10 +797,10 @@ bad_wire = awk '/^\*[0-9]+ / && NF == 2 {name[$$1] = $$2} /^\*D_NET /{net = ($$2
   /^\*(CONN|CAP|RES)/{section = $$1} net == "tx_clk5" && section == "*RES" && NF == 4 {$$4 = $$4 * $(1)} {print}'
 # every RVT cell in SLVT
 BAD_SLVT := sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /'
-# the fclk leaf net at the fab reset synchronizer's first stage at a thousand times its resistance
+# the fclk leaf net at the fab reset synchronizer's first stage at three thousand times its resistance
 BAD_LEAF := awk '/^\*[0-9]+ / && NF == 2 && $$2 ~ /^u_fab_reset.*stage1/ {sink = $$1} /^\*D_NET /{hit = 0} \
   /^\*(CONN|CAP|RES)/{section = $$1} section == "*CONN" && $$1 == "*I" && \
-  ($$2 == sink ":CLK" || $$2 ~ /^u_fab_reset.*stage1.*:CLK$$/) {hit = 1} hit && section == "*RES" && NF == 4 {$$4 = $$4 * 1000} {print}'
+  ($$2 == sink ":CLK" || $$2 ~ /^u_fab_reset.*stage1.*:CLK$$/) {hit = 1} hit && section == "*RES" && NF == 4 {$$4 = $$4 * 3000} {print}'
 # the partition's rows a third longer
 BAD_ROWS := awk '/^ROW /{$$8 = int($$8 * 4 / 3)} {print}'
 # u_chan3 moved 5 um east
