@@ -2,24 +2,31 @@ Every level laid out again on the mended RTL
 =============================================
 
 Run 35 lays out every level again from the RTL that mends four faults found at the block's ports,
-and signs each level off again. The faults and their tests:
+and signs each level off again.
 
-========================================  =======================  ===========================================
-Fault                                     Test (``make             On the RTL before the mend
-                                          bench-cases``)
-========================================  =======================  ===========================================
-A controller reset after the partition    ``train_restart``        ``ERROR: no response for 4000 cycles with 4
-has ended training hangs the channel                               requests outstanding``
-One held response port stops every        ``rsp_stall``,           ``ERROR: port 0 had 0 of 20 reads answered
-other port                                ``rsp_stall_streams``,   within 200 cycles while port 1 was held``
-                                          ``rsp_stall_two``,       (run record 34)
-                                          ``rsp_stall_three``
-The active line hash rows read bits 1     ``commit_readback``      ``ERROR: active copy of register 0x00 reads
-and 0 as zero                                                      0000000000024924, committed
-                                                                   0000000000024927``
-Data-field errors of idle flits and       ``link_error_counts``    ``ERROR: node 2 corrected data errors is 0,
-acknowledgements are not counted                                   expected 2``
-========================================  =======================  ===========================================
+.. list-table:: The faults and their runs in ``make bench-cases``
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Fault
+     - Run
+     - First error on the RTL before the mend
+   * - A controller reset after the partition has ended training hangs the
+       channel
+     - ``train_restart``
+     - ``ERROR: no response for 4000 cycles with 4 requests outstanding``
+   * - One held response port stops every other port
+     - ``rsp_stall``, ``rsp_stall_streams``, ``rsp_stall_two``,
+       ``rsp_stall_three``
+     - ``ERROR: port 0 had 0 of 20 reads answered within 200 cycles while
+       port 1 was held`` (run record 34)
+   * - The active line hash rows read bits 1 and 0 as zero
+     - ``commit_readback``
+     - ``ERROR: active copy of register 0x00 reads 0000000000024924,
+       committed 0000000000024927``
+   * - Data-field errors of idle flits and acknowledgements are not counted
+     - ``link_error_counts``
+     - ``ERROR: node 2 corrected data errors is 0, expected 2``
 
 Each run passes on the mended RTL, in the simulator and in Verilator, at OUTSTANDING 16, 32 and 40.
 The partition returns to training on a peer's marker with locked = 0 after it has ended training
@@ -91,3 +98,102 @@ layout of run record 30, where a margin of 15 ps turned sign-off's -9.7 ps into 
 
 The final netlists of the channel partition and the top are proved equal to the RTL, and every
 chain of both shifts clean (``make scan-shift-aiu_chan scan-shift-aiu``).
+
+Sign-off
+--------
+
+Both partitions' whole runs were made with ``--record`` at commit ff71a2d, in a checkout of their
+own, side by side with four threads each (``make signoff-aiu_chan signoff-aiu_port``):
+
+=========================  ==================  ==================
+Whole run                  aiu_chan            aiu_port
+=========================  ==================  ==================
+Verdict                    SIGNOFF PASS        SIGNOFF PASS
+Checks passed              27                  27
+Sign-off setup slack       +9.4 ps             +12.4 ps
+Sign-off hold slack        +3.2 ps             +3.8 ps
+Power                      156.5 mW            66.9 mW
+Synthesized cells          38,960              36,545
+Wire length                426,775 um          534,334 um
+Mutants caught             86.7% drawn,        96.7% drawn,
+                           75% control         100% control
+Time                       72 minutes          66 minutes
+=========================  ==================  ==================
+
+The channel partition's survivors are new draws on the changed RTL. Four of the drawn ones
+(7, 15, 24 and 27) and five of the control ones (90, 94, 95, 101 and 103) survive; 101 holds the
+training return's condition in ``aiu_chan_rx_align.sv`` at zero, which only ``+test=train_restart``
+reaches, a bench case outside the sign-off command's list. No better test was written for them in
+this run.
+
+The top's checks were run at commit ac7e8a6 without the power, IR and DRC checks, which need the
+partitions' whole runs and, for DRC, more memory than was left beside them
+(``--only`` every other check, four threads). Power and IR followed once the partitions' runs had
+written their reports. The first IR run stopped on a VSS feed point of the bump model that lay off
+the die's east edge, and ran after that column was left out (commit b2ce4f7):
+
+=============  ========  ====================================================================
+Check          Verdict   Finding
+=============  ========  ====================================================================
+slack          OPEN      setup -198.9 ps at SS on 896 of 62,026 endpoints (46.1 ns in all),
+                         worst u_req.g_port[3].u_port.request[1] to
+                         u_req.g_port[2].u_port.request_pc[2]; met at TT and FF; output
+                         setup -28.6 ps at SS (req2_ready); hold met in both modes at every
+                         corner, shift mode +15.7 ps at SS and +1.9 ps at FF
+electrical     OPEN      427 pins over the 320 ps slew limit at SS (worst 501 ps), 56 at TT,
+                         58 at FF; capacitance and fanout met
+bench          PASS      49 of 49 items; 190.9, 179.3 and 48.0 GB/s
+mutants        PASS      90% of the drawn mutants caught, 70% of the control ones; control
+                         survivor 90 holds the training return's lock test at one
+gatesim        PASS      24 of 24
+others         PASS      lock, size, design, structure, grid, placement, equiv, crossings,
+                         rtl, coverage, macros, parasitics, corners and routing
+audit, lvs     not       lvs, clocks, sdc, constrained and exceptions were still running
+               ended     when the session closed, after 100 minutes
+power          PASS      1,005.8 mW, each partition copy at its own run's power (run at
+                         commit b2ce4f7, ``--only power,ir``; its one failing item was the
+                         pending row of the old lock, since removed)
+ir             OPEN      2.75% on VDD (19.3 mV) and 3.11% on VSS (21.8 mV) against 1.5%,
+                         worst inside u_chan0 near (99.7, 100.0) um
+drc            not run   the top's DRC needs about 24 GB, which was not free beside the
+                         constraint audit
+=============  ========  ====================================================================
+
+Shift-mode hold at the top, which missed by 9.7 ps at SS in run record 31, is met: the shift-mode
+round's margin of 20 ps covers the difference between the two readings.
+
+Own checks
+----------
+
+On the sign-off command's netlists and extraction of each level (``make own-checks-aiu_chan
+own-checks-aiu_port own-checks-aiu``):
+
+==============================  ==============================================================
+Check                           Finding
+==============================  ==============================================================
+SLVT share                      channel 12.0%, port 7.8%, top's own 15.3%, block 11.2%
+fclk                            insertion 498.0 ps, skew 59.0 ps block-wide, 27.4 ps within a
+                                channel partition, 23.1 ps within a port partition
+rx lanes, channel partition     lanes 0, 2, 4 and 6 at 104.8 to 109.8 ps against 100
+Lane report, top, SS            32 of 32 request lanes meet (setup +1.1 ps at least); every
+                                return lane misses insertion, 102.2 to 117.8 ps
+Lane report, top, FF            every lane meets
+Utilization                     channel 66.2%, port 62.0%, top 17.3%
+Flat timing, SS                 setup -205.8 ps, hold -2.4 ps; shift mode setup -53.8 ps,
+                                hold -327.4 ps
+==============================  ==============================================================
+
+Unchecked
+---------
+
+The top has no DRC or LVS result on this layout, and its constraint audit did not end within the
+session. ``make handoff`` was not run on it, so the hand-off views and the lane report on its own
+netlists and extraction are those of run record 31; the lane pins are unchanged
+(``doc/pin_order.csv``). No CI run from an empty build folder was rehearsed on this commit; the
+function targets of CI (``make xcheck xcheck-bad assertions-bad bench-random-start
+bench-reset-sweep bench-snapshot-sweep bench-rx-fifo-sweep reset-sweeps-bad bench-cases
+signoff-verdict-bad ci-gate-bad check-floorplan-turned``), the CI gate, the equivalence of the
+three final netlists with its broken case, and the scan shift of every level passed in the main
+build. The own checks' bad inputs (``make own-checks-aiu_chan-bad own-checks-aiu_port-bad
+own-checks-aiu-bad``) all fail as they should, after the fclk leaf case was raised from a thousand
+to three thousand times its resistance.

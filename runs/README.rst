@@ -50,4 +50,8 @@ Run    Commit      Level     Stage        WNS        TNS (ns)    Hold      Overf
 32     db4d2a7     all       own checks   n/a        n/a         n/a       n/a         n/a    n/a         32_own_checks_restored.rst
 33     17f0072     aiu       own checks   n/a        n/a         n/a       n/a         n/a    n/a         33_lane_report_bad_wire.rst
 34     86fd946     aiu       bench        n/a        n/a         n/a       n/a         n/a    n/a         34_port_sectors_out.rst
+35     ac7e8a6     aiu       final        -218.7     -88.3       +3.2      none        0      see record  35_mended_rtl_layouts.rst
+35     ff71a2d     aiu_chan  sign-off     +9.4       0           +3.2      none        0      see record  35_mended_rtl_layouts.rst
+35     ff71a2d     aiu_port  sign-off     +12.4      0           +3.8      none        0      see record  35_mended_rtl_layouts.rst
+35     ac7e8a6     aiu       sign-off     -198.9     -46.1       +1.9      none        0      see record  35_mended_rtl_layouts.rst
 =====  ==========  ========  ===========  =========  ==========  ========  ==========  =====  ==========  ===========================
