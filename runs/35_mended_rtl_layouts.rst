@@ -148,8 +148,11 @@ mutants        PASS      90% of the drawn mutants caught, 70% of the control one
 gatesim        PASS      24 of 24
 others         PASS      lock, size, design, structure, grid, placement, equiv, crossings,
                          rtl, coverage, macros, parasitics, corners and routing
-audit, lvs     not       lvs, clocks, sdc, constrained and exceptions were still running
-               ended     when the session closed, after 100 minutes
+audit          PASS      sdc, clocks and exceptions pass after 7,116 s; constrained passes
+                         every item but one, the pending row of the audit that had not run
+                         on this top, since removed
+lvs, goals     not       still running when the session closed
+               ended
 power          PASS      1,005.8 mW, each partition copy at its own run's power (run at
                          commit b2ce4f7, ``--only power,ir``; its one failing item was the
                          pending row of the old lock, since removed)
@@ -186,8 +189,7 @@ Flat timing, SS                 setup -205.8 ps, hold -2.4 ps; shift mode setup 
 Unchecked
 ---------
 
-The top has no DRC or LVS result on this layout, and its constraint audit did not end within the
-session. ``make handoff`` was not run on it, so the hand-off views and the lane report on its own
+The top has no DRC or LVS result on this layout. ``make handoff`` was not run on it, so the hand-off views and the lane report on its own
 netlists and extraction are those of run record 31; the lane pins are unchanged
 (``doc/pin_order.csv``). No CI run from an empty build folder was rehearsed on this commit; the
 function targets of CI (``make xcheck xcheck-bad assertions-bad bench-random-start
