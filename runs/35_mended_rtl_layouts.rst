@@ -151,15 +151,17 @@ others         PASS      lock, size, design, structure, grid, placement, equiv, 
 audit          PASS      sdc, clocks and exceptions pass after 7,116 s; constrained passes
                          every item but one, the pending row of the audit that had not run
                          on this top, since removed
-lvs, goals     not       still running when the session closed
-               ended
+lvs, goals     stopped   the run was stopped after the audit, at 32 GB, so that a run of its
+                         own could take LVS and DRC (below)
 power          PASS      1,005.8 mW, each partition copy at its own run's power (run at
                          commit b2ce4f7, ``--only power,ir``; its one failing item was the
                          pending row of the old lock, since removed)
 ir             OPEN      2.75% on VDD (19.3 mV) and 3.11% on VSS (21.8 mV) against 1.5%,
                          worst inside u_chan0 near (99.7, 100.0) um
-drc            not run   the top's DRC needs about 24 GB, which was not free beside the
-                         constraint audit
+lvs            PASS      7 of 7, the partitions traced to their pins (run of its own at
+                         commit b2ce4f7, ``--only lvs,drc``, 1,923 s)
+drc            not       the same run's DRC had judged 38 windows of the die when the session
+               ended     closed; its markers are judged only at its end
 =============  ========  ====================================================================
 
 Shift-mode hold at the top, which missed by 9.7 ps at SS in run record 31, is met: the shift-mode
@@ -189,7 +191,7 @@ Flat timing, SS                 setup -205.8 ps, hold -2.4 ps; shift mode setup 
 Unchecked
 ---------
 
-The top has no DRC or LVS result on this layout. ``make handoff`` was not run on it, so the hand-off views and the lane report on its own
+The top has no DRC result on this layout. ``make handoff`` was not run on it, so the hand-off views and the lane report on its own
 netlists and extraction are those of run record 31; the lane pins are unchanged
 (``doc/pin_order.csv``). No CI run from an empty build folder was rehearsed on this commit; the
 function targets of CI (``make xcheck xcheck-bad assertions-bad bench-random-start
