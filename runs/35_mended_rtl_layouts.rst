@@ -160,7 +160,7 @@ ir             OPEN      2.75% on VDD (19.3 mV) and 3.11% on VSS (21.8 mV) again
                          worst inside u_chan0 near (99.7, 100.0) um
 lvs            PASS      7 of 7, the partitions traced to their pins (run of its own at
                          commit b2ce4f7, ``--only lvs,drc``, 1,923 s)
-drc            not       the same run's DRC had judged 38 windows of the die when the session
+drc            not       the same run's DRC had judged 56 windows of the die when the session
                ended     closed; its markers are judged only at its end
 =============  ========  ====================================================================
 
