@@ -818,11 +818,18 @@ Both ends run the same procedure.
 5. An aligned receiver takes the first flit after training with a majority of
    A = 00 as normal flit 0 and classifies from then on.
 6. A side that has ended training while its receiver has not yet seen normal
-   flit 0 enters training again when all eight lanes present a marker together
-   and not all of them carry locked = 1. Such a marker means that the peer has
-   restarted training (at a controller reset or an fclk reset, for example). The
-   peer's receiver cannot align while normal flits arrive, so its markers keep
-   locked = 0 until this side trains too.
+   flit 0 enters training again in two cases. The first is a receiver that
+   restarts its deskew, for example at a bit error in the A field of the peer's
+   last training group. The peer may have ended training and sends no more
+   markers, so that receiver could not align again. The second is a marker
+   presented on all eight lanes together of which not all carry locked = 1.
+   Such a marker means that the peer has restarted training (at a controller
+   reset or an fclk reset, for example). The peer's receiver cannot align while
+   normal flits arrive, so its markers keep locked = 0 until this side trains
+   too.
+7. A peer that is already up sees the training flits of step 6 as five or more
+   odd votes. The controller then enters training by step 1, and the partition
+   takes a channel down with cause 3, after which it trains again.
 
 The partition's link is up when its transmitter has ended training and its
 receiver has seen normal flit 0, and issue starts then. The credits are not

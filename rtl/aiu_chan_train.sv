@@ -2,9 +2,10 @@
 // once the rx side has answered what was outstanding, we send training groups
 // until our receiver is aligned, the peer reports lock and we have sent a whole
 // locked group, then switch to normal flits at the next group boundary. The link
-// counts as up once the receiver has also seen the peer's first normal flit. A
-// marker with locked = 0 before that means the peer has started training again,
-// and we do too.
+// counts as up once the receiver has also seen the peer's first normal flit.
+// Until then we train again when the receiver loses its alignment, since the
+// peer sends no more markers once it has ended training, or when it takes a
+// marker with locked = 0, which means the peer has started training again.
 module aiu_chan_train
   import aiu_pkg::*;
 (
@@ -52,7 +53,7 @@ module aiu_chan_train
 
   logic group_end;
   logic enter_down;
-  logic peer_restart;
+  logic train_again;
   logic enter_train;
   logic end_train;
 
@@ -60,8 +61,8 @@ module aiu_chan_train
 
   // transitions
   assign enter_down = rx_fault & (state != DOWN);
-  assign peer_restart = state == NORMAL && rx_peer_unlocked;
-  assign enter_train = !started | (state == DOWN && down_wait == '0 && !flush_busy) | peer_restart;
+  assign train_again = state == NORMAL && (rx_peer_unlocked || !rx_aligned);
+  assign enter_train = !started | (state == DOWN && down_wait == '0 && !flush_busy) | train_again;
   assign end_train = state == TRAIN && group_end
       && groups_sent >= GROUP_BITS'(TRAIN_MIN_GROUPS - 1)
       && rx_aligned && rx_peer_locked && (locked_sent | group_locked);

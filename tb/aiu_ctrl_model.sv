@@ -351,7 +351,8 @@ module aiu_ctrl_model
   endfunction
 
   // A marker taken on all lanes. One with locked = 0 while we send normal flits and wait for the
-  // peer's first one means that the peer has started training again, so we train again too.
+  // peer's first one means that the peer has started training again, so we train again too. The
+  // same holds when our receiver loses its alignment then, since the peer may have ended training.
   function automatic void take_marker(logic [7:0][41:0] words);
     bit locked;
     locked = 1;
@@ -391,6 +392,8 @@ module aiu_ctrl_model
       rx_normal = 1;
       expected_align = ALIGN_EVEN;
       receive_normal(words);
+    end else if (tx_normal) begin
+      enter_training();
     end else begin
       rx_state = RX_DESKEW;
       rx_aligned = 0;
