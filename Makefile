@@ -653,7 +653,7 @@ bench-random-start: $(BENCH_FILES)
 
 # Runs of single cases at the block's ports, each ending in BENCH PASS. They stay outside the sign-off
 # command's bench list, whose runs must take under 40 seconds together.
-BENCH_CASE_RUNS := commit_readback link_error_counts bypass train_restart rsp_stall rsp_stall_streams \
+BENCH_CASE_RUNS := commit_readback link_error_counts bypass train_restart train_error rsp_stall rsp_stall_streams \
   rsp_stall_two rsp_stall_three
 
 .PHONY: bench-cases

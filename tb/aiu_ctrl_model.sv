@@ -92,9 +92,17 @@ module aiu_ctrl_model
   int flip_trigger = 0;
   logic [303:0] flip_mask = '0;
   int injected_seq = 0;
+  int flipped_seq = 0;
   int restart_seen = 0;
   logic [5:0] injected_ltag = '0;
   logic [1:0] injected_sector = '0;
+  bit train_flip_armed = 0;
+  bit train_flip_sent = 0;
+  bit receive_flip_armed = 0;
+  int align_position = 0;
+  int align_lane = 0;
+  int align_bit = 0;
+  int rx_position = 0;
 
   // status
   int trainings = 0;
@@ -118,6 +126,7 @@ module aiu_ctrl_model
   assign status.last_address = last_address;
   assign status.last_command_fs = last_command_fs;
   assign status.injected_seq = injected_seq;
+  assign status.flipped_seq = flipped_seq;
   assign status.injected_ltag = injected_ltag;
   assign status.injected_sector = injected_sector;
   assign status.read_capture_fs = read_capture_fs;
@@ -144,6 +153,7 @@ module aiu_ctrl_model
     groups_sent = 0;
     locked_groups = 0;
     group_locked = 0;
+    train_flip_sent = 0;
     rx_state = RX_DESKEW;
     rx_aligned = 0;
     peer_locked = 0;
@@ -364,14 +374,40 @@ module aiu_ctrl_model
       enter_training();
   endfunction
 
-  function automatic void receive_flit(logic [7:0][41:0] words);
+  // Counts the group position of each training flit taken, and flips the armed A bit in the one at
+  // the chosen position once we have ended training and wait for the peer's normal flit 0.
+  function automatic logic [7:0][41:0] disturb_taken(logic [7:0][41:0] words);
+    bit marker;
+    bit idle;
+    marker = 1;
+    idle = 1;
+    for (int l = 0; l < 8; l++) begin
+      marker &= request_marker(words[l], l);
+      idle &= request_training_idle(words[l], l);
+    end
+    if (marker)
+      rx_position = 0;
+    else if (idle)
+      rx_position++;
+    if (receive_flip_armed && tx_normal && (marker || idle) && rx_position == align_position) begin
+      words[align_lane][40 + align_bit] ^= 1'b1;
+      receive_flip_armed = 0;
+      flipped_seq = inject_seen;
+      injected_seq = inject_seen;
+    end
+    return words;
+  endfunction
+
+  function automatic void receive_flit(logic [7:0][41:0] flit);
+    logic [7:0][41:0] words;
     int markers;
     int idles;
     int zeros;
     if (rx_state == RX_NORMAL) begin
-      receive_normal(words);
+      receive_normal(flit);
       return;
     end
+    words = disturb_taken(flit);
     markers = 0;
     idles = 0;
     zeros = 0;
@@ -428,6 +464,7 @@ module aiu_ctrl_model
         return;
       words = pop_flit();
       rx_state = RX_CHECK;
+      rx_position = 0;
       take_marker(words);
     end
     guard = 0;
@@ -437,9 +474,75 @@ module aiu_ctrl_model
     end
   endfunction
 
-  always @(posedge fclk)
+  longint fclk_rise_fs = 0;
+
+  always @(posedge fclk) begin
+    fclk_rise_fs = now_fs();
     if (start)
       receive_step();
+  end
+
+  function automatic bit word_due(int l, int index, longint time_fs);
+    return index < lane_write[l] && lane_time[l][index % LANE_DEPTH]
+           + longint'(control.receive_delay) * control.fclk_period_fs <= time_fs;
+  endfunction
+
+  // Whether our receiver will be aligned and hold a locked marker of the peer after the last fclk
+  // edge up to time_fs. The training steps of the receiver run ahead on the words captured so far,
+  // which include every word due by then when the receive path is longer than the rest of the
+  // group, and nothing of the receiver's own state is changed.
+  function automatic bit receiver_ready_by(longint time_fs);
+    int read [8];
+    int state;
+    bit locked;
+    bit due;
+    bit all_locked;
+    int markers;
+    int idles;
+    longint edge_fs;
+    logic [41:0] word;
+    if (rx_aligned && peer_locked)
+      return 1;
+    if (rx_state == RX_NORMAL)
+      return 0;
+    edge_fs = fclk_rise_fs + (time_fs - fclk_rise_fs) / control.fclk_period_fs * control.fclk_period_fs;
+    state = rx_state;
+    locked = peer_locked;
+    for (int l = 0; l < 8; l++)
+      read[l] = lane_read[l];
+    forever begin
+      due = 1;
+      for (int l = 0; l < 8; l++) begin
+        if (state == RX_DESKEW)
+          while (word_due(l, read[l], edge_fs) && !request_marker(lane_words[l][read[l] % LANE_DEPTH], l))
+            read[l]++;
+        due &= word_due(l, read[l], edge_fs);
+      end
+      if (!due)
+        return 0;
+      markers = 0;
+      idles = 0;
+      all_locked = 1;
+      for (int l = 0; l < 8; l++) begin
+        word = lane_words[l][read[l] % LANE_DEPTH];
+        read[l]++;
+        markers += request_marker(word, l);
+        idles += request_training_idle(word, l);
+        all_locked &= word[39];
+      end
+      if (markers == 8) begin
+        locked |= all_locked;
+        state = state == RX_DESKEW ? RX_CHECK : RX_ALIGNED;
+      end else if (idles != 8) begin
+        // normal flit 0 leaves an aligned receiver aligned
+        if (state == RX_ALIGNED)
+          return locked;
+        state = RX_DESKEW;
+      end
+      if (state == RX_ALIGNED && locked)
+        return 1;
+    end
+  endfunction
 
   // The controller's own reset takes effect at once. It drops everything, the words on their way
   // through its receive path included.
@@ -463,6 +566,12 @@ module aiu_ctrl_model
     return words;
   endfunction
 
+  // Whether the group being sent ends our training, as the receiver will stand at its last flit
+  function automatic bit last_group();
+    return groups_sent + 1 >= TRAIN_MIN_GROUPS && locked_groups + group_locked >= 1
+           && receiver_ready_by(now_fs() + longint'(TRAIN_GROUP - 1 - group_position) * control.period_fs);
+  endfunction
+
   function automatic void arm_injection();
     if (inject.seq == inject_seen)
       return;
@@ -476,7 +585,13 @@ module aiu_ctrl_model
     header_change = inject.header_change;
     sweep_left = inject.sweep;
     sweep_step = 0;
-    if (!flip_armed && !status_armed && header_change == '0 && sweep_left == 0)
+    train_flip_armed = inject.train_flip;
+    receive_flip_armed = inject.receive_flip;
+    align_position = inject.align_position;
+    align_lane = inject.align_lane;
+    align_bit = inject.align_bit;
+    if (!flip_armed && !status_armed && header_change == '0 && sweep_left == 0 && !train_flip_armed
+        && !receive_flip_armed)
       injected_seq = inject_seen;
   endfunction
 
@@ -495,6 +610,12 @@ module aiu_ctrl_model
       if (group_position == 0)
         group_locked = rx_aligned && !control.hold_unlocked;
       words = training_flit();
+      if (train_flip_armed && group_position == align_position && last_group()) begin
+        words[align_lane][36 + align_bit] ^= 1'b1;
+        train_flip_armed = 0;
+        train_flip_sent = 1;
+        flipped_seq = inject_seen;
+      end
       group_position++;
       if (group_position == TRAIN_GROUP) begin
         group_position = 0;
@@ -504,7 +625,18 @@ module aiu_ctrl_model
           tx_normal = 1;
           next_align = ALIGN_EVEN;
           since_skip = 0;
+          // A flip counts as done only in the group that ended training. One whose position had
+          // passed before that group was known to be the last is dropped, and the test sees it
+          // never land.
+          if (train_flip_sent)
+            injected_seq = inject_seen;
+          train_flip_armed = 0;
+        end else if (train_flip_sent) begin
+          errors++;
+          $display("ERROR: controller %0d: the training flip fell in a group that did not end training at %0t ns",
+                   CHANNEL, $realtime);
         end
+        train_flip_sent = 0;
       end
     end else begin
       due = answer_read != answer_write && answer_due[answer_read % ANSWER_DEPTH] <= now_fs();

@@ -3253,6 +3253,7 @@ module aiu_tb;
   // its next training flit or fclk reset.
   bit request_training [4] = '{default: 0};
   bit partition_ended [4] = '{default: 0};
+  longint first_end_cycle [4] = '{default: -1};
 
   function automatic int request_code(int c);
     int odd;
@@ -3271,12 +3272,15 @@ module aiu_tb;
       if (fab_rst_n !== 1'b1) begin
         request_training[c] = 0;
         partition_ended[c] = 0;
+        first_end_cycle[c] = -1;
       end else if (request_code(c) == 1) begin
         request_training[c] = 1;
         partition_ended[c] = 0;
       end else if (request_training[c] && request_code(c) == 2) begin
         request_training[c] = 0;
         partition_ended[c] = 1;
+        if (first_end_cycle[c] < 0)
+          first_end_cycle[c] = cycle;
       end
     end
 
@@ -3459,6 +3463,321 @@ module aiu_tb;
     fab_reset_after_controller();
   endtask
 
+  // Bit errors in the last training groups
+  // With the slow receive path of restart_at_first_flit on a controller, the partition ends training
+  // first after an fclk reset that both ends take at once, and waits for the controller's normal
+  // flit 0. One bit of the A field of one lane then flips in a flit of the controller's last group,
+  // the partition's receiver restarts its deskew, and the partition must train again. It had issued
+  // nothing on the channel, so every read is answered without error and no channel down is counted.
+  // In the mirror case the controllers have the usual receive path and end training first, and the
+  // flip is in a request flit of the partition's last group that a controller takes after that.
+
+  // The wait for a channel to come back stays under STALL_CYCLES, so that a channel that never
+  // does fails here with its position and the sweep goes on to the next.
+  localparam int RETRAIN_CYCLES = 2000;
+  localparam int LAND_CYCLES = 1000;
+  localparam int DOWN_CAUSE_TRAINING = 3;
+
+  function automatic void arm_align_flip(int c, bit receive, int position, int lane, int bit_index);
+    inject_seq++;
+    inject[c].seq = inject_seq;
+    inject[c].flip = '0;
+    inject[c].slip_lane = -1;
+    inject[c].status_error = 0;
+    inject[c].header_change = '0;
+    inject[c].sweep = 0;
+    inject[c].train_flip = !receive;
+    inject[c].receive_flip = receive;
+    inject[c].align_position = position;
+    inject[c].align_lane = lane;
+    inject[c].align_bit = bit_index;
+  endfunction
+
+  // A new sequence number with no flip drops one that never found its flit.
+  function automatic void disarm_align_flip(int c);
+    inject[c].train_flip = 0;
+    inject[c].receive_flip = 0;
+    inject_seq++;
+    inject[c].seq = inject_seq;
+  endfunction
+
+  // The A bit that turns a training flit's code into the wrong one asked for (2'b00 or 2'b11)
+  function automatic int wrong_code_bit(int position, logic [1:0] code);
+    if (position == 0)
+      return code == 2'b00 ? 0 : 1;
+    return code == 2'b11 ? 0 : 1;
+  endfunction
+
+  // A four-sector read in the sector region on every port, with one sector on each channel
+  request_t line_reads_sent [$];
+
+  function automatic void line_reads(int start);
+    line_reads_sent.delete();
+    for (int p = 0; p < 4; p++) begin
+      int line;
+      request_t r;
+      line = start + 64 * p;
+      r = new_request(p, 0, line_with_sector_on(p, 0, p, line), 4'b1111, '0, '0);
+      line_reads_sent.push_back(r);
+      send_queue[p].push_back(r);
+    end
+  endfunction
+
+  function automatic int line_reads_failed();
+    int count;
+    count = 0;
+    foreach (line_reads_sent[i])
+      count += line_reads_sent[i].error_seen;
+    return count;
+  endfunction
+
+  typedef struct {
+    int position;
+    logic [1:0] code;
+    int lane;
+  } align_flip_t;
+
+  // Waits for the flip armed on one channel to land, then for the channel to train again and come
+  // up, the controller's training count passing the one it had after the fclk reset. A flip in the
+  // controller's last group counts as landed at the end of that group. A receive flip whose
+  // position had passed when the controller ended training lands nowhere, and the link just comes
+  // up. It also returns the cycle of the flip and whether the controller ended training first.
+  task automatic retrain_after_flip(int c, bit receive, int seq, int trainings, string what, output bit landed,
+                                    output bit up, output longint flip_cycle, output bit controller_first);
+    int waited;
+    bit ended_seen;
+    landed = 0;
+    up = 0;
+    flip_cycle = -1;
+    controller_first = 0;
+    ended_seen = 0;
+    waited = 0;
+    while (status[c].injected_seq != seq && !status[c].link_up && waited < LAND_CYCLES) begin
+      if (status[c].flipped_seq == seq && flip_cycle < 0)
+        flip_cycle = cycle;
+      if (status[c].tx_normal && !ended_seen) begin
+        ended_seen = 1;
+        controller_first = !partition_ended[c];
+      end
+      @(posedge fclk);
+      waited++;
+    end
+    landed = status[c].injected_seq == seq;
+    if (flip_cycle < 0)
+      flip_cycle = cycle;
+    disarm_align_flip(c);
+    if (!landed) begin
+      if (!receive)
+        fail($sformatf("channel %0d: %s never landed", c, what));
+      wait_links_up(4'b1 << c);
+      up = status[c].link_up;
+      return;
+    end
+    waited = 0;
+    while (!(status[c].trainings != trainings && status[c].link_up) && waited < RETRAIN_CYCLES) begin
+      @(posedge fclk);
+      waited++;
+    end
+    if (status[c].trainings == trainings && status[c].link_up)
+      fail($sformatf("channel %0d: no new training within %0d cycles of %s, with the controller up", c,
+                     RETRAIN_CYCLES, what));
+    else if (status[c].trainings == trainings)
+      fail($sformatf("channel %0d: no new training within %0d cycles of %s, with the controller not up", c,
+                     RETRAIN_CYCLES, what));
+    else if (!status[c].link_up)
+      fail($sformatf("channel %0d: controller not up within %0d cycles of %s", c, RETRAIN_CYCLES, what));
+    else
+      up = 1;
+  endtask
+
+  // When a flip came against the partition's first normal flit at its pins
+  function automatic string against_partition_end(int c, longint flip_cycle, bit receive);
+    string verb;
+    if (receive)
+      verb = "taken";
+    else
+      verb = "sent";
+    if (first_end_cycle[c] < 0)
+      return $sformatf("%s with the partition training", verb);
+    if (flip_cycle < first_end_cycle[c])
+      return $sformatf("%s %0d cycles before the partition's normal flit 0 at its pins", verb,
+                       first_end_cycle[c] - flip_cycle);
+    return $sformatf("%s %0d cycles after the partition's normal flit 0 at its pins", verb,
+                     flip_cycle - first_end_cycle[c]);
+  endfunction
+
+  // One fclk reset with a flip armed on every channel in the mask. The reads queued at the release
+  // must all be answered, on a receive flip once each and perhaps with an error, since a partition
+  // that was up by then takes a channel down. A partition issues nothing before its link is up, so
+  // the answers show that it came up after the flip. Returns the channels whose flip landed. A
+  // round in which a channel stays down ends with the state of its links, and the next fclk reset
+  // drops what was left unanswered, so that a sweep shows every position that fails.
+  task automatic flip_round(logic [3:0] channels, bit receive, align_flip_t flips [4], int start,
+                            output logic [3:0] landed_channels);
+    int seq [4];
+    int trainings [4];
+    string what [4];
+    bit landed [4];
+    bit up [4];
+    longint flip_cycle [4];
+    bit controller_first [4];
+    string side;
+    int failures_before;
+    landed_channels = '0;
+    if (receive)
+      side = "partition's";
+    else
+      side = "controller's";
+    for (int c = 0; c < 4; c++)
+      if (channels[c]) begin
+        arm_align_flip(c, receive, flips[c].position, flips[c].lane,
+                       wrong_code_bit(flips[c].position, flips[c].code));
+        seq[c] = inject_seq;
+        what[c] = $sformatf("A = %b on lane %0d at position %0d of the %s last group", flips[c].code, flips[c].lane,
+                            flips[c].position, side);
+      end
+    error_channels = receive ? channels : 4'b0000;
+    failures_before = failures;
+    power_up_reset();
+    for (int c = 0; c < 4; c++)
+      trainings[c] = status[c].trainings;
+    line_reads(start);
+    fork
+      begin
+        for (int c = 0; c < 4; c++)
+          if (channels[c])
+            fork
+              automatic int channel = c;
+              begin
+                retrain_after_flip(channel, receive, seq[channel], trainings[channel], what[channel],
+                                   landed[channel], up[channel], flip_cycle[channel], controller_first[channel]);
+                if (landed[channel] && up[channel])
+                  $display("channel %0d: %s, %s, up again at cycle %0d", channel, what[channel],
+                           against_partition_end(channel, flip_cycle[channel], receive), cycle);
+                else if (landed[channel])
+                  $display("channel %0d: %s, %s, given up at cycle %0d", channel, what[channel],
+                           against_partition_end(channel, flip_cycle[channel], receive), cycle);
+                else if (receive)
+                  $display("channel %0d: %s passed before the controller ended training", channel, what[channel]);
+                if (receive && !controller_first[channel])
+                  fail($sformatf("channel %0d: the partition ended training before its controller", channel));
+              end
+            join_none
+        wait fork;
+      end
+    join
+    for (int c = 0; c < 4; c++)
+      landed_channels[c] = channels[c] && landed[c];
+    if (failures != failures_before) begin
+      for (int c = 0; c < 4; c++)
+        if (channels[c])
+          snapshot_check(1 + c, SNAP_LINK_STATE, 2, "link state");
+      error_channels = 4'b0000;
+      return;
+    end
+    wait_links_up(4'b1111);
+    for (int c = 0; c < 4; c++)
+      control[c].quiet = 0;
+    drain(RETRAIN_CYCLES);
+    if (receive) begin
+      $display("%0d of 4 line reads answered with an error", line_reads_failed());
+      error_channels = 4'b0000;
+      line_reads(start + 8);
+      drain(RETRAIN_CYCLES);
+    end
+  endtask
+
+  // Every link up, read after the last round. A flip in the controller's last group takes no
+  // channel down, and one in the partition's takes it down with cause 3 if any.
+  task automatic check_flip_links(logic [3:0] channels, bit receive);
+    logic [8:0] indexes [$];
+    logic [63:0] values [$];
+    indexes.push_back(SNAP_LINK_STATE);
+    indexes.push_back(SNAP_CHANNEL_DOWNS);
+    if (receive)
+      indexes.push_back(SNAP_DOWN_CAUSE);
+    for (int c = 0; c < 4; c++)
+      if (channels[c]) begin
+        ring_wait();
+        u_ring.snapshot_list(3'(1 + c), indexes, values);
+        $display("node %0d link state = %0d, channel downs = %0d", 1 + c, values[0], values[1]);
+        if (values[0] != 2)
+          fail($sformatf("node %0d link state is %0d, expected 2", 1 + c, values[0]));
+        if (!receive && values[1] != 0)
+          fail($sformatf("node %0d counted %0d channel downs, expected none", 1 + c, values[1]));
+        if (receive && values[1] != 0 && values[2] != DOWN_CAUSE_TRAINING)
+          fail($sformatf("node %0d went down with cause %0d, expected %0d", 1 + c, values[2], DOWN_CAUSE_TRAINING));
+      end
+  endtask
+
+  // The reported case: A = 11 on lane 5 in the last training idle of channel 1's controller
+  task automatic last_idle_flip();
+    align_flip_t flips [4];
+    logic [3:0] landed;
+    flips[1] = '{TRAIN_GROUP - 1, 2'b11, 5};
+    control[1].receive_delay = SLOW_RECEIVE_CYCLES;
+    flip_round(4'b0010, 0, flips, 2400, landed);
+    check_flip_links(4'b0010, 0);
+    control[1].receive_delay = 0;
+  endtask
+
+  // The controllers' own last groups: every position with both wrong codes, four a round, one on
+  // each channel, each controller with the slow receive path
+  task automatic last_group_sweep();
+    align_flip_t flips [4];
+    logic [3:0] landed;
+    for (int c = 0; c < 4; c++)
+      control[c].receive_delay = SLOW_RECEIVE_CYCLES;
+    for (int round = 0; round < 2 * TRAIN_GROUP / 4; round++) begin
+      for (int c = 0; c < 4; c++) begin
+        int k;
+        k = 4 * round + c;
+        flips[c].position = k % TRAIN_GROUP;
+        flips[c].code = k < TRAIN_GROUP ? 2'b11 : 2'b00;
+        flips[c].lane = (3 * k) % 8;
+      end
+      flip_round(4'b1111, 0, flips, 2500 + 16 * round, landed);
+    end
+    check_flip_links(4'b1111, 0);
+    for (int c = 0; c < 4; c++)
+      control[c].receive_delay = 0;
+  endtask
+
+  // The mirror case, with the usual receive path, where a controller ends training about half a
+  // group before its partition. The flips go to the second half of the partition's last group,
+  // one position on each channel and the two wrong codes in turn. A position that passes before
+  // the controller has ended training lands nowhere, but the last idle must always land.
+  task automatic partition_group_sweep();
+    align_flip_t flips [4];
+    logic [3:0] landed;
+    int total;
+    total = 0;
+    for (int round = 0; round < 2; round++) begin
+      for (int c = 0; c < 4; c++) begin
+        int k;
+        k = 4 * round + c;
+        flips[c].position = TRAIN_GROUP / 2 + k;
+        flips[c].code = k % 2 == 0 ? 2'b11 : 2'b00;
+        flips[c].lane = (3 * k + 1) % 8;
+      end
+      flip_round(4'b1111, 1, flips, 2700 + 16 * round, landed);
+      for (int c = 0; c < 4; c++) begin
+        total += landed[c];
+        if (flips[c].position == TRAIN_GROUP - 1 && !landed[c])
+          fail($sformatf("channel %0d: no flip in the last idle of the partition's last group", c));
+      end
+    end
+    check_flip_links(4'b1111, 1);
+    $display("%0d of %0d flips in the partition's last group landed", total, TRAIN_GROUP / 2);
+  endtask
+
+  task automatic test_train_error();
+    startup();
+    last_idle_flip();
+    last_group_sweep();
+    partition_group_sweep();
+  endtask
+
   // Stalled response ports
   // A port held with rsp_ready low streams reads that the others must not wait behind. Its answers
   // may pile up in the partitions only as far as the per-port bound on sectors out to a channel lets
@@ -3614,6 +3933,7 @@ module aiu_tb;
       "link_error_counts": return 1;
       "bypass": return 1;
       "train_restart": return 1;
+      "train_error": return 1;
       "rsp_stall": return 1;
       "rsp_stall_streams": return 1;
       "rsp_stall_two": return 1;
@@ -3776,6 +4096,14 @@ module aiu_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "train_error") begin
+      test_train_error();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "rsp_stall") begin
       test_rsp_stall();
       test_ended = 1;
@@ -3823,6 +4151,7 @@ module aiu_tb;
       case (test_name)
         "both_resets", "link_errors", "protocol", "rsp_stall", "rsp_stall_streams", "rsp_stall_two",
           "rsp_stall_three": watchdog_cycles = 20000;
+        "train_error": watchdog_cycles = 80000;
         "snapshot_resets": watchdog_cycles = 400000;
         "rx_fifo_resets": watchdog_cycles = 150000;
         default: watchdog_cycles = 10000;

@@ -50,6 +50,14 @@ package aiu_tb_pkg;
     logic status_error;
     logic [11:0] header_change;
     int sweep;
+    // One bit of the A field of one lane, in the controller's last training group (train_flip) or
+    // in a request training flit taken after the controller has ended training (receive_flip), at
+    // group position align_position (0 for the marker)
+    logic train_flip;
+    logic receive_flip;
+    int align_position;
+    int align_lane;
+    int align_bit;
   } ctrl_inject_t;
 
   typedef struct packed {
@@ -62,6 +70,7 @@ package aiu_tb_pkg;
     logic [36:0] last_address;
     longint last_command_fs;
     int injected_seq;
+    int flipped_seq;
     logic [5:0] injected_ltag;
     logic [1:0] injected_sector;
     longint read_capture_fs;
