@@ -665,6 +665,48 @@ bench-cases: $(BENCH_FILES)
 	  test $$status -eq 0 && test "$$(tail -n 1 $$log)" = "BENCH PASS" || failed=1; \
 	done; exit $$failed
 
+# Credit loop runs. A stream of single-sector reads goes to channel CREDIT_CHANNEL from all four
+# ports and then from port 0 alone, with that channel's controller CREDIT_LATE cycles late (a list),
+# and the workload runs with every controller as late, all with the bench's seed CREDIT_SEED. The
+# probe times the loop at the controller's pins. It queues its stream ahead of the port-pair run and
+# adds reads of its own, so it stays out of BENCH_FILES. An OUTSTANDING other than the package's runs
+# from a copy of the package in the build folder.
+CREDIT_OUTSTANDING ?= 32
+CREDIT_CHANNEL ?= 0
+CREDIT_LATE ?= 0
+CREDIT_SEED ?= 1
+CREDIT_DIR := $(BUILD)/credit/o$(CREDIT_OUTSTANDING)
+CREDIT_FILES := $(CREDIT_DIR)/files.f
+
+.PHONY: credit-loop
+
+$(CREDIT_DIR)/aiu_pkg.sv: rtl/aiu_pkg.sv
+	@mkdir -p $(@D)
+	sed 's/\(localparam int OUTSTANDING = \)[0-9]*;/\1$(CREDIT_OUTSTANDING);/' $< > $@
+	grep -q 'localparam int OUTSTANDING = $(CREDIT_OUTSTANDING);' $@
+
+$(CREDIT_FILES): $(BENCH_FILES) $(CREDIT_DIR)/aiu_pkg.sv tb/aiu_credit_probe.sv
+	sed 's#^rtl/aiu_pkg.sv$$#$(CREDIT_DIR)/aiu_pkg.sv#' $(BENCH_FILES) > $@
+	echo tb/aiu_credit_probe.sv >> $@
+
+credit-loop: $(CREDIT_FILES)
+	@failed=0; for late in $(CREDIT_LATE); do \
+	  for ports in 15 1; do \
+	    log=$(CREDIT_DIR)/stream_channel$(CREDIT_CHANNEL).ports$$ports.late$$late.seed$(CREDIT_SEED).log; \
+	    timeout 600 $(call simulate_rtl,$(CREDIT_FILES),aiu_tb,$$log,+test=port_pair +seed=$(CREDIT_SEED) +watchdog=30000 \
+	      +credit_probe +credit_channel=$(CREDIT_CHANNEL) +credit_ports=$$ports +credit_late=$$late); \
+	    status=$$?; echo "OUTSTANDING $(CREDIT_OUTSTANDING), seed $(CREDIT_SEED), channel $(CREDIT_CHANNEL)," \
+	      "ports $$ports, $$late late:" \
+	      $$(grep -E '^FIGURE credit_' $$log | cut -d' ' -f2- | tr '\n' ' ') "$$(tail -n 1 $$log)"; \
+	    test $$status -eq 0 && test "$$(tail -n 1 $$log)" = "BENCH PASS" || failed=1; \
+	  done; \
+	  log=$(CREDIT_DIR)/workload.late$$late.seed$(CREDIT_SEED).log; \
+	  timeout 600 $(call simulate_rtl,$(CREDIT_FILES),aiu_tb,$$log,+test=workload +seed=$(CREDIT_SEED) +credit_late_all=$$late); \
+	  status=$$?; echo "OUTSTANDING $(CREDIT_OUTSTANDING), seed $(CREDIT_SEED), workload, $$late late:" \
+	    $$(grep -E '^FIGURE throughput_gbps' $$log | cut -d' ' -f2-) "$$(tail -n 1 $$log)"; \
+	  test $$status -eq 0 && test "$$(tail -n 1 $$log)" = "BENCH PASS" || failed=1; \
+	done; exit $$failed
+
 # The reset sweeps, each a bench run that ends in BENCH PASS. The first cuts the commit handshake
 # with an fclk reset at each of its 64 fclk offsets, the second the snapshot handshakes of the top's
 # node and channel 0's with a ring reset at each ring cycle and an fclk reset at each fclk cycle,
