@@ -867,9 +867,9 @@ The controller must:
   another, and its data valid 180 ps either side of its clock edge
 * send skips and train by the rules above.
 
-The partition runs at full rate while the controller answers a read within 20
-cycles of the command flit being complete at its pins (Loupe-AIU block
-specification, Credit loop).
+The partition runs at full rate while the controller puts a read's answer on
+its return lanes within 20 cycles of the command flit being complete at its
+request pins (Loupe-AIU block specification, Credit loop).
 
 Ring
 ====

@@ -433,8 +433,9 @@ against the 48.0 of a sector a cycle, with 5 and 6 it gave 48.0. The same stream
 took 0.76 sectors a cycle on the RTL before the split, with 3 credits and a
 7-cycle loop. The port
 return buffer grows to ``PORT_RET_DEPTH`` = 4 x 5 = 20 entries. A port fed by
-one channel alone runs at about half rate, as before, since the hashes spread
-a port's lines over the channels.
+one channel alone is held below ``RET_CREDITS``/8 by its bound of sectors out
+(section Credit loop), and the hashes spread a port's lines over the channels
+anyway.
 
 Bypass and ordering
 -------------------
@@ -581,50 +582,98 @@ credit loop. The RTL stops at elaboration for a value outside 16 to 40.
 Credit loop
 -----------
 
-The credit loop runs from a command's issue to the answer of its last sector
-reaching the outstanding table. With the controller at its nominal latency of
-12 cycles it is 25 fclk cycles as built: 4 from issue to the controller's
-pins, 12 in the controller and 9 back through the rx FIFO crossing,
-realignment, decoding and the table lookup (the plan had 24). The return
-buffer's own wait for a port credit is outside the loop, because that buffer
-has its own count of free entries. Neither count is reloaded at link-up. Both
-count exactly, because the answers of a channel down may still sit in the
-return buffer when the link comes back, and a reload would let it overflow
-(the link messages model found this, see Loupe-AIU protocol models). A link
-tag is offered to issue again two cycles after its last answer, so a channel
-busy with single-sector reads, each of which holds a tag of its own, runs at
-min(1, OUTSTANDING/27) sectors a cycle.
+A channel's link credits and link tags go round one loop. A command's flit
+reaches the controller's request pins, the controller answers, and the answer
+of its last sector comes back to the outstanding table, which frees the
+command's credit and tag for the next command. We count the controller latency
+L at the controller's pins, from the command's flit at its request pins to the
+answer's flit on its return lanes. A flit is at a set of pins at the rising
+clock edge of the last lane that carries it. The rest of the loop is the
+block's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of the block
+     - Cycles
+   * - Answer's flit on the return lanes to the next fclk edge
+     - 0 to 1
+   * - rx FIFO crossing, realignment, decoding and the table lookup, which
+       returns the credit
+     - 6
+   * - Free-tag choice, then issue into the slot register
+     - 2
+   * - Field and payload registers of the flit builder and the lane's launch
+       register, then ``tx_clk`` rising in the middle of the eye
+     - 3.5
+
+The block thus takes 11.5 cycles after the fclk edge that follows the answer,
+so the loop is a whole number of cycles, 12 + L rounded to the nearest cycle
+(24 for a controller at 12). The tag comes back a cycle after the credit, and
+a channel busy with single-sector reads, each of which holds a tag and a
+credit of its own, runs at min(1, OUTSTANDING/(12 + L)) sectors a cycle. The
+return buffer's own wait for a port credit is outside the loop, because that
+buffer has its own count of free entries. Neither count is reloaded at
+link-up. Both count exactly, because the answers of a channel down may still
+sit in the return buffer when the link comes back, and a reload would let it
+overflow (the link messages model found this, see Loupe-AIU protocol models).
+
+The bench's controller model counts its 12 cycles (``CTRL_LATENCY``) from the
+fclk edge at which it decodes the command, the first after the flit reaches
+its pins, to the first cycle in which its transmitter may send the answer. Its
+transmitter's phase and its lane delays come on top. At their pins the four
+controllers answer in 14.57 to 15.00 cycles with the bench's default seed, and
+in 14.31 to 15.42 with seeds 1 to 3, so the bench runs a loop of 27 cycles on
+every channel but one (26 on channel 0 with seed 3). The figures of this
+section come from ``make credit-loop`` on the RTL of commit 8307c48, with the
+default seed where no other is named. It streams single-sector reads to
+channel ``CREDIT_CHANNEL`` (0 unless named) from all four ports and then from
+port 0 alone, and runs the workload, at the ``OUTSTANDING`` of
+``CREDIT_OUTSTANDING`` and with the model's answers moved by ``CREDIT_LATE``
+cycles. At -3 channel 0's controller answers at 11.68 cycles, which gives the
+loop of any L from 11.5 to 12.5.
 
 .. list-table::
    :header-rows: 1
 
    * - OUTSTANDING
-     - Rate under single-sector reads (sectors per cycle)
-     - Controller latency that still gives full rate
+     - Rate at L = 11.68 (loop 24)
+     - Rate with the bench's model, L = 14.68 (loop 27)
+     - L that still gives full rate
    * - 16
-     - 0.59
-     - none
-   * - 27
+     - 0.664
+     - 0.592
+     - below 4.5 cycles
+   * - 24
      - 1.0
-     - 12 cycles
+     - 0.889
+     - below 12.5 cycles
    * - 32 (planned)
      - 1.0
-     - up to 17 cycles
+     - 1.0
+     - below 20.5 cycles
 
-Full rate is one sector per channel per cycle, which is 32 bytes x 1.5 GHz x
-4 channels = 192 GB/s. The sustained workload run (``+test=workload``)
-measures it. At 32 we keep five sectors of margin, enough for a controller
-that answers five cycles late. At 16 the block loses about a tenth of its
-cells, and the workload gets 0.56 of full rate (108.2 GB/s), less than a
-channel under single-sector reads, because a line-region read needs four
-credits at once.
+Full rate is one sector per channel per cycle, which is 32 bytes x 1.5 GHz x 4
+channels = 192 GB/s. The sustained workload run (``+test=workload``) measures
+it. At 32 the loop may grow to 32 cycles before the rate falls, which leaves a
+controller 8 cycles beyond 12 and the bench's model 5 beyond its own. With the
+model 5, 6 and 7 cycles late (L = 19.68, 20.68 and 21.68) the channel runs at
+0.999, 0.970 and 0.940 sectors a cycle. At 16 the block loses about a tenth of
+its cells, and the workload gets 108.2 GB/s with the bench's model (0.56 of
+full rate) and 121.3 GB/s with every controller 3 cycles early, at 11.57 to
+12.00 cycles and a loop of 24 (0.63). That is less than a channel under
+single-sector reads, because a line-region read needs four credits at once.
 
-One port alone draws less from a channel, because of its bound of sectors out
-(section Return path and join). From the grant to the top's transport register
-a sector takes about 35 cycles on an idle block and 38 on average in
-``+test=port_pair``, so a port gets about half a sector a cycle from one
-channel. A port fed by two channels still takes a sector every cycle, with
-about four cycles of controller latency to spare.
+One port alone draws less from a channel, because of its bound of 20 sectors
+out (section Return path and join), which counts a sector from the grant until
+it reaches the top's transport register. With the bench's model that path
+takes about 36 cycles, so port 0 alone gets 0.555 sectors a cycle from channel
+0, at 16 as at 32 (0.571 with seed 3, 0.606 at L = 11.68). With the bound
+raised to 40 in a local copy of the RTL, not committed, the same stream got
+0.592 at 16, the channel's credit loop, and 0.625 at 32, the port's 5 return
+credits over their 8-cycle loop (section Port partition, Return credit loop).
+A port fed by two channels still takes a sector every cycle, with its
+controllers up to four cycles later than the bench's model (run record 34).
 
 Joined sectors per port
 -----------------------
