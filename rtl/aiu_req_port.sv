@@ -26,7 +26,7 @@ module aiu_req_port
 
   output logic [3:0] request,
   output logic [3:0] request_pc,
-  output logic request_write,
+  output logic [3:0] request_write,
   input  logic [3:0] grant,
   output logic [3:0] room,
 
@@ -547,12 +547,12 @@ module aiu_req_port
   // The head's pending channels, queue, write and error bits are held in registers of their own,
   // which drive the arbiters straight from flops. Both possible next values, the head as it stays
   // and the entry behind it, are formed ahead of the grants, which only clear bits and choose
-  // between the two at the end.
+  // between the two at the end. A channel's queue and write bits matter only while the head asks
+  // that channel, so they keep their value while it still asks and take the next entry's
+  // otherwise. That leaves them to the channel's own grant rather than the whole head's.
   logic request_valid;
   logic request_error;
   logic [3:0] stay_request;
-  logic [3:0] stay_pc;
-  logic stay_write;
   logic stay_valid;
   logic stay_error;
   logic [3:0] next_request;
@@ -560,18 +560,15 @@ module aiu_req_port
   logic next_write;
   logic next_valid;
   logic next_error;
+  logic [3:0] asking;
 
   always_comb begin
     if (request_valid) begin
       stay_request = request;
-      stay_pc = request_pc;
-      stay_write = request_write;
       stay_valid = 1'b1;
       stay_error = request_error;
     end else begin
       stay_request = fresh.want;
-      stay_pc = fresh.pc;
-      stay_write = fresh.write;
       stay_valid = r1_leave;
       stay_error = fresh.error;
     end
@@ -606,13 +603,14 @@ module aiu_req_port
     end
   end
 
+  assign asking = request & ~grant;
+
   always_ff @(posedge clk) begin
-    if (head_done) begin
-      request_pc <= next_pc;
-      request_write <= next_write;
-    end else begin
-      request_pc <= stay_pc;
-      request_write <= stay_write;
+    for (int c = 0; c < 4; c++) begin
+      if (!asking[c]) begin
+        request_pc[c] <= next_pc[c];
+        request_write[c] <= next_write;
+      end
     end
   end
 
@@ -838,7 +836,8 @@ module aiu_req_port
     (r0_valid & r1_ready) |=> r1_address == $past(r0.address[39:5]));
 
   request_matches_head: assert property (@(posedge clk) disable iff (rst || !checks_on)
-    head_valid & ~head.error |-> (request & ~head.want) == 4'b0000 & request_pc == head.pc & request_write == head.write);
+    head_valid & ~head.error |-> (request & ~head.want) == 4'b0000
+      & ((request_pc ^ head.pc) & request) == 4'b0000 & ((request_write ^ {4{head.write}}) & request) == 4'b0000);
 
   request_follows_head: assert property (@(posedge clk) disable iff (rst || !checks_on)
     request_valid == head_valid & (~head_valid | (request_error == head.error)));

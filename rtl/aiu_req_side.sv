@@ -78,7 +78,7 @@ module aiu_req_side
   // Ports
   logic [3:0][3:0] port_request;
   logic [3:0][3:0] port_request_pc;
-  logic [3:0] port_request_write;
+  logic [3:0][3:0] port_request_write;
   logic [3:0][3:0] port_grant;
   logic [3:0][3:0] port_room;
   logic [3:0] copy_write;
@@ -141,6 +141,7 @@ module aiu_req_side
   // Channel arbiters
   logic [3:0][3:0] channel_request;
   logic [3:0][3:0] channel_request_pc;
+  logic [3:0][3:0] channel_request_write;
   logic [3:0][3:0] channel_room;
   logic [3:0][3:0] channel_grant;
   logic [3:0] select0_valid;
@@ -153,6 +154,7 @@ module aiu_req_side
       for (int p = 0; p < 4; p++) begin
         channel_request[c][p] = port_request[p][c];
         channel_request_pc[c][p] = port_request_pc[p][c];
+        channel_request_write[c][p] = port_request_write[p][c];
         channel_room[c][p] = port_room[p][c];
         port_grant[p][c] = channel_grant[c][p];
       end
@@ -165,7 +167,7 @@ module aiu_req_side
       .rst(rst),
       .request(channel_request[c]),
       .request_pc(channel_request_pc[c]),
-      .request_write(port_request_write),
+      .request_write(channel_request_write[c]),
       .room(channel_room[c]),
       .grant(channel_grant[c]),
       .cq_credit(cq_credit[c]),
