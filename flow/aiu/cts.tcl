@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/aiu/partitions.tcl
+source flow/aiu/repair.tcl
 set build $::env(BUILD_DIR)
 
 read_db $build/5_place.odb
@@ -88,6 +89,23 @@ foreach iterm $memory_pins {
   puts "cts: [[$iterm getInst] getName] on [$parent getName], [format %.1f [expr {$best_gap / 1000.0}]] um from the leaf"
 }
 detailed_placement
+
+# request lane data
+# A lane's data and forwarded clock leave the channel partition on the same fclk edge, and the window
+# at the pins leaves setup and hold together only a few ps. The hold repair put a buffer of about
+# 24 ps on many of the data nets between the partition pins and their port buffers, which took it off
+# output setup (-21.3 ps at the slow corner on the layout of run record 36), where hold kept 2.7 ps
+# without it. These nets are kept out of every repair, as the nets from the port buffers to the pins are.
+set lane_nets 0
+foreach bterm [$block getBTerms] {
+  if {![string match ch*_tx_data* [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    [[[$iterm getInst] findITerm A] getNet] setDoNotTouch 1
+    incr lane_nets
+  }
+}
+puts "cts: $lane_nets request lane data nets kept out of repair"
 
 # timing repair
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again.

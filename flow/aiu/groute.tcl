@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/aiu/partitions.tcl
+source flow/aiu/repair.tcl
 set build $::env(BUILD_DIR)
 set reports $build/reports
 file mkdir $reports

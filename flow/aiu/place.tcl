@@ -171,6 +171,24 @@ foreach channel [lsort [array names r5_channel]] {
   region_with r5_transport$channel [list $left $r5_bottom $right $r5_top] $r5_channel($channel)
 }
 
+# arbiters
+# Every port's R2 head asks all four arbiters and takes their grants back in the same cycle. Left free,
+# the heads of ports 0 and 1 stood between their front ends in the west and those of ports 2 and 3 in
+# the east, while the arbiters of channels 0 and 1 went west too, so the requests of ports 2 and 3
+# crossed about 240 um of the band and the grants came the same way back. The arbiters' registers are
+# held halfway between the two pairs of heads, in the channel between port partitions 1 and 2 at the
+# top of the band. On run record 36's layout this took the slow corner's setup from -81.5 to -55.4 ps
+# in the flow, together with the resizing of the scan flops (flow/aiu/repair.tcl).
+set arbiters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && [regexp {^u_req\.g_channel\\?\[\d\\?\]\.u_arbiter\.} [$inst getName]]} {
+    lappend arbiters $inst
+  }
+}
+set arbiter_bottom [expr {$port_bottom - int(40.0 * $dbu)}]
+hold_in_box $arbiters [list [expr {$middle_x - int(5.0 * $dbu)}] $arbiter_bottom [expr {$middle_x + int(5.0 * $dbu)}] \
+  [expr {$port_bottom - int(2.0 * $dbu)}]]
+
 # return transport copies
 # Each channel's return is registered once for each port partition. Each copy is held to a box in the
 # strip between the R5 strips and the R4 box, at the point where its wire from the channel's output

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/aiu/partitions.tcl
+source flow/aiu/repair.tcl
 set build $::env(BUILD_DIR)
 
 read_db $build/7_route.odb
