@@ -22,7 +22,9 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # record 36 before this stage). Only the nets that drive a pin within a tenth of the limit are opened
 # to repair here, by the slew itself rather than a pin's own limit. Every other net is held, so the
 # partition pins, whose own views ask for less, keep their wiring, as in the global-route repair.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/slew.spef
+read_spef $build/slew.spef
 set_max_transition 288 [current_design]
 with_output_to_variable violations {report_check_types -max_slew -violators}
 set_max_transition 320 [current_design]
