@@ -27,7 +27,16 @@ report_checks -path_delay max -corner slow -group_path_count 1 -format end > $re
 # read multiplexers outside the lane's region 60 ps over it.
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5
+
+# Sign-off counts the command inputs' minimum delay from the register whose clock arrives nearest its
+# own mean, which it picks on the routed layout, and it read their hold up to 11 ps worse at the fast
+# corner than this session did (-6.3 ps from cq0_addr[20] to u_tx.u_input.in_cmd[37] on the layout of
+# run record 36). Their hold is repaired here with 15 ps more in hand.
+source /opt/signoff/sdc.tcl
+set command_inputs [get_ports {cq0_* cq1_* cr_credit*}]
+set_input_delay {*}[at_mean_arrival fclk] -min -15 $command_inputs
 repair_timing -hold -hold_margin 5
+set_input_delay {*}[at_mean_arrival fclk] -min 0 $command_inputs
 detailed_placement
 check_placement
 global_route -start_incremental
