@@ -229,7 +229,8 @@ $(eval $(call top_stage,7_route,flow/aiu/route.tcl,$(BUILD)/aiu/7_0_groute.odb))
 $(eval $(call top_stage,7_1_shift,flow/aiu/shift.tcl,$(BUILD)/aiu/7_route.odb constraints/aiu/shift.sdc $(ROUTED_REPAIR)))
 $(eval $(call top_stage,7_2_eco,flow/aiu/eco.tcl,$(BUILD)/aiu/7_1_shift.odb $(ROUTED_REPAIR)))
 $(eval $(call top_stage,7_3_slew,flow/aiu/slew.tcl,$(BUILD)/aiu/7_2_eco.odb $(ROUTED_REPAIR)))
-$(eval $(call top_stage,8_final,flow/aiu/final.tcl,$(BUILD)/aiu/7_3_slew.odb flow/route_reports.tcl))
+$(eval $(call top_stage,7_4_lanes,flow/aiu/lanes.tcl,$(BUILD)/aiu/7_3_slew.odb))
+$(eval $(call top_stage,8_final,flow/aiu/final.tcl,$(BUILD)/aiu/7_4_lanes.odb flow/route_reports.tcl))
 
 # GDS: the final DEF with the kit's cells and both partitions' own GDS. The kit has no drawn view of
 # the metadata macro, the port partitions' join memories or the channel partitions' register files,
@@ -259,7 +260,7 @@ aiu-floorplan: $(BUILD)/aiu/4_scan.odb
 aiu-place: $(BUILD)/aiu/5_place.odb
 aiu-cts: $(BUILD)/aiu/6_cts.odb
 aiu-groute: $(BUILD)/aiu/7_0_groute.odb
-aiu-route: $(BUILD)/aiu/7_3_slew.odb
+aiu-route: $(BUILD)/aiu/7_4_lanes.odb
 aiu-final: $(BUILD)/aiu/8_final.odb $(BUILD)/aiu/8_final.png $(BUILD)/aiu/reports/final_shift_summary.txt
 aiu-gds: $(BUILD)/aiu/8_final.gds
 aiu-abstract: $(BUILD)/aiu/aiu.lef

@@ -4,7 +4,7 @@ source flow/common.tcl
 source flow/aiu/partitions.tcl
 set build $::env(BUILD_DIR)
 
-read_db $build/7_3_slew.odb
+read_db $build/7_4_lanes.odb
 read_partitions
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
