@@ -90,9 +90,13 @@ therefore start from registers, and the choice is the one a search of all free
 slots in that cycle would make.
 
 The head of each port's R2 queue drives the arbiters from registers of its
-own, which hold its pending channels, queue, write and error bits. Their next
-values, the head as it stays and the entry behind it, are formed ahead of the
-grants, which only clear bits and choose between the two.
+own, which hold its pending channels, error bit, and a queue and write bit for
+each channel. Their next values, the head as it stays and the entry behind it,
+are formed ahead of the grants, which only clear bits and choose between the
+two. A channel's queue and write bits matter only while the head asks that
+channel, so they keep their value while it still asks and take the entry
+behind otherwise. Each then follows the grant of its own channel rather than
+the completion of the whole head, which waits for all four arbiters.
 
 Commands granted to one channel in one cycle leave on ``cq0`` (lower port
 index) and ``cq1``. The partition's write staging takes one write a cycle and
@@ -1108,8 +1112,11 @@ four groups, one under each port's pins. Each group is a 2 x 2 block of two
 mirrored pairs (west macro MY, east macro R0) facing a shared pin channel,
 about 75 x 94 um. The metadata macro and the tracker sit in the middle, the
 ingress, hash and response merge in a band under the north pins, and the
-return arbitration in a band above the partitions. The top routes M1 to M7 and
-the partitions M1 to M6.
+return arbitration in a band above the partitions. Every port's R2 head asks
+all four arbiters and takes their grants back in the same cycle, so the
+arbiters stand at the top of the band between port partitions 1 and 2, halfway
+between the heads of ports 0 and 1 and those of ports 2 and 3. The top routes
+M1 to M7 and the partitions M1 to M6.
 
 Power
 =====
@@ -1151,10 +1158,10 @@ top's own, 275,000 in all, with 57 macros (16 join data, 1 join metadata, and
 gave 34,930 cells a channel partition, 36,510 a port partition and 49,653 of
 the top's own, 335,413 in all (run record 25). Since the rx lanes' FIFO entries
 lost their clock gates, and since the training return and the link counters
-changed, a channel partition takes 38,970 cells. The registers that the top's
+changed, a channel partition takes 38,726 cells. The registers that the top's
 RTL paths took and each port's count of sectors out to each channel bring the
-top's own to 68,826, so that with 36,549 a port partition the whole design is
-370,902 (run record 35). The table below is the storage
+top's own to 68,892, so that with 36,549 a port partition the whole design is
+369,992 (run record 36). The table below is the storage
 of the first plan, before the port partitions took the return side and the
 port return buffers grew to 20 entries.
 
