@@ -1304,6 +1304,21 @@ forwarded clock. Each run is selected with ``+test=NAME``.
    * - ``bypass``
      - A single-sector read for every channel and port on an idle block, each
        timed by the bypass probe (section Bypass latency)
+   * - ``train_restart``
+     - A controller reset after the partition has ended training and before
+       it has seen normal flit 0, at 24 reset moments, and the same with an
+       fclk reset at the partition's side
+   * - ``train_error``
+     - One bit of the A field of one lane flipped in a flit of the
+       controller's last training group, at every position with both wrong
+       codes and a controller receive path of 24 cycles, and in the
+       partition's last group as the controller's receiver takes it. The
+       link must train again and come up, and every read must be answered
+       once
+   * - ``rsp_stall``, ``rsp_stall_streams``, ``rsp_stall_two``,
+       ``rsp_stall_three``
+     - One, two or three ports' ``rsp_ready`` held low while the other ports
+       read, and each of those ports must be answered
    * - ``snapshot_resets``
      - The snapshot handshake cut by a ring reset at each ring cycle and by an
        fclk reset at each fclk cycle (see Reset cases)
