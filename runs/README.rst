@@ -54,4 +54,8 @@ Run    Commit      Level     Stage        WNS        TNS (ns)    Hold      Overf
 35     ff71a2d     aiu_chan  sign-off     +9.4       0           +3.2      none        0      see record  35_mended_rtl_layouts.rst
 35     ff71a2d     aiu_port  sign-off     +12.4      0           +3.8      none        0      see record  35_mended_rtl_layouts.rst
 35     ac7e8a6     aiu       sign-off     -198.9     -46.1       +1.9      none        0      see record  35_mended_rtl_layouts.rst
+36     c4e77ce     aiu_port  sign-off     +12.4      0           +3.8      none        0      see record  36_training_loss_request_loop.rst
+36     3b05e08     aiu_chan  sign-off     +16.6      0           +5.6      none        0      see record  36_training_loss_request_loop.rst
+36     fdd26e6     aiu       final        -14.9      -7.5        +0.0      none        0      see record  36_training_loss_request_loop.rst
+36     fdd26e6     aiu       sign-off     -3.0       -0.003      +2.1      none        0      see record  36_training_loss_request_loop.rst
 =====  ==========  ========  ===========  =========  ==========  ========  ==========  =====  ==========  ===========================
