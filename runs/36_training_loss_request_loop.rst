@@ -149,9 +149,10 @@ The channel partition's mutation survivors are those of run record 35 (7, 15, 24
 94, 95, 101 and 103 control). Control mutant 101 holds the marker's unlocked test at zero, which
 ``+test=train_restart`` and ``+test=train_error`` catch outside the sign-off command's list.
 
-The top's checks were run at commit fdd26e6 in three runs of their own, four threads each: every
-check but power, IR, levels, LVS and DRC (``aiu_main``), then power, IR and levels once the
-partitions' runs had ended, then LVS, and DRC alone.
+The top's checks were run at commit fdd26e6 in runs of their own: every check but power, IR, levels,
+LVS and DRC (``aiu_main``, four threads), then power, IR and levels once the partitions' runs had
+ended, then DRC with ten threads and LVS. Every check of the top has a result on this layout, and
+all but slack, electrical, IR and goals pass.
 
 =============  ========  ====================================================================
 Check          Verdict   Finding
@@ -179,8 +180,11 @@ goals          OPEN      190.9 GB/s in +test=workload against 192
 audit          PASS      sdc, clocks, exceptions and constrained, after 7,471 s
 others         PASS      lock, size, structure, design, crossings, placement, grid, equiv,
                          rtl, macros, parasitics, corners, coverage and routing
-lvs, drc       running   LVS was stopped by the machine's memory limit beside the other runs
-                         and started again alone once they had ended; DRC judges 559 windows
+lvs            PASS      7 of 7, the partitions traced to their pins (1,910 s); a first run
+                         beside the others was stopped by the machine's memory at 27 GB
+drc            PASS      3 of 3 on 559 of the die's 2,793 windows (4,949 s with ten
+                         threads); 816,248 markers lie in 15 rules that stock blocks break
+                         too, which the command does not judge
 =============  ========  ====================================================================
 
 Against the top of run record 35: sign-off setup -198.9 to -3.0 ps (896 to 1 endpoints), output
