@@ -18,7 +18,7 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # nets over the slew limit
 # The global-route repair leaves nets with less than 100 ps of setup slack to the timing repair, and
 # the routed repair leaves slew as routed, so long nets near the request loop, the return transport
-# registers and the configuration relays end over the 320 ps limit (131 pins on the layout of run
+# registers and the configuration relays end over the 320 ps limit (131 pins on a trial layout of run
 # record 36 before this stage). Only the nets that drive a pin within a tenth of the limit are opened
 # to repair here, by the slew itself rather than a pin's own limit. Every other net is held, so the
 # partition pins, whose own views ask for less, keep their wiring, as in the global-route repair.
