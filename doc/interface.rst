@@ -810,11 +810,15 @@ Both ends run the same procedure.
    lanes together confirms the alignment. Any disagreement restarts the deskew.
 3. The locked bit of a group is 1 once the sender's own receiver is aligned.
 4. A side ends training at a group boundary once it has sent at least four
-   groups, its receiver is aligned, it has received a marker with locked = 1,
-   and it has sent at least one whole group with locked = 1. A locked marker
-   counts when all eight lanes present it together, the marker that ends the
-   deskew included, because a peer may send only one locked group. It then sends
-   normal flits, the first with A = 00.
+   groups, its receiver is aligned, the peer has reported lock, and it has sent
+   at least one whole group with locked = 1. The peer has reported lock when
+   this side has received a marker with locked = 1 or its receiver has taken
+   normal flit 0 (step 5). A locked marker counts when all eight lanes present
+   it together, the marker that ends the deskew included, because a peer may
+   send only one locked group. A peer sends normal flits only after such a
+   group, so normal flit 0 stands in for its marker when a bit error has
+   cleared the locked bit on one lane. The side then sends normal flits, the
+   first with A = 00.
 5. An aligned receiver takes the first flit after training with a majority of
    A = 00 as normal flit 0 and classifies from then on.
 6. A side that has ended training while its receiver has not yet seen normal
