@@ -230,25 +230,55 @@ for {set lane 0} {$lane < 8} {incr lane} {
 # output buffer), and the gate's clock comes through one LVT buffer. Mixed flop thresholds spread
 # a lane's bits by 20 ps, and without the buffer the forwarded edge comes about 20 ps early at SS,
 # which leaves under 10 ps of the 270 ps window on either side. The cells are kept from repair.
+# Placement may rebuffer a bit's net (tx_data0[39] came out as two buffers and an inverter at the pin,
+# 30 ps later than the rest of its lane). Such a chain keeps its first and last cells, as the inverter
+# and the output buffer, and loses the cells between them.
 set db [ord::get_db]
 set kept {}
 for {set lane 0} {$lane < 8} {incr lane} {
   foreach port [$block getBTerms] {
     if {![string match "tx_data$lane\\\[*" [$port getName]]} continue
+    set chain {}
     set net [$port getNet]
     while {[set inst [net_driver $net]] ne ""} {
+      lappend chain $inst
+      if {[string match SDFH* [[$inst getMaster] getName]]} break
+      set net [[$inst findITerm A] getNet]
+    }
+    set flop [lindex $chain end]
+    set output [lindex $chain 0]
+    set inverter [lindex $chain end-1]
+    set single 1
+    foreach inst [lrange $chain 1 end-1] {
+      if {[llength [[[$inst findITerm Y] getNet] getITerms]] != 2} {
+        set single 0
+      }
+    }
+    if {[llength $chain] > 3 && $single} {
+      puts "cts: [$port getName] has [expr {[llength $chain] - 1}] cells to its launch flop, kept to two"
+      [$output findITerm A] disconnect
+      [$output findITerm A] connect [[$inverter findITerm Y] getNet]
+      foreach inst [lrange $chain 1 end-2] {
+        set dead [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $dead
+      }
+      set chain [list $output $inverter $flop]
+    }
+    foreach inst $chain {
       set master [[$inst getMaster] getName]
-      lappend kept $inst
       if {[string match SDFH* $master]} {
         $inst swapMaster [$db findMaster SDFHx1_ASAP7_75t_SL]
-        break
+      } elseif {$inst eq $inverter && [llength $chain] == 3} {
+        $inst swapMaster [$db findMaster INVx2_ASAP7_75t_SL]
+      } elseif {$inst eq $output && [llength $chain] == 3} {
+        $inst swapMaster [$db findMaster BUFx6f_ASAP7_75t_L]
       } elseif {[string match INV* $master]} {
         $inst swapMaster [$db findMaster INVx2_ASAP7_75t_SL]
-        set net [[$inst findITerm A] getNet]
       } else {
         $inst swapMaster [$db findMaster BUFx6f_ASAP7_75t_L]
-        set net [[$inst findITerm A] getNet]
       }
+      lappend kept $inst
     }
   }
 

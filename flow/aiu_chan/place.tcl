@@ -51,27 +51,6 @@ for {set lane 0} {$lane < 8} {incr lane} {
 # port buffers
 buffer_ports
 
-# request lane data
-# The clock tree stage gives every bit of a lane the same inverter and output buffer. Timing-driven
-# placement may rebuffer such a net and leave an inverter at the pin (tx_data0[39] on a trial layout,
-# 30 ps later than the rest of its lane), so each bit's cells are held from the launch flop to the pin.
-foreach port [$block getBTerms] {
-  if {![string match "tx_data*" [$port getName]]} continue
-  set net [$port getNet]
-  while 1 {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || [string match SDFH* [[$driver getMaster] getName]]} break
-    $net setDoNotTouch 1
-    $driver setDoNotTouch 1
-    set net [[$driver findITerm A] getNet]
-  }
-}
-
 # return lane regions
 # A lane's region takes its clock mux, the registers on the lane clock, the logic in front of the FIFO
 # entries and the write pointer back to the registers and pins, the inverter behind each entry, and
