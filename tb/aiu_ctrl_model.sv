@@ -487,10 +487,10 @@ module aiu_ctrl_model
            + longint'(control.receive_delay) * control.fclk_period_fs <= time_fs;
   endfunction
 
-  // Whether our receiver will be aligned and hold a locked marker of the peer after the last fclk
-  // edge up to time_fs. The training steps of the receiver run ahead on the words captured so far,
-  // which include every word due by then when the receive path is longer than the rest of the
-  // group, and nothing of the receiver's own state is changed.
+  // Whether our receiver will be aligned and hold a locked marker of the peer, or its normal flit 0,
+  // after the last fclk edge up to time_fs. The training steps of the receiver run ahead on the words
+  // captured so far, which include every word due by then when the receive path is longer than the
+  // rest of the group, and nothing of the receiver's own state is changed.
   function automatic bit receiver_ready_by(longint time_fs);
     int read [8];
     int state;
@@ -499,12 +499,11 @@ module aiu_ctrl_model
     bit all_locked;
     int markers;
     int idles;
+    int zeros;
     longint edge_fs;
     logic [41:0] word;
-    if (rx_aligned && peer_locked)
+    if (rx_aligned && (peer_locked || rx_normal))
       return 1;
-    if (rx_state == RX_NORMAL)
-      return 0;
     edge_fs = fclk_rise_fs + (time_fs - fclk_rise_fs) / control.fclk_period_fs * control.fclk_period_fs;
     state = rx_state;
     locked = peer_locked;
@@ -522,21 +521,23 @@ module aiu_ctrl_model
         return 0;
       markers = 0;
       idles = 0;
+      zeros = 0;
       all_locked = 1;
       for (int l = 0; l < 8; l++) begin
         word = lane_words[l][read[l] % LANE_DEPTH];
         read[l]++;
         markers += request_marker(word, l);
         idles += request_training_idle(word, l);
+        zeros += word[41:40] == ALIGN_EVEN;
         all_locked &= word[39];
       end
       if (markers == 8) begin
         locked |= all_locked;
         state = state == RX_DESKEW ? RX_CHECK : RX_ALIGNED;
       end else if (idles != 8) begin
-        // normal flit 0 leaves an aligned receiver aligned
-        if (state == RX_ALIGNED)
-          return locked;
+        // the peer sends normal flit 0 only once it has ended training
+        if (state == RX_ALIGNED && zeros >= 5)
+          return 1;
         state = RX_DESKEW;
       end
       if (state == RX_ALIGNED && locked)
@@ -621,7 +622,7 @@ module aiu_ctrl_model
         group_position = 0;
         groups_sent++;
         locked_groups += group_locked;
-        if (groups_sent >= TRAIN_MIN_GROUPS && rx_aligned && peer_locked && locked_groups >= 1) begin
+        if (groups_sent >= TRAIN_MIN_GROUPS && rx_aligned && (peer_locked || rx_normal) && locked_groups >= 1) begin
           tx_normal = 1;
           next_align = ALIGN_EVEN;
           since_skip = 0;
