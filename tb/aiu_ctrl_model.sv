@@ -42,6 +42,7 @@ module aiu_ctrl_model
 
   // transmitter
   bit tx_normal = 0;
+  bit ended_on_normal = 0;
   int group_position = 0;
   int groups_sent = 0;
   int locked_groups = 0;
@@ -103,6 +104,9 @@ module aiu_ctrl_model
   int align_lane = 0;
   int align_bit = 0;
   int rx_position = 0;
+  bit lock_flip_armed = 0;
+  bit lock_flip_sent = 0;
+  bit lock_receive_armed = 0;
 
   // status
   int trainings = 0;
@@ -133,6 +137,8 @@ module aiu_ctrl_model
   assign status.errors = errors;
   assign status.skips_sent = skips_sent;
   assign status.skips_received = skips_received;
+  assign status.rx_aligned = rx_aligned;
+  assign status.ended_on_normal = ended_on_normal;
 
   function automatic longint now_fs();
     return now_ps() * 1000;
@@ -154,6 +160,7 @@ module aiu_ctrl_model
     locked_groups = 0;
     group_locked = 0;
     train_flip_sent = 0;
+    lock_flip_sent = 0;
     rx_state = RX_DESKEW;
     rx_aligned = 0;
     peer_locked = 0;
@@ -190,6 +197,7 @@ module aiu_ctrl_model
 
   always @(tx_clk) begin
     logic [7:0] rising;
+    logic [41:0] word;
     rising = tx_clk & ~tx_clk_seen;
     tx_clk_seen = tx_clk;
     for (int l = 0; l < 8; l++) begin
@@ -198,7 +206,14 @@ module aiu_ctrl_model
           report($sformatf("request lane %0d overflows the model", l));
           lane_read[l]++;
         end
-        lane_words[l][lane_write[l] % LANE_DEPTH] = tx_data[l];
+        word = tx_data[l];
+        if (lock_receive_armed && l == align_lane && request_marker(word, l) && word[39] === 1'b1) begin
+          word[39] = 1'b0;
+          lock_receive_armed = 0;
+          flipped_seq = inject_seen;
+          injected_seq = inject_seen;
+        end
+        lane_words[l][lane_write[l] % LANE_DEPTH] = word;
         lane_time[l][lane_write[l] % LANE_DEPTH] = now_fs();
         lane_write[l]++;
       end
@@ -591,8 +606,10 @@ module aiu_ctrl_model
     align_position = inject.align_position;
     align_lane = inject.align_lane;
     align_bit = inject.align_bit;
+    lock_flip_armed = inject.lock_flip;
+    lock_receive_armed = inject.lock_receive_flip;
     if (!flip_armed && !status_armed && header_change == '0 && sweep_left == 0 && !train_flip_armed
-        && !receive_flip_armed)
+        && !receive_flip_armed && !lock_flip_armed && !lock_receive_armed)
       injected_seq = inject_seen;
   endfunction
 
@@ -617,6 +634,12 @@ module aiu_ctrl_model
         train_flip_sent = 1;
         flipped_seq = inject_seen;
       end
+      if (lock_flip_armed && group_position == 0 && group_locked) begin
+        words[align_lane][35] ^= 1'b1;
+        lock_flip_armed = 0;
+        lock_flip_sent = 1;
+        flipped_seq = inject_seen;
+      end
       group_position++;
       if (group_position == TRAIN_GROUP) begin
         group_position = 0;
@@ -624,12 +647,13 @@ module aiu_ctrl_model
         locked_groups += group_locked;
         if (groups_sent >= TRAIN_MIN_GROUPS && rx_aligned && (peer_locked || rx_normal) && locked_groups >= 1) begin
           tx_normal = 1;
+          ended_on_normal = !peer_locked;
           next_align = ALIGN_EVEN;
           since_skip = 0;
           // A flip counts as done only in the group that ended training. One whose position had
           // passed before that group was known to be the last is dropped, and the test sees it
           // never land.
-          if (train_flip_sent)
+          if (train_flip_sent || (lock_flip_sent && locked_groups == 1))
             injected_seq = inject_seen;
           train_flip_armed = 0;
         end else if (train_flip_sent) begin
@@ -637,7 +661,15 @@ module aiu_ctrl_model
           $display("ERROR: controller %0d: the training flip fell in a group that did not end training at %0t ns",
                    CHANNEL, $realtime);
         end
+        // The flipped marker must stay the only locked one that the partition gets, or the case
+        // tests nothing.
+        if (lock_flip_sent && !tx_normal) begin
+          errors++;
+          $display("ERROR: controller %0d: the locked group with the flipped marker did not end training at %0t ns",
+                   CHANNEL, $realtime);
+        end
         train_flip_sent = 0;
+        lock_flip_sent = 0;
       end
     end else begin
       due = answer_read != answer_write && answer_due[answer_read % ANSWER_DEPTH] <= now_fs();

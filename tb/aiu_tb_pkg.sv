@@ -58,6 +58,10 @@ package aiu_tb_pkg;
     int align_position;
     int align_lane;
     int align_bit;
+    // The locked bit of lane align_lane, in the controller's first locked marker sent (lock_flip) or
+    // in the partition's first locked marker captured (lock_receive_flip)
+    logic lock_flip;
+    logic lock_receive_flip;
   } ctrl_inject_t;
 
   typedef struct packed {
@@ -77,6 +81,9 @@ package aiu_tb_pkg;
     int errors;
     int skips_sent;
     int skips_received;
+    logic rx_aligned;
+    // the last end of training came on the partition's normal flit 0, with no locked marker taken
+    logic ended_on_normal;
   } ctrl_status_t;
 
   // Simulation time in picoseconds. Taken from here because one simulator truncates $realtime to
