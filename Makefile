@@ -655,8 +655,8 @@ bench-random-start: $(BENCH_FILES)
 
 # Runs of single cases at the block's ports, each ending in BENCH PASS. They stay outside the sign-off
 # command's bench list, whose runs must take under 40 seconds together.
-BENCH_CASE_RUNS := commit_readback link_error_counts bypass train_restart train_error rsp_stall rsp_stall_streams \
-  rsp_stall_two rsp_stall_three
+BENCH_CASE_RUNS := commit_readback link_error_counts bypass train_restart train_error train_lock_flip rsp_stall \
+  rsp_stall_streams rsp_stall_two rsp_stall_three
 
 .PHONY: bench-cases
 bench-cases: $(BENCH_FILES)

@@ -1315,6 +1315,15 @@ forwarded clock. Each run is selected with ``+test=NAME``.
        partition's last group as the controller's receiver takes it. The
        link must train again and come up, and every read must be answered
        once
+   * - ``train_lock_flip``
+     - The locked bit of one lane flipped in the only locked marker that a
+       side receives, on each of the eight lanes at both ends. At the
+       partition's end the controller's receiver starts 100 to 140 cycles
+       late and its one locked group carries the flip, and at the
+       controller's end the partition sends one locked group. The side with
+       the flip must end training on the peer's normal flit 0, the link must
+       read link state 2, and a four-sector read on every port must be
+       answered
    * - ``rsp_stall``, ``rsp_stall_streams``, ``rsp_stall_two``,
        ``rsp_stall_three``
      - One, two or three ports' ``rsp_ready`` held low while the other ports

@@ -3778,6 +3778,180 @@ module aiu_tb;
     partition_group_sweep();
   endtask
 
+  // A flipped locked bit in the only locked marker of a side's peer
+  // In case A the controller captures nothing from the fclk reset until LOCK_LATE_CYCLES plus five
+  // cycles for each lane number after the release. The partition's receiver takes its first word
+  // about 14 cycles after the release, so the controller's starts 100 to 140 cycles later, and by
+  // then the partition is aligned and sends locked groups. The controller aligns on two of them and ends
+  // training after its first locked group, whose marker arrives with the locked bit of one return
+  // lane flipped. In case B the controller's transmitter is paused from the fclk reset until its
+  // receiver is aligned, so the first markers that the partition takes are locked and it ends
+  // training after its first locked group. The locked bit of one request lane of that group's
+  // marker flips before the controller captures it. Either way the side that got the flip must end
+  // training on the peer's normal flit 0, and the link must come up with the reads answered.
+  localparam int LOCK_LATE_CYCLES = 115;
+  localparam int LOCK_ALIGN_CYCLES = 300;
+  localparam int LOCK_UP_CYCLES = 1000;
+
+  // Markers with locked = 1 at the pins of each lane since the channel's last lock flip was armed
+  int request_locked_markers [4][8];
+  int return_locked_markers [4][8];
+  logic [3:0][7:0] marker_tx_clk_seen = '0;
+  logic [3:0][7:0] marker_rx_clk_seen = '0;
+
+  always @(tx_clk) begin
+    for (int c = 0; c < 4; c++)
+      for (int l = 0; l < 8; l++) begin
+        if (tx_clk[c][l] === 1'b1 && marker_tx_clk_seen[c][l] !== 1'b1 && tx_data[c][l][41:40] == ALIGN_MARKER
+            && tx_data[c][l][39:0] == {4'b1101, 4'(l), 32'h5a5a_c3c3})
+          request_locked_markers[c][l]++;
+        marker_tx_clk_seen[c][l] = tx_clk[c][l];
+      end
+  end
+
+  always @(rx_clk) begin
+    for (int c = 0; c < 4; c++)
+      for (int l = 0; l < 8; l++) begin
+        if (rx_clk[c][l] === 1'b1 && marker_rx_clk_seen[c][l] !== 1'b1 && rx_data[c][l][37:36] == ALIGN_MARKER
+            && rx_data[c][l][35:0] == {4'b1101, 4'(l), 28'ha5a_c3c3})
+          return_locked_markers[c][l]++;
+        marker_rx_clk_seen[c][l] = rx_clk[c][l];
+      end
+  end
+
+  function automatic void arm_lock_flip(int c, bit receive, int lane);
+    inject_seq++;
+    inject[c].seq = inject_seq;
+    inject[c].flip = '0;
+    inject[c].slip_lane = -1;
+    inject[c].status_error = 0;
+    inject[c].header_change = '0;
+    inject[c].sweep = 0;
+    inject[c].train_flip = 0;
+    inject[c].receive_flip = 0;
+    inject[c].align_lane = lane;
+    inject[c].lock_flip = !receive;
+    inject[c].lock_receive_flip = receive;
+    for (int l = 0; l < 8; l++) begin
+      request_locked_markers[c][l] = 0;
+      return_locked_markers[c][l] = 0;
+    end
+  endfunction
+
+  function automatic void disarm_lock_flip(int c);
+    inject[c].lock_flip = 0;
+    inject[c].lock_receive_flip = 0;
+    inject_seq++;
+    inject[c].seq = inject_seq;
+  endfunction
+
+  // Waits for one channel's link after the fclk reset of a lock flip round and checks that the
+  // flipped marker was the only locked one of the peer.
+  task automatic lock_flip_channel(int c, bit receive, int lane, int seq, string what);
+    int waited;
+    if (!receive) begin
+      wait_cycles(LOCK_LATE_CYCLES + 5 * lane);
+      if (request_code(c) != 1 || tx_data[c][0][39] !== 1'b1)
+        fail($sformatf("channel %0d: the partition sends no locked group when its controller starts to capture", c));
+      control[c].capture_off = 0;
+    end else begin
+      waited = 0;
+      while (!status[c].rx_aligned && waited < LOCK_ALIGN_CYCLES) begin
+        @(posedge fclk);
+        waited++;
+      end
+      if (!status[c].rx_aligned)
+        fail($sformatf("channel %0d: controller not aligned within %0d cycles of the release", c, LOCK_ALIGN_CYCLES));
+      control[c].pause = 0;
+    end
+    waited = 0;
+    while (!status[c].link_up && waited < LOCK_UP_CYCLES) begin
+      @(posedge fclk);
+      waited++;
+    end
+    if (status[c].injected_seq != seq)
+      fail($sformatf("channel %0d: %s never landed", c, what));
+    // The controller sends one locked group in case A, with the flipped lane arriving unlocked. The
+    // partition sends one in case B, and the controller takes it unlocked.
+    for (int l = 0; l < 8; l++) begin
+      if (!receive && return_locked_markers[c][l] != (l == lane ? 0 : 1))
+        fail($sformatf("channel %0d: %0d locked markers at return lane %0d, expected %0d", c,
+                       return_locked_markers[c][l], l, l == lane ? 0 : 1));
+      if (receive && request_locked_markers[c][l] != 1)
+        fail($sformatf("channel %0d: %0d locked markers at request lane %0d, expected 1", c,
+                       request_locked_markers[c][l], l));
+    end
+    if (receive && status[c].tx_normal && !status[c].ended_on_normal)
+      fail($sformatf("channel %0d: the controller ended training on a locked marker", c));
+    if (!status[c].link_up)
+      fail($sformatf("channel %0d: controller not up within %0d cycles of %s", c, LOCK_UP_CYCLES, what));
+    else
+      $display("channel %0d: %s, up at cycle %0d, %0d cycles after the release", c, what, cycle,
+               cycle - fab_release_cycle);
+  endtask
+
+  // One fclk reset with a lock flip on each channel, on lanes first_lane to first_lane + 3
+  task automatic lock_flip_round(bit receive, int first_lane, int start);
+    int seq [4];
+    string what [4];
+    int failures_before;
+    failures_before = failures;
+    for (int c = 0; c < 4; c++) begin
+      arm_lock_flip(c, receive, first_lane + c);
+      seq[c] = inject_seq;
+      if (receive)
+        what[c] = $sformatf("locked = 0 on request lane %0d in the partition's only locked marker", first_lane + c);
+      else
+        what[c] = $sformatf("locked = 0 on return lane %0d in the controller's only locked marker", first_lane + c);
+    end
+    // the models take up an injection on their next flit slot
+    wait_cycles(2);
+    for (int c = 0; c < 4; c++)
+      if (receive)
+        control[c].pause = 1;
+      else
+        control[c].capture_off = 1;
+    power_up_reset();
+    line_reads(start);
+    fork
+      begin
+        for (int c = 0; c < 4; c++)
+          fork
+            automatic int channel = c;
+            lock_flip_channel(channel, receive, first_lane + channel, seq[channel], what[channel]);
+          join_none
+        wait fork;
+      end
+    join
+    for (int c = 0; c < 4; c++) begin
+      control[c].pause = 0;
+      control[c].capture_off = 0;
+      control[c].quiet = 0;
+      disarm_lock_flip(c);
+    end
+    for (int c = 0; c < 4; c++)
+      snapshot_check(1 + c, SNAP_LINK_STATE, 2, "link state");
+    // A round with a link down leaves its reads to the next fclk reset, so that every lane is tried.
+    if (failures != failures_before) begin
+      if (pending_count != 0)
+        fail($sformatf("%0d line reads unanswered %0d cycles after the release", pending_count,
+                       cycle - fab_release_cycle));
+      return;
+    end
+    drain(RETRAIN_CYCLES);
+    if (line_reads_failed() != 0)
+      fail($sformatf("%0d of 4 line reads answered with an error", line_reads_failed()));
+  endtask
+
+  task automatic test_train_lock_flip();
+    startup();
+    for (int round = 0; round < 2; round++)
+      lock_flip_round(0, 4 * round, 2900 + 16 * round);
+    for (int round = 0; round < 2; round++)
+      lock_flip_round(1, 4 * round, 2940 + 16 * round);
+    check_flip_links(4'b1111, 0);
+  endtask
+
   // Stalled response ports
   // A port held with rsp_ready low streams reads that the others must not wait behind. Its answers
   // may pile up in the partitions only as far as the per-port bound on sectors out to a channel lets
@@ -3934,6 +4108,7 @@ module aiu_tb;
       "bypass": return 1;
       "train_restart": return 1;
       "train_error": return 1;
+      "train_lock_flip": return 1;
       "rsp_stall": return 1;
       "rsp_stall_streams": return 1;
       "rsp_stall_two": return 1;
@@ -4104,6 +4279,14 @@ module aiu_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "train_lock_flip") begin
+      test_train_lock_flip();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "rsp_stall") begin
       test_rsp_stall();
       test_ended = 1;
@@ -4150,7 +4333,7 @@ module aiu_tb;
     if (!$value$plusargs("watchdog=%d", watchdog_cycles))
       case (test_name)
         "both_resets", "link_errors", "protocol", "rsp_stall", "rsp_stall_streams", "rsp_stall_two",
-          "rsp_stall_three": watchdog_cycles = 20000;
+          "rsp_stall_three", "train_lock_flip": watchdog_cycles = 20000;
         "train_error": watchdog_cycles = 80000;
         "snapshot_resets": watchdog_cycles = 400000;
         "rx_fifo_resets": watchdog_cycles = 150000;
