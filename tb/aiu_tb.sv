@@ -3845,9 +3845,16 @@ module aiu_tb;
     inject[c].seq = inject_seq;
   endfunction
 
+  function automatic string lock_flip_what(bit receive, int lane);
+    if (receive)
+      return $sformatf("locked = 0 on request lane %0d in the partition's only locked marker", lane);
+    return $sformatf("locked = 0 on return lane %0d in the controller's only locked marker", lane);
+  endfunction
+
   // Waits for one channel's link after the fclk reset of a lock flip round and checks that the
-  // flipped marker was the only locked one of the peer.
-  task automatic lock_flip_channel(int c, bit receive, int lane, int seq, string what);
+  // flipped marker was the only locked one of the peer. The text of the flip is made where it is
+  // printed, because one simulator shares a string argument between the four calls.
+  task automatic lock_flip_channel(int c, bit receive, int lane, int seq);
     int waited;
     if (!receive) begin
       wait_cycles(LOCK_LATE_CYCLES + 5 * lane);
@@ -3870,7 +3877,7 @@ module aiu_tb;
       waited++;
     end
     if (status[c].injected_seq != seq)
-      fail($sformatf("channel %0d: %s never landed", c, what));
+      fail($sformatf("channel %0d: %s never landed", c, lock_flip_what(receive, lane)));
     // The controller sends one locked group in case A, with the flipped lane arriving unlocked. The
     // partition sends one in case B, and the controller takes it unlocked.
     for (int l = 0; l < 8; l++) begin
@@ -3884,25 +3891,21 @@ module aiu_tb;
     if (receive && status[c].tx_normal && !status[c].ended_on_normal)
       fail($sformatf("channel %0d: the controller ended training on a locked marker", c));
     if (!status[c].link_up)
-      fail($sformatf("channel %0d: controller not up within %0d cycles of %s", c, LOCK_UP_CYCLES, what));
+      fail($sformatf("channel %0d: controller not up within %0d cycles of %s", c, LOCK_UP_CYCLES,
+                     lock_flip_what(receive, lane)));
     else
-      $display("channel %0d: %s, up at cycle %0d, %0d cycles after the release", c, what, cycle,
-               cycle - fab_release_cycle);
+      $display("channel %0d: %s, up at cycle %0d, %0d cycles after the release", c, lock_flip_what(receive, lane),
+               cycle, cycle - fab_release_cycle);
   endtask
 
   // One fclk reset with a lock flip on each channel, on lanes first_lane to first_lane + 3
   task automatic lock_flip_round(bit receive, int first_lane, int start);
     int seq [4];
-    string what [4];
     int failures_before;
     failures_before = failures;
     for (int c = 0; c < 4; c++) begin
       arm_lock_flip(c, receive, first_lane + c);
       seq[c] = inject_seq;
-      if (receive)
-        what[c] = $sformatf("locked = 0 on request lane %0d in the partition's only locked marker", first_lane + c);
-      else
-        what[c] = $sformatf("locked = 0 on return lane %0d in the controller's only locked marker", first_lane + c);
     end
     // the models take up an injection on their next flit slot
     wait_cycles(2);
@@ -3918,7 +3921,7 @@ module aiu_tb;
         for (int c = 0; c < 4; c++)
           fork
             automatic int channel = c;
-            lock_flip_channel(channel, receive, first_lane + channel, seq[channel], what[channel]);
+            lock_flip_channel(channel, receive, first_lane + channel, seq[channel]);
           join_none
         wait fork;
       end
