@@ -32,6 +32,28 @@ PARTITION_VIEWS := $(foreach kind,aiu_chan aiu_port,$(BUILD)/$(kind)/$(kind).lef
 PARTITION_LEFS := $(BUILD)/aiu_chan/aiu_chan.lef $(BUILD)/aiu_port/aiu_port.lef
 TOP_FLOW := flow/aiu/partitions.tcl flow/aiu/repair.tcl
 
+# Top freeze
+# The top's layout up to its routed timing repair (7_2_eco) is frozen on the channel partition of run
+# record 36. The trainer's mend after it left the partition's abstract as it was, so those stages go
+# on reading the partition of the RTL at the freeze, which the partition's own flow rebuilds in
+# build/frozen from a copy of the RTL with eco/top_freeze_train.patch applied. The slew and lane
+# stages and all that follows read the partition of today's RTL, whose outputs drive the top's wires
+# with other buffers.
+FROZEN := $(BUILD)/frozen
+FROZEN_TRAIN := $(FROZEN)/rtl/aiu_chan_train.sv
+FROZEN_CHAN_DIR := $(FROZEN)/aiu_chan
+FROZEN_CHAN_VIEWS := $(FROZEN_CHAN_DIR)/aiu_chan.lef \
+  $(foreach corner,slow typical fast,$(FROZEN_CHAN_DIR)/aiu_chan_$(corner).lib)
+TOP_LAYOUT_VIEWS := $(FROZEN_CHAN_VIEWS) $(filter $(BUILD)/aiu_port/%,$(PARTITION_VIEWS))
+
+$(FROZEN_TRAIN): rtl/aiu_chan_train.sv eco/top_freeze_train.patch
+	@mkdir -p $(@D)
+	patch -s -o - rtl/aiu_chan_train.sv eco/top_freeze_train.patch > $@
+
+$(FROZEN_CHAN_VIEWS) &: $(FROZEN_TRAIN) FORCE
+	$(MAKE) BUILD=$(FROZEN) RTL="$(patsubst rtl/aiu_chan_train.sv,$(FROZEN_TRAIN),$(RTL))" \
+	  THREADS=$(CHAN_LAYOUT_THREADS) aiu_chan-abstract
+
 # stage LEVEL, NAME, SCRIPT, INPUTS
 define stage
 $(BUILD)/$(1)/$(2).hash: $(3) $(4) $(COMMON_FLOW) constraints/$(1)/func.sdc FORCE
@@ -39,7 +61,8 @@ $(BUILD)/$(1)/$(2).hash: $(3) $(4) $(COMMON_FLOW) constraints/$(1)/func.sdc FORC
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
 	BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/1_synth/$(1).v SDC=constraints/$(1)/func.sdc \
-	  CHAN_DIR=$(CHAN_DIR) PORT_DIR=$(PORT_DIR) $$(call layout,$(3),$(BUILD)/$(1)/$(2).log)
+	  CHAN_DIR=$(if $(filter aiu,$(1)),$(FROZEN_CHAN_DIR),$(CHAN_DIR)) PORT_DIR=$(PORT_DIR) \
+	  $$(call layout,$(3),$(BUILD)/$(1)/$(2).log)
 endef
 
 # partition
@@ -195,7 +218,7 @@ $(BUILD)/aiu/1_synth/aiu.v: $(BUILD)/aiu/1_synth.hash
 	$(call synthesize,aiu,constraints/aiu/func.sdc,$(@D),aiu_chan aiu_port) > $(@D)/log.txt 2>&1
 
 $(eval $(call stage,aiu,2_floorplan,flow/aiu/floorplan.tcl,$(BUILD)/aiu/1_synth/aiu.v constraints/aiu/func.sdc \
-  $(TOP_FLOW) $(PARTITION_VIEWS)))
+  $(TOP_FLOW) $(TOP_LAYOUT_VIEWS)))
 $(eval $(call stage,aiu,3_pdn,flow/aiu/pdn.tcl,$(BUILD)/aiu/2_floorplan.odb))
 $(eval $(call stage,aiu,4_scan,flow/aiu/scan.tcl,$(BUILD)/aiu/3_pdn.odb flow/scan_swap.tcl))
 
@@ -206,28 +229,29 @@ AIU_PORT_VIEWS := $(foreach corner,slow typical fast,$(BUILD)/aiu_port/aiu_port_
 $(AIU_PORT_VIEWS): $(BUILD)/aiu_port/aiu_port.lef ;
 
 $(eval $(call stage,aiu,5_place,flow/aiu/place.tcl,$(BUILD)/aiu/4_scan.odb flow/place_reports.tcl \
-  flow/aiu/scan_stitch.tcl flow/scan_stitch.tcl $(TOP_FLOW) $(PARTITION_VIEWS)))
+  flow/aiu/scan_stitch.tcl flow/scan_stitch.tcl $(TOP_FLOW) $(TOP_LAYOUT_VIEWS)))
 
 # From the clock trees on, the top reads its constraints with scan_en free, so that the shift paths
 # between scan flops get hold repair too.
 $(BUILD)/aiu/flow.sdc: constraints/aiu/func.sdc flow/sdc_filter.tcl
 	tclsh flow/sdc_filter.tcl $< $@ '^set_case_analysis 0 \[get_ports scan_en\]'
 
-# top_stage NAME, SCRIPT, INPUTS
+# top_stage NAME, SCRIPT, INPUTS, FROZEN: a stage of the frozen layout has 'frozen' as its last argument
 define top_stage
-$(BUILD)/aiu/$(1).hash: $(2) $(3) $(COMMON_FLOW) $(TOP_FLOW) $(BUILD)/aiu/flow.sdc $(PARTITION_VIEWS) FORCE
+$(BUILD)/aiu/$(1).hash: $(2) $(3) $(COMMON_FLOW) $(TOP_FLOW) $(BUILD)/aiu/flow.sdc \
+  $(if $(4),$(TOP_LAYOUT_VIEWS),$(PARTITION_VIEWS)) FORCE
 	$$(content_hash)
 
 $(BUILD)/aiu/$(1).odb: $(BUILD)/aiu/$(1).hash
-	BUILD_DIR=$(BUILD)/aiu SDC=$(BUILD)/aiu/flow.sdc SHIFT_SDC=constraints/aiu/shift.sdc CHAN_DIR=$(CHAN_DIR) \
-	  PORT_DIR=$(PORT_DIR) $$(call layout,$(2),$(BUILD)/aiu/$(1).log)
+	BUILD_DIR=$(BUILD)/aiu SDC=$(BUILD)/aiu/flow.sdc SHIFT_SDC=constraints/aiu/shift.sdc \
+	  CHAN_DIR=$(if $(4),$(FROZEN_CHAN_DIR),$(CHAN_DIR)) PORT_DIR=$(PORT_DIR) $$(call layout,$(2),$(BUILD)/aiu/$(1).log)
 endef
 
-$(eval $(call top_stage,6_cts,flow/aiu/cts.tcl,$(BUILD)/aiu/5_place.odb flow/aiu/cts_reports.tcl tools/tools.mk))
-$(eval $(call top_stage,7_0_groute,flow/aiu/groute.tcl,$(BUILD)/aiu/6_cts.odb))
-$(eval $(call top_stage,7_route,flow/aiu/route.tcl,$(BUILD)/aiu/7_0_groute.odb))
-$(eval $(call top_stage,7_1_shift,flow/aiu/shift.tcl,$(BUILD)/aiu/7_route.odb constraints/aiu/shift.sdc $(ROUTED_REPAIR)))
-$(eval $(call top_stage,7_2_eco,flow/aiu/eco.tcl,$(BUILD)/aiu/7_1_shift.odb $(ROUTED_REPAIR)))
+$(eval $(call top_stage,6_cts,flow/aiu/cts.tcl,$(BUILD)/aiu/5_place.odb flow/aiu/cts_reports.tcl tools/tools.mk,frozen))
+$(eval $(call top_stage,7_0_groute,flow/aiu/groute.tcl,$(BUILD)/aiu/6_cts.odb,frozen))
+$(eval $(call top_stage,7_route,flow/aiu/route.tcl,$(BUILD)/aiu/7_0_groute.odb,frozen))
+$(eval $(call top_stage,7_1_shift,flow/aiu/shift.tcl,$(BUILD)/aiu/7_route.odb constraints/aiu/shift.sdc $(ROUTED_REPAIR),frozen))
+$(eval $(call top_stage,7_2_eco,flow/aiu/eco.tcl,$(BUILD)/aiu/7_1_shift.odb $(ROUTED_REPAIR),frozen))
 $(eval $(call top_stage,7_3_slew,flow/aiu/slew.tcl,$(BUILD)/aiu/7_2_eco.odb $(ROUTED_REPAIR)))
 $(eval $(call top_stage,7_4_lanes,flow/aiu/lanes.tcl,$(BUILD)/aiu/7_3_slew.odb))
 $(eval $(call top_stage,8_final,flow/aiu/final.tcl,$(BUILD)/aiu/7_4_lanes.odb flow/route_reports.tcl))
