@@ -1216,7 +1216,10 @@ ring. Every beat is checked against a reference model of the Loupe-AIU
 interface document, and counters and error records are read back over the
 ring where a run knows what they must hold. In every run the data of each
 request lane must also hold for 270 ps on both sides of the rising edge of its
-forwarded clock. Each run is selected with ``+test=NAME``.
+forwarded clock, and each request lane may leave training only after the
+partition has sent a whole group with locked = 1 on it and the controller has
+reported lock, by a locked marker on every return lane or by ending training
+(interface, Training, step 4). Each run is selected with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1

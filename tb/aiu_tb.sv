@@ -313,6 +313,74 @@ module aiu_tb;
     tx_data_seen = tx_data;
   end
 
+  // Training at the partition's pins
+  // Each request lane is followed from the start of each training to its first normal word, which
+  // may come only once the partition has sent a whole group with locked = 1 and the controller has
+  // reported lock, by a marker with locked = 1 on every return lane or by ending training itself
+  // (interface, Training, step 4).
+  logic [3:0][7:0] monitor_tx_clk = '0;
+  logic [3:0][7:0] monitor_rx_clk = '0;
+  bit [3:0][7:0] lane_training = '0;
+  bit [3:0][7:0] lane_group_locked = '0;
+  int lane_locked_run [4][8];
+  bit [3:0][7:0] return_marker_locked = '0;
+  bit [3:0] controller_ended = '0;
+
+  always @(tx_clk or rx_clk or fab_rst_n or test_mode) begin
+    logic [41:0] word;
+    logic [37:0] back;
+    bit marker;
+    bit idle;
+    if (fab_rst_n !== 1'b1 || test_mode) begin
+      lane_training = '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        if (status[c].tx_normal)
+          controller_ended[c] = 1;
+        for (int l = 0; l < 8; l++) begin
+          if (rx_clk[c][l] === 1'b1 && monitor_rx_clk[c][l] !== 1'b1) begin
+            back = rx_data[c][l];
+            if (back[37:36] === ALIGN_MARKER && back[34:0] === {3'b101, 4'(l), 28'ha5a_c3c3} && back[35] === 1'b1)
+              return_marker_locked[c][l] = 1;
+          end
+          if (tx_clk[c][l] === 1'b1 && monitor_tx_clk[c][l] !== 1'b1) begin
+            word = tx_data[c][l];
+            marker = word[41:40] === ALIGN_MARKER && word[38:0] === {3'b101, 4'(l), 32'h5a5a_c3c3};
+            idle = word[41:40] === ALIGN_TRAIN_IDLE && word[38:0] === {3'b010, 4'(l), 32'h0};
+            if (marker || idle) begin
+              if (!lane_training[c][l]) begin
+                if (lane_training[c] == '0) begin
+                  return_marker_locked[c] = '0;
+                  controller_ended[c] = status[c].tx_normal;
+                end
+                lane_training[c][l] = 1;
+                lane_group_locked[c][l] = 0;
+                lane_locked_run[c][l] = 0;
+              end
+              if (word[39] !== 1'b1)
+                lane_locked_run[c][l] = 0;
+              else if (marker)
+                lane_locked_run[c][l] = 1;
+              else if (lane_locked_run[c][l] > 0)
+                lane_locked_run[c][l]++;
+              if (lane_locked_run[c][l] == TRAIN_GROUP)
+                lane_group_locked[c][l] = 1;
+            end else if (lane_training[c][l]) begin
+              lane_training[c][l] = 0;
+              if (!lane_group_locked[c][l])
+                fail($sformatf("channel %0d: request lane %0d ended training without a whole group with locked = 1", c,
+                               l));
+              if (return_marker_locked[c] != '1 && !controller_ended[c])
+                fail($sformatf("channel %0d: request lane %0d ended training before the controller reported lock", c, l));
+            end
+          end
+        end
+      end
+    end
+    monitor_tx_clk = tx_clk;
+    monitor_rx_clk = rx_clk;
+  end
+
   // controller settings
   // +lane_spread=N limits the lane-to-lane spread to N percent of a period (100 by default).
   function automatic void default_controls();
