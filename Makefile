@@ -33,12 +33,12 @@ PARTITION_LEFS := $(BUILD)/aiu_chan/aiu_chan.lef $(BUILD)/aiu_port/aiu_port.lef
 TOP_FLOW := flow/aiu/partitions.tcl flow/aiu/repair.tcl
 
 # Top freeze
-# The top's layout up to its routed timing repair (7_2_eco) is frozen on the channel partition of run
-# record 36. The trainer's mend after it left the partition's abstract as it was, so those stages go
-# on reading the partition of the RTL at the freeze, which the partition's own flow rebuilds in
-# build/frozen from a copy of the RTL with eco/top_freeze_train.patch applied. The slew and lane
-# stages and all that follows read the partition of today's RTL, whose outputs drive the top's wires
-# with other buffers.
+# The top's layout up to its slew stage is frozen on the channel partition of run record 36. The
+# trainer's mend after it left the partition's abstract as it was, so those stages go on reading the
+# partition of the RTL at the freeze, which the partition's own flow rebuilds in build/frozen from a
+# copy of the RTL with eco/top_freeze_train.patch applied, and without the repeaters at its return
+# data pins, which came after the freeze. The lane stage and all that follows read the partition of
+# today's RTL.
 FROZEN := $(BUILD)/frozen
 FROZEN_TRAIN := $(FROZEN)/rtl/aiu_chan_train.sv
 FROZEN_CHAN_DIR := $(FROZEN)/aiu_chan
@@ -52,7 +52,7 @@ $(FROZEN_TRAIN): rtl/aiu_chan_train.sv eco/top_freeze_train.patch
 
 $(FROZEN_CHAN_VIEWS) &: $(FROZEN_TRAIN) FORCE
 	$(MAKE) BUILD=$(FROZEN) RTL="$(patsubst rtl/aiu_chan_train.sv,$(FROZEN_TRAIN),$(RTL))" \
-	  THREADS=$(CHAN_LAYOUT_THREADS) aiu_chan-abstract
+	  CHAN_ROUTED=7_route THREADS=$(CHAN_LAYOUT_THREADS) aiu_chan-abstract
 
 # stage LEVEL, NAME, SCRIPT, INPUTS
 define stage
@@ -99,7 +99,10 @@ $(eval $(call stage_late,aiu_chan,6_cts,flow/aiu_chan/cts.tcl,$(BUILD)/aiu_chan/
 $(eval $(call stage_late,aiu_chan,6_1_shift,flow/aiu_chan/shift.tcl,$(BUILD)/aiu_chan/6_cts.odb constraints/aiu_chan/shift.sdc \
   flow/scan_stitch.tcl))
 $(eval $(call stage_late,aiu_chan,7_route,flow/aiu_chan/route.tcl,$(BUILD)/aiu_chan/6_1_shift.odb flow/aiu_chan/stage_reports.tcl))
-$(eval $(call stage_late,aiu_chan,8_final,flow/aiu_chan/final.tcl,$(BUILD)/aiu_chan/7_route.odb flow/route_reports.tcl))
+# The final stage reads the routed layout with repeaters at the return data pins (CHAN_ROUTED).
+export CHAN_ROUTED ?= 7_1_ports
+$(eval $(call stage_late,aiu_chan,7_1_ports,flow/aiu_chan/ports.tcl,$(BUILD)/aiu_chan/7_route.odb flow/scan_stitch.tcl))
+$(eval $(call stage_late,aiu_chan,8_final,flow/aiu_chan/final.tcl,$(BUILD)/aiu_chan/$(CHAN_ROUTED).odb flow/route_reports.tcl))
 
 # GDS
 # KLayout merges the cells' layouts into the routed DEF. Its technology file names the LEFs relative to
@@ -252,7 +255,7 @@ $(eval $(call top_stage,7_0_groute,flow/aiu/groute.tcl,$(BUILD)/aiu/6_cts.odb,fr
 $(eval $(call top_stage,7_route,flow/aiu/route.tcl,$(BUILD)/aiu/7_0_groute.odb,frozen))
 $(eval $(call top_stage,7_1_shift,flow/aiu/shift.tcl,$(BUILD)/aiu/7_route.odb constraints/aiu/shift.sdc $(ROUTED_REPAIR),frozen))
 $(eval $(call top_stage,7_2_eco,flow/aiu/eco.tcl,$(BUILD)/aiu/7_1_shift.odb $(ROUTED_REPAIR),frozen))
-$(eval $(call top_stage,7_3_slew,flow/aiu/slew.tcl,$(BUILD)/aiu/7_2_eco.odb $(ROUTED_REPAIR)))
+$(eval $(call top_stage,7_3_slew,flow/aiu/slew.tcl,$(BUILD)/aiu/7_2_eco.odb $(ROUTED_REPAIR),frozen))
 $(eval $(call top_stage,7_4_lanes,flow/aiu/lanes.tcl,$(BUILD)/aiu/7_3_slew.odb))
 $(eval $(call top_stage,8_final,flow/aiu/final.tcl,$(BUILD)/aiu/7_4_lanes.odb flow/route_reports.tcl))
 

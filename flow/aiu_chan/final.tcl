@@ -4,7 +4,7 @@ source flow/common.tcl
 set build $::env(BUILD_DIR)
 set reports $build/reports
 
-read_db $build/7_route.odb
+read_db $build/$::env(CHAN_ROUTED).odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
