@@ -1157,11 +1157,11 @@ top's own, 275,000 in all, with 57 macros (16 join data, 1 join metadata, and
 10 per partition). With the port partitions and OUTSTANDING at 32, synthesis
 gave 34,930 cells a channel partition, 36,510 a port partition and 49,653 of
 the top's own, 335,413 in all (run record 25). Since the rx lanes' FIFO entries
-lost their clock gates, and since the training return and the link counters
-changed, a channel partition takes 38,726 cells. The registers that the top's
-RTL paths took and each port's count of sectors out to each channel bring the
-top's own to 68,892, so that with 36,549 a port partition the whole design is
-369,992 (run record 36). The table below is the storage
+lost their clock gates, and since the training return, the link counters and
+the training end changed, a channel partition takes 38,958 cells. The
+registers that the top's RTL paths took and each port's count of sectors out
+to each channel bring the top's own to 68,892, so that with 36,549 a port
+partition the whole design is 370,920 (run record 37). The table below is the storage
 of the first plan, before the port partitions took the return side and the
 port return buffers grew to 20 entries.
 

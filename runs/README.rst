@@ -58,4 +58,10 @@ Run    Commit      Level     Stage        WNS        TNS (ns)    Hold      Overf
 36     3b05e08     aiu_chan  sign-off     +16.6      0           +5.6      none        0      see record  36_training_loss_request_loop.rst
 36     fdd26e6     aiu       final        -14.9      -7.5        +0.0      none        0      see record  36_training_loss_request_loop.rst
 36     fdd26e6     aiu       sign-off     -3.0       -0.003      +2.1      none        0      see record  36_training_loss_request_loop.rst
+37     n/a         aiu_chan  trial        -23.6      -0.03       +5.0      none        0      see record  37_single_locked_marker.rst
+37     n/a         aiu       trial        -43.6      -16.2       0.0       none        0      see record  37_single_locked_marker.rst
+37     c3cf267     aiu_chan  sign-off     +12.0      0           +0.6      none        0      see record  37_single_locked_marker.rst
+37     c3cf267     aiu_port  sign-off     +12.4      0           +3.8      none        0      see record  37_single_locked_marker.rst
+37     c3cf267     aiu       final        -8.7       -2.3        +0.1      none        0      see record  37_single_locked_marker.rst
+37     c3cf267     aiu       sign-off     -3.0       -0.005      +2.1      none        0      see record  37_single_locked_marker.rst
 =====  ==========  ========  ===========  =========  ==========  ========  ==========  =====  ==========  ===========================
