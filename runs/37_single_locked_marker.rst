@@ -1,5 +1,5 @@
 A lost locked marker, and the top kept on its frozen layout
-==========================================================
+===========================================================
 
 Run 37 mends a training hang at either end of a channel link, lays out the channel partition again,
 and signs off every level. The top keeps its layout of run record 36 up to its routed timing repair,
@@ -64,8 +64,9 @@ sign-off read -17.8 ps on that lane (the flow -17.4 ps, and -65.9 ps on lane 1 w
 net held too). Both were taken back. The clock tree stage now cuts such a chain back to the lane's
 inverter and output buffer (commit 30dd6d7), and the placement is that of the first layout.
 
-On this partition the top read 38 pins over the slew limit at SS in sign-off, against 19 in run record
-36, most of them on nets driven straight from ``cr_rdata`` pins. About 60 of the partition's port
+With this partition, and the top's slew stage run again on its views, the top read 38 pins over the
+slew limit at SS in sign-off, against 19 in run record 36, most of them on nets driven straight from
+``cr_rdata`` pins, and setup -3.2 ps on 5 endpoints. About 60 of the partition's port
 buffers for ``cr_rdata`` stand 40 to 80 um inside it, next to the read data, and drive the top's wire
 through their own: the partition's timing view gave ``cr_rdata[37]`` (76 um from its buffer) 740 ps
 of transition at the largest load of its table, where the view of run record 36 gave 581 ps. A stage
@@ -109,8 +110,8 @@ session: their databases are those that run record 36 built at fdd26e6 with the 
 comment of the slew stage has changed since), and their stamps were written again for today's
 Makefile. A rebuild from an empty build folder is left to CI.
 
-A trial that ran the slew stage on today's partition before it had its repeaters left 36 pins in the
-flow and took sign-off setup to -3.2 ps on 5 endpoints. It was not kept.
+The trial of the slew stage on the partition before its repeaters (above) left 36 pins over the limit
+in the flow, and was not kept.
 
 Layouts
 -------
@@ -164,3 +165,79 @@ start-up let the controller report lock before the partition ended training.
 The top's checks were run at commit c3cf267 in runs of their own: every check but power, IR, levels,
 LVS and DRC (``aiu_main``, four threads), then power, IR and levels once the partitions' runs had
 ended, then DRC with eight threads and LVS.
+
+=============  ========  ====================================================================
+Check          Verdict   Finding
+=============  ========  ====================================================================
+slack          OPEN      setup -3.0 ps at SS on 5 of 62,050 endpoints (5.3 ps in all):
+                         u_req.g_port[0].u_port.request_pc[1] to
+                         u_req.g_port[2].u_port.room[1], as in run record 36, and
+                         ch0_rx_data4[25] to ch3_rx_data4[25] into the channel partitions
+                         by 0.2 to 0.9 ps; output setup met at every corner (63 endpoints
+                         missed by up to 4.9 ps in run record 36); hold met in both modes
+                         at every corner (+2.1 ps at FF)
+electrical     OPEN      19 pins over the 320 ps slew limit at SS (worst landing7506/A,
+                         346.6 ps), 12 at TT and 9 at FF, as in run record 36
+bench          PASS      49 of 49 items; the twelve runs took 51 s in all
+gatesim        PASS      24 of 24
+mutants        PASS      90% of the drawn mutants caught, 75% of the control ones; drawn
+                         survivors 17, 20 and 24, control survivors 94, 95, 97, 103 and 107
+power          PASS      1,005.1 mW, each partition copy at its own run's power
+ir             OPEN      2.76% on VDD (19.3 mV) and 3.11% on VSS (21.8 mV) against 1.5%,
+                         worst inside u_chan0 near (99.7, 100.3) um
+levels         PASS      2 of 2, both partitions' whole runs on this GDS and RTL
+goals          OPEN      190.9 GB/s in +test=workload against 192
+audit          PASS      sdc, clocks, exceptions and constrained, after 6,961 s
+routing        PASS      5 of 5, run again on its own (1,857 s)
+lvs            LVSX
+drc            PASS      3 of 3 on 559 of the die's 2,793 windows (5,083 s with eight
+                         threads); 817,544 markers lie in 15 rules that stock blocks break
+                         too, which the command does not judge
+others         PASS      lock, size, structure, design, crossings, placement, grid, equiv,
+                         rtl, macros, parasitics, corners and coverage
+=============  ========  ====================================================================
+
+The first run of the routing check beside the others was stopped by the machine's memory (one of
+its tile sessions took 9.6 GB), and it was run again on its own with two threads.
+
+Own checks
+----------
+
+On the sign-off command's netlists and extraction (``make own-checks-aiu AIU_SIGNOFF=build/so/aiu_main``,
+``make own-checks-aiu_chan``):
+
+==============================  ==============================================================
+Check                           Finding
+==============================  ==============================================================
+SLVT share                      channel 12.3%, port 7.8%, top's own 13.6%, block 10.9%
+fclk                            insertion 494.8 ps, skew 60.9 ps block-wide, 30.3 ps within a
+                                channel partition, 23.1 ps within a port partition
+rx lanes, channel partition     lanes 0, 2, 4 and 6 at 106.1 to 114.1 ps against 100 (105.2 to
+                                112.0 ps in run record 36)
+Lane report, top, SS            32 of 32 request lanes meet (setup +12.4 ps and hold +16.9 ps
+                                at least); 28 of 32 return lanes miss insertion, 99.6 to
+                                121.5 ps; return capture setup +6.5 ps at least (+39.9 ps in
+                                run record 36)
+Lane report, top, FF            every lane meets
+Utilization                     channel 66.5%, port 62.0% (run record 35), top 16.9%
+Flat timing, SS                 setup -22.1 ps in both modes from fab_rst_n to u_chan0's
+                                reset synchronizer; setup -15.1 ps and hold -10.3 ps on request
+                                lane outputs; shift mode hold -423.9 ps
+==============================  ==============================================================
+
+The return lanes' capture margin against the controller's window fell from +39.9 ps to +6.5 ps on
+the channel partition's new layout, and the flat reset path and the shift-mode hold reading also
+moved with it. The CI gate passes on the final reports with the pending rows above, the final
+netlists of the channel partition and the top are proved equal to the RTL (and the broken case is
+not), and every chain of the channel partition and the top shifts clean (``make ci-gate-bad``, the
+equivalence targets and the scan shift targets of CI, run in the build of this layout). The port
+partition's netlist and layout are those of run record 36, whose equivalence and scan shift passed
+then.
+
+Unchecked
+---------
+
+``make handoff`` was not run on this layout, so the hand-off views and the lane report on their own
+netlists and extraction are those of run record 31; the lane pins are unchanged
+(``doc/pin_order.csv``). No CI run from an empty build folder was rehearsed on this commit, so the
+rebuild of the frozen top from its stamps has not been seen end to end here.
