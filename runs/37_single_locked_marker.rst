@@ -189,13 +189,17 @@ levels         PASS      2 of 2, both partitions' whole runs on this GDS and RTL
 goals          OPEN      190.9 GB/s in +test=workload against 192
 audit          PASS      sdc, clocks, exceptions and constrained, after 6,961 s
 routing        PASS      5 of 5, run again on its own (1,857 s)
-lvs            LVSX
+lvs            PASS      7 of 7, the partitions traced to their pins (1,770 s)
 drc            PASS      3 of 3 on 559 of the die's 2,793 windows (5,083 s with eight
                          threads); 817,544 markers lie in 15 rules that stock blocks break
                          too, which the command does not judge
 others         PASS      lock, size, structure, design, crossings, placement, grid, equiv,
                          rtl, macros, parasitics, corners and coverage
 =============  ========  ====================================================================
+
+Every check of the top has a result on this layout, and all but slack, electrical, IR and goals
+pass. Against run record 36, setup holds at -3.0 ps, output setup goes from -4.9 ps on 63 endpoints to
+met, and the 19 slew pins are the same.
 
 The first run of the routing check beside the others was stopped by the machine's memory (one of
 its tile sessions took 9.6 GB), and it was run again on its own with two threads.
